@@ -1,0 +1,23 @@
+// Multi-stage synchronizer
+module tea_sync #(
+  parameter int STAGES = 2,
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  // Each bit has its own chain, and every stage but the last feeds only the next flop.
+  logic [WIDTH-1:0] stage [STAGES];
+
+  always_ff @(posedge clk) begin
+    stage[0] <= d;
+    for (int index = 1; index < STAGES; index++) begin
+      stage[index] <= stage[index-1];
+    end
+  end
+
+  assign q = stage[STAGES-1];
+
+endmodule
