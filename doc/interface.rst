@@ -1,0 +1,707 @@
+Knot-TEA interface
+==================
+
+Knot-TEA watches eight 64-bit trigger-condition buses, one for each cluster
+group and each on that group's own lane clock. Every qualified change on a
+bus becomes a 128-bit event stamped with one 48-bit core timebase. The eight
+event streams are merged in timestamp order, coincidences across lanes raise
+the eight trigger lines, and the merged stream is kept in a 2,048-event
+history that leaves the block on a 256-bit trace stream. You configure and
+read the block through a request and acknowledge register port.
+
+Everything in this document is seen at the ports of ``knot_tea`` or of the
+lane partition ``tea_lane``. The design specification gives the structure,
+the timing and the floorplan behind it.
+
+
+Time and order
+--------------
+
+The timebase ``now`` is a 48-bit counter on clk_core. It is 0 in the first
+clk_core cycle after the core reset ends and advances by one on every clk_core
+edge. All timestamps, windows and delays in this document are counted in core
+cycles (1 ns in func mode).
+
+Timestamps are compared modulo 2\ :sup:`48`. A time *a* is before *b* when
+(*b* − *a*) mod 2\ :sup:`48` lies in [1, 2\ :sup:`47`). Every comparison below
+uses this rule, so the counter wrap is ordered correctly.
+
+The merged stream is in a total order: by timestamp, then by lane number
+(lower first), then in the order in which the lane sent its events. This
+order is exact, with no tolerance, and it holds for every event type
+including late events.
+
+
+Top ports
+---------
+
+Every port is timed on the rising edge of its clock. A budget is the external
+delay that the constraints set against the mean arrival of the clock at the
+port registers. An input budget of 560 ps therefore leaves the rest of the
+period, less uncertainty, to the block. The edge column gives the die edge.
+
+==================  =====  ===  ===========  ===================  ==========================
+Port                Width  Dir  Clock        Edge                 Budget (func)
+==================  =====  ===  ===========  ===================  ==========================
+clk_core            1      in                south, centre        period 1.0 ns
+core_rst_n          1      in   async        south, centre        synchronized in the block
+lclk0 to lclk7      1      in                north, over lane L   period 1.25 ns or longer
+lrst0_n to lrst7_n  1      in   async        north, over lane L   synchronized in the block
+cond0 to cond7      64     in   lclkL        north, over lane L   input 560 ps
+cfg_req             1      in   clk_qtr      south                input 2.0 ns
+cfg_we              1      in   clk_qtr      south                input 2.0 ns
+cfg_addr            16     in   clk_qtr      south                input 2.0 ns
+cfg_wdata           32     in   clk_qtr      south                input 2.0 ns
+cfg_ack             1      out  clk_qtr      south                output 2.0 ns
+cfg_rdata           32     out  clk_qtr      south                output 2.0 ns
+trace_tdata         256    out  clk_qtr      south                output 2.0 ns
+trace_tvalid        1      out  clk_qtr      south                output 2.0 ns
+trace_tlast         1      out  clk_qtr      south                output 2.0 ns
+trace_tready        1      in   clk_qtr      south                input 1.8 ns
+qtr_phase           1      out  clk_core     south                output 550 ps
+trig                8      out  clk_core     south, centre        output 550 ps
+test_mode           1      in   static       south                constant in each mode
+scan_en             1      in   static       south                constant in each mode
+scan_in             19     in   shift clock  south                input 2.0 ns (shift)
+scan_out            19     out  shift clock  south                output 2.0 ns (shift)
+==================  =====  ===  ===========  ===================  ==========================
+
+cond\ *L*, lclk\ *L* and lrst\ *L*\ _n enter the north edge in lane order,
+each directly above lane *L*. The register port, the trace stream, qtr_phase
+and the scan ports leave the south edge of the centre region. Scan chain 2\
+*L* runs on lclk\ *L* and chain 2\ *L*\ +1 on the clk_core side of lane *L*.
+Chains 16, 17 and 18 belong to the top. In func mode, test_mode and scan_en
+are 0 and scan_out is 0.
+
+
+Clocks and qtr_phase
+--------------------
+
+=============  ===========  ==================================================
+Clock          Period       Source
+=============  ===========  ==================================================
+clk_core       1.0 ns       port
+clk_half       2.0 ns       clock gate on clk_core, open every second cycle
+clk_qtr        4.0 ns       clock gate on clk_core, open every fourth cycle
+lclk0 to 7     ≥ 1.25 ns    ports, asynchronous to each other and to clk_core
+=============  ===========  ==================================================
+
+Every rising edge of clk_half and clk_qtr is also a rising edge of clk_core.
+The register port and the trace stream run on clk_qtr, which is made inside
+the block. qtr_phase gives its phase at the boundary. It is a clk_core
+register at the pin that is high exactly in those clk_core cycles that end on
+a clk_qtr rising edge. You can therefore run the register port and the trace
+stream on clk_core outside the block, using qtr_phase as the enable of every
+register that talks to them.
+
+Because the clock gates are forced open while the core reset is asserted and
+while test_mode is 1, every clk_core cycle then ends on a clk_qtr edge and
+qtr_phase is held at 1. In shift mode every clock runs at 100 MHz, test_mode
+and scan_en are 1, and qtr_phase is 1.
+
+A lane clock may run at any period from 1.25 ns to 100 ns, change its period
+while the lane is disabled, or stop. The core side counts lclk\ *L* as
+stopped when it has seen no lclk\ *L* edge for 256 core cycles. A clock
+slower than 10 MHz is not supported while its lane is enabled, because the
+settings below no longer fit their registers.
+
+
+Register port
+-------------
+
+The port is a single-request handshake on clk_qtr.
+
+1. You raise cfg_req with cfg_we, cfg_addr and cfg_wdata, and hold all four
+   stable until cfg_ack.
+2. The block takes the request at a clk_qtr edge at which cfg_req is high and
+   the port is idle. cfg_ack is high for exactly one clk_qtr cycle, no later
+   than the eighth clk_qtr cycle after the edge that took the request.
+3. In the cycle in which cfg_ack is high, cfg_rdata holds the read data. It
+   is 0 for a write and 0 in every cycle in which cfg_ack is low.
+4. You drop cfg_req in the cycle after cfg_ack. After an acknowledge the port
+   takes no request until it has seen cfg_req low at one clk_qtr edge, so a
+   new request can start one cycle after that.
+
+Addresses are byte addresses of 32-bit words. cfg_addr[1:0] is ignored, so an
+unaligned address reaches the word that contains it. A read of an unmapped
+address returns 0 and a write to it is ignored. A write to a read-only
+register is ignored, a read of the write-only HIST_RESTART returns 0, and
+bits that no field uses read as 0. Every request is acknowledged, including
+the ignored ones.
+
+A write takes effect, and a read samples its register, in one clk_core cycle
+between the edge that took the request and the acknowledge. Where this
+document says that the order of an access against other traffic is free, it
+means that the event or change in question may fall on either side of that
+cycle.
+
+
+Register map
+------------
+
+RW fields take the reset value on a core reset. Counters are 32 bits and wrap
+unless a saturation is given.
+
+Global registers
+~~~~~~~~~~~~~~~~
+
+=======  ============  ======  ==========  ===================================================
+Address  Name          Access  Reset       Fields
+=======  ============  ======  ==========  ===================================================
+0x0000   ID            RO      0x4B540001  identification
+0x0004   TIME_LO       RO      0           now[31:0] at the read, which also latches now[47:32]
+0x0008   TIME_HI       RO      0           [15:0] upper time latched by the last TIME_LO read
+0x0010   SYNC_ID       RW      0           [31:0] identifier of the last accepted marker
+0x0014   SYNC_TIME_LO  RO      0           now[31:0] at the last accepted SYNC_ID write
+0x0018   SYNC_TIME_HI  RO      0           [15:0] now[47:32] at the last accepted write
+0x001C   SYNC_ELAPSED  RO      0           core cycles since the last accepted write,
+                                           saturating at 0xFFFFFFFF
+0x0020   SYNC_STATUS   RO      0           [7:0] marker pending per lane,
+                                           [31:16] SYNC_LOST, saturating at 0xFFFF
+0x0024   MERGE_COUNT   RO      0           events of every type that left the merge root
+=======  ============  ======  ==========  ===================================================
+
+Trigger registers
+~~~~~~~~~~~~~~~~~
+
+Trigger *t* (0 to 7) has its registers at 0x0100 + 0x10 × *t*.
+
+======  ===========  ======  =====  ========================================================
+Offset  Name         Access  Reset  Fields
+======  ===========  ======  =====  ========================================================
+0x0     TRIG_CTRL    RW      0      [7:0] lane_mask, [15:8] qual_mask, [19:16] min_lanes
+                                    (0 turns the trigger off)
+0x4     TRIG_WINDOW  RW      0      [7:0] window in core cycles
+0x8     TRIG_COUNT   RO      0      pulses of trig[t]
+======  ===========  ======  =====  ========================================================
+
+History registers
+~~~~~~~~~~~~~~~~~
+
+=======  =============  ======  =====  ======================================================
+Address  Name           Access  Reset  Fields
+=======  =============  ======  =====  ======================================================
+0x0200   HIST_CTRL      RW      0      [0] enable, [1] mode (0 stream, 1 capture),
+                                       [15:8] freeze trigger mask
+0x0204   HIST_POST      RW      0      [10:0] events recorded after the triggering event
+0x0208   HIST_STATUS    RO      0      [0] frozen, [1] drain busy, [26:16] pairs held
+0x020C   HIST_OVERFLOW  RO      0      pairs overwritten before the drain read them
+0x0210   HIST_RESTART   WO             any write empties the history and restarts it
+=======  =============  ======  =====  ======================================================
+
+Lane registers
+~~~~~~~~~~~~~~
+
+Lane *L* (0 to 7) has its registers at 0x1000 + 0x100 × *L*. Qualifier *q*
+(0 to 7) has four registers at 0x40 + 0x10 × *q*.
+
+===============  ===============  ======  ==========  ==============================================
+Offset           Name             Access  Reset       Fields
+===============  ===============  ======  ==========  ==============================================
+0x00             LANE_CTRL        RW      0           [0] enable
+0x04             LANE_STATUS      RO                  [0] enabled in lclk, [1] config_ready,
+                                                      [2] lclk active, [3] lane reset active
+0x08             CAPTURE_MASK_LO  RW      0xFFFFFFFF  bits 31:0 of the capture mask
+0x0C             CAPTURE_MASK_HI  RW      0xFFFFFFFF  bits 63:32
+0x10             FILTER_MASK      RW      0           [7:0] qualifiers that pass, 0 for no filter
+0x14             COMPENSATION     RW      0           [7:0] core cycles added to each stamp
+0x18             HB_DELAY         RW      64          [7:0] core cycles behind now for the bound
+0x20             EVENT_COUNT      RO      0           CHANGE events sent, late ones included
+0x24             DROP_COUNT       RO      0           sum of the lost counts of DROP events sent
+0x28             LATE_COUNT       RO      0           late events sent, of every type
+0x40 + 0x10 q    QUAL_MASK_LO     RW      0           bits 31:0 of the mask of qualifier q
+0x44 + 0x10 q    QUAL_MASK_HI     RW      0           bits 63:32
+0x48 + 0x10 q    QUAL_MATCH_LO    RW      0           bits 31:0 of the match value of qualifier q
+0x4C + 0x10 q    QUAL_MATCH_HI    RW      0           bits 63:32
+===============  ===============  ======  ==========  ==============================================
+
+LANE_STATUS bits have these meanings:
+
+* enabled in lclk is 1 while the enable, synchronized into lclk\ *L*, is 1.
+  After you clear LANE_CTRL.enable, it reads 0 once the disable has reached
+  lclk\ *L*.
+* config_ready is 0 from a core reset until the lane's lclk side has taken
+  the disable and the lane configuration has been cleared, and 1 otherwise.
+* lclk active is 1 while the core side has seen an lclk\ *L* edge within the
+  last 256 core cycles.
+* lane reset active is 1 from the cycle in which clk_core sees lrst\ *L*\ _n
+  low until the lane's FIFO is empty again after that reset.
+
+
+Event format
+------------
+
+=======  ===================================================================
+Bits     Field
+=======  ===================================================================
+127:80   timestamp in core cycles
+79:16    CHANGE: the condition bus value after the change.
+         SYNC: {32'b0, SYNC_ID}.
+         DROP: {first loss time [47:0], lost count [15:0]}
+15:13    lane
+12:5     qualifier hits (CHANGE only, 0 otherwise)
+4:3      type: 0 CHANGE, 1 SYNC, 2 DROP (3 is never sent)
+2        late
+1        valid, 1 for every event
+0        0
+=======  ===================================================================
+
+The lost count of a DROP event saturates at 65535. Its first loss time is the
+stamp that the first lost change would have carried, compensated like a
+timestamp. The empty slot of a history half pair is 128 bits of 0, so its
+valid bit is 0.
+
+
+Lanes
+-----
+
+Change events
+~~~~~~~~~~~~~
+
+At every lclk\ *L* edge the lane registers cond\ *L*. Call the new value
+*c* and the previous one *p*. The lane forms a CHANGE event when all of these
+hold:
+
+* ((*c* ^ *p*) & capture mask) ≠ 0,
+* FILTER_MASK is 0, or at least one qualifier that FILTER_MASK selects hits,
+* the lane is enabled in lclk, and
+* the lane is not in reset and not in the three lclk cycles after its reset.
+
+Qualifier *q* hits when ((*c* ^ match\ :sub:`q`) & mask\ :sub:`q`) = 0, and
+bit 5 + *q* of the event holds that hit. The condition vector is the whole of
+*c*, not masked. The previous value *p* follows the bus at every edge,
+including while the lane is disabled or in reset, so enabling a lane or
+releasing its reset never turns the bus value it finds into an event.
+
+Stamps
+~~~~~~
+
+The stamp of a change is the timebase value that the lane's third
+synchronizer stage holds just after the lclk edge at which the new value is
+registered, converted to binary on the core side, plus COMPENSATION. With *T*
+the lclk period in ns and *n* the value of now at the last clk_core edge at or
+before that lclk edge, the uncompensated stamp lies in [*n* − 2\ *T* − 3,
+*n* − 2\ *T* + 1]. Within one lane, stamps never decrease.
+
+A lane sends an event no sooner than the merge allows, but its core side sees
+every event by 2 lclk periods plus 7 core cycles after the capture edge. With
+these two figures, no event is late when
+
+  COMPENSATION + HB_DELAY ≥ 4\ *T* + 10 (rounded up).
+
+Set COMPENSATION to ⌈2\ *T*\ ⌉ + 1 so that a stamp lies within 2 core cycles
+of the capture edge, and HB_DELAY to ⌈2\ *T*\ ⌉ + 9. Examples:
+
+==========  ======  ============  ========
+lclk        *T*     COMPENSATION  HB_DELAY
+==========  ======  ============  ========
+800 MHz     1.25    4             12
+500 MHz     2.0     5             13
+400 MHz     2.5     6             14
+100 MHz     10      21            29
+50 MHz      20      41            49
+10 MHz      100     201           209
+==========  ======  ============  ========
+
+The reset value of HB_DELAY (64) suits any clock down to 37 MHz once
+COMPENSATION is set, but it holds every other lane back by 64 cycles. Set it
+for the lane's own clock.
+
+Overload and DROP events
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change that meets a full FIFO is lost. The lane records the stamp of the
+first loss and counts the losses. Once a loss has occurred, every change is
+lost until half of the FIFO entries are free. Then the lane writes one DROP
+event, stamped like a change at that lclk edge, which carries the first loss
+time and the count. A change at the same lclk edge as the DROP write is also
+lost and is included in the count of that DROP event. Writing resumes with the
+next change. Under sustained overload the lane therefore writes about one
+DROP event for every FIFO_DEPTH/2 writes, and change events keep reaching the
+merge.
+
+Counters and late events
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+EVENT_COUNT, DROP_COUNT and LATE_COUNT count events as the lane sends them to
+the merge. Every change that the lane forms is either sent as a CHANGE event
+or counted in the lost count of a DROP event, except for the cases of lane and
+core reset given below and losses beyond the saturation of one DROP event.
+
+An event whose timestamp would be before the last bound that the lane
+advertised is sent with that bound as its timestamp and with the late bit set.
+LATE_COUNT counts these events. A late event still counts in EVENT_COUNT when
+it is a CHANGE.
+
+Lane configuration
+~~~~~~~~~~~~~~~~~~
+
+The capture mask, qualifier masks and match values, and FILTER_MASK are used
+by the lane's lclk side. Change them only while LANE_CTRL.enable is 0 and
+LANE_STATUS reads enabled in lclk 0. COMPENSATION and HB_DELAY are used on
+the core side only and can be changed at any time. The bound never moves
+back, so a smaller value can make the next events late and a larger one holds
+the bound until now − HB_DELAY catches up.
+
+If you change lclk-side configuration while the lane is enabled, that lane's
+events are undefined until the lane has been disabled and enabled again.
+Events may be formed or missed for any change, and their hits may mix old and
+new values. These properties still hold:
+
+* every event sent by the lane is well formed, with the right lane number,
+  type CHANGE and valid 1,
+* the lane keeps the link and bound rules, and the merged stream stays in
+  order,
+* the FIFO pointers stay legal, so no entry is sent twice and none is sent
+  stale,
+* counters count what is sent, and
+* other lanes, the triggers and the history see no effect other than the
+  events that this lane sends.
+
+Disabling a lane does not flush it. Events formed before the disable reaches
+lclk\ *L* are sent. When you enable a lane, the first event can come from a
+change registered at the third lclk\ *L* edge after the write takes effect.
+
+
+Merged stream and the lane link
+-------------------------------
+
+Each lane passes its events to the merge on a link with a bound beside it.
+
+* Link rule. An event is transferred when link_valid and link_ready are both
+  high at a clk_core edge. link_ready is a register at the receiver, and the
+  lane can always present an event in a cycle in which ready was shown.
+* Bound rule. link_bound is valid in every cycle from the first cycle after
+  the core reset. Every event that the lane transfers at or after a cycle in
+  which it shows bound *b* has a timestamp that is not before *b*. While
+  link_valid is high, link_bound is not after link_event's timestamp. The
+  bound never moves back.
+
+While an event is held anywhere in the lane (its FIFO as the core side sees
+it, its core-side pipeline or its link register), the lane's bound is not
+after the oldest such event's timestamp. Otherwise the bound is now −
+HB_DELAY. A lane that is disabled in lclk, in lane reset, or whose clock is
+seen stopped with nothing held advertises now less its fixed core-side
+pipeline of at most 4 cycles, so it holds nobody back.
+
+The merged stream leaves the merge root at one event per cycle at most, and
+MERGE_COUNT counts the events that leave it. These rules hold for it:
+
+* Order. Events leave in the total order given above.
+* Throughput. With events waiting in every lane, an event leaves in every
+  core cycle (at least 0.999 events per cycle over 10,000 cycles).
+* Progress. An event from lane *L* with timestamp *t* leaves no later than 16
+  core cycles after every lane below *L* has advertised a bound after *t* and
+  every lane above *L* a bound at or after *t*.
+* Depth. Beside one lane that changes on every edge of an 800 MHz clock, no
+  change is lost while every other enabled lane runs at 500 MHz or faster with
+  the settings above and the other lanes together send fewer than 0.2 events
+  per cycle. A lane at 50 MHz with HB_DELAY 49 beside it makes the fast lane
+  lose changes, and each loss is reported in its DROP events.
+
+
+Triggers
+--------
+
+The coincidence unit keeps, for each lane and qualifier, the time of the
+newest non-late CHANGE event from that lane with that qualifier hit. SYNC,
+DROP and late events update nothing and fire nothing.
+
+Each non-late CHANGE event *e* that leaves the root is tested against every
+trigger *t*, after *e* itself has updated the times. Lane *L* counts for
+trigger *t* when bit *L* of lane_mask is set and, for some qualifier *q* in
+qual_mask, the lane has a time *h* for *q* with *e*.timestamp − *h* ≤ window.
+trig[t] is high for one core cycle when min_lanes is not 0 and at least
+min_lanes lanes count. A min_lanes larger than the number of lanes in
+lane_mask never fires, nor does an empty qual_mask.
+
+If *e* is in the root output register in cycle *n*, its pulse is on trig[t]
+in cycle *n* + *L*\ :sub:`trig`. *L*\ :sub:`trig` is the same for every event
+and trigger and is at most 6 core cycles (4 in this design). Seen from the
+ports, a pulse comes no later than max(*H*, ⌈2\ *T*\ ⌉ + 8) + 24 core cycles
+after the lclk edge that registered the change, where *T* is the period of
+the changing lane's clock and *H* the largest HB_DELAY of the other enabled
+lanes whose clocks run. This holds while no lane holds an event with an
+earlier timestamp. Two events in
+successive cycles that both fire give trig[t] high for two cycles, and
+TRIG_COUNT counts both. A pulse in one lane and a hit in another within the
+window fire, because each lane keeps one time per qualifier.
+
+
+SYNC markers
+------------
+
+A SYNC_ID write gives the host a common point between its own time and the
+block's timebase, as in the host time-sync markers of the reference thesis on
+CPU–FPGA tracing (sections 3.2.3 and 4.5). You write an identifier at host
+time *t1*. The block records now in SYNC_TIME, restarts SYNC_ELAPSED and sends
+a marker to every lane. You then read SYNC_ELAPSED at host time *t4*, which
+gives you the round trip on both sides.
+
+A SYNC_ID write is accepted when SYNC_STATUS[7:0] is 0. Each bit of
+SYNC_STATUS[7:0] is 1 from an accepted write until that lane has sent its
+SYNC event. A write while any bit is 1 is acknowledged and ignored, and
+SYNC_LOST increments. SYNC_ID, SYNC_TIME and the pending bits keep the earlier
+marker.
+
+For every accepted write, each lane sends exactly one SYNC event carrying the
+identifier, whatever its state.
+
+* A running, enabled lane records the marker at the lclk edge at which its
+  synchronized marker toggle changes, together with its FIFO write position.
+  The marker needs no FIFO entry, so a full FIFO or a loss never removes it.
+  The SYNC event is stamped like a change at that edge and is placed before a
+  change registered at the same edge. Its stamp less COMPENSATION lies in
+  [SYNC_TIME − 4, SYNC_TIME + 2\ *T* + 3].
+* A lane that is disabled, in lane reset, or seen stopped sends the SYNC
+  event from its core side, stamped now less the fixed core-side pipeline,
+  without compensation, and after every event that the lane already holds.
+
+The marker toggle reaches every lane through synchronizers of the same length
+as the timebase's, so that every lane sees it with the same lag, following
+the reference thesis (section 5.3.4).
+
+
+History and trace stream
+------------------------
+
+While HIST_CTRL.enable is 1 and the history is not frozen, every event that
+leaves the root is recorded, of every type. Events are packed into pairs in
+merged order, and the ring holds 1,024 pairs. A lone event is written as a
+half pair, with an empty second slot, when no other event leaves the root in
+the 16 core cycles after it, or when a capture freezes. If another event
+follows and the drain has not yet read the half pair, the same pair is written
+again as a full pair. Otherwise the next event starts a new pair. A half pair
+that is rewritten is never sent in its half form.
+
+Beats
+~~~~~
+
+Each beat carries one pair. trace_tdata[127:0] is the older event and
+trace_tdata[255:128] the newer one, or 0 for the empty slot of a half pair.
+The stream follows AXI4-Stream. trace_tvalid stays high until trace_tready is
+high at a clk_qtr edge, and trace_tdata and trace_tlast do not change while
+trace_tvalid is high and trace_tready low. With trace_tready high, the drain
+sends one beat in every clk_qtr cycle, which is 2 events per clk_qtr cycle
+(at least 1.998 events per cycle in a sustained run).
+
+Stream mode
+~~~~~~~~~~~
+
+In stream mode (HIST_CTRL.mode 0) the drain sends every pair after it has
+been written, oldest first, and trace_tlast is 0. The root can deliver one
+event per core cycle, which is twice what the trace can carry, so a long burst
+overtakes the drain. When the writer overwrites a pair that the drain has not
+yet read, the drain goes on with the oldest pair still in the ring and
+HIST_OVERFLOW increments. HIST_OVERFLOW therefore counts pairs lost, and every
+recorded event is either sent or in a pair that it counts. A pair already read
+into the drain's buffer is sent.
+
+Capture mode
+~~~~~~~~~~~~
+
+In capture mode (HIST_CTRL.mode 1) events are recorded into the ring and
+nothing is sent. A selected trigger is one whose bit is set in the freeze
+trigger mask. The triggering event is the event whose departure caused the
+first pulse of a selected trigger. With HIST_POST = *P*, the last event
+recorded is the *P*-th event after the triggering event in merged order,
+counting every type. With *P* = 0 the triggering event is the last one. The
+history then freezes (HIST_STATUS.frozen) and the drain sends every pair in
+the ring, oldest first. trace_tlast is 1 on the last beat of the capture. The
+ring holds the newest 1,024 pairs, which is the newest 2,048 events, or 2,047
+when an odd number of events has wrapped it. A capture mode with a freeze
+trigger mask of 0 records and never sends.
+
+Change HIST_CTRL.mode and the freeze trigger mask only while HIST_CTRL.enable
+is 0, then write HIST_RESTART. HIST_RESTART empties the ring and the pair
+packer and clears frozen. HIST_OVERFLOW keeps its count. Recording starts
+again with the current HIST_CTRL.
+
+HIST_STATUS pairs held is the number of pairs written and not yet accepted on
+the trace port (0 to 1,024), and drain busy is 1 while it is not 0.
+
+
+Resets
+------
+
+======================  ========================================================
+Reset                   Resets
+======================  ========================================================
+core_rst_n              the timebase, merge, coincidence unit, history, drain,
+                        register bridge, dividers, every lane's core side and
+                        FIFO read side, and through a handshake every lane's
+                        lclk side
+lrst\ *L*\ _n           lane *L*'s capture, qualifiers, event former and FIFO
+                        write side, and its pending loss count
+======================  ========================================================
+
+Both reset ports are active low and may be asserted at any time. core_rst_n
+must stay low for at least 4 clk_core cycles and lrst\ *L*\ _n for at least 2
+clk_core cycles. Neither needs lclk\ *L* to run.
+
+While any logic is in reset, the port in front of it accepts no transfer:
+
+* while the core reset is asserted, no register request is taken, and
+  cfg_ack, trace_tvalid and trig are 0 from the third clk_core edge after
+  core_rst_n falls until the reset ends,
+* while lane *L*'s lclk side is in reset, changes on cond\ *L* form no event,
+* while the lane's core side is in core reset, link_valid and link_ready are
+  0.
+
+No reset ever creates an event, and none creates a SYNC event.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+Every register of the map takes its reset value, the history is empty, and
+all events held in the merge, the lanes' FIFOs and their core sides are
+discarded. Markers not yet sent are discarded. LANE_CTRL.enable clears at
+once. The other lane configuration registers clear when the lane's lclk side
+has taken the disable, and LANE_STATUS.config_ready is 0 until then. A write
+to any lane RW register while config_ready is 0 is acknowledged and ignored.
+The lclk side clears its FIFO write pointer on a request held from clk_core,
+and the read side follows the write pointer until the lclk side has answered,
+so no entry from before the reset is ever sent. If lclk\ *L* is stopped,
+this completes when it runs again.
+
+Lane reset alone
+~~~~~~~~~~~~~~~~
+
+The lane's configuration and counters are kept, and so is its enable. Events
+already read by the core side are sent. Entries still in the FIFO when
+clk_core sees the reset are discarded, and so is a loss count not yet
+reported in a DROP event. Of the events that the lane formed before the reset,
+the merged stream therefore carries an unbroken prefix in lane order. The
+discarded ones are not counted. The core side latches the reset and clears
+the write side by the same held request as a core reset, so a lane reset is
+never lost, even when lclk\ *L* is stopped or the pulse is shorter than an
+lclk period. While the lane is in reset, its core side advertises the bound
+of a disabled lane and sends SYNC events itself. The rest of the block runs
+on.
+
+The first cycles after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After core_rst_n rises:
+
+* now is 0 in the first cycle after the internal reset ends and counts from
+  there,
+* the register port takes a request at the first clk_qtr edge after the
+  internal reset ends, and a request that was held through the reset is
+  served then, with the registers at their reset values,
+* LANE_STATUS.config_ready of a lane whose clock runs and whose lane reset is
+  not asserted is 1 no later than 8 lclk\ *L* cycles plus 8 core cycles after
+  core_rst_n rises, so you poll it before you configure the lane,
+* qtr_phase shows the clk_qtr phase from the first cycle, and trace_tvalid
+  stays 0 until there is a pair to send.
+
+After lrst\ *L*\ _n rises, number the lclk\ *L* edges from 1 at the first
+rising edge after the rise:
+
+* values registered at edges 1 to 5 form no event, because they are taken as
+  the new reference,
+* every qualifying change registered from edge 12 on forms an event (between
+  the two, the outcome is free),
+* the lane's registers can be accessed in every cycle, before and after.
+
+Around the falling edge of lrst\ *L*\ _n, changes registered at the first two
+lclk\ *L* edges may or may not form events. None is formed after that until
+the release.
+
+An access interrupted by a core reset is not acknowledged. If you keep
+cfg_req high, the access is carried out after the reset, against the reset
+values.
+
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Register write and lane traffic
+     - Order free. A read of a counter gives its value in one cycle of the access.
+   * - Trigger or history register write and events leaving the root
+     - Order free. Each event sees either the old or the new setting as a whole.
+   * - Lane configuration write while the lane is enabled
+     - Undefined events for that lane only, with the guarantees given under Lane configuration.
+   * - Lane configuration write while config_ready is 0
+     - Acknowledged and ignored.
+   * - SYNC_ID write while a marker is pending
+     - Ignored, SYNC_LOST increments.
+   * - SYNC_ID write against a full FIFO
+     - The SYNC event is kept and placed at the write position of the edge that saw the marker.
+   * - Marker and change at the same lclk edge
+     - Both kept, SYNC first.
+   * - Two SYNC_ID writes in quick succession
+     - The second is ignored unless every lane has sent the first marker's SYNC event.
+   * - Drain read and history write on one bank
+     - The write goes first and the read follows in the next clk_half cycle. A pair is never read half written.
+   * - Half pair rewrite and drain read
+     - If the drain read the half pair on an earlier clk_half edge, the next event starts a new pair. Otherwise the full pair is written and then read.
+   * - Capture freeze and a pair in flight
+     - The capture ends exactly at its last event. A write in progress completes, a lone last event is written as a half pair, and nothing after it is recorded.
+   * - trace_tready low for a long time
+     - Capture mode waits and loses nothing. Stream mode counts overwritten pairs in HIST_OVERFLOW.
+   * - HIST_RESTART while the drain is busy
+     - A beat already valid on the port stays until it is accepted. After the acknowledge no other beat of the old contents is sent, and a cut capture has no trace_tlast.
+   * - HIST_RESTART and events leaving the root
+     - Order free for events during the access.
+   * - Core reset during a register access
+     - Not acknowledged. A request still held is served after the reset.
+   * - Core reset while a beat is valid
+     - trace_tvalid falls. The beat is lost.
+   * - Lane reset while its marker is pending
+     - Exactly one SYNC event is still sent.
+   * - Clock stop with a change in an lclk pipeline stage
+     - The event is sent after the clock restarts, once. It may be late, in which case no trigger uses it.
+
+
+Lane partition ports
+--------------------
+
+``tea_lane`` is placed eight times as u_lane0 to u_lane7. FIFO_DEPTH is its
+own parameter default (12) and is never overridden. Each instance receives its
+number on lane_id. Budgets are those of the lane's own constraints. The Gray
+timebase and the marker toggle cross into lclk and carry a maximum delay
+instead of a budget.
+
+============  =====  ===  =========  =====  ==============================================
+Port          Width  Dir  Clock      Edge   Budget and rule
+============  =====  ===  =========  =====  ==============================================
+lclk          1      in              north  period 1.25 ns or longer
+lrst_n        1      in   async      north  raw lane reset
+cond          64     in   lclk       north  input 580 ps
+clk_core      1      in              south
+core_rst_n    1      in   clk_core   south  input 450 ps, already synchronized
+lane_id       3      in   static     south  tied to the lane number
+tb_gray       48     in   clk_core   south  Gray of now, max delay 400 ps to the first
+                                            synchronizer stage
+reg_sel       1      in   clk_core   south  input 450 ps, one-cycle pulse
+reg_we        1      in   clk_core   south  input 450 ps
+reg_addr      8      in   clk_core   south  input 450 ps, byte offset in the lane window
+reg_wdata     32     in   clk_core   south  input 450 ps
+reg_ack       1      out  clk_core   south  output 450 ps, exactly 2 cycles after reg_sel,
+                                            ignored writes included
+reg_rdata     32     out  clk_core   south  output 450 ps, 0 while reg_ack is 0
+sync_toggle   1      in   clk_core   south  input 450 ps, max delay 400 ps into lclk,
+                                            flips once per accepted marker
+sync_id       32     in   clk_core   south  input 450 ps, stable from the flip on
+sync_pending  1      out  clk_core   south  output 450 ps, 1 from the flip until the
+                                            lane has sent its SYNC event
+link_valid    1      out  clk_core   south  output 450 ps, register
+link_event    128    out  clk_core   south  output 450 ps, register
+link_ready    1      in   clk_core   south  input 450 ps, register at the receiver
+link_bound    48     out  clk_core   south  output 450 ps, register
+test_mode     1      in   static     south
+scan_en       1      in   static     south
+scan_in       2      in   shift      south  chain 0 on lclk, chain 1 on clk_core
+scan_out      2      out  shift      south
+============  =====  ===  =========  =====  ==============================================
+
+The top drives each lane's reg_sel for one cycle per access to its window and
+ORs the lanes' reg_rdata. A lane answers every access, including one to an
+unmapped offset.
