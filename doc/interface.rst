@@ -277,30 +277,31 @@ Stamps
 ~~~~~~
 
 The stamp of a change is the timebase value that the lane's third
-synchronizer stage holds just after the lclk edge at which the new value is
-registered, converted to binary on the core side, plus COMPENSATION. With *T*
-the lclk period in ns and *n* the value of now at the last clk_core edge at or
-before that lclk edge, the uncompensated stamp lies in [*n* − 2\ *T* − 3,
-*n* − 2\ *T* + 1]. Within one lane, stamps never decrease.
+synchronizer stage holds when the event is written to the FIFO, converted to
+binary on the core side, plus COMPENSATION. The write comes at the second
+lclk edge after the edge that registers the new value. With *T* the lclk
+period in ns and *n* the value of now at the last clk_core edge at or before
+the registering edge, the uncompensated stamp lies in [*n* − *T* − 3, *n* −
+*T* + 1]. Within one lane, stamps never decrease.
 
 A lane sends an event no sooner than the merge allows, but its core side sees
-every event by 2 lclk periods plus 7 core cycles after the capture edge. With
+every event by 2 lclk periods plus 7 core cycles after the registering edge. With
 these two figures, no event is late when
 
-  COMPENSATION + HB_DELAY ≥ 4\ *T* + 10 (rounded up).
+  COMPENSATION + HB_DELAY ≥ 3\ *T* + 10.
 
-Set COMPENSATION to ⌈2\ *T*\ ⌉ + 1 so that a stamp lies within 2 core cycles
-of the capture edge, and HB_DELAY to ⌈2\ *T*\ ⌉ + 9. Examples:
+Set COMPENSATION to ⌈\ *T*\ ⌉ + 1 so that a stamp lies within 2 core cycles
+of the registering edge, and HB_DELAY to ⌈2\ *T*\ ⌉ + 9. Examples:
 
 ==========  ======  ============  ========
 lclk        *T*     COMPENSATION  HB_DELAY
 ==========  ======  ============  ========
-800 MHz     1.25    4             12
-500 MHz     2.0     5             13
-400 MHz     2.5     6             14
-100 MHz     10      21            29
-50 MHz      20      41            49
-10 MHz      100     201           209
+800 MHz     1.25    3             12
+500 MHz     2.0     3             13
+400 MHz     2.5     4             14
+100 MHz     10      11            29
+50 MHz      20      21            49
+10 MHz      100     101           209
 ==========  ======  ============  ========
 
 The reset value of HB_DELAY (64) suits any clock down to 37 MHz once
@@ -359,8 +360,8 @@ new values. These properties still hold:
   events that this lane sends.
 
 Disabling a lane does not flush it. Events formed before the disable reaches
-lclk\ *L* are sent. When you enable a lane, the first event can come from a
-change registered at the third lclk\ *L* edge after the write takes effect.
+lclk\ *L* are sent. When you enable a lane, every qualifying change registered
+from the sixth lclk\ *L* edge after the acknowledge forms an event.
 
 
 Merged stream and the lane link
@@ -450,8 +451,8 @@ identifier, whatever its state.
 * A running, enabled lane records the marker at the lclk edge at which its
   synchronized marker toggle changes, together with its FIFO write position.
   The marker needs no FIFO entry, so a full FIFO or a loss never removes it.
-  The SYNC event is stamped like a change at that edge and is placed before a
-  change registered at the same edge. Its stamp less COMPENSATION lies in
+  The SYNC event is stamped like a change written at that edge, and a change
+  written at the same edge goes first. Its stamp less COMPENSATION lies in
   [SYNC_TIME − 4, SYNC_TIME + 2\ *T* + 3].
 * A lane that is disabled, in lane reset, or seen stopped sends the SYNC
   event from its core side, stamped now less the fixed core-side pipeline,
@@ -635,7 +636,7 @@ Requests that meet
    * - SYNC_ID write against a full FIFO
      - The SYNC event is kept and placed at the write position of the edge that saw the marker.
    * - Marker and change at the same lclk edge
-     - Both kept, SYNC first.
+     - Both kept with the same stamp, the change first.
    * - Two SYNC_ID writes in quick succession
      - The second is ignored unless every lane has sent the first marker's SYNC event.
    * - Drain read and history write on one bank
