@@ -94,9 +94,12 @@ a clk_qtr rising edge. You can therefore run the register port and the trace
 stream on clk_core outside the block, using qtr_phase as the enable of every
 register that talks to them.
 
-Because the clock gates are forced open while the core reset is asserted and
-while test_mode is 1, every clk_core cycle then ends on a clk_qtr edge and
-qtr_phase is held at 1. In shift mode every clock runs at 100 MHz, test_mode
+The clock gates are forced open while the core reset is asserted and while
+test_mode is 1, so every clk_core cycle then ends on a clk_qtr edge.
+qtr_phase is 1 from the third clk_core edge after core_rst_n falls until the
+internal reset ends, and exact in every other cycle. In the one cycle before
+that, the gate is already open while qtr_phase may still be 0, which does no
+harm because no transfer is accepted then. In shift mode every clock runs at 100 MHz, test_mode
 and scan_en are 1, and qtr_phase is 1.
 
 A lane clock may run at any period from 1.25 ns to 100 ns, change its period
@@ -115,7 +118,8 @@ The port is a single-request handshake on clk_qtr.
    stable until cfg_ack.
 2. The block takes the request at a clk_qtr edge at which cfg_req is high and
    the port is idle. cfg_ack is high for exactly one clk_qtr cycle, no later
-   than the eighth clk_qtr cycle after the edge that took the request.
+   than the eighth clk_qtr cycle after the edge that took the request (the
+   second in this design, for every address).
 3. In the cycle in which cfg_ack is high, cfg_rdata holds the read data. It
    is 0 for a write and 0 in every cycle in which cfg_ack is low.
 4. You drop cfg_req in the cycle after cfg_ack. After an acknowledge the port
@@ -391,9 +395,11 @@ MERGE_COUNT counts the events that leave it. These rules hold for it:
 * Order. Events leave in the total order given above.
 * Throughput. With events waiting in every lane, an event leaves in every
   core cycle (at least 0.999 events per cycle over 10,000 cycles).
-* Progress. An event from lane *L* with timestamp *t* leaves no later than 16
-  core cycles after every lane below *L* has advertised a bound after *t* and
-  every lane above *L* a bound at or after *t*.
+* Progress. Take the first cycle in which every lane below *L* shows a bound
+  after *t* and every lane above *L* a bound at or after *t*. An event from
+  lane *L* with timestamp *t* that the lane has sent leaves the root no later
+  than 5 + *k* core cycles after that cycle, where *k* is the number of
+  events that leave the root in between.
 * Depth. Beside one lane that changes on every edge of an 800 MHz clock, no
   change is lost while every other enabled lane runs at 500 MHz or faster with
   the settings above and the other lanes together send fewer than 0.2 events
@@ -404,29 +410,34 @@ MERGE_COUNT counts the events that leave it. These rules hold for it:
 Triggers
 --------
 
-The coincidence unit keeps, for each lane and qualifier, the time of the
-newest non-late CHANGE event from that lane with that qualifier hit. SYNC,
-DROP and late events update nothing and fire nothing.
+The coincidence unit keeps, for each trigger *t* and lane *L*, the time of
+the newest non-late CHANGE event from lane *L* that hit at least one
+qualifier of the trigger's qual_mask. This is the newest of the lane's hit
+times over those qualifiers, so a lane that hit once and then changed without
+a hit still counts. SYNC, DROP and late events update nothing and fire
+nothing. A write to TRIG_CTRL of trigger *t* clears its times, so hits
+recorded before the write never count for the new setting.
 
 Each non-late CHANGE event *e* that leaves the root is tested against every
 trigger *t*, after *e* itself has updated the times. Lane *L* counts for
-trigger *t* when bit *L* of lane_mask is set and, for some qualifier *q* in
-qual_mask, the lane has a time *h* for *q* with *e*.timestamp − *h* ≤ window.
+trigger *t* when bit *L* of lane_mask is set and its time *h* for the trigger
+meets *e*.timestamp − *h* ≤ window.
 trig[t] is high for one core cycle when min_lanes is not 0 and at least
 min_lanes lanes count. A min_lanes larger than the number of lanes in
 lane_mask never fires, nor does an empty qual_mask.
 
 If *e* is in the root output register in cycle *n*, its pulse is on trig[t]
 in cycle *n* + *L*\ :sub:`trig`. *L*\ :sub:`trig` is the same for every event
-and trigger and is at most 6 core cycles (4 in this design). Seen from the
+and trigger and is at most 6 core cycles (exactly 4 in this design). Seen from the
 ports, a pulse comes no later than max(*H*, ⌈2\ *T*\ ⌉ + 8) + 24 core cycles
 after the lclk edge that registered the change, where *T* is the period of
 the changing lane's clock and *H* the largest HB_DELAY of the other enabled
 lanes whose clocks run. This holds while no lane holds an event with an
 earlier timestamp. Two events in
 successive cycles that both fire give trig[t] high for two cycles, and
-TRIG_COUNT counts both. A pulse in one lane and a hit in another within the
-window fire, because each lane keeps one time per qualifier.
+TRIG_COUNT counts both. A one-cycle pulse in one lane and a hit in another
+within the window fire, because a later change without a hit does not
+replace the lane's hit time.
 
 
 SYNC markers
@@ -519,7 +530,9 @@ packer and clears frozen. HIST_OVERFLOW keeps its count. Recording starts
 again with the current HIST_CTRL.
 
 HIST_STATUS pairs held is the number of pairs written and not yet accepted on
-the trace port (0 to 1,024), and drain busy is 1 while it is not 0.
+the trace port, and drain busy is 1 while it is not 0. The count reaches 1,024
+in capture mode and 1,027 in stream mode, where the drain's buffer and the
+beat on the port hold three pairs beside a full ring.
 
 
 Resets
@@ -627,6 +640,8 @@ Requests that meet
      - Order free. A read of a counter gives its value in one cycle of the access.
    * - Trigger or history register write and events leaving the root
      - Order free. Each event sees either the old or the new setting as a whole.
+   * - TRIG_CTRL write and hits already recorded
+     - The trigger's times are cleared. Only hits after the write count.
    * - Lane configuration write while the lane is enabled
      - Undefined events for that lane only, with the guarantees given under Lane configuration.
    * - Lane configuration write while config_ready is 0
