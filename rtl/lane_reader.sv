@@ -1,0 +1,302 @@
+// Lane core-side reader
+module lane_reader
+  import tea_pkg::*;
+(
+  input  logic                   clk_core,
+  input  logic                   core_reset_n,
+  input  logic [2:0]             lane_id,
+  input  logic [TIME_WIDTH-1:0]  tb_gray,
+  input  logic [7:0]             compensation,
+  input  logic [7:0]             hb_delay,
+  input  logic                   follow,
+  input  logic                   stopped,
+  input  logic                   disabled,
+
+  input  logic                   not_empty,
+  input  logic [4:0]             read_count,
+  input  logic [121:0]           read_word,
+  output logic                   read_enable,
+
+  input  logic                   sync_toggle,
+  input  logic [31:0]            sync_id,
+  input  logic                   sync_seen,
+  input  logic                   hold_recorded,
+  input  logic [TIME_WIDTH-1:0]  hold_stamp,
+  input  logic [4:0]             hold_position,
+  output logic                   toggle,
+  output logic                   sync_pending,
+
+  output logic                   link_valid,
+  output logic [EVENT_WIDTH-1:0] link_event,
+  input  logic                   link_ready,
+  output logic [TIME_WIDTH-1:0]  link_bound,
+
+  output logic                   sent,
+  output logic [1:0]             sent_type,
+  output logic                   sent_late,
+  output logic [15:0]            sent_lost
+);
+
+  // A lane that cannot send advertises its own time less this many cycles
+  localparam logic [TIME_WIDTH-1:0] CORE_PIPE = 2;
+
+  localparam int STAMP_LSB = 74;
+  localparam int VECTOR_LSB = 10;
+  localparam int HITS_LSB = 2;
+
+  logic [TIME_WIDTH-1:0]  time_gray;
+  logic [TIME_WIDTH-1:0]  time_binary;
+  logic [TIME_WIDTH-1:0]  lane_time;
+  logic [TIME_WIDTH-1:0]  time_less_delay;
+  logic [TIME_WIDTH-1:0]  time_less_pipe;
+
+  logic                   echo_seen;
+  logic                   echo_last;
+  logic                   held_recorded;
+  logic [TIME_WIDTH-1:0]  held_stamp;
+  logic [4:0]             held_position;
+  logic [31:0]            sync_value;
+  logic                   echo_match;
+  logic                   sync_in_stream;
+  logic                   sync_at_position;
+  logic                   sync_direct;
+  logic                   sync_insert;
+  logic                   direct_insert;
+
+  logic                   advance;
+  logic                   stage0_valid;
+  logic [121:0]           stage0_word;
+  logic [TIME_WIDTH-1:0]  stage0_binary;
+  logic                   stage1_valid;
+  logic [TIME_WIDTH-1:0]  stage1_stamp;
+  logic [63:0]            stage1_vector;
+  logic [7:0]             stage1_hits;
+  logic [1:0]             stage1_type;
+  logic                   stage2_valid;
+  logic [TIME_WIDTH-1:0]  stage2_stamp;
+  logic [63:0]            stage2_vector;
+  logic [7:0]             stage2_hits;
+  logic [1:0]             stage2_type;
+
+  logic                   late;
+  logic [EVENT_WIDTH-1:0] entering;
+  logic                   push;
+  logic                   pop;
+  logic                   head_valid;
+  logic [EVENT_WIDTH-1:0] head;
+  logic                   spare_valid;
+  logic [EVENT_WIDTH-1:0] spare;
+
+  logic [TIME_WIDTH-1:0]  bound;
+  logic                   in_flight;
+  logic                   idle_lane;
+  logic                   behind_pipe;
+  logic                   behind_delay;
+
+  // Convert the timebase to binary on clk_core
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      time_gray <= '0;
+    end else begin
+      time_gray <= tb_gray;
+    end
+  end
+
+  lane_gray_decode #(
+    .WIDTH(TIME_WIDTH)
+  ) u_time_decode (
+    .gray(time_gray),
+    .binary(time_binary)
+  );
+
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      lane_time <= '0;
+      time_less_delay <= '0;
+      time_less_pipe <= '0;
+    end else begin
+      lane_time <= time_binary;
+      time_less_delay <= lane_time - TIME_WIDTH'(hb_delay);
+      time_less_pipe <= lane_time - CORE_PIPE;
+    end
+  end
+
+  // Note each SYNC_ID toggle
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      toggle <= 1'b0;
+      sync_pending <= 1'b0;
+    end else begin
+      toggle <= sync_toggle;
+      if (sync_toggle != toggle) begin
+        sync_pending <= 1'b1;
+      end else if (sync_insert || direct_insert) begin
+        sync_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (sync_toggle != toggle) begin
+      sync_value <= sync_id;
+    end
+  end
+
+  // Take the held marker when the write side echoes the toggle
+  tea_sync #(
+    .STAGES(2),
+    .WIDTH(1)
+  ) u_echo_sync (
+    .clk(clk_core),
+    .d(sync_seen),
+    .q(echo_seen)
+  );
+
+  always_ff @(posedge clk_core) begin
+    echo_last <= echo_seen;
+    if (echo_seen != echo_last) begin
+      held_recorded <= hold_recorded;
+      held_stamp <= hold_stamp;
+      held_position <= hold_position;
+    end
+  end
+
+  // Place the marker at its recorded position, or send it at once when the write side cannot
+  assign echo_match = echo_last == toggle;
+  assign sync_in_stream = sync_pending && echo_match && held_recorded && !follow;
+  assign sync_at_position = sync_in_stream && (read_count == held_position);
+  assign sync_direct = sync_pending && !sync_in_stream && (follow || stopped || (echo_match && !held_recorded));
+
+  // Move the pipeline while the output buffer has room
+  assign advance = !(head_valid && spare_valid);
+  assign read_enable = advance && !follow && not_empty && !sync_at_position;
+  assign sync_insert = advance && sync_at_position;
+  assign direct_insert = advance && sync_direct && !stage0_valid && !stage1_valid && (follow || !not_empty);
+
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      stage0_valid <= 1'b0;
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+    end else if (advance) begin
+      stage0_valid <= read_enable || sync_insert;
+      stage1_valid <= stage0_valid;
+      stage2_valid <= stage1_valid || direct_insert;
+    end
+  end
+
+  // Read the FIFO word or the held marker
+  always_ff @(posedge clk_core) begin
+    if (read_enable) begin
+      stage0_word <= read_word;
+    end else if (sync_insert) begin
+      stage0_word <= {held_stamp, 32'd0, sync_value, 8'd0, TYPE_SYNC};
+    end
+  end
+
+  // Decode the stamp and compensate the first-loss time of a DROP event
+  lane_gray_decode #(
+    .WIDTH(TIME_WIDTH)
+  ) u_stamp_decode (
+    .gray(stage0_word[121:STAMP_LSB]),
+    .binary(stage0_binary)
+  );
+
+  always_ff @(posedge clk_core) begin
+    if (advance) begin
+      stage1_stamp <= stage0_binary;
+      stage1_hits <= stage0_word[HITS_LSB+7:HITS_LSB];
+      stage1_type <= stage0_word[1:0];
+      if (stage0_word[1:0] == TYPE_DROP) begin
+        stage1_vector <= {stage0_word[STAMP_LSB-1:VECTOR_LSB+16] + TIME_WIDTH'(compensation), stage0_word[VECTOR_LSB+15:VECTOR_LSB]};
+      end else begin
+        stage1_vector <= stage0_word[STAMP_LSB-1:VECTOR_LSB];
+      end
+    end
+  end
+
+  // Compensate the stamp, or take the lane time for a marker sent at once
+  always_ff @(posedge clk_core) begin
+    if (advance) begin
+      if (direct_insert) begin
+        stage2_stamp <= time_less_pipe;
+        stage2_vector <= {32'd0, sync_value};
+        stage2_hits <= 8'd0;
+        stage2_type <= TYPE_SYNC;
+      end else begin
+        stage2_stamp <= stage1_stamp + TIME_WIDTH'(compensation);
+        stage2_vector <= stage1_vector;
+        stage2_hits <= stage1_hits;
+        stage2_type <= stage1_type;
+      end
+    end
+  end
+
+  // Clamp an event that would break the advertised bound
+  assign late = time_before(stage2_stamp, bound);
+  assign entering = {late ? bound : stage2_stamp, stage2_vector, lane_id, stage2_hits, stage2_type, late, 1'b1, 1'b0};
+
+  // Buffer two events at the link, so that the pipeline moves on registered state alone
+  assign push = advance && stage2_valid;
+  assign pop = head_valid && link_ready;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (!head_valid || pop) begin
+      head_valid <= spare_valid || push;
+      spare_valid <= spare_valid && push;
+    end else if (push) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!head_valid || pop) begin
+      head <= spare_valid ? spare : entering;
+    end
+    if (push && (spare_valid || (head_valid && !pop))) begin
+      spare <= entering;
+    end
+  end
+
+  assign link_valid = head_valid;
+  assign link_event = head;
+
+  // Advance the bound, never past an unsent event and never backwards
+  assign in_flight = stage0_valid || stage1_valid || stage2_valid || spare_valid || (not_empty && !follow) || sync_in_stream;
+  assign idle_lane = follow || stopped || disabled;
+  assign behind_pipe = time_before(bound, time_less_pipe);
+  assign behind_delay = time_before(bound, time_less_delay);
+
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      bound <= '0;
+    end else if (head_valid) begin
+      bound <= head[EVENT_TIME_MSB:EVENT_TIME_LSB];
+    end else if (!in_flight && idle_lane && behind_pipe) begin
+      bound <= time_less_pipe;
+    end else if (!in_flight && !idle_lane && behind_delay) begin
+      bound <= time_less_delay;
+    end
+  end
+
+  assign link_bound = bound;
+
+  // Report each transfer to the counters
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      sent <= 1'b0;
+    end else begin
+      sent <= pop;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    sent_type <= head[EVENT_TYPE_MSB:EVENT_TYPE_LSB];
+    sent_late <= head[EVENT_LATE_BIT];
+    sent_lost <= head[EVENT_VECTOR_LSB+15:EVENT_VECTOR_LSB];
+  end
+
+endmodule
