@@ -1,0 +1,183 @@
+// Lane registers and counters
+module lane_registers
+  import tea_pkg::*;
+(
+  input  logic             clk_core,
+  input  logic             core_reset_n,
+  input  logic             reg_sel,
+  input  logic             reg_we,
+  input  logic [7:0]       reg_addr,
+  input  logic [31:0]      reg_wdata,
+  output logic             reg_ack,
+  output logic [31:0]      reg_rdata,
+
+  input  logic             config_ready,
+  input  logic             config_clear,
+  input  logic             active_seen,
+  input  logic             stopped,
+  input  logic             reset_seen,
+  input  logic             sent,
+  input  logic [1:0]       sent_type,
+  input  logic             sent_late,
+  input  logic [15:0]      sent_lost,
+
+  output logic             enable,
+  output logic [63:0]      capture_mask,
+  output logic [7:0][63:0] qualifier_mask,
+  output logic [7:0][63:0] qualifier_match,
+  output logic [7:0]       filter_mask,
+  output logic [7:0]       compensation,
+  output logic [7:0]       hb_delay
+);
+
+  localparam logic [7:0] LANE_CTRL = 8'h00;
+  localparam logic [7:0] LANE_STATUS = 8'h04;
+  localparam logic [7:0] CAPTURE_MASK_LO = 8'h08;
+  localparam logic [7:0] CAPTURE_MASK_HI = 8'h0C;
+  localparam logic [7:0] FILTER_MASK = 8'h10;
+  localparam logic [7:0] COMPENSATION = 8'h14;
+  localparam logic [7:0] HB_DELAY = 8'h18;
+  localparam logic [7:0] EVENT_COUNT = 8'h20;
+  localparam logic [7:0] DROP_COUNT = 8'h24;
+  localparam logic [7:0] LATE_COUNT = 8'h28;
+
+  localparam logic [7:0] HB_DELAY_RESET = 8'd64;
+
+  logic        request_valid;
+  logic        request_write;
+  logic [7:0]  request_address;
+  logic [31:0] request_data;
+  logic        write_strobe;
+  logic        qualifier_access;
+  logic [2:0]  qualifier;
+  logic [31:0] read_value;
+  logic [31:0] event_count;
+  logic [31:0] drop_count;
+  logic [31:0] late_count;
+
+  // Register the request
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= reg_sel;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    request_write <= reg_we;
+    request_address <= {reg_addr[7:2], 2'b00};
+    request_data <= reg_wdata;
+  end
+
+  // Decode the qualifier window, 0x40 to 0xBC
+  assign qualifier_access = (request_address[7:6] == 2'b01) || (request_address[7:6] == 2'b10);
+  assign qualifier = 3'(request_address[7:4] - 4'd4);
+
+  // Ignore configuration writes until the write side has seen the disable
+  assign write_strobe = request_valid && request_write && config_ready;
+
+  // Write the lane-side configuration
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      enable <= 1'b0;
+    end else if (write_strobe && request_address == LANE_CTRL) begin
+      enable <= request_data[0];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (config_clear) begin
+      capture_mask <= '1;
+      filter_mask <= '0;
+      qualifier_mask <= '0;
+      qualifier_match <= '0;
+    end else if (write_strobe) begin
+      case (request_address)
+        CAPTURE_MASK_LO: capture_mask[31:0] <= request_data;
+        CAPTURE_MASK_HI: capture_mask[63:32] <= request_data;
+        FILTER_MASK: filter_mask <= request_data[7:0];
+        default: ;
+      endcase
+      if (qualifier_access) begin
+        case (request_address[3:2])
+          2'd0: qualifier_mask[qualifier][31:0] <= request_data;
+          2'd1: qualifier_mask[qualifier][63:32] <= request_data;
+          2'd2: qualifier_match[qualifier][31:0] <= request_data;
+          default: qualifier_match[qualifier][63:32] <= request_data;
+        endcase
+      end
+    end
+  end
+
+  // Write the core-side configuration, which has no lclk reader and clears at once
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      compensation <= 8'd0;
+      hb_delay <= HB_DELAY_RESET;
+    end else if (write_strobe) begin
+      case (request_address)
+        COMPENSATION: compensation <= request_data[7:0];
+        HB_DELAY: hb_delay <= request_data[7:0];
+        default: ;
+      endcase
+    end
+  end
+
+  // Count transfers
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      event_count <= '0;
+      drop_count <= '0;
+      late_count <= '0;
+    end else if (sent) begin
+      if (sent_type == TYPE_CHANGE) begin
+        event_count <= event_count + 32'd1;
+      end
+      if (sent_type == TYPE_DROP) begin
+        drop_count <= drop_count + 32'(sent_lost);
+      end
+      if (sent_late) begin
+        late_count <= late_count + 32'd1;
+      end
+    end
+  end
+
+  // Select read data
+  always_comb begin
+    read_value = '0;
+    case (request_address)
+      LANE_CTRL: read_value = {31'd0, enable};
+      LANE_STATUS: read_value = {28'd0, reset_seen, !stopped, config_ready, active_seen};
+      CAPTURE_MASK_LO: read_value = capture_mask[31:0];
+      CAPTURE_MASK_HI: read_value = capture_mask[63:32];
+      FILTER_MASK: read_value = {24'd0, filter_mask};
+      COMPENSATION: read_value = {24'd0, compensation};
+      HB_DELAY: read_value = {24'd0, hb_delay};
+      EVENT_COUNT: read_value = event_count;
+      DROP_COUNT: read_value = drop_count;
+      LATE_COUNT: read_value = late_count;
+      default: ;
+    endcase
+    if (qualifier_access) begin
+      case (request_address[3:2])
+        2'd0: read_value = qualifier_mask[qualifier][31:0];
+        2'd1: read_value = qualifier_mask[qualifier][63:32];
+        2'd2: read_value = qualifier_match[qualifier][31:0];
+        default: read_value = qualifier_match[qualifier][63:32];
+      endcase
+    end
+  end
+
+  // Acknowledge two cycles after the select, with data only on a read
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      reg_ack <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      reg_ack <= request_valid;
+      reg_rdata <= (request_valid && !request_write) ? read_value : '0;
+    end
+  end
+
+endmodule
