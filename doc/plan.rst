@@ -1,0 +1,604 @@
+Knot-TEA design specification
+=============================
+
+Knot-TEA is the cross-domain trigger event aligner of the emulator compute
+chip. Eight cluster groups each drive a 64-bit trigger-condition bus on their
+own clock. The block stamps every qualified change on those buses against one
+48-bit core timebase, merges the eight event streams in timestamp order at one
+event per core cycle, raises eight trigger lines when events from several
+lanes fall within a window, and keeps the last 2,048 events in SRAM for trace.
+It is built in ASAP7 at a 1.0 GHz core clock as a 7:1 strip with two levels:
+eight placements of one hardened lane partition, and the top.
+
+This document gives the structure, clocking, floorplan and budgets. What you
+see at the ports and registers, with every rule that the testbench checks, is
+in the interface specification.
+
+
+Data flow
+---------
+
+An event passes through these stages, each a register stage or a few.
+
+Lane, on its own clock
+~~~~~~~~~~~~~~~~~~~~~~
+
+1. The capture register takes cond at the lane's north edge on every lclk
+   edge, and the previous value is kept beside it.
+2. The change compare and the eight mask-and-match qualifiers are registered
+   under the lane enable synchronized into lclk.
+3. The write decision puts a CHANGE or DROP word into the FIFO at the next
+   edge, stamped with the timebase from the third stage of the lane's Gray
+   synchronizer. A marker that arrives on the synchronized toggle is recorded
+   beside the FIFO with its stamp and write position instead of taking an
+   entry.
+4. The FIFO holds FIFO_DEPTH words of 122 bits in flops (stamp in Gray,
+   condition vector, hits and type). Its pointers count through the
+   reflected codes Gray(16 − *D*) to Gray(15 + *D*) for depth *D*, so that
+   every step, the wrap included, changes one bit (design review finding
+   R10). For *D* = 12 the codes run from Gray(4) = 00110 to Gray(27) =
+   10110, which differ in bit 4 alone.
+
+Lane, on clk_core
+~~~~~~~~~~~~~~~~~
+
+5. The read side sees the write pointer through two synchronizer stages and
+   one register, reads the head word, converts the stamp to binary and adds
+   COMPENSATION in two stages.
+6. The late check clamps an event that would fall behind the last advertised
+   bound. The link register then offers the event to the merge, with the
+   bound register beside it.
+7. The same side holds the lane configuration registers, the counters, the
+   register slave (reg_ack two cycles after reg_sel), the marker insertion,
+   the lclk activity detector and the reset handshake.
+
+Top
+~~~
+
+8. The timebase is a 48-bit counter with a registered Gray copy in the
+   centre, driven along the band to every lane without a pipeline stage.
+9. The merge tree has a receiving link stage under each lane, four leaf nodes
+   under lane pairs 0-1, 2-3, 4-5 and 6-7, two second-level nodes under lanes
+   1-2 and 5-6, one long link stage on each side of the centre, and the root
+   in the centre. Every stage and node output is a two-entry buffer with
+   registered ready and a bound register beside it.
+10. The coincidence unit takes the root output register and drives the trig
+    pins four cycles later through a hit vector stage, the window compares,
+    the lane count and the trig pin register.
+11. History sees the root stream through three registers, so each event
+    arrives together with its trigger decision. The packer pairs events on
+    clk_core and writes each pair on clk_half into bank = pair number mod 4
+    at word = pair number / 4.
+12. The drain reads pairs on clk_half from a bank that the writer does not use
+    in that cycle, holds them in a two-pair buffer, and sends one beat per
+    clk_qtr cycle.
+13. The register bridge takes a request at the clk_qtr pin registers, runs it
+    on clk_core in the centre and along the band to the lanes, and returns
+    cfg_ack at the second clk_qtr edge.
+
+The rates fit as follows. The root delivers one event per core cycle, which
+is one pair per clk_half cycle, so the writer uses one bank per clk_half
+cycle and each bank every fourth. The drain needs one pair every second
+clk_half cycle and always finds three idle banks. The trace carries two
+events per clk_qtr cycle, half the merge rate, so a long burst in stream mode
+overtakes the drain by design and is counted in HIST_OVERFLOW.
+
+
+Levels
+------
+
+=========  ==========  ===============  ========================  ==========  ================
+Level      Module      Instances        Cells (estimate)          Layers      Size (µm)
+=========  ==========  ===============  ========================  ==========  ================
+lane       tea_lane    u_lane0 to 7     21,000                    M1 to M5    56 × 87
+top        knot_tea                     17,000 with 8 SRAMs and   M1 to M7    757.76 × 107.19
+                                        8 lanes
+=========  ==========  ===============  ========================  ==========  ================
+
+The lanes are instantiated by name, without a generate loop, so that scripts
+and constraints find them by plain names. A hardened block takes no parameter
+override, so each lane gets its number on the tie-off input lane_id, and
+FIFO_DEPTH is the lane's own parameter default. The design review noted that
+the top may come to about 21,000 cells, and the first synthesis settles it.
+
+
+Clocks and modes
+----------------
+
+=============  ===========  ================================================  ==============
+Clock          Period       Logic                                             Source
+=============  ===========  ================================================  ==============
+clk_core       1.0 ns       timebase, merge, coincidence, lane core sides,    port
+                            register bridge
+clk_half       2.0 ns       history writer, SRAM clocks, drain reads          u_div_half
+clk_qtr        4.0 ns       register port, drain beats                        u_div_qtr
+lclk0 to 7     ≥ 1.25 ns    capture, qualifiers, event former, FIFO writes    ports
+=============  ===========  ================================================  ==============
+
+The two dividers are integrated clock gates in the centre, fed by one
+clk_core branch and enabled from a two-bit counter on clk_core. The gated
+rising edge comes at the end of the cycle in which the enable is high, so
+every divided edge is a clk_core edge. The constraints declare clk_half and
+clk_qtr as generated clocks on the gate outputs with edges {1 2 5} and
+{1 2 9}. The gates are forced open while test_mode is 1 and while the
+synchronized core reset is asserted. The second case makes every clk_half and
+clk_qtr register see edges and reset (design review finding R9).
+
+There are two modes. In func mode the clocks run as in the table. In shift
+mode clk_core and every lclk run at 100 MHz, test_mode and scan_en are 1, the
+gates pass clk_core, and the reset synchronizers are bypassed so that resets
+come straight from their ports. The constraints of both modes keep the same
+clock names.
+
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 30 38
+
+   * - Crossing
+     - Direction
+     - Scheme
+     - Constraint
+   * - Gray timebase
+     - clk_core to lclk
+     - three stages on every bit, the same in every lane
+     - max delay 600 ps from the Gray register to the lane pin and 400 ps from the pin to the first stage, no hold check
+   * - marker toggle
+     - clk_core to lclk
+     - three stages, on the same path as the timebase
+     - as the timebase
+   * - lane enable
+     - clk_core to lclk
+     - two stages
+     - max delay 1.0 ns, no hold check
+   * - lane configuration
+     - clk_core to lclk
+     - qualified by the synchronized enable
+     - max delay 1.25 ns, no hold check
+   * - reset request
+     - clk_core to lclk
+     - three stages
+     - max delay 1.0 ns, no hold check
+   * - write-side reports
+     - lclk to clk_core
+     - two stages
+     - max delay 1.0 ns, no hold check
+   * - FIFO pointers
+     - both ways
+     - Gray, two stages
+     - max delay 1.0 ns, no hold check
+   * - FIFO words and marker record
+     - lclk to clk_core
+     - read only after the synchronized pointer or toggle shows them
+     - max delay 1.0 ns, no hold check
+   * - lrstL_n
+     - port to lclk and clk_core
+     - reset synchronizers in the lane
+     - max delay 500 ps from the port to the lane pin, no hold check
+   * - core_rst_n
+     - port to clk_core
+     - reset synchronizer in the centre
+     - max delay 1.0 ns, no hold check
+   * - clk_core, clk_half and clk_qtr
+     - synchronous
+     - all in the centre region
+     - timed at the default single-edge relation, no false path, no multicycle path
+
+The Gray bus needs its spread of arrival times below one core period, so that
+at most one bit is in flight when a lane samples it. The bound is split
+between the levels because neither level's sign-off sees the sum. A FIFO word
+is written at the same lclk edge as the pointer that announces it, and is read
+no sooner than two clk_core edges after that pointer reaches its first stage,
+so a bound of one core period on the word leaves a full period of margin.
+
+Every register pair between clk_core and a divided clock lies in the centre:
+the history write request, the SRAM interface, the drain buffer and the
+register bridge. Each such pair is timed as it stands. Where a register is
+held across several cycles, its enable is named in the RTL and an assertion
+there checks that the register is stable while the enable is low. Lanes hold
+only lclk and clk_core.
+
+
+Resets
+------
+
+Each reset port passes a two-flop synchronizer (bypassed in shift mode), and
+every register resets synchronously from its output, because ASAP7 has no
+scan flop with an asynchronous reset. The core reset goes to every lane as
+the already synchronized core_rst_n input.
+
+No FIFO pointer is ever cleared on one side alone (design review finding R6).
+While a reset is in progress, the read side follows the synchronized write
+pointer, so the FIFO reads empty. The write pointer is cleared only on the
+lclk side, by the lane reset or by a request that clk_core holds until the
+lclk side acknowledges it. The core side latches a lane reset as well and
+uses the same request, so a lane reset is never lost on a slow or stopped
+clock (second review case S5). The read side stops following only after the
+acknowledge and after the cleared pointer has passed the synchronizer. On a
+core reset the lane enable clears at once and the rest of the lane
+configuration clears only after the lclk side has taken the disable (second
+review case S2). While a lane is in reset, its capture register keeps loading
+the bus and its last-seen marker toggle keeps following, and no event is
+formed in the three lclk cycles after release (design review finding R7).
+
+The interface specification gives what each reset alone does at the ports,
+and what happens in the first cycles after it.
+
+
+Floorplan
+---------
+
+The block is a strip between the cluster array to the north and the debug
+fabric to the south. Lanes 0 to 3 stand west of the centre and lanes 4 to 7
+east of it, each over its own condition pins. A band along the south edge
+carries the merge and the buses under the lanes, and the centre holds the
+SRAMs and everything that runs on the divided clocks.
+
+Width
+~~~~~
+
+The width is the sum of eight lanes, eight 10 µm gaps (three between lanes
+on each side and one on each side of the centre) and the centre:
+
+  8 × 56 + 8 × 10 + 229.76 = 757.76 µm.
+
+The centre holds four bank columns of two fakeram_256x128 macros each. A
+macro is 16.72 × 84 µm, so a column is 33.44 µm wide and the four take
+133.76 µm. The five gaps beside and between them share the remaining 96 µm,
+about 19 µm each. A gap wider than 14 µm keeps its placement rows and their
+tap cells, and holds the SRAM interface registers that the macro pins face.
+The 10 µm gaps between lanes and beside the centre are channels without rows
+that carry routing only, because rows under 14 µm between macros get no tap
+cells (design review finding R12).
+
+Height
+~~~~~~
+
+The height is the band, the lane and a margin, in rows of 0.27 µm:
+
+  68 rows (18.36 µm) + 322 rows (86.94 µm) + 7 rows (1.89 µm) = 397 rows
+  = 107.19 µm.
+
+This gives 757.76 / 107.19 = 7.1, the 7:1 strip. The band height comes from
+its wiring. Beside the centre about 360 signals run along the band on each
+side: the long merge link (128 event bits, 48 bound bits, valid and ready),
+the Gray timebase (48), the register bus to four lanes (about 80), the marker
+toggle, identifier and pending lines (37), and reset, test and scan lines.
+The band has 382 tracks on M4 and 286 on M6, so these signals take about
+half of them, and the rest is left for the links between lanes and leaf
+nodes, for local wiring and for the power straps.
+
+Lanes
+~~~~~
+
+A lane is 56 × 87 µm, or 4,872 µm². At 58% utilization it holds 2,826 µm² of
+cells, a mean of 0.135 µm² for the estimated 21,000 cells. The lane holds
+about 3,600 flip-flops: 1,464 in the FIFO, 1,113 in the configuration, 144 in
+the timebase synchronizer, and the rest in capture, pipeline, link, bound and
+counters. At 0.29 µm² for a DFFHQNx1 these take about 1,050 µm², which leaves
+about 0.10 µm² for each of the other cells, between one and two simple gates.
+The first synthesis checks this (see Cell counts and FIFO depth).
+
+The north edge of a lane carries cond (64 pins in bit order, west to east),
+lclk and lrst_n. The south edge carries the other 346 pins, which take about
+a third of the 1,166 M5 tracks across 56 µm. Lane signals route on M1 to M5
+and the lane pins are on M5.
+
+Band
+~~~~
+
+The band is 18.36 µm high and 528 µm long beside the centre. It holds the
+eight receiving link stages, the four leaf nodes, the two second-level nodes,
+the two long link stages and the register bus registers. These buffers come
+to about 5,000 flip-flops, so the band is the densest part of the top outside
+the centre. Each node is placed beside its inputs, because its compare,
+select and pop must fit in one core cycle.
+
+Centre
+~~~~~~
+
+The centre is 229.76 µm wide and full height. Its macros stand on the band
+with a small halo, so the south 20 µm of the centre holds the pin registers
+of the register port and the trace stream, the trig registers, qtr_phase, the
+root, the coincidence unit and the dividers. Each bank column is two macros
+back to back: one R0 with its pins on the west edge and one MY with its pins
+on the east edge, so that the pins of every macro face a gap. Bank *b*
+consists of u_bank\ *b*\ _lo (event slot 0) and u_bank\ *b*\ _hi (slot 1). A
+macro is never turned by 90 degrees, because its M4 supply pins must be
+crossed by M5 straps.
+
+Pins
+~~~~
+
+==================  ===================================================  ======
+Edge                Pins                                                 Layer
+==================  ===================================================  ======
+north, over lane L  condL[63:0] in bit order, lclkL, lrstL_n             M5
+south, centre       cfg_*, trace_*, qtr_phase, trig[7:0], clk_core,      M5
+                    core_rst_n, test_mode, scan_en, scan_in, scan_out
+==================  ===================================================  ======
+
+Each top pin on the north edge sits directly above the matching lane pin, so
+that the connection is a short straight wire. The south pins, 393 in all,
+take about a tenth of the M5 tracks of the centre's south edge.
+
+
+Power grid and IR drop
+----------------------
+
+The lane grid has M1 rails along its rows and M5 straps, and its supply pins
+are the M5 straps. The top has M1 rails in its own rows, M5 straps over the
+band and over the SRAMs to reach their M4 supply pins, and an M6 and M7 mesh
+over the whole die that joins the lanes' M5 straps and the SRAM straps.
+
+The limit of 2% static drop per rail is shared between the levels because
+their drops add. At 0.63 V, 2% is 12.6 mV, of which the lane takes 0.5%
+(3.15 mV) from its pins to its cells, and the top 1.5% (9.45 mV) from the
+block's supply to the lane pins, its own cells and the SRAM pins. The eight
+SRAMs at 3.5 mW each draw 28 mW, about 44 mA at 0.63 V, all within the 134 µm
+of bank columns, so the mesh over the centre carries the largest current per
+strap. Figures that rest on the SRAM's abstract power model are estimates.
+
+
+Clock trees
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Clock
+     - Insertion
+     - Plan
+   * - clk_core
+     - 600 ps
+     - 350 ps from the south-centre pin to every lane's clk_core pin, 250 ps inside the lane, and band and centre leaves balanced to the same 600 ps
+   * - clk_half and clk_qtr
+     - 700 ps
+     - gates on a centre branch of clk_core, subtrees built from the same buffers as the parallel clk_core subtree
+   * - lclk0 to 7
+     - 400 ps
+     - from the north pin over the lane, inside the lane
+
+The clk_core trunk runs from the south-centre pin along the band. The
+farthest lane pin is about 350 µm away, and the nearer lane pins are padded
+to the same arrival, so every lane sees about 350 ps at its pin. Skew is held
+to 80 ps within a lane and 100 ps across the hierarchy. With 80 ps spent
+inside each lane, the lane pin arrivals must agree with each other and with
+the top's own leaves to within 20 ps.
+
+At every register pair between clk_core and a divided clock, the two arrivals
+must lie within 100 ps of each other at SS and at FF. The crossing registers
+on clk_core sit near 600 ps and the divided leaves between 600 and 700 ps.
+Because the gate and its subtree use the same cells and depth as the clk_core
+subtree beside them, the difference scales with the corner and stays within
+the limit at both. This spread is measured on the routed database and goes
+into the hand-off report.
+
+Sign-off fails a register on a port path that lies more than 5% of its period
+or 30 ps from its clock's mean arrival (design review finding R11). The plan
+holds every port register within 30 ps, which meets the bar at every period.
+These registers sit on leaves balanced to the mean: trig, qtr_phase, the
+clk_qtr port registers, and each lane's cond capture and link registers. A
+script reports each one's offset after clock-tree synthesis.
+
+
+Scan
+----
+
+Each lane has two chains, chain 0 on lclk (about 1,900 flops) and chain 1 on
+clk_core (about 1,800 flops). The top has three chains on clk_core and the
+divided clocks, which all run as clk_core in shift mode. This makes 19 chains
+at scan_in[18:0] and scan_out[18:0], with lane *L* on bits 2\ *L* and 2\
+*L*\ +1 and the top on bits 16 to 18. Chains are stitched by location after
+global placement, and no chain ends on the first stage of a synchronizer.
+
+
+Merge throughput
+----------------
+
+A node compares the keys of its two inputs, selects the winner and pops it in
+one core cycle. A key is the time of the head event, or the input's bound
+when it holds no event. The compare is modulo 2\ :sup:`48` on 48 bits, and
+input A, the lower lanes, wins a tie. A node forwards only when the winning
+key is an event. Its own bound is the smaller key, kept in a register beside
+its output buffer and overwritten every cycle, so a bound is never queued
+behind or in front of an event (design review finding R1).
+
+Each output buffer and link stage has two entries and a registered ready.
+Ready in cycle *n* says that the buffer held at most one entry at the end of
+cycle *n* − 1, so at most one more can arrive before the consumer takes one,
+and two entries never overflow. When the consumer takes one event per cycle,
+the buffer settles at one entry and ready stays high, so the stage passes one
+event per cycle. A one-entry stage with registered ready can accept only when
+it was empty the cycle before, which halves the rate (design review finding
+R2). With events waiting in every lane, both inputs of the root hold events
+in every cycle and the root emits one per cycle.
+
+The merge holds up to 33 events (16 two-entry buffers and the root register),
+and an event that the bounds allow leaves the root within five cycles plus
+one for each event ahead of it.
+
+
+FIFO depth and slow lanes
+-------------------------
+
+An enabled lane whose clock runs and which has nothing to send advertises
+now − HB_DELAY, and the merge holds back every later event of the other
+lanes until that bound passes it. An active slow lane therefore costs the
+fast lanes buffer space (design review finding R8). A disabled lane, a lane
+in reset and a lane with a stopped clock cost nothing, because they advertise
+now less a few cycles.
+
+Take one lane F that changes on every edge of an 800 MHz clock, which is 0.8
+events per core cycle. This is below the root's rate of 1.0, so F needs no
+buffer for its merge share. Take a second enabled lane S with HB_DELAY *H*.
+An event of F with stamp *t* leaves the node where F and S meet once S's
+bound has passed *t*, about *H* + 1 cycles after *t*. F writes the event into
+its FIFO about two lclk periods after registering it, and the stamp lies
+within two cycles of that edge, so the event stays in the lane about *H* + 1
+cycles, while F forms 0.8 × (*H* + 1) more events.
+
+F can hold *D* FIFO entries, less about 3 that its write side does not yet
+see as free (the read pointer reaches it through two synchronizer stages and
+a register), plus 3 in its core-side pipeline and link register. That is
+about *D* in all, so F loses nothing while
+
+  0.8 × (*H* + 1) ≤ *D*.
+
+With the recommended setting *H* = ⌈2\ *T*\ ⌉ + 9 for S's clock period *T*,
+depth 12 allows *H* ≤ 14, so ⌈2\ *T*\ ⌉ ≤ 5 and *T* ≤ 2.5 ns. **With depth 12, a
+lane beside a saturated 800 MHz lane loses nothing while every other enabled
+lane runs at 400 MHz or faster.** The testbench checks this at 500 MHz, where
+*H* = 13 needs 11.2 entries and leaves 0.8 of margin, with F and S in one
+leaf pair, where the merge adds no buffering of its own. An idle enabled lane
+at 800 MHz (*H* = 12) needs 10.4 entries.
+
+A 50 MHz lane needs *H* = 49, so F would have to hold 40 events. It can keep
+about *D* of every *H* + 1 cycles' events, which is 12 of 40, and loses about
+70% of its changes. Each loss is counted in a DROP event.
+
+=====  ============  ==============================================
+Depth  Largest *H*   Slowest enabled lane beside a saturated one
+=====  ============  ==============================================
+8      9             none, even an 800 MHz lane (*H* = 12) costs loss
+9      10            none
+10     11            none
+11     12            667 MHz
+12     14            400 MHz
+13     15            333 MHz
+14     16            286 MHz
+=====  ============  ==============================================
+
+Depths below 11 lose changes of a saturated lane beside any enabled lane
+whose clock runs. Trial synthesis may therefore take the depth down only to
+11 within the accepted range of 8 to 14.
+
+
+Cell counts and FIFO depth
+--------------------------
+
+The planned depth is 12, and 8 to 14 are accepted after trial synthesis. The
+depth stays 12 unless the first synthesis shows that the lane does not fit
+56 × 87 µm at 58% utilization. It may then go to 11, never lower, for the
+reason above. It may go up to 14 if the lane has room, which lowers the
+slowest neighbour clock as the table shows. The table below is filled from the
+first synthesis of both levels, and nothing in it is measured yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 22 18
+
+   * - Figure
+     - Estimate
+     - Measured
+   * - tea_lane cells
+     - 21,000
+     - not yet
+   * - tea_lane flip-flops
+     - about 3,600
+     - not yet
+   * - tea_lane cell area (budget at 58%: 2,826 µm²)
+     - about 2,800 µm²
+     - not yet
+   * - cells per FIFO entry (word, write enable, share of the read multiplexer)
+     - about 150
+     - not yet
+   * - knot_tea cells without lanes and SRAMs
+     - 17,000 to 21,000
+     - not yet
+   * - merge tree flip-flops
+     - about 5,000
+     - not yet
+   * - SLVT share of cells at each level (limit 28%)
+     - 
+     - not yet
+   * - chosen FIFO_DEPTH
+     - 12
+     - not yet
+
+
+Timing risks
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Risk
+     - Plan
+   * - merge node compare, select and pop in one cycle, across the strip
+     - each node placed beside its inputs in the band, registered ready, a two-entry link stage on every long link
+   * - coincidence path within six cycles
+     - four stages (hit vector, window compares, lane count, trig register at the pin), one stored time per trigger and lane
+   * - crossings between clk_core and the divided clocks
+     - all in the centre, divided clocks gated from one clk_core branch, spread measured at SS and FF
+   * - 48-bit Gray to binary and compensation add on clk_core
+     - two pipeline stages in the lane's core side
+   * - Gray bus along the strip
+     - no pipeline stage, max delay split 600 ps top and 400 ps lane, first stages at the lane's south edge
+   * - condition inputs at 560 ps of a 1.25 ns lclk period
+     - capture registers at the north edge on leaves balanced to the mean
+
+
+Verification plan
+-----------------
+
+The interface specification and a SystemVerilog reference model come before
+the RTL. The self-checking testbench (knot_tea_tb) is written from the
+specification by a different author from the RTL and sees only the ports of
+knot_tea. Its runs are selected with +test=NAME.
+
+==============  ==========================================================================
+Run             What it checks
+==============  ==========================================================================
+workload        every lane saturated for at least 10,000 cycles, and prints FIGURE
+                merge_events_per_cycle (from MERGE_COUNT, at least 0.999), FIGURE
+                change_events_per_cycle and FIGURE trace_events_per_qtr_cycle (at least
+                1.998), change events in history and trace, DROP counts against losses,
+                and the activity for power
+merge_order     all lanes idle then one event, lanes 0 to 3 backlogged and older than 4 to
+                7, the total order and the progress bound
+core_reset      core_rst_n alone in mid-traffic, beside a stopped lane and as a 5 ns pulse
+                beside a 100 MHz lane, with an access in the first cycle after
+lane_reset      each lrstL_n alone in mid-traffic, a steady nonzero bus after an odd
+                number of SYNC_ID writes, a reset on a 50 MHz lane, no event created
+clock_stop      disabled, stopped and slow lane clocks beside a saturated lane (no loss
+                at 500 MHz, loss reported at 50 MHz), stop and restart with a change in
+                each lclk pipeline stage
+overload        drops and DROP events, late events from a small HB_DELAY or
+                COMPENSATION
+sync            SYNC markers, against a full FIFO and a change at the same edge, a write
+                while a marker is pending
+triggers        every trigger, latency, a pulse in one lane and a hit in another within
+                the window, late events ignored
+history         capture, freeze, an odd event then silence in both modes, sparse events
+                filling 2,048, trace_tready backpressure, HIST_RESTART during a drain
+registers       register access, unmapped and unaligned addresses, every reset then an
+                access in the first cycle after
+fifo_wrap       long FIFO wraps with unrelated clocks, under the one-bit pointer assertion
+==============  ==========================================================================
+
+Rules that the ports do not show are assertions in the RTL: the link and
+bound rules at every lane, successive FIFO pointer codes differing in one bit,
+the trigger stage count, and the stability of every holding register while
+its enable is low. They fire in every run.
+
+Two Murphi models check the heartbeat merge before its RTL, under make model
+and outside CI. model/merge_messages.m models three lanes under two levels of
+nodes at message level, with drops, resets and stopped clocks, and treats a
+message that a state does not expect as an error. model/merge_pipeline.m
+models a node with its two-entry buffers and a link stage cycle by cycle. Both
+check order, loss and deadlock. Each counterexample becomes a testbench case,
+and what each model leaves out is written at its head.
+
+Scripts of the project cover what sign-off does not measure: the CI floorplan
+check (utilization, channels without cells, pin sides, macro orientation,
+chains, routing layers), the port register offset report, the four-state reset
+simulation, the scan shift through every chain, flat timing across the
+hierarchy, skew, insertion, the arrival spread report, the SLVT share and the
+IR sum of the two levels. Each finding of the design review and each case of
+the second review has its test or run in the design review table.
