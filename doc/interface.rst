@@ -99,8 +99,10 @@ test_mode is 1, so every clk_core cycle then ends on a clk_qtr edge.
 qtr_phase is 1 from the third clk_core edge after core_rst_n falls until the
 internal reset ends, and exact in every other cycle. In the one cycle before
 that, the gate is already open while qtr_phase may still be 0, which does no
-harm because no transfer is accepted then. In shift mode every clock runs at 100 MHz, test_mode
-and scan_en are 1, and qtr_phase is 1.
+harm because no transfer is accepted then.
+
+In shift mode every clock runs at 100 MHz, test_mode and scan_en are 1, and
+qtr_phase is 1.
 
 A lane clock may run at any period from 1.25 ns to 100 ns, change its period
 while the lane is disabled, or stop. The core side counts lclk\ *L* as
