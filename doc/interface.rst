@@ -62,8 +62,8 @@ qtr_phase           1      out  clk_core     south                output 550 ps
 trig                8      out  clk_core     south, centre        output 550 ps
 test_mode           1      in   static       south                constant in each mode
 scan_en             1      in   static       south                constant in each mode
-scan_in             19     in   shift clock  south                input 2.0 ns (shift)
-scan_out            19     out  shift clock  south                output 2.0 ns (shift)
+scan_in             19     in   shift clock  south                input 4.0 ns (shift)
+scan_out            19     out  shift clock  south                output 4.0 ns (shift)
 ==================  =====  ===  ===========  ===================  ==========================
 
 cond\ *L*, lclk\ *L* and lrst\ *L*\ _n enter the north edge in lane order,
