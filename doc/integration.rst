@@ -1,0 +1,160 @@
+Knot-TEA integration notes
+==========================
+
+Knot-TEA is a hard block of 757.76 × 107.19 µm that sits as a strip between
+the cluster array to its north and the debug fabric to its south. It takes
+the eight cluster groups' condition buses on its north edge and gives the
+debug fabric triggers, a trace stream and a register port on its south edge.
+These notes tell you how to connect, clock, reset and constrain it. The
+interface specification gives every port, register and rule in full.
+
+The block is not signed off, and none of the hand-off views below exists
+yet. Each section says what is still missing.
+
+
+Ports and pin sides
+-------------------
+
+=====================  ==============  ============================================
+Interface              Edge            Ports
+=====================  ==============  ============================================
+condition buses        north           cond0[63:0] to cond7[63:0], each over its
+                                       own lane in lane order, bit 0 westmost
+lane clocks, resets    north           lclk0 to lclk7, lrst0_n to lrst7_n, beside
+                                       their lane's cond pins
+core clock and reset   south, centre   clk_core, core_rst_n
+register port          south, centre   cfg_req, cfg_we, cfg_addr[15:0],
+                                       cfg_wdata[31:0], cfg_ack, cfg_rdata[31:0]
+trace stream           south, centre   trace_tdata[255:0], trace_tvalid,
+                                       trace_tlast, trace_tready
+phase and triggers     south, centre   qtr_phase, trig[7:0]
+test                   south, centre   test_mode, scan_en, scan_in[18:0],
+                                       scan_out[18:0]
+=====================  ==============  ============================================
+
+All signal pins are on M5. The block uses M1 to M7, and its power grid ends in
+an M6 and M7 mesh over the whole die, which the chip grid joins from above.
+Lane *L* occupies its own 56 µm column of the strip, so route each cluster
+group's bus straight down to the pins over its lane. The west half holds lanes
+0 to 3 and the east half lanes 4 to 7.
+
+
+Clocks
+------
+
+=============  ==========================  ===================================
+Clock          Source                      Requirement
+=============  ==========================  ===================================
+clk_core       chip PLL                    1.0 GHz in func mode, 100 MHz in
+                                           shift mode
+lclk0 to 7     each cluster group's clock  800 MHz or slower, asynchronous to
+                                           each other and to clk_core, may
+                                           stop, 100 MHz in shift mode
+=============  ==========================  ===================================
+
+The block makes clk_half and clk_qtr itself from clk_core, so you provide
+only clk_core and the lane clocks. Inside the block clk_core has 600 ps of
+insertion delay, the divided clocks 700 ps and each lclk 400 ps. The timing
+views will carry these, so the chip clock tree can balance the block's clock
+pins against its own leaves.
+
+A lane clock may run slower than 800 MHz, down to 10 MHz while its lane is
+enabled, and may stop at any time. A slow enabled lane holds the merge back by
+its heartbeat delay. Beside a lane that changes on every 800 MHz edge, the
+other enabled lanes should run at 400 MHz or faster, or be disabled. Stopped
+and disabled lanes cost nothing.
+
+
+Reset sequencing
+----------------
+
+core_rst_n and lrst0_n to lrst7_n are active low and may be asserted
+asynchronously. The block synchronizes their release. Hold core_rst_n low
+for at least 4 clk_core cycles and each lane reset for at least 2 clk_core
+cycles. Lane clocks need not run during a reset, and the resets may come in
+any order.
+
+After the core reset, bring the block up in this order:
+
+1. Wait until LANE_STATUS.config_ready reads 1 for each lane you use. Writes
+   to lane registers before that are ignored.
+2. Write each lane's COMPENSATION and HB_DELAY for its clock period *T* in ns
+   (⌈\ *T*\ ⌉ + 1 and ⌈2\ *T*\ ⌉ + 9 core cycles), its capture mask,
+   qualifiers and filter.
+3. Write the triggers and HIST_CTRL.
+4. Set LANE_CTRL.enable in each lane.
+
+To change a lane's capture mask, qualifiers or filter later, clear its
+enable, wait until LANE_STATUS reads the lane as disabled in lclk, then
+write and enable again. A lane reset keeps the lane's configuration, so a
+cluster group can be reset alone without software.
+
+
+The qtr_phase output
+--------------------
+
+The register port and the trace stream run on clk_qtr, a quarter of clk_core
+that exists only inside the block. qtr_phase is high in exactly those
+clk_core cycles that end on a clk_qtr edge. Run the fabric's side of both
+interfaces on clk_core and enable every register that drives cfg_req,
+cfg_we, cfg_addr, cfg_wdata or trace_tready, or that samples cfg_ack,
+cfg_rdata or the trace outputs, with qtr_phase. Your registers then change
+and sample on clk_qtr edges only. Their paths to and from the block are
+four-cycle paths of clk_core, which you constrain as multicycle paths named
+with qtr_phase as the enable, against the block's budgets of 2.0 ns (1.8 ns
+for trace_tready).
+
+trig and qtr_phase are clk_core outputs with a budget of 550 ps, and each
+trigger is a one-cycle pulse. While the core reset is asserted, qtr_phase is
+1 and no transfer happens.
+
+
+Constraints per mode
+--------------------
+
+The block's constraints come in one file per mode and level:
+constraints/knot_tea.func.sdc and constraints/knot_tea.shift.sdc for the top,
+and the matching tea_lane files for the lane. They are drafted and not yet
+checked by sign-off.
+
+=====  ==========================================================================
+Mode   Content at the boundary
+=====  ==========================================================================
+func   clk_core at 1.0 ns, clk_half and clk_qtr generated on the divider outputs,
+       lclk0 to 7 at 1.25 ns, asynchronous. cond 560 ps on its lclk, register
+       port 2.0 ns each way and trace outputs 2.0 ns on clk_qtr, trace_tready
+       1.8 ns, trig and qtr_phase 550 ps on clk_core. Budgets count from the
+       mean arrival of the clock at the port registers. test_mode and scan_en
+       are held at 0.
+shift  every clock at 10 ns, test_mode and scan_en held at 1, every input and
+       output 4.0 ns on the clock of the logic behind it.
+=====  ==========================================================================
+
+The SDC that you receive keeps the block's clock names. Every timing exception
+in it is a maximum delay on a clock domain crossing, with the hold check of
+that crossing removed and the reason written beside it. No path between
+clocks is false for setup, and there is no multicycle path.
+
+
+Hand-off views
+--------------
+
+``make`` builds these views from the routed databases. None has been built
+yet.
+
+==================  ===========================================================
+View                Content
+==================  ===========================================================
+GDS                 the merged layout of the top with its eight lanes and SRAMs
+LEF                 the abstract of knot_tea, pins on M5, obstructions M1 to M7
+Liberty             timing of knot_tea per corner: SS (0.63 V, 100 C), FF and TT
+netlist             the top netlist and the lane netlist it instantiates eight
+                    times
+SPEF                parasitics of the top and of the lane
+SDC                 func and shift constraints, as above
+arrival report      the arrival spread between clk_core and each divided clock
+                    at every crossing register pair, at SS and FF
+==================  ===========================================================
+
+Figures in these views that rest on the SRAM's abstract or typical-only model
+are estimates.
