@@ -64,7 +64,7 @@ module top_link_stage
   end
 
   // Check the constant bits before dropping them.
-  assert property (@(posedge clk) disable iff (!reset_n) push |-> in_event[1:0] == 2'b10);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) push |-> in_event[1:0] == 2'b10);
 
   // head event, or the bound while empty
   assign out_valid = head_valid;
