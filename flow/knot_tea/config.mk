@@ -15,31 +15,38 @@ export VERILOG_FILES = $(PROJECT_DIR)/rtl/tea_pkg.sv \
 export SDC_FILE = $(PROJECT_DIR)/constraints/knot_tea.func.sdc
 
 # Hardened lane and SRAM views
-LANE_VIEWS ?= $(PROJECT_DIR)/build/tea_lane/views
+LANE_VIEWS ?= $(PROJECT_DIR)/build/tea_lane/results/asap7/tea_lane/base
 export ADDITIONAL_LEFS = $(LANE_VIEWS)/tea_lane.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(LANE_VIEWS)/tea_lane_slow.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Libraries
+# LVT comes first, as in the lane, so flops and clock buffers are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
-export ASAP7_USE_VT = RVT LVT SLVT
+
+# Synthesis
+# DFFHQx4 has no scan twin, so only DFFHQN flops are allowed, and scan flops come in by swap.
+export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* SDF* ICG*
+export ADDER_MAP_FILE =
 
 # Floorplan
-# Eight 56 um lanes with 10 um channels on the M5 pitch and a centre of about 229 um between lanes 3
-# and 4. Under the 87 um lanes lies a band of 68 rows, and above them a strip of six rows for the north
-# ports' buffers.
-export DIE_AREA = 0 0 757.376 107.19
-export CORE_AREA = 0 0 757.376 107.19
+# The platform resets DONT_USE_CELLS, so it is overridden here. Scan flops stay free for sizing.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* SDFL* ICG*
+export TOP_BAND_ROWS = 68
+export TOP_NORTH_ROWS = 7
+export TOP_CHANNEL = 10
+export TOP_SRAM_GAP = 19.2
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)outline.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
-export MACRO_ROWS_HALO_Y = 0
+export MACRO_ROWS_HALO_Y = 0.27
 export TAPCELL_TCL = $(TOP_FLOW_DIR)tapcell.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)pins.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
-
-# Routing
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
-
-export NUM_CORES = 4

@@ -33,13 +33,11 @@ set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double
 proc snap {value grid} { expr {floor($value / $grid + 1e-6) * $grid} }
 
 # South band under the lanes
-set band_rows 68
-set band_height [expr {$band_rows * $row_height}]
+set band_height [expr {$::env(TOP_BAND_ROWS) * $row_height}]
 
 # Lane row
 # Lanes 0 to 3 stand from the west edge and lanes 4 to 7 from the east edge, one channel apart.
-set channel 10.0
-set lane_step [snap [expr {$lane_width + $channel}] $grid]
+set lane_step [snap [expr {$lane_width + $::env(TOP_CHANNEL)}] $grid]
 set east_lane [snap [expr {$core_width - $lane_width}] $grid]
 for {set lane 0} {$lane < 8} {incr lane} {
   if {$lane < 4} {

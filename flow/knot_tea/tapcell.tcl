@@ -47,8 +47,8 @@ foreach row [$block getRows] {
 puts "tapcell: $kept rows kept whole in the band and the north strip, $trimmed rows cut to the centre"
 
 # Insert tap and end cap cells
-# The halo applies across rows only: the lanes' pins are on M5 and need no room in M1 and M2 above or
-# below them, while the SRAMs' M4 pins face the rows beside them.
+# Above and below a macro the halo is one row, which keeps the detailed placer from taking a row that
+# touches a macro for part of it. Beside the SRAMs it leaves room for their M4 pins.
 tapcell -distance 25 \
   -tapcell_master $::env(TAP_CELL_NAME) \
   -endcap_master $::env(TAP_CELL_NAME) \
