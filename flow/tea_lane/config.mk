@@ -1,0 +1,41 @@
+# Lane partition layout settings
+
+export PLATFORM = asap7
+export DESIGN_NAME = tea_lane
+export VERILOG_FILES ?= rtl/tea_pkg.sv rtl/tea_sync.sv rtl/tea_reset_sync.sv $(sort $(wildcard rtl/lane_*.sv)) rtl/tea_lane.sv
+export SDC_FILE = constraints/tea_lane.func.sdc
+export LANE_SDC = $(SDC_FILE)
+
+# Libraries
+# LVT comes first, so flops and clock buffers are LVT, and synthesis mixes in RVT and SLVT by slack.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Synthesis
+# DFFHQx4 has no scan twin, so only DFFHQN flops are allowed, and scan flops come in by swap.
+export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* SDF* ICG*
+export ADDER_MAP_FILE =
+
+# Floorplan
+# The platform resets DONT_USE_CELLS, so it is overridden here. Scan flops stay free for sizing.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* SDFL* ICG*
+export LANE_UTILIZATION = 58
+export LANE_HEIGHT = 86.94
+export PRE_FLOORPLAN_TCL = flow/tea_lane/floorplan.tcl
+export FOOTPRINT_TCL = flow/tea_lane/pins.tcl
+export POST_FLOORPLAN_TCL = flow/tea_lane/scan_swap.tcl
+export PDN_TCL = flow/tea_lane/pdn.tcl
+export LANE_STRAP_WIDTH = 0.12
+export LANE_STRAP_SPACING = 0.072
+export LANE_STRAP_PITCH = 5.4
+export LANE_STRAP_OFFSET = 2.7
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# Placement
+export PLACE_DENSITY = 0.66
+export POST_GLOBAL_PLACE_TCL = flow/tea_lane/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/tea_lane/place_repair.tcl

@@ -1,0 +1,40 @@
+# Lane outline
+
+# Sum the cell area, counting every flop as its scan twin
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} [$master getName] -> drive flavour]} {
+    set master [$db findMaster SDFHx${drive}_ASAP7_75t_${flavour}]
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# Fix the height to the strip, and keep the core off the pin edges
+set row 0.27
+set height $::env(LANE_HEIGHT)
+set margin_y [expr {4 * $row}]
+set margin_x 0.54
+set core_height [expr {$height - 2 * $margin_y}]
+set rows [expr {round($core_height / $row)}]
+
+# Size the width for the target utilization with taps at both row ends and every 25 um
+set tap [$db findMaster $::env(TAP_CELL_NAME)]
+set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / $dbu / $dbu}]
+set utilization [expr {$::env(LANE_UTILIZATION) / 100.0}]
+set core_width [expr {$cell_area / $utilization / $core_height}]
+for {set pass 0} {$pass < 3} {incr pass} {
+  set taps [expr {$rows * (2 + int($core_width / 25.0))}]
+  set core_width [expr {($cell_area + $taps * $tap_area) / $utilization / $core_height}]
+}
+
+# Round the die width to a multiple of the site and M5 track pitches
+set grid 0.432
+set width [expr {$grid * ceil(($core_width + 2 * $margin_x) / $grid)}]
+set ::env(DIE_AREA) [list 0 0 $width $height]
+set ::env(CORE_AREA) [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]]
+puts [format "Lane outline: %.1f um2 of cells with scan flops, %d taps, die %.3f x %.2f um at %s%%" \
+  $cell_area $taps $width $height $::env(LANE_UTILIZATION)]

@@ -1,0 +1,16 @@
+# Lane power grid
+
+# Connect the supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails on M1 and M2, straps on M5 as the lane's supply pins
+define_pdn_grid -name lane -voltage_domains CORE -pins M5
+add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid lane -layer M5 -width $::env(LANE_STRAP_WIDTH) -spacing $::env(LANE_STRAP_SPACING) \
+  -pitch $::env(LANE_STRAP_PITCH) -offset $::env(LANE_STRAP_OFFSET)
+add_pdn_connect -grid lane -layers {M1 M2}
+add_pdn_connect -grid lane -layers {M2 M5}
