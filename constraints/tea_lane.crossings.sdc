@@ -1,7 +1,7 @@
 # Lane partition, clock-domain crossings
 
 # Each crossing keeps a bound from the launching register or port, without clock latency, and
-# has no hold check. The mode's constraints set crossing_bound, and the timebase shares.
+# has no hold check. The mode's constraints set crossing_bound, top_share and the timebase shares.
 
 # Gray timebase, clk_core to lclk
 # The spread of the Gray bus must stay within one core period, so that at most one bit is in
@@ -51,11 +51,20 @@ set_max_delay -ignore_clock_latency $configuration_bound -from $lane_configurati
 # The lclk side ignores the configuration while its synchronized enable is low.
 set_false_path -hold -from $lane_configuration -to [get_clocks lclk]
 
-# Lane enable, clear request and sync toggle, clk_core to lclk
-set control_first [get_pins {u_write_control.u_enable_sync.stage?0?*/D u_write_control.u_request_sync.stage?0?*/D u_write_control.u_toggle_sync.stage?0?*/D}]
+# Lane enable and clear request, clk_core to lclk
+set control_first [get_pins {u_write_control.u_enable_sync.stage?0?*/D u_write_control.u_request_sync.stage?0?*/D}]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_core] -to $control_first
-# The first stages of the enable, request and toggle synchronizers resolve late samples.
+# The first stages of the enable and request synchronizers resolve late samples.
 set_false_path -hold -from [get_clocks clk_core] -to $control_first
+
+# Sync toggle, clk_core to lclk
+# The toggle takes the timebase's path into lclk and is sampled by three stages like it. Its
+# bound counts from the top's register, whose share is the toggle's input delay, and leaves the
+# timebase's lane share from the pin to the first stage.
+set toggle_first [get_pins {u_write_control.u_toggle_sync.stage?0?*/D}]
+set_max_delay -ignore_clock_latency [expr {$top_share + $timebase_lane_share}] -from [get_ports sync_toggle] -to $toggle_first
+# The first stage of the toggle synchronizer resolves late samples.
+set_false_path -hold -from [get_ports sync_toggle] -to $toggle_first
 
 # Write-side reports and toggle echo, lclk to clk_core
 set report_first [get_pins {u_core_control.u_report_sync.stage?0?*/D u_reader.u_echo_sync.stage?0?*/D}]

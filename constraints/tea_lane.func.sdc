@@ -26,14 +26,14 @@ source /opt/signoff/sdc.tcl
 
 # Condition bus
 set condition [get_ports cond*]
-set_input_delay {*}[at_mean_arrival lclk] -max 560 $condition
+set_input_delay {*}[at_mean_arrival lclk] -max 580 $condition
 set_input_delay {*}[at_mean_arrival lclk] -min 0 $condition
 
 # Core-side ports
 # A path between a lane register and a top register takes one clk_core period. The top's share
 # covers the long wires along the band to the merge nodes and the register bus, and the lane
 # keeps the rest for its pin-to-register logic.
-set top_share 600
+set top_share 450
 set core_inputs [get_ports {core_rst_n lane_id* reg_sel reg_we reg_addr* reg_wdata* sync_toggle sync_id* link_ready}]
 set core_outputs [get_ports {reg_ack reg_rdata* sync_pending link_valid link_event* link_bound*}]
 set_input_delay {*}[at_mean_arrival clk_core] -max $top_share $core_inputs

@@ -23,29 +23,29 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Scan chains
-set outside_share 4000
-set_input_delay {*}[at_mean_arrival lclk] -max $outside_share [get_ports {scan_in[0]}]
+set top_share 4000
+set_input_delay {*}[at_mean_arrival lclk] -max $top_share [get_ports {scan_in[0]}]
 set_input_delay {*}[at_mean_arrival lclk] -min 0 [get_ports {scan_in[0]}]
-set_input_delay {*}[at_mean_arrival clk_core] -max $outside_share [get_ports {scan_in[1]}]
+set_input_delay {*}[at_mean_arrival clk_core] -max $top_share [get_ports {scan_in[1]}]
 set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports {scan_in[1]}]
-set_output_delay {*}[at_mean_arrival lclk] -max $outside_share [get_ports {scan_out[0]}]
+set_output_delay {*}[at_mean_arrival lclk] -max $top_share [get_ports {scan_out[0]}]
 set_output_delay {*}[at_mean_arrival lclk] -min 0 [get_ports {scan_out[0]}]
-set_output_delay {*}[at_mean_arrival clk_core] -max $outside_share [get_ports {scan_out[1]}]
+set_output_delay {*}[at_mean_arrival clk_core] -max $top_share [get_ports {scan_out[1]}]
 set_output_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports {scan_out[1]}]
 
 # Functional ports
 set condition [get_ports cond*]
-set_input_delay {*}[at_mean_arrival lclk] -max $outside_share $condition
+set_input_delay {*}[at_mean_arrival lclk] -max $top_share $condition
 set_input_delay {*}[at_mean_arrival lclk] -min 0 $condition
 set core_inputs [get_ports {core_rst_n lane_id* reg_sel reg_we reg_addr* reg_wdata* sync_toggle sync_id* link_ready}]
 set core_outputs [get_ports {reg_ack reg_rdata* sync_pending link_valid link_event* link_bound*}]
-set_input_delay {*}[at_mean_arrival clk_core] -max $outside_share $core_inputs
+set_input_delay {*}[at_mean_arrival clk_core] -max $top_share $core_inputs
 set_input_delay {*}[at_mean_arrival clk_core] -min 0 $core_inputs
-set_output_delay {*}[at_mean_arrival clk_core] -max $outside_share $core_outputs
+set_output_delay {*}[at_mean_arrival clk_core] -max $top_share $core_outputs
 set_output_delay {*}[at_mean_arrival clk_core] -min 0 $core_outputs
 
 # Gray timebase
-set timebase_top_share $outside_share
+set timebase_top_share $top_share
 set timebase_lane_share 400
 set_input_delay {*}[at_mean_arrival clk_core] -max $timebase_top_share [get_ports tb_gray*]
 set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports tb_gray*]

@@ -1,37 +1,59 @@
 # Scan chain stitching by location
 
-# Link the scan flops of one clock into a chain from scan_in to scan_out, in horizontal stripes
-# that alternate in direction. A synchronizer's first stage never ends a chain, because its
-# output would reach a port with no resolution time.
-proc stitch_scan_chain {clock scan_in scan_out {first_stages {}} {stripe 1.08}} {
+# Link the scan flops of a list of clocks into chains of equal length, one for each scan_in and
+# scan_out pair. The flops are ordered in horizontal stripes that alternate in direction, and
+# each chain takes the next run of them. A synchronizer's first stage never ends a chain,
+# because its output would reach a port with no resolution time.
+proc stitch_scan_chains {clocks scan_ins scan_outs {first_stages {}} {stripe 1.08}} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set stripe_dbu [expr {round($stripe * $dbu)}]
+  set stripe_dbu [expr {round($stripe * [$block getDbUnitsPerMicron])}]
 
-  # Order the clock's scan flops by stripe, then along x
+  # Order the clocks' scan flops by stripe, then along x
   set keyed {}
-  foreach cell [all_registers -clock $clock -edge_triggered -cells] {
-    set inst [$block findInst [get_full_name $cell]]
-    if {[$inst findITerm SI] eq "NULL"} continue
-    lassign [$inst getLocation] x y
-    set row [expr {$y / $stripe_dbu}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along $inst]
+  set seen {}
+  foreach clock $clocks {
+    foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+      set inst [$block findInst [get_full_name $cell]]
+      if {[$inst findITerm SI] eq "NULL" || [dict exists $seen $inst]} continue
+      dict set seen $inst 1
+      lassign [$inst getLocation] x y
+      set row [expr {$y / $stripe_dbu}]
+      set along [expr {$row % 2 ? -$x : $x}]
+      lappend keyed [list $row $along $inst]
+    }
   }
-  set chain [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
-  if {![llength $chain]} { error "no scan flops on clock $clock" }
+  set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+  set count [llength $scan_ins]
+  if {[llength $order] < $count} { error "[llength $order] scan flops on $clocks for $count chains" }
 
-  # Keep a synchronizer's first stage off the end
-  set last [llength $chain]
-  while {$last > 0} {
-    incr last -1
-    set name [string map {\\ ""} [[lindex $chain $last] getName]]
-    set first_stage 0
-    foreach pattern $first_stages { if {[string match $pattern $name]} { set first_stage 1 } }
-    if {!$first_stage} break
+  set total 0
+  for {set index 0} {$index < $count} {incr index} {
+    set first [expr {$index * [llength $order] / $count}]
+    set last [expr {($index + 1) * [llength $order] / $count - 1}]
+    set chain [lrange $order $first $last]
+
+    # Keep a synchronizer's first stage off the end
+    set end [llength $chain]
+    while {$end > 0} {
+      incr end -1
+      set name [string map {\\ ""} [[lindex $chain $end] getName]]
+      set first_stage 0
+      foreach pattern $first_stages { if {[string match $pattern $name]} { set first_stage 1 } }
+      if {!$first_stage} break
+    }
+    if {$first_stage} { error "every flop of chain $index is a synchronizer's first stage" }
+    set chain [concat [lreplace $chain $end $end] [list [lindex $chain $end]]]
+
+    stitch_chain $chain [lindex $scan_ins $index] [lindex $scan_outs $index]
+    puts "Scan chain [lindex $scan_ins $index] to [lindex $scan_outs $index] on $clocks: [llength $chain] flops, ending at [[lindex $chain end] getName]"
+    incr total [llength $chain]
   }
-  if {$last < 0} { error "every scan flop on $clock is a synchronizer's first stage" }
-  set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
+  return $total
+}
+
+# Connect one ordered list of scan flops from a scan input port to a scan output port
+proc stitch_chain {chain scan_in scan_out} {
+  set block [ord::get_db_block]
 
   # Find or make the scan input net
   set port [$block findBTerm $scan_in]
@@ -69,7 +91,4 @@ proc stitch_scan_chain {clock scan_in scan_out {first_stages {}} {stripe 1.08}} 
     }
   }
   $port connect $net
-
-  puts "Scan chain $scan_in to $scan_out on $clock: [llength $chain] flops, ending at [[lindex $chain end] getName]"
-  return [llength $chain]
 }

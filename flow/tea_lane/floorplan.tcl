@@ -1,5 +1,8 @@
 # Lane outline
 
+# Bar the flow's excluded cells, which the floorplan stage does not set before its repair
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Sum the cell area, counting every flop as its scan twin
 set db [ord::get_db]
 set block [ord::get_db_block]
