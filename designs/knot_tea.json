@@ -1,0 +1,173 @@
+{
+ "top": "knot_tea",
+ "files": [
+  "rtl/tea_pkg.sv",
+  "rtl/tea_sync.sv",
+  "rtl/tea_reset_sync.sv",
+  "rtl/lane_capture.sv",
+  "rtl/lane_core_control.sv",
+  "rtl/lane_event_former.sv",
+  "rtl/lane_fifo.sv",
+  "rtl/lane_gray_decode.sv",
+  "rtl/lane_qualifier.sv",
+  "rtl/lane_reader.sv",
+  "rtl/lane_registers.sv",
+  "rtl/lane_write_control.sv",
+  "rtl/tea_lane.sv",
+  "rtl/tea_clock_gate.sv",
+  "rtl/tea_sram_256x128.sv",
+  "rtl/top_clock_divider.sv",
+  "rtl/top_coincidence.sv",
+  "rtl/top_global_regs.sv",
+  "rtl/top_history.sv",
+  "rtl/top_link_stage.sv",
+  "rtl/top_merge_node.sv",
+  "rtl/top_merge_root.sv",
+  "rtl/top_merge_select.sv",
+  "rtl/top_merge_tree.sv",
+  "rtl/top_reg_band.sv",
+  "rtl/top_reg_bridge.sv",
+  "rtl/top_timebase.sv",
+  "rtl/top_trace_drain.sv",
+  "rtl/knot_tea.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk_core",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  },
+  {
+   "port": "lclk0",
+   "period_ns": 1.25,
+   "target_ns": 1.25
+  },
+  {
+   "port": "lclk1",
+   "period_ns": 1.25,
+   "target_ns": 1.25
+  },
+  {
+   "port": "lclk2",
+   "period_ns": 1.25,
+   "target_ns": 1.25
+  },
+  {
+   "port": "lclk3",
+   "period_ns": 1.25,
+   "target_ns": 1.25
+  },
+  {
+   "port": "lclk4",
+   "period_ns": 1.25,
+   "target_ns": 1.25
+  },
+  {
+   "port": "lclk5",
+   "period_ns": 1.25,
+   "target_ns": 1.25
+  },
+  {
+   "port": "lclk6",
+   "period_ns": 1.25,
+   "target_ns": 1.25
+  },
+  {
+   "port": "lclk7",
+   "period_ns": 1.25,
+   "target_ns": 1.25
+  }
+ ],
+ "reset": {
+  "port": "core_rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "lrst0_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "lrst1_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "lrst2_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "lrst3_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "lrst4_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "lrst5_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "lrst6_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "lrst7_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "knot_tea_tb",
+  "files": [
+   "tb/tea_tb_pkg.sv",
+   "tb/tea_ref_model.sv",
+   "tb/tea_lane_driver.sv",
+   "tb/tea_cfg_master.sv",
+   "tb/knot_tea_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=merge_order",
+   "+test=core_reset",
+   "+test=lane_reset",
+   "+test=clock_stop",
+   "+test=overload",
+   "+test=sync",
+   "+test=triggers",
+   "+test=history",
+   "+test=registers",
+   "+test=fifo_wrap"
+  ]
+ },
+ "spec": "doc/interface.rst",
+ "model": "tb/tea_ref_model.sv",
+ "macros": [
+  "fakeram_256x128"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/knot_tea/config.mk",
+  "sdc": [
+   "constraints/knot_tea.func.sdc",
+   "constraints/knot_tea.shift.sdc"
+  ]
+ },
+ "goal": null,
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
