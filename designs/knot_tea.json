@@ -150,7 +150,8 @@
    "+test=history",
    "+test=registers",
    "+test=fifo_wrap"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/interface.rst",
  "model": "tb/tea_ref_model.sv",

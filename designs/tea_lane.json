@@ -81,7 +81,8 @@
    "+test=registers",
    "+test=fifo_wrap"
   ],
-  "instance": "dut.u_lane0"
+  "instance": "dut.u_lane0",
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/interface.rst",
  "model": "tb/tea_ref_model.sv",

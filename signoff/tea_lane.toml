@@ -13,3 +13,27 @@ sdc = ["constraints/tea_lane.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/tea_lane.shift.sdc"]
+
+# Budgets of the lane ports, shared with the top
+[[timing.port]]
+name = "cond*"
+modes = ["func"]
+input_ns = [0.0, 0.62]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
