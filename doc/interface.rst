@@ -692,7 +692,8 @@ Port          Width  Dir  Clock      Edge   Budget and rule
 ============  =====  ===  =========  =====  ==============================================
 lclk          1      in              north  period 1.25 ns or longer
 lrst_n        1      in   async      north  raw lane reset
-cond          64     in   lclk       north  input 580 ps
+cond          64     in   lclk       north  input 620 ps (560 ps at the top port and 60
+                                            ps for the top's port buffer and wire)
 clk_core      1      in              south
 core_rst_n    1      in   clk_core   south  input 450 ps, already synchronized
 lane_id       3      in   static     south  tied to the lane number
