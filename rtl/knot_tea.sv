@@ -405,6 +405,9 @@ module knot_tea
     end
   end
 
+  // Every pulse comes four cycles after a non-late CHANGE event in the root output register.
+  assert property (@(posedge clk_core) disable iff (core_reset_n !== 1'b1) trig != '0 |-> $past(root_valid && root_event[EVENT_TYPE_MSB:EVENT_TYPE_LSB] == TYPE_CHANGE && !root_event[EVENT_LATE_BIT], 4));
+
   // history
   top_history u_history (
     .clk(clk_core),
