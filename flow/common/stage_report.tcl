@@ -56,7 +56,55 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 puts [format "Cells %d, cell area %.1f um2, utilization %.1f%% with taps" $cells $area \
   [expr {100.0 * ($area + $fixed) / $core_area}]]
 
+# Read the constraints again with lookups that refuse to match nothing
+set faults 0
+set lookups {get_ports get_pins get_cells get_nets get_clocks}
+foreach lookup $lookups {
+  rename $lookup ::plain_$lookup
+  proc $lookup {args} [string map [list LOOKUP $lookup] {
+    set found [::plain_LOOKUP {*}$args]
+    if {![llength $found]} {
+      puts "Constraint fault: LOOKUP $args matches nothing"
+      incr ::faults
+    }
+    return $found
+  }]
+}
+read_sdc $::env(SDC_FILE)
+foreach lookup $lookups {
+  rename $lookup {}
+  rename ::plain_$lookup $lookup
+}
+
+# Check for untimed endpoints, missing port delays and loops
+set setup_report $::env(REPORTS_DIR)/$::env(STAGE)_check_setup.rpt
+check_setup -verbose > $setup_report
+if {[file size $setup_report]} {
+  puts "Constraint fault: check_setup reports gaps, see $setup_report"
+  incr faults
+}
+
+# Check legal placement and connected supplies
+if {[catch {check_placement -verbose} illegal] || ([string is integer -strict $illegal] && $illegal > 0)} {
+  puts "Placement fault: $illegal"
+  incr faults
+}
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr floating }
+  }
+}
+if {$floating} {
+  puts "Supply fault: $floating supply pins are not connected"
+  incr faults
+}
+
 # Export the layout and netlist
 write_def $::env(EXPORT).def
 write_verilog -remove_cells [lsort -unique $taps] $::env(EXPORT).v
 puts "Wrote $::env(EXPORT).def and $::env(EXPORT).v"
+if {$faults} {
+  puts "Stage $::env(STAGE): $faults faults"
+  exit 1
+}
