@@ -16,8 +16,8 @@ LANE_VARS := $(LANE_BUILD)/objects/asap7/tea_lane/base/vars.sh
 LANE_STAMPS := $(LANE_BUILD)/stamps
 LANE_SYNTH := $(LANE_BUILD)/synth
 
-# The flow's variables, with its script folder as a full path
-LANE_ENV = . ./$(LANE_VARS) && export SCRIPTS_DIR=$(FLOW_HOME)/scripts &&
+# The flow's variables, with its script folder as a full path, and failures kept through pipes
+LANE_ENV = set -o pipefail && . ./$(LANE_VARS) && export SCRIPTS_DIR=$(FLOW_HOME)/scripts &&
 
 # Extra settings for a trial, such as VERILOG_FILES=... on the command line
 LANE_FLOW_ARGS ?=
