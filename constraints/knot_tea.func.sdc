@@ -93,16 +93,23 @@ set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # Scan ports
-# Scan data is ignored while scan_en is low, so these ports get the whole cycle here, and the shift mode
-# holds them to the tester's budget. Lane L has its lclk chain on bit 2L and its clk_core chain on 2L+1.
+# Scan data is ignored while scan_en is low, but the ports keep a budget here: half a core period each
+# way on the chain's clock, within the 600 ps that the lanes allow outside their scan pins. Lane L has
+# its lclk chain on bit 2L and its clk_core chain on 2L+1.
+set scan_budget 500
 foreach lane {0 1 2 3 4 5 6 7} {
   set outside [at_mean_arrival lclk$lane]
   set bit [expr {2 * $lane}]
-  set_input_delay {*}$outside 0 [get_ports "scan_in\[$bit\]"]
-  set_output_delay {*}$outside 0 [get_ports "scan_out\[$bit\]"]
+  set_input_delay {*}$outside -max $scan_budget [get_ports "scan_in\[$bit\]"]
+  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$bit\]"]
+  set_output_delay {*}$outside -max $scan_budget [get_ports "scan_out\[$bit\]"]
+  set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$bit\]"]
 }
 set outside [at_mean_arrival clk_core]
-foreach bit {1 3 5 7 9 11 13 15 16 17 18} {
-  set_input_delay {*}$outside 0 [get_ports "scan_in\[$bit\]"]
-  set_output_delay {*}$outside 0 [get_ports "scan_out\[$bit\]"]
-}
+set core_bits {1 3 5 7 9 11 13 15 16 17 18}
+set core_scan_inputs [get_ports [lmap bit $core_bits { string cat "scan_in\[" $bit "\]" }]]
+set core_scan_outputs [get_ports [lmap bit $core_bits { string cat "scan_out\[" $bit "\]" }]]
+set_input_delay {*}$outside -max $scan_budget $core_scan_inputs
+set_input_delay {*}$outside -min 0 $core_scan_inputs
+set_output_delay {*}$outside -max $scan_budget $core_scan_outputs
+set_output_delay {*}$outside -min 0 $core_scan_outputs
