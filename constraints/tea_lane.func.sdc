@@ -25,8 +25,10 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Condition bus
+# The bus arrives 560 ps after lclk at the top's port, and the top's port buffer and wire to the
+# lane pin take another 60 ps.
 set condition [get_ports cond*]
-set_input_delay {*}[at_mean_arrival lclk] -max 580 $condition
+set_input_delay {*}[at_mean_arrival lclk] -max 620 $condition
 set_input_delay {*}[at_mean_arrival lclk] -min 0 $condition
 
 # Core-side ports
