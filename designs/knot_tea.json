@@ -162,8 +162,7 @@
  "flow": {
   "config": "flow/knot_tea/config.mk",
   "sdc": [
-   "constraints/knot_tea.func.sdc",
-   "constraints/knot_tea.shift.sdc"
+   "constraints/knot_tea.func.sdc"
   ]
  },
  "goal": null,

@@ -91,8 +91,7 @@
  "flow": {
   "config": "flow/tea_lane/config.mk",
   "sdc": [
-   "constraints/tea_lane.func.sdc",
-   "constraints/tea_lane.shift.sdc"
+   "constraints/tea_lane.func.sdc"
   ]
  },
  "goal": null,
