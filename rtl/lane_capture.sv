@@ -5,6 +5,7 @@ module lane_capture (
   input  logic [63:0]      cond,
   input  logic             enable_synced,
   input  logic             live,
+  input  logic             clear,
   input  logic [63:0]      capture_mask,
   input  logic [7:0][63:0] qualifier_mask,
   input  logic [7:0][63:0] qualifier_match,
@@ -56,7 +57,7 @@ module lane_capture (
   end
 
   always_ff @(posedge lclk) begin
-    if (!lane_reset_n) begin
+    if (!lane_reset_n || clear) begin
       candidate_valid <= 1'b0;
     end else begin
       candidate_valid <= live;

@@ -2,22 +2,21 @@
 module lane_core_control #(
   parameter int FOLLOW_HOLD = 3
 ) (
-  input  logic       clk_core,
-  input  logic       core_reset_n,
-  input  logic       lrst_n,
-  input  logic       test_mode,
-  input  logic       acknowledge,
-  input  logic       busy,
-  input  logic       activity,
-  input  logic       active,
-  input  logic [7:0] hb_delay,
-  output logic       request,
-  output logic       follow,
-  output logic       config_ready,
-  output logic       config_clear,
-  output logic       stopped,
-  output logic       active_seen,
-  output logic       reset_seen
+  input  logic clk_core,
+  input  logic core_reset_n,
+  input  logic lrst_n,
+  input  logic test_mode,
+  input  logic acknowledge,
+  input  logic busy,
+  input  logic activity,
+  input  logic active,
+  output logic request,
+  output logic follow,
+  output logic config_ready,
+  output logic config_clear,
+  output logic stopped,
+  output logic active_seen,
+  output logic reset_seen
 );
 
   logic       acknowledge_seen;
@@ -25,12 +24,15 @@ module lane_core_control #(
   logic       activity_seen;
   logic       activity_last;
   logic       lane_reset_core_n;
+  logic       lane_reset_last;
+  logic       lane_reset_fall;
+  logic       lane_request;
   logic       handshake_open;
   logic       follow_cause;
   logic [1:0] follow_count;
   logic [7:0] idle_cycles;
 
-  // Synchronize the write-side reports
+  // Synchronize the write-side reports and the raw lane reset
   tea_sync #(
     .STAGES(2),
     .WIDTH(4)
@@ -47,12 +49,20 @@ module lane_core_control #(
     .rst_n_out(lane_reset_core_n)
   );
 
-  assign reset_seen = !lane_reset_core_n || busy_seen;
-
-  // Raise a new request in every core reset cycle that finds the last one acknowledged.
-  // The branch form gives a known request in a four-state start, where the acknowledge is unknown.
   always_ff @(posedge clk_core) begin
-    if (!core_reset_n) begin
+    lane_reset_last <= lane_reset_core_n;
+  end
+
+  assign lane_reset_fall = lane_reset_last && !lane_reset_core_n;
+
+  // Raise a clear request in every core reset cycle and at each lane reset.
+  // Setting the request to the inverse of the acknowledge leaves an open request as it is.
+  // The request reaches the write side even when lclk is stopped or missed the lane reset pulse.
+  // The branch form gives a known request in a four-state start, where the acknowledge is unknown.
+  assign handshake_open = request != acknowledge_seen;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n || lane_reset_fall) begin
       if (acknowledge_seen) begin
         request <= 1'b0;
       end else begin
@@ -61,11 +71,21 @@ module lane_core_control #(
     end
   end
 
-  assign handshake_open = request != acknowledge_seen;
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      lane_request <= 1'b0;
+    end else if (lane_reset_fall) begin
+      lane_request <= 1'b1;
+    end else if (!handshake_open) begin
+      lane_request <= 1'b0;
+    end
+  end
+
+  assign reset_seen = !lane_reset_core_n || busy_seen || lane_request;
 
   // Follow the write pointer during either reset and a few cycles beyond.
-  // The hold covers a pointer update that reaches clk_core after the report that ends the reset.
-  assign follow_cause = !core_reset_n || handshake_open || busy_seen;
+  // The hold covers a pointer update that reaches clk_core after the acknowledge.
+  assign follow_cause = !core_reset_n || handshake_open || busy_seen || !lane_reset_core_n;
 
   always_ff @(posedge clk_core) begin
     if (follow_cause) begin
@@ -77,18 +97,18 @@ module lane_core_control #(
 
   assign follow = follow_cause || (follow_count != 2'd0);
 
-  // Clear the configuration once the write side has acknowledged the disable
+  // Clear the configuration once the write side has taken the request and the disable
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       config_ready <= 1'b0;
-    end else if (!handshake_open) begin
+    end else if (!handshake_open && !active_seen) begin
       config_ready <= 1'b1;
     end
   end
 
-  assign config_clear = core_reset_n && !config_ready && !handshake_open;
+  assign config_clear = core_reset_n && !config_ready && !handshake_open && !active_seen;
 
-  // Watch lclk activity
+  // Count core cycles since the last lclk edge seen, and call the clock stopped after 256
   always_ff @(posedge clk_core) begin
     activity_last <= activity_seen;
   end
@@ -102,10 +122,10 @@ module lane_core_control #(
   end
 
   always_ff @(posedge clk_core) begin
-    if (!core_reset_n) begin
+    if (!core_reset_n || activity_seen != activity_last) begin
       stopped <= 1'b0;
-    end else begin
-      stopped <= idle_cycles >= hb_delay;
+    end else if (idle_cycles == 8'hFF) begin
+      stopped <= 1'b1;
     end
   end
 

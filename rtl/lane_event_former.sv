@@ -10,13 +10,14 @@ module lane_event_former
   input  logic                  passed,
   input  logic [63:0]           value,
   input  logic [7:0]            hits,
-  input  logic                  flush,
+  input  logic                  clear,
   input  logic                  live,
   input  logic                  full,
   input  logic                  half_free,
-  input  logic [4:0]            write_count_next,
+  input  logic [4:0]            sync_position,
   input  logic                  sync_flip,
-  output logic                  write_enable,
+  output logic                  decision,
+  output logic                  write_pending,
   output logic [121:0]          write_word,
   output logic                  dropping,
   output logic                  hold_recorded,
@@ -52,18 +53,18 @@ module lane_event_former
   );
 
   // Decide the write
-  assign event_now = candidate_valid && changed && passed && !flush;
+  assign event_now = candidate_valid && changed && passed && !clear;
   assign change_write = event_now && !dropping && !full;
   assign first_drop = event_now && !dropping && full;
-  assign drop_write = dropping && half_free && !flush;
-  assign write_enable = change_write || drop_write;
+  assign drop_write = dropping && half_free && !clear;
+  assign decision = change_write || drop_write;
 
   // Count the loss of an event that meets the DROP write as well
   assign lost_total = (event_now && lost_count != 16'hFFFF) ? lost_count + 16'd1 : lost_count;
 
   // Drop until enough entries are free, then write one DROP event
   always_ff @(posedge lclk) begin
-    if (!lane_reset_n || flush || drop_write) begin
+    if (!lane_reset_n || clear || drop_write) begin
       dropping <= 1'b0;
     end else if (first_drop) begin
       dropping <= 1'b1;
@@ -79,22 +80,31 @@ module lane_event_former
     end
   end
 
-  // Form the FIFO word
-  always_comb begin
-    if (drop_write) begin
-      write_word = {stamp, first_loss, lost_total, 8'd0, TYPE_DROP};
+  // Register the decision and the word, so that the FIFO pointer and storage see settled values
+  // even when configuration changes under the qualifiers.
+  always_ff @(posedge lclk) begin
+    if (!lane_reset_n) begin
+      write_pending <= 1'b0;
     end else begin
-      write_word = {stamp, value, hits, TYPE_CHANGE};
+      write_pending <= decision;
     end
   end
 
-  // Record a SYNC marker with its stamp and the position of the next write.
+  always_ff @(posedge lclk) begin
+    if (drop_write) begin
+      write_word <= {stamp, first_loss, lost_total, 8'd0, TYPE_DROP};
+    end else begin
+      write_word <= {stamp, value, hits, TYPE_CHANGE};
+    end
+  end
+
+  // Record a SYNC marker with its stamp and the position after the write decided at the same edge.
   // These registers change only at a toggle flip, because clk_core samples them under the echoed toggle.
   always_ff @(posedge lclk) begin
     if (sync_flip) begin
       hold_recorded <= live;
       hold_stamp <= stamp;
-      hold_position <= write_count_next;
+      hold_position <= sync_position;
     end
   end
 

@@ -7,7 +7,8 @@ module lane_fifo #(
   input  logic             lane_reset_n,
   input  logic             write_enable,
   input  logic [WIDTH-1:0] write_word,
-  output logic [4:0]       write_count_next,
+  input  logic             reserve,
+  output logic [4:0]       sync_position,
   output logic             full,
   output logic             half_free,
   output logic             drained,
@@ -70,6 +71,7 @@ module lane_fifo #(
   logic [4:0]       write_gray;
   logic [4:0]       read_gray_synced;
   logic [4:0]       read_view;
+  logic [4:0]       write_count_next;
   logic [4:0]       occupancy_next;
   logic [3:0]       read_index;
   logic [4:0]       read_gray;
@@ -114,13 +116,21 @@ module lane_fifo #(
     read_view <= to_binary(read_gray_synced);
   end
 
-  // Register the fill flags for the next cycle
-  assign occupancy_next = write_enable ? occupancy(step(write_count), read_view) : occupancy(write_count, read_view);
+  // Register the fill flags for the next cycle, counting the write reserved at this edge
+  assign occupancy_next = occupancy(write_count_next, read_view);
 
   always_ff @(posedge lclk) begin
-    full <= occupancy_next >= 5'(DEPTH);
-    half_free <= occupancy_next <= 5'(DRAIN_LEVEL);
+    if (reserve) begin
+      full <= occupancy_next >= 5'(DEPTH - 1);
+      half_free <= occupancy_next < 5'(DRAIN_LEVEL);
+    end else begin
+      full <= occupancy_next >= 5'(DEPTH);
+      half_free <= occupancy_next <= 5'(DRAIN_LEVEL);
+    end
   end
+
+  // Give a SYNC marker the position after the reserved write
+  assign sync_position = reserve ? step(write_count_next) : write_count_next;
 
   assign drained = read_view == write_count;
 

@@ -23,7 +23,6 @@ module lane_reader
   input  logic                   hold_recorded,
   input  logic [TIME_WIDTH-1:0]  hold_stamp,
   input  logic [4:0]             hold_position,
-  output logic                   toggle,
   output logic                   sync_pending,
 
   output logic                   link_valid,
@@ -37,9 +36,6 @@ module lane_reader
   output logic [15:0]            sent_lost
 );
 
-  // A lane that cannot send advertises its own time less this many cycles
-  localparam logic [TIME_WIDTH-1:0] CORE_PIPE = 2;
-
   localparam int STAMP_LSB = 74;
   localparam int VECTOR_LSB = 10;
   localparam int HITS_LSB = 2;
@@ -48,8 +44,8 @@ module lane_reader
   logic [TIME_WIDTH-1:0]  time_binary;
   logic [TIME_WIDTH-1:0]  lane_time;
   logic [TIME_WIDTH-1:0]  time_less_delay;
-  logic [TIME_WIDTH-1:0]  time_less_pipe;
 
+  logic                   toggle;
   logic                   echo_seen;
   logic                   echo_last;
   logic                   held_recorded;
@@ -90,10 +86,12 @@ module lane_reader
   logic [TIME_WIDTH-1:0]  bound;
   logic                   in_flight;
   logic                   idle_lane;
-  logic                   behind_pipe;
+  logic                   behind_time;
+  logic [TIME_WIDTH-1:0]  bound_target;
   logic                   behind_delay;
 
-  // Convert the timebase to binary on clk_core
+  // Convert the timebase to binary on clk_core.
+  // The lane time runs three cycles behind the centre counter, which an idle lane advertises as its bound.
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       time_gray <= '0;
@@ -113,11 +111,9 @@ module lane_reader
     if (!core_reset_n) begin
       lane_time <= '0;
       time_less_delay <= '0;
-      time_less_pipe <= '0;
     end else begin
       lane_time <= time_binary;
       time_less_delay <= lane_time - TIME_WIDTH'(hb_delay);
-      time_less_pipe <= lane_time - CORE_PIPE;
     end
   end
 
@@ -161,7 +157,7 @@ module lane_reader
     end
   end
 
-  // Place the marker at its recorded position, or send it at once when the write side cannot
+  // Place the marker at its recorded position, or send it with the bound once the lane holds nothing
   assign echo_match = echo_last == toggle;
   assign sync_in_stream = sync_pending && echo_match && held_recorded && !follow;
   assign sync_at_position = sync_in_stream && (read_count == held_position);
@@ -171,7 +167,7 @@ module lane_reader
   assign advance = !(head_valid && spare_valid);
   assign read_enable = advance && !follow && not_empty && !sync_at_position;
   assign sync_insert = advance && sync_at_position;
-  assign direct_insert = advance && sync_direct && !stage0_valid && !stage1_valid && (follow || !not_empty);
+  assign direct_insert = sync_direct && !in_flight && !head_valid;
 
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
@@ -219,7 +215,7 @@ module lane_reader
   always_ff @(posedge clk_core) begin
     if (advance) begin
       if (direct_insert) begin
-        stage2_stamp <= time_less_pipe;
+        stage2_stamp <= bound_target;
         stage2_vector <= {32'd0, sync_value};
         stage2_hits <= 8'd0;
         stage2_type <= TYPE_SYNC;
@@ -264,21 +260,28 @@ module lane_reader
   assign link_valid = head_valid;
   assign link_event = head;
 
-  // Advance the bound, never past an unsent event and never backwards
+  // Advance the bound, never past an unsent event and never backwards.
+  // A lane that is disabled or stopped can send nothing from lclk, so it advertises the lane time itself.
   assign in_flight = stage0_valid || stage1_valid || stage2_valid || spare_valid || (not_empty && !follow) || sync_in_stream;
-  assign idle_lane = follow || stopped || disabled;
-  assign behind_pipe = time_before(bound, time_less_pipe);
+  assign idle_lane = stopped || disabled;
+  assign behind_time = time_before(bound, lane_time);
   assign behind_delay = time_before(bound, time_less_delay);
+
+  always_comb begin
+    if (idle_lane) begin
+      bound_target = behind_time ? lane_time : bound;
+    end else begin
+      bound_target = behind_delay ? time_less_delay : bound;
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       bound <= '0;
     end else if (head_valid) begin
       bound <= head[EVENT_TIME_MSB:EVENT_TIME_LSB];
-    end else if (!in_flight && idle_lane && behind_pipe) begin
-      bound <= time_less_pipe;
-    end else if (!in_flight && !idle_lane && behind_delay) begin
-      bound <= time_less_delay;
+    end else if (!in_flight) begin
+      bound <= bound_target;
     end
   end
 

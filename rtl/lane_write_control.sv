@@ -4,13 +4,15 @@ module lane_write_control (
   input  logic lane_reset_n,
   input  logic enable,
   input  logic request,
-  input  logic toggle,
+  input  logic sync_toggle,
   input  logic drained,
+  input  logic written,
   input  logic candidate_valid,
   input  logic dropping,
+  input  logic write_pending,
   output logic enable_synced,
   output logic live,
-  output logic flush,
+  output logic clear,
   output logic acknowledge,
   output logic sync_flip,
   output logic sync_seen,
@@ -22,11 +24,13 @@ module lane_write_control (
   logic       request_synced;
   logic [1:0] request_delayed;
   logic       request_settled;
+  logic       request_taken;
   logic       toggle_synced;
-  logic [1:0] startup;
+  logic       fresh;
+  logic [2:0] startup;
   logic       settled;
 
-  // Synchronize the enable, the core reset request and the sync toggle
+  // Synchronize the enable, the clear request and the sync toggle
   tea_sync #(
     .STAGES(2),
     .WIDTH(1)
@@ -50,7 +54,7 @@ module lane_write_control (
     .WIDTH(1)
   ) u_toggle_sync (
     .clk(lclk),
-    .d(toggle),
+    .d(sync_toggle),
     .q(toggle_synced)
   );
 
@@ -61,46 +65,62 @@ module lane_write_control (
 
   assign sync_flip = toggle_synced != sync_seen;
 
-  // Acknowledge a core reset request once it and the toggle have settled and nothing can be written.
+  // Take a clear request once it and the toggle have settled.
   // The two extra request samples cover a toggle that resolves one lclk edge after the request.
   always_ff @(posedge lclk) begin
     request_delayed <= {request_delayed[0], request_synced};
   end
 
   assign request_settled = (request_delayed[0] == request_synced) && (request_delayed[1] == request_synced) && !sync_flip;
+  assign request_taken = request_settled && (request_synced != acknowledge);
 
   always_ff @(posedge lclk) begin
-    if (request_settled && (!lane_reset_n || !enable_synced)) begin
+    if (request_settled) begin
       acknowledge <= request_synced;
     end
   end
 
-  assign flush = request_synced != acknowledge;
-
-  // Hold events back after a lane reset until the read side has followed the write pointer
+  // Clear the write side for a request, unless a lane reset has done so and nothing was written since
   always_ff @(posedge lclk) begin
     if (!lane_reset_n) begin
-      startup <= 2'd3;
+      fresh <= 1'b1;
+    end else if (written || request_taken) begin
+      fresh <= 1'b0;
+    end
+  end
+
+  assign clear = request_taken && !fresh;
+
+  // Hold events back after a reset or clear until the read side has followed the write pointer
+  always_ff @(posedge lclk) begin
+    if (!lane_reset_n || clear) begin
+      startup <= 3'd4;
       settled <= 1'b0;
-      busy <= 1'b1;
-      activity <= 1'b0;
     end else begin
-      if (startup != 2'd0) begin
-        startup <= startup - 2'd1;
+      if (startup != 3'd0) begin
+        startup <= startup - 3'd1;
       end
       if (drained) begin
         settled <= 1'b1;
       end
+    end
+  end
+
+  assign live = enable_synced && (startup == 3'd0) && settled;
+
+  // Report the lane reset and lclk activity
+  always_ff @(posedge lclk) begin
+    if (!lane_reset_n) begin
+      busy <= 1'b1;
+      activity <= 1'b0;
+    end else begin
       busy <= 1'b0;
       activity <= !activity;
     end
   end
 
-  assign live = enable_synced && !flush && (startup == 2'd0) && settled;
-
-  // Report whether the lane can still write
   always_ff @(posedge lclk) begin
-    active <= enable_synced || candidate_valid || dropping;
+    active <= enable_synced || candidate_valid || dropping || write_pending;
   end
 
 endmodule

@@ -45,7 +45,7 @@ module tea_lane
 
   logic                   enable_synced;
   logic                   live;
-  logic                   flush;
+  logic                   clear;
   logic                   acknowledge;
   logic                   sync_flip;
   logic                   sync_seen;
@@ -59,9 +59,10 @@ module tea_lane
   logic [63:0]            value;
   logic [7:0]             hits;
 
-  logic                   write_enable;
+  logic                   decision;
+  logic                   write_pending;
   logic [WORD_WIDTH-1:0]  write_word;
-  logic [4:0]             write_count_next;
+  logic [4:0]             sync_position;
   logic                   full;
   logic                   half_free;
   logic                   drained;
@@ -83,7 +84,6 @@ module tea_lane
   logic                   not_empty;
   logic [4:0]             read_count;
   logic [WORD_WIDTH-1:0]  read_word;
-  logic                   toggle;
 
   logic                   sent;
   logic [1:0]             sent_type;
@@ -109,13 +109,15 @@ module tea_lane
     .lane_reset_n(lane_reset_n),
     .enable(enable),
     .request(request),
-    .toggle(toggle),
+    .sync_toggle(sync_toggle),
     .drained(drained),
+    .written(write_pending),
     .candidate_valid(candidate_valid),
     .dropping(dropping),
+    .write_pending(write_pending),
     .enable_synced(enable_synced),
     .live(live),
-    .flush(flush),
+    .clear(clear),
     .acknowledge(acknowledge),
     .sync_flip(sync_flip),
     .sync_seen(sync_seen),
@@ -130,6 +132,7 @@ module tea_lane
     .cond(cond),
     .enable_synced(enable_synced),
     .live(live),
+    .clear(clear),
     .capture_mask(capture_mask),
     .qualifier_mask(qualifier_mask),
     .qualifier_match(qualifier_match),
@@ -150,13 +153,14 @@ module tea_lane
     .passed(passed),
     .value(value),
     .hits(hits),
-    .flush(flush),
+    .clear(clear),
     .live(live),
     .full(full),
     .half_free(half_free),
-    .write_count_next(write_count_next),
+    .sync_position(sync_position),
     .sync_flip(sync_flip),
-    .write_enable(write_enable),
+    .decision(decision),
+    .write_pending(write_pending),
     .write_word(write_word),
     .dropping(dropping),
     .hold_recorded(hold_recorded),
@@ -171,9 +175,10 @@ module tea_lane
   ) u_fifo (
     .lclk(lclk),
     .lane_reset_n(lane_reset_n),
-    .write_enable(write_enable),
+    .write_enable(write_pending),
     .write_word(write_word),
-    .write_count_next(write_count_next),
+    .reserve(decision),
+    .sync_position(sync_position),
     .full(full),
     .half_free(half_free),
     .drained(drained),
@@ -195,7 +200,6 @@ module tea_lane
     .busy(busy),
     .activity(activity),
     .active(active),
-    .hb_delay(hb_delay),
     .request(request),
     .follow(follow),
     .config_ready(config_ready),
@@ -227,7 +231,6 @@ module tea_lane
     .hold_recorded(hold_recorded),
     .hold_stamp(hold_stamp),
     .hold_position(hold_position),
-    .toggle(toggle),
     .sync_pending(sync_pending),
     .link_valid(link_valid),
     .link_event(link_event),
