@@ -110,7 +110,7 @@ module knot_tea
   // scan chains of the top are stitched after placement
   logic [15:0]                       lane_scan_out;
 
-  // core reset
+  // synchronize the core reset
   tea_reset_sync u_core_reset (
     .clk(clk_core),
     .rst_n_in(core_rst_n),
@@ -118,7 +118,7 @@ module knot_tea
     .rst_n_out(core_reset_n)
   );
 
-  // dividers
+  // divide the core clock
   top_clock_divider u_divider (
     .clk(clk_core),
     .reset_n(core_reset_n),
@@ -144,7 +144,7 @@ module knot_tea
     .gated_clk(clk_qtr)
   );
 
-  // timebase
+  // count time
   top_timebase u_timebase (
     .clk(clk_core),
     .reset_n(core_reset_n),
@@ -152,7 +152,7 @@ module knot_tea
     .tb_gray(tb_gray)
   );
 
-  // lanes
+  // place the lanes
   tea_lane u_lane0 (
     .lclk(lclk0),
     .lrst_n(lrst0_n),
@@ -371,7 +371,7 @@ module knot_tea
 
   assign scan_out = {3'd0, lane_scan_out};
 
-  // merge
+  // merge the lane streams
   top_merge_tree u_merge (
     .clk(clk_core),
     .reset_n(core_reset_n),
@@ -383,7 +383,7 @@ module knot_tea
     .root_event(root_event)
   );
 
-  // coincidence
+  // detect coincidences
   top_coincidence u_coincidence (
     .clk(clk_core),
     .reset_n(core_reset_n),
@@ -396,7 +396,7 @@ module knot_tea
     .fire(fire)
   );
 
-  // trigger registers at the pins
+  // register the triggers at the pins
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       trig <= '0;
@@ -408,7 +408,7 @@ module knot_tea
   // Every pulse comes four cycles after a non-late CHANGE event in the root output register.
   assert property (@(posedge clk_core) disable iff (core_reset_n !== 1'b1) trig != '0 |-> $past(root_valid && root_event[EVENT_TYPE_MSB:EVENT_TYPE_LSB] == TYPE_CHANGE && !root_event[EVENT_LATE_BIT], 4));
 
-  // history
+  // record the history
   top_history u_history (
     .clk(clk_core),
     .reset_n(core_reset_n),
@@ -436,7 +436,7 @@ module knot_tea
     .bank_wdata(bank_wdata)
   );
 
-  // history banks, slot 0 in the low macro and slot 1 in the high one
+  // store pairs, slot 0 in the low macro and slot 1 in the high one
   tea_sram_256x128 u_bank0_lo (
     .clk(clk_half),
     .ce(bank_ce[0]),
@@ -509,7 +509,7 @@ module knot_tea
     .rdata(bank_rdata[3][255:128])
   );
 
-  // trace drain
+  // drain the trace
   top_trace_drain u_drain (
     .clk_half(clk_half),
     .clk_qtr(clk_qtr),
@@ -531,7 +531,7 @@ module knot_tea
     .trace_tready(trace_tready)
   );
 
-  // register port
+  // bridge the register port
   top_reg_bridge u_bridge (
     .clk_core(clk_core),
     .clk_qtr(clk_qtr),
@@ -566,7 +566,7 @@ module knot_tea
     .sync_id(sync_id)
   );
 
-  // lane windows at 0x1000 + 0x100 * L
+  // decode the lane windows at 0x1000 + 0x100 * L
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       bus_lane[l] = bus_addr[15:11] == 5'b00010 && bus_addr[10:8] == 3'(l);

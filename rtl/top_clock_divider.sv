@@ -26,11 +26,11 @@ module top_clock_divider (
   assign half_enable = !reset_n || div_count[0];
   assign qtr_enable = !reset_n || div_count == 2'd3;
 
-  // phases for the clk_core side of each crossing
+  // mark the divided edges for clk_core logic
   assign half_tick = div_count[0];
   assign qtr_first = div_count == 2'd0;
 
-  // quarter-rate phase at the pin
+  // register the quarter-rate phase at the pin
   always_ff @(posedge clk) begin
     qtr_phase <= test_mode || !reset_n || div_count == 2'd2;
   end

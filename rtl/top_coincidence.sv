@@ -72,7 +72,7 @@ module top_coincidence
     end
   end
 
-  // configuration registers
+  // hold the trigger settings
   always_ff @(posedge clk) begin
     for (int t = 0; t < TRIGGERS; t++) begin
       if (!reset_n) begin
@@ -104,7 +104,7 @@ module top_coincidence
     end
   end
 
-  // stage 0
+  // take the fields of the root output register
   assign root_time = root_event[EVENT_TIME_MSB:EVENT_TIME_LSB];
   assign root_lane = root_event[EVENT_LANE_MSB:EVENT_LANE_LSB];
   assign root_hits = root_event[EVENT_HITS_MSB:EVENT_HITS_LSB];
@@ -136,7 +136,7 @@ module top_coincidence
     end
   end
 
-  // stage 1: window compares
+  // compare every time with its trigger's window
   always_comb begin
     for (int t = 0; t < TRIGGERS; t++) begin
       for (int l = 0; l < LANES; l++) begin
@@ -196,7 +196,7 @@ module top_coincidence
     end
   end
 
-  // stage 2: count lanes
+  // count the lanes in each window
   always_ff @(posedge clk) begin
     for (int t = 0; t < TRIGGERS; t++) begin
       if (!reset_n) begin
@@ -207,7 +207,7 @@ module top_coincidence
     end
   end
 
-  // pulse counters
+  // count pulses
   always_ff @(posedge clk) begin
     for (int t = 0; t < TRIGGERS; t++) begin
       if (!reset_n) begin
@@ -218,7 +218,7 @@ module top_coincidence
     end
   end
 
-  // read data
+  // select read data
   always_comb begin
     bus_rdata = '0;
     for (int t = 0; t < TRIGGERS; t++) begin

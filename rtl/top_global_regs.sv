@@ -32,12 +32,12 @@ module top_global_regs
   logic                  sync_write;
   logic                  sync_accept;
 
-  // decode
+  // decode accesses
   assign time_read = bus_valid && !bus_write && bus_addr == 14'(16'h0004 >> 2);
   assign sync_write = bus_write && bus_addr == 14'(16'h0010 >> 2);
   assign sync_accept = sync_write && pending == '0;
 
-  // upper time latch
+  // latch the upper time
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       time_high <= '0;
@@ -46,7 +46,7 @@ module top_global_regs
     end
   end
 
-  // marker
+  // accept or refuse a marker
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       sync_id <= '0;
@@ -86,7 +86,7 @@ module top_global_regs
 
   assign pending = wait_rise | wait_fall;
 
-  // merged event count
+  // count merged events
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       merge_count <= '0;
@@ -95,7 +95,7 @@ module top_global_regs
     end
   end
 
-  // read data
+  // select read data
   always_comb begin
     case (bus_addr)
       14'(16'h0000 >> 2): bus_rdata = BLOCK_ID;

@@ -115,7 +115,7 @@ module top_history
   assign event_valid = delay_valid[2];
   assign event_data = delay_event[2];
 
-  // freeze control
+  // arm and freeze the capture
   assign record = hist_enable && !frozen && event_valid;
   assign arm = record && capture_mode && !post_active && (fire & freeze_mask) != '0;
   assign freeze_now = (arm && post_count == '0) || (record && post_active && post_left == 11'd1);
@@ -131,7 +131,7 @@ module top_history
   assign flush = lone && !record && (frozen || idle_count == 4'd15) && hold_free;
   assign hold_load = !restart_write && (flush || (record && slot_valid && !drained));
 
-  // pair packer
+  // pack pairs
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       slot_valid <= 1'b0;
@@ -188,7 +188,7 @@ module top_history
     end
   end
 
-  // write request to the banks
+  // request the bank write
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       hold_valid <= 1'b0;
@@ -211,7 +211,7 @@ module top_history
   // The banks sample the request at the clk_half edge that ends a half_tick cycle.
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) hold_valid && !half_tick |=> $stable(hold_pair) || $past(hold_load));
 
-  // drain hand-over
+  // hand the ring over to the drain
   assign ring_end = write_pair + {10'd0, half_written};
   assign capture_done = frozen && !lone;
 
@@ -238,7 +238,7 @@ module top_history
 
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) half_tick && read_issue && hold_valid |-> read_pair[1:0] != hold_pair[1:0]);
 
-  // read data
+  // select read data
   assign held_pairs = ring_end - read_pair + {9'd0, drain_buffered};
 
   always_comb begin

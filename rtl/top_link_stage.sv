@@ -31,16 +31,16 @@ module top_link_stage
   logic                    head_load;
   logic                    tail_load;
 
-  // handshakes
+  // accept and pop
   assign in_ready = !tail_valid;
   assign push = in_valid && !tail_valid;
   assign pop = out_pop && head_valid;
 
-  // entry loads
+  // choose the entries to load
   assign head_load = pop || !head_valid;
   assign tail_load = push && (pop ? tail_valid : head_valid);
 
-  // occupancy and bound
+  // track occupancy and the bound
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       head_valid <= 1'b0;
@@ -53,7 +53,7 @@ module top_link_stage
     end
   end
 
-  // entries
+  // load the entries
   always_ff @(posedge clk) begin
     if (head_load) begin
       head_data <= (pop && tail_valid) ? tail_data : in_event[EVENT_WIDTH-1:2];
@@ -66,7 +66,7 @@ module top_link_stage
   // Check the constant bits before dropping them.
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) push |-> in_event[1:0] == 2'b10);
 
-  // head event, or the bound while empty
+  // show the head event, or the bound while empty
   assign out_valid = head_valid;
   assign out_event = {head_data, 2'b10};
   assign out_key = head_valid ? head_data[STORED_TIME_MSB:STORED_TIME_LSB] : bound;

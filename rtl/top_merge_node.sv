@@ -27,7 +27,7 @@ module top_merge_node
   logic [TIME_WIDTH-1:0]  win_key;
   logic                   buffer_ready;
 
-  // compare
+  // compare the keys
   top_merge_select u_select (
     .a_valid(a_valid),
     .a_event(a_event),
@@ -46,7 +46,7 @@ module top_merge_node
   assign a_pop = win_valid && buffer_ready && a_first;
   assign b_pop = win_valid && buffer_ready && !a_first;
 
-  // output buffer
+  // buffer the output
   top_link_stage u_buffer (
     .clk(clk),
     .reset_n(reset_n),

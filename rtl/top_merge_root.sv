@@ -23,7 +23,7 @@ module top_merge_root
   logic                   win_valid;
   logic [EVENT_WIDTH-1:0] win_event;
 
-  // compare
+  // compare the keys
   top_merge_select u_select (
     .a_valid(a_valid),
     .a_event(a_event),
@@ -40,7 +40,7 @@ module top_merge_root
   assign a_pop = win_valid && a_first;
   assign b_pop = win_valid && !a_first;
 
-  // output register
+  // register the output
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       root_valid <= 1'b0;

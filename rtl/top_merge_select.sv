@@ -19,7 +19,7 @@ module top_merge_select
   assign difference = b_key - a_key;
   assign a_first = !difference[TIME_WIDTH-1];
 
-  // winner
+  // pick the winner
   assign win_valid = a_first ? a_valid : b_valid;
   assign win_event = a_first ? a_event : b_event;
 

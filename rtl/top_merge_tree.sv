@@ -31,7 +31,7 @@ module top_merge_tree
   logic [1:0][TIME_WIDTH-1:0]        long_key;
   logic [1:0]                        long_pop;
 
-  // lane receivers
+  // receive the lane links
   top_link_stage u_lane_stage0 (
     .clk(clk),
     .reset_n(reset_n),
@@ -136,7 +136,7 @@ module top_merge_tree
     .out_pop(lane_pop[7])
   );
 
-  // leaves
+  // merge lane pairs
   top_merge_node u_leaf01 (
     .clk(clk),
     .reset_n(reset_n),
@@ -205,7 +205,7 @@ module top_merge_tree
     .out_pop(leaf_pop[3])
   );
 
-  // second level
+  // merge each side
   top_merge_node u_level_west (
     .clk(clk),
     .reset_n(reset_n),
@@ -268,7 +268,7 @@ module top_merge_tree
     .out_pop(long_pop[1])
   );
 
-  // root
+  // merge the two sides
   top_merge_root u_root (
     .clk(clk),
     .reset_n(reset_n),

@@ -22,7 +22,7 @@ module top_reg_band (
 
   logic [3:0] sel_delay [2];
 
-  // request towards the lanes
+  // pass the request to the lanes
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       reg_sel <= '0;
@@ -50,7 +50,7 @@ module top_reg_band (
     end
   end
 
-  // lane answer timing
+  // time the lane answers
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       sel_delay[0] <= '0;

@@ -36,7 +36,7 @@ module top_reg_bridge (
   logic        response_valid;
   logic [31:0] response_data;
 
-  // pin registers
+  // sample the port
   always_ff @(posedge clk_qtr) begin
     if (!reset_n) begin
       request_seen <= 1'b0;

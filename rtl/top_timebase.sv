@@ -17,7 +17,7 @@ module top_timebase
     end
   end
 
-  // Gray copy for the lanes
+  // copy the time in Gray code for the lanes
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       tb_gray <= '0;

@@ -54,7 +54,7 @@ module top_trace_drain
   logic                  can_load;
   logic                  take;
 
-  // read decision, settled before each clk_half edge
+  // decide on a read before each clk_half edge
   assign read_enable = stream_mode || capture_done;
   assign available = read_pair != ring_end;
   assign in_drain = fill_pointer - take_pointer + {1'b0, pending_valid};
@@ -70,7 +70,7 @@ module top_trace_drain
   assign keep_limit = stream_mode ? 11'd1022 : 11'd1023;
   assign overtake = hold_valid && write_lead > keep_limit;
 
-  // read pointer and overflow
+  // move the read pointer and count overflows
   always_ff @(posedge clk_half) begin
     if (!reset_n) begin
       read_pair <= '0;
@@ -91,7 +91,7 @@ module top_trace_drain
     end
   end
 
-  // read in flight
+  // track the read in flight
   always_ff @(posedge clk_half) begin
     if (!reset_n) begin
       pending_valid <= 1'b0;
@@ -132,7 +132,7 @@ module top_trace_drain
   assign can_load = !trace_tvalid || trace_tready;
   assign take = head_ready && (head_stale || can_load);
 
-  // beat register at the port
+  // load the beat register at the port
   always_ff @(posedge clk_qtr) begin
     if (!reset_n) begin
       take_pointer <= '0;
