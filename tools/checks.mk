@@ -1,0 +1,137 @@
+# Reset and scan checks in the simulator
+
+SIM_EXE ?= poppy
+FLOW_HOME ?= /opt/orfs/flow
+SHELL := /bin/bash
+CHECK_BUILD := build/checks
+CHECK_SIM = $(SIM_EXE) sim --threads 2 --build-threads 2 --seed 1 --timescale 1ns/1ps
+GATE_SIM = $(CHECK_SIM) -nospecify
+
+LANE_NETLIST ?= build/tea_lane/tea_lane.place.v
+TOP_NETLIST ?= build/knot_tea/knot_tea.place.v
+
+# Kit cell models, read where they lie
+KIT_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELLS := $(sort $(wildcard $(KIT_CELL_DIR)/asap7sc7p5t_*.v)) $(KIT_CELL_DIR)/empty.v
+
+.PHONY: checks check-reset-x check-reset-x-fault check-reset-x-netlist check-reset-x-lane-netlist \
+	check-reset-x-top-netlist check-scan-lane check-scan-lane-fault check-scan-top
+
+checks: check-reset-x check-reset-x-fault check-reset-x-netlist check-scan-lane check-scan-lane-fault check-scan-top
+
+# Run a simulation into a log and pass only on its closing line: $(call check_pass,COMMAND,LOG,LINE)
+check_pass = $(1) 2>&1 | tee $(2) | grep --line-buffered -v ': warning'; status=$${PIPESTATUS[0]}; \
+	test $$status -eq 0 && grep -q '^$(3)' $(2)
+
+# Run a simulation that must fail, and fail if it does not: $(call check_fail,COMMAND,LOG,PATTERN)
+check_fail = if $(1) > $(2) 2>&1; then echo "The check passed on a bad input"; exit 1; fi; \
+	grep -v ': warning' $(2) | tail -8; \
+	if grep -q '$(3)' $(2); then echo "Failed as expected: $(3)"; \
+	else echo "Failed, but without: $(3)"; exit 1; fi
+
+# Stop when a netlist is missing: $(call check_need,FILE,TARGET)
+check_need = test -f $(1) || { echo "No netlist $(1): make $(2) first"; exit 1; }
+
+# The kit models only the R cells. The L and SL cells get thin wrappers around them,
+# written here at run time so that the kit files stay where they are.
+$(CHECK_BUILD)/cells/threshold_variants.v: $(KIT_CELLS)
+	@echo "Cell wrappers for the L and SL threshold variants"
+	@mkdir -p $(@D)
+	@awk 'BEGIN { print "`timescale 1ns/10ps" } \
+	     function emit(vt) { \
+	       head = header; sub(/_ASAP7_75t_R/, "_ASAP7_75t_" vt, head); \
+	       printf "%s\n%s", head, declarations; \
+	       if (declarations != "") { \
+	         list = header; sub(/^[^(]*\(/, "", list); sub(/\).*/, "", list); gsub(/ /, "", list); \
+	         count = split(list, port, ","); connections = ""; \
+	         for (i = 1; i <= count; i++) connections = connections (i > 1 ? ", " : "") "." port[i] "(" port[i] ")"; \
+	         printf "  %s base (%s);\n", name, connections } \
+	       print "endmodule" } \
+	     /^module [A-Za-z0-9_]+_ASAP7_75t_R *[(;]/ { \
+	       name = $$2; sub(/[(;].*/, "", name); header = $$0; declarations = ""; open = 1; next } \
+	     open && /^[ \t]*(input|output)/ { declarations = declarations $$0 "\n"; next } \
+	     open { emit("L"); emit("SL"); open = 0 }' $(KIT_CELLS) > $@
+
+# Source lists: RTL with the bench's own models, and the top RTL around a lane netlist
+$(CHECK_BUILD)/rtl.f: designs/knot_tea.json tb/kit_cell_models.sv tb/fakeram_256x128.sv
+	@mkdir -p $(@D)
+	@python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print("\n".join(sys.argv[2:] + d["files"]))' \
+		designs/knot_tea.json tb/kit_cell_models.sv tb/fakeram_256x128.sv > $@
+
+$(CHECK_BUILD)/cells.f: $(CHECK_BUILD)/cells/threshold_variants.v
+	@printf '%s\n' $(KIT_CELLS) $< > $@
+
+$(CHECK_BUILD)/top_rtl.f: $(CHECK_BUILD)/rtl.f
+	@grep -v -e '^tb/kit_cell_models.sv$$' -e '^rtl/tea_lane.sv$$' -e '^rtl/lane_' $< > $@
+
+# Four-state reset on the RTL
+check-reset-x: $(CHECK_BUILD)/rtl.f
+	@echo "Four-state reset check on the RTL"
+	@$(call check_pass,$(CHECK_SIM) -f $< tests/reset_x/reset_x_tb.sv --top reset_x_tb,$(CHECK_BUILD)/reset_x.log,RESET-X PASS)
+
+# The same check on an RTL copy whose register bridge has lost the reset of its busy flag
+check-reset-x-fault: $(CHECK_BUILD)/rtl.f
+	@echo "Four-state reset check on a bad input: tests/cases/reset_x_bridge_busy.patch"
+	@rm -rf $(CHECK_BUILD)/bridge_busy && mkdir -p $(CHECK_BUILD)/bridge_busy
+	@cp -r rtl $(CHECK_BUILD)/bridge_busy/
+	@patch -s -p1 -d $(CHECK_BUILD)/bridge_busy < tests/cases/reset_x_bridge_busy.patch
+	@sed 's|^rtl/|$(CHECK_BUILD)/bridge_busy/rtl/|' $< > $(CHECK_BUILD)/bridge_busy/files.f
+	@$(call check_fail,$(CHECK_SIM) -f $(CHECK_BUILD)/bridge_busy/files.f tests/reset_x/reset_x_tb.sv \
+		--top reset_x_tb,$(CHECK_BUILD)/bridge_busy/reset_x.log,cfg_ack unknown)
+
+# Four-state reset with the placed lane in the top RTL, and with both netlists
+check-reset-x-lane-netlist: $(CHECK_BUILD)/cells.f $(CHECK_BUILD)/top_rtl.f
+	@echo "Four-state reset check on the top RTL with the lane netlist $(LANE_NETLIST)"
+	@$(call check_need,$(LANE_NETLIST),lane-place)
+	@$(call check_pass,$(GATE_SIM) -f $(CHECK_BUILD)/cells.f -f $(CHECK_BUILD)/top_rtl.f $(LANE_NETLIST) \
+		tests/reset_x/reset_x_tb.sv --top reset_x_tb,$(CHECK_BUILD)/reset_x_lane_netlist.log,RESET-X PASS)
+
+check-reset-x-top-netlist: $(CHECK_BUILD)/cells.f
+	@echo "Four-state reset check on the top netlist $(TOP_NETLIST)"
+	@$(call check_need,$(LANE_NETLIST),lane-place)
+	@$(call check_need,$(TOP_NETLIST),top-place)
+	@$(call check_pass,$(GATE_SIM) -f $(CHECK_BUILD)/cells.f tb/fakeram_256x128.sv $(LANE_NETLIST) $(TOP_NETLIST) \
+		tests/reset_x/reset_x_tb.sv --top reset_x_tb,$(CHECK_BUILD)/reset_x_top_netlist.log,RESET-X PASS)
+
+check-reset-x-netlist: check-reset-x-lane-netlist check-reset-x-top-netlist
+
+# Scan chains traced from a netlist: $(call check_chains,TOP MODULE,NETLISTS,OUTPUT)
+check_chains = tclsh tests/scan_shift/scan_chains.tcl $(1) $(2) > $(3)
+
+# Scan shift through both lane chains
+check-scan-lane: $(CHECK_BUILD)/cells.f
+	@echo "Scan shift check on the lane netlist $(LANE_NETLIST)"
+	@$(call check_need,$(LANE_NETLIST),lane-place)
+	@$(call check_chains,tea_lane,$(LANE_NETLIST),$(CHECK_BUILD)/lane_chains.f)
+	@$(call check_pass,$(GATE_SIM) -f $(CHECK_BUILD)/cells.f $(LANE_NETLIST) -f $(CHECK_BUILD)/lane_chains.f \
+		tests/scan_shift/scan_shift_tb.sv --top scan_shift_tb,$(CHECK_BUILD)/scan_lane.log,SCAN-SHIFT PASS)
+
+# Two bad lane netlists, each made from the good one by a sed script of tests/cases.
+# A cut scan enable leaves the traced chain intact, so the shift itself must fail.
+# A moved scan input fails the trace, and the shift against the good chain table.
+check-scan-lane-fault: $(CHECK_BUILD)/cells.f
+	@$(call check_need,$(LANE_NETLIST),lane-place)
+	@mkdir -p $(CHECK_BUILD)/scan_faults
+	@$(call check_chains,tea_lane,$(LANE_NETLIST),$(CHECK_BUILD)/scan_faults/good_chains.f) 2> /dev/null
+	@echo "Scan shift check on a bad input: tests/cases/scan_enable_cut.sed"
+	@sed -f tests/cases/scan_enable_cut.sed $(LANE_NETLIST) > $(CHECK_BUILD)/scan_faults/enable_cut.v
+	@$(call check_fail,$(GATE_SIM) -f $(CHECK_BUILD)/cells.f $(CHECK_BUILD)/scan_faults/enable_cut.v \
+		-f $(CHECK_BUILD)/scan_faults/good_chains.f tests/scan_shift/scan_shift_tb.sv --top scan_shift_tb,\
+		$(CHECK_BUILD)/scan_faults/enable_cut.log,scan_shift: FAIL)
+	@echo "Scan shift check on a bad input: tests/cases/scan_link_cut.sed"
+	@sed -f tests/cases/scan_link_cut.sed $(LANE_NETLIST) > $(CHECK_BUILD)/scan_faults/link_cut.v
+	@if $(call check_chains,tea_lane,$(CHECK_BUILD)/scan_faults/link_cut.v,/dev/null); then \
+		echo "The chain trace passed on a bad input"; exit 1; fi
+	@$(call check_fail,$(GATE_SIM) -f $(CHECK_BUILD)/cells.f $(CHECK_BUILD)/scan_faults/link_cut.v \
+		-f $(CHECK_BUILD)/scan_faults/good_chains.f tests/scan_shift/scan_shift_tb.sv --top scan_shift_tb,\
+		$(CHECK_BUILD)/scan_faults/link_cut.log,scan_shift: FAIL)
+
+# Scan shift through all 19 chains of the top, lanes included
+check-scan-top: $(CHECK_BUILD)/cells.f
+	@echo "Scan shift check on the top netlist $(TOP_NETLIST)"
+	@$(call check_need,$(LANE_NETLIST),lane-place)
+	@$(call check_need,$(TOP_NETLIST),top-place)
+	@$(call check_chains,knot_tea,$(TOP_NETLIST) $(LANE_NETLIST),$(CHECK_BUILD)/top_chains.f)
+	@$(call check_pass,$(GATE_SIM) +define+SCAN_TOP -f $(CHECK_BUILD)/cells.f tb/fakeram_256x128.sv $(LANE_NETLIST) \
+		$(TOP_NETLIST) -f $(CHECK_BUILD)/top_chains.f tests/scan_shift/scan_shift_tb.sv --top scan_shift_tb,\
+		$(CHECK_BUILD)/scan_top.log,SCAN-SHIFT PASS)
