@@ -137,12 +137,14 @@ module top_trace_drain
     if (!reset_n) begin
       take_pointer <= '0;
       trace_tvalid <= 1'b0;
+      trace_tlast <= 1'b0;
     end else begin
       if (take) begin
         take_pointer <= take_pointer + 2'd1;
       end
       if (can_load) begin
         trace_tvalid <= head_ready && !head_stale;
+        trace_tlast <= head_ready && !head_stale && entry_last[take_pointer[0]];
       end
     end
   end
@@ -150,7 +152,6 @@ module top_trace_drain
   always_ff @(posedge clk_qtr) begin
     if (can_load && head_ready && !head_stale) begin
       trace_tdata <= entry_data[take_pointer[0]];
-      trace_tlast <= entry_last[take_pointer[0]];
     end
   end
 
