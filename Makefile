@@ -1,0 +1,63 @@
+# Knot-TEA build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+JOBS ?= 8
+
+# Build folder: a real folder in a clean checkout
+$(shell mkdir -p build)
+
+# Tool-specific stages: synthesis, layout, equivalence, simulator
+include tools/flow.mk
+include tools/top.mk
+include tools/sim.mk
+include tools/checks.mk
+
+LEVELS := tea_lane knot_tea
+
+.PHONY: help bench mutants coverage early ci model signoff clean
+
+help:
+	@echo "make bench       testbench at both levels through sign-off (lock, design, bench)"
+	@echo "make mutants     mutants and coverage at both levels"
+	@echo "make sim TEST=x  one testbench run in the simulator"
+	@echo "make lane-place  lane through placement; lane-route, lane-final, lane-abstract follow"
+	@echo "make top-place   top through placement"
+	@echo "make early       early sign-off of both levels on their placed designs"
+	@echo "make ci          what continuous integration runs"
+	@echo "make model       protocol models (outside CI)"
+	@echo "make signoff     every level from a clean checkout to GDS, then sign-off"
+
+# Testbench through sign-off
+bench:
+	@for level in $(LEVELS); do \
+	  echo "Testbench of $$level"; \
+	  signoff run signoff/$$level.toml -j $(JOBS) --only lock,design,bench --out build/signoff/$$level.bench || exit 1; \
+	done
+
+mutants:
+	@for level in $(LEVELS); do \
+	  echo "Mutants of $$level"; \
+	  signoff run signoff/$$level.toml -j $(JOBS) --only mutants --out build/signoff/$$level.mutants || exit 1; \
+	done
+
+# Early sign-off: the lane on its placed design, the top on its synthesized netlist
+early: lane-place top-synth
+	signoff run signoff/tea_lane.toml -j $(JOBS) --early build/tea_lane/tea_lane.place.def --out build/signoff/tea_lane.early
+	signoff run signoff/knot_tea.toml -j $(JOBS) --early build/knot_tea/synth/knot_tea.v --out build/signoff/knot_tea.early
+
+# Continuous integration
+ci: bench lane-place lane-check-floorplan lane-eqcheck early
+	@echo "CI PASS"
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model
+
+# Every level to GDS, then sign-off
+signoff: lane-final lane-abstract top-final
+	signoff run signoff/tea_lane.toml -j $(JOBS)
+	signoff run signoff/knot_tea.toml -j $(JOBS)
+
+clean:
+	rm -rf build/*
