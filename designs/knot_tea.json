@@ -156,7 +156,8 @@
  "spec": "doc/interface.rst",
  "model": "tb/tea_ref_model.sv",
  "macros": [
-  "fakeram_256x128"
+  "fakeram_256x128",
+  "tea_lane"
  ],
  "platform": "asap7",
  "flow": {
