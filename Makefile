@@ -47,8 +47,8 @@ early: lane-place top-synth
 	signoff run signoff/knot_tea.toml -j $(JOBS) --early build/knot_tea/synth/knot_tea.v --out build/signoff/knot_tea.early
 
 # Continuous integration
-ci: bench lane-place lane-check-floorplan lane-eqcheck early
-	@echo "CI PASS"
+ci:
+	bash scripts/ci_steps.sh
 
 # Protocol models, outside CI
 model:

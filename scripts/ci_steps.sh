@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+# Make the build folder
+mkdir -p build
+
+passed=0
+failed=0
+failures=""
+
+# Run one step and count it
+step() {
+  local name=$1
+  shift
+  echo "=== ${name}"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== ${name}: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="${failures} ${name}"
+    echo "=== ${name}: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+step "testbench through sign-off" make bench
+step "lane through placement" make lane-place
+step "floorplan and scan targets" make lane-check-floorplan
+step "scan shift on the placed lane" make check-scan-lane
+step "equivalence of the placed lane" make lane-eqcheck
+step "early sign-off" make early
+step "four-state reset" make check-reset-x
+
+[ -z "$failures" ] || echo "failed steps:${failures}"
+echo "ci: ${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]
