@@ -13,6 +13,7 @@ export VERILOG_FILES = $(PROJECT_DIR)/rtl/tea_pkg.sv \
   $(wildcard $(PROJECT_DIR)/rtl/top_*.sv) \
   $(PROJECT_DIR)/rtl/knot_tea.sv
 export SDC_FILE = $(PROJECT_DIR)/constraints/knot_tea.func.sdc
+export TOP_SDC = $(SDC_FILE)
 
 # Hardened lane and SRAM views
 LANE_VIEWS ?= $(PROJECT_DIR)/build/tea_lane/results/asap7/tea_lane/base
@@ -49,4 +50,6 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)scan_stitch.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW_DIR)dont_use.tcl
 export TNS_END_PERCENT = 100

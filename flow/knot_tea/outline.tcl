@@ -1,5 +1,7 @@
 # Top outline
 
+source [file join [file dirname [info script]] dont_use.tcl]
+
 set db [ord::get_db]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 

@@ -134,9 +134,29 @@ if {$mode eq "func"} {
   puts [format "Cells %d, cell area %.1f um2 (%.1f%% of %.1f um2 of rows), macros %.1f um2" \
     $cells $area [expr {100.0 * $area / $row_area}] $row_area $macro_area]
 
-  # Export the layout for the early sign-off run
+  # Barred cells: none may have come in through a repair, the clock gates of the wrappers aside
+  set barred 0
+  foreach inst [$block getInsts] {
+    if {[string match *.u_icg [$inst getName]]} continue
+    set name [[$inst getMaster] getName]
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        incr barred
+        break
+      }
+    }
+  }
+  if {$barred} { lappend failures "$barred cells of barred masters" }
+  puts "Barred cells: $barred"
+
+  # Export the layout for the early sign-off run and the netlist for the scan and reset checks
+  set taps [lsort -unique [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
+    [$inst getMaster] getName
+  }]]
   write_def $::env(EXPORT).def
-  puts "Wrote $::env(EXPORT).def"
+  write_verilog -remove_cells $taps $::env(EXPORT).v
+  puts "Wrote $::env(EXPORT).def and $::env(EXPORT).v"
 }
 
 if {[llength $failures]} {
