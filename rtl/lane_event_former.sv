@@ -45,9 +45,10 @@ module lane_event_former
     .q(stamp)
   );
 
+  // Decode the stamp on lclk, where the FIFO word gives it a register stage of its own
   lane_gray_decode #(
     .WIDTH(TIME_WIDTH)
-  ) u_loss_decode (
+  ) u_stamp_decode (
     .gray(stamp),
     .binary(stamp_binary)
   );
@@ -92,9 +93,9 @@ module lane_event_former
 
   always_ff @(posedge lclk) begin
     if (drop_write) begin
-      write_word <= {stamp, first_loss, lost_total, 8'd0, TYPE_DROP};
+      write_word <= {stamp_binary, first_loss, lost_total, 8'd0, TYPE_DROP};
     end else begin
-      write_word <= {stamp, value, hits, TYPE_CHANGE};
+      write_word <= {stamp_binary, value, hits, TYPE_CHANGE};
     end
   end
 
@@ -103,7 +104,7 @@ module lane_event_former
   always_ff @(posedge lclk) begin
     if (sync_flip) begin
       hold_recorded <= live;
-      hold_stamp <= stamp;
+      hold_stamp <= stamp_binary;
       hold_position <= sync_position;
     end
   end

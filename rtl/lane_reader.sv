@@ -40,9 +40,17 @@ module lane_reader
   localparam int VECTOR_LSB = 10;
   localparam int HITS_LSB = 2;
 
+  // Compare times modulo 2^48, testing inequality beside the subtraction so that the zero test stays off the borrow chain
+  function automatic logic earlier_than(input logic [TIME_WIDTH-1:0] first, input logic [TIME_WIDTH-1:0] second);
+    logic [TIME_WIDTH-1:0] difference;
+    difference = second - first;
+    return (first != second) && !difference[TIME_WIDTH-1];
+  endfunction
+
   logic [TIME_WIDTH-1:0]  time_gray;
   logic [TIME_WIDTH-1:0]  time_binary;
   logic [TIME_WIDTH-1:0]  lane_time;
+  logic [8:0]             low_less_delay;
   logic [TIME_WIDTH-1:0]  time_less_delay;
 
   logic                   toggle;
@@ -62,7 +70,6 @@ module lane_reader
   logic                   advance;
   logic                   stage0_valid;
   logic [121:0]           stage0_word;
-  logic [TIME_WIDTH-1:0]  stage0_binary;
   logic                   stage1_valid;
   logic [TIME_WIDTH-1:0]  stage1_stamp;
   logic [63:0]            stage1_vector;
@@ -73,6 +80,8 @@ module lane_reader
   logic [63:0]            stage2_vector;
   logic [7:0]             stage2_hits;
   logic [1:0]             stage2_type;
+  logic                   stage2_late;
+  logic                   stage2_clamp;
 
   logic                   late;
   logic [EVENT_WIDTH-1:0] entering;
@@ -107,13 +116,16 @@ module lane_reader
     .binary(time_binary)
   );
 
+  // Subtract HB_DELAY over two stages, the low byte beside the decode and the borrow into the upper bits after it
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       lane_time <= '0;
+      low_less_delay <= '0;
       time_less_delay <= '0;
     end else begin
       lane_time <= time_binary;
-      time_less_delay <= lane_time - TIME_WIDTH'(hb_delay);
+      low_less_delay <= {1'b0, time_binary[7:0]} - {1'b0, hb_delay};
+      time_less_delay <= {lane_time[TIME_WIDTH-1:8] - (TIME_WIDTH-8)'(low_less_delay[8]), low_less_delay[7:0]};
     end
   end
 
@@ -190,17 +202,10 @@ module lane_reader
     end
   end
 
-  // Decode the stamp and compensate the first-loss time of a DROP event
-  lane_gray_decode #(
-    .WIDTH(TIME_WIDTH)
-  ) u_stamp_decode (
-    .gray(stage0_word[121:STAMP_LSB]),
-    .binary(stage0_binary)
-  );
-
+  // Compensate the stamp and the first-loss time of a DROP event
   always_ff @(posedge clk_core) begin
     if (advance) begin
-      stage1_stamp <= stage0_binary;
+      stage1_stamp <= stage0_word[121:STAMP_LSB] + TIME_WIDTH'(compensation);
       stage1_hits <= stage0_word[HITS_LSB+7:HITS_LSB];
       stage1_type <= stage0_word[1:0];
       if (stage0_word[1:0] == TYPE_DROP) begin
@@ -211,26 +216,31 @@ module lane_reader
     end
   end
 
-  // Compensate the stamp, or take the lane time for a marker sent at once
+  // Flag an event that would break the advertised bound, and clamp it to the bound on entering the link buffer.
+  // The bound holds, or takes the stamp of an older event, while an event is unsent, so the flag and the clamp
+  // may fall in different cycles. A marker sent at once takes the bound that the same edge sets.
+  assign late = earlier_than(stage1_stamp, bound);
+
   always_ff @(posedge clk_core) begin
     if (advance) begin
       if (direct_insert) begin
-        stage2_stamp <= bound_target;
         stage2_vector <= {32'd0, sync_value};
         stage2_hits <= 8'd0;
         stage2_type <= TYPE_SYNC;
+        stage2_late <= 1'b0;
+        stage2_clamp <= 1'b1;
       end else begin
-        stage2_stamp <= stage1_stamp + TIME_WIDTH'(compensation);
         stage2_vector <= stage1_vector;
         stage2_hits <= stage1_hits;
         stage2_type <= stage1_type;
+        stage2_late <= late;
+        stage2_clamp <= late;
       end
+      stage2_stamp <= stage1_stamp;
     end
   end
 
-  // Clamp an event that would break the advertised bound
-  assign late = time_before(stage2_stamp, bound);
-  assign entering = {late ? bound : stage2_stamp, stage2_vector, lane_id, stage2_hits, stage2_type, late, 1'b1, 1'b0};
+  assign entering = {stage2_clamp ? bound : stage2_stamp, stage2_vector, lane_id, stage2_hits, stage2_type, stage2_late, 1'b1, 1'b0};
 
   // Buffer two events at the link, so that the pipeline moves on registered state alone
   assign push = advance && stage2_valid;
@@ -248,11 +258,12 @@ module lane_reader
     end
   end
 
+  // Load the second entry on every push, so that link_ready steers only the first entry
   always_ff @(posedge clk_core) begin
     if (!head_valid || pop) begin
       head <= spare_valid ? spare : entering;
     end
-    if (push && (spare_valid || (head_valid && !pop))) begin
+    if (push) begin
       spare <= entering;
     end
   end
@@ -264,8 +275,8 @@ module lane_reader
   // A lane that is disabled or stopped can send nothing from lclk, so it advertises the lane time itself.
   assign in_flight = stage0_valid || stage1_valid || stage2_valid || spare_valid || (not_empty && !follow) || sync_in_stream;
   assign idle_lane = stopped || disabled;
-  assign behind_time = time_before(bound, lane_time);
-  assign behind_delay = time_before(bound, time_less_delay);
+  assign behind_time = earlier_than(bound, lane_time);
+  assign behind_delay = earlier_than(bound, time_less_delay);
 
   always_comb begin
     if (idle_lane) begin
