@@ -49,7 +49,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-export PLACE_DENSITY = 0.60
+# The rows are less than a third full, so a low density spreads the centre's buses around the gaps
+# below the SRAM columns, where global routing was tightest.
+export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)scan_stitch.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW_DIR)dont_use.tcl
 export TNS_END_PERCENT = 100
