@@ -171,4 +171,8 @@ module lane_fifo #(
     end
   end
 
+  // Check that each pointer moves by one Gray code, the wrap included, outside resets and following
+  write_gray_step : assert property (@(posedge lclk) $past(lane_reset_n) |-> $onehot0(write_gray ^ $past(write_gray)));
+  read_gray_step : assert property (@(posedge clk_core) $past(!follow) |-> $onehot0(read_gray ^ $past(read_gray)));
+
 endmodule
