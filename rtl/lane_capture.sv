@@ -1,11 +1,10 @@
 // Lane capture and qualifiers
 module lane_capture (
   input  logic             lclk,
-  input  logic             lane_reset_n,
+  input  logic             write_reset_n,
   input  logic [63:0]      cond,
   input  logic             enable_synced,
   input  logic             live,
-  input  logic             clear,
   input  logic [63:0]      capture_mask,
   input  logic [7:0][63:0] qualifier_mask,
   input  logic [7:0][63:0] qualifier_match,
@@ -57,7 +56,7 @@ module lane_capture (
   end
 
   always_ff @(posedge lclk) begin
-    if (!lane_reset_n || clear) begin
+    if (!write_reset_n) begin
       candidate_valid <= 1'b0;
     end else begin
       candidate_valid <= live;

@@ -85,7 +85,14 @@ module lane_core_control #(
 
   // Follow the write pointer during either reset and a few cycles beyond.
   // The hold covers a pointer update that reaches clk_core after the acknowledge.
-  assign follow_cause = !core_reset_n || handshake_open || busy_seen || !lane_reset_core_n;
+  // The branch form follows while a write-side report is still unknown in a four-state start.
+  always_comb begin
+    if (core_reset_n && !handshake_open && !busy_seen && lane_reset_core_n) begin
+      follow_cause = 1'b0;
+    end else begin
+      follow_cause = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (follow_cause) begin

@@ -3,14 +3,13 @@ module lane_event_former
   import tea_pkg::*;
 (
   input  logic                  lclk,
-  input  logic                  lane_reset_n,
+  input  logic                  write_reset_n,
   input  logic [TIME_WIDTH-1:0] tb_gray,
   input  logic                  candidate_valid,
   input  logic                  changed,
   input  logic                  passed,
   input  logic [63:0]           value,
   input  logic [7:0]            hits,
-  input  logic                  clear,
   input  logic                  live,
   input  logic                  full,
   input  logic                  half_free,
@@ -54,10 +53,10 @@ module lane_event_former
   );
 
   // Decide the write
-  assign event_now = candidate_valid && changed && passed && !clear;
+  assign event_now = candidate_valid && changed && passed;
   assign change_write = event_now && !dropping && !full;
   assign first_drop = event_now && !dropping && full;
-  assign drop_write = dropping && half_free && !clear;
+  assign drop_write = dropping && half_free;
   assign decision = change_write || drop_write;
 
   // Count the loss of an event that meets the DROP write as well
@@ -65,7 +64,7 @@ module lane_event_former
 
   // Drop until enough entries are free, then write one DROP event
   always_ff @(posedge lclk) begin
-    if (!lane_reset_n || clear || drop_write) begin
+    if (!write_reset_n || drop_write) begin
       dropping <= 1'b0;
     end else if (first_drop) begin
       dropping <= 1'b1;
@@ -84,7 +83,7 @@ module lane_event_former
   // Register the decision and the word, so that the FIFO pointer and storage see settled values
   // even when configuration changes under the qualifiers.
   always_ff @(posedge lclk) begin
-    if (!lane_reset_n) begin
+    if (!write_reset_n) begin
       write_pending <= 1'b0;
     end else begin
       write_pending <= decision;

@@ -4,7 +4,6 @@ module lane_fifo #(
   parameter int WIDTH = 122
 ) (
   input  logic             lclk,
-  input  logic             lane_reset_n,
   input  logic             write_enable,
   input  logic [WIDTH-1:0] write_word,
   input  logic             reserve,
@@ -67,6 +66,7 @@ module lane_fifo #(
 
   logic [WIDTH-1:0] entry [DEPTH];
   logic [4:0]       write_count;
+  logic             write_legal;
   logic [3:0]       write_index;
   logic [4:0]       write_gray;
   logic [4:0]       read_gray_synced;
@@ -78,18 +78,23 @@ module lane_fifo #(
   logic [4:0]       write_gray_synced;
   logic [4:0]       write_view;
 
-  // Advance the write pointer
+  // Advance the write pointer. Resets leave it where it is and the read side follows it, so it never
+  // jumps back past entries that clk_core may still be following. Only a count outside the range or a
+  // Gray copy that disagrees with it, as after power-up, is set to the first code, and the branch form
+  // also does so for an unknown pointer.
+  assign write_legal = (write_count >= 5'(FIRST)) && (write_count <= 5'(LAST)) && (write_gray == to_gray(write_count));
   assign write_count_next = write_enable ? step(write_count) : write_count;
+  assign write_index = index_of(write_count);
 
   always_ff @(posedge lclk) begin
-    if (!lane_reset_n) begin
+    if (write_legal) begin
+      if (write_enable) begin
+        write_count <= step(write_count);
+        write_gray <= to_gray(step(write_count));
+      end
+    end else begin
       write_count <= 5'(FIRST);
-      write_index <= 4'd0;
       write_gray <= to_gray(5'(FIRST));
-    end else if (write_enable) begin
-      write_count <= step(write_count);
-      write_index <= step_index(write_index);
-      write_gray <= to_gray(step(write_count));
     end
   end
 
@@ -171,8 +176,8 @@ module lane_fifo #(
     end
   end
 
-  // Check that each pointer moves by one Gray code, the wrap included, outside resets and following
-  write_gray_step : assert property (@(posedge lclk) $past(lane_reset_n) |-> $onehot0(write_gray ^ $past(write_gray)));
+  // Check that each pointer moves by one Gray code, the wrap included, outside power-up and following
+  write_gray_step : assert property (@(posedge lclk) $past(write_legal) |-> $onehot0(write_gray ^ $past(write_gray)));
   read_gray_step : assert property (@(posedge clk_core) $past(!follow) |-> $onehot0(read_gray ^ $past(read_gray)));
 
 endmodule

@@ -6,13 +6,12 @@ module lane_write_control (
   input  logic request,
   input  logic sync_toggle,
   input  logic drained,
-  input  logic written,
   input  logic candidate_valid,
   input  logic dropping,
   input  logic write_pending,
   output logic enable_synced,
   output logic live,
-  output logic clear,
+  output logic write_reset_n,
   output logic acknowledge,
   output logic sync_flip,
   output logic sync_seen,
@@ -24,9 +23,9 @@ module lane_write_control (
   logic       request_synced;
   logic [1:0] request_delayed;
   logic       request_settled;
+  logic       request_open;
   logic       request_taken;
   logic       toggle_synced;
-  logic       fresh;
   logic [2:0] startup;
   logic       settled;
 
@@ -72,7 +71,18 @@ module lane_write_control (
   end
 
   assign request_settled = (request_delayed[0] == request_synced) && (request_delayed[1] == request_synced) && !sync_flip;
-  assign request_taken = request_settled && (request_synced != acknowledge);
+
+  // Form no more events once a request is seen, since the read side discards them.
+  // The branch form takes a request against an unknown acknowledge in a four-state start.
+  always_comb begin
+    if (request_synced == acknowledge) begin
+      request_open = 1'b0;
+      request_taken = 1'b0;
+    end else begin
+      request_open = 1'b1;
+      request_taken = request_settled;
+    end
+  end
 
   always_ff @(posedge lclk) begin
     if (request_settled) begin
@@ -80,41 +90,51 @@ module lane_write_control (
     end
   end
 
-  // Clear the write side for a request, unless a lane reset has done so and nothing was written since
+  // Clear the write side for every request taken, as a lane reset does, so that a lane reset pulse that
+  // missed every lclk edge still clears it.
+  assign write_reset_n = lane_reset_n && !request_taken;
+
+  // Hold events back for four edges after a lane reset, and after a reset or clear until the read side
+  // has followed the write pointer
+  // A clear keeps a hold that a lane reset started and holds at least one edge itself. The branch form
+  // also gives a known count after a clear in a four-state start that saw no lane reset.
   always_ff @(posedge lclk) begin
     if (!lane_reset_n) begin
-      fresh <= 1'b1;
-    end else if (written || request_taken) begin
-      fresh <= 1'b0;
-    end
-  end
-
-  assign clear = request_taken && !fresh;
-
-  // Hold events back after a reset or clear until the read side has followed the write pointer
-  always_ff @(posedge lclk) begin
-    if (!lane_reset_n || clear) begin
       startup <= 3'd4;
-      settled <= 1'b0;
-    end else begin
-      if (startup != 3'd0) begin
+    end else if (!write_reset_n) begin
+      if (startup > 3'd1) begin
         startup <= startup - 3'd1;
+      end else begin
+        startup <= 3'd1;
       end
-      if (drained) begin
-        settled <= 1'b1;
-      end
+    end else if (startup != 3'd0) begin
+      startup <= startup - 3'd1;
     end
   end
 
-  assign live = enable_synced && (startup == 3'd0) && settled;
+  always_ff @(posedge lclk) begin
+    if (!write_reset_n) begin
+      settled <= 1'b0;
+    end else if (drained) begin
+      settled <= 1'b1;
+    end
+  end
+
+  assign live = enable_synced && (startup == 3'd0) && settled && !request_open;
 
   // Report the lane reset and lclk activity
   always_ff @(posedge lclk) begin
     if (!lane_reset_n) begin
       busy <= 1'b1;
-      activity <= 1'b0;
     end else begin
       busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge lclk) begin
+    if (!write_reset_n) begin
+      activity <= 1'b0;
+    end else begin
       activity <= !activity;
     end
   end

@@ -2,7 +2,7 @@
 module tea_lane
   import tea_pkg::*;
 #(
-  parameter int FIFO_DEPTH = 12
+  parameter int FIFO_DEPTH = 14
 ) (
   input  logic                   lclk,
   input  logic                   lrst_n,
@@ -33,6 +33,7 @@ module tea_lane
   localparam int WORD_WIDTH = TIME_WIDTH + COND_WIDTH + QUALIFIERS + 2;
 
   logic                   lane_reset_n;
+  logic                   write_reset_n;
   logic                   core_reset_n;
 
   logic                   enable;
@@ -45,7 +46,6 @@ module tea_lane
 
   logic                   enable_synced;
   logic                   live;
-  logic                   clear;
   logic                   acknowledge;
   logic                   sync_flip;
   logic                   sync_seen;
@@ -111,13 +111,12 @@ module tea_lane
     .request(request),
     .sync_toggle(sync_toggle),
     .drained(drained),
-    .written(write_pending),
     .candidate_valid(candidate_valid),
     .dropping(dropping),
     .write_pending(write_pending),
     .enable_synced(enable_synced),
     .live(live),
-    .clear(clear),
+    .write_reset_n(write_reset_n),
     .acknowledge(acknowledge),
     .sync_flip(sync_flip),
     .sync_seen(sync_seen),
@@ -128,11 +127,10 @@ module tea_lane
 
   lane_capture u_capture (
     .lclk(lclk),
-    .lane_reset_n(lane_reset_n),
+    .write_reset_n(write_reset_n),
     .cond(cond),
     .enable_synced(enable_synced),
     .live(live),
-    .clear(clear),
     .capture_mask(capture_mask),
     .qualifier_mask(qualifier_mask),
     .qualifier_match(qualifier_match),
@@ -146,14 +144,13 @@ module tea_lane
 
   lane_event_former u_event_former (
     .lclk(lclk),
-    .lane_reset_n(lane_reset_n),
+    .write_reset_n(write_reset_n),
     .tb_gray(tb_gray),
     .candidate_valid(candidate_valid),
     .changed(changed),
     .passed(passed),
     .value(value),
     .hits(hits),
-    .clear(clear),
     .live(live),
     .full(full),
     .half_free(half_free),
@@ -174,7 +171,6 @@ module tea_lane
     .WIDTH(WORD_WIDTH)
   ) u_fifo (
     .lclk(lclk),
-    .lane_reset_n(lane_reset_n),
     .write_enable(write_pending),
     .write_word(write_word),
     .reserve(decision),
