@@ -169,9 +169,11 @@ module lane_reader
     end
   end
 
-  // Place the marker at its recorded position, or send it with the bound once the lane holds nothing
+  // Place the marker at its recorded position, or send it with the bound once the lane holds nothing.
+  // A stopped lclk can leave the write before the recorded position undone, so a stopped lane with an
+  // empty FIFO sends the marker at once instead of holding its bound.
   assign echo_match = echo_last == toggle;
-  assign sync_in_stream = sync_pending && echo_match && held_recorded && !follow;
+  assign sync_in_stream = sync_pending && echo_match && held_recorded && !follow && !(stopped && !not_empty);
   assign sync_at_position = sync_in_stream && (read_count == held_position);
   assign sync_direct = sync_pending && !sync_in_stream && (follow || stopped || (echo_match && !held_recorded));
 

@@ -94,8 +94,7 @@ module lane_write_control (
   // missed every lclk edge still clears it.
   assign write_reset_n = lane_reset_n && !request_taken;
 
-  // Hold events back for four edges after a lane reset, and after a reset or clear until the read side
-  // has followed the write pointer
+  // Hold events back for four edges after a lane reset.
   // A clear keeps a hold that a lane reset started and holds at least one edge itself. The branch form
   // also gives a known count after a clear in a four-state start that saw no lane reset.
   always_ff @(posedge lclk) begin
@@ -112,6 +111,7 @@ module lane_write_control (
     end
   end
 
+  // Wait after a reset or clear until the read side has followed the write pointer
   always_ff @(posedge lclk) begin
     if (!write_reset_n) begin
       settled <= 1'b0;
