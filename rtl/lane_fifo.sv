@@ -149,18 +149,16 @@ module lane_fifo #(
     .q(write_gray_synced)
   );
 
-  always_ff @(posedge clk_core) begin
-    write_view <= to_binary(write_gray_synced);
-  end
-
-  assign not_empty = read_count != write_view;
+  // Compare the Gray codes straight from the synchronizer, so that the read of each word is qualified by it
+  assign write_view = to_binary(write_gray_synced);
+  assign not_empty = read_gray != write_gray_synced;
 
   // Advance the read pointer, or follow the write pointer while a reset is in progress
   always_ff @(posedge clk_core) begin
     if (follow) begin
       read_count <= write_view;
       read_index <= index_of(write_view);
-      read_gray <= to_gray(write_view);
+      read_gray <= write_gray_synced;
     end else if (read_enable) begin
       read_count <= step(read_count);
       read_index <= step_index(read_index);
