@@ -9,21 +9,32 @@ TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_SYNTH := $(TOP_BUILD)/synth
 TOP_CORES ?= 4
 
+# Lane views: the routed lane's abstract once it exists, else views of the placed lane
+LANE_PLACE_VIEWS := $(LANE_BUILD)/place_views
+ifneq ($(wildcard $(LANE_RESULTS)/tea_lane.lef),)
+LANE_VIEWS ?= $(LANE_RESULTS)
+else
+LANE_VIEWS ?= $(LANE_PLACE_VIEWS)
+endif
+ifeq ($(LANE_VIEWS),$(LANE_PLACE_VIEWS))
+TOP_NEEDS_VIEWS := $(LANE_PLACE_VIEWS)/tea_lane_slow.lib
+endif
+
 # The flow's variables, with its script folder as a full path
-TOP_ENV = . ./$(TOP_VARS) && export SCRIPTS_DIR=$(FLOW_HOME)/scripts &&
+TOP_ENV = set -o pipefail && . ./$(TOP_VARS) && export SCRIPTS_DIR=$(FLOW_HOME)/scripts &&
 
 # Extra settings for a trial, such as LANE_VIEWS=... on the command line
 TOP_FLOW_ARGS ?=
 
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) \
-	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOP_CORES) \
+	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOP_CORES) LANE_VIEWS=$(abspath $(LANE_VIEWS)) \
 	SYNTH_NETLIST_FILES=$(TOP_SYNTH)/knot_tea.v $(TOP_FLOW_ARGS)
 
 # Settings of config.mk up to the section that follows a stage
 top_settings = awk '/^\# $(1)$$/ { exit } { print }' $(TOP_CONFIG)
 
-.PHONY: top-vars top-synth top-floorplan top-place top-early top-clean
+.PHONY: top-vars lane-place-views top-synth top-floorplan top-place top-early top-clean
 
 # Flow variables
 top-vars:
@@ -32,8 +43,28 @@ top-vars:
 $(TOP_VARS): $(TOP_CONFIG)
 	@$(TOP_FLOW) vars > /dev/null
 
+# Views of the placed lane, one corner a session
+$(LANE_PLACE_VIEWS)/tea_lane_slow.lib: $(LANE_STAMPS)/place.done flow/common/write_views.tcl
+	@echo "Views of the placed tea_lane"
+	@mkdir -p $(LANE_PLACE_VIEWS)
+	$(LANE_ENV) VIEW_DB=$(LANE_RESULTS)/3_place.odb VIEW_SDC=constraints/tea_lane.func.sdc \
+		VIEW_LIBS="$$WC_NLDM_LIB_FILES" VIEW_LIB=$(LANE_PLACE_VIEWS)/tea_lane_slow.lib \
+		VIEW_LEF=$(LANE_PLACE_VIEWS)/tea_lane.lef \
+		$(LAYOUT_EXE) -exit -no_init -threads $(TOP_CORES) flow/common/write_views.tcl > $(LANE_PLACE_VIEWS)/slow.log 2>&1
+	$(LANE_ENV) VIEW_DB=$(LANE_RESULTS)/3_place.odb VIEW_SDC=constraints/tea_lane.func.sdc \
+		VIEW_LIBS="$$TC_NLDM_LIB_FILES" VIEW_LIB=$(LANE_PLACE_VIEWS)/tea_lane_typ.lib \
+		$(LAYOUT_EXE) -exit -no_init -threads $(TOP_CORES) flow/common/write_views.tcl > $(LANE_PLACE_VIEWS)/typ.log 2>&1
+	$(LANE_ENV) VIEW_DB=$(LANE_RESULTS)/3_place.odb VIEW_SDC=constraints/tea_lane.func.sdc \
+		VIEW_LIBS="$$BC_NLDM_LIB_FILES" VIEW_LIB=$(LANE_PLACE_VIEWS)/tea_lane_fast.lib \
+		$(LAYOUT_EXE) -exit -no_init -threads $(TOP_CORES) flow/common/write_views.tcl > $(LANE_PLACE_VIEWS)/fast.log 2>&1
+	@grep -h "^Views:" $(LANE_PLACE_VIEWS)/slow.log $(LANE_PLACE_VIEWS)/typ.log $(LANE_PLACE_VIEWS)/fast.log
+
+lane-place-views: $(LANE_PLACE_VIEWS)/tea_lane_slow.lib
+
 # Synthesis, with the lane and the SRAMs as cells of their views
-$(TOP_STAMPS)/synth.hash: FORCE $(TOP_VARS)
+$(TOP_STAMPS)/synth.hash: FORCE $(TOP_NEEDS_VIEWS)
+	@echo "Lane views for knot_tea: $(LANE_VIEWS)"
+	@$(TOP_FLOW) vars > /dev/null
 	$(call update_hash,$(TOP_RESULTS)/1_synth.odb,\
 	. ./$(TOP_VARS) && cat $$VERILOG_FILES $$ADDITIONAL_LIBS constraints/knot_tea.*.sdc tools/synth.tcl; \
 	$(call top_settings,Floorplan); echo '$(TOP_FLOW_ARGS)')
@@ -41,7 +72,6 @@ $(TOP_STAMPS)/synth.hash: FORCE $(TOP_VARS)
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.hash
 	@echo "Synthesis of knot_tea"
 	@mkdir -p $(TOP_SYNTH)/stages $(TOP_RESULTS) $(TOP_LOGS)
-	$(TOP_FLOW) vars > /dev/null
 	$(TOP_ENV) SYNTH_LIBS="$$LIB_FILES" DONT_USE_CELLS="$$SYNTH_DONT_USE" \
 		SYNTH_SOURCES="$$VERILOG_FILES" SYNTH_STAGES=$(TOP_SYNTH)/stages \
 		SYNTH_REPORTS=$(TOP_SYNTH) SYNTH_NETLIST=$(TOP_SYNTH)/knot_tea.v NUM_CORES=$(TOP_CORES) \
