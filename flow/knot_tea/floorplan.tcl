@@ -58,7 +58,7 @@ set centre_width [expr {$centre_east - $centre_west}]
 # SRAM bank columns
 # Each bank is two macros back to back, slot 0 in R0 with its pins to the west and slot 1 in MY with
 # its pins to the east, so every gap between columns carries the pins of two macros. The columns share
-# the lanes' top edge, which leaves the centre's logic a strip under them as high as the band.
+# the lanes' top edge, which leaves the centre's logic a strip under them a little higher than the band.
 set column_width [expr {2 * $ram_width}]
 set gap [snap [expr {($centre_width - 4 * $column_width) / 5.0}] $grid]
 set ram_y [snap [expr {$band_height + $lane_height - $ram_height}] $grid]

@@ -74,7 +74,10 @@ foreach port $east_pins {
 
 # Check that every port is placed
 set unplaced {}
+set ports 0
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  incr ports
   if {[$bterm getFirstPinPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
     lappend unplaced [$bterm getName]
   }
@@ -82,5 +85,4 @@ foreach bterm [$block getBTerms] {
 if {[llength $unplaced]} {
   error "pins: [llength $unplaced] ports left unplaced: [lrange $unplaced 0 9]"
 }
-puts [format "pins: %d ports placed, centre pitch %.3f um around clk_core at x %.3f" \
-  [llength [$block getBTerms]] $pitch $middle]
+puts [format "pins: %d ports placed, centre pitch %.3f um around clk_core at x %.3f" $ports $pitch $middle]
