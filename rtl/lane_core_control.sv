@@ -16,7 +16,8 @@ module lane_core_control #(
   output logic config_clear,
   output logic stopped,
   output logic active_seen,
-  output logic reset_seen
+  output logic reset_seen,
+  output logic lane_in_reset
 );
 
   logic       acknowledge_seen;
@@ -81,7 +82,8 @@ module lane_core_control #(
     end
   end
 
-  assign reset_seen = !lane_reset_core_n || busy_seen || lane_request;
+  assign lane_in_reset = !lane_reset_core_n || busy_seen;
+  assign reset_seen = lane_in_reset || lane_request;
 
   // Follow the write pointer during either reset and a few cycles beyond.
   // The hold covers a pointer update that reaches clk_core after the acknowledge.

@@ -117,9 +117,7 @@ module lane_fifo #(
     .q(read_gray_synced)
   );
 
-  always_ff @(posedge lclk) begin
-    read_view <= to_binary(read_gray_synced);
-  end
+  assign read_view = to_binary(read_gray_synced);
 
   // Register the fill flags for the next cycle, counting the write reserved at this edge
   assign occupancy_next = occupancy(write_count_next, read_view);

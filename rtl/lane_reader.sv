@@ -11,6 +11,7 @@ module lane_reader
   input  logic                   follow,
   input  logic                   stopped,
   input  logic                   disabled,
+  input  logic                   lane_in_reset,
 
   input  logic                   not_empty,
   input  logic [4:0]             read_count,
@@ -274,9 +275,10 @@ module lane_reader
   assign link_event = head;
 
   // Advance the bound, never past an unsent event and never backwards.
-  // A lane that is disabled or stopped can send nothing from lclk, so it advertises the lane time itself.
+  // A lane that is disabled, stopped or in reset can send nothing from lclk, so it advertises the lane time itself.
+  // The reset ends here when lclk reports it, before the first change that a released lane can register.
   assign in_flight = stage0_valid || stage1_valid || stage2_valid || spare_valid || (not_empty && !follow) || sync_in_stream;
-  assign idle_lane = stopped || disabled;
+  assign idle_lane = stopped || disabled || lane_in_reset;
   assign behind_time = earlier_than(bound, lane_time);
   assign behind_delay = earlier_than(bound, time_less_delay);
 
@@ -288,11 +290,14 @@ module lane_reader
     end
   end
 
+  // Take the stamp of the oldest unsent event as soon as it is known, from the link buffer or the clamp stage
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       bound <= '0;
     end else if (head_valid) begin
       bound <= head[EVENT_TIME_MSB:EVENT_TIME_LSB];
+    end else if (stage2_valid) begin
+      bound <= entering[EVENT_TIME_MSB:EVENT_TIME_LSB];
     end else if (!in_flight) begin
       bound <= bound_target;
     end

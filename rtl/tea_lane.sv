@@ -78,6 +78,7 @@ module tea_lane
   logic                   stopped;
   logic                   active_seen;
   logic                   reset_seen;
+  logic                   lane_in_reset;
   logic                   disabled;
 
   logic                   read_enable;
@@ -202,7 +203,8 @@ module tea_lane
     .config_clear(config_clear),
     .stopped(stopped),
     .active_seen(active_seen),
-    .reset_seen(reset_seen)
+    .reset_seen(reset_seen),
+    .lane_in_reset(lane_in_reset)
   );
 
   assign disabled = !enable && !active_seen;
@@ -217,6 +219,7 @@ module tea_lane
     .follow(follow),
     .stopped(stopped),
     .disabled(disabled),
+    .lane_in_reset(lane_in_reset),
     .not_empty(not_empty),
     .read_count(read_count),
     .read_word(read_word),
