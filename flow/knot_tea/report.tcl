@@ -95,7 +95,46 @@ if {$mode eq "func"} {
     }
   }
   if {$channel_cells} { lappend failures "$channel_cells cells in channels beside the lanes" }
-  puts [format "Channels: %d cells in %d channels of %.3f um" $channel_cells [llength $channels] [expr {double($width) / $dbu}]]
+  set channel_rows 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $bottom || [$box yMin] >= $top} continue
+    foreach channel $channels {
+      if {[$box xMax] > [lindex $channel 0] && [$box xMin] < [lindex $channel 1]} { incr channel_rows }
+    }
+  }
+  if {$channel_rows} { lappend failures "$channel_rows rows reach into channels beside the lanes" }
+  puts [format "Channels: %d cells and %d rows in %d channels of %.3f um" \
+    $channel_cells $channel_rows [llength $channels] [expr {double($width) / $dbu}]]
+
+  # Pins: lane ports on the north edge over their own lane, every other port on the south edge
+  set die [$block getDieArea]
+  set misplaced {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[regexp {^(?:cond|lclk|lrst)(\d)} $name -> lane]} {
+      set over [lindex $lanes $lane]
+      set placed [expr {[$box yMax] == [$die yMax] && [$box xMin] >= [$over xMin] && [$box xMax] <= [$over xMax]}]
+    } else {
+      set placed [expr {[$box yMin] == [$die yMin]}]
+    }
+    if {!$placed} { lappend misplaced $name }
+  }
+  if {[llength $misplaced]} { lappend failures "[llength $misplaced] ports off their edge: [lrange $misplaced 0 4]" }
+  puts "Pins: [llength $misplaced] ports off their edge"
+
+  # Routing layers: none above the locked top layer
+  set limits [open [file join [file dirname $::env(SDC_FILE)] .. signoff knot_tea.limits.toml]]
+  regexp -line {^top_layer\s*=\s*"(\w+)"} [read $limits] -> top_layer
+  close $limits
+  set tech [[ord::get_db] getTech]
+  set allowed [[$tech findLayer $top_layer] getRoutingLevel]
+  if {[[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel] > $allowed} {
+    lappend failures "the flow routes up to $::env(MAX_ROUTING_LAYER), above $top_layer"
+  }
+  puts "Routing: up to $::env(MAX_ROUTING_LAYER), limit $top_layer"
 
   # Supply pins: every one on its net
   set open_supplies 0
