@@ -14,6 +14,7 @@ LANE_REPORTS := $(LANE_BUILD)/reports/asap7/tea_lane/base
 LANE_LOGS := $(LANE_BUILD)/logs/asap7/tea_lane/base
 LANE_VARS := $(LANE_BUILD)/objects/asap7/tea_lane/base/vars.sh
 LANE_STAMPS := $(LANE_BUILD)/stamps
+LANE_FINAL := $(LANE_BUILD)/final
 LANE_SYNTH := $(LANE_BUILD)/synth
 
 # The flow's variables, with its script folder as a full path, and failures kept through pipes
@@ -40,7 +41,7 @@ endef
 
 FORCE:
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final \
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final \
 	lane-abstract lane-eqcheck lane-check-floorplan lane-early lane-clean
 
 # Flow variables, written afresh so that new source files count
@@ -100,42 +101,82 @@ lane-place: $(LANE_STAMPS)/place.done
 # Clock tree
 $(LANE_STAMPS)/cts.hash: FORCE $(LANE_STAMPS)/place.done
 	$(call update_hash,$(LANE_RESULTS)/4_cts.odb,\
-	cat $(LANE_STAMPS)/place.hash; $(call lane_settings,Routing))
+	cat $(LANE_STAMPS)/place.hash flow/tea_lane/cts.tcl flow/tea_lane/wire_rc.tcl; \
+	$(call lane_settings,Routing))
 
 $(LANE_STAMPS)/cts.done: $(LANE_STAMPS)/cts.hash
 	@echo "Clock tree of tea_lane"
 	$(LANE_FLOW) do-cts
+	$(LANE_ENV) STAGE=4_cts EXPORT=$(LANE_BUILD)/tea_lane.cts \
+		$(LAYOUT_EXE) -exit -no_init -threads $(FLOW_CORES) flow/common/stage_report.tcl \
+		2>&1 | tee $(LANE_LOGS)/4_report.log
 	@touch $@
 
 lane-cts: $(LANE_STAMPS)/cts.done
 
-# Routing
-$(LANE_STAMPS)/route.hash: FORCE $(LANE_STAMPS)/cts.done
-	$(call update_hash,$(LANE_RESULTS)/5_route.odb,\
+# Global routing and its repair
+$(LANE_STAMPS)/grt.hash: FORCE $(LANE_STAMPS)/cts.done
+	$(call update_hash,$(LANE_RESULTS)/5_1_grt.odb,\
 	cat $(LANE_STAMPS)/cts.hash; $(call lane_settings,Finishing))
 
+$(LANE_STAMPS)/grt.done: $(LANE_STAMPS)/grt.hash
+	@echo "Global routing of tea_lane"
+	$(LANE_FLOW) do-5_1_grt
+	$(LANE_ENV) STAGE=5_1_grt EXPORT=$(LANE_BUILD)/tea_lane.grt \
+		$(LAYOUT_EXE) -exit -no_init -threads $(FLOW_CORES) flow/common/stage_report.tcl \
+		2>&1 | tee $(LANE_LOGS)/5_1_report.log
+	@touch $@
+
+lane-grt: $(LANE_STAMPS)/grt.done
+
+# Detailed routing and fill cells
+$(LANE_STAMPS)/route.hash: FORCE $(LANE_STAMPS)/grt.done
+	$(call update_hash,$(LANE_RESULTS)/5_route.odb,\
+	cat $(LANE_STAMPS)/grt.hash)
+
 $(LANE_STAMPS)/route.done: $(LANE_STAMPS)/route.hash
-	@echo "Routing of tea_lane"
-	$(LANE_FLOW) do-route
+	@echo "Detailed routing of tea_lane"
+	$(LANE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(LANE_ENV) STAGE=5_route EXPORT=$(LANE_BUILD)/tea_lane.route \
+		$(LAYOUT_EXE) -exit -no_init -threads $(FLOW_CORES) flow/common/stage_report.tcl \
+		2>&1 | tee $(LANE_LOGS)/5_report.log
 	@touch $@
 
 lane-route: $(LANE_STAMPS)/route.done
 
-# Fill, final report and GDS
+# Final report, extraction and GDS, copied where sign-off reads them
 $(LANE_STAMPS)/final.hash: FORCE $(LANE_STAMPS)/route.done
-	$(call update_hash,$(LANE_RESULTS)/6_final.gds,\
-	cat $(LANE_STAMPS)/route.hash $(LANE_CONFIG))
+	$(call update_hash,$(LANE_FINAL)/tea_lane.gds,\
+	cat $(LANE_STAMPS)/route.hash)
 
 $(LANE_STAMPS)/final.done: $(LANE_STAMPS)/final.hash
 	@echo "Finishing tea_lane"
 	$(LANE_FLOW) do-finish
+	$(LANE_FLOW) do-gds
+	@mkdir -p $(LANE_FINAL)
+	cp $(LANE_RESULTS)/6_final.def $(LANE_FINAL)/tea_lane.def
+	cp $(LANE_RESULTS)/6_final.v $(LANE_FINAL)/tea_lane.v
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_FINAL)/tea_lane.gds
+	$(LANE_ENV) STAGE=6_final EXPORT=$(LANE_BUILD)/tea_lane.final \
+		$(LAYOUT_EXE) -exit -no_init -threads $(FLOW_CORES) flow/common/stage_report.tcl \
+		2>&1 | tee $(LANE_LOGS)/6_stage_report.log
 	@touch $@
 
 lane-final: $(LANE_STAMPS)/final.done
 
-# Abstract and timing views
-lane-abstract: $(LANE_STAMPS)/final.done
-	$(LANE_FLOW) do-generate_abstract
+# Abstract and one timing view for each corner, each written in a session of its own from
+# constraints without the driving cell, which the view would otherwise count into every arc
+$(LANE_STAMPS)/abstract.done: $(LANE_STAMPS)/final.done flow/tea_lane/abstract.tcl
+	@echo "Abstract of tea_lane"
+	grep -v '^set_driving_cell' $(LANE_RESULTS)/6_final.sdc > $(LANE_RESULTS)/6_abstract.sdc
+	for corner in slow fast typ; do \
+	  $(LANE_ENV) CORNERS=$$corner ABSTRACT_SDC=6_abstract.sdc \
+		$(LAYOUT_EXE) -exit -no_init -threads $(FLOW_CORES) flow/tea_lane/abstract.tcl \
+		2>&1 | tee $(LANE_LOGS)/abstract_$$corner.log || exit 1; \
+	done
+	@touch $@
+
+lane-abstract: $(LANE_STAMPS)/abstract.done
 
 # Equivalence of the placed netlist with the RTL
 lane-eqcheck: $(LANE_STAMPS)/place.done
@@ -153,4 +194,4 @@ lane-early: $(LANE_STAMPS)/place.done
 
 lane-clean:
 	rm -rf $(LANE_BUILD)/results $(LANE_BUILD)/logs $(LANE_BUILD)/reports \
-		$(LANE_BUILD)/objects $(LANE_BUILD)/synth $(LANE_STAMPS)
+		$(LANE_BUILD)/objects $(LANE_BUILD)/synth $(LANE_STAMPS) $(LANE_FINAL)
