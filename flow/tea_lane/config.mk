@@ -39,3 +39,21 @@ export MAX_ROUTING_LAYER = M5
 export PLACE_DENSITY = 0.66
 export POST_GLOBAL_PLACE_TCL = flow/tea_lane/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/tea_lane/place_repair.tcl
+
+# Clock tree
+export LAYER_PARASITICS_FILE = flow/tea_lane/wire_rc.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/tea_lane/cts.tcl
+export SETUP_SLACK_MARGIN = 10
+# Hold is repaired 20 ps beyond the limit, because routing took about 5 ps of it and a lane's
+# hold reads 4 to 6 ps worse in flat timing under the top than alone.
+export HOLD_SLACK_MARGIN = 20
+
+# Routing
+# The kit's technology file has no antenna rules, so antenna repair finds nothing to mend.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Finishing
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES)
