@@ -62,8 +62,8 @@ qtr_phase           1      out  clk_core     south                output 550 ps
 trig                8      out  clk_core     south, centre        output 550 ps
 test_mode           1      in   static       south                constant in each mode
 scan_en             1      in   static       south                constant in each mode
-scan_in             19     in   shift clock  south                input 4.0 ns (shift)
-scan_out            19     out  shift clock  south                output 4.0 ns (shift)
+scan_in             19     in   chain clock  south                input 500 ps, 4.0 ns in shift
+scan_out            19     out  chain clock  south                output 500 ps, 4.0 ns in shift
 ==================  =====  ===  ===========  ===================  ==========================
 
 cond\ *L*, lclk\ *L* and lrst\ *L*\ _n enter the north edge in lane order,
@@ -71,7 +71,9 @@ each directly above lane *L*. The register port, the trace stream, qtr_phase
 and the scan ports leave the south edge of the centre region. Scan chain 2\
 *L* runs on lclk\ *L* and chain 2\ *L*\ +1 on the clk_core side of lane *L*.
 Chains 16, 17 and 18 belong to the top. In func mode, test_mode and scan_en
-are 0 and scan_out is 0.
+are 0 and scan_in is ignored. scan_out is not held at 0 in func mode, because
+each bit is driven by the last flip-flop of its chain, so it carries that
+register's value and you must not use it.
 
 
 Clocks and qtr_phase
@@ -101,14 +103,22 @@ internal reset ends, and exact in every other cycle. In the one cycle before
 that, the gate is already open while qtr_phase may still be 0, which does no
 harm because no transfer is accepted then.
 
+The divider counter restarts with the internal reset, so the first clk_half
+and clk_qtr edges after a core reset come at the end of the first clk_core
+cycle after the internal reset ends, and then every second and every fourth
+cycle.
+
 In shift mode every clock runs at 100 MHz, test_mode and scan_en are 1, and
 qtr_phase is 1.
 
-A lane clock may run at any period from 1.25 ns to 100 ns, change its period
+A lane clock may run at any period of 1.25 ns or longer, change its period
 while the lane is disabled, or stop. The core side counts lclk\ *L* as
-stopped when it has seen no lclk\ *L* edge for 256 core cycles. A clock
-slower than 10 MHz is not supported while its lane is enabled, because the
-settings below no longer fit their registers.
+stopped when it has seen no lclk\ *L* edge for 256 core cycles. Edges during
+a lane reset are not counted, so a lane held in reset reads as stopped after
+256 cycles even when its clock runs. An enabled lane whose clock is slower
+than 12.5 MHz (80 ns) is outside the rules of this document, because the
+HB_DELAY it needs no longer fits its 8-bit field and some of its events can be
+late.
 
 
 Register port
@@ -226,12 +236,14 @@ LANE_STATUS bits have these meanings:
 * enabled in lclk is 1 while the enable, synchronized into lclk\ *L*, is 1.
   After you clear LANE_CTRL.enable, it reads 0 once the disable has reached
   lclk\ *L*.
-* config_ready is 0 from a core reset until the lane's lclk side has taken
-  the disable and the lane configuration has been cleared, and 1 otherwise.
-* lclk active is 1 while the core side has seen an lclk\ *L* edge within the
-  last 256 core cycles.
-* lane reset active is 1 from the cycle in which clk_core sees lrst\ *L*\ _n
-  low until the lane's FIFO is empty again after that reset.
+* config_ready is 0 from a core reset until the lane's lclk side has
+  acknowledged the clear request of that reset and reads as disabled in
+  lclk, and the lane configuration has been cleared. It is 1 otherwise.
+* lclk active is 1 while the core side has seen an lclk\ *L* edge outside a
+  lane reset within the last 256 core cycles.
+* lane reset active is 1 while clk_core sees lrst\ *L*\ _n low, and after
+  that until the lclk side has left its reset and acknowledged the clear
+  request that the reset raised.
 
 
 Event format
@@ -283,35 +295,38 @@ Stamps
 ~~~~~~
 
 The stamp of a change is the timebase value that the lane's third
-synchronizer stage holds when the event is written to the FIFO, converted to
-binary on the core side, plus COMPENSATION. The write comes at the second
-lclk edge after the edge that registers the new value. With *T* the lclk
-period in ns and *n* the value of now at the last clk_core edge at or before
-the registering edge, the uncompensated stamp lies in [*n* − *T* − 3, *n* −
-*T* + 1]. Within one lane, stamps never decrease.
+synchronizer stage holds at the lclk edge that decides the FIFO write, plus
+COMPENSATION. That edge is the second lclk edge after the edge that registers
+the new value. With *T* the lclk period in ns and *n* the value of now at the
+last clk_core edge at or before the registering edge, the uncompensated stamp
+lies in [*n* − *T* − 3, *n* − *T* + 1]. Within one lane, stamps never
+decrease.
 
-A lane sends an event no sooner than the merge allows, but its core side sees
-every event by 2 lclk periods plus 7 core cycles after the registering edge. With
-these two figures, no event is late when
+A lane sends an event no sooner than the merge allows, but its core side has
+decided whether the event is late by ⌈3\ *T*\ ⌉ + 9 core cycles after the
+registering edge. Until then, a lane with nothing to send advertises the
+bound now − 5 − HB_DELAY, as given under Merged stream and the lane link.
+With these figures, no event is late when
 
-  COMPENSATION + HB_DELAY ≥ 3\ *T* + 10.
+  COMPENSATION + HB_DELAY ≥ 4\ *T* + 9.
 
 Set COMPENSATION to ⌈\ *T*\ ⌉ + 1 so that a stamp lies within 2 core cycles
-of the registering edge, and HB_DELAY to ⌈2\ *T*\ ⌉ + 9. Examples:
+of the registering edge, and HB_DELAY to ⌈3\ *T*\ ⌉ + 8. Examples:
 
 ==========  ======  ============  ========
 lclk        *T*     COMPENSATION  HB_DELAY
 ==========  ======  ============  ========
 800 MHz     1.25    3             12
-500 MHz     2.0     3             13
-400 MHz     2.5     4             14
-100 MHz     10      11            29
-50 MHz      20      21            49
-10 MHz      100     101           209
+500 MHz     2.0     3             14
+400 MHz     2.5     4             16
+200 MHz     5       6             23
+100 MHz     10      11            38
+50 MHz      20      21            68
+12.5 MHz    80      81            248
 ==========  ======  ============  ========
 
-The reset value of HB_DELAY (64) suits any clock down to 37 MHz once
-COMPENSATION is set, but it holds every other lane back by 64 cycles. Set it
+The reset value of HB_DELAY (64) suits any clock down to about 53 MHz once
+COMPENSATION is set, but it holds every other lane back by 69 cycles. Set it
 for the lane's own clock.
 
 Overload and DROP events
@@ -348,7 +363,7 @@ by the lane's lclk side. Change them only while LANE_CTRL.enable is 0 and
 LANE_STATUS reads enabled in lclk 0. COMPENSATION and HB_DELAY are used on
 the core side only and can be changed at any time. The bound never moves
 back, so a smaller value can make the next events late and a larger one holds
-the bound until now − HB_DELAY catches up.
+the bound until now − 5 − HB_DELAY catches up.
 
 If you change lclk-side configuration while the lane is enabled, that lane's
 events are undefined until the lane has been disabled and enabled again.
@@ -384,12 +399,21 @@ Each lane passes its events to the merge on a link with a bound beside it.
   link_valid is high, link_bound is not after link_event's timestamp. The
   bound never moves back.
 
-While an event is held anywhere in the lane (its FIFO as the core side sees
-it, its core-side pipeline or its link register), the lane's bound is not
-after the oldest such event's timestamp. Otherwise the bound is now −
-HB_DELAY. A lane that is disabled in lclk, in lane reset, or whose clock is
-seen stopped with nothing held advertises now less its fixed core-side
-pipeline of at most 4 cycles, so it holds nobody back.
+In these figures, now is the timebase in the same clk_core cycle. While an
+event or a recorded marker is held anywhere in the lane (its FIFO as the core
+side sees it, its core-side pipeline or its link buffer), the lane's bound is
+not after the oldest such event's timestamp. When the lane holds nothing, its
+bound is:
+
+* now − 4 while the lane is disabled (LANE_CTRL.enable is 0 and LANE_STATUS
+  reads it disabled in lclk), while its clock is seen stopped, or while it is
+  in lane reset, from the cycle in which clk_core sees lrst\ *L*\ _n low
+  until the lclk side reports the end of its reset, and
+* now − 5 − HB_DELAY otherwise.
+
+An idle lane therefore holds nobody back. The lclk side reports the end of a
+lane reset before the lane can register its first change, so no event after
+a reset is late.
 
 The merged stream leaves the merge root at one event per cycle at most, and
 MERGE_COUNT counts the events that leave it. These rules hold for it:
@@ -405,8 +429,34 @@ MERGE_COUNT counts the events that leave it. These rules hold for it:
 * Depth. Beside one lane that changes on every edge of an 800 MHz clock, no
   change is lost while every other enabled lane runs at 500 MHz or faster with
   the settings above and the other lanes together send fewer than 0.2 events
-  per cycle. A lane at 50 MHz with HB_DELAY 49 beside it makes the fast lane
+  per cycle. A lane at 50 MHz with HB_DELAY 68 beside it makes the fast lane
   lose changes, and each loss is reported in its DROP events.
+
+The rules above are what you verify. The latencies of this design lie within
+them, and are given here for reference. *n* is the cycle in which an event is
+in the root output register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Path
+     - Latency
+   * - lane link transfer to the root output register, when the bounds allow
+     - 5 core cycles
+   * - root output register to the trig pulse
+     - 4 core cycles (cycle *n* + 4)
+   * - root output register to the history packer
+     - 3 core cycles
+   * - root output register to acceptance of a full pair on the trace port,
+       in stream mode with the drain idle and trace_tready high
+     - the clk_qtr edge that ends cycle *n* + 14 to *n* + 17
+   * - the same for a lone event, written as a half pair
+     - by the end of cycle *n* + 33
+   * - cfg_req taken at clk_qtr edge *k* to cfg_ack
+     - the clk_qtr cycle that starts at edge *k* + 2, for every address
+   * - reg_sel to reg_ack at a lane
+     - 2 core cycles
 
 
 Triggers
@@ -430,16 +480,17 @@ lane_mask never fires, nor does an empty qual_mask.
 
 If *e* is in the root output register in cycle *n*, its pulse is on trig[t]
 in cycle *n* + *L*\ :sub:`trig`. *L*\ :sub:`trig` is the same for every event
-and trigger and is at most 6 core cycles (exactly 4 in this design). Seen from the
-ports, a pulse comes no later than max(*H*, ⌈2\ *T*\ ⌉ + 8) + 24 core cycles
-after the lclk edge that registered the change, where *T* is the period of
-the changing lane's clock and *H* the largest HB_DELAY of the other enabled
-lanes whose clocks run. This holds while no lane holds an event with an
-earlier timestamp. Two events in
-successive cycles that both fire give trig[t] high for two cycles, and
-TRIG_COUNT counts both. A one-cycle pulse in one lane and a hit in another
-within the window fire, because a later change without a hit does not
-replace the lane's hit time.
+and trigger and is at most 6 core cycles (exactly 4 in this design). Seen from
+the ports, a pulse comes no later than max(*H*, ⌈3\ *T*\ ⌉) + 24 core cycles
+after the lclk edge that registered the change. *T* is the period of the
+changing lane's clock, whose COMPENSATION has the recommended value, and *H*
+is the largest HB_DELAY of the other enabled lanes whose clocks run, or 0 if
+there is none. This holds while no lane holds an event with an earlier
+timestamp and nothing else waits in the merge. Two events in successive
+cycles that both fire give trig[t] high for two cycles, and TRIG_COUNT counts
+both. A one-cycle pulse in one lane and a hit in another within the window
+fire, because a later change without a hit does not replace the lane's hit
+time.
 
 
 SYNC markers
@@ -453,8 +504,9 @@ a marker to every lane. You then read SYNC_ELAPSED at host time *t4*, which
 gives you the round trip on both sides.
 
 A SYNC_ID write is accepted when SYNC_STATUS[7:0] is 0. Each bit of
-SYNC_STATUS[7:0] is 1 from an accepted write until that lane has sent its
-SYNC event. A write while any bit is 1 is acknowledged and ignored, and
+SYNC_STATUS[7:0] is 1 from an accepted write until lane *L* has placed its
+SYNC event in its link buffer, which can be a few cycles before the event
+leaves the lane. A write while any bit is 1 is acknowledged and ignored, and
 SYNC_LOST increments. SYNC_ID, SYNC_TIME and the pending bits keep the earlier
 marker.
 
@@ -467,9 +519,14 @@ identifier, whatever its state.
   The SYNC event is stamped like a change written at that edge, and a change
   written at the same edge goes first. Its stamp less COMPENSATION lies in
   [SYNC_TIME − 4, SYNC_TIME + 2\ *T* + 3].
-* A lane that is disabled, in lane reset, or seen stopped sends the SYNC
-  event from its core side, stamped now less the fixed core-side pipeline,
-  without compensation, and after every event that the lane already holds.
+* A lane that is disabled, in lane reset or seen stopped, or whose lclk side
+  was itself in reset when the toggle arrived, sends the SYNC event from its
+  core side once it holds nothing else. The event takes as its stamp the
+  bound that the lane advertises in that cycle, without compensation, and is
+  never late. For a disabled, stopped or resetting lane this is now − 4.
+* A lane whose clock stops after it has recorded the marker, before the
+  write that precedes the marker's position, sends the SYNC event with its
+  bound once it is seen stopped and its FIFO is empty.
 
 The marker toggle reaches every lane through synchronizers of the same length
 as the timebase's, so that every lane sees it with the same lag, following
@@ -506,10 +563,10 @@ In stream mode (HIST_CTRL.mode 0) the drain sends every pair after it has
 been written, oldest first, and trace_tlast is 0. The root can deliver one
 event per core cycle, which is twice what the trace can carry, so a long burst
 overtakes the drain. When the writer overwrites a pair that the drain has not
-yet read, the drain goes on with the oldest pair still in the ring and
-HIST_OVERFLOW increments. HIST_OVERFLOW therefore counts pairs lost, and every
-recorded event is either sent or in a pair that it counts. A pair already read
-into the drain's buffer is sent.
+yet read, the drain skips to the oldest pair still in the ring, and
+HIST_OVERFLOW increases by one for every pair skipped. Every recorded event
+is therefore either sent or in a pair that HIST_OVERFLOW counts. A pair
+already read into the drain's buffer is sent.
 
 Capture mode
 ~~~~~~~~~~~~
@@ -575,10 +632,11 @@ discarded. Markers not yet sent are discarded. LANE_CTRL.enable clears at
 once. The other lane configuration registers clear when the lane's lclk side
 has taken the disable, and LANE_STATUS.config_ready is 0 until then. A write
 to any lane RW register while config_ready is 0 is acknowledged and ignored.
-The lclk side clears its FIFO write pointer on a request held from clk_core,
-and the read side follows the write pointer until the lclk side has answered,
-so no entry from before the reset is ever sent. If lclk\ *L* is stopped,
-this completes when it runs again.
+The core side holds a clear request to the lclk side until it is
+acknowledged, and the read side follows the write pointer until then, so the
+FIFO reads empty and no entry from before the reset is ever sent. If
+lclk\ *L* is stopped, this completes when it runs again, and config_ready
+stays 0 until then.
 
 Lane reset alone
 ~~~~~~~~~~~~~~~~
@@ -592,8 +650,8 @@ discarded ones are not counted. The core side latches the reset and clears
 the write side by the same held request as a core reset, so a lane reset is
 never lost, even when lclk\ *L* is stopped or the pulse is shorter than an
 lclk period. While the lane is in reset, its core side advertises the bound
-of a disabled lane and sends SYNC events itself. The rest of the block runs
-on.
+now − 4 of an idle lane and sends SYNC events itself. The rest of the block
+runs on.
 
 The first cycles after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -616,8 +674,9 @@ rising edge after the rise:
 
 * values registered at edges 1 to 5 form no event, because they are taken as
   the new reference,
-* every qualifying change registered from edge 12 on forms an event (between
-  the two, the outcome is free),
+* a qualifying change registered at edges 6 to 12 may or may not form an
+  event,
+* every qualifying change registered from edge 13 on forms an event,
 * the lane's registers can be accessed in every cycle, before and after.
 
 Around the falling edge of lrst\ *L*\ _n, changes registered at the first two
@@ -676,13 +735,15 @@ Requests that meet
      - Exactly one SYNC event is still sent.
    * - Clock stop with a change in an lclk pipeline stage
      - The event is sent after the clock restarts, once. It may be late, in which case no trigger uses it.
+   * - Clock stop after a marker is recorded and before the write that precedes its position
+     - The SYNC event is sent with the lane's bound once the lane is seen stopped and its FIFO is empty.
 
 
 Lane partition ports
 --------------------
 
 ``tea_lane`` is placed eight times as u_lane0 to u_lane7. FIFO_DEPTH is its
-own parameter default (12) and is never overridden. Each instance receives its
+own parameter default (14) and is never overridden. Each instance receives its
 number on lane_id. Budgets are those of the lane's own constraints. The Gray
 timebase and the marker toggle cross into lclk and carry a maximum delay
 instead of a budget.
@@ -709,8 +770,9 @@ reg_rdata     32     out  clk_core   south  output 450 ps, 0 while reg_ack is 0
 sync_toggle   1      in   clk_core   south  input 450 ps, max delay 400 ps into lclk,
                                             flips once per accepted marker
 sync_id       32     in   clk_core   south  input 450 ps, stable from the flip on
-sync_pending  1      out  clk_core   south  output 450 ps, 1 from the flip until the
-                                            lane has sent its SYNC event
+sync_pending  1      out  clk_core   south  output 450 ps, rises one cycle after the
+                                            flip, falls in the cycle after the SYNC
+                                            event enters the link buffer
 link_valid    1      out  clk_core   south  output 450 ps, register
 link_event    128    out  clk_core   south  output 450 ps, register
 link_ready    1      in   clk_core   south  input 450 ps, register at the receiver
