@@ -116,9 +116,9 @@ while the lane is disabled, or stop. The core side counts lclk\ *L* as
 stopped when it has seen no lclk\ *L* edge for 256 core cycles. Edges during
 a lane reset are not counted, so a lane held in reset reads as stopped after
 256 cycles even when its clock runs. An enabled lane whose clock is slower
-than 12.5 MHz (80 ns) is outside the rules of this document, because the
-HB_DELAY it needs no longer fits its 8-bit field and some of its events can be
-late.
+than about 11.8 MHz (85 ns) is outside the rules of this document, because
+the HB_DELAY it needs no longer fits its 8-bit field and some of its events
+can be late.
 
 
 Register port
@@ -302,30 +302,30 @@ last clk_core edge at or before the registering edge, the uncompensated stamp
 lies in [*n* − *T* − 3, *n* − *T* + 1]. Within one lane, stamps never
 decrease.
 
-A lane sends an event no sooner than the merge allows, but its core side has
-decided whether the event is late by ⌈3\ *T*\ ⌉ + 9 core cycles after the
-registering edge. Until then, a lane with nothing to send advertises the
-bound now − 5 − HB_DELAY, as given under Merged stream and the lane link.
-With these figures, no event is late when
+A lane sends an event no sooner than the merge allows, but the event reaches
+the lane's link buffer no later than ⌈3\ *T*\ ⌉ + 8 core cycles after the
+registering edge. Until the core side sees it, a lane with nothing to send
+advertises the bound now − 5 − HB_DELAY, as given under Merged stream and the
+lane link. No event is late when
 
-  COMPENSATION + HB_DELAY ≥ 4\ *T* + 9.
+  COMPENSATION + HB_DELAY ≥ ⌈4\ *T*\ ⌉.
 
 Set COMPENSATION to ⌈\ *T*\ ⌉ + 1 so that a stamp lies within 2 core cycles
-of the registering edge, and HB_DELAY to ⌈3\ *T*\ ⌉ + 8. Examples:
+of the registering edge, and HB_DELAY to ⌈3\ *T*\ ⌉. Examples:
 
 ==========  ======  ============  ========
 lclk        *T*     COMPENSATION  HB_DELAY
 ==========  ======  ============  ========
-800 MHz     1.25    3             12
-500 MHz     2.0     3             14
-400 MHz     2.5     4             16
-200 MHz     5       6             23
-100 MHz     10      11            38
-50 MHz      20      21            68
-12.5 MHz    80      81            248
+800 MHz     1.25    3             4
+500 MHz     2.0     3             6
+400 MHz     2.5     4             8
+200 MHz     5       6             15
+100 MHz     10      11            30
+50 MHz      20      21            60
+12.5 MHz    80      81            240
 ==========  ======  ============  ========
 
-The reset value of HB_DELAY (64) suits any clock down to about 53 MHz once
+The reset value of HB_DELAY (64) suits any clock down to about 46 MHz once
 COMPENSATION is set, but it holds every other lane back by 69 cycles. Set it
 for the lane's own clock.
 
@@ -429,7 +429,7 @@ MERGE_COUNT counts the events that leave it. These rules hold for it:
 * Depth. Beside one lane that changes on every edge of an 800 MHz clock, no
   change is lost while every other enabled lane runs at 500 MHz or faster with
   the settings above and the other lanes together send fewer than 0.2 events
-  per cycle. A lane at 50 MHz with HB_DELAY 68 beside it makes the fast lane
+  per cycle. A lane at 50 MHz with HB_DELAY 60 beside it makes the fast lane
   lose changes, and each loss is reported in its DROP events.
 
 The rules above are what you verify. The latencies of this design lie within
