@@ -27,27 +27,32 @@ Lane, on its own clock
    edge, and the previous value is kept beside it.
 2. The change compare and the eight mask-and-match qualifiers are registered
    under the lane enable synchronized into lclk.
-3. The write decision puts a CHANGE or DROP word into the FIFO at the next
-   edge, stamped with the timebase from the third stage of the lane's Gray
-   synchronizer. A marker that arrives on the synchronized toggle is recorded
-   beside the FIFO with its stamp and write position instead of taking an
-   entry.
-4. The FIFO holds FIFO_DEPTH words of 122 bits in flops (stamp in Gray,
+3. The write decision is registered at the second lclk edge after the
+   registering edge, with the stamp that the third stage of the lane's Gray
+   synchronizer holds at that edge, decoded to binary. The CHANGE or DROP
+   word enters the FIFO at the third edge through a register of its own, so
+   that every pointer bit sees one settled decision even when configuration
+   changes under it. A marker that arrives on the synchronized toggle is
+   recorded beside the FIFO with its stamp and write position instead of
+   taking an entry.
+4. The FIFO holds FIFO_DEPTH words of 122 bits in flops (binary stamp,
    condition vector, hits and type). Its pointers count through the
    reflected codes Gray(16 − *D*) to Gray(15 + *D*) for depth *D*, so that
    every step, the wrap included, changes one bit (design review finding
-   R10). For *D* = 12 the codes run from Gray(4) = 00110 to Gray(27) =
-   10110, which differ in bit 4 alone.
+   R10). For *D* = 14 the codes run from Gray(2) = 00011 to Gray(29) =
+   10011, which differ in bit 4 alone.
 
 Lane, on clk_core
 ~~~~~~~~~~~~~~~~~
 
 5. The read side sees the write pointer through two synchronizer stages and
-   one register, reads the head word, converts the stamp to binary and adds
-   COMPENSATION in two stages.
-6. The late check clamps an event that would fall behind the last advertised
-   bound. The link register then offers the event to the merge, with the
-   bound register beside it.
+   reads the head word as soon as the synchronized pointer shows it. A first
+   stage holds the word, a second adds COMPENSATION and compares the stamp
+   with the last advertised bound, and a third clamps an event that would
+   fall behind it and marks it late.
+6. A two-entry link buffer offers the events to the merge, with the bound
+   register beside it. The bound takes an unsent event's stamp from the
+   clamp stage, one cycle before the event reaches the buffer.
 7. The same side holds the lane configuration registers, the counters, the
    register slave (reg_ack two cycles after reg_sel), the marker insertion,
    the lclk activity detector and the reset handshake.
@@ -87,19 +92,20 @@ overtakes the drain by design and is counted in HIST_OVERFLOW.
 Levels
 ------
 
-=========  ==========  ===============  ========================  ==========  ================
-Level      Module      Instances        Cells (estimate)          Layers      Size (µm)
-=========  ==========  ===============  ========================  ==========  ================
-lane       tea_lane    u_lane0 to 7     21,000                    M1 to M5    56 × 87
-top        knot_tea                     17,000 with 8 SRAMs and   M1 to M7    757.76 × 107.19
-                                        8 lanes
-=========  ==========  ===============  ========================  ==========  ================
+=========  ==========  ============  ================  ==================  ========  ================
+Level      Module      Instances     Cells (estimate)  Cells (synthesis)   Layers    Size (µm)
+=========  ==========  ============  ================  ==================  ========  ================
+lane       tea_lane    u_lane0 to 7  21,000            16,880              M1 to M5  60.48 × 86.94
+top        knot_tea                  17,000            31,947, with 8      M1 to M7  794.016 × 107.19
+                                                       SRAMs and 8 lanes
+=========  ==========  ============  ================  ==================  ========  ================
 
 The lanes are instantiated by name, without a generate loop, so that scripts
 and constraints find them by plain names. A hardened block takes no parameter
 override, so each lane gets its number on the tie-off input lane_id, and
-FIFO_DEPTH is the lane's own parameter default. The design review noted that
-the top may come to about 21,000 cells, and the first synthesis settles it.
+FIFO_DEPTH is the lane's own parameter default, 14. The synthesis counts
+and the sizes are those of the current design, and the section Cell counts
+and FIFO depth gives the runs behind them.
 
 
 Clocks and modes
@@ -177,7 +183,7 @@ Crossings
    * - lrstL_n
      - port to lclk and clk_core
      - reset synchronizers in the lane
-     - max delay 500 ps from the port to the lane pin, no hold check
+     - max delay 1.0 ns from the port, no hold check
    * - core_rst_n
      - port to clk_core
      - reset synchronizer in the centre
@@ -211,13 +217,16 @@ scan flop with an asynchronous reset. The core reset goes to every lane as
 the already synchronized core_rst_n input.
 
 No FIFO pointer is ever cleared on one side alone (design review finding R6).
-While a reset is in progress, the read side follows the synchronized write
-pointer, so the FIFO reads empty. The write pointer is cleared only on the
-lclk side, by the lane reset or by a request that clk_core holds until the
-lclk side acknowledges it. The core side latches a lane reset as well and
-uses the same request, so a lane reset is never lost on a slow or stopped
-clock (second review case S5). The read side stops following only after the
-acknowledge and after the cleared pointer has passed the synchronizer. On a
+No reset moves either pointer. While a reset is in progress, the read
+side follows the synchronized write pointer wherever it stands, so the FIFO
+reads empty, and only the lane's own writes move the write pointer. A reset
+that cleared the write pointer would let clk_core see a write from just
+before the clear and then step back, which makes a false DROP event. The
+lclk side clears the rest of its write side on a request that clk_core holds
+until the lclk side acknowledges it. Every core reset cycle raises this
+request, and so does clk_core seeing the lane reset, so a lane reset is never
+lost on a slow or stopped clock (second review case S5). The read side stops
+following three cycles after the acknowledge has passed its synchronizer. On a
 core reset the lane enable clears at once and the rest of the lane
 configuration clears only after the lclk side has taken the disable (second
 review case S2). While a lane is in reset, its capture register keeps loading
@@ -240,19 +249,21 @@ SRAMs and everything that runs on the divided clocks.
 Width
 ~~~~~
 
-The width is the sum of eight lanes, eight 10 µm gaps (three between lanes
-on each side and one on each side of the centre) and the centre:
+The width is the sum of eight lanes, eight channels of 9.984 µm (three
+between lanes on each side and one on each side of the centre) and the
+centre:
 
-  8 × 56 + 8 × 10 + 229.76 = 757.76 µm.
+  8 × 60.48 + 8 × 9.984 + 230.304 = 794.016 µm.
 
-The centre holds four bank columns of two fakeram_256x128 macros each. A
-macro is 16.72 × 84 µm, so a column is 33.44 µm wide and the four take
-133.76 µm. The five gaps beside and between them share the remaining 96 µm,
-about 19 µm each. A gap wider than 14 µm keeps its placement rows and their
+The channel is the largest multiple of the 0.048 µm M5 pitch below 10 µm, so
+that every lane and its pins stay on the top's M5 tracks. The centre holds
+four bank columns of two fakeram_256x128 macros each. A macro is 16.72 × 84
+µm, so a column is 33.44 µm wide and the four take 133.76 µm. The five gaps
+beside and between them share the remaining 96.5 µm, about 19 µm each. A gap wider than 14 µm keeps its placement rows and their
 tap cells, and holds the SRAM interface registers that the macro pins face.
-The 10 µm gaps between lanes and beside the centre are channels without rows
-that carry routing only, because rows under 14 µm between macros get no tap
-cells (design review finding R12).
+The channels between lanes and beside the centre have no rows, and
+carry routing only, because rows under 14 µm between macros get no tap cells
+(design review finding R12).
 
 Height
 ~~~~~~
@@ -262,7 +273,8 @@ The height is the band, the lane and a margin, in rows of 0.27 µm:
   68 rows (18.36 µm) + 322 rows (86.94 µm) + 7 rows (1.89 µm) = 397 rows
   = 107.19 µm.
 
-This gives 757.76 / 107.19 = 7.1, the 7:1 strip. The band height comes from
+This gives 794.016 / 107.19 = 7.4. The plan's 56 µm lane gave 7.1, and the
+lane has grown with its measured area (see Lanes). The band height comes from
 its wiring. Beside the centre about 360 signals run along the band on each
 side: the long merge link (128 event bits, 48 bound bits, valid and ready),
 the Gray timebase (48), the register bus to four lanes (about 80), the marker
@@ -274,23 +286,23 @@ nodes, for local wiring and for the power straps.
 Lanes
 ~~~~~
 
-A lane is 56 × 87 µm, or 4,872 µm². At 58% utilization it holds 2,826 µm² of
-cells, a mean of 0.135 µm² for the estimated 21,000 cells. The lane holds
-about 3,600 flip-flops: 1,464 in the FIFO, 1,113 in the configuration, 144 in
-the timebase synchronizer, and the rest in capture, pipeline, link, bound and
-counters. At 0.29 µm² for a DFFHQNx1 these take about 1,050 µm², which leaves
-about 0.10 µm² for each of the other cells, between one and two simple gates.
-The first synthesis checks this (see Cell counts and FIFO depth).
+The plan sized a lane at 56 × 87 µm for an estimated 21,000 cells of 0.135
+µm² at 58% utilization. Synthesis gives fewer and larger cells. At depth 14
+the lane has 16,880 cells in 2,530 µm², of which 4,616 flip-flops take 1,346
+µm² (53%). The FIFO alone holds 14 × 122 = 1,708 of them. The lane is 86.94
+µm high (322 rows) and as wide as its synthesized area, with the scan flops
+that replace its flip-flops, needs at 58% utilization, rounded to 0.432 µm.
+This gives 60.48 µm and 5,258 µm².
 
 The north edge of a lane carries cond (64 pins in bit order, west to east),
-lclk and lrst_n. The south edge carries the other 346 pins, which take about
-a third of the 1,166 M5 tracks across 56 µm. Lane signals route on M1 to M5
+lclk and lrst_n. The south edge carries the other 346 pins, which take under
+a third of the 1,260 M5 tracks across 60.48 µm. Lane signals route on M1 to M5
 and the lane pins are on M5.
 
 Band
 ~~~~
 
-The band is 18.36 µm high and 528 µm long beside the centre. It holds the
+The band is 18.36 µm high and 564 µm long beside the centre. It holds the
 eight receiving link stages, the four leaf nodes, the two second-level nodes,
 the two long link stages and the register bus registers. These buffers come
 to about 5,000 flip-flops, so the band is the densest part of the top outside
@@ -300,7 +312,7 @@ select and pop must fit in one core cycle.
 Centre
 ~~~~~~
 
-The centre is 229.76 µm wide and full height. Its macros stand on the band
+The centre is 230.304 µm wide and full height. Its macros stand on the band
 with a small halo, so the south 20 µm of the centre holds the pin registers
 of the register port and the trace stream, the trig registers, qtr_phase, the
 root, the coincidence unit and the dividers. Each bank column is two macros
@@ -365,7 +377,9 @@ Clock trees
 
 The clk_core trunk runs from the south-centre pin along the band. The
 farthest lane pin is about 350 µm away, and the nearer lane pins are padded
-to the same arrival, so every lane sees about 350 ps at its pin. Skew is held
+to the same arrival, so every lane sees about 350 ps at its pin. The routed
+lane's trees take 112 to 126 ps for clk_core and 119 to 134 ps for lclk at
+SS, well inside the lane's 250 ps, so the trunk may use up to about 440 ps. Skew is held
 to 80 ps within a lane and 100 ps across the hierarchy. With 80 ps spent
 inside each lane, the lane pin arrivals must agree with each other and with
 the top's own leaves to within 20 ps.
@@ -389,9 +403,10 @@ script reports each one's offset after clock-tree synthesis.
 Scan
 ----
 
-Each lane has two chains, chain 0 on lclk (about 1,900 flops) and chain 1 on
-clk_core (about 1,800 flops). The top has three chains on clk_core and the
-divided clocks, which all run as clk_core in shift mode. This makes 19 chains
+Each lane has two chains, chain 0 on lclk (2,340 flops) and chain 1 on
+clk_core (2,276 flops). The top has three chains of 2,965, 2,965 and 2,966
+flops over clk_core and the divided clocks, which all run as clk_core in
+shift mode. This makes 19 chains
 at scan_in[18:0] and scan_out[18:0], with lane *L* on bits 2\ *L* and 2\
 *L*\ +1 and the top on bits 16 to 18. Chains are stitched by location after
 global placement, and no chain ends on the first stage of a synchronizer.
@@ -427,98 +442,114 @@ FIFO depth and slow lanes
 -------------------------
 
 An enabled lane whose clock runs and which has nothing to send advertises
-now − HB_DELAY, and the merge holds back every later event of the other
+now − 5 − HB_DELAY, and the merge holds back every later event of the other
 lanes until that bound passes it. An active slow lane therefore costs the
 fast lanes buffer space (design review finding R8). A disabled lane, a lane
 in reset and a lane with a stopped clock cost nothing, because they advertise
-now less a few cycles.
+now − 4.
 
 Take one lane F that changes on every edge of an 800 MHz clock, which is 0.8
 events per core cycle. This is below the root's rate of 1.0, so F needs no
 buffer for its merge share. Take a second enabled lane S with HB_DELAY *H*.
-An event of F with stamp *t* leaves the node where F and S meet once S's
-bound has passed *t*, about *H* + 1 cycles after *t*. F writes the event into
-its FIFO about two lclk periods after registering it, and the stamp lies
-within two cycles of that edge, so the event stays in the lane about *H* + 1
-cycles, while F forms 0.8 × (*H* + 1) more events.
+An event of F registered in cycle *n* carries a stamp within a cycle or two
+of *n*. The node where F and S meet takes it once S's bound has passed that
+stamp, about *H* + 7 cycles after *n*, and F must hold it until then. F forms
+0.8 × (*H* + 7) events in that time.
 
-F can hold *D* FIFO entries, less about 3 that its write side does not yet
-see as free (the read pointer reaches it through two synchronizer stages and
-a register), plus 3 in its core-side pipeline and link register. That is
-about *D* in all, so F loses nothing while
+F holds events in its FIFO, in the decided write ahead of it, and in the
+seven places behind it: three core-side stages, the two-entry link buffer and
+the two-entry receiving stage of the merge. About 2 FIFO entries are always
+on their way back to the write side, which sees a freed entry only through
+two synchronizer stages. F therefore has about *D* + 6 places, and it loses
+nothing while
 
-  0.8 × (*H* + 1) ≤ *D*.
+  0.8 × (*H* + 7) ≤ *D* + 6.
 
-With the recommended setting *H* = ⌈2\ *T*\ ⌉ + 9 for S's clock period *T*,
-depth 12 allows *H* ≤ 14, so ⌈2\ *T*\ ⌉ ≤ 5 and *T* ≤ 2.5 ns. **With depth 12, a
-lane beside a saturated 800 MHz lane loses nothing while every other enabled
-lane runs at 400 MHz or faster.** The testbench checks this at 500 MHz, where
-*H* = 13 needs 11.2 entries and leaves 0.8 of margin, with F and S in one
-leaf pair, where the merge adds no buffering of its own. An idle enabled lane
-at 800 MHz (*H* = 12) needs 10.4 entries.
+With the recommended HB_DELAY = ⌈3\ *T*\ ⌉ for S's clock period *T*, depth 14
+allows *H* ≤ 18, so *T* ≤ 6 ns. **With depth 14, a lane beside a saturated
+800 MHz lane loses nothing while every other enabled lane runs at about
+167 MHz or faster.** The interface states the rule at 500 MHz, where *H* = 6
+needs 10.4 of the 20 places, and the testbench checks it there with F and S
+in one leaf pair.
 
-A 50 MHz lane needs *H* = 49, so F would have to hold 40 events. It can keep
-about *D* of every *H* + 1 cycles' events, which is 12 of 40, and loses about
-70% of its changes. Each loss is counted in a DROP event.
+A 50 MHz lane needs *H* = 60, so F would have to hold about 54 events. It
+keeps about 20 of them and loses more than half of its changes, each one
+counted in a DROP event.
 
 =====  ============  ==============================================
 Depth  Largest *H*   Slowest enabled lane beside a saturated one
 =====  ============  ==============================================
-8      9             none, even an 800 MHz lane (*H* = 12) costs loss
-9      10            none
-10     11            none
-11     12            667 MHz
-12     14            400 MHz
-13     15            333 MHz
-14     16            286 MHz
+8      10            300 MHz
+9      11            273 MHz
+10     13            231 MHz
+11     14            214 MHz
+12     15            200 MHz
+13     16            188 MHz
+14     18            167 MHz
 =====  ============  ==============================================
 
-Depths below 11 lose changes of a saturated lane beside any enabled lane
-whose clock runs. Trial synthesis may therefore take the depth down only to
-11 within the accepted range of 8 to 14.
+Every accepted depth keeps the 500 MHz rule, so the depth is chosen by size.
 
 
 Cell counts and FIFO depth
 --------------------------
 
-The planned depth is 12, and 8 to 14 are accepted after trial synthesis. The
-depth stays 12 unless the first synthesis shows that the lane does not fit
-56 × 87 µm at 58% utilization. It may then go to 11, never lower, for the
-reason above. It may go up to 14 if the lane has room, which lowers the
-slowest neighbour clock as the table shows. The table below is filled from the
-first synthesis of both levels, and nothing in it is measured yet.
+The plan started at depth 12 with 21,000 cells a lane and 17,000 at the top.
+The first synthesis showed both levels well away from that, and each step of
+depth adds only one 122-bit word and its share of the read multiplexer to
+each lane. Depth 14, the largest accepted value, brings eight lanes and the
+top nearest the requirements' 185,000 cells, and FIFO_DEPTH is set to 14.
+The logs of these runs are kept under build/ and are not committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 22 18
+   :widths: 30 46 24
 
    * - Figure
-     - Estimate
-     - Measured
-   * - tea_lane cells
-     - 21,000
-     - not yet
-   * - tea_lane flip-flops
-     - about 3,600
-     - not yet
-   * - tea_lane cell area (budget at 58%: 2,826 µm²)
-     - about 2,800 µm²
-     - not yet
-   * - cells per FIFO entry (word, write enable, share of the read multiplexer)
-     - about 150
-     - not yet
-   * - knot_tea cells without lanes and SRAMs
-     - 17,000 to 21,000
-     - not yet
-   * - merge tree flip-flops
-     - about 5,000
-     - not yet
-   * - SLVT share of cells at each level (limit 28%)
-     - 
-     - not yet
-   * - chosen FIFO_DEPTH
-     - 12
-     - not yet
+     - Run
+     - Result
+   * - tea_lane, depth 12, first synthesis
+     - make lane-synth, lane RTL of commit 5df53a9
+     - 14,878 cells, 4,376 flip-flops (15,001 when rerun)
+   * - tea_lane, depth 12, placed
+     - make lane-place on that netlist, condition inputs at 620 ps
+     - 16,390 cells, 2,843 µm², 60.1% utilization
+   * - knot_tea alone, estimate
+     - synthesis estimate of the top RTL of commit a0dc982, lanes as black boxes, RVT cells only
+     - 28,973 cells, 8,825 flip-flops
+   * - knot_tea alone, flow synthesis
+     - the flow's synthesis at the slow corner on the same RTL, with stand-in lane views
+     - 31,747 cells, 8,896 flip-flops
+   * - tea_lane, depth 14, at the choice
+     - make lane-synth at commit 684db34
+     - 15,232 cells, 4,626 flip-flops
+   * - tea_lane, depth 14, current
+     - make lane-synth at commit d7a9a8d, lane RTL of a83bbf1
+     - 16,880 cells, 4,616 flip-flops, SLVT 1.6%
+   * - knot_tea alone, current
+     - make top-synth, top RTL of commit f8dd5b1
+     - 31,947 cells, 8,896 flip-flops, SLVT 4.8%
+   * - tea_lane, depth 14, placed
+     - make lane-place, lane RTL of a83bbf1
+     - 18,299 cells and 944 tap cells
+   * - knot_tea alone, placed
+     - make top-place with the routed lane's views, top RTL of f8dd5b1
+     - 43,540 cells and 4,579 tap cells
+
+At the choice, eight lanes and the top came to 8 × 15,232 + 28,973 = 150,829
+cells, or 153,603 with the flow's top synthesis. That is about 17% below
+185,000 with the depth at its largest accepted value. The lane has grown
+since, and synthesis now gives 8 × 16,880 + 31,947 = 166,987 cells, about
+10% below. The requirements count cells as placed, where timing repair and
+the top's port buffers add cells. The placed design holds 8 × 18,299 +
+43,540 = 189,932 cells without tap cells, about 3% above 185,000, and
+202,063 with them. No logic is added to reach a size, because the
+requirements forbid it, and no function is cut.
+
+The top is nearly twice its estimate. Its merge tree alone takes about
+14,700 cells, because each of its 16 two-entry buffers holds 126-bit events
+and a 48-bit bound, and the coincidence unit takes about 6,100 with one
+stored time per trigger and lane.
 
 
 Timing risks
@@ -541,7 +572,7 @@ Timing risks
    * - Gray bus along the strip
      - no pipeline stage, max delay split 600 ps top and 400 ps lane, first stages at the lane's south edge
    * - condition inputs at 560 ps of a 1.25 ns lclk period
-     - capture registers at the north edge on leaves balanced to the mean
+     - a port buffer at the top and 620 ps at the lane pin, capture registers at the north edge on leaves balanced to the mean
 
 
 Verification plan
