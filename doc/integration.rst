@@ -1,15 +1,17 @@
 Knot-TEA integration notes
 ==========================
 
-Knot-TEA is a hard block of 757.76 × 107.19 µm that sits as a strip between
+Knot-TEA is a hard block of 794.016 × 107.19 µm that sits as a strip between
 the cluster array to its north and the debug fabric to its south. It takes
 the eight cluster groups' condition buses on its north edge and gives the
 debug fabric triggers, a trace stream and a register port on its south edge.
 These notes tell you how to connect, clock, reset and constrain it. The
 interface specification gives every port, register and rule in full.
 
-The block is not signed off, and none of the hand-off views below exists
-yet. Each section says what is still missing.
+The block is not signed off. The lane partition has been routed and its
+views written, while the top has been placed but not yet routed, so none of
+the block's own hand-off views exists. The last section gives the state of
+each view.
 
 
 Ports and pin sides
@@ -34,9 +36,11 @@ test                   south, centre   test_mode, scan_en, scan_in[18:0],
 
 All signal pins are on M5. The block uses M1 to M7, and its power grid ends in
 an M6 and M7 mesh over the whole die, which the chip grid joins from above.
-Lane *L* occupies its own 56 µm column of the strip, so route each cluster
-group's bus straight down to the pins over its lane. The west half holds lanes
-0 to 3 and the east half lanes 4 to 7.
+Lane *L* occupies its own 60.48 µm column of the strip, at a pitch of
+70.464 µm, so route each cluster group's bus straight down to the pins over
+its lane. The west half holds lanes 0 to 3 and the east half lanes 4 to 7.
+Every cond and lrst_n pin has a port buffer just inside the edge, so your
+driver sees one small input, not the lane behind it.
 
 
 Clocks
@@ -53,16 +57,17 @@ lclk0 to 7     each cluster group's clock  800 MHz or slower, asynchronous to
 =============  ==========================  ===================================
 
 The block makes clk_half and clk_qtr itself from clk_core, so you provide
-only clk_core and the lane clocks. Inside the block clk_core has 600 ps of
-insertion delay, the divided clocks 700 ps and each lclk 400 ps. The timing
-views will carry these, so the chip clock tree can balance the block's clock
-pins against its own leaves.
+only clk_core and the lane clocks. Inside the block clk_core has a budget of
+600 ps of insertion delay, the divided clocks 700 ps and each lclk 400 ps.
+The routed lane's own trees take 112 to 134 ps of these at SS. The timing
+views will carry the final figures, so that the chip clock tree can balance
+the block's clock pins against its own leaves.
 
-A lane clock may run slower than 800 MHz, down to 10 MHz while its lane is
-enabled, and may stop at any time. A slow enabled lane holds the merge back by
-its heartbeat delay. Beside a lane that changes on every 800 MHz edge, the
-other enabled lanes should run at 400 MHz or faster, or be disabled. Stopped
-and disabled lanes cost nothing.
+A lane clock may run slower than 800 MHz, down to about 11.8 MHz while its
+lane is enabled, and may stop at any time. A slow enabled lane holds the merge
+back by its heartbeat delay. Beside a lane that changes on every 800 MHz
+edge, the other enabled lanes should run at 500 MHz or faster, or be
+disabled. Stopped and disabled lanes cost nothing.
 
 
 Reset sequencing
@@ -77,10 +82,12 @@ any order.
 After the core reset, bring the block up in this order:
 
 1. Wait until LANE_STATUS.config_ready reads 1 for each lane you use. Writes
-   to lane registers before that are ignored.
+   to lane registers before that are ignored. With the lane clock running,
+   this takes at most 8 lclk cycles and 8 core cycles after core_rst_n
+   rises.
 2. Write each lane's COMPENSATION and HB_DELAY for its clock period *T* in ns
-   (⌈\ *T*\ ⌉ + 1 and ⌈2\ *T*\ ⌉ + 9 core cycles), its capture mask,
-   qualifiers and filter.
+   (⌈\ *T*\ ⌉ + 1 and ⌈3\ *T*\ ⌉ core cycles), its capture mask, qualifiers
+   and filter.
 3. Write the triggers and HIST_CTRL.
 4. Set LANE_CTRL.enable in each lane.
 
@@ -105,8 +112,10 @@ with qtr_phase as the enable, against the block's budgets of 2.0 ns (1.8 ns
 for trace_tready).
 
 trig and qtr_phase are clk_core outputs with a budget of 550 ps, and each
-trigger is a one-cycle pulse. While the core reset is asserted, qtr_phase is
-1 and no transfer happens.
+trigger is a one-cycle pulse. From the third clk_core edge after core_rst_n
+falls until the internal reset ends, qtr_phase is 1 in every cycle and no
+transfer happens. After the reset, the first clk_qtr edge ends the first
+cycle after the internal reset, and qtr_phase follows it from there.
 
 
 Constraints per mode
@@ -114,8 +123,10 @@ Constraints per mode
 
 The block's constraints come in one file per mode and level:
 constraints/knot_tea.func.sdc and constraints/knot_tea.shift.sdc for the top,
-and the matching tea_lane files for the lane. They are drafted and not yet
-checked by sign-off.
+and constraints/tea_lane.func.sdc and constraints/tea_lane.shift.sdc for the
+lane, which share constraints/tea_lane.crossings.sdc. Sign-off's early stage
+accepts both levels' constraints on the placed databases: every endpoint is
+constrained, and every exception matches what it names.
 
 =====  ==========================================================================
 Mode   Content at the boundary
@@ -123,38 +134,47 @@ Mode   Content at the boundary
 func   clk_core at 1.0 ns, clk_half and clk_qtr generated on the divider outputs,
        lclk0 to 7 at 1.25 ns, asynchronous. cond 560 ps on its lclk, register
        port 2.0 ns each way and trace outputs 2.0 ns on clk_qtr, trace_tready
-       1.8 ns, trig and qtr_phase 550 ps on clk_core. Budgets count from the
-       mean arrival of the clock at the port registers. test_mode and scan_en
-       are held at 0.
+       1.8 ns, trig and qtr_phase 550 ps on clk_core, scan ports 500 ps on
+       their chain's clock. Budgets count from the mean arrival of the clock at
+       the port registers. test_mode and scan_en are held at 0.
 shift  every clock at 10 ns, test_mode and scan_en held at 1, every input and
        output 4.0 ns on the clock of the logic behind it.
 =====  ==========================================================================
 
 The SDC that you receive keeps the block's clock names. Every timing exception
-in it is a maximum delay on a clock domain crossing, with the hold check of
-that crossing removed and the reason written beside it. No path between
-clocks is false for setup, and there is no multicycle path.
+in it is a maximum delay with the hold check removed and its reason written
+beside it, on a clock domain crossing or on a reset input (1.0 ns from the
+port). No path between clocks is false for setup, and there is no multicycle
+path.
+
+Inside the block the 560 ps on cond is split at the lane boundary. The lane
+takes its inputs at 620 ps, which leaves 60 ps of the period for the top's
+port buffer and wire. The Gray timebase and the marker toggle cross into each
+lane under 1.0 ns in all, 600 ps at the top and 400 ps in the lane.
 
 
 Hand-off views
 --------------
 
-``make`` builds these views from the routed databases. None has been built
-yet.
+``make`` builds these views from the routed databases. The lane's views are
+written by its own flow, and the block's views wait for the routed top.
 
-==================  ===========================================================
-View                Content
-==================  ===========================================================
-GDS                 the merged layout of the top with its eight lanes and SRAMs
-LEF                 the abstract of knot_tea, pins on M5, obstructions M1 to M7
-Liberty             timing of knot_tea per corner: SS (0.63 V, 100 C), FF and TT
-netlist             the top netlist and the lane netlist it instantiates eight
-                    times
-SPEF                parasitics of the top and of the lane
-SDC                 func and shift constraints, as above
-arrival report      the arrival spread between clk_core and each divided clock
-                    at every crossing register pair, at SS and FF
-==================  ===========================================================
+==================  ====================================================  ==============================
+View                Content                                               State
+==================  ====================================================  ==============================
+GDS                 the merged layout of the top with its eight lanes     lane GDS written, top not
+                    and SRAMs                                             routed
+LEF                 the abstract of knot_tea, pins on M5, obstructions    lane abstract written
+                    M1 to M7
+Liberty             timing of knot_tea per corner: SS (0.63 V, 100 C),    lane views at SS, TT and FF
+                    FF and TT                                             written
+netlist             the top netlist and the lane netlist it               lane routed, top placed
+                    instantiates eight times
+SPEF                parasitics of the top and of the lane                 lane written
+SDC                 func and shift constraints, as above                  committed for both levels
+arrival report      the arrival spread between clk_core and each divided  not yet, the top has no clock
+                    clock at every crossing register pair, at SS and FF   tree
+==================  ====================================================  ==============================
 
 Figures in these views that rest on the SRAM's abstract or typical-only model
 are estimates.
