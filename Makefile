@@ -52,7 +52,7 @@ ci:
 
 # Protocol models, outside CI
 model:
-	$(MAKE) -C model
+	bash model/run.sh
 
 # Every level to GDS, then sign-off
 signoff: lane-final lane-abstract top-final
