@@ -25,13 +25,13 @@ run is marked as such.
      - high
      - A bound is a register beside each buffer and link stage, shown only when no event is buffered and overwritten every cycle.
      - +test=merge_order, every lane idle and then one change. model/merge_messages.m and model/merge_pipeline.m, each with a variant that queues bounds and must fail.
-     - merge_order passes (B1). Models not run.
+     - merge_order passes (B1). Both models pass, and both bound-queueing variants fail as they must (M1).
    * - R2
      - A one-entry link stage with registered ready accepts only every second cycle, so the root gives 0.5 events per cycle with the older events on one side.
      - high
      - Every node output and link stage is a two-entry buffer with registered ready and its own bound register.
      - +test=workload, lanes 0 to 3 saturated and older than lanes 4 to 7, merge_events_per_cycle at least 0.999. +test=merge_order, the same backlog. model/merge_pipeline.m with a one-entry link variant that must fail.
-     - merge_order passes, workload fails at 0.9939 (B1). Models not run.
+     - merge_order passes, workload fails at 0.9939 (B1). The one-entry link variant fails as it must (M1).
    * - R3
      - Under saturation each freed FIFO slot goes to a DROP event, so no change event survives while the merge rate still reads 1.0.
      - high
@@ -97,7 +97,7 @@ run is marked as such.
      - high
      - While the lane holds an unsent event, its bound stays at or before the oldest one. It advances to now − 5 − HB_DELAY only when the lane holds nothing.
      - +test=workload with no late event at the recommended settings. model/merge_messages.m with a variant that lets the bound pass a held event and must fail.
-     - workload fails (B1). Models not run.
+     - workload fails (B1). The variant fails as it must (M1).
    * - S2
      - A core reset clears the lane masks on the same clk_core edge while the lclk side still uses them, so the FIFO write decision can go metastable and corrupt the write pointer beyond the reset.
      - high
@@ -147,6 +147,10 @@ The results rest on these runs.
      - make check-reset-x and check-reset-x-fault on the RTL
      - d7a9a8d
      - passes, and fails as it must on its bad input (cfg_ack unknown)
+   * - M1
+     - make model, both models and their five variants that must fail
+     - models not yet committed
+     - 7 of 7 as expected. merge_messages passes with drops, stops and resets on lane 0 and on lane 2 (1.0 and 1.2 million states), merge_pipeline passes (13,700 states).
    * - F1
      - make lane-check-floorplan on the placed lane
      - lane RTL of 5df53a9
@@ -160,8 +164,7 @@ The results rest on these runs.
      - lane RTL of 5df53a9, top RTL of f8dd5b1
      - SIGNOFF PARTIAL at both levels, with the placement check passing
 
-The models in model/ are not committed yet, and no run of them has been
-reported.
+What each model leaves out is written in model/README.rst.
 
 Two changes to the architecture came after the review and have not yet had a
 review of their own. The coincidence unit keeps one time per trigger and
