@@ -624,7 +624,7 @@ nodes at message level, with drops, resets and stopped clocks, and treats a
 message that a state does not expect as an error. model/merge_pipeline.m
 models a node with its two-entry buffers and a link stage cycle by cycle. Both
 check order, loss and deadlock. Each counterexample becomes a testbench case,
-and what each model leaves out is written at its head.
+and model/README.rst says what each model leaves out.
 
 Scripts of the project cover what sign-off does not measure: the CI floorplan
 check (utilization, channels without cells, pin sides, macro orientation,
