@@ -465,30 +465,22 @@ nothing while
 
   0.8 × (*H* + 7) ≤ *D* + 6.
 
-With the recommended HB_DELAY = ⌈3\ *T*\ ⌉ for S's clock period *T*, depth 14
-allows *H* ≤ 18, so *T* ≤ 6 ns. **With depth 14, a lane beside a saturated
-800 MHz lane loses nothing while every other enabled lane runs at about
-167 MHz or faster.** The interface states the rule at 500 MHz, where *H* = 6
-needs 10.4 of the 20 places, and the testbench checks it there with F and S
-in one leaf pair.
+With the recommended HB_DELAY = ⌈3\ *T*\ ⌉ for S's clock period *T*, this
+count allows *H* ≤ 18 at depth 14, which would put the slowest neighbour at
+about 167 MHz. The count is optimistic. The testbench run at commit 0e695c4
+saw F lose changes beside one 500 MHz lane with light traffic and *H* = 13,
+where the count leaves 4 places spare, and the cause of that gap is not yet
+known. **The specification therefore states the rule only at 500 MHz with the
+recommended H = 6, where the count leaves 9.6 places spare, and claims no
+slower neighbour for depth 14.** The testbench checks it with F and S in one
+leaf pair.
 
 A 50 MHz lane needs *H* = 60, so F would have to hold about 54 events. It
 keeps about 20 of them and loses more than half of its changes, each one
 counted in a DROP event.
 
-=====  ============  ==============================================
-Depth  Largest *H*   Slowest enabled lane beside a saturated one
-=====  ============  ==============================================
-8      10            300 MHz
-9      11            273 MHz
-10     13            231 MHz
-11     14            214 MHz
-12     15            200 MHz
-13     16            188 MHz
-14     18            167 MHz
-=====  ============  ==============================================
-
-Every accepted depth keeps the 500 MHz rule, so the depth is chosen by size.
+Every depth in the accepted range has the same mechanism, and a deeper FIFO
+only moves the limit, so the depth is chosen by size.
 
 
 Cell counts and FIFO depth
