@@ -152,8 +152,8 @@ The results rest on these runs.
      - d7a9a8d
      - passes, and fails as it must on its bad input (cfg_ack unknown)
    * - M1
-     - make model, both models and their five variants that must fail
-     - models not yet committed
+     - make model, both models and their five variants that must fail, as model/README.rst records
+     - 06942aa
      - 7 of 7 as expected. merge_messages passes with drops, stops and resets on lane 0 and on lane 2 (1.0 and 1.2 million states), merge_pipeline passes (13,700 states).
    * - F1
      - make lane-check-floorplan on the placed lane
