@@ -1,0 +1,77 @@
+# Flat timing across the hierarchy
+
+source [file join [file dirname [info script]] report_design.tcl]
+if {$level ne "flat"} { stop "flat timing needs REPORT_LEVEL=flat" }
+
+# Group the worst path to each endpoint by the clock that captures it
+# Bounded crossings (set_max_delay) have slack against their bound and are kept apart.
+proc slack_by_clock {delay corner} {
+  set groups {}
+  set seen {}
+  foreach end [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000000 -endpoint_path_count 1] {
+    set clock [get_property $end endpoint_clock]
+    set group [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]
+    if {[$end is_path_delay]} { set group "bounded to $group" }
+    set endpoint [get_full_name [get_property $end endpoint]]
+    if {[dict exists $seen $group,$endpoint]} continue
+    dict set seen $group,$endpoint 1
+    set slack [get_property $end slack]
+    if {![dict exists $groups $group]} { dict set groups $group [list 0 0 1e30 0.0 ""] }
+    lassign [dict get $groups $group] count failing worst total worst_endpoint
+    incr count
+    if {$slack < 0} {
+      incr failing
+      set total [expr {$total + $slack}]
+    }
+    if {$slack < $worst} {
+      set worst $slack
+      set worst_endpoint $endpoint
+    }
+    dict set groups $group [list $count $failing $worst $total $worst_endpoint]
+  }
+  return $groups
+}
+
+set summary [open $report_dir/flat_timing_$mode.txt w]
+proc say {text} {
+  puts $text
+  puts $::summary $text
+}
+
+# Report setup at SS and hold at SS and FF
+set misses 0
+set empty {}
+foreach {check delay corner} {setup max SS hold min SS hold min FF} {
+  set groups [slack_by_clock $delay $corner]
+  say ""
+  say "Flat $check at $corner, $mode mode (limit: slack at least 0 ps)"
+  say [format "  %-22s %9s %8s %10s %12s  %s" group endpoints failing "WNS ps" "TNS ps" "worst endpoint"]
+  foreach group [lsort -dictionary [dict keys $groups]] {
+    lassign [dict get $groups $group] count failing worst total worst_endpoint
+    say [format "  %-22s %9d %8d %10.1f %12.1f  %s" $group $count $failing $worst $total $worst_endpoint]
+    if {$failing} { incr misses }
+  }
+  foreach clock [all_clocks] {
+    if {![dict exists $groups [get_name $clock]]} { lappend empty "$check $corner [get_name $clock]" }
+  }
+}
+close $summary
+
+# Write the worst paths of each group
+set paths $report_dir/flat_timing_${mode}_paths.txt
+report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $paths
+report_checks -path_delay min -scenes SS -group_path_count 5 -format full_clock_expanded -digits 1 >> $paths
+report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded -digits 1 >> $paths
+puts ""
+puts "Tables in $report_dir/flat_timing_$mode.txt, worst paths in $paths"
+
+# Judge
+if {[llength $empty]} {
+  puts "CANNOT RUN: clocks without any timed endpoint: [join $empty {, }]"
+  exit 2
+}
+if {$misses} {
+  puts "FAIL flat timing, $mode mode: $misses groups with failing endpoints"
+  exit 1
+}
+puts "PASS flat timing, $mode mode"
