@@ -42,6 +42,7 @@ if {$level eq "lane"} {
   set lane_instances [lsort -dictionary [lmap cell [get_cells -filter "ref_name == tea_lane" *] { get_full_name $cell }]]
   if {![llength $lane_instances]} { stop "the top netlist holds no tea_lane instance" }
   foreach instance $lane_instances {
+    if {![llength [get_cells -quiet $instance/*]]} { stop "$instance is empty: the top netlist holds a tea_lane of its own" }
     read_spef -path $instance $lane_spef
   }
   puts "  lanes          [llength $lane_instances]: [join $lane_instances {, }]"
