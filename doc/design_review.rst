@@ -84,8 +84,8 @@ run is marked as such.
      - With the skew budget met, a trig register 55 ps early against the clock's mean arrival fails sign-off's bar of 5% of the period or 30 ps.
      - medium
      - Port registers sit on leaves balanced to the mean, within 30 ps.
-     - The port register offsets that the stage report prints after clock-tree synthesis. Sign-off's clocks check.
-     - No result reported. The top has no clock tree yet.
+     - make report-port-registers, which fails on a port register off its clock's mean by more than 5% of the period or 30 ps, and was seen to fail on a bad input. Sign-off's clocks check.
+     - No result yet. The report reads the routed levels, and the top is not routed.
    * - R12
      - Rows in the 10 µm channels between lanes get no tap cells, so a buffer placed there fails the placement check.
      - medium
