@@ -172,8 +172,9 @@ netlist             the top netlist and the lane netlist it               lane r
                     instantiates eight times
 SPEF                parasitics of the top and of the lane                 lane written
 SDC                 func and shift constraints, as above                  committed for both levels
-arrival report      the arrival spread between clk_core and each divided  not yet, the top has no clock
-                    clock at every crossing register pair, at SS and FF   tree
+arrival report      the arrival spread between clk_core and each divided  script written (make
+                    clock at every crossing register pair, at SS and FF   report-crossing-spread), top
+                                                                          not routed
 ==================  ====================================================  ==============================
 
 Figures in these views that rest on the SRAM's abstract or typical-only model
