@@ -7,7 +7,7 @@ TOP_LOGS := $(TOP_BUILD)/logs/asap7/knot_tea/base
 TOP_VARS := $(TOP_BUILD)/objects/asap7/knot_tea/base/vars.sh
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_SYNTH := $(TOP_BUILD)/synth
-TOP_CORES ?= 4
+TOP_CORES ?= 6
 
 # Lane views: the routed lane's abstract once it exists, else views of the placed lane
 LANE_PLACE_VIEWS := $(LANE_BUILD)/place_views
@@ -26,15 +26,40 @@ TOP_ENV = set -o pipefail && . ./$(TOP_VARS) && export SCRIPTS_DIR=$(FLOW_HOME)/
 # Extra settings for a trial, such as LANE_VIEWS=... on the command line
 TOP_FLOW_ARGS ?=
 
+# Tree builder options of laypnr, which replace the flow's own: a skew limit, because the builder spends
+# skew on timing without one, and a slew aim at the register clock pins, with the config's buffers
+TOP_CTS_ARGS := -max_skew 40 -max_sink_slew 60 \
+	-buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) \
 	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOP_CORES) LANE_VIEWS=$(abspath $(LANE_VIEWS)) \
+	LANE_GDS=$(abspath $(LANE_FINAL)/tea_lane.gds) ROUTER_SETTINGS_TCL=$(abspath tools/top_route_settings.tcl) \
+	"CTS_ARGS=$(TOP_CTS_ARGS)" \
 	SYNTH_NETLIST_FILES=$(TOP_SYNTH)/knot_tea.v $(TOP_FLOW_ARGS)
 
 # Settings of config.mk up to the section that follows a stage
 top_settings = awk '/^\# $(1)$$/ { exit } { print }' $(TOP_CONFIG)
 
-.PHONY: top-vars lane-place-views top-synth top-floorplan top-place top-early top-clean
+# Checks and timing of a stage, one session for each mode and corner, the first of which exports
+# the layout and netlist; a stage fails on a failed check, not on slack
+TOP_CORNERS := func:slow func:fast shift:slow shift:fast
+define top_report
+	@for check in $(3); do \
+		mode=$${check%:*}; corner=$${check#*:}; \
+		echo "Checks of knot_tea after $(1), $$mode mode, $$corner corner"; \
+		$(TOP_ENV) MODE=$$mode REPORT_CORNER=$$corner STAGE=$(1) EXPORT=$(TOP_BUILD)/knot_tea.$(2) \
+		$(LAYOUT_EXE) -exit -no_init -threads $(TOP_CORES) flow/knot_tea/report.tcl \
+		> $(TOP_LOGS)/$(1)_report_$${mode}_$$corner.log 2>&1; status=$$?; \
+		grep -A 12 '^Slack by clock' $(TOP_LOGS)/$(1)_report_$${mode}_$$corner.log; \
+		grep -A 14 '^Clock arrival' $(TOP_LOGS)/$(1)_report_$${mode}_$$corner.log; \
+		grep '^Cells\|^FAIL\|all checks pass' $(TOP_LOGS)/$(1)_report_$${mode}_$$corner.log; \
+		[ $$status = 0 ] || exit 1; \
+	done
+endef
+
+.PHONY: top-vars lane-place-views top-synth top-floorplan top-place top-cts top-grt top-route top-final \
+	top-early top-clean
 
 # Flow variables
 top-vars:
@@ -107,17 +132,73 @@ $(TOP_STAMPS)/place.hash: FORCE $(TOP_STAMPS)/floorplan.done
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.hash
 	@echo "Placement of knot_tea"
 	$(TOP_FLOW) do-place do-3_6_place_repair_timing
-	@for mode in func shift; do \
-		echo "Placement checks of knot_tea, $$mode mode"; \
-		$(TOP_ENV) MODE=$$mode STAGE=3_6_place_repair_timing EXPORT=$(TOP_BUILD)/knot_tea.place \
-		$(LAYOUT_EXE) -exit -no_init -threads $(TOP_CORES) flow/knot_tea/report.tcl \
-		> $(TOP_LOGS)/3_report_$$mode.log 2>&1; status=$$?; \
-		grep -A 12 '^Slack by clock' $(TOP_LOGS)/3_report_$$mode.log; grep '^FAIL\|all checks pass' $(TOP_LOGS)/3_report_$$mode.log; \
-		[ $$status = 0 ] || exit 1; \
-	done
+	$(call top_report,3_6_place_repair_timing,place,func:slow shift:slow)
 	@touch $@
 
 top-place: $(TOP_STAMPS)/place.done
+
+# Clock tree, its timing repair and its checks
+$(TOP_STAMPS)/cts.hash: FORCE $(TOP_STAMPS)/place.done
+	$(call update_hash,$(TOP_RESULTS)/4_cts.odb,\
+	. ./$(TOP_VARS) && cat $(TOP_STAMPS)/place.hash $$FAST_LIB_FILES flow/knot_tea/cts.tcl \
+	flow/knot_tea/wire_rc.tcl flow/knot_tea/report.tcl; echo '$(TOP_CTS_ARGS)'; \
+	$(call top_settings,Global routing))
+
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash
+	@echo "Clock tree of knot_tea"
+	$(TOP_FLOW) do-cts
+	$(call top_report,4_cts,cts,$(TOP_CORNERS))
+	@touch $@
+
+top-cts: $(TOP_STAMPS)/cts.done
+
+# Global routing and its repair
+$(TOP_STAMPS)/grt.hash: FORCE $(TOP_STAMPS)/cts.done
+	$(call update_hash,$(TOP_RESULTS)/5_1_grt.odb,\
+	cat $(TOP_STAMPS)/cts.hash flow/knot_tea/route_layers.tcl tools/top_route_settings.tcl; \
+	$(call top_settings,Detailed routing))
+
+$(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.hash
+	@echo "Global routing of knot_tea"
+	$(TOP_FLOW) do-5_1_grt
+	@grep -h 'overflow\|Overflow' $(TOP_LOGS)/5_1_grt.log | tail -n 4
+	$(call top_report,5_1_grt,grt,$(TOP_CORNERS))
+	@touch $@
+
+top-grt: $(TOP_STAMPS)/grt.done
+
+# Detailed routing and fill cells
+$(TOP_STAMPS)/route.hash: FORCE $(TOP_STAMPS)/grt.done
+	$(call update_hash,$(TOP_RESULTS)/5_route.odb,\
+	cat $(TOP_STAMPS)/grt.hash; $(call top_settings,Finishing))
+
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash
+	@echo "Detailed routing of knot_tea"
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call top_report,5_route,route,$(TOP_CORNERS))
+	@touch $@
+
+top-route: $(TOP_STAMPS)/route.done
+
+# Final report and the GDS with the lanes and SRAMs, copied where sign-off reads them
+TOP_FINAL := $(TOP_BUILD)/final
+
+$(TOP_STAMPS)/final.hash: FORCE $(TOP_STAMPS)/route.done
+	$(call update_hash,$(TOP_FINAL)/knot_tea.gds,\
+	cat $(TOP_STAMPS)/route.hash $(LANE_FINAL)/tea_lane.gds $(TOP_CONFIG))
+
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash
+	@echo "Finishing knot_tea"
+	$(TOP_FLOW) do-finish
+	$(TOP_FLOW) do-gds
+	@mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/knot_tea.def
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/knot_tea.v
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/knot_tea.gds
+	$(call top_report,6_final,final,$(TOP_CORNERS))
+	@touch $@
+
+top-final: $(TOP_STAMPS)/final.done
 
 # Early sign-off on the placed design
 top-early: $(TOP_STAMPS)/place.done
@@ -125,4 +206,4 @@ top-early: $(TOP_STAMPS)/place.done
 
 top-clean:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports \
-		$(TOP_BUILD)/objects $(TOP_BUILD)/synth $(TOP_STAMPS)
+		$(TOP_BUILD)/objects $(TOP_BUILD)/synth $(TOP_STAMPS) $(TOP_FINAL)
