@@ -24,6 +24,10 @@ export ADDITIONAL_LIBS = $(LANE_VIEWS)/tea_lane_slow.lib $(PLATFORM_DIR)/lib/NLD
 # LVT comes first, as in the lane, so flops and clock buffers are LVT.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
+# Repairs see the slow and the fast corner, each with the lane and SRAM views of its own.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/tea_lane_slow.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/tea_lane_fast.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # Synthesis
 # DFFHQx4 has no scan twin, so only DFFHQN flops are allowed, and scan flops come in by swap.
@@ -55,3 +59,25 @@ export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)scan_stitch.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW_DIR)dont_use.tcl
 export TNS_END_PERCENT = 100
+
+# Clock tree
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)wire_rc.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)cts.tcl
+export SETUP_SLACK_MARGIN = 10
+# Hold is repaired 15 ps beyond the limit, because each corner is timed alone at sign-off on extracted
+# wires, while the repair sees both corners on estimated ones.
+export HOLD_SLACK_MARGIN = 15
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)route_layers.tcl
+
+# Detailed routing
+# The kit's technology file has no antenna rules, so antenna repair finds nothing to mend.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Finishing
+LANE_GDS ?= $(PROJECT_DIR)/build/tea_lane/final/tea_lane.gds
+export ADDITIONAL_GDS = $(LANE_GDS)

@@ -13,7 +13,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.5
+# The M6 offset keeps every strap pair at least 0.2 um clear of the lanes' pin rows on their north and
+# south edges (y 105.11 to 105.30 and 18.36 to 18.55), so that those pins can be reached from M6. At an
+# offset of 1.5 a VSS strap lay over the north pins and the router shorted 55 wires to it.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 2.4
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -22,8 +25,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # Lanes
-# The lanes' own M5 straps are their supply pins, and the mesh reaches them from M6. The halo keeps the
-# band's M5 straps clear of the lane pins on the north and south edges.
+# The lanes' own M5 straps are their supply pins, and the mesh reaches them from M6.
 define_pdn_grid -macro -cells tea_lane -name lanes -voltage_domains CORE
 add_pdn_connect -grid lanes -layers {M5 M6}
 

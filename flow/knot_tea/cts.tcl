@@ -1,0 +1,52 @@
+# Top clock tree
+
+# Plan
+#
+# clk_core enters on the south edge in the middle of the centre. Its trunk runs west and east along
+# the band to the clk_core pin on each lane's south edge, and north into the centre, where the two
+# divider gates make clk_half and clk_qtr. One tree is built over all of it. The tree builder
+# balances each lane pin against the lane's own insertion, which the lane's views give as about
+# 135 ps at SS and 80 ps at FF, and the gated branches against the free ones, so that every register
+# of the block, lanes included, sees its clock edge at about the same time.
+#
+#   clock      sinks                                 insertion at SS        skew
+#   clk_core   7,990 registers, 8 lane pins          600 ps, lane pins      100 ps across both levels
+#                                                    at 350 ps at most
+#   clk_half   570 registers, 8 SRAMs                700 ps                 100 ps to clk_core
+#   clk_qtr    340 registers                         700 ps                 100 ps to clk_core
+#   lclk0-7    the lane pin straight below the port  400 ps                 lane only
+#
+# Every register pair that crosses between clk_core and a divided clock lies in the centre, and the
+# arrivals of each pair must lie within 100 ps of each other at SS and FF. Port registers (trig,
+# qtr_phase, the clk_qtr port registers, the ends of the top scan chains) are ordinary leaves of the
+# balanced tree, within 5% of their period or 30 ps of their clock's mean arrival.
+#
+# The SRAMs stay on clk_half while the tree is built. This tree builder gives each SRAM clock pin a
+# leaf of its own on a branch shared with registers and balances it with them, so the SRAMs are
+# clocked with the registers that write and read them. Their hold time of 50 ps is then met by the
+# repair below, with buffers in the gaps beside their pins. The stage report prints the arrivals,
+# the crossing spread and the port register offsets.
+
+# Constrain the ports against the built tree
+# The output delays are removed first, because those with a reference pin would be added beside the
+# ones of the placement instead of replacing them.
+foreach clock [all_clocks] { unset_output_delay -clock $clock [all_outputs] }
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+
+# Repair setup and hold on the propagated clocks
+estimate_parasitics -placement
+repair_timing_helper
+
+# Pad the core reset synchronizer for shift mode
+# In shift mode the tester may change core_rst_n right at the clk_core edge, a hold check that the
+# functional constraints cut, so the repair above never sees it. After the tree the first stage missed
+# it by 36 ps at SS and 31 ps at FF, and five small buffers add about 50 ps at FF.
+foreach step {1 2 3 4 5} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins u_core_reset.first*/D] \
+    -buffer_name reset_hold -net_name reset_hold
+}
+
+# Legalize the new and repaired cells
+detailed_placement
+check_placement -verbose

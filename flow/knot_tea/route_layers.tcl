@@ -1,0 +1,16 @@
+# Global routing layers
+
+# Give the upper layers back most of the capacity that the platform holds in reserve. Every east-west
+# net of the block runs through the band under the lanes or over the SRAMs, and with 25% held back on
+# every layer the first global route overflowed by 1,566 tracks there, nearly all of it horizontal on M4.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M5 0.10
+set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M7 0.10
+
+# Apply the router's own settings, where the flow gives any
+if {[info exists ::env(ROUTER_SETTINGS_TCL)] && $::env(ROUTER_SETTINGS_TCL) ne ""} {
+  source $::env(ROUTER_SETTINGS_TCL)
+}
