@@ -406,7 +406,9 @@ module knot_tea
   end
 
   // Every pulse comes four cycles after a non-late CHANGE event in the root output register.
-  assert property (@(posedge clk_core) disable iff (core_reset_n !== 1'b1) trig != '0 |-> $past(root_valid && root_event[EVENT_TYPE_MSB:EVENT_TYPE_LSB] == TYPE_CHANGE && !root_event[EVENT_LATE_BIT], 4));
+  // The check also waits for the reset port, because the synchronized reset can read high
+  // in the first two cycles of a random start, before any reset has acted.
+  assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1) trig != '0 |-> $past(root_valid && root_event[EVENT_TYPE_MSB:EVENT_TYPE_LSB] == TYPE_CHANGE && !root_event[EVENT_LATE_BIT], 4));
 
   // record the history
   top_history u_history (
