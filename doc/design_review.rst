@@ -85,13 +85,13 @@ run is marked as such.
      - medium
      - Port registers sit on leaves balanced to the mean, within 30 ps.
      - make report-port-registers, which fails on a port register off its clock's mean by more than 5% of the period or 30 ps, and was seen to fail on a bad input. Sign-off's clocks check.
-     - No result yet. The report reads the routed levels, and the top is not routed.
+     - The lane passes sign-off's clocks check (S1). The report has no result yet.
    * - R12
      - Rows in the 10 µm channels between lanes get no tap cells, so a buffer placed there fails the placement check.
      - medium
      - Channels and the gaps beside the centre have no rows and carry routing only.
      - The CI floorplan check (scripts/check_floorplan.tcl) on the placed lane, the placed top's checks, which fail on a row in a channel, and sign-off's placement check.
-     - passes (F1, F2, E1).
+     - passes (F1, F2, E1, S1).
    * - S1
      - Under full load an event waits about 90 cycles in its FIFO while the bound advances every cycle, so a correctly set lane sends it clamped and late.
      - high
@@ -163,6 +163,10 @@ The results rest on these runs.
      - the checks of make top-place in both modes, with the routed lane's views
      - top RTL of f8dd5b1
      - pass
+   * - S1
+     - the full sign-off of the routed lane (signoff/tea_lane.toml), as runs/lane-03-strap-pitch.rst records
+     - dd13750
+     - SIGNOFF FAIL. 18 checks pass, among them placement, clocks, slack, drc and lvs.
    * - E1
      - make lane-early and make top-early, sign-off's early stage on the placed databases
      - lane RTL of 5df53a9, top RTL of f8dd5b1
