@@ -8,10 +8,9 @@ debug fabric triggers, a trace stream and a register port on its south edge.
 These notes tell you how to connect, clock, reset and constrain it. The
 interface specification gives every port, register and rule in full.
 
-The block is not signed off. The lane partition has been routed and its
-views written, while the top has been placed but not yet routed, so none of
-the block's own hand-off views exists. The last section gives the state of
-each view.
+The block is not signed off. Both levels have been routed to GDS, and the
+lane's views are written, but the block's own abstract and timing views are
+not. The last section gives the state of each view.
 
 
 Ports and pin sides
@@ -157,24 +156,23 @@ Hand-off views
 --------------
 
 ``make`` builds these views from the routed databases. The lane's views are
-written by its own flow, and the block's views wait for the routed top.
+written by its own flow.
 
 ==================  ====================================================  ==============================
 View                Content                                               State
 ==================  ====================================================  ==============================
-GDS                 the merged layout of the top with its eight lanes     lane GDS written, top not
-                    and SRAMs                                             routed
-LEF                 the abstract of knot_tea, pins on M5, obstructions    lane abstract written
-                    M1 to M7
+GDS                 the merged layout of the top with its eight lanes     written for the lane and the
+                    and SRAMs                                             top
+LEF                 the abstract of knot_tea, pins on M5, obstructions    lane abstract written, top
+                    M1 to M7                                              not yet
 Liberty             timing of knot_tea per corner: SS (0.63 V, 100 C),    lane views at SS, TT and FF
-                    FF and TT                                             written
-netlist             the top netlist and the lane netlist it               lane routed, top placed
-                    instantiates eight times
-SPEF                parasitics of the top and of the lane                 lane written
+                    FF and TT                                             written, top not yet
+netlist             the top netlist and the lane netlist it               routed netlists of both
+                    instantiates eight times                              levels written
+SPEF                parasitics of the top and of the lane                 written for both levels
 SDC                 func and shift constraints, as above                  committed for both levels
-arrival report      the arrival spread between clk_core and each divided  script written (make
-                    clock at every crossing register pair, at SS and FF   report-crossing-spread), top
-                                                                          not routed
+arrival report      the arrival spread between clk_core and each divided  make report-crossing-spread,
+                    clock at every crossing register pair, at SS and FF   not yet run on the routed top
 ==================  ====================================================  ==============================
 
 Figures in these views that rest on the SRAM's abstract or typical-only model
