@@ -6,7 +6,6 @@ set corner $::env(CORNERS)
 
 # Time the routed lane on its extracted parasitics
 read_spef $::env(RESULTS_DIR)/6_final.spef
-set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
 # Leave the source latency out, which the top adds from its own tree
