@@ -57,7 +57,7 @@ export MAX_ROUTING_LAYER = M7
 # below the SRAM columns, where global routing was tightest.
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)scan_stitch.tcl
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW_DIR)dont_use.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)place_repair.tcl
 export TNS_END_PERCENT = 100
 
 # Clock tree

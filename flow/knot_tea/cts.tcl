@@ -47,6 +47,28 @@ foreach step {1 2 3 4 5} {
     -buffer_name reset_hold -net_name reset_hold
 }
 
+# Size up the scan enable tree
+# Constraints hold scan_en constant in both modes, so the repairs leave its buffer tree as it came and
+# a small buffer at the end of it gave the lane scan_en pins a slew of 296 ps at SS, above their 282 ps.
+# Every buffer of the tree becomes at least a BUFx4f and is kept from later resizing.
+set nets [list [get_nets -of_objects [get_ports scan_en]]]
+set sized 0
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set buffer [get_property $pin instance]
+    if {![string match BUF* [get_property $buffer ref_name]]} continue
+    if {[regexp {BUFx(2|3)_} [get_property $buffer ref_name]]} {
+      replace_cell $buffer BUFx4f_ASAP7_75t_R
+      incr sized
+    }
+    set_dont_touch $buffer
+    lappend nets [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+  }
+}
+puts "cts: $sized scan enable buffers sized up"
+
 # Legalize the new and repaired cells
 detailed_placement
 check_placement -verbose
