@@ -85,10 +85,10 @@ proc rst_table {channel header rows} {
   }
   set rule [join [lmap width $widths { string repeat = $width }] "  "]
   puts $channel $rule
-  puts $channel [join [lmap width $widths cell $header { format %-${width}s $cell }] "  "]
+  puts $channel [string trimright [join [lmap width $widths cell $header { format %-${width}s $cell }] "  "]]
   puts $channel $rule
   foreach row $rows {
-    puts $channel [join [lmap width $widths cell $row { format %-${width}s $cell }] "  "]
+    puts $channel [string trimright [join [lmap width $widths cell $row { format %-${width}s $cell }] "  "]]
   }
   puts $channel $rule
   puts $channel ""
@@ -105,9 +105,8 @@ puts $out "the routed database with propagated clocks. The spread is the capture
 puts $out "less the launch clock pin's, each taken midway between its early and late arrival. It must"
 puts $out "stay within [format %.0f $limit] ps either way at SS and at FF."
 puts $out ""
-puts $out "The top was read from [file tail $top_netlist] and [file tail $top_spef], each of the"
-puts $out "[llength $lane_instances] lanes from [file tail $lane_netlist] and [file tail $lane_spef], with"
-puts $out "constraints/knot_tea.$mode.sdc at commit $commit."
+puts $out "The top was read from $top_netlist and $top_spef, each of the [llength $lane_instances] lanes"
+puts $out "from $lane_netlist and $lane_spef, with constraints/knot_tea.$mode.sdc at commit $commit."
 puts $out ""
 puts $out "Worst pair by direction"
 puts $out "-----------------------"

@@ -65,6 +65,7 @@ foreach line [split $annotation "\n"] {
       set object [get_ports -quiet $driver]
       if {![llength $object]} { set object [get_pins $driver] }
       set net [get_property $object net]
+      if {$net in {"" NULL}} continue
       if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} continue
     }
     lappend $list $driver
