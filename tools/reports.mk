@@ -27,7 +27,7 @@ report_run = set -o pipefail; mkdir -p $(REPORT_DIR); \
 # Run a report on a bad input, which must miss its limit rather than pass or stop:
 # $(call report_miss,LOG,TEXT,COMMAND)
 report_miss = mkdir -p $(REPORT_FAULTS); \
-	$(3) > $(REPORT_FAULTS)/$(1).log 2>&1; status=$$?; \
+	REPORT_DIR=$(REPORT_FAULTS) $(3) > $(REPORT_FAULTS)/$(1).log 2>&1; status=$$?; \
 	if [ $$status -eq 0 ]; then echo "The report passed on a bad input"; exit 1; fi; \
 	if [ $$status -ne 1 ]; then grep -h 'CANNOT RUN' $(REPORT_FAULTS)/$(1).log; echo "The report did not run on the bad input"; exit 1; fi; \
 	if grep -q -E '$(2)' $(REPORT_FAULTS)/$(1).log; then grep -E '$(2)' $(REPORT_FAULTS)/$(1).log | head -3; echo "Failed as expected"; \
