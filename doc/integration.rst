@@ -58,9 +58,10 @@ lclk0 to 7     each cluster group's clock  800 MHz or slower, asynchronous to
 The block makes clk_half and clk_qtr itself from clk_core, so you provide
 only clk_core and the lane clocks. Inside the block clk_core has a budget of
 600 ps of insertion delay, the divided clocks 700 ps and each lclk 400 ps.
-The routed lane's own trees take 112 to 134 ps of these at SS. The timing
-views will carry the final figures, so that the chip clock tree can balance
-the block's clock pins against its own leaves.
+On the routed block at SS, clk_core reaches its registers after 366 ps,
+clk_half after 356 ps, clk_qtr after 353 ps and each lclk after about 152 ps.
+The timing views will carry these figures, so that the chip clock tree can
+balance the block's clock pins against its own leaves.
 
 A lane clock may run slower than 800 MHz, down to about 11.8 MHz while its
 lane is enabled, and may stop at any time. A slow enabled lane holds the merge
@@ -171,8 +172,9 @@ netlist             the top netlist and the lane netlist it               routed
                     instantiates eight times                              levels written
 SPEF                parasitics of the top and of the lane                 written for both levels
 SDC                 func and shift constraints, as above                  committed for both levels
-arrival report      the arrival spread between clk_core and each divided  make report-crossing-spread,
-                    clock at every crossing register pair, at SS and FF   not yet run on the routed top
+arrival report      the arrival spread between clk_core and each divided  written on the flow's
+                    clock at every crossing register pair, at SS and FF   extraction, worst 21.9 ps over
+                                                                          9,647 pairs against 100 ps
 ==================  ====================================================  ==============================
 
 Figures in these views that rest on the SRAM's abstract or typical-only model
