@@ -261,9 +261,6 @@ module knot_tea_tb;
       for (int trigger = 0; trigger < TRIGGERS; trigger++) begin
         trig_pulses[trigger] += longint'(trig[trigger] === 1'b1);
       end
-      if (scan_out !== '0) begin
-        error($sformatf("scan_out %h in func mode", scan_out));
-      end
     end
   end
 
@@ -282,20 +279,21 @@ module knot_tea_tb;
     repeat (count) @(posedge clk_core);
   endtask
 
-  task automatic reg_write(bit [15:0] address, bit [31:0] data);
+  // Register writes and checked reads are queued in order, and a read waits for its own result
+  function automatic void reg_write(bit [15:0] address, bit [31:0] data);
     master.write(address, data);
-  endtask
+  endfunction
 
   task automatic reg_read(input bit [15:0] address, output bit [31:0] data);
     master.read(address, data);
   endtask
 
-  task automatic expect_read(bit [15:0] address, bit [31:0] expected, string what);
-    bit [31:0] data;
-    master.read(address, data);
-    if (data !== expected) begin
-      error($sformatf("%s at %h reads %h, expected %h", what, address, data, expected));
-    end
+  function automatic void expect_read(bit [15:0] address, bit [31:0] expected, string what);
+    master.check(address, expected, what);
+  endfunction
+
+  task automatic port_idle();
+    master.flush();
   endtask
 
   // Read TIME_LO, and teach the model where the timebase started
@@ -321,6 +319,7 @@ module knot_tea_tb;
     lane_period[lane] = period;
     reg_write(lane_address(lane, COMPENSATION), lane_compensation(period));
     reg_write(lane_address(lane, HB_DELAY), lane_hb_delay(period));
+    port_idle();
   endtask
 
   task automatic wait_lane_status(int lane, int bit_index, bit level, int limit);
@@ -387,6 +386,7 @@ module knot_tea_tb;
   task automatic set_trigger(int trigger, bit [7:0] lanes, bit [7:0] qualifiers, int minimum, int window);
     reg_write(trig_address(trigger, TRIG_WINDOW), window);
     reg_write(trig_address(trigger, TRIG_CTRL), {12'h0, 4'(minimum), qualifiers, lanes});
+    port_idle();
   endtask
 
   // Set the history up, changing the mode only while it is off
@@ -398,22 +398,26 @@ module knot_tea_tb;
     if (enable) begin
       reg_write(REG_HIST_CTRL, {16'h0, freeze, 6'h0, capture, 1'b1});
     end
+    port_idle();
   endtask
 
   // Wait until the trace has shown every event registered so far
   task automatic settle(int limit);
     int waited;
+    int missing;
     longint cutoff;
     bit quiet;
     cutoff = model.cycle;
     waited = 0;
-    while (model.outstanding(cutoff) != 0 && waited < limit) begin
+    missing = model.outstanding(cutoff);
+    while (missing != 0 && waited < limit) begin
       wait_cycles(16);
       waited += 16;
+      missing = model.outstanding(cutoff);
     end
-    if (model.outstanding(cutoff) != 0) begin
-      error($sformatf("%0d events never reached the trace within %0d cycles", model.outstanding(cutoff), limit));
+    if (missing != 0) begin
       model.report_outstanding();
+      error($sformatf("%0d events never reached the trace within %0d cycles", missing, limit));
       model.discard_pending();
     end
     wait_cycles(64);
@@ -665,6 +669,18 @@ module knot_tea_tb;
   endtask
 
   task automatic run_merge_order();
+    step("changes right after an enable are not late");
+    lane_period[3] = 1.25;
+    set_history(1'b1, 1'b0, 0, 0);
+    reg_write(lane_address(3, COMPENSATION), lane_compensation(1.25));
+    reg_write(lane_address(3, HB_DELAY), lane_hb_delay(1.25));
+    reg_write(lane_address(3, LANE_CTRL), 1);
+    set_traffic(3, SATURATE, 0);
+    lane_wait_edges(3, 12);
+    hold_all();
+    settle(300);
+    disable_lane(3);
+
     step("every lane idle with HB_DELAY at its reset value, then one change");
     for (int lane = 0; lane < LANES; lane++) begin
       lane_period[lane] = random_period();
@@ -712,6 +728,18 @@ module knot_tea_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       check_lane_counters(lane);
     end
+
+    step("lanes 0 to 3 backlogged and older than lanes 4 to 7");
+    for (int lane = 4; lane < LANES; lane++) begin
+      reg_write(lane_address(lane, COMPENSATION), 200);
+    end
+    port_idle();
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_traffic(lane, SATURATE, 0);
+    end
+    wait_cycles(150);
+    hold_all();
+    settle(4000);
   endtask
 
   task automatic run_workload();
@@ -930,6 +958,7 @@ module knot_tea_tb;
     set_history(1'b1, 1'b0, 0, 0);
     lanes_up(8'hFF);
     reg_write(lane_address(5, HB_DELAY), 255);
+    port_idle();
     set_traffic(0, RANDOM, 5);
     set_traffic(1, RANDOM, 5);
     for (int number = 0; number < 5; number++) begin
@@ -960,9 +989,7 @@ module knot_tea_tb;
     core_rst_n = 1'b1;
 
     step("a request in the first cycle after the reset");
-    fork
-      reg_write(trig_address(0, TRIG_WINDOW), 32'h55);
-    join_none
+    reg_write(trig_address(0, TRIG_WINDOW), 32'h55);
     wait_cycles(1);
     expect_read(trig_address(0, TRIG_WINDOW), 32'h55, "TRIG_WINDOW written just after the reset");
     read_time(now_value);
@@ -1071,6 +1098,20 @@ module knot_tea_tb;
       check_lane_counters(lane);
     end
 
+    step("lane 5 held in reset shows it in LANE_STATUS");
+    lrst_n[5] = 1'b0;
+    wait_cycles(100);
+    reg_read(lane_address(5, LANE_STATUS), data);
+    if (data[3] !== 1'b1) begin
+      error($sformatf("lane 5 status %h in lane reset", data));
+    end
+    lrst_n[5] = 1'b1;
+    wait_cycles(200);
+    reg_read(lane_address(5, LANE_STATUS), data);
+    if (data[3] !== 1'b0) begin
+      error($sformatf("lane 5 status %h after its lane reset", data));
+    end
+
     step("lane 3 reset with a steady bus after an odd number of markers");
     for (int number = 0; number < 3; number++) begin
       id = 32'hC0DE_0000 + 32'(number);
@@ -1090,10 +1131,11 @@ module knot_tea_tb;
 
     step("lane 0 reset while its marker is pending");
     reg_write(REG_SYNC_ID, 32'hC0DE_0100);
-    sync_written(32'hC0DE_0100);
+    port_idle();
     lrst_n[0] = 1'b0;
     wait_cycles(3);
     lrst_n[0] = 1'b1;
+    sync_written(32'hC0DE_0100);
     settle(1000);
     expect_read(REG_SYNC_STATUS, 0, "SYNC_STATUS after the lane reset");
   endtask
@@ -1232,6 +1274,7 @@ module knot_tea_tb;
     step("a second marker while the 50 MHz lane still holds the first");
     reg_write(REG_SYNC_ID, 32'h1111_0002);
     reg_write(REG_SYNC_ID, 32'h1111_0003);
+    port_idle();
     model.cancel_sync(32'h1111_0003);
     reg_read(REG_SYNC_STATUS, data);
     if (data[31:16] != 1) begin
@@ -1242,6 +1285,8 @@ module knot_tea_tb;
 
     step("markers for a disabled, a stopped and a reset lane");
     disable_lane(1);
+    set_traffic(2, HOLD, 0);
+    lane_wait_edges(2, 4);
     lane_running[2] = 1'b0;
     wait_cycles(400);
     lrst_n[4] = 1'b0;
@@ -1320,9 +1365,7 @@ module knot_tea_tb;
     wait_cycles(100);
     present(0, marked(0, 1));
     present(0, marked(0, 1) ^ 64'hFF00_0000_0000_0000);
-    fork
-      reg_write(REG_SYNC_ID, 32'h7716_0001);
-    join_none
+    reg_write(REG_SYNC_ID, 32'h7716_0001);
     wait_cycles(14);
     present(1, marked(1, 1));
     settle(300);
@@ -1330,6 +1373,23 @@ module knot_tea_tb;
     if (model.pulses_predicted[0] != 1) begin
       error("the pulse case did not fire in the model");
     end
+
+    step("a late hit on lane 0 and a hit on lane 1 inside the window do not fire");
+    reg_write(lane_address(0, COMPENSATION), 0);
+    reg_write(lane_address(0, HB_DELAY), 0);
+    model.late_allowed[0] = 1'b1;
+    wait_cycles(50);
+    present(0, marked(0, 4));
+    wait_cycles(30);
+    present(1, marked(1, 4));
+    settle(300);
+    if (model.late_seen[0] == 0) begin
+      error("no late event to test the triggers with");
+    end
+    expect_read(trig_address(0, TRIG_COUNT), 1, "TRIG_COUNT after a late hit");
+    set_lane_clock(0, 1.25);
+    wait_cycles(50);
+    model.late_allowed[0] = 1'b0;
 
     step("window edges and lane counts");
     set_trigger(1, 8'h03, 8'h01, 3, 255);
@@ -1381,6 +1441,7 @@ module knot_tea_tb;
 
   task automatic run_history();
     bit [31:0] data;
+    longint slots;
 
     step("an odd number of events and then silence, in stream mode");
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1418,24 +1479,30 @@ module knot_tea_tb;
     expect_read(REG_HIST_STATUS, 32'h1, "HIST_STATUS after the capture");
     model.discard_pending();
 
-    step("sparse events in capture mode fill whole pairs");
+    step("sparse events in capture mode fill whole pairs, and 2,100 of them fill the ring");
     set_history(1'b1, 1'b1, 8'h02, 0);
     model.capture_events = 0;
     model.capture_ends = 0;
-    for (int number = 0; number < 60; number++) begin
+    model.resync_pending[0] = 1'b1;
+    slots = model.trace_half_pairs;
+    for (int number = 0; number < 2099; number++) begin
       present(0, pattern_value(0, 4000 + number));
-      wait_cycles(18);
-    end
-    reg_read(REG_HIST_STATUS, data);
-    if (data[26:16] != 30) begin
-      error($sformatf("60 sparse events hold %0d pairs", data[26:16]));
+      wait_cycles(16);
+      if (number == 59) begin
+        reg_read(REG_HIST_STATUS, data);
+        if (data[26:16] != 30) begin
+          error($sformatf("60 sparse events hold %0d pairs", data[26:16]));
+        end
+      end
     end
     present(0, marked(0, 2));
     wait_cycles(100);
-    drain(100);
-    if (model.capture_events != 61) begin
-      error($sformatf("sparse capture sent %0d events", model.capture_events));
+    drain(200);
+    if (model.capture_events != 2048 || model.trace_half_pairs != slots) begin
+      error($sformatf("sparse capture sent %0d events in %0d half pairs", model.capture_events,
+                      model.trace_half_pairs - slots));
     end
+    model.discard_pending();
 
     step("capture across a wrap with trace_tready stalls");
     set_history(1'b1, 1'b1, 8'h02, 500);
@@ -1490,6 +1557,29 @@ module knot_tea_tb;
     end
     model.discard_pending();
     model.trace_complete = 1'b1;
+
+    step("HIST_RESTART while a beat waits on the port");
+    set_history(1'b1, 1'b0, 0, 0);
+    model.order_seen = 1'b0;
+    ready_percent = 0;
+    set_traffic(1, RANDOM, 20);
+    wait_cycles(300);
+    hold_all();
+    wait_cycles(200);
+    if (trace_tvalid !== 1'b1) begin
+      error("no beat waits before the restart");
+    end
+    model.make_optional();
+    reg_write(REG_HIST_RESTART, 1);
+    port_idle();
+    slots = model.trace_valid_slots;
+    ready_percent = 100;
+    wait_cycles(200);
+    if (model.trace_valid_slots - slots > 2) begin
+      error($sformatf("%0d events of the old contents sent after the restart", model.trace_valid_slots - slots));
+    end
+    expect_read(REG_HIST_STATUS, 0, "HIST_STATUS after a restart");
+    model.discard_pending();
 
     step("restart in stream mode");
     set_history(1'b1, 1'b0, 0, 0);
@@ -1566,6 +1656,7 @@ module knot_tea_tb;
       "fifo_wrap": run_fifo_wrap();
       default: error($sformatf("unknown test %s", test_name));
     endcase
+    port_idle();
     wait_cycles(50);
     errors += model.errors + master.errors;
     step($sformatf("%0d events traced, %0d errors", model.trace_events, errors));

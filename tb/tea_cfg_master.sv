@@ -83,10 +83,48 @@ module tea_cfg_master (
     cfg_wdata = $urandom;
   endtask
 
-  task automatic access(input bit write, input bit [15:0] address, input bit [31:0] wdata, output bit [31:0] rdata);
-    while (busy) begin
-      @(negedge clk_core);
+  // Serve queued accesses one at a time, so the handshake exists once and callers only wait
+  typedef struct {
+    int ticket;
+    bit write;
+    bit [15:0] address;
+    bit [31:0] wdata;
+    bit check;
+    bit [31:0] expected;
+    string what;
+  } request_t;
+
+  request_t requests [$];
+  bit [31:0] results [int];
+  int issued;
+  int finished;
+  event queued;
+  event served;
+
+  initial begin
+    issued = 0;
+    finished = 0;
+    forever begin
+      request_t next;
+      bit [31:0] rdata;
+      while (requests.size() == 0) begin
+        @(queued);
+      end
+      next = requests.pop_front();
+      serve(next.write, next.address, next.wdata, rdata);
+      if (next.check && rdata !== next.expected) begin
+        $error("register port: %s at %h reads %h, expected %h", next.what, next.address, rdata, next.expected);
+        errors++;
+      end
+      if (!next.write && !next.check) begin
+        results[next.ticket] = rdata;
+      end
+      finished++;
+      ->served;
     end
+  end
+
+  task automatic serve(input bit write, input bit [15:0] address, input bit [31:0] wdata, output bit [31:0] rdata);
     busy = 1'b1;
 
     // Raise the request after a clk_qtr edge
@@ -134,13 +172,47 @@ module tea_cfg_master (
     busy = 1'b0;
   endtask
 
-  task automatic write(bit [15:0] address, bit [31:0] wdata);
-    bit [31:0] unused;
-    access(1'b1, address, wdata, unused);
-  endtask
+  // Queue an access without waiting for it
+  function automatic int post(bit write, bit [15:0] address, bit [31:0] wdata, bit check, bit [31:0] expected,
+                              string what);
+    request_t item;
+    item.ticket = issued;
+    item.write = write;
+    item.address = address;
+    item.wdata = wdata;
+    item.check = check;
+    item.expected = expected;
+    item.what = what;
+    issued++;
+    requests.push_back(item);
+    ->queued;
+    return item.ticket;
+  endfunction
+
+  function automatic void write(bit [15:0] address, bit [31:0] wdata);
+    void'(post(1'b1, address, wdata, 1'b0, 32'h0, ""));
+  endfunction
+
+  // Queue a read whose value the master checks itself
+  function automatic void check(bit [15:0] address, bit [31:0] expected, string what);
+    void'(post(1'b0, address, 32'h0, 1'b1, expected, what));
+  endfunction
 
   task automatic read(input bit [15:0] address, output bit [31:0] rdata);
-    access(1'b0, address, 32'h0, rdata);
+    int ticket;
+    ticket = post(1'b0, address, 32'h0, 1'b0, 32'h0, "");
+    while (!results.exists(ticket)) begin
+      @(served);
+    end
+    rdata = results[ticket];
+    results.delete(ticket);
+  endtask
+
+  // Wait until every queued access has finished
+  task automatic flush();
+    while (finished != issued) begin
+      @(served);
+    end
   endtask
 
 endmodule

@@ -2,7 +2,7 @@
 module tea_lane_driver #(
   parameter int LANE = 0
 ) (
-  input  real         period_ns,
+  input  var real     period_ns,
   input  bit          running,
   input  int          mode,
   input  int          change_percent,

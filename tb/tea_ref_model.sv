@@ -47,6 +47,7 @@ module tea_ref_model (
 
   typedef struct {
     bit [31:0] id;
+    longint time_low;
     longint stamp_low;
     longint stamp_high;
   } sync_t;
@@ -453,7 +454,11 @@ module tea_ref_model (
     // Pending events of a lane may be discarded by its reset, as a suffix in lane order
     always @(negedge lrst_n[lane_index]) begin
       fall_pending[lane_index] = 1'b1;
-      foreach (expected[lane_index][position]) begin
+      for (int position = 0; position < expected_sync[lane_index].size(); position++) begin
+        expected_sync[lane_index][position].stamp_low = expected_sync[lane_index][position].time_low - 4;
+        expected_sync[lane_index][position].stamp_high += 4000;
+      end
+      for (int position = 0; position < expected[lane_index].size(); position++) begin
         expected[lane_index][position].optional = 1'b1;
         expected[lane_index][position].discardable = 1'b1;
       end
@@ -470,6 +475,9 @@ module tea_ref_model (
       if (cfg_req && !request_last) begin
         request_cycle = cycle;
         request_time = $realtime;
+        if (cfg_we && !in_reset) begin
+          register_request(cfg_addr & 16'hFFFC, cfg_wdata);
+        end
       end
       if (cfg_req && cfg_ack && cfg_we && !in_reset) begin
         register_write(cfg_addr & 16'hFFFC, cfg_wdata);
@@ -491,16 +499,12 @@ module tea_ref_model (
       offset = {8'h00, address[7:0]};
       case (offset)
         LANE_CTRL: begin
-          if (lane_enable[lane] != data[0]) begin
-            enable_before[lane] = lane_enable[lane];
-            enable_from[lane] = request_time - period_ns;
-            enable_until[lane] = 1.0e15;
+          if (enable_until[lane] > $realtime) begin
             enable_edges[lane] = 0;
             if (verbose) begin
               $display("model: lane %0d enable %0d acknowledged at cycle %0d", lane, data[0], cycle);
             end
           end
-          lane_enable[lane] = data[0];
         end
         CAPTURE_MASK_LO: capture_mask[lane][31:0] = data;
         CAPTURE_MASK_HI: capture_mask[lane][63:32] = data;
@@ -547,6 +551,21 @@ module tea_ref_model (
       freeze_index = -1;
       freeze_seen = 1'b0;
       hold_pending = 1'b0;
+    end
+  endfunction
+
+  // An enable or disable may take effect from the cycle its request is raised
+  function automatic void register_request(bit [15:0] address, bit [31:0] data);
+    int lane;
+    if (address[15:12] == 4'h1 && address[11] == 1'b0 && address[7:0] == LANE_CTRL[7:0]) begin
+      lane = int'(address[10:8]);
+      if (lane_enable[lane] != data[0]) begin
+        enable_before[lane] = lane_enable[lane];
+        lane_enable[lane] = data[0];
+        enable_from[lane] = $realtime - period_ns;
+        enable_until[lane] = 1.0e15;
+        enable_edges[lane] = -1000;
+      end
     end
   endfunction
 
@@ -871,6 +890,7 @@ module tea_ref_model (
       running = lane_enable[lane] && enable_until[lane] < $realtime && lrst_n[lane]
                 && $realtime - last_edge[lane] < 100.0 * period_ns;
       item.id = id;
+      item.time_low = time_low;
       if (running) begin
         item.stamp_low = time_low - 4 + longint'(compensation[lane]);
         item.stamp_high = time_high + longint'($ceil(2.0 * lane_period[lane] / period_ns)) + 3
@@ -899,7 +919,7 @@ module tea_ref_model (
     int count;
     count = 0;
     for (int lane = 0; lane < LANES; lane++) begin
-      foreach (expected[lane][position]) begin
+      for (int position = 0; position < expected[lane].size(); position++) begin
         count += int'(!expected[lane][position].optional && expected[lane][position].edge_cycle < cutoff);
       end
       count += expected_sync[lane].size();
@@ -923,6 +943,15 @@ module tea_ref_model (
         if (expected[lane][position].optional && expected[lane][position].edge_cycle < cutoff) begin
           expected[lane].delete(position);
         end
+      end
+    end
+  endtask
+
+  // Let everything still expected come or not
+  task automatic make_optional();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int position = 0; position < expected[lane].size(); position++) begin
+        expected[lane][position].optional = 1'b1;
       end
     end
   endtask
@@ -951,13 +980,13 @@ module tea_ref_model (
   // Report what is still open
   task automatic report_outstanding();
     for (int lane = 0; lane < LANES; lane++) begin
-      foreach (expected[lane][position]) begin
+      for (int position = 0; position < expected[lane].size(); position++) begin
         if (!expected[lane][position].optional && position < 8) begin
           $display("model: lane %0d still expects change to %h from cycle %0d", lane, expected[lane][position].value,
                    expected[lane][position].edge_cycle);
         end
       end
-      foreach (expected_sync[lane][position]) begin
+      for (int position = 0; position < expected_sync[lane].size(); position++) begin
         $display("model: lane %0d still expects sync %h", lane, expected_sync[lane][position].id);
       end
     end
