@@ -660,6 +660,13 @@ module knot_tea_tb;
       expect_read(lane_address(lane, COMPENSATION), 32'(lane * 17 + 3), "COMPENSATION per lane");
     end
 
+    step("a request held past its acknowledge is taken once");
+    master.hold_cycles = 3;
+    reg_write(trig_address(5, TRIG_WINDOW), 32'h21);
+    port_idle();
+    master.hold_cycles = 0;
+    expect_read(trig_address(5, TRIG_WINDOW), 32'h21, "TRIG_WINDOW after a held request");
+
     step("enable and disable reach lclk");
     lane = int'($urandom_range(7, 0));
     enable_lane(lane);
@@ -728,6 +735,31 @@ module knot_tea_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       check_lane_counters(lane);
     end
+
+    step("lane 2 configuration written while the lane runs");
+    snapshot_counters();
+    set_traffic(2, RANDOM, 30);
+    set_traffic(5, RANDOM, 10);
+    wait_cycles(200);
+    model.lane_undefined[2] = 1'b1;
+    reg_write(lane_address(2, CAPTURE_MASK_LO), 32'h0000_FFFF);
+    reg_write(qual_address(2, 3, QUAL_MASK_LO), 32'h0000_00FF);
+    reg_write(lane_address(2, FILTER_MASK), 32'h08);
+    wait_cycles(400);
+    hold_all();
+    disable_lane(2);
+    settle(1000);
+    check_lane_counters(2);
+    check_lane_counters(5);
+    model.discard_lane(2);
+    model.lane_undefined[2] = 1'b0;
+    reg_write(lane_address(2, CAPTURE_MASK_LO), 32'hFFFF_FFFF);
+    reg_write(lane_address(2, FILTER_MASK), 0);
+    enable_lane(2);
+    set_traffic(2, RANDOM, 30);
+    wait_cycles(300);
+    hold_all();
+    settle(1000);
 
     step("lanes 0 to 3 backlogged and older than lanes 4 to 7");
     for (int lane = 4; lane < LANES; lane++) begin

@@ -21,6 +21,7 @@ module tea_cfg_master (
   int errors;
   int timeout_cycles;
   int waited;
+  int hold_cycles;
 
   initial begin
     period_ns = 1.0;
@@ -33,6 +34,7 @@ module tea_cfg_master (
     ack_cycle = 0;
     errors = 0;
     timeout_cycles = 20000;
+    hold_cycles = 0;
     waited = 0;
     cfg_req = 1'b0;
     cfg_we = 1'b0;
@@ -161,6 +163,17 @@ module tea_cfg_master (
         errors++;
         rdata = '0;
         break;
+      end
+    end
+
+    // Hold the request past the acknowledge if asked to, which must not start a second access
+    repeat (hold_cycles) begin
+      do begin
+        @(negedge clk_core);
+      end while (!qtr_phase);
+      if (cfg_ack) begin
+        $error("register port: a request held after its acknowledge was taken again at cycle %0d", cycle);
+        errors++;
       end
     end
 

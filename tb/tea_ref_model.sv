@@ -110,6 +110,8 @@ module tea_ref_model (
   bit late_allowed [LANES];
   bit lane_seen [LANES];
   bit [47:0] lane_last_stamp [LANES];
+  bit [1:0] lane_last_kind [LANES];
+  bit lane_undefined [LANES];
 
   // merged order
   bit trace_complete;
@@ -240,6 +242,8 @@ module tea_ref_model (
       skipped[lane] = 0;
       lane_seen[lane] = 1'b0;
       lane_last_stamp[lane] = '0;
+      lane_last_kind[lane] = CHANGE;
+      lane_undefined[lane] = 1'b0;
     end
     for (int trigger = 0; trigger < TRIGGERS; trigger++) begin
       trig_lane_mask[trigger] = '0;
@@ -666,8 +670,14 @@ module tea_ref_model (
     if (lane_seen[lane] && stamp_before(item.stamp, lane_last_stamp[lane])) begin
       fail($sformatf("lane order: %s follows stamp %0d", event_text(item), lane_last_stamp[lane]));
     end
+    // A change registered at the edge that saw a marker goes first, and only such a change has its stamp
+    if (lane_seen[lane] && lane_last_kind[lane] == SYNC && item.kind == CHANGE && !item.late
+        && item.stamp == lane_last_stamp[lane]) begin
+      fail($sformatf("change after the marker of its own edge: %s", event_text(item)));
+    end
     lane_seen[lane] = 1'b1;
     lane_last_stamp[lane] = item.stamp;
+    lane_last_kind[lane] = item.kind;
 
     // Match the lane's expectation
     case (item.kind)
@@ -688,6 +698,14 @@ module tea_ref_model (
     longint high;
     int lag_low;
     int lag_high;
+    edge_cycle = 0;
+
+    // A lane whose lclk-side configuration changed while enabled only has to send well-formed changes
+    if (lane_undefined[lane]) begin
+      sent_changes[lane]++;
+      late_seen[lane] += longint'(item.late);
+      return;
+    end
     if (item.late) begin
       late_seen[lane]++;
     end
@@ -750,6 +768,9 @@ module tea_ref_model (
     longint high;
     lost = int'(item.vector[15:0]);
     drop_sum[lane] += lost;
+    if (lane_undefined[lane]) begin
+      return;
+    end
     if (!loss_allowed[lane]) begin
       fail($sformatf("unexpected loss: %s", event_text(item)));
     end
@@ -920,7 +941,8 @@ module tea_ref_model (
     count = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int position = 0; position < expected[lane].size(); position++) begin
-        count += int'(!expected[lane][position].optional && expected[lane][position].edge_cycle < cutoff);
+        count += int'(!expected[lane][position].optional && expected[lane][position].edge_cycle < cutoff
+                      && !lane_undefined[lane]);
       end
       count += expected_sync[lane].size();
     end
@@ -945,6 +967,11 @@ module tea_ref_model (
         end
       end
     end
+  endtask
+
+  // Forget what one lane still expects
+  task automatic discard_lane(int lane);
+    expected[lane].delete();
   endtask
 
   // Let everything still expected come or not
