@@ -187,7 +187,7 @@ module knot_tea_tb;
     scan_en = 1'b0;
     scan_in = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_period[lane] = 2.0;
+      lane_period[lane] = 1.25;
       lane_running[lane] = 1'b1;
       lane_mode[lane] = HOLD;
       lane_percent[lane] = 0;
@@ -312,7 +312,7 @@ module knot_tea_tb;
   endfunction
 
   function automatic int lane_hb_delay(real period);
-    return int'($ceil(2.0 * period / period_ns)) + 9;
+    return int'($ceil(3.0 * period / period_ns));
   endfunction
 
   task automatic set_lane_clock(int lane, real period);
@@ -1393,7 +1393,7 @@ module knot_tea_tb;
     set_history(1'b1, 1'b0, 0, 0);
     lanes_up(8'h03);
     set_trigger(0, 8'h03, 8'h01, 2, 60);
-    model.trig_latency_bound = 12 + 24 + 1;
+    model.trig_latency_bound = lane_hb_delay(1.25) + 24 + 1;
     wait_cycles(100);
     present(0, marked(0, 1));
     present(0, marked(0, 1) ^ 64'hFF00_0000_0000_0000);

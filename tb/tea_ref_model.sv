@@ -368,7 +368,7 @@ module tea_ref_model (
     if (edges_since_release[lane] <= 5) begin
       return NONE;
     end
-    if (edges_since_release[lane] < 12) begin
+    if (edges_since_release[lane] <= 12) begin
       return OPTIONAL;
     end
     if (edges_since_fall[lane] <= 2) begin
