@@ -30,7 +30,10 @@ module tea_lane_driver #(
 
   // Start the clock at a random phase, and hold it low while stopped
   initial begin
-    #(real'($urandom_range(1000, 0)) / 1000.0 * 2.0);
+    real phase;
+    phase = real'($urandom_range(1000, 0)) / 1000.0 * 2.0;
+    $display("lane %0d: lclk starts at %0.3f ns", LANE, phase);
+    #(phase);
     forever begin
       if (running) begin
         lclk = 1'b1;
