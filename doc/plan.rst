@@ -489,7 +489,8 @@ where the count leaves 4 places spare, and the cause of that gap is not yet
 known. **The specification therefore states the rule only at 500 MHz with the
 recommended H = 6, where the count leaves 9.6 places spare, and claims no
 slower neighbour for depth 14.** The testbench checks it with F and S in one
-leaf pair.
+leaf pair and beside seven such lanes, and sign-off's testbench run at commit
+6779012 passes both.
 
 A 50 MHz lane needs *H* = 60, so F would have to hold about 54 events. It
 keeps about 20 of them and loses more than half of its changes, each one
