@@ -51,6 +51,9 @@ module knot_tea_tb;
   // trace_tready pattern
   int ready_percent;
 
+  // last HIST_CTRL value written
+  bit [31:0] history_control;
+
   // counter values at the last snapshot, in the block and in the model
   bit [31:0] counter_base [LANES][3];
   longint model_base [LANES][3];
@@ -169,6 +172,7 @@ module knot_tea_tb;
     cycle = 0;
     checking = 1'b0;
     ready_percent = 100;
+    history_control = '0;
     qtr_cycles = 0;
     for (int trigger = 0; trigger < TRIGGERS; trigger++) begin
       trig_pulses[trigger] = 0;
@@ -193,6 +197,11 @@ module knot_tea_tb;
       lane_percent[lane] = 0;
       lane_hold[lane] = '0;
     end
+  end
+
+  // A core reset clears HIST_CTRL
+  always @(negedge core_rst_n) begin
+    history_control = '0;
   end
 
   // Core clock
@@ -389,14 +398,17 @@ module knot_tea_tb;
     port_idle();
   endtask
 
-  // Set the history up, changing the mode only while it is off
+  // Set the history up: turn it off in its old mode and empty it, and only then change the mode
   task automatic set_history(bit enable, bit capture, bit [7:0] freeze, int post);
-    reg_write(REG_HIST_CTRL, 0);
+    reg_write(REG_HIST_CTRL, history_control & 32'hFFFF_FFFE);
+    reg_write(REG_HIST_RESTART, 1);
     reg_write(REG_HIST_POST, post);
-    reg_write(REG_HIST_CTRL, {16'h0, freeze, 6'h0, capture, 1'b0});
+    history_control = {16'h0, freeze, 6'h0, capture, 1'b0};
+    reg_write(REG_HIST_CTRL, history_control);
     reg_write(REG_HIST_RESTART, 1);
     if (enable) begin
-      reg_write(REG_HIST_CTRL, {16'h0, freeze, 6'h0, capture, 1'b1});
+      history_control[0] = 1'b1;
+      reg_write(REG_HIST_CTRL, history_control);
     end
     port_idle();
   endtask
@@ -1038,6 +1050,7 @@ module knot_tea_tb;
       error($sformatf("lane 3 status %h with its clock stopped after a core reset", data));
     end
     reg_write(lane_address(3, HB_DELAY), 99);
+    reg_write(lane_address(3, LANE_CTRL), 1);
     wait_cycles(300);
     reg_read(lane_address(3, LANE_STATUS), data);
     if (data[2:0] !== 3'b001) begin
@@ -1172,6 +1185,18 @@ module knot_tea_tb;
     expect_read(REG_SYNC_STATUS, 0, "SYNC_STATUS after the lane reset");
   endtask
 
+  // Wait until no marker is pending, so that the next SYNC_ID write is accepted
+  task automatic wait_lane_sync_idle();
+    bit [31:0] data;
+    for (int poll = 0; poll < 100; poll++) begin
+      reg_read(REG_SYNC_STATUS, data);
+      if (data[7:0] == 0) begin
+        return;
+      end
+    end
+    error($sformatf("markers still pending: %h", data[7:0]));
+  endtask
+
   // Check that a SYNC_ID write was accepted
   task automatic sync_written(bit [31:0] id);
     bit [31:0] data;
@@ -1238,6 +1263,25 @@ module knot_tea_tb;
     sync_written(32'h5707_0001);
     settle(1000);
     lane_running[1] = 1'b1;
+
+    step("markers recorded just before lane 0's clock stops");
+    model.late_allowed[0] = 1'b1;
+    for (int offset = 0; offset < 6; offset++) begin
+      wait_lane_sync_idle();
+      set_traffic(0, SATURATE, 0);
+      wait_cycles(40);
+      reg_write(REG_SYNC_ID, 32'h5707_0010 + 32'(offset));
+      port_idle();
+      lane_wait_edges(0, offset);
+      model.clock_stopped(0);
+      lane_running[0] = 1'b0;
+      hold_all();
+      wait_cycles(400);
+      lane_running[0] = 1'b1;
+      lane_wait_edges(0, 8);
+      settle(1000);
+    end
+    model.late_allowed[0] = 1'b0;
 
     step("clock stops with a change in each lclk pipeline stage");
     for (int lane = 2; lane < LANES; lane++) begin
@@ -1589,6 +1633,19 @@ module knot_tea_tb;
     end
     model.discard_pending();
     model.trace_complete = 1'b1;
+
+    step("capture mode with no freeze trigger records and never sends");
+    set_history(1'b1, 1'b1, 8'h00, 0);
+    slots = model.trace_beats;
+    set_traffic(1, RANDOM, 20);
+    wait_cycles(300);
+    hold_all();
+    wait_cycles(200);
+    reg_read(REG_HIST_STATUS, data);
+    if (data[0] !== 1'b0 || data[26:16] == 0 || model.trace_beats != slots) begin
+      error($sformatf("capture without a freeze trigger: status %h, %0d beats sent", data, model.trace_beats - slots));
+    end
+    model.discard_pending();
 
     step("HIST_RESTART while a beat waits on the port");
     set_history(1'b1, 1'b0, 0, 0);

@@ -680,6 +680,7 @@ module tea_ref_model (
     lane_last_kind[lane] = item.kind;
 
     // Match the lane's expectation
+    late_seen[lane] += longint'(item.late);
     case (item.kind)
       CHANGE: begin
         trace_changes++;
@@ -703,11 +704,7 @@ module tea_ref_model (
     // A lane whose lclk-side configuration changed while enabled only has to send well-formed changes
     if (lane_undefined[lane]) begin
       sent_changes[lane]++;
-      late_seen[lane] += longint'(item.late);
       return;
-    end
-    if (item.late) begin
-      late_seen[lane]++;
     end
     forever begin
       if (expected[lane].size() == 0) begin
@@ -966,6 +963,14 @@ module tea_ref_model (
           expected[lane].delete(position);
         end
       end
+    end
+  endtask
+
+  // A lane whose clock stops sends a pending marker with its bound
+  task automatic clock_stopped(int lane);
+    for (int position = 0; position < expected_sync[lane].size(); position++) begin
+      expected_sync[lane][position].stamp_low = expected_sync[lane][position].time_low - 4;
+      expected_sync[lane][position].stamp_high += 4000;
     end
   endtask
 
