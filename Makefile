@@ -12,6 +12,7 @@ include tools/flow.mk
 include tools/top.mk
 include tools/sim.mk
 include tools/checks.mk
+include tools/reports.mk
 
 LEVELS := tea_lane knot_tea
 
@@ -54,10 +55,36 @@ ci:
 model:
 	bash model/run.sh
 
-# Every level to GDS, then sign-off
+# Every level to GDS, then sign-off and the project's own reports and checks
 signoff: lane-final lane-abstract top-final
-	signoff run signoff/tea_lane.toml -j $(JOBS)
-	signoff run signoff/knot_tea.toml -j $(JOBS)
+	@status=0; \
+	signoff run signoff/tea_lane.toml -j $(JOBS) || status=1; \
+	signoff run signoff/knot_tea.toml -j $(JOBS) || status=1; \
+	$(MAKE) -k reports checks || status=1; \
+	exit $$status
+
+# Project reports on the routed levels
+REPORTS := report-lane-area report-slvt-share report-clock-trees report-port-registers \
+	report-flat-timing report-crossing-spread report-ir-drop
+
+.PHONY: reports report-faults report-ir-drop report-ir-drop-fault
+
+# Every report, each one run even when another fails
+reports:
+	@$(MAKE) --no-print-directory -k $(REPORTS)
+
+# The reports on their bad inputs, each of which must fail
+report-faults:
+	@$(MAKE) --no-print-directory -k $(addsuffix -fault,$(REPORTS))
+
+# Static IR drop summed over the levels
+report-ir-drop:
+	@echo "Static IR drop over the levels"
+	@set -o pipefail; mkdir -p $(REPORT_DIR); tclsh scripts/report_ir_share.tcl | tee $(REPORT_DIR)/ir_share.log
+
+report-ir-drop-fault:
+	@echo "Static IR drop on a bad input: tests/cases/ir_over"
+	@$(call report_miss,ir_share,FAIL IR drop,REPORT_SIGNOFF_DIR=tests/cases/ir_over tclsh scripts/report_ir_share.tcl)
 
 clean:
 	rm -rf build/*
