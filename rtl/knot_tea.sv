@@ -414,6 +414,7 @@ module knot_tea
   top_history u_history (
     .clk(clk_core),
     .reset_n(core_reset_n),
+    .port_reset_n(core_rst_n),
     .half_tick(half_tick),
     .root_valid(root_valid),
     .root_event(root_event),
@@ -516,6 +517,7 @@ module knot_tea
     .clk_half(clk_half),
     .clk_qtr(clk_qtr),
     .reset_n(core_reset_n),
+    .port_reset_n(core_rst_n),
     .hold_valid(hold_valid),
     .hold_pair(hold_pair),
     .ring_end(ring_end),
@@ -538,6 +540,7 @@ module knot_tea
     .clk_core(clk_core),
     .clk_qtr(clk_qtr),
     .reset_n(core_reset_n),
+    .port_reset_n(core_rst_n),
     .qtr_first(qtr_first),
     .cfg_req(cfg_req),
     .cfg_we(cfg_we),
@@ -579,6 +582,7 @@ module knot_tea
   top_reg_band u_band_west (
     .clk(clk_core),
     .reset_n(core_reset_n),
+    .port_reset_n(core_rst_n),
     .bus_valid(bus_valid),
     .bus_lane(bus_lane[3:0]),
     .bus_write(bus_write),
@@ -598,6 +602,7 @@ module knot_tea
   top_reg_band u_band_east (
     .clk(clk_core),
     .reset_n(core_reset_n),
+    .port_reset_n(core_rst_n),
     .bus_valid(bus_valid),
     .bus_lane(bus_lane[7:4]),
     .bus_write(bus_write),

@@ -4,6 +4,7 @@ module top_history
 (
   input  logic                   clk,
   input  logic                   reset_n,
+  input  logic                   port_reset_n,
   input  logic                   half_tick,
 
   input  logic                   root_valid,
@@ -206,10 +207,12 @@ module top_history
   end
 
   // A second request while one waits must be the full rewrite of the same pair.
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) hold_load && !hold_free |-> record && half_written && hold_pair == write_pair);
+  // The checks also wait for the reset port, because a random start can show the
+  // synchronized reset high for two cycles before any reset has acted.
+  assert property (@(posedge clk) disable iff (port_reset_n !== 1'b1 || reset_n !== 1'b1) hold_load && !hold_free |-> record && half_written && hold_pair == write_pair);
 
   // The banks sample the request at the clk_half edge that ends a half_tick cycle.
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) hold_valid && !half_tick |=> $stable(hold_pair) || $past(hold_load));
+  assert property (@(posedge clk) disable iff (port_reset_n !== 1'b1 || reset_n !== 1'b1) hold_valid && !half_tick |=> $stable(hold_pair) || $past(hold_load));
 
   // hand the ring over to the drain
   assign ring_end = write_pair + {10'd0, half_written};
@@ -236,7 +239,7 @@ module top_history
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) half_tick && read_issue && hold_valid |-> read_pair[1:0] != hold_pair[1:0]);
+  assert property (@(posedge clk) disable iff (port_reset_n !== 1'b1 || reset_n !== 1'b1) half_tick && read_issue && hold_valid |-> read_pair[1:0] != hold_pair[1:0]);
 
   // select read data
   assign held_pairs = ring_end - read_pair + {9'd0, drain_buffered};

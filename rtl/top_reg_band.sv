@@ -2,6 +2,7 @@
 module top_reg_band (
   input  logic            clk,
   input  logic            reset_n,
+  input  logic            port_reset_n,
 
   input  logic            bus_valid,
   input  logic [3:0]      bus_lane,
@@ -61,6 +62,8 @@ module top_reg_band (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reg_ack == sel_delay[1]);
+  // The checks also wait for the reset port, because a random start can show the
+  // synchronized reset high for two cycles before any reset has acted.
+  assert property (@(posedge clk) disable iff (port_reset_n !== 1'b1 || reset_n !== 1'b1) reg_ack == sel_delay[1]);
 
 endmodule

@@ -3,6 +3,7 @@ module top_reg_bridge (
   input  logic        clk_core,
   input  logic        clk_qtr,
   input  logic        reset_n,
+  input  logic        port_reset_n,
   input  logic        qtr_first,
 
   input  logic        cfg_req,
@@ -113,7 +114,9 @@ module top_reg_bridge (
   end
 
   // The request and its response stay put while the other side reads them.
-  assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1) !start |=> $stable(bus_addr) && $stable(bus_wdata) && $stable(bus_we));
-  assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1) response_valid && !start |=> $stable(response_data));
+  // The checks also wait for the reset port, because a random start can show the
+  // synchronized reset high for two cycles before any reset has acted.
+  assert property (@(posedge clk_core) disable iff (port_reset_n !== 1'b1 || reset_n !== 1'b1) !start |=> $stable(bus_addr) && $stable(bus_wdata) && $stable(bus_we));
+  assert property (@(posedge clk_core) disable iff (port_reset_n !== 1'b1 || reset_n !== 1'b1) response_valid && !start |=> $stable(response_data));
 
 endmodule

@@ -5,6 +5,7 @@ module top_trace_drain
   input  logic                   clk_half,
   input  logic                   clk_qtr,
   input  logic                   reset_n,
+  input  logic                   port_reset_n,
 
   input  logic                   hold_valid,
   input  logic [10:0]            hold_pair,
@@ -157,6 +158,8 @@ module top_trace_drain
 
   assign drain_buffered = in_drain + {1'b0, trace_tvalid};
 
-  assert property (@(posedge clk_qtr) disable iff (reset_n !== 1'b1) trace_tvalid && !trace_tready |=> trace_tvalid && $stable(trace_tdata) && $stable(trace_tlast));
+  // The checks also wait for the reset port, because a random start can show the
+  // synchronized reset high for two cycles before any reset has acted.
+  assert property (@(posedge clk_qtr) disable iff (port_reset_n !== 1'b1 || reset_n !== 1'b1) trace_tvalid && !trace_tready |=> trace_tvalid && $stable(trace_tdata) && $stable(trace_tlast));
 
 endmodule
