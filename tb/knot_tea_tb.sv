@@ -1076,12 +1076,29 @@ module knot_tea_tb;
     end
     wait_cycles(1500);
 
+    step("slow lane clocks with events held back by lane 5");
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_traffic(lane, HOLD, 0);
+      disable_lane(lane);
+      lane_period[lane] = 10.0 + 1.25 * real'(lane);
+    end
+    lanes_up(8'hFF);
+    reg_write(lane_address(5, HB_DELAY), 255);
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_traffic(lane, RANDOM, 30);
+    end
+    wait_cycles(600);
+
     step("core reset in mid-traffic with a longer pulse");
     @(negedge clk_core);
     core_rst_n = 1'b0;
     wait_cycles(20);
     core_rst_n = 1'b1;
     expect_read(REG_HIST_CTRL, 0, "HIST_CTRL after the reset");
+    wait_cycles(8 * 19 + 8 + 16);
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_read(lane_address(lane, LANE_STATUS), 32'h6, "LANE_STATUS 8 lclk and 8 core cycles after a core reset");
+    end
     set_history(1'b1, 1'b0, 0, 0);
     lanes_up(8'hFF);
     wait_cycles(1500);
@@ -1143,19 +1160,25 @@ module knot_tea_tb;
       check_lane_counters(lane);
     end
 
-    step("lane 5 held in reset shows it in LANE_STATUS");
-    lrst_n[5] = 1'b0;
+    step("every lane held in reset shows it in LANE_STATUS");
+    hold_all();
+    lrst_n = '0;
     wait_cycles(100);
-    reg_read(lane_address(5, LANE_STATUS), data);
-    if (data[3] !== 1'b1) begin
-      error($sformatf("lane 5 status %h in lane reset", data));
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_read(lane_address(lane, LANE_STATUS), data);
+      if (data[3] !== 1'b1) begin
+        error($sformatf("lane %0d status %h in lane reset", lane, data));
+      end
     end
-    lrst_n[5] = 1'b1;
+    lrst_n = '1;
     wait_cycles(200);
-    reg_read(lane_address(5, LANE_STATUS), data);
-    if (data[3] !== 1'b0) begin
-      error($sformatf("lane 5 status %h after its lane reset", data));
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_read(lane_address(lane, LANE_STATUS), data);
+      if (data[3] !== 1'b0) begin
+        error($sformatf("lane %0d status %h after its lane reset", lane, data));
+      end
     end
+    settle(1000);
 
     step("lane 3 reset with a steady bus after an odd number of markers");
     for (int number = 0; number < 3; number++) begin
@@ -1183,6 +1206,37 @@ module knot_tea_tb;
     sync_written(32'hC0DE_0100);
     settle(1000);
     expect_read(REG_SYNC_STATUS, 0, "SYNC_STATUS after the lane reset");
+  endtask
+
+  // Hold every lane's events behind one lane's large HB_DELAY, disable the others, then write a marker
+  task automatic marker_behind_held(int holder, bit [31:0] id);
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_traffic(lane, HOLD, 0);
+      disable_lane(lane);
+      lane_period[lane] = 1.25;
+    end
+    lanes_up(8'hFF);
+    reg_write(lane_address(holder, HB_DELAY), 255);
+    port_idle();
+    wait_cycles(300);
+    wait_lane_sync_idle();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane != holder) begin
+        set_traffic(lane, SATURATE, 0);
+      end
+    end
+    wait_cycles(8);
+    hold_all();
+    wait_cycles(8);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane != holder) begin
+        reg_write(lane_address(lane, LANE_CTRL), 0);
+      end
+    end
+    reg_write(REG_SYNC_ID, id);
+    port_idle();
+    settle(1500);
+    sync_written(id);
   endtask
 
   // Wait until no marker is pending, so that the next SYNC_ID write is accepted
@@ -1283,6 +1337,33 @@ module knot_tea_tb;
     end
     model.late_allowed[0] = 1'b0;
 
+    step("every lane clock stopped: status, and markers from the core side");
+    lanes_up(8'hFC);
+    hold_all();
+    wait_cycles(40);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_running[lane] = 1'b0;
+      model.clock_stopped(lane);
+    end
+    wait_cycles(300);
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_read(lane_address(lane, LANE_STATUS), 32'h3, "LANE_STATUS with the clock stopped");
+    end
+    wait_lane_sync_idle();
+    reg_write(REG_SYNC_ID, 32'h5707_0020);
+    sync_written(32'h5707_0020);
+    settle(1000);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_running[lane] = 1'b1;
+    end
+    wait_cycles(40);
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_read(lane_address(lane, LANE_STATUS), 32'h7, "LANE_STATUS with the clock running again");
+    end
+    for (int lane = 2; lane < LANES; lane++) begin
+      disable_lane(lane);
+    end
+
     step("clock stops with a change in each lclk pipeline stage");
     for (int lane = 2; lane < LANES; lane++) begin
       disable_lane(lane);
@@ -1379,6 +1460,10 @@ module knot_tea_tb;
       check_lane_counters(lane);
     end
 
+    step("markers from disabled lanes follow the events they hold");
+    marker_behind_held(7, 32'h1111_0010);
+    marker_behind_held(0, 32'h1111_0011);
+
     step("a marker against full FIFOs on seven saturated lanes");
     for (int lane = 0; lane < LANES; lane++) begin
       disable_lane(lane);
@@ -1422,6 +1507,95 @@ module knot_tea_tb;
       model.report_outstanding();
     end
     model.discard_pending();
+  endtask
+
+  // Fire trigger 0 from one lane while every other lane is idle in turn: disabled, stopped, then in lane reset
+  task automatic idle_neighbours(int firing);
+    for (int lane = 0; lane < LANES; lane++) begin
+      disable_lane(lane);
+      lane_period[lane] = lane == firing ? 1.25 : 2.0;
+    end
+    for (int trigger = 0; trigger < TRIGGERS; trigger++) begin
+      set_trigger(trigger, 8'h00, 8'h00, 0, 0);
+    end
+    set_trigger(0, 8'(1 << firing), 8'h80, 1, 0);
+    model.restart_coincidence();
+    lanes_up(8'(1 << firing));
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane != firing) begin
+        reg_write(lane_address(lane, HB_DELAY), 200);
+      end
+    end
+    port_idle();
+    model.trig_latency_bound = lane_hb_delay(1.25) + 24 + 1;
+
+    // Fire beside disabled lanes
+    fire_lane(firing);
+
+    // Fire beside stopped lanes
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane != firing) begin
+        enable_lane(lane);
+        lane_running[lane] = 1'b0;
+        model.clock_stopped(lane);
+      end
+    end
+    wait_cycles(300);
+    fire_lane(firing);
+
+    // Fire beside lanes held in reset
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane != firing) begin
+        lrst_n[lane] = 1'b0;
+        lane_running[lane] = 1'b1;
+      end
+    end
+    wait_cycles(300);
+    fire_lane(firing);
+    lrst_n = '1;
+    model.trig_latency_bound = 0;
+    wait_cycles(40);
+  endtask
+
+  task automatic fire_lane(int lane);
+    for (int number = 0; number < 3; number++) begin
+      present(lane, pattern_value(lane, 5000 + number));
+      wait_cycles(30);
+    end
+    settle(300);
+  endtask
+
+  // Walk a one through every bit around a base value, with every qualifier matching the base exactly
+  task automatic walk_qualifiers();
+    bit [63:0] base;
+    for (int lane = 0; lane < LANES; lane++) begin
+      disable_lane(lane);
+      lane_period[lane] = 1.25;
+    end
+    for (int trigger = 0; trigger < TRIGGERS; trigger++) begin
+      set_trigger(trigger, 8'h00, 8'h00, 0, 0);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      base = {$urandom, $urandom};
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int qualifier = 0; qualifier < QUALIFIERS; qualifier++) begin
+          reg_write(qual_address(lane, qualifier, QUAL_MASK_LO), 32'hFFFF_FFFF);
+          reg_write(qual_address(lane, qualifier, QUAL_MASK_HI), 32'hFFFF_FFFF);
+          reg_write(qual_address(lane, qualifier, QUAL_MATCH_LO), base[31:0]);
+          reg_write(qual_address(lane, qualifier, QUAL_MATCH_HI), base[63:32]);
+        end
+        set_lane_clock(lane, 1.25);
+        enable_lane(lane);
+        present(lane, base);
+        for (int position = 0; position < 64; position++) begin
+          present(lane, base ^ (64'h1 << position));
+          present(lane, base);
+        end
+        disable_lane(lane);
+        base = ~base;
+      end
+    end
+    settle(2000);
   endtask
 
   task automatic run_triggers();
@@ -1479,6 +1653,13 @@ module knot_tea_tb;
     settle(300);
     sync_written(32'h7716_0001);
     model.trig_latency_bound = 0;
+
+    step("disabled, stopped and reset lanes hold nobody back");
+    idle_neighbours(0);
+    idle_neighbours(7);
+
+    step("every qualifier bit on every lane");
+    walk_qualifiers();
 
     step("random triggers and qualifiers on every lane");
     for (int lane = 0; lane < LANES; lane++) begin

@@ -43,6 +43,7 @@ module tea_ref_model (
     bit [7:0] compensation;
     bit optional;
     bit discardable;
+    longint serial;
   } change_t;
 
   typedef struct {
@@ -50,6 +51,7 @@ module tea_ref_model (
     longint time_low;
     longint stamp_low;
     longint stamp_high;
+    longint after_serial;
   } sync_t;
 
   typedef struct {
@@ -86,6 +88,7 @@ module tea_ref_model (
   bit [63:0] qual_match [LANES][QUALIFIERS];
 
   // lane clock side
+  longint serial_count;
   real lane_period [LANES];
   realtime last_edge [LANES];
   bit [63:0] previous [LANES];
@@ -163,6 +166,7 @@ module tea_ref_model (
     end
     verbose = $test$plusargs("verbose");
     cycle = 0;
+    serial_count = 0;
     errors = 0;
     in_reset = 1'b1;
     reset_low_cycles = 0;
@@ -445,6 +449,8 @@ module tea_ref_model (
           item.compensation = compensation[lane];
           item.optional = verdict == OPTIONAL;
           item.discardable = 1'b0;
+          serial_count++;
+          item.serial = serial_count;
           expected[lane].push_back(item);
           if (item.optional) begin
             optional_changes[lane]++;
@@ -805,6 +811,15 @@ module tea_ref_model (
       return;
     end
     head = expected_sync[lane].pop_front();
+
+    // A marker sent by the core side follows every event that the lane already held
+    for (int position = 0; position < expected[lane].size(); position++) begin
+      if (!expected[lane][position].optional && expected[lane][position].serial <= head.after_serial) begin
+        fail($sformatf("marker %h overtook lane %0d's change to %h registered at cycle %0d", head.id, lane,
+                       expected[lane][position].value, expected[lane][position].edge_cycle));
+        break;
+      end
+    end
     if (head.id != item.vector[31:0]) begin
       fail($sformatf("sync id %h, expected %h: %s", item.vector[31:0], head.id, event_text(item)));
     end
@@ -909,6 +924,7 @@ module tea_ref_model (
                 && $realtime - last_edge[lane] < 100.0 * period_ns;
       item.id = id;
       item.time_low = time_low;
+      item.after_serial = running ? 0 : serial_count;
       if (running) begin
         item.stamp_low = time_low - 4 + longint'(compensation[lane]);
         item.stamp_high = time_high + longint'($ceil(2.0 * lane_period[lane] / period_ns)) + 3
