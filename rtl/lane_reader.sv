@@ -69,6 +69,9 @@ module lane_reader
   logic                   direct_insert;
 
   logic                   advance;
+  logic                   stage0_load;
+  logic                   stage1_load;
+  logic                   stage2_load;
   logic                   stage0_valid;
   logic [121:0]           stage0_word;
   logic                   stage1_valid;
@@ -178,10 +181,15 @@ module lane_reader
   assign sync_at_position = sync_in_stream && (read_count == held_position);
   assign sync_direct = sync_pending && !sync_in_stream && (follow || stopped || (echo_match && !held_recorded));
 
-  // Move the pipeline while the output buffer has room
+  // Move each stage while the stage after it has room.
+  // An empty stage loads while the link buffer is full, because a gap left by a briefly empty FIFO
+  // would otherwise wait through the stall and empty the link in the middle of a later burst.
   assign advance = !(head_valid && spare_valid);
-  assign read_enable = advance && !follow && not_empty && !sync_at_position;
-  assign sync_insert = advance && sync_at_position;
+  assign stage2_load = advance || !stage2_valid;
+  assign stage1_load = stage2_load || !stage1_valid;
+  assign stage0_load = stage1_load || !stage0_valid;
+  assign read_enable = stage0_load && !follow && not_empty && !sync_at_position;
+  assign sync_insert = stage0_load && sync_at_position;
   assign direct_insert = sync_direct && !in_flight && !head_valid;
 
   always_ff @(posedge clk_core) begin
@@ -189,10 +197,16 @@ module lane_reader
       stage0_valid <= 1'b0;
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
-    end else if (advance) begin
-      stage0_valid <= read_enable || sync_insert;
-      stage1_valid <= stage0_valid;
-      stage2_valid <= stage1_valid || direct_insert;
+    end else begin
+      if (stage0_load) begin
+        stage0_valid <= read_enable || sync_insert;
+      end
+      if (stage1_load) begin
+        stage1_valid <= stage0_valid;
+      end
+      if (stage2_load) begin
+        stage2_valid <= stage1_valid || direct_insert;
+      end
     end
   end
 
@@ -207,7 +221,7 @@ module lane_reader
 
   // Compensate the stamp and the first-loss time of a DROP event
   always_ff @(posedge clk_core) begin
-    if (advance) begin
+    if (stage1_load) begin
       stage1_stamp <= stage0_word[121:STAMP_LSB] + TIME_WIDTH'(compensation);
       stage1_hits <= stage0_word[HITS_LSB+7:HITS_LSB];
       stage1_type <= stage0_word[1:0];
@@ -225,7 +239,7 @@ module lane_reader
   assign late = earlier_than(stage1_stamp, bound);
 
   always_ff @(posedge clk_core) begin
-    if (advance) begin
+    if (stage2_load) begin
       if (direct_insert) begin
         stage2_vector <= {32'd0, sync_value};
         stage2_hits <= 8'd0;
@@ -290,14 +304,20 @@ module lane_reader
     end
   end
 
-  // Take the stamp of the oldest unsent event as soon as it is known, from the link buffer or the clamp stage
+  // Take the stamp of the oldest unsent event as soon as it is known.
+  // When the first entry leaves, the bound looks past it to the next event in the buffer or the pipeline,
+  // because a bound left at the sent stamp holds back every other lane while the link is empty.
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       bound <= '0;
+    end else if (pop && spare_valid) begin
+      bound <= spare[EVENT_TIME_MSB:EVENT_TIME_LSB];
+    end else if ((pop || !head_valid) && stage2_valid) begin
+      bound <= entering[EVENT_TIME_MSB:EVENT_TIME_LSB];
+    end else if ((pop || !head_valid) && stage1_valid) begin
+      bound <= late ? bound : stage1_stamp;
     end else if (head_valid) begin
       bound <= head[EVENT_TIME_MSB:EVENT_TIME_LSB];
-    end else if (stage2_valid) begin
-      bound <= entering[EVENT_TIME_MSB:EVENT_TIME_LSB];
     end else if (!in_flight) begin
       bound <= bound_target;
     end
