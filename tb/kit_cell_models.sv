@@ -1,4 +1,4 @@
-// Clock gate cell model
+// Kit cell models for the simulator runs
 module ICGx2_ASAP7_75t_R (
   output logic GCLK,
   input  logic ENA,
@@ -16,5 +16,28 @@ module ICGx2_ASAP7_75t_R (
   end
 
   assign GCLK = CLK & enable_latched;
+
+endmodule
+
+// Inverter cell model
+module INVx1_ASAP7_75t_R (
+  output logic Y,
+  input  logic A
+);
+
+  assign Y = ~A;
+
+endmodule
+
+// AND-OR cell model
+module AO22x1_ASAP7_75t_R (
+  output logic Y,
+  input  logic A1,
+  input  logic A2,
+  input  logic B1,
+  input  logic B2
+);
+
+  assign Y = (A1 & A2) | (B1 & B2);
 
 endmodule
