@@ -95,7 +95,7 @@ Levels
 =========  ==========  ============  ================  ==================  ========  ================
 Level      Module      Instances     Cells (estimate)  Cells (synthesis)   Layers    Size (µm)
 =========  ==========  ============  ================  ==================  ========  ================
-lane       tea_lane    u_lane0 to 7  21,000            16,880              M1 to M5  60.48 × 86.94
+lane       tea_lane    u_lane0 to 7  21,000            15,368              M1 to M5  60.48 × 86.94
 top        knot_tea                  17,000            31,947, with 8      M1 to M7  794.016 × 107.19
                                                        SRAMs and 8 lanes
 =========  ==========  ============  ================  ==================  ========  ================
@@ -288,7 +288,7 @@ Lanes
 
 The plan sized a lane at 56 × 87 µm for an estimated 21,000 cells of 0.135
 µm² at 58% utilization. Synthesis gives fewer and larger cells. At depth 14
-the lane has 16,880 cells in 2,530 µm², of which 4,616 flip-flops take 1,346
+the lane has 15,368 cells in 2,520 µm², of which 4,616 flip-flops take 1,346
 µm² (53%). The FIFO alone holds 14 × 122 = 1,708 of them. The lane is 86.94
 µm high (322 rows) and as wide as its synthesized area, with the scan flops
 that replace its flip-flops, needs at 58% utilization, rounded to 0.432 µm.
@@ -532,9 +532,12 @@ The logs of these runs are kept under build/ and are not committed.
    * - tea_lane, depth 14, at the choice
      - make lane-synth at commit 684db34
      - 15,232 cells, 4,626 flip-flops
-   * - tea_lane, depth 14, current
-     - make lane-synth at commit d7a9a8d, lane RTL of a83bbf1
+   * - tea_lane, depth 14, lane RTL of a83bbf1
+     - make lane-synth at commit d7a9a8d
      - 16,880 cells, 4,616 flip-flops, SLVT 1.6%
+   * - tea_lane, depth 14, current
+     - make lane-synth at commit 2135fd9, lane RTL of e5e267c
+     - 15,368 cells, 4,616 flip-flops, SLVT 1.4%
    * - knot_tea alone, current
      - make top-synth, top RTL of commit f8dd5b1
      - 31,947 cells, 8,896 flip-flops, SLVT 4.8%
@@ -547,12 +550,13 @@ The logs of these runs are kept under build/ and are not committed.
 
 At the choice, eight lanes and the top came to 8 × 15,232 + 28,973 = 150,829
 cells, or 153,603 with the flow's top synthesis. That is about 17% below
-185,000 with the depth at its largest accepted value. The lane has grown
-since, and synthesis now gives 8 × 16,880 + 31,947 = 166,987 cells, about
-10% below. The requirements count cells as placed, where timing repair and
-the top's port buffers add cells. The placed design holds 8 × 18,299 +
-43,540 = 189,932 cells without tap cells, about 3% above 185,000, and
-202,063 with them. No logic is added to reach a size, because the
+185,000 with the depth at its largest accepted value. The lane's count has
+moved with its RTL since, between 15,368 and 16,880 cells at the same number
+of flip-flops, and the current lane gives 8 × 15,368 + 31,947 = 154,891
+cells, about 16% below. The requirements count cells as placed, where timing
+repair and the top's port buffers add cells. The placed design of lane RTL
+a83bbf1 holds 8 × 18,299 + 43,540 = 189,932 cells without tap cells, about
+3% above 185,000, and 202,063 with them. No logic is added to reach a size, because the
 requirements forbid it, and no function is cut.
 
 The top is nearly twice its estimate. Its merge tree alone takes about
