@@ -25,61 +25,61 @@ run is marked as such.
      - high
      - A bound is a register beside each buffer and link stage, shown only when no event is buffered and overwritten every cycle.
      - +test=merge_order, every lane idle and then one change. model/merge_messages.m and model/merge_pipeline.m, each with a variant that queues bounds and must fail.
-     - merge_order passes (B3). Both models pass, and both bound-queueing variants fail as they must (M1).
+     - merge_order passes (B4). Both models pass, and both bound-queueing variants fail as they must (M1).
    * - R2
      - A one-entry link stage with registered ready accepts only every second cycle, so the root gives 0.5 events per cycle with the older events on one side.
      - high
      - Every node output and link stage is a two-entry buffer with registered ready and its own bound register.
      - +test=workload, lanes 0 to 3 saturated and older than lanes 4 to 7, merge_events_per_cycle at least 0.999. +test=merge_order, the same backlog. model/merge_pipeline.m with a one-entry link variant that must fail.
-     - merge_order passes (B3). workload gives 1.0000 from lanes 0 to 3 alone (B2), but fails at 0.9972 with every lane saturated (B3). The one-entry link variant fails as it must (M1).
+     - passes, with merge_events_per_cycle 1.0000 (B4). The one-entry link variant fails as it must (M1).
    * - R3
      - Under saturation each freed FIFO slot goes to a DROP event, so no change event survives while the merge rate still reads 1.0.
      - high
      - After a loss the lane drops until half its FIFO is free, then writes one DROP event and resumes. The workload also prints change_events_per_cycle.
      - +test=workload, change events in history and trace. +test=overload, four saturated lanes into a frozen capture with exact DROP accounting.
-     - overload passes, workload fails (B3).
+     - passes, with change_events_per_cycle 0.9405 (B4).
    * - R4
      - The coincidence unit keeps only the newest event per lane, so a one-cycle hit followed by a change without a hit misses a coincidence with another lane.
      - high
      - One time per trigger and lane, taken from the newest non-late CHANGE that hit a qualifier of the trigger. SYNC, DROP and late events update nothing.
      - +test=triggers, a one-cycle pulse on lane 0 and a hit on lane 1 inside the window. The assertion in rtl/knot_tea.sv that each trig pulse follows a non-late CHANGE in the root output register four cycles before.
-     - passes (B3).
+     - passes (B4).
    * - R5
      - After an odd number of events and silence, the last event waits in the pair packer and never reaches the trace.
      - high
      - A lone event is written as a half pair after 16 core cycles without an event, or at a freeze, in both modes.
      - +test=history, an odd number of events and then silence in stream mode, and an odd capture that freezes on a lone event.
-     - passes (B3).
+     - passes (B4).
    * - R6
      - A core reset beside a stopped or slow lane clock clears the read pointer alone, and stale FIFO entries are sent again after the reset.
      - high
      - No reset moves a pointer. The read side follows the synchronized write pointer until the lclk side acknowledges a held clear request.
      - +test=core_reset, a 5 ns core reset with lane 3 stopped while holding events and lane 2 at 100 MHz, then no event from before the reset.
-     - passes (B3).
+     - passes (B4).
    * - R7
      - A lane reset with a steady nonzero bus after an odd number of SYNC_ID writes reports a change of every set bit and a second SYNC event at release.
      - high
      - In reset the capture register keeps loading the bus, the marker toggle copy keeps following, and no event is formed in the three lclk cycles after release.
      - +test=lane_reset, lane 3 reset with a steady bus after an odd number of markers.
-     - passes (B3).
+     - passes (B4).
    * - R8
      - A disabled, stopped or 50 MHz lane holds the merge bound back, so a saturated 800 MHz neighbour loses about half of its changes.
      - high
      - Disabled, resetting and stopped lanes advertise now − 4. The specification states that depth 14 loses nothing beside enabled lanes at 500 MHz or faster.
      - +test=clock_stop, lane 0 saturated beside a stopped, a disabled and a 500 MHz lane without loss. +test=overload, a 50 MHz lane beside a saturated one with the loss reported.
-     - passes (B3). B2 lost changes beside a 500 MHz lane at HB_DELAY 13, above the recommended 6.
+     - passes (B4). B2 lost changes beside a 500 MHz lane at HB_DELAY 13, above the recommended 6.
    * - R9
      - Clearing the divider counter in reset stops the divided clocks, so their registers never reset and trace_tvalid or cfg_ack can stay high.
      - high
      - Both divider gates are forced open while the synchronized core reset is asserted.
      - +test=core_reset, a 5 ns core reset while trace_tvalid is high, at a cfg_ack. The four-state reset check (make check-reset-x) is a weak cover, because without the fix the first gate edges from an unknown enable still act as clock edges and reset the divided registers.
-     - core_reset passes (B3). check-reset-x passes (C1).
+     - core_reset passes (B4). check-reset-x passes (C1).
    * - R10
      - Gray pointers over 24 codes for a 12-entry FIFO change three bits at the wrap, and a read side sampling mid-change can read stale entries.
      - high
      - For depth D the pointers run through Gray(16 − D) to Gray(15 + D), so every step changes one bit.
      - The assertions write_gray_step and read_gray_step in rtl/lane_fifo.sv, seen to fail on a pointer that skips a code. +test=fifo_wrap, bursts on every lane at unrelated clocks.
-     - passes (B3).
+     - passes (B4).
    * - R11
      - With the skew budget met, a trig register 55 ps early against the clock's mean arrival fails sign-off's bar of 5% of the period or 30 ps.
      - medium
@@ -97,37 +97,37 @@ run is marked as such.
      - high
      - While the lane holds an unsent event, its bound stays at or before the oldest one. It advances to now − 5 − HB_DELAY only when the lane holds nothing.
      - +test=workload with no late event at the recommended settings. model/merge_messages.m with a variant that lets the bound pass a held event and must fail.
-     - workload fails on its merge rate (B3). The variant fails as it must (M1).
+     - passes (B4). The variant fails as it must (M1).
    * - S2
      - A core reset clears the lane masks on the same clk_core edge while the lclk side still uses them, so the FIFO write decision can go metastable and corrupt the write pointer beyond the reset.
      - high
      - A core reset clears the lane enable at once and the rest of the configuration only after lclk acknowledges the disable. LANE_STATUS.config_ready is 0 until then and configuration writes are ignored. The write decision reaches the pointer through a register of its own.
      - +test=core_reset, lane 3 stopped keeps config_ready low and ignores writes. +test=registers. Metastability itself is not visible in simulation and rests on the crossing constraints.
-     - passes (B3).
+     - passes (B4).
    * - S3
      - A change caught in the lclk pipeline by a clock stop arrives after restart clamped to the new bound, updates the coincidence unit with a false time and fires a trigger.
      - high
      - Late events update no coincidence time and fire nothing.
      - +test=clock_stop, clock stops with a change in each lclk pipeline stage. +test=triggers, a late hit on lane 0 and a hit on lane 1 do not fire.
-     - passes (B3).
+     - passes (B4).
    * - S4
      - With one event every 20 cycles each event becomes a half pair, so the ring holds 1,024 events instead of 2,048.
      - high
      - The packer keeps the lone event and rewrites the same pair as a full pair when the next event comes, unless the drain has already read it.
      - +test=history, 2,100 sparse events in capture mode fill the whole ring.
-     - passes (B3).
+     - passes (B4).
    * - S5
      - A lane reset on a 50 MHz clock clears the write pointer after the read side has stopped following, so the read side sees 15 stale entries.
      - high
      - The core side latches the lane reset and clears the write side by the held request of the core reset. The write pointer is never reset.
      - +test=lane_reset, every lane reset in mid-traffic with lane 0 at 50 MHz.
-     - passes (B3).
+     - passes (B4).
    * - S6
      - A SYNC marker that meets a full FIFO is dropped, and a marker and a change at the same lclk edge have no defined order.
      - high
      - The marker is recorded beside the FIFO with its write position and inserted there by the core side. A change decided at the same edge goes first.
      - +test=sync, a marker against full FIFOs on seven saturated lanes, and markers for a disabled, a stopped and a resetting lane.
-     - passes (B3).
+     - passes (B4).
 
 The results rest on these runs.
 
@@ -143,10 +143,10 @@ The results rest on these runs.
      - the eleven testbench runs in Verilator, with the committed testbench and its own lane settings (HB_DELAY ⌈2T⌉ + 9)
      - 0e695c4
      - 7 of 11 pass. workload, lane_reset, sync and clock_stop fail. workload gives merge_events_per_cycle 0.9976, change_events_per_cycle 0.9386 and trace_events_per_qtr_cycle 2.0000.
-   * - B3
-     - sign-off's testbench stage, signoff run signoff/knot_tea.toml --only bench, with the interface's lane settings
-     - 6779012
-     - 21 of 22 items pass, every run but workload. merge_events_per_cycle is 0.9972 with sign-off's seed, while the testbench's own runs with seeds 2, 3 and 4 give 0.9996, 1.0000 and 1.0000.
+   * - B4
+     - sign-off's testbench stage, after the lane reader fix
+     - 1491c98
+     - 22 of 22 items pass. merge_events_per_cycle 1.0000, change_events_per_cycle 0.9405, trace_events_per_qtr_cycle 2.0000.
    * - C1
      - make check-reset-x and check-reset-x-fault on the RTL
      - d7a9a8d
