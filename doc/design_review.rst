@@ -85,13 +85,13 @@ run is marked as such.
      - medium
      - Port registers sit on leaves balanced to the mean, within 30 ps.
      - make report-port-registers, which fails on a port register off its clock's mean by more than 5% of the period or 30 ps, and was seen to fail on a bad input. Sign-off's clocks check.
-     - passes. The worst port register lies 12.6 ps from its clock's mean (trig[5]) flat and 3.6 ps in the lane (P1). The lane passes sign-off's clocks check (S1).
+     - passes. The worst port register lies 12.6 ps from its clock's mean (trig[5]) flat and 3.6 ps in the lane (P1). Both levels pass sign-off's clocks check (S1, S2).
    * - R12
      - Rows in the 10 µm channels between lanes get no tap cells, so a buffer placed there fails the placement check.
      - medium
      - Channels and the gaps beside the centre have no rows and carry routing only.
      - The CI floorplan check (scripts/check_floorplan.tcl) on the placed lane, the placed top's checks, which fail on a row in a channel, and sign-off's placement check.
-     - passes (F1, F2, E1, S1, P1).
+     - passes (F1, F2, E1, S1, S2, P1).
    * - S1
      - Under full load an event waits about 90 cycles in its FIFO while the bound advances every cycle, so a correctly set lane sends it clamped and late.
      - high
@@ -167,6 +167,10 @@ The results rest on these runs.
      - the full sign-off of the routed lane (signoff/tea_lane.toml), as runs/lane-03-strap-pitch.rst records
      - dd13750
      - SIGNOFF FAIL. 18 checks pass, among them placement, clocks, slack, drc and lvs.
+   * - S2
+     - the full sign-off of the routed top (signoff/knot_tea.toml), with the lane views of the routed lane before the reader fix
+     - 4d91a9b
+     - SIGNOFF FAIL. slack (setup +85.1 ps, hold +13.6 ps), clocks, electrical, drc, lvs, routing, placement, grid and macros pass. The testbench-based checks failed on the workload, which the reader fix has since closed.
    * - P1
      - make reports on the routed lane and top, on the flow's extractions, with the report scripts of 5326999
      - top 7bbb097
