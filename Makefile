@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
-JOBS ?= 8
+JOBS ?= 12
 
 # Build folder: a real folder in a clean checkout
 $(shell mkdir -p build)
@@ -16,11 +16,10 @@ include tools/reports.mk
 
 LEVELS := tea_lane knot_tea
 
-.PHONY: help bench mutants coverage early ci model signoff clean
+.PHONY: help bench early ci model signoff clean
 
 help:
-	@echo "make bench       testbench at both levels through sign-off (lock, design, bench)"
-	@echo "make mutants     mutants and coverage at both levels"
+	@echo "make bench       testbench, coverage and mutants at both levels through sign-off"
 	@echo "make sim TEST=x  one testbench run in the simulator"
 	@echo "make lane-place  lane through placement; lane-route, lane-final, lane-abstract follow"
 	@echo "make top-place   top through placement"
@@ -29,18 +28,14 @@ help:
 	@echo "make model       protocol models (outside CI)"
 	@echo "make signoff     every level from a clean checkout to GDS, then sign-off"
 
-# Testbench through sign-off
+# Testbench, coverage and mutants through sign-off
 bench:
-	@for level in $(LEVELS); do \
-	  echo "Testbench of $$level"; \
-	  signoff run signoff/$$level.toml -j $(JOBS) --only lock,design,bench --out build/signoff/$$level.bench || exit 1; \
-	done
-
-mutants:
-	@for level in $(LEVELS); do \
-	  echo "Mutants of $$level"; \
-	  signoff run signoff/$$level.toml -j $(JOBS) --only mutants --out build/signoff/$$level.mutants || exit 1; \
-	done
+	@status=0; \
+	for level in $(LEVELS); do \
+	  echo "Testbench, coverage and mutants of $$level"; \
+	  signoff run signoff/$$level.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$$level.bench || status=1; \
+	done; \
+	exit $$status
 
 # Early sign-off: the lane on its placed design, the top on its synthesized netlist
 early: lane-place top-synth

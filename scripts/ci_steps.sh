@@ -27,7 +27,7 @@ step() {
   fi
 }
 
-step "testbench through sign-off" make bench
+step "testbench, coverage and mutants through sign-off" make bench
 step "lane through placement" make lane-place
 step "floorplan and scan targets" make lane-check-floorplan
 step "scan shift on the placed lane" make check-scan-lane
