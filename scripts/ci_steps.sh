@@ -34,6 +34,7 @@ step "scan shift on the placed lane" make check-scan-lane
 step "equivalence of the placed lane" make lane-eqcheck
 step "early sign-off" make early
 step "four-state reset" make check-reset-x
+step "checks fail on their bad inputs" make lane-check-floorplan-fault check-reset-x-fault check-scan-lane-fault
 
 [ -z "$failures" ] || echo "failed steps:${failures}"
 echo "ci: ${passed} passed, ${failed} failed"
