@@ -55,3 +55,36 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Scan, added by the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into three chains after global placement"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "the register port takes word addresses, so the byte offset within a word is ignored"
+
+# Crossings into the lanes, whose synchronizers stand inside the lane and are checked by its own sign-off
+[[crossing]]
+scheme = "other"
+from = ["u_timebase.tb_gray", "u_globals.sync_toggle"]
+to = ["u_lane*.tb_gray", "u_lane*.sync_toggle"]
+reason = "Gray timebase and marker toggle, one bit changing at a time, each sampled by the lane's three-stage lclk synchronizer and bounded to 600 ps here"
+
+[[crossing]]
+scheme = "other"
+from = ["lrst*_n"]
+to = ["u_lane*.lrst_n"]
+reason = "raw lane reset, buffered at the port and synchronized inside the lane into lclk and clk_core"
+
+# Core reset
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "raw core reset, synchronized in two stages on clk_core by u_core_reset, whose test bypass is off in the functional mode"
