@@ -375,6 +375,7 @@ module knot_tea
   top_merge_tree u_merge (
     .clk(clk_core),
     .reset_n(core_reset_n),
+    .port_reset_n(core_rst_n),
     .link_valid(link_valid),
     .link_event(link_event),
     .link_bound(link_bound),

@@ -4,6 +4,7 @@ module top_link_stage
 (
   input  logic                   clk,
   input  logic                   reset_n,
+  input  logic                   port_reset_n,
 
   input  logic                   in_valid,
   input  logic [EVENT_WIDTH-1:0] in_event,
@@ -64,7 +65,9 @@ module top_link_stage
   end
 
   // Check the constant bits before dropping them.
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) push |-> in_event[1:0] == 2'b10);
+  // The check also waits for the reset port, because a random start can show the
+  // synchronized reset high for two cycles before any reset has acted.
+  assert property (@(posedge clk) disable iff (port_reset_n !== 1'b1 || reset_n !== 1'b1) push |-> in_event[1:0] == 2'b10);
 
   // show the head event, or the bound while empty
   assign out_valid = head_valid;

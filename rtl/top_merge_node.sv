@@ -4,6 +4,7 @@ module top_merge_node
 (
   input  logic                   clk,
   input  logic                   reset_n,
+  input  logic                   port_reset_n,
 
   input  logic                   a_valid,
   input  logic [EVENT_WIDTH-1:0] a_event,
@@ -50,6 +51,7 @@ module top_merge_node
   top_link_stage u_buffer (
     .clk(clk),
     .reset_n(reset_n),
+    .port_reset_n(port_reset_n),
     .in_valid(win_valid),
     .in_event(win_event),
     .in_key(win_key),

@@ -4,6 +4,7 @@ module top_merge_tree
 (
   input  logic                              clk,
   input  logic                              reset_n,
+  input  logic                              port_reset_n,
 
   input  logic [LANES-1:0]                  link_valid,
   input  logic [LANES-1:0][EVENT_WIDTH-1:0] link_event,
@@ -35,6 +36,7 @@ module top_merge_tree
   top_link_stage u_lane_stage0 (
     .clk(clk),
     .reset_n(reset_n),
+    .port_reset_n(port_reset_n),
     .in_valid(link_valid[0]),
     .in_event(link_event[0]),
     .in_key(link_bound[0]),
@@ -48,6 +50,7 @@ module top_merge_tree
   top_link_stage u_lane_stage1 (
     .clk(clk),
     .reset_n(reset_n),
+    .port_reset_n(port_reset_n),
     .in_valid(link_valid[1]),
     .in_event(link_event[1]),
     .in_key(link_bound[1]),
@@ -61,6 +64,7 @@ module top_merge_tree
   top_link_stage u_lane_stage2 (
     .clk(clk),
     .reset_n(reset_n),
+    .port_reset_n(port_reset_n),
     .in_valid(link_valid[2]),
     .in_event(link_event[2]),
     .in_key(link_bound[2]),
@@ -74,6 +78,7 @@ module top_merge_tree
   top_link_stage u_lane_stage3 (
     .clk(clk),
     .reset_n(reset_n),
+    .port_reset_n(port_reset_n),
     .in_valid(link_valid[3]),
     .in_event(link_event[3]),
     .in_key(link_bound[3]),
@@ -87,6 +92,7 @@ module top_merge_tree
   top_link_stage u_lane_stage4 (
     .clk(clk),
     .reset_n(reset_n),
+    .port_reset_n(port_reset_n),
     .in_valid(link_valid[4]),
     .in_event(link_event[4]),
     .in_key(link_bound[4]),
@@ -100,6 +106,7 @@ module top_merge_tree
   top_link_stage u_lane_stage5 (
     .clk(clk),
     .reset_n(reset_n),
+    .port_reset_n(port_reset_n),
     .in_valid(link_valid[5]),
     .in_event(link_event[5]),
     .in_key(link_bound[5]),
@@ -113,6 +120,7 @@ module top_merge_tree
   top_link_stage u_lane_stage6 (
     .clk(clk),
     .reset_n(reset_n),
+    .port_reset_n(port_reset_n),
     .in_valid(link_valid[6]),
     .in_event(link_event[6]),
     .in_key(link_bound[6]),
@@ -126,6 +134,7 @@ module top_merge_tree
   top_link_stage u_lane_stage7 (
     .clk(clk),
     .reset_n(reset_n),
+    .port_reset_n(port_reset_n),
     .in_valid(link_valid[7]),
     .in_event(link_event[7]),
     .in_key(link_bound[7]),
@@ -140,6 +149,7 @@ module top_merge_tree
   top_merge_node u_leaf01 (
     .clk(clk),
     .reset_n(reset_n),
+    .port_reset_n(port_reset_n),
     .a_valid(lane_valid[0]),
     .a_event(lane_event[0]),
     .a_key(lane_key[0]),
@@ -157,6 +167,7 @@ module top_merge_tree
   top_merge_node u_leaf23 (
     .clk(clk),
     .reset_n(reset_n),
+    .port_reset_n(port_reset_n),
     .a_valid(lane_valid[2]),
     .a_event(lane_event[2]),
     .a_key(lane_key[2]),
@@ -174,6 +185,7 @@ module top_merge_tree
   top_merge_node u_leaf45 (
     .clk(clk),
     .reset_n(reset_n),
+    .port_reset_n(port_reset_n),
     .a_valid(lane_valid[4]),
     .a_event(lane_event[4]),
     .a_key(lane_key[4]),
@@ -191,6 +203,7 @@ module top_merge_tree
   top_merge_node u_leaf67 (
     .clk(clk),
     .reset_n(reset_n),
+    .port_reset_n(port_reset_n),
     .a_valid(lane_valid[6]),
     .a_event(lane_event[6]),
     .a_key(lane_key[6]),
@@ -209,6 +222,7 @@ module top_merge_tree
   top_merge_node u_level_west (
     .clk(clk),
     .reset_n(reset_n),
+    .port_reset_n(port_reset_n),
     .a_valid(leaf_valid[0]),
     .a_event(leaf_event[0]),
     .a_key(leaf_key[0]),
@@ -226,6 +240,7 @@ module top_merge_tree
   top_merge_node u_level_east (
     .clk(clk),
     .reset_n(reset_n),
+    .port_reset_n(port_reset_n),
     .a_valid(leaf_valid[2]),
     .a_event(leaf_event[2]),
     .a_key(leaf_key[2]),
@@ -245,6 +260,7 @@ module top_merge_tree
   top_link_stage u_long_west (
     .clk(clk),
     .reset_n(reset_n),
+    .port_reset_n(port_reset_n),
     .in_valid(level_valid[0]),
     .in_event(level_event[0]),
     .in_key(level_key[0]),
@@ -258,6 +274,7 @@ module top_merge_tree
   top_link_stage u_long_east (
     .clk(clk),
     .reset_n(reset_n),
+    .port_reset_n(port_reset_n),
     .in_valid(level_valid[1]),
     .in_event(level_event[1]),
     .in_key(level_key[1]),
