@@ -1160,6 +1160,48 @@ module knot_tea_tb;
       check_lane_counters(lane);
     end
 
+    step("a reset pulse between two lclk edges on every lane");
+    hold_all();
+    for (int lane = 0; lane < LANES; lane++) begin
+      disable_lane(lane);
+      lane_period[lane] = 10.0;
+    end
+    lanes_up(8'hFF);
+    for (int lane = 0; lane < LANES; lane++) begin
+      @(posedge lclk[lane]);
+      #2.0;
+      lane_hold[lane] = marked(lane, 200);
+      lrst_n[lane] = 1'b0;
+      #3.0;
+      lrst_n[lane] = 1'b1;
+
+      // Change the bus for each of the edges 1 to 5 after the pulse, none of which may form an event
+      for (int number = 1; number < 5; number++) begin
+        @(posedge lclk[lane]);
+        lane_hold[lane] = marked(lane, 200 + number);
+      end
+      lane_wait_edges(lane, 10);
+      present(lane, marked(lane, 210));
+    end
+    settle(1000);
+
+    step("a reset of each busy lane while its marker is pending");
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int delay = 0; delay < 3; delay++) begin
+        wait_lane_sync_idle();
+        set_traffic(lane, SATURATE, 0);
+        wait_cycles(40);
+        reg_write(REG_SYNC_ID, 32'hC0DE_0200 + 32'(lane * 4 + delay));
+        port_idle();
+        wait_cycles(2 * delay);
+        lrst_n[lane] = 1'b0;
+        wait_cycles(3);
+        lrst_n[lane] = 1'b1;
+        hold_all();
+        settle(1000);
+      end
+    end
+
     step("every lane held in reset shows it in LANE_STATUS");
     hold_all();
     lrst_n = '0;
@@ -1208,35 +1250,31 @@ module knot_tea_tb;
     expect_read(REG_SYNC_STATUS, 0, "SYNC_STATUS after the lane reset");
   endtask
 
-  // Hold every lane's events behind one lane's large HB_DELAY, disable the others, then write a marker
-  task automatic marker_behind_held(int holder, bit [31:0] id);
+  // Hold a burst of one lane behind the others' large HB_DELAY, disable that lane, then write a marker.
+  // The burst leaves the merge back to back when the bounds pass it, so the marker must wait for its last event.
+  task automatic markers_behind_held();
     for (int lane = 0; lane < LANES; lane++) begin
       set_traffic(lane, HOLD, 0);
       disable_lane(lane);
       lane_period[lane] = 1.25;
     end
     lanes_up(8'hFF);
-    reg_write(lane_address(holder, HB_DELAY), 255);
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_write(lane_address(lane, HB_DELAY), 255);
+    end
     port_idle();
     wait_cycles(300);
-    wait_lane_sync_idle();
     for (int lane = 0; lane < LANES; lane++) begin
-      if (lane != holder) begin
-        set_traffic(lane, SATURATE, 0);
-      end
+      wait_lane_sync_idle();
+      set_traffic(lane, SATURATE, 0);
+      lane_wait_edges(lane, 12);
+      hold_all();
+      disable_lane(lane);
+      reg_write(REG_SYNC_ID, 32'h1111_0100 + 32'(lane));
+      port_idle();
+      settle(1500);
+      enable_lane(lane);
     end
-    wait_cycles(8);
-    hold_all();
-    wait_cycles(8);
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (lane != holder) begin
-        reg_write(lane_address(lane, LANE_CTRL), 0);
-      end
-    end
-    reg_write(REG_SYNC_ID, id);
-    port_idle();
-    settle(1500);
-    sync_written(id);
   endtask
 
   // Wait until no marker is pending, so that the next SYNC_ID write is accepted
@@ -1461,8 +1499,30 @@ module knot_tea_tb;
     end
 
     step("markers from disabled lanes follow the events they hold");
-    marker_behind_held(7, 32'h1111_0010);
-    marker_behind_held(0, 32'h1111_0011);
+    markers_behind_held();
+
+    step("markers written just before a busy lane is disabled");
+    for (int lane = 0; lane < LANES; lane++) begin
+      disable_lane(lane);
+      lane_period[lane] = 12.5 + 2.5 * real'(lane % 4);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_lane_clock(lane, lane_period[lane]);
+      for (int delay = 0; delay < 3; delay++) begin
+        wait_lane_sync_idle();
+        enable_lane(lane);
+        wait_cycles(int'(lane_hb_delay(lane_period[lane])) + 10);
+        set_traffic(lane, SATURATE, 0);
+        wait_cycles(40);
+        reg_write(REG_SYNC_ID, 32'h1111_0200 + 32'(lane * 4 + delay));
+        wait_cycles(4 * delay);
+        reg_write(lane_address(lane, LANE_CTRL), 0);
+        port_idle();
+        model.marker_either_side(lane);
+        hold_all();
+        settle(1500);
+      end
+    end
 
     step("a marker against full FIFOs on seven saturated lanes");
     for (int lane = 0; lane < LANES; lane++) begin

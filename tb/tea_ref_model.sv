@@ -52,6 +52,8 @@ module tea_ref_model (
     longint stamp_low;
     longint stamp_high;
     longint after_serial;
+    longint request_serial;
+    longint reset_serial;
   } sync_t;
 
   typedef struct {
@@ -156,6 +158,7 @@ module tea_ref_model (
   bit freeze_seen;
 
   // register port
+  longint request_serial;
   bit request_last;
   longint request_cycle;
   realtime request_time;
@@ -187,6 +190,7 @@ module tea_ref_model (
     pulses_matched = 0;
     trig_latency_bound = 0;
     request_last = 1'b0;
+    request_serial = 0;
     request_cycle = 0;
     request_time = 0;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -467,6 +471,7 @@ module tea_ref_model (
       for (int position = 0; position < expected_sync[lane_index].size(); position++) begin
         expected_sync[lane_index][position].stamp_low = expected_sync[lane_index][position].time_low - 4;
         expected_sync[lane_index][position].stamp_high += 4000;
+        expected_sync[lane_index][position].reset_serial = serial_count;
       end
       for (int position = 0; position < expected[lane_index].size(); position++) begin
         expected[lane_index][position].optional = 1'b1;
@@ -485,6 +490,7 @@ module tea_ref_model (
       if (cfg_req && !request_last) begin
         request_cycle = cycle;
         request_time = $realtime;
+        request_serial = serial_count;
         if (cfg_we && !in_reset) begin
           register_request(cfg_addr & 16'hFFFC, cfg_wdata);
         end
@@ -812,6 +818,15 @@ module tea_ref_model (
     end
     head = expected_sync[lane].pop_front();
 
+    // A marker pending at a lane reset follows every event from before the reset that is still sent
+    if (head.reset_serial != 0) begin
+      for (int position = expected[lane].size() - 1; position >= 0; position--) begin
+        if (expected[lane][position].serial <= head.reset_serial) begin
+          expected[lane].delete(position);
+        end
+      end
+    end
+
     // A marker sent by the core side follows every event that the lane already held
     for (int position = 0; position < expected[lane].size(); position++) begin
       if (!expected[lane][position].optional && expected[lane][position].serial <= head.after_serial) begin
@@ -924,7 +939,9 @@ module tea_ref_model (
                 && $realtime - last_edge[lane] < 100.0 * period_ns;
       item.id = id;
       item.time_low = time_low;
-      item.after_serial = running ? 0 : serial_count;
+      item.after_serial = running ? 0 : request_serial;
+      item.request_serial = request_serial;
+      item.reset_serial = 0;
       if (running) begin
         item.stamp_low = time_low - 4 + longint'(compensation[lane]);
         item.stamp_high = time_high + longint'($ceil(2.0 * lane_period[lane] / period_ns)) + 3
@@ -987,6 +1004,16 @@ module tea_ref_model (
     for (int position = 0; position < expected_sync[lane].size(); position++) begin
       expected_sync[lane][position].stamp_low = expected_sync[lane][position].time_low - 4;
       expected_sync[lane][position].stamp_high += 4000;
+    end
+  endtask
+
+  // A lane disabled just after a marker write may send it from either side, after every change registered
+  // before that write
+  task automatic marker_either_side(int lane);
+    for (int position = 0; position < expected_sync[lane].size(); position++) begin
+      expected_sync[lane][position].stamp_low = expected_sync[lane][position].time_low - 4;
+      expected_sync[lane][position].stamp_high += 4000;
+      expected_sync[lane][position].after_serial = expected_sync[lane][position].request_serial;
     end
   endtask
 
