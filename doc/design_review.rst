@@ -164,9 +164,9 @@ The results rest on these runs.
      - top RTL of f8dd5b1
      - pass
    * - S1
-     - the full sign-off of the routed lane (signoff/tea_lane.toml), as runs/lane-03-strap-pitch.rst records
-     - dd13750
-     - SIGNOFF FAIL. 18 checks pass, among them placement, clocks, slack, drc and lvs.
+     - the full sign-off of the routed lane (signoff/tea_lane.toml), as runs/lane-04-reader-fix-signoff.rst records
+     - e5e267c
+     - SIGNOFF FAIL. 20 checks pass, among them placement, clocks, slack, drc, lvs, the testbench and IR drop. Mutants (23 of 30 caught) and gate-level runs from a random start fail.
    * - S2
      - the full sign-off of the routed top (signoff/knot_tea.toml), with the lane views of the routed lane before the reader fix
      - 4d91a9b
