@@ -354,6 +354,10 @@ SRAMs at 3.5 mW each draw 28 mW, about 44 mA at 0.63 V, all within the 134 µm
 of bank columns, so the mesh over the centre carries the largest current per
 strap. Figures that rest on the SRAM's abstract power model are estimates.
 
+Sign-off of the routed lane measured 7.7 mW and a worst static drop of
+0.104% on VDD and 0.097% on VSS, within the lane's 0.5%, with M5 straps every
+1.8 µm. The top's drop has not been measured yet.
+
 
 Clock trees
 -----------
