@@ -1185,15 +1185,15 @@ module knot_tea_tb;
     end
     settle(1000);
 
-    step("a reset of each busy lane while its marker is pending");
+    step("a reset of each busy lane while its marker is pending, at every phase of its 10 ns clock");
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int delay = 0; delay < 3; delay++) begin
+      for (int delay = 0; delay < 10; delay++) begin
         wait_lane_sync_idle();
         set_traffic(lane, SATURATE, 0);
         wait_cycles(40);
-        reg_write(REG_SYNC_ID, 32'hC0DE_0200 + 32'(lane * 4 + delay));
+        reg_write(REG_SYNC_ID, 32'hC0DE_0200 + 32'(lane * 16 + delay));
         port_idle();
-        wait_cycles(2 * delay);
+        wait_cycles(delay);
         lrst_n[lane] = 1'b0;
         wait_cycles(3);
         lrst_n[lane] = 1'b1;

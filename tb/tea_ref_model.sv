@@ -468,14 +468,15 @@ module tea_ref_model (
     // Pending events of a lane may be discarded by its reset, as a suffix in lane order
     always @(negedge lrst_n[lane_index]) begin
       fall_pending[lane_index] = 1'b1;
+      discarding[lane_index] = 1'b0;
       for (int position = 0; position < expected_sync[lane_index].size(); position++) begin
         expected_sync[lane_index][position].stamp_low = expected_sync[lane_index][position].time_low - 4;
         expected_sync[lane_index][position].stamp_high += 4000;
         expected_sync[lane_index][position].reset_serial = serial_count;
       end
       for (int position = 0; position < expected[lane_index].size(); position++) begin
+        expected[lane_index][position].discardable = !expected[lane_index][position].optional;
         expected[lane_index][position].optional = 1'b1;
-        expected[lane_index][position].discardable = 1'b1;
       end
     end
 
