@@ -40,7 +40,7 @@ bench:
 # Early sign-off: the lane on its placed design, the top on its synthesized netlist
 early: lane-place top-synth
 	signoff run signoff/tea_lane.toml -j $(JOBS) --early build/tea_lane/tea_lane.place.def --out build/signoff/tea_lane.early
-	signoff run signoff/knot_tea.toml -j $(JOBS) --early build/knot_tea/synth/knot_tea.v --out build/signoff/knot_tea.early
+	signoff run signoff/knot_tea.toml -j $(JOBS) -D lane_views=$(LANE_VIEWS) --early build/knot_tea/synth/knot_tea.v --out build/signoff/knot_tea.early
 
 # Floorplan check on a bad input: a condition pin moved to the south edge
 .PHONY: lane-check-floorplan-fault

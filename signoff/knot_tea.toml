@@ -1,6 +1,10 @@
 include = "signoff/knot_tea.limits.toml"
 design = "designs/knot_tea.json"
 
+# Lane views: the routed lane's by default; an early run of CI points at the placed lane's
+[vars]
+lane_views = "build/tea_lane/results/asap7/tea_lane/base"
+
 [files]
 synth = "build/knot_tea/synth/knot_tea.v"
 def = "build/knot_tea/final/knot_tea.def"
@@ -19,9 +23,9 @@ sdc = ["constraints/knot_tea.shift.sdc"]
 
 [[macro]]
 name = "tea_lane"
-lef = "build/tea_lane/results/asap7/tea_lane/base/tea_lane.lef"
+lef = "$lane_views/tea_lane.lef"
 gds = "build/tea_lane/final/tea_lane.gds"
-lib = { slow = "build/tea_lane/results/asap7/tea_lane/base/tea_lane_slow.lib", typical = "build/tea_lane/results/asap7/tea_lane/base/tea_lane_typ.lib", fast = "build/tea_lane/results/asap7/tea_lane/base/tea_lane_fast.lib" }
+lib = { slow = "$lane_views/tea_lane_slow.lib", typical = "$lane_views/tea_lane_typ.lib", fast = "$lane_views/tea_lane_fast.lib" }
 
 # Quarter-rate phase, the project's own budget on clk_core (as the trigger lines)
 [[timing.port]]
