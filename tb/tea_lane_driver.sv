@@ -20,6 +20,8 @@ module tea_lane_driver #(
   localparam int RANDOM = 2;
 
   int unsigned serial;
+  int seed;
+  bit [31:0] random_state;
 
   initial begin
     serial = 0;
@@ -31,7 +33,14 @@ module tea_lane_driver #(
   // Start the clock at a random phase, and hold it low while stopped
   initial begin
     real phase;
-    phase = real'($urandom_range(1000, 0)) / 1000.0 * 2.0;
+    seed = 1;
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    random_state = 32'(seed) * 32'h9E37_79B9 + 32'(LANE + 1) * 32'h85EB_CA6B;
+    repeat (8) begin
+      void'(next_random(random_state));
+    end
+    phase = real'(next_random(random_state) % 1000) / 1000.0 * 2.0;
     $display("lane %0d: lclk starts at %0.3f ns", LANE, phase);
     #(phase);
     forever begin
@@ -56,7 +65,7 @@ module tea_lane_driver #(
         serial++;
       end
       RANDOM: begin
-        if (int'($urandom_range(99, 0)) < change_percent) begin
+        if (int'(next_random(random_state) % 100) < change_percent) begin
           cond = pattern_value(LANE, serial);
           serial++;
         end

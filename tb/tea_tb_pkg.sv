@@ -103,6 +103,14 @@ package tea_tb_pkg;
                      e.vector, e.hits, e.late);
   endfunction
 
+  // Step a xorshift generator, so that each lane draws its own stream in every simulator
+  function automatic bit [31:0] next_random(inout bit [31:0] state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
   // Build a condition value that names its lane and serial number, so that every saturated change is unique.
   function automatic bit [63:0] pattern_value(int lane, int unsigned serial);
     bit [31:0] mixed;
