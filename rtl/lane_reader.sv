@@ -61,6 +61,9 @@ module lane_reader
   logic [TIME_WIDTH-1:0]  held_stamp;
   logic [4:0]             held_position;
   logic [31:0]            sync_value;
+  logic [TIME_WIDTH-1:0]  marker_time;
+  logic                   marker_reached;
+  logic                   marker_direct;
   logic                   echo_match;
   logic                   sync_in_stream;
   logic                   sync_at_position;
@@ -148,9 +151,11 @@ module lane_reader
     end
   end
 
+  // Keep the marker's own time, now less 4 in the cycle the toggle is seen, as the earliest stamp it may take
   always_ff @(posedge clk_core) begin
     if (sync_toggle != toggle) begin
       sync_value <= sync_id;
+      marker_time <= lane_time - TIME_WIDTH'(1);
     end
   end
 
@@ -177,9 +182,31 @@ module lane_reader
   // A stopped lclk can leave the write before the recorded position undone, so a stopped lane with an
   // empty FIFO sends the marker at once instead of holding its bound.
   assign echo_match = echo_last == toggle;
-  assign sync_in_stream = sync_pending && echo_match && held_recorded && !follow && !(stopped && !not_empty);
+  assign sync_in_stream = sync_pending && !marker_direct && echo_match && held_recorded && !follow && !(stopped && !not_empty);
   assign sync_at_position = sync_in_stream && (read_count == held_position);
-  assign sync_direct = sync_pending && !sync_in_stream && (follow || stopped || (echo_match && !held_recorded));
+  assign sync_direct = sync_pending && !sync_in_stream && (marker_direct || follow || stopped || (echo_match && !held_recorded));
+
+  // Hold a marker sent by the core side there until it goes out.
+  // It can wait for the bound past the end of a follow, when a position recorded before the reset no longer holds.
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n || sync_toggle != toggle || direct_insert) begin
+      marker_direct <= 1'b0;
+    end else if (sync_direct) begin
+      marker_direct <= 1'b1;
+    end
+  end
+
+  // Compare the bound with the marker time in a stage of its own.
+  // A lane that is not idle advertises now - 5 - HB_DELAY, so a marker sent from the core side waits
+  // until that bound reaches the marker time, and is then stamped with it. The bound never moves back,
+  // so the flag can lag the bound by a cycle.
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n || sync_toggle != toggle) begin
+      marker_reached <= 1'b0;
+    end else begin
+      marker_reached <= !earlier_than(bound, marker_time);
+    end
+  end
 
   // Move each stage while the stage after it has room.
   // An empty stage loads while the link buffer is full, because a gap left by a briefly empty FIFO
@@ -190,7 +217,7 @@ module lane_reader
   assign stage0_load = stage1_load || !stage0_valid;
   assign read_enable = stage0_load && !follow && not_empty && !sync_at_position;
   assign sync_insert = stage0_load && sync_at_position;
-  assign direct_insert = sync_direct && !in_flight && !head_valid;
+  assign direct_insert = sync_direct && marker_reached && !in_flight && !head_valid;
 
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
