@@ -67,6 +67,7 @@ module knot_tea_tb;
   int qtr_gap;
   int reset_edges;
   int after_reset;
+  int test_cycles;
 
   knot_tea dut (
     .clk_core(clk_core),
@@ -235,11 +236,18 @@ module knot_tea_tb;
     qtr_gap = 0;
     reset_edges = 0;
     after_reset = 2;
+    test_cycles = 0;
   end
 
   always @(negedge clk_core) begin
     qtr_phase_seen = qtr_phase === 1'b1;
-    if (!core_rst_n) begin
+    test_cycles = test_mode ? test_cycles + 1 : 0;
+    if (test_mode) begin
+      after_reset = 2;
+      if (checking && test_cycles > 1 && qtr_phase !== 1'b1) begin
+        error($sformatf("qtr_phase %b in test mode", qtr_phase));
+      end
+    end else if (!core_rst_n) begin
       after_reset = 2;
       if (checking && reset_edges >= 3 && qtr_phase !== 1'b1) begin
         error($sformatf("qtr_phase %b in core reset", qtr_phase));
@@ -552,6 +560,8 @@ module knot_tea_tb;
   task automatic run_registers();
     bit [31:0] data;
     bit [31:0] value;
+    bit [31:0] field_value [32];
+    bit [31:0] qualifier_value [32];
     longint first_time;
     longint second_time;
     int lane;
@@ -589,40 +599,49 @@ module knot_tea_tb;
       expect_read(qual_address(lane, 7 - lane, QUAL_MATCH_HI), 0, "QUAL_MATCH_HI");
     end
 
-    step("write and read back every field");
-    lane = int'($urandom_range(7, 0));
-    for (int offset = 'h08; offset <= 'h18; offset += 4) begin
-      value = $urandom;
-      reg_write(lane_address(lane, 16'(offset)), value);
-      if (offset >= 'h10) begin
-        value &= 32'hFF;
-      end
-      expect_read(lane_address(lane, 16'(offset)), value, $sformatf("lane %0d offset %h", lane, offset));
-    end
-    for (int qualifier = 0; qualifier < QUALIFIERS; qualifier++) begin
-      for (int word = 0; word < 4; word++) begin
-        value = $urandom;
-        reg_write(qual_address(lane, qualifier, 16'(word * 4)), value);
-        expect_read(qual_address(lane, qualifier, 16'(word * 4)), value, $sformatf("lane %0d qualifier %0d", lane, qualifier));
+    step("write and read back every field of every lane with a value and its complement");
+    for (lane = 0; lane < LANES; lane++) begin
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int offset = 'h08; offset <= 'h18; offset += 4) begin
+          value = pass == 0 ? $urandom : ~field_value[offset];
+          field_value[offset] = value;
+          reg_write(lane_address(lane, 16'(offset)), value);
+          expect_read(lane_address(lane, 16'(offset)), offset >= 'h10 ? value & 32'hFF : value,
+                      $sformatf("lane %0d offset %h", lane, offset));
+        end
+        for (int qualifier = 0; qualifier < QUALIFIERS; qualifier++) begin
+          for (int word = 0; word < 4; word++) begin
+            value = pass == 0 ? $urandom : ~qualifier_value[qualifier * 4 + word];
+            qualifier_value[qualifier * 4 + word] = value;
+            reg_write(qual_address(lane, qualifier, 16'(word * 4)), value);
+            expect_read(qual_address(lane, qualifier, 16'(word * 4)), value,
+                        $sformatf("lane %0d qualifier %0d", lane, qualifier));
+          end
+        end
       end
     end
     for (int trigger = 0; trigger < TRIGGERS; trigger++) begin
       value = $urandom;
-      reg_write(trig_address(trigger, TRIG_CTRL), value);
-      expect_read(trig_address(trigger, TRIG_CTRL), value & 32'h000F_FFFF, "TRIG_CTRL");
-      value = $urandom;
-      reg_write(trig_address(trigger, TRIG_WINDOW), value);
-      expect_read(trig_address(trigger, TRIG_WINDOW), value & 32'hFF, "TRIG_WINDOW");
+      for (int pass = 0; pass < 2; pass++) begin
+        reg_write(trig_address(trigger, TRIG_CTRL), value);
+        expect_read(trig_address(trigger, TRIG_CTRL), value & 32'h000F_FFFF, "TRIG_CTRL");
+        reg_write(trig_address(trigger, TRIG_WINDOW), value);
+        expect_read(trig_address(trigger, TRIG_WINDOW), value & 32'hFF, "TRIG_WINDOW");
+        value = ~value;
+      end
       reg_write(trig_address(trigger, TRIG_CTRL), 0);
     end
-    value = $urandom & 32'hFFFF_FFFC;
-    reg_write(REG_HIST_CTRL, value);
-    expect_read(REG_HIST_CTRL, value & 32'h0000_FF03, "HIST_CTRL");
-    reg_write(REG_HIST_CTRL, 0);
     value = $urandom;
-    reg_write(REG_HIST_POST, value);
-    expect_read(REG_HIST_POST, value & 32'h7FF, "HIST_POST");
+    for (int pass = 0; pass < 2; pass++) begin
+      reg_write(REG_HIST_CTRL, value & 32'hFFFF_FFFC);
+      expect_read(REG_HIST_CTRL, value & 32'h0000_FF00, "HIST_CTRL");
+      reg_write(REG_HIST_POST, value);
+      expect_read(REG_HIST_POST, value & 32'h7FF, "HIST_POST");
+      value = ~value;
+    end
+    reg_write(REG_HIST_CTRL, 0);
     reg_write(REG_HIST_POST, 0);
+    lane = int'($urandom_range(7, 0));
 
     step("unaligned addresses reach their word");
     reg_write(lane_address(lane, HB_DELAY) + 16'd1, 32'h0000_0033);
@@ -678,6 +697,21 @@ module knot_tea_tb;
     port_idle();
     master.hold_cycles = 0;
     expect_read(trig_address(5, TRIG_WINDOW), 32'h21, "TRIG_WINDOW after a held request");
+
+    // The interface gives the register port's data in the functional mode only, so in test mode the
+    // handshake is checked at the clk_core rate and the data is not.
+    step("test mode: every clk_core cycle ends on a clk_qtr edge, and the port's handshake runs at that rate");
+    port_idle();
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    wait_cycles(8);
+    for (int access = 0; access < 4; access++) begin
+      reg_read(REG_ID, data);
+    end
+    @(negedge clk_core);
+    test_mode = 1'b0;
+    wait_cycles(16);
+    expect_read(REG_ID, ID_VALUE, "ID after test mode");
 
     step("enable and disable reach lclk");
     lane = int'($urandom_range(7, 0));
@@ -1160,7 +1194,7 @@ module knot_tea_tb;
       check_lane_counters(lane);
     end
 
-    step("a reset pulse between two lclk edges on every lane");
+    step("a reset pulse between two lclk edges, and one over four edges, on every lane");
     hold_all();
     for (int lane = 0; lane < LANES; lane++) begin
       disable_lane(lane);
@@ -1168,20 +1202,22 @@ module knot_tea_tb;
     end
     lanes_up(8'hFF);
     for (int lane = 0; lane < LANES; lane++) begin
-      @(posedge lclk[lane]);
-      #2.0;
-      lane_hold[lane] = marked(lane, 200);
-      lrst_n[lane] = 1'b0;
-      #3.0;
-      lrst_n[lane] = 1'b1;
-
-      // Change the bus for each of the edges 1 to 5 after the pulse, none of which may form an event
-      for (int number = 1; number < 5; number++) begin
+      for (int width = 0; width < 2; width++) begin
         @(posedge lclk[lane]);
-        lane_hold[lane] = marked(lane, 200 + number);
+        #2.0;
+        lane_hold[lane] = marked(lane, 200 + 20 * width);
+        lrst_n[lane] = 1'b0;
+        #(width == 0 ? 3.0 : 40.0);
+        lrst_n[lane] = 1'b1;
+
+        // Change the bus for each of the edges 1 to 5 after the release, none of which may form an event
+        for (int number = 1; number < 5; number++) begin
+          @(posedge lclk[lane]);
+          lane_hold[lane] = marked(lane, 200 + 20 * width + number);
+        end
+        lane_wait_edges(lane, 10);
+        present(lane, marked(lane, 210 + 20 * width));
       end
-      lane_wait_edges(lane, 10);
-      present(lane, marked(lane, 210));
     end
     settle(1000);
 
@@ -1658,6 +1694,32 @@ module knot_tea_tb;
     settle(2000);
   endtask
 
+  // Qualifier q hits on a low byte of q, and each filter bit alone must pass exactly its own qualifier's value
+  task automatic walk_filters();
+    for (int lane = 0; lane < LANES; lane++) begin
+      disable_lane(lane);
+      for (int qualifier = 0; qualifier < QUALIFIERS; qualifier++) begin
+        reg_write(qual_address(lane, qualifier, QUAL_MASK_LO), 32'hFF);
+        reg_write(qual_address(lane, qualifier, QUAL_MASK_HI), 0);
+        reg_write(qual_address(lane, qualifier, QUAL_MATCH_LO), 32'(qualifier));
+        reg_write(qual_address(lane, qualifier, QUAL_MATCH_HI), 0);
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int filter = 0; filter < QUALIFIERS; filter++) begin
+        disable_lane(lane);
+        reg_write(lane_address(lane, FILTER_MASK), 32'h1 << filter);
+        enable_lane(lane);
+        for (int low = 0; low <= QUALIFIERS; low++) begin
+          present(lane, {8'hC0 | 8'(lane), 8'(filter), 40'h0, 8'(low)});
+        end
+      end
+      disable_lane(lane);
+      reg_write(lane_address(lane, FILTER_MASK), 0);
+    end
+    settle(1000);
+  endtask
+
   task automatic run_triggers();
     bit [7:0] lanes;
     bit [7:0] qualifiers;
@@ -1720,6 +1782,9 @@ module knot_tea_tb;
 
     step("every qualifier bit on every lane");
     walk_qualifiers();
+
+    step("every filter bit on every lane");
+    walk_filters();
 
     step("random triggers and qualifiers on every lane");
     for (int lane = 0; lane < LANES; lane++) begin
