@@ -14,6 +14,7 @@ module lane_fifo #(
 
   input  logic             clk_core,
   input  logic             follow,
+  input  logic             port_reset_n,
   input  logic             read_enable,
   output logic             not_empty,
   output logic [4:0]       read_count,
@@ -172,8 +173,10 @@ module lane_fifo #(
     end
   end
 
-  // Check that each pointer moves by one Gray code, the wrap included, outside power-up and following
-  write_gray_step : assert property (@(posedge lclk) $past(write_legal) |-> $onehot0(write_gray ^ $past(write_gray)));
-  read_gray_step : assert property (@(posedge clk_core) $past(!follow) |-> $onehot0(read_gray ^ $past(read_gray)));
+  // Check that each pointer moves by one Gray code, the wrap included, outside power-up and following.
+  // The checks wait for the lane's reset port, because a random start can set the pointers and their
+  // qualifiers to any value before a reset has acted.
+  write_gray_step : assert property (@(posedge lclk) disable iff (port_reset_n !== 1'b1) $past(write_legal) |-> $onehot0(write_gray ^ $past(write_gray)));
+  read_gray_step : assert property (@(posedge clk_core) disable iff (port_reset_n !== 1'b1) $past(!follow) |-> $onehot0(read_gray ^ $past(read_gray)));
 
 endmodule

@@ -181,6 +181,7 @@ module tea_lane
     .drained(drained),
     .clk_core(clk_core),
     .follow(follow),
+    .port_reset_n(lrst_n),
     .read_enable(read_enable),
     .not_empty(not_empty),
     .read_count(read_count),
