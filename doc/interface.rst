@@ -111,6 +111,11 @@ cycle.
 In shift mode every clock runs at 100 MHz, test_mode and scan_en are 1, and
 qtr_phase is 1.
 
+The register port and the trace stream are defined in func mode only. With
+test_mode at 1 the divided clocks run at the clk_core rate, and cfg_ack still
+follows each request, but its read data is not defined because the bridge
+assumes the 1:4 phase of clk_qtr.
+
 A lane clock may run at any period of 1.25 ns or longer, change its period
 while the lane is disabled, or stop. The core side counts lclk\ *L* as
 stopped when it has seen no lclk\ *L* edge for 256 core cycles. Edges during
