@@ -1000,7 +1000,7 @@ module knot_tea_tb;
     settle(500);
     expect_read(trig_address(2, TRIG_COUNT), 5, "TRIG_COUNT after the late events");
 
-    step("a 50 MHz lane with HB_DELAY 49 beside a saturated lane");
+    step("a 50 MHz lane with HB_DELAY 60 beside a saturated lane");
     set_trigger(2, 8'h00, 8'h00, 0, 0);
     for (int lane = 1; lane < 5; lane++) begin
       disable_lane(lane);
@@ -1020,7 +1020,20 @@ module knot_tea_tb;
     end
     check_lane_counters(0);
     check_lane_accounting(0);
-    reg_read(lane_address(7, EVENT_COUNT), data);
+
+    step("a lane reset while the fast lane is losing changes");
+    snapshot_counters();
+    set_traffic(0, SATURATE, 0);
+    for (int pulse = 0; pulse < 8; pulse++) begin
+      wait_cycles(150 + 23 * pulse);
+      lrst_n[0] = 1'b0;
+      lane_wait_edges(0, 3);
+      lrst_n[0] = 1'b1;
+    end
+    wait_cycles(300);
+    hold_all();
+    settle(3000);
+    check_lane_counters(0);
   endtask
 
   task automatic run_core_reset();

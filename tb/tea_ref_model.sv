@@ -98,6 +98,9 @@ module tea_ref_model (
   int edges_since_fall [LANES];
   bit rise_pending [LANES];
   bit fall_pending [LANES];
+  longint reset_fall_cycle [LANES];
+  longint reset_rise_cycle [LANES];
+  longint finished_fall_cycle [LANES];
   bit discarding [LANES];
 
   // lane expectations and results
@@ -201,6 +204,9 @@ module tea_ref_model (
       edges_since_fall[lane] = 100;
       rise_pending[lane] = 1'b0;
       fall_pending[lane] = 1'b0;
+      reset_fall_cycle[lane] = 0;
+      reset_rise_cycle[lane] = 0;
+      finished_fall_cycle[lane] = 0;
       discarding[lane] = 1'b0;
       loss_allowed[lane] = 1'b0;
       late_allowed[lane] = 1'b0;
@@ -468,6 +474,7 @@ module tea_ref_model (
     // Pending events of a lane may be discarded by its reset, as a suffix in lane order
     always @(negedge lrst_n[lane_index]) begin
       fall_pending[lane_index] = 1'b1;
+      reset_fall_cycle[lane_index] = cycle;
       discarding[lane_index] = 1'b0;
       for (int position = 0; position < expected_sync[lane_index].size(); position++) begin
         expected_sync[lane_index][position].stamp_low = expected_sync[lane_index][position].time_low - 4;
@@ -482,6 +489,8 @@ module tea_ref_model (
 
     always @(posedge lrst_n[lane_index]) begin
       rise_pending[lane_index] = 1'b1;
+      reset_rise_cycle[lane_index] = cycle;
+      finished_fall_cycle[lane_index] = reset_fall_cycle[lane_index];
     end
   end
 
@@ -789,6 +798,30 @@ module tea_ref_model (
     end
     if (!trace_complete || resync_pending[lane]) begin
       return;
+    end
+
+    // A DROP written after a lane reset never reports a loss from before it
+    if (reset_rise_cycle[lane] != 0
+        && longint'(item.stamp) - longint'(compensation[lane]) > reset_rise_cycle[lane] - base_low + 2
+        && longint'(item.vector[63:16]) - longint'(compensation[lane]) < finished_fall_cycle[lane] - base_high
+           - longint'($ceil(lane_period[lane] / period_ns)) - 4) begin
+      fail($sformatf("DROP after a lane reset reports a loss from before it: %s (reset from time %0d to %0d)",
+                     event_text(item), finished_fall_cycle[lane] - base_high, reset_rise_cycle[lane] - base_low));
+    end
+
+    // A lane reset discards a loss count not yet reported, so a later DROP counts from a change after the reset
+    if (expected[lane].size() != 0 && expected[lane][0].discardable) begin
+      for (int position = 0; position < expected[lane].size(); position++) begin
+        if (!expected[lane][position].discardable) begin
+          change_window(expected[lane][position], low, high);
+          if (longint'(item.vector[63:16]) >= low - 2) begin
+            repeat (position) begin
+              void'(expected[lane].pop_front());
+            end
+          end
+          break;
+        end
+      end
     end
     for (int count = 0; count < lost; count++) begin
       if (expected[lane].size() == 0) begin
