@@ -74,6 +74,7 @@ export HOLD_SLACK_MARGIN = 15
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)route_layers.tcl
 
 # Detailed routing
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)route_repair.tcl
 # The kit's technology file has no antenna rules, so antenna repair finds nothing to mend.
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
