@@ -441,7 +441,9 @@ module knot_tea_tb;
       model.discard_pending();
     end
     wait_cycles(64);
-    model.drop_optional(cutoff);
+
+    // Forget optional changes only once any lane's bound must have let them out
+    model.drop_optional(model.cycle - 400);
     quiet = 1'b1;
     for (int lane = 0; lane < LANES; lane++) begin
       quiet &= lane_mode[lane] == HOLD;
