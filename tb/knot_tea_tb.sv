@@ -1944,6 +1944,10 @@ module knot_tea_tb;
       set_traffic(lane, RANDOM, 50);
     end
     wait_cycles(3000);
+    reg_read(REG_HIST_STATUS, data);
+    if (data[26:16] < 1024 || data[26:16] > 1027 || data[1:0] != 2'b10) begin
+      error($sformatf("HIST_STATUS %h with a full ring in stream mode", data));
+    end
     ready_percent = 100;
     hold_all();
     wait_cycles(200);
