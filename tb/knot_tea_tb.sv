@@ -593,7 +593,7 @@ module knot_tea_tb;
       expect_read(lane_address(lane, CAPTURE_MASK_HI), 32'hFFFF_FFFF, "CAPTURE_MASK_HI");
       expect_read(lane_address(lane, FILTER_MASK), 0, "FILTER_MASK");
       expect_read(lane_address(lane, COMPENSATION), 0, "COMPENSATION");
-      expect_read(lane_address(lane, HB_DELAY), 64, "HB_DELAY");
+      expect_read(lane_address(lane, HB_DELAY), HB_DELAY_RESET, "HB_DELAY");
       expect_read(lane_address(lane, EVENT_COUNT), 0, "EVENT_COUNT");
       expect_read(lane_address(lane, DROP_COUNT), 0, "DROP_COUNT");
       expect_read(lane_address(lane, LATE_COUNT), 0, "LATE_COUNT");
@@ -935,8 +935,6 @@ module knot_tea_tb;
   endtask
 
   task automatic run_overload();
-    bit [31:0] data;
-
     step("four lanes saturated into a frozen capture, with exact DROP accounting");
     for (int lane = 0; lane < LANES; lane++) begin
       lane_period[lane] = lane < 5 ? 1.25 : 20.0;
@@ -1112,7 +1110,7 @@ module knot_tea_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       expect_read(lane_address(lane, LANE_CTRL), 0, "LANE_CTRL after the reset");
       expect_read(lane_address(lane, COMPENSATION), 0, "COMPENSATION after the reset");
-      expect_read(lane_address(lane, HB_DELAY), 64, "HB_DELAY after the reset");
+      expect_read(lane_address(lane, HB_DELAY), HB_DELAY_RESET, "HB_DELAY after the reset");
       expect_read(lane_address(lane, EVENT_COUNT), 0, "EVENT_COUNT after the reset");
     end
 
@@ -1161,7 +1159,6 @@ module knot_tea_tb;
   task automatic run_lane_reset();
     bit [31:0] data;
     bit [31:0] id;
-    realtime edge_time;
 
     step("traffic on every lane, lane 0 at 50 MHz");
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1180,7 +1177,6 @@ module knot_tea_tb;
       wait_cycles(int'($urandom_range(300, 100)));
       if (lane == 0) begin
         @(posedge lclk[0]);
-        edge_time = $realtime;
         #15.0;
         lrst_n[0] = 1'b0;
         #23.0;

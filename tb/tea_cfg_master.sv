@@ -13,11 +13,9 @@ module tea_cfg_master (
 );
 
   real period_ns;
-  bit busy;
   bit ack_last;
   longint unsigned cycle;
   longint unsigned start_cycle;
-  longint unsigned ack_cycle;
   int errors;
   int timeout_cycles;
   int waited;
@@ -27,11 +25,9 @@ module tea_cfg_master (
     period_ns = 1.0;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
     end
-    busy = 1'b0;
     ack_last = 1'b0;
     cycle = 0;
     start_cycle = 0;
-    ack_cycle = 0;
     errors = 0;
     timeout_cycles = 20000;
     hold_cycles = 0;
@@ -127,8 +123,6 @@ module tea_cfg_master (
   end
 
   task automatic serve(input bit write, input bit [15:0] address, input bit [31:0] wdata, output bit [31:0] rdata);
-    busy = 1'b1;
-
     // Raise the request after a clk_qtr edge
     wait_qtr_edge();
     cfg_req = 1'b1;
@@ -143,7 +137,6 @@ module tea_cfg_master (
       @(negedge clk_core);
       if (qtr_phase && cfg_ack) begin
         rdata = cfg_rdata;
-        ack_cycle = cycle;
         break;
       end
       if (!core_rst_n) begin
@@ -182,7 +175,6 @@ module tea_cfg_master (
     #(period_ns / 4.0);
     cfg_req = 1'b0;
     idle_fields();
-    busy = 1'b0;
   endtask
 
   // Queue an access without waiting for it

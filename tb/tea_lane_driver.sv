@@ -14,8 +14,7 @@ module tea_lane_driver #(
 
   import tea_tb_pkg::*;
 
-  // stimulus modes
-  localparam int HOLD = 0;
+  // stimulus modes other than holding a value
   localparam int SATURATE = 1;
   localparam int RANDOM = 2;
 

@@ -24,9 +24,6 @@ module tea_ref_model (
 
   // Timing figures of the specification
   localparam int RESET_SYNC_CYCLES = 2;
-  localparam int STAMP_STAGES = 3;
-  localparam int BLANK_EDGES = 3;
-  localparam int TRIG_LATENCY_MAX = 6;
   localparam int BASE_SPREAD = 8;
 
   // event classes at a lane edge
@@ -71,10 +68,8 @@ module tea_ref_model (
   // core reset and timebase origin
   bit in_reset;
   longint reset_low_cycles;
-  bit reset_acted;
   longint base_low;
   longint base_high;
-  bit base_known;
 
   // lane configuration mirror
   bit lane_enable [LANES];
@@ -85,7 +80,6 @@ module tea_ref_model (
   bit [63:0] capture_mask [LANES];
   bit [7:0] filter_mask [LANES];
   bit [7:0] compensation [LANES];
-  bit [7:0] hb_delay [LANES];
   bit [63:0] qual_mask [LANES][QUALIFIERS];
   bit [63:0] qual_match [LANES][QUALIFIERS];
 
@@ -152,7 +146,6 @@ module tea_ref_model (
   int trig_latency_bound;
 
   // history
-  bit hist_enable;
   bit hist_capture;
   bit [7:0] freeze_mask;
   int post_count;
@@ -164,7 +157,6 @@ module tea_ref_model (
   longint request_serial;
   bit request_last;
   longint request_cycle;
-  realtime request_time;
 
   initial begin
     period_ns = 1.0;
@@ -176,10 +168,8 @@ module tea_ref_model (
     errors = 0;
     in_reset = 1'b1;
     reset_low_cycles = 0;
-    reset_acted = 1'b0;
     base_low = 0;
     base_high = 0;
-    base_known = 1'b0;
     trace_complete = 1'b1;
     trace_events = 0;
     trace_changes = 0;
@@ -195,7 +185,6 @@ module tea_ref_model (
     request_last = 1'b0;
     request_serial = 0;
     request_cycle = 0;
-    request_time = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_period[lane] = 2.0;
       last_edge[lane] = 0;
@@ -236,7 +225,6 @@ module tea_ref_model (
       capture_mask[lane] = '1;
       filter_mask[lane] = '0;
       compensation[lane] = '0;
-      hb_delay[lane] = HB_DELAY_RESET;
       for (int qualifier = 0; qualifier < QUALIFIERS; qualifier++) begin
         qual_mask[lane][qualifier] = '0;
         qual_match[lane][qualifier] = '0;
@@ -271,7 +259,6 @@ module tea_ref_model (
     order_seen = 1'b0;
     order_stamp = '0;
     order_lane = 0;
-    hist_enable = 1'b0;
     hist_capture = 1'b0;
     freeze_mask = '0;
     post_count = 0;
@@ -297,15 +284,11 @@ module tea_ref_model (
       end
       in_reset = 1'b1;
       reset_low_cycles++;
-      if (reset_low_cycles >= RESET_SYNC_CYCLES + 4) begin
-        reset_acted = 1'b1;
-      end
     end else if (in_reset) begin
       in_reset = 1'b0;
       reset_low_cycles = 0;
       base_low = cycle - 1;
       base_high = cycle + RESET_SYNC_CYCLES + BASE_SPREAD;
-      base_known = 1'b1;
     end
   end
 
@@ -499,7 +482,6 @@ module tea_ref_model (
     if (qtr_phase) begin
       if (cfg_req && !request_last) begin
         request_cycle = cycle;
-        request_time = $realtime;
         request_serial = serial_count;
         if (cfg_we && !in_reset) begin
           register_request(cfg_addr & 16'hFFFC, cfg_wdata);
@@ -536,7 +518,6 @@ module tea_ref_model (
         CAPTURE_MASK_HI: capture_mask[lane][63:32] = data;
         FILTER_MASK: filter_mask[lane] = data[7:0];
         COMPENSATION: compensation[lane] = data[7:0];
-        HB_DELAY: hb_delay[lane] = data[7:0];
         default: begin
           if (offset >= QUAL_BASE && offset < QUAL_BASE + 16'h80) begin
             qualifier = int'((offset - QUAL_BASE) >> 4);
@@ -567,7 +548,6 @@ module tea_ref_model (
     end else if (address == REG_SYNC_ID) begin
       expect_sync(data, request_cycle - base_high, cycle - base_low);
     end else if (address == REG_HIST_CTRL) begin
-      hist_enable = data[0];
       hist_capture = data[1];
       freeze_mask = data[15:8];
     end else if (address == REG_HIST_POST) begin
@@ -719,8 +699,6 @@ module tea_ref_model (
     change_t head;
     longint low;
     longint high;
-    int lag_low;
-    int lag_high;
     edge_cycle = 0;
 
     // A lane whose lclk-side configuration changed while enabled only has to send well-formed changes

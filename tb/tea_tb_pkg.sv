@@ -5,7 +5,6 @@ package tea_tb_pkg;
   localparam int LANES = 8;
   localparam int QUALIFIERS = 8;
   localparam int TRIGGERS = 8;
-  localparam int TIME_BITS = 48;
 
   // event types
   localparam bit [1:0] CHANGE = 2'd0;
