@@ -1,4 +1,4 @@
-Top run 04: full sign-off of the routed top
+Top run 05: full sign-off of the routed top
 ===========================================
 
 The top was rebuilt from synthesis at commit d125b88 on the lane views of
@@ -9,7 +9,7 @@ and structure, and the shift-mode port delays now count from their own lane
 clock, which closed sdc.
 
 ==================  =============================  ===========================
-Figure              first full run (4d91a9b)       top run 04 (layout d125b88)
+Figure              first full run (4d91a9b)       top run 05 (layout d125b88)
 ==================  =============================  ===========================
 setup, SS           +85.1 ps                       +64.3 ps
 hold, FF            +13.6 ps                       +0.8 ps
