@@ -1,0 +1,115 @@
+# Knot-TEA
+
+Knot-TEA is the cross-domain trigger event aligner of an emulator compute chip.
+Eight lanes stamp every change on a 64-bit trigger-condition bus, each on its own
+cluster clock, against one 48-bit core timebase. A seven-node merge tree orders
+the events at one per core cycle, a coincidence unit drives eight trigger lines,
+and a 2,048-event history in eight SRAMs feeds a 256-bit AXI4-Stream trace port.
+The block is built in ASAP7 at a 1.0 GHz core clock as a 7:1 strip: eight
+placements of the hardened lane `tea_lane` under the top `knot_tea`.
+
+![Routed top: eight lanes, the south band and the SRAM centre](doc/layout.png)
+
+**Status: not signed off.** Both levels are routed to GDS and have been
+through the sign-off command in full; the open items are listed under Open
+items below. The RTL is frozen at commit 12197bf for this pass.
+
+## Results
+
+Figures come from the sign-off command (`signoff`) and from the project's own
+reports (`make reports`). Each names its run in `runs/` and the commit of the
+layout it measured. The lane was routed at commit 1491c98 (lane run 04, RTL of
+e5e267c); the top at d125b88 (top run top-05). The RTL at the head of the
+branch adds the marker fix of 6f2694d and assertion guards, which the routed
+layouts do not include yet.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| setup at SS, both modes | slack >= 0 | lane +40.6 ps; top +64.3 ps | lane-04, 1491c98; top-05 |
+| hold at SS and FF, both modes | slack >= 0 | lane +18.2 ps; top +0.8 ps at FF | lane-04, 1491c98; top-05 |
+| flat setup and hold across the hierarchy | slack >= 0 | clk_core +41.1 ps, hold FF +14.0 ps | reports P1, top 7bbb097 |
+| merge events per core cycle | >= 0.999 | 1.0000 | testbench workload, 6f2694d |
+| trace events per clk_qtr cycle | >= 1.998 | 2.0000 | testbench workload, 6f2694d |
+| merge root register to trigger pin | <= 6 cycles | 4 (RTL assertion) | testbench, 6f2694d |
+| lane utilization | 58% | 58% at the floorplan, 62.1% routed | lane-04, 1491c98 |
+| channels between lanes | <= 10 um | 9.984 um | reports P1, top 7bbb097 |
+| SLVT share | <= 28% | lane 0.6%, top 5.8%, all 1.8% | reports P1, top 7bbb097 |
+| skew within a lane / across | 80 / 100 ps | 3.9 / 24.8 ps at SS | reports P1, top 7bbb097 |
+| insertion clk_core / divided / lclk | 600 / 700 / 400 ps | 365.7 / 355.6 / 152 ps at SS | reports P1, top 7bbb097 |
+| arrival spread clk_core to divided clocks | <= 100 ps at SS and FF | 21.9 ps worst of 9,647 pairs | reports P1, top 7bbb097 |
+| port registers from the mean arrival | 5% of period or 30 ps | lane 3.6 ps, flat 12.6 ps (trig[5]) | reports P1, top 7bbb097 |
+| static IR drop per rail, lane + top | 0.5% + 1.5% = 2% | lane 0.104% VDD, 0.097% VSS; top 0.363% | lane-04; top-05 |
+| cells as placed | about 185,000 | 8 x 17,831 + 45,348 = 188,000 | lane-04, top-03 |
+| DRC and LVS | clean | lane pass; top pass | lane-04; top-05 |
+| mutants caught, all / control | 85% / 70% | top 80% / pass, lane 76.7% / pass | CI run of a5b2b18 |
+| coverage of lines and branches | 90% | pass at both levels | CI run of a5b2b18 |
+
+Reports P1 ran on the flow's own extraction of the lane of 07:34 and the top
+of 07:39 (commit 7bbb097), before the reader fix; the full table is in
+`doc/design_review.rst`. The open items of each level, with their figures,
+are in `signoff/pending`.
+
+## Using the repository
+
+You need the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7
+platform, OpenROAD, Verilator, Python 3 and tclsh. Synthesis, layout,
+simulation and equivalence run on the team's tools, which are listed with their
+versions and the steps they run in [tools/README.rst](tools/README.rst).
+`make model` also needs the Debian package `rumur`.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: testbench through sign-off at both levels, the lane through placement, floorplan, scan and equivalence checks, early sign-off of both levels, the four-state reset check |
+| `make sim TEST=workload` | one testbench run in the simulator |
+| `make lane-place`, `make lane-final`, `make lane-abstract` | the lane to placement, to GDS, and its LEF and timing views |
+| `make top-place`, `make top-final` | the top to placement and to GDS |
+| `make signoff` | every level from a clean checkout to GDS, then sign-off and the project's own reports |
+| `make reports` | flat timing, clock trees, crossing spread, port registers, utilization, SLVT share, IR sum |
+| `make model` | the Murphi models of the merge (outside CI) |
+
+Stages keep their databases under `build/`, and a stage runs again only when
+the content of its inputs changes.
+
+## Contents
+
+| folder | content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `tea_lane.sv` and `lane_*.sv` are the lane, `knot_tea.sv` and `top_*.sv` the top |
+| `tb/` | self-checking testbench and reference model |
+| `constraints/` | SDC for each level and mode (func, shift) |
+| `flow/` | floorplan, pins, power grid, scan, clock tree and routing hooks and settings for each level |
+| `tools/` | make includes and scripts of the team's tools |
+| `signoff/` | sign-off configurations, locked limits and open items |
+| `designs/` | design descriptions for sign-off |
+| `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review (`design_review.rst`), integration notes (`integration.rst`) |
+| `model/` | Murphi models of the heartbeat merge |
+| `scripts/` | CI steps, floorplan check, the project's own reports, layout picture |
+| `tests/` | reset and scan checks, and the bad inputs that each check must fail on |
+| `runs/` | table of runs and a record of each run that decided something |
+
+## Open items
+
+- The routed top (top run 05) predates the RTL fixes of 6f2694d (marker stamp of a
+  lane's core side during a lane reset) and 12197bf (assertion guards), so its
+  testbench and gate-level runs of test=lane_reset failed. On the head, the
+  testbench stage passes 22 of 22 items, coverage passes and 27 of 30 mutants
+  are caught at each level. The top must be rebuilt on the frozen RTL and the
+  lane views of lane run 05, and signed off again with `--record`.
+- Hold at FF on the routed top is +0.8 ps on a scan link into the drain. A hold
+  repair on extracted wires after detailed routing is in the flow (b889ca3) and
+  has not been through sign-off yet.
+- The top's check `levels` needs the lane's own sign-off to pass on the same
+  GDS and RTL.
+- With seven 500 MHz neighbours whose changes all fall on one lclk edge, a
+  saturated 800 MHz lane loses changes although the neighbours stay under the
+  interface's 0.2 events per cycle in all. The no-loss rule of the interface
+  needs a limit on such bursts, or the lane more room. The testbench no longer
+  drives identical streams into every lane, so no run shows this now.
+- The coincidence unit keeps one time per trigger and lane instead of one per
+  lane and qualifier. This change of the architecture has not had its own
+  review yet.
+- By synthesis the design has about 155,000 cells, 16% short of 185,000 with
+  FIFO_DEPTH at its largest accepted value of 14; as placed it has about 188,000.
+- The block's own LEF and Liberty for chip integration have not been written,
+  and `make signoff` has not yet been run from a clean checkout in one pass.
+
