@@ -5,3 +5,9 @@ lane-03,tea_lane,6_final,dd13750,0.0411,0,0.0185,1,0,3074.5,M5 straps every 1.8 
 lane-04,tea_lane,6_final,1491c98,0.0347,0,0.0180,0,0,3079.5,RTL e5e267c reader fix; full sign-off FAIL with 20 checks passed (setup 0.041 hold 0.018 power 7.72 mW IR 0.104%); mutants 76.7% and gatesim seed2 open
 bench-01,knot_tea,rtl,e5e267c,,,,,,,workload merge events per cycle 0.9972 -> 1.0000 after the lane reader fix (seed 1; 40 seeds 1.0000); sign-off testbench 22 of 22
 top-05,knot_tea,6_final,d125b88,0.0643,0,0.0008,,0,6788.3,full sign-off: every layout and timing check passes; bench, gatesim, coverage, mutants wait on the lane_reset fix of 6f2694d; levels and record open; power 120.1 mW IR 0.363%
+top-01a,knot_tea,4_cts,8a9889e,0.0714,0,0.0126,,,,trial with an uncommitted hook: SRAM clock pins off the tree and hung by buffers of their own; SRAMs 40 to 70 ps late at SS; 5486 hold buffers
+top-01b,knot_tea,4_cts,7bbb097,0.0662,0,0.0084,,,6645.0,SRAMs kept on clk_half while the tree is built and balanced as leaves with the registers; 3846 hold buffers; crossing spread 13.0 ps SS
+top-02a,knot_tea,5_1_grt,8a9889e,,,,38898,,,trial: 25% reserves on every layer and crosstalk buffers in the repair (16670 buffers); first route 1566 tracks
+top-02b,knot_tea,5_1_grt,7bbb097,0.0467,0,0.0146,2,,6760.6,crosstalk buffers off and 5 to 10% reserves on M4 to M7; first route 3 tracks
+top-03a,knot_tea,5_2_route,8a9889e,,,,2,88,,trial: M6 strap pair over the lanes' north pin row; 55 M6 shorts to VSS; extraction refused
+top-03b,knot_tea,6_final,7bbb097,0.0851,0,0.0140,2,0,6698.6,M6 offset 2.4 um; quick sign-off slack pass and electrical fail on u_lane3/scan_en slew 296 ps against 282 ps
