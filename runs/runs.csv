@@ -11,3 +11,4 @@ top-02a,knot_tea,5_1_grt,8a9889e,,,,38898,,,trial: 25% reserves on every layer a
 top-02b,knot_tea,5_1_grt,7bbb097,0.0467,0,0.0146,2,,6760.6,crosstalk buffers off and 5 to 10% reserves on M4 to M7; first route 3 tracks
 top-03a,knot_tea,5_2_route,8a9889e,,,,2,88,,trial: M6 strap pair over the lanes' north pin row; 55 M6 shorts to VSS; extraction refused
 top-03b,knot_tea,6_final,7bbb097,0.0851,0,0.0140,2,0,6698.6,M6 offset 2.4 um; quick sign-off slack pass and electrical fail on u_lane3/scan_en slew 296 ps against 282 ps
+lane-05,tea_lane,6_final,2355425,0.0392,0,0.0180,0,0,3139.1,RTL frozen at 12197bf; full sign-off: 24 checks pass, gatesim and mutants pass but for two stale pending rows (removed); power 7.56 mW IR 0.102%; mutants 90%
