@@ -18,31 +18,30 @@ items below. The RTL is frozen at commit 12197bf for this pass.
 
 Figures come from the sign-off command (`signoff`) and from the project's own
 reports (`make reports`). Each names its run in `runs/` and the commit of the
-layout it measured. The lane was routed at commit 1491c98 (lane run 04, RTL of
-e5e267c); the top at d125b88 (top run top-05). The RTL at the head of the
-branch adds the marker fix of 6f2694d and assertion guards, which the routed
-layouts do not include yet.
+layout it measured. The lane was routed at commit 2355425 on the frozen RTL
+(lane run 05). The top was routed at d125b88 (top run 05) on the lane of run
+04, before the marker fix of 6f2694d.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS, both modes | slack >= 0 | lane +40.6 ps; top +64.3 ps | lane-04, 1491c98; top-05 |
-| hold at SS and FF, both modes | slack >= 0 | lane +18.2 ps; top +0.8 ps at FF | lane-04, 1491c98; top-05 |
+| setup at SS, both modes | slack >= 0 | lane +39.2 ps; top +64.3 ps | lane-05, 2355425; top-05, d125b88 |
+| hold at SS and FF, both modes | slack >= 0 | lane +18.0 ps; top +0.8 ps at FF | lane-05, 2355425; top-05, d125b88 |
 | flat setup and hold across the hierarchy | slack >= 0 | clk_core +41.1 ps, hold FF +14.0 ps | reports P1, top 7bbb097 |
 | merge events per core cycle | >= 0.999 | 1.0000 | testbench workload, 6f2694d |
 | trace events per clk_qtr cycle | >= 1.998 | 2.0000 | testbench workload, 6f2694d |
 | merge root register to trigger pin | <= 6 cycles | 4 (RTL assertion) | testbench, 6f2694d |
-| lane utilization | 58% | 58% at the floorplan, 62.1% routed | lane-04, 1491c98 |
+| lane utilization | 58% | 58% at the floorplan, 61.5% routed | lane-05, 2355425 |
 | channels between lanes | <= 10 um | 9.984 um | reports P1, top 7bbb097 |
 | SLVT share | <= 28% | lane 0.6%, top 5.8%, all 1.8% | reports P1, top 7bbb097 |
 | skew within a lane / across | 80 / 100 ps | 3.9 / 24.8 ps at SS | reports P1, top 7bbb097 |
 | insertion clk_core / divided / lclk | 600 / 700 / 400 ps | 365.7 / 355.6 / 152 ps at SS | reports P1, top 7bbb097 |
 | arrival spread clk_core to divided clocks | <= 100 ps at SS and FF | 21.9 ps worst of 9,647 pairs | reports P1, top 7bbb097 |
 | port registers from the mean arrival | 5% of period or 30 ps | lane 3.6 ps, flat 12.6 ps (trig[5]) | reports P1, top 7bbb097 |
-| static IR drop per rail, lane + top | 0.5% + 1.5% = 2% | lane 0.104% VDD, 0.097% VSS; top 0.363% | lane-04; top-05 |
-| cells as placed | about 185,000 | 8 x 17,831 + 45,348 = 188,000 | lane-04, top-03 |
-| DRC and LVS | clean | lane pass; top pass | lane-04; top-05 |
-| mutants caught, all / control | 85% / 70% | top 80% / pass, lane 76.7% / pass | CI run of a5b2b18 |
-| coverage of lines and branches | 90% | pass at both levels | CI run of a5b2b18 |
+| static IR drop per rail, lane + top | 0.5% + 1.5% = 2% | lane 0.101% VDD, 0.102% VSS; top 0.363% VDD, 0.349% VSS; sum 0.46% | lane-05; top-05 |
+| cells as placed | about 185,000 | 8 x 17,831 + 45,491 = 188,139 (lane of run 04); 8 x 19,758 + 45,491 = 203,555 with the lane of run 05 | lane-04, lane-05, top-05 |
+| DRC and LVS | clean | lane pass; top pass | lane-05; top-05 |
+| mutants caught, all / control | 85% / 70% | top 27 of 30 / 17 of 20, lane 27 of 30 / 19 of 20 | testbench run of 63bd698; lane-05 |
+| coverage of lines and branches | 90% | pass at both levels | CI run of 2d0eb5d; lane-05 |
 
 Reports P1 ran on the flow's own extraction of the lane of 07:34 and the top
 of 07:39 (commit 7bbb097), before the reader fix; the full table is in
@@ -99,7 +98,8 @@ the content of its inputs changes.
   repair on extracted wires after detailed routing is in the flow (b889ca3) and
   has not been through sign-off yet.
 - The top's check `levels` needs the lane's own sign-off to pass on the same
-  GDS and RTL.
+  GDS and RTL. Lane run 05 passed every check but read FAIL for two stale
+  pending rows, which are removed; the run has not been repeated.
 - With seven 500 MHz neighbours whose changes all fall on one lclk edge, a
   saturated 800 MHz lane loses changes although the neighbours stay under the
   interface's 0.2 events per cycle in all. The no-loss rule of the interface
