@@ -195,3 +195,7 @@ lane-early: $(LANE_STAMPS)/place.done
 lane-clean:
 	rm -rf $(LANE_BUILD)/results $(LANE_BUILD)/logs $(LANE_BUILD)/reports \
 		$(LANE_BUILD)/objects $(LANE_BUILD)/synth $(LANE_STAMPS) $(LANE_FINAL)
+
+# Equivalence under a name that names no tool
+.PHONY: lane-equivalence
+lane-equivalence: lane-eqcheck
