@@ -31,7 +31,7 @@ step "testbench, coverage and mutants through sign-off" make bench
 step "lane through placement" make lane-place
 step "floorplan and scan targets" make lane-check-floorplan
 step "scan shift on the placed lane" make check-scan-lane
-step "equivalence of the placed lane" make lane-eqcheck
+step "equivalence of the placed lane" make lane-equivalence
 step "early sign-off" make early
 step "four-state reset" make check-reset-x
 step "checks fail on their bad inputs" make lane-check-floorplan-fault check-reset-x-fault check-scan-lane-fault
