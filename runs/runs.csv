@@ -12,3 +12,4 @@ top-02b,knot_tea,5_1_grt,7bbb097,0.0467,0,0.0146,2,,6760.6,crosstalk buffers off
 top-03a,knot_tea,5_2_route,8a9889e,,,,2,88,,trial: M6 strap pair over the lanes' north pin row; 55 M6 shorts to VSS; extraction refused
 top-03b,knot_tea,6_final,7bbb097,0.0851,0,0.0140,2,0,6698.6,M6 offset 2.4 um; quick sign-off slack pass and electrical fail on u_lane3/scan_en slew 296 ps against 282 ps
 lane-05,tea_lane,6_final,2355425,0.0392,0,0.0180,0,0,3139.1,RTL frozen at 12197bf; full sign-off: 24 checks pass, gatesim and mutants pass but for two stale pending rows (removed); power 7.56 mW IR 0.102%; mutants 90%
+top-06,knot_tea,6_final,b889ca3,0.0886,0,0.0119,72,0,6992.3,routed hold repair at 15 ps margin; full sign-off 27 passed with only two stale pending rows failing and levels open on the lane; power 120.1 mW
