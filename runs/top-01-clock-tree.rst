@@ -10,10 +10,10 @@ bank columns, 90 um above the gate and the registers in the band::
   SRAM clock pins (SS, late):  402.2 to 418.8 ps
   clk_half registers:          355.1 to 375.4 ps, mean 368.9
   clk_core registers:          341.4 to 349.6 ps, mean 344.3
-  [INFO RSZ-0032] Inserted 5486 hold buffers.
 
 The branch that fed the SRAMs also slowed the register leaves behind it by about 15 ps. Hold into the
-SRAMs then needed about 130 ps of data delay at FF.
+SRAMs then needed about 130 ps of data delay at FF, and the repair after the tree added 5,486 hold
+buffers.
 
 With the SRAMs left on clk_half, the tree builder in use gave each SRAM a leaf buffer of its own on
 branches shared with registers, and balanced those leaves with the register leaves. The SRAMs are therefore on the register tree, which is what the hang was

@@ -2,14 +2,10 @@ Top global routing: crosstalk buffers and layer capacity
 ========================================================
 
 The first global route of the top ended with 1,566 overflow tracks on 1,458 gcell edges, nearly all of
-them horizontal and in the band and the strip under the SRAMs between x = 350 and 440 um. The timing
-repair that follows global routing then buffered 14,245 nets, 12,907 of them because they run over a
-lane or an SRAM, and the overflow grew to 38,898 tracks::
-
-  Total          6198833       1201213           19.38%             7 /  6 / 1566
-  [INFO RSZ-9972] Found 12907 net(s) into or over blocks that need sharper edges.
-  [INFO RSZ-0038] Inserted 16670 buffers in 14245 nets.
-  [INFO GRT-0752] Incremental routing of 8 nets left an overflow of 38898.
+them horizontal and in the band and the strip under the SRAMs between x = 350 and 440 um, with 19.4% of
+the routing capacity used over the whole die. The timing repair that follows global routing then
+buffered 14,245 nets with 16,670 buffers, 12,907 of the nets because they run over a lane or an SRAM,
+and the incremental route after it left an overflow of 38,898 tracks.
 
 The buffers guard against crosstalk, which no limit of the block asks for, so the router's setting for
 them is turned off before global routing. That alone left the first route's 1,566 tracks.

@@ -2,11 +2,8 @@ Top detailed routing: the M6 mesh over the lane pins
 ====================================================
 
 The first detailed route stopped after five rounds with 88 violations, 55 of them M6 shorts to VSS
-along y = 105.28 um, the north edge of the lanes::
-
-  Violations left: 55 Short on M6, 6 Short on M3, 6 Short on M4, 4 Lef58EolKeepOut on M6, ...
-  [WARNING DRT-9910] 88 violations are left after 5 rounds; this layout does not close.
-  [ERROR RCX-0577] 69 faults of the layout; no parasitics are kept.
+along y = 105.28 um, the north edge of the lanes, and 6 shorts each on M3 and M4 into the lanes'
+obstructions. Extraction then refused the layout, with 69 faults, so the route gave no timing.
 
 The lanes' condition pins lie on M5 at y = 105.11 to 105.30 um. The M6 mesh, with its first strap
 1.5 um above the core edge and a pitch of 4.32 um, put a VSS strap at y = 105.04 to 105.32 straight
