@@ -19,13 +19,13 @@ items below. The RTL is frozen at commit 12197bf for this pass.
 Figures come from the sign-off command (`signoff`) and from the project's own
 reports (`make reports`). Each names its run in `runs/` and the commit of the
 layout it measured. The lane was routed at commit 2355425 on the frozen RTL
-(lane run 05). The top was routed at d125b88 (top run 05) on the lane of run
-04, before the marker fix of 6f2694d.
+(lane run 05), and the top at b889ca3 on the frozen RTL and that lane's views
+(top run 06).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS, both modes | slack >= 0 | lane +39.2 ps; top +64.3 ps | lane-05, 2355425; top-05, d125b88 |
-| hold at SS and FF, both modes | slack >= 0 | lane +18.0 ps; top +0.8 ps at FF | lane-05, 2355425; top-05, d125b88 |
+| setup at SS, both modes | slack >= 0 | lane +39.2 ps; top +88.6 ps | lane-05, 2355425; top-06, b889ca3 |
+| hold at SS and FF, both modes | slack >= 0 | lane +18.0 ps; top +11.9 ps at FF | lane-05, 2355425; top-06, b889ca3 |
 | flat setup and hold across the hierarchy | slack >= 0 | clk_core +41.1 ps, hold FF +14.0 ps | reports P1, top 7bbb097 |
 | merge events per core cycle | >= 0.999 | 1.0000 | testbench workload, 6f2694d |
 | trace events per clk_qtr cycle | >= 1.998 | 2.0000 | testbench workload, 6f2694d |
@@ -39,7 +39,7 @@ layout it measured. The lane was routed at commit 2355425 on the frozen RTL
 | port registers from the mean arrival | 5% of period or 30 ps | lane 3.6 ps, flat 12.6 ps (trig[5]) | reports P1, top 7bbb097 |
 | static IR drop per rail, lane + top | 0.5% + 1.5% = 2% | lane 0.101% VDD, 0.102% VSS; top 0.363% VDD, 0.349% VSS; sum 0.46% | lane-05; top-05 |
 | cells as placed | about 185,000 | 8 x 17,831 + 45,491 = 188,139 (lane of run 04); 8 x 19,758 + 45,491 = 203,555 with the lane of run 05 | lane-04, lane-05, top-05 |
-| DRC and LVS | clean | lane pass; top pass | lane-05; top-05 |
+| DRC and LVS | clean | lane pass; top pass | lane-05; top-06 |
 | mutants caught, all / control | 85% / 70% | top 27 of 30 / 17 of 20, lane 27 of 30 / 19 of 20 | testbench run of 63bd698; lane-05 |
 | coverage of lines and branches | 90% | pass at both levels | CI run of 2d0eb5d; lane-05 |
 
@@ -88,18 +88,12 @@ the content of its inputs changes.
 
 ## Open items
 
-- The routed top (top run 05) predates the RTL fixes of 6f2694d (marker stamp of a
-  lane's core side during a lane reset) and 12197bf (assertion guards), so its
-  testbench and gate-level runs of test=lane_reset failed. On the head, the
-  testbench stage passes 22 of 22 items, coverage passes and 27 of 30 mutants
-  are caught at each level. The top must be rebuilt on the frozen RTL and the
-  lane views of lane run 05, and signed off again with `--record`.
-- Hold at FF on the routed top is +0.8 ps on a scan link into the drain. A hold
-  repair on extracted wires after detailed routing is in the flow (b889ca3) and
-  has not been through sign-off yet.
-- The top's check `levels` needs the lane's own sign-off to pass on the same
-  GDS and RTL. Lane run 05 passed every check but read FAIL for two stale
-  pending rows, which are removed; the run has not been repeated.
+- Neither level has a clean SIGNOFF PASS yet. Lane run 05 and top run 06 passed
+  every check but read FAIL for pending rows under which nothing failed any
+  more; those rows are removed and neither run has been repeated. The top's
+  check `levels` then needs the lane's own run to pass on the same GDS and RTL,
+  and the top needs a run with `--record`. The IR drop of the top is taken from
+  top run 05.
 - With seven 500 MHz neighbours whose changes all fall on one lclk edge, a
   saturated 800 MHz lane loses changes although the neighbours stay under the
   interface's 0.2 events per cycle in all. The no-loss rule of the interface
@@ -109,7 +103,10 @@ the content of its inputs changes.
   lane and qualifier. This change of the architecture has not had its own
   review yet.
 - By synthesis the design has about 155,000 cells, 16% short of 185,000 with
-  FIFO_DEPTH at its largest accepted value of 14; as placed it has about 188,000.
+  FIFO_DEPTH at its largest accepted value of 14; as placed it has about 188,000
+  with the lane of run 04 and about 205,000 with the lane of run 05, whose
+  growth of about 2,200 cells at synthesis is only partly traced.
+- Global routing of the top ends with 72 single-track overflows from hold
+  buffers in the band, which detailed routing clears.
 - The block's own LEF and Liberty for chip integration have not been written,
   and `make signoff` has not yet been run from a clean checkout in one pass.
-
