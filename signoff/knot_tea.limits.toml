@@ -93,3 +93,9 @@ min = 0.999
 [[goal]]
 figure = "bench_trace_events_per_qtr_cycle"
 min = 1.998
+
+# outline at RTL freeze: eight lanes at 58% utilization, channels of at most 10 um,
+# the SRAM centre and the south band, as a 7:1 strip
+[[goal]]
+figure = "die_area_um2"
+max = 88000

@@ -29,3 +29,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# outline at RTL freeze: the lane at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5450
