@@ -42,18 +42,26 @@ early: lane-place top-synth
 	signoff run signoff/tea_lane.toml -j $(JOBS) --early build/tea_lane/tea_lane.place.def --out build/signoff/tea_lane.early
 	signoff run signoff/knot_tea.toml -j $(JOBS) -D lane_views=$(LANE_VIEWS) --early build/knot_tea/synth/knot_tea.v --out build/signoff/knot_tea.early
 
-# Floorplan check on a bad input: a condition pin moved to the south edge
+# Floorplan check on bad inputs, each of which must fail on its own verdict
+FLOORPLAN_FAULTS := floorplan_cond_pin_south:pin_sides floorplan_lane_tall:aspect
+
 .PHONY: lane-check-floorplan-fault
 lane-check-floorplan-fault: $(LANE_STAMPS)/place.done
-	@echo "Floorplan check on a bad input: tests/cases/floorplan_cond_pin_south.sed"
 	@mkdir -p build/checks/faults
-	@sed -f tests/cases/floorplan_cond_pin_south.sed $(LANE_BUILD)/tea_lane.place.def > build/checks/faults/tea_lane.cond_south.def
-	@if $(LANE_ENV) CHECK_DEF=build/checks/faults/tea_lane.cond_south.def \
-		$(OPEN_EXE) -exit -no_init -no_splash scripts/check_floorplan.tcl > build/checks/faults/floorplan.log 2>&1; then \
-	  tail -5 build/checks/faults/floorplan.log; echo "The floorplan check passed on a bad input"; exit 1; \
-	else \
-	  grep -i "fail" build/checks/faults/floorplan.log | head -3; echo "Failed as expected"; \
-	fi
+	@for fault in $(FLOORPLAN_FAULTS); do \
+	  case=$${fault%:*}; verdict=$${fault#*:}; \
+	  echo "Floorplan check on a bad input: tests/cases/$$case.sed"; \
+	  sed -f tests/cases/$$case.sed $(LANE_BUILD)/tea_lane.place.def > build/checks/faults/$$case.def; \
+	  if cmp -s build/checks/faults/$$case.def $(LANE_BUILD)/tea_lane.place.def; then \
+	    echo "The bad input $$case changed nothing"; exit 1; \
+	  fi; \
+	  if $(LANE_ENV) CHECK_DEF=build/checks/faults/$$case.def \
+		$(OPEN_EXE) -exit -no_init -no_splash scripts/check_floorplan.tcl > build/checks/faults/$$case.log 2>&1; then \
+	    tail -5 build/checks/faults/$$case.log; echo "The floorplan check passed on a bad input"; exit 1; \
+	  fi; \
+	  grep "^FAIL  $$verdict:" build/checks/faults/$$case.log || { echo "The check failed, but not on $$verdict"; exit 1; }; \
+	  echo "Failed as expected"; \
+	done
 
 # Continuous integration
 ci:

@@ -5,6 +5,7 @@ set targets {
   tea_lane {
     utilization 58
     utilization_band 5
+    aspect 7
     pin_layer M5
     north {cond* lclk lrst_n}
     ordered {cond}
@@ -74,6 +75,19 @@ verdict utilization [expr {abs($utilization - $goal) <= $band}] \
   [format "%.1f%% of the core, target %d%% within %d points" $utilization $goal $band]
 verdict utilization_setting [expr {[info exists ::env(LANE_UTILIZATION)] && $::env(LANE_UTILIZATION) == $goal}] \
   "the flow sizes the outline for [expr {[info exists ::env(LANE_UTILIZATION)] ? $::env(LANE_UTILIZATION) : "no"}]%"
+
+# Aspect ratio of the strip, which a lane's outline decides
+puts "Checking the aspect ratio"
+source flow/common/strip.tcl
+set strip_width [expr {[$die dx] / double($dbu)}]
+set strip_height [expr {[$die dy] / double($dbu)}]
+if {$design eq "tea_lane"} {
+  lassign [strip_size $strip_width $strip_height [strip_sram_width]] strip_width strip_height
+}
+set aspect [expr {$strip_width / $strip_height}]
+set goal [dict get $target aspect]
+verdict aspect [expr {abs($aspect / $goal - 1.0) <= 0.01}] \
+  [format "strip %.3f x %.3f um, %.3f:1, target %g:1 within 1%%" $strip_width $strip_height $aspect $goal]
 
 # Keep-outs: cells and rows stay inside the core, clear of the pin edges
 puts "Checking keep-outs"

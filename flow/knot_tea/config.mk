@@ -37,10 +37,7 @@ export ADDER_MAP_FILE =
 # Floorplan
 # The platform resets DONT_USE_CELLS, so it is overridden here. Scan flops stay free for sizing.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* SDFL* ICG*
-export TOP_BAND_ROWS = 68
-export TOP_NORTH_ROWS = 7
-export TOP_CHANNEL = 10
-export TOP_SRAM_GAP = 19.2
+include $(PROJECT_DIR)/flow/strip.mk
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)outline.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)floorplan.tcl

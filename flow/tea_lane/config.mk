@@ -23,7 +23,7 @@ export ADDER_MAP_FILE =
 # The platform resets DONT_USE_CELLS, so it is overridden here. Scan flops stay free for sizing.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* SDFL* ICG*
 export LANE_UTILIZATION = 58
-export LANE_HEIGHT = 86.94
+include flow/strip.mk
 export PRE_FLOORPLAN_TCL = flow/tea_lane/floorplan.tcl
 export FOOTPRINT_TCL = flow/tea_lane/pins.tcl
 export POST_FLOORPLAN_TCL = flow/tea_lane/scan_swap.tcl

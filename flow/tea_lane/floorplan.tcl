@@ -16,27 +16,40 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# Fix the height to the strip, and keep the core off the pin edges
+# Size the core for the target utilization with taps at both row ends and every 25 um
 set row 0.27
-set height $::env(LANE_HEIGHT)
 set margin_y [expr {4 * $row}]
 set margin_x 0.54
-set core_height [expr {$height - 2 * $margin_y}]
-set rows [expr {round($core_height / $row)}]
-
-# Size the width for the target utilization with taps at both row ends and every 25 um
+set grid 0.432
 set tap [$db findMaster $::env(TAP_CELL_NAME)]
 set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / $dbu / $dbu}]
 set utilization [expr {$::env(LANE_UTILIZATION) / 100.0}]
-set core_width [expr {$cell_area / $utilization / $core_height}]
-for {set pass 0} {$pass < 3} {incr pass} {
-  set taps [expr {$rows * (2 + int($core_width / 25.0))}]
-  set core_width [expr {($cell_area + $taps * $tap_area) / $utilization / $core_height}]
-}
 
-# Round the die width to a multiple of the site and M5 track pitches
-set grid 0.432
-set width [expr {$grid * ceil(($core_width + 2 * $margin_x) / $grid)}]
+# Choose the height, in whole rows, whose strip comes nearest the specified aspect ratio
+source [file join [file dirname [info script]] .. common strip.tcl]
+set ram_width [strip_sram_width]
+set best_error ""
+for {set rows 280} {$rows <= 420} {incr rows} {
+  set height [expr {$rows * $row}]
+  set core_height [expr {$height - 2 * $margin_y}]
+  set core_rows [expr {round($core_height / $row)}]
+  set core_width [expr {$cell_area / $utilization / $core_height}]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set taps [expr {$core_rows * (2 + int($core_width / 25.0))}]
+    set core_width [expr {($cell_area + $taps * $tap_area) / $utilization / $core_height}]
+  }
+  set width [expr {$grid * ceil(($core_width + 2 * $margin_x) / $grid)}]
+  lassign [strip_size $width $height $ram_width] strip_width strip_height
+  set error [expr {abs($strip_width / $strip_height - $::env(STRIP_ASPECT))}]
+  if {$best_error eq "" || $error < $best_error} {
+    set best_error $error
+    set best [list $height $width $taps $strip_width $strip_height]
+  }
+}
+lassign $best height width taps strip_width strip_height
+puts [format "Lane outline: strip %.3f x %.3f um, aspect %.3f" $strip_width $strip_height \
+  [expr {$strip_width / $strip_height}]]
+
 set ::env(DIE_AREA) [list 0 0 $width $height]
 set ::env(CORE_AREA) [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]]
 puts [format "Lane outline: %.1f um2 of cells with scan flops, %d taps, die %.3f x %.2f um at %s%%" \
