@@ -71,7 +71,7 @@ lane-synth: $(LANE_STAMPS)/synth.done
 # Floorplan, pins, scan flops and power grid
 $(LANE_STAMPS)/floorplan.hash: FORCE $(LANE_STAMPS)/synth.done
 	$(call update_hash,$(LANE_RESULTS)/2_floorplan.odb,\
-	cat $(LANE_STAMPS)/synth.hash flow/tea_lane/floorplan.tcl flow/tea_lane/pins.tcl \
+	cat $(LANE_STAMPS)/synth.hash flow/tea_lane/floorplan.tcl flow/tea_lane/pins.tcl flow/strip.mk flow/common/strip.tcl \
 	flow/tea_lane/scan_swap.tcl flow/tea_lane/pdn.tcl flow/common/scan_swap.tcl; \
 	$(call lane_settings,Placement))
 

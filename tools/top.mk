@@ -113,7 +113,7 @@ $(TOP_STAMPS)/floorplan.hash: FORCE $(TOP_STAMPS)/synth.done
 	$(call update_hash,$(TOP_RESULTS)/2_floorplan.odb,\
 	. ./$(TOP_VARS) && cat $(TOP_STAMPS)/synth.hash $$ADDITIONAL_LEFS flow/knot_tea/outline.tcl \
 	flow/knot_tea/scan_swap.tcl flow/knot_tea/floorplan.tcl flow/knot_tea/tapcell.tcl \
-	flow/knot_tea/pdn.tcl flow/knot_tea/pins.tcl flow/common/scan_swap.tcl; \
+	flow/knot_tea/pdn.tcl flow/knot_tea/pins.tcl flow/common/scan_swap.tcl flow/strip.mk flow/common/strip.tcl; \
 	$(call top_settings,Placement))
 
 $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.hash
