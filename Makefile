@@ -13,6 +13,7 @@ include tools/top.mk
 include tools/sim.mk
 include tools/checks.mk
 include tools/reports.mk
+include tools/views.mk
 
 LEVELS := tea_lane knot_tea
 
@@ -27,6 +28,7 @@ help:
 	@echo "make ci          what continuous integration runs"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make signoff     every level from a clean checkout to GDS, then sign-off"
+	@echo "make views       hand-off views of both levels into build/handoff, then make check-views"
 
 # Testbench, coverage and mutants through sign-off
 bench:
@@ -77,6 +79,7 @@ signoff: lane-final lane-abstract top-final
 	signoff run signoff/tea_lane.toml -j $(JOBS) || status=1; \
 	signoff run signoff/knot_tea.toml -j $(JOBS) || status=1; \
 	$(MAKE) -k reports checks || status=1; \
+	$(MAKE) --no-print-directory views check-views check-views-fault || status=1; \
 	exit $$status
 
 # Project reports on the routed levels
