@@ -13,7 +13,6 @@ module lane_core_control #(
   output logic request,
   output logic follow,
   output logic config_ready,
-  output logic config_clear,
   output logic stopped,
   output logic active_seen,
   output logic reset_seen,
@@ -106,7 +105,7 @@ module lane_core_control #(
 
   assign follow = follow_cause || (follow_count != 2'd0);
 
-  // Clear the configuration once the write side has taken the request and the disable
+  // Open the lclk copy of the settings once the write side has taken the request and the disable
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       config_ready <= 1'b0;
@@ -114,8 +113,6 @@ module lane_core_control #(
       config_ready <= 1'b1;
     end
   end
-
-  assign config_clear = core_reset_n && !config_ready && !handshake_open && !active_seen;
 
   // Count core cycles since the last lclk edge seen, and call the clock stopped after 256
   always_ff @(posedge clk_core) begin

@@ -74,7 +74,6 @@ module tea_lane
   logic                   request;
   logic                   follow;
   logic                   config_ready;
-  logic                   config_clear;
   logic                   stopped;
   logic                   active_seen;
   logic                   reset_seen;
@@ -201,7 +200,6 @@ module tea_lane
     .request(request),
     .follow(follow),
     .config_ready(config_ready),
-    .config_clear(config_clear),
     .stopped(stopped),
     .active_seen(active_seen),
     .reset_seen(reset_seen),
@@ -252,7 +250,6 @@ module tea_lane
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
     .config_ready(config_ready),
-    .config_clear(config_clear),
     .active_seen(active_seen),
     .stopped(stopped),
     .reset_seen(reset_seen),
