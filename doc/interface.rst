@@ -243,7 +243,10 @@ LANE_STATUS bits have these meanings:
   lclk\ *L*.
 * config_ready is 0 from a core reset until the lane's lclk side has
   acknowledged the clear request of that reset and reads as disabled in
-  lclk, and the lane configuration has been cleared. It is 1 otherwise.
+  lclk. It is 1 otherwise. While it is 0, the lclk side keeps the lane
+  configuration it had and the enable does not reach lclk, whatever
+  LANE_CTRL.enable holds. From the cycle in which it rises, the lclk side
+  takes the register values as given under Lane configuration.
 * lclk active is 1 while the core side has seen an lclk\ *L* edge outside a
   lane reset within the last 256 core cycles.
 * lane reset active is 1 while clk_core sees lrst\ *L*\ _n low, and after
@@ -364,16 +367,29 @@ Lane configuration
 ~~~~~~~~~~~~~~~~~~
 
 The capture mask, qualifier masks and match values, and FILTER_MASK are used
-by the lane's lclk side. Change them only while LANE_CTRL.enable is 0 and
-LANE_STATUS reads enabled in lclk 0. COMPENSATION and HB_DELAY are used on
-the core side only and can be changed at any time. The bound never moves
-back, so a smaller value can make the next events late and a larger one holds
-the bound until now − 5 − HB_DELAY catches up.
+by the lane's lclk side, which works from a copy of them. You can write them
+at any time, and a read returns the written value at once. The copy takes the
+register values in every core cycle in which config_ready is 1, the enable
+has not been passed to lclk and LANE_STATUS reads enabled in lclk 0. The
+enable is passed to lclk one core cycle after LANE_CTRL.enable is set, and
+only while config_ready is 1.
 
-If you change lclk-side configuration while the lane is enabled, that lane's
-events are undefined until the lane has been disabled and enabled again.
-Events may be formed or missed for any change, and their hits may mix old and
-new values. These properties still hold:
+* A value written before the write that sets LANE_CTRL.enable is used from
+  that enable on.
+* A value written while the lane is enabled is kept in the register. The
+  lclk side takes it once you have cleared LANE_CTRL.enable and LANE_STATUS
+  reads enabled in lclk 0, and uses it from the next enable.
+
+COMPENSATION and HB_DELAY are used on the core side only and act at once. The
+bound never moves back, so a smaller value can make the next events late and
+a larger one holds the bound until now − 5 − HB_DELAY catches up.
+
+An enable that you clear again before LANE_STATUS has shown enabled in lclk 1
+can still reach lclk\ *L* after the copy has taken new values. If you wrote
+lclk-side configuration after that enable, the lane's events are undefined
+until the lane has been disabled and enabled again. Events may be formed or
+missed for any change, and their hits may mix old and new values. These
+properties still hold:
 
 * every event sent by the lane is well formed, with the right lane number,
   type CHANGE and valid 1,
@@ -410,8 +426,9 @@ side sees it, its core-side pipeline or its link buffer), the lane's bound is
 not after the oldest such event's timestamp. When the lane holds nothing, its
 bound is:
 
-* now − 4 while the lane is disabled (LANE_CTRL.enable is 0 and LANE_STATUS
-  reads it disabled in lclk), while its clock is seen stopped, or while it is
+* now − 4 while the lane is disabled (its enable has not been passed to lclk,
+  because LANE_CTRL.enable or config_ready is 0, and LANE_STATUS reads it
+  disabled in lclk), while its clock is seen stopped, or while it is
   in lane reset, from the cycle in which clk_core sees lrst\ *L*\ _n low
   until the lclk side reports the end of its reset, and
 * now − 5 − HB_DELAY otherwise.
@@ -633,13 +650,15 @@ Core reset alone
 
 Every register of the map takes its reset value, the history is empty, and
 all events held in the merge, the lanes' FIFOs and their core sides are
-discarded. Markers not yet sent are discarded. LANE_CTRL.enable clears at
-once. The other lane configuration registers clear when the lane's lclk side
-has taken the disable, and LANE_STATUS.config_ready is 0 until then. A write
-to any lane RW register while config_ready is 0 is acknowledged and ignored.
-The core side holds a clear request to the lclk side until it is
-acknowledged, and the read side follows the write pointer until then, so the
-FIFO reads empty and no entry from before the reset is ever sent. If
+discarded. Markers not yet sent are discarded. The lane registers take their
+reset values at once and, like every other register, take writes and return
+them from the first access after the reset. The core side holds a clear
+request to the lclk side until it is acknowledged, and the read side follows
+the write pointer until then, so the FIFO reads empty and no entry from
+before the reset is ever sent. LANE_STATUS.config_ready is 0 until the lclk
+side has taken the request and reads disabled. Until then the lane forms no
+event, and from then on the lclk side takes the register values, including
+those written in the meantime, as given under Lane configuration. If
 lclk\ *L* is stopped, this completes when it runs again, and config_ready
 stays 0 until then.
 
@@ -670,7 +689,8 @@ After core_rst_n rises:
   served then, with the registers at their reset values,
 * LANE_STATUS.config_ready of a lane whose clock runs and whose lane reset is
   not asserted is 1 no later than 8 lclk\ *L* cycles plus 8 core cycles after
-  core_rst_n rises, so you poll it before you configure the lane,
+  core_rst_n rises. You can configure and enable the lane before that, and
+  its enable reaches lclk\ *L* once config_ready is 1,
 * qtr_phase shows the clk_qtr phase from the first cycle, and trace_tvalid
   stays 0 until there is a pair to send.
 
@@ -709,9 +729,9 @@ Requests that meet
    * - TRIG_CTRL write and hits already recorded
      - The trigger's times are cleared. Only hits after the write count.
    * - Lane configuration write while the lane is enabled
-     - Undefined events for that lane only, with the guarantees given under Lane configuration.
+     - Kept in the register. The lane uses it from the enable after its next disable.
    * - Lane configuration write while config_ready is 0
-     - Acknowledged and ignored.
+     - Taken at once and read back at once. The lclk side uses it once config_ready is 1.
    * - SYNC_ID write while a marker is pending
      - Ignored, SYNC_LOST increments.
    * - SYNC_ID write against a full FIFO

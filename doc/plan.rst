@@ -53,7 +53,8 @@ Lane, on clk_core
 6. A two-entry link buffer offers the events to the merge, with the bound
    register beside it. The bound takes an unsent event's stamp from the
    clamp stage, one cycle before the event reaches the buffer.
-7. The same side holds the lane configuration registers, the counters, the
+7. The same side holds the lane configuration registers, the copy of the
+   lclk-side configuration that the lclk side reads, the counters, the
    register slave (reg_ack two cycles after reg_sel), the marker insertion,
    the lclk activity detector and the reset handshake.
 
@@ -162,7 +163,7 @@ Crossings
      - max delay 1.0 ns, no hold check
    * - lane configuration
      - clk_core to lclk
-     - qualified by the synchronized enable
+     - a copy loaded only while the lclk side reads disabled, used under the synchronized enable
      - max delay 1.25 ns, no hold check
    * - reset request
      - clk_core to lclk
@@ -226,12 +227,26 @@ lclk side clears the rest of its write side on a request that clk_core holds
 until the lclk side acknowledges it. Every core reset cycle raises this
 request, and so does clk_core seeing the lane reset, so a lane reset is never
 lost on a slow or stopped clock (second review case S5). The read side stops
-following three cycles after the acknowledge has passed its synchronizer. On a
-core reset the lane enable clears at once and the rest of the lane
-configuration clears only after the lclk side has taken the disable (second
-review case S2). While a lane is in reset, its capture register keeps loading
-the bus and its last-seen marker toggle keeps following, and no event is
-formed in the three lclk cycles after release (design review finding R7).
+following three cycles after the acknowledge has passed its synchronizer.
+
+A core reset alone sets every lane register to its reset value at once, and
+the registers take writes from the first access after the reset (review
+finding C2). The lclk side never reads these registers. It reads a copy of
+the capture mask, qualifiers and filter, which clk_core loads from them in
+every cycle in which config_ready is 1, the enable towards lclk is 0 and the
+lclk side reports itself disabled, so that the copy never changes under a
+running capture (second review case S2). The enable towards lclk is
+LANE_CTRL.enable one cycle later, held at 0 while config_ready is 0, so the
+copy's last load and the enable's rise fall on the same edge. config_ready
+falls with the core reset and rises once the lclk side has acknowledged the
+clear request and reports itself disabled. Until then the lclk side keeps its
+old copy. Any entry that it writes before it takes the request is discarded
+by the follow, and it forms no event after that. The copy and the enable
+register towards lclk add 1,097 flip-flops to each lane.
+
+While a lane is in reset, its capture register keeps loading the bus and its
+last-seen marker toggle keeps following, and no event is formed in the three
+lclk cycles after release (design review finding R7).
 
 The interface specification gives what each reset alone does at the ports,
 and what happens in the first cycles after it.
