@@ -251,6 +251,41 @@ lclk cycles after release (design review finding R7).
 The interface specification gives what each reset alone does at the ports,
 and what happens in the first cycles after it.
 
+FIFO pointers at power-up
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No reset sets either FIFO pointer, so both power up with any value (review
+finding C1). At depth 14 the pointers count from 2 to 29, with Gray codes
+00011 to 10011, and the counts 0, 1, 30 and 31 (Gray 00000, 00001, 10001 and
+10000) are never used. At every lclk edge the write side checks its count
+and the Gray copy beside it. A count outside 2 to 29, a Gray copy that is not
+the code of the count, or an unknown value in either, is set to count 2 and
+Gray 00011 at that edge, whatever the resets. The write pointer is therefore
+legal from the first lclk edge on. The one-bit assertion on the write pointer
+skips the correcting edge.
+
+The read pointer (count, Gray copy and entry index) has no check of its own.
+It is loaded on clk_core from the synchronized write pointer in every cycle
+of the follow, which lasts through the core reset and until three core cycles
+after the acknowledge of the clear request has passed its synchronizer. The
+acknowledge changes only at lclk edges, so it is launched at the correcting
+edge at the earliest. This happens only when power-up values in the request
+synchronizer already show the request. Otherwise the lclk side takes the
+request at its sixth edge at the earliest, five edges after the correction.
+Both codes cross through two synchronizer stages, so the corrected pointer
+reaches clk_core no later than the acknowledge, within the three cycles of
+hold that cover a difference in resolution. The read side therefore ends the
+follow on the corrected code, and the FIFO reads empty. If lclk does not run
+at power-up, all of this starts at its first edge, and the follow holds until
+then.
+
+No event is sent from a pointer's power-up value. The lane forms its first
+event only after config_ready is 1, no later than 8 lclk cycles plus 8 core
+cycles after core_rst_n rises when lclk runs, and after you enable it, from
+the sixth lclk edge after that write's acknowledge. A directed test can force
+the pointers of lane *L* in u_lane\ *L*.u_fifo: write_count and write_gray on
+lclk, and read_count, read_gray and read_index on clk_core.
+
 
 Floorplan
 ---------
