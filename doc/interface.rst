@@ -489,16 +489,37 @@ the newest non-late CHANGE event from lane *L* that hit at least one
 qualifier of the trigger's qual_mask. This is the newest of the lane's hit
 times over those qualifiers, so a lane that hit once and then changed without
 a hit still counts. SYNC, DROP and late events update nothing and fire
-nothing. A write to TRIG_CTRL of trigger *t* clears its times, so hits
-recorded before the write never count for the new setting.
+nothing.
 
 Each non-late CHANGE event *e* that leaves the root is tested against every
 trigger *t*, after *e* itself has updated the times. Lane *L* counts for
 trigger *t* when bit *L* of lane_mask is set and its time *h* for the trigger
-meets *e*.timestamp − *h* ≤ window.
+meets 0 ≤ *e*.timestamp − *h* ≤ window, taken without wrap.
 trig[t] is high for one core cycle when min_lanes is not 0 and at least
 min_lanes lanes count. A min_lanes larger than the number of lanes in
 lane_mask never fires, nor does an empty qual_mask.
+
+The unit keeps the low 10 bits of each time and counts epochs of 256 core
+cycles in bits 9:8. Every event that leaves the root, of any type, expires
+the stored times: a time whose epoch is two or three behind the event's,
+modulo 4, is dropped, and every time is dropped when the event comes 256 or
+more cycles after the event before it. A hit therefore never counts once it
+is 256 or more cycles older than the event under test, however long the
+block runs and however few events pass, and 255, the largest window value,
+is the longest usable window. Apart from this expiry, stored times change
+only on a hit, a TRIG_CTRL write and a core reset.
+
+A TRIG_CTRL or TRIG_WINDOW write takes effect at one clk_core edge within
+the access. Every event that is in the root output register in the cycle
+that ends at that edge, or earlier, is judged entirely on the old lane_mask,
+qual_mask, min_lanes and window. Every later event, from the one that next
+enters the stage after the root output register, is judged entirely on the
+new values. A TRIG_CTRL write also clears the trigger's stored times at the
+next edge, which is the edge at which the last event judged on the old
+setting stores its hit. The clear wins, so the first event judged on the new
+setting finds no stored time, and only hits of events judged on the new
+setting, its own included, count for it. Which event is the first one judged
+on the new setting depends on where the write falls in the access.
 
 If *e* is in the root output register in cycle *n*, its pulse is on trig[t]
 in cycle *n* + *L*\ :sub:`trig`. *L*\ :sub:`trig` is the same for every event
@@ -727,7 +748,9 @@ Requests that meet
    * - Trigger or history register write and events leaving the root
      - Order free. Each event sees either the old or the new setting as a whole.
    * - TRIG_CTRL write and hits already recorded
-     - The trigger's times are cleared. Only hits after the write count.
+     - The trigger's times are cleared. Only hits of events judged on the new setting count for it.
+   * - TRIG_CTRL write and the hit of the last event judged on the old setting
+     - The clear wins, as given under Triggers.
    * - Lane configuration write while the lane is enabled
      - Kept in the register. The lane uses it from the enable after its next disable.
    * - Lane configuration write while config_ready is 0

@@ -508,6 +508,43 @@ and an event that the bounds allow leaves the root within five cycles plus
 one for each event ahead of it.
 
 
+Coincidence unit
+----------------
+
+The unit takes the root output register and drives the trig pins four
+cycles later. The hit stage registers, for each trigger, whether the event is
+a non-late CHANGE that hits the trigger's qual_mask, together with the
+event's window threshold. The compare stage tests every stored time against
+that threshold and stores the event's own hit at its end, the count stage
+adds up the lanes of lane_mask, and the trig register stands at the pin.
+
+Each trigger keeps one time per lane, the low 10 bits of the stamp, with bits
+9:8 as an epoch of 256 cycles (review finding C4). A stored time changes only
+on a hit, a TRIG_CTRL write and a core reset, so on its own bits it would
+match again 1,024 cycles later. Every event that leaves the root, of any
+type, therefore also expires the stored times. A time whose epoch is two or
+three behind the event's, modulo 4, is dropped, and all of them are dropped
+when the event comes 256 or more cycles after the event before it. Between
+events less than 256 cycles apart the epoch moves by one at most, so a time
+is dropped when its lag reaches two, before the 2-bit epoch can wrap. A time
+that is kept is at most 511 cycles old, and the 10-bit compare against the
+threshold is exact over that range for any window up to 255. The window
+field's largest value is therefore the longest usable window, and a wider
+field would need a third epoch bit.
+
+The hit stage reads qual_mask and window as the event enters it. lane_mask
+and min_lanes pass two registers before the count stage, so that the count
+sees the values of the same cycle and each event is judged on one setting as
+a whole. A TRIG_CTRL write acts from the event that next enters the hit
+stage after the edge at which the register changes (review finding C3). The
+clear of the trigger's stored times is delayed by one edge, to the edge at
+which the last event on the old setting stores its hit, and takes priority
+over that store. The first event on the new setting therefore compares
+against no stored time, and no hit formed under the old qual_mask counts
+for the new setting. The scheme keeps the four-cycle latency and adds no
+stage.
+
+
 FIFO depth and slow lanes
 -------------------------
 
