@@ -79,21 +79,23 @@ for at least 4 clk_core cycles and each lane reset for at least 2 clk_core
 cycles. Lane clocks need not run during a reset, and the resets may come in
 any order.
 
-After the core reset, bring the block up in this order:
+After the core reset, bring the block up in this order. Every register,
+the lane registers included, takes writes from the first access after the
+reset.
 
-1. Wait until LANE_STATUS.config_ready reads 1 for each lane you use. Writes
-   to lane registers before that are ignored. With the lane clock running,
-   this takes at most 8 lclk cycles and 8 core cycles after core_rst_n
-   rises.
-2. Write each lane's COMPENSATION and HB_DELAY for its clock period *T* in ns
+1. Write each lane's COMPENSATION and HB_DELAY for its clock period *T* in ns
    (⌈\ *T*\ ⌉ + 1 and ⌈3\ *T*\ ⌉ core cycles), its capture mask, qualifiers
    and filter.
-3. Write the triggers and HIST_CTRL.
-4. Set LANE_CTRL.enable in each lane.
+2. Write the triggers and HIST_CTRL.
+3. Set LANE_CTRL.enable in each lane. The enable reaches a lane once its
+   LANE_STATUS.config_ready is 1, which with the lane clock running takes at
+   most 8 lclk cycles and 8 core cycles after core_rst_n rises.
 
-To change a lane's capture mask, qualifiers or filter later, clear its
-enable, wait until LANE_STATUS reads the lane as disabled in lclk, then
-write and enable again. A lane reset keeps the lane's configuration, so a
+A lane's capture mask, qualifiers and filter can be written at any time, but
+a value written while the lane is enabled takes effect only after a disable.
+To change them later, clear the enable, wait until LANE_STATUS reads the lane
+as disabled in lclk, and enable again. The lane then uses the values written
+before the enable. A lane reset keeps the lane's configuration, so a
 cluster group can be reset alone without software.
 
 
