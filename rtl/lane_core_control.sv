@@ -105,7 +105,7 @@ module lane_core_control #(
 
   assign follow = follow_cause || (follow_count != 2'd0);
 
-  // Open the lclk copy of the settings once the write side has taken the request and the disable
+  // Let the enable through once the write side has taken the request and the disable
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       config_ready <= 1'b0;

@@ -50,11 +50,6 @@ module lane_registers
   logic             qualifier_access;
   logic [2:0]       qualifier;
   logic             setting_enable;
-  logic [63:0]      setting_capture_mask;
-  logic [7:0][63:0] setting_qualifier_mask;
-  logic [7:0][63:0] setting_qualifier_match;
-  logic [7:0]       setting_filter_mask;
-  logic             copy_load;
   logic [31:0]      read_value;
   logic [31:0]      event_count;
   logic [31:0]      drop_count;
@@ -81,48 +76,36 @@ module lane_registers
 
   assign write_strobe = request_valid && request_write;
 
-  // Write the settings, which take their reset values with the core reset
+  // Write the lane configuration, which takes its reset values with the core reset.
+  // A core reset changes it while the lclk side can still be enabled for two lclk edges. The
+  // entries formed then are discarded by the follow, and the enable stays low until config_ready.
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       setting_enable <= 1'b0;
-      setting_capture_mask <= '1;
-      setting_filter_mask <= '0;
-      setting_qualifier_mask <= '0;
-      setting_qualifier_match <= '0;
+      capture_mask <= '1;
+      filter_mask <= '0;
+      qualifier_mask <= '0;
+      qualifier_match <= '0;
     end else if (write_strobe) begin
       case (request_address)
         LANE_CTRL: setting_enable <= request_data[0];
-        CAPTURE_MASK_LO: setting_capture_mask[31:0] <= request_data;
-        CAPTURE_MASK_HI: setting_capture_mask[63:32] <= request_data;
-        FILTER_MASK: setting_filter_mask <= request_data[7:0];
+        CAPTURE_MASK_LO: capture_mask[31:0] <= request_data;
+        CAPTURE_MASK_HI: capture_mask[63:32] <= request_data;
+        FILTER_MASK: filter_mask <= request_data[7:0];
         default: ;
       endcase
       if (qualifier_access) begin
         case (request_address[3:2])
-          2'd0: setting_qualifier_mask[qualifier][31:0] <= request_data;
-          2'd1: setting_qualifier_mask[qualifier][63:32] <= request_data;
-          2'd2: setting_qualifier_match[qualifier][31:0] <= request_data;
-          default: setting_qualifier_match[qualifier][63:32] <= request_data;
+          2'd0: qualifier_mask[qualifier][31:0] <= request_data;
+          2'd1: qualifier_mask[qualifier][63:32] <= request_data;
+          2'd2: qualifier_match[qualifier][31:0] <= request_data;
+          default: qualifier_match[qualifier][63:32] <= request_data;
         endcase
       end
     end
   end
 
-  // Copy the settings for lclk only while the lclk side reads disabled, so that the copy never
-  // changes under a running capture. After a core reset the copy waits for config_ready, which
-  // the lclk side gives once it has taken the clear request and the disable.
-  assign copy_load = config_ready && !enable && !active_seen;
-
-  always_ff @(posedge clk_core) begin
-    if (copy_load) begin
-      capture_mask <= setting_capture_mask;
-      filter_mask <= setting_filter_mask;
-      qualifier_mask <= setting_qualifier_mask;
-      qualifier_match <= setting_qualifier_match;
-    end
-  end
-
-  // Pass the enable to lclk at the edge of the copy's last load
+  // Pass the enable to lclk only once config_ready is 1
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       enable <= 1'b0;
@@ -170,9 +153,9 @@ module lane_registers
     case (request_address)
       LANE_CTRL: read_value = {31'd0, setting_enable};
       LANE_STATUS: read_value = {28'd0, reset_seen, !stopped, config_ready, active_seen};
-      CAPTURE_MASK_LO: read_value = setting_capture_mask[31:0];
-      CAPTURE_MASK_HI: read_value = setting_capture_mask[63:32];
-      FILTER_MASK: read_value = {24'd0, setting_filter_mask};
+      CAPTURE_MASK_LO: read_value = capture_mask[31:0];
+      CAPTURE_MASK_HI: read_value = capture_mask[63:32];
+      FILTER_MASK: read_value = {24'd0, filter_mask};
       COMPENSATION: read_value = {24'd0, compensation};
       HB_DELAY: read_value = {24'd0, hb_delay};
       EVENT_COUNT: read_value = event_count;
@@ -182,10 +165,10 @@ module lane_registers
     endcase
     if (qualifier_access) begin
       case (request_address[3:2])
-        2'd0: read_value = setting_qualifier_mask[qualifier][31:0];
-        2'd1: read_value = setting_qualifier_mask[qualifier][63:32];
-        2'd2: read_value = setting_qualifier_match[qualifier][31:0];
-        default: read_value = setting_qualifier_match[qualifier][63:32];
+        2'd0: read_value = qualifier_mask[qualifier][31:0];
+        2'd1: read_value = qualifier_mask[qualifier][63:32];
+        2'd2: read_value = qualifier_match[qualifier][31:0];
+        default: read_value = qualifier_match[qualifier][63:32];
       endcase
     end
   end
