@@ -91,12 +91,12 @@ reset.
    LANE_STATUS.config_ready is 1, which with the lane clock running takes at
    most 8 lclk cycles and 8 core cycles after core_rst_n rises.
 
-A lane's capture mask, qualifiers and filter can be written at any time, but
-a value written while the lane is enabled takes effect only after a disable.
-To change them later, clear the enable, wait until LANE_STATUS reads the lane
-as disabled in lclk, and enable again. The lane then uses the values written
-before the enable. A lane reset keeps the lane's configuration, so a
-cluster group can be reset alone without software.
+To change a lane's capture mask, qualifiers or filter later, clear its
+enable, wait until LANE_STATUS reads the lane as disabled in lclk, then
+write and enable again. A write while the lane is enabled makes its events
+undefined until it has been disabled and enabled again. A lane reset keeps
+the lane's configuration, so a cluster group can be reset alone without
+software.
 
 
 The qtr_phase output

@@ -243,10 +243,10 @@ LANE_STATUS bits have these meanings:
   lclk\ *L*.
 * config_ready is 0 from a core reset until the lane's lclk side has
   acknowledged the clear request of that reset and reads as disabled in
-  lclk. It is 1 otherwise. While it is 0, the lclk side keeps the lane
-  configuration it had and the enable does not reach lclk, whatever
-  LANE_CTRL.enable holds. From the cycle in which it rises, the lclk side
-  takes the register values as given under Lane configuration.
+  lclk. It is 1 otherwise. While it is 0, the enable does not reach lclk,
+  whatever LANE_CTRL.enable holds. Once it is 1, the enable towards lclk
+  follows LANE_CTRL.enable one core cycle later. It has no effect on
+  register access.
 * lclk active is 1 while the core side has seen an lclk\ *L* edge outside a
   lane reset within the last 256 core cycles.
 * lane reset active is 1 while clk_core sees lrst\ *L*\ _n low, and after
@@ -367,29 +367,18 @@ Lane configuration
 ~~~~~~~~~~~~~~~~~~
 
 The capture mask, qualifier masks and match values, and FILTER_MASK are used
-by the lane's lclk side, which works from a copy of them. You can write them
-at any time, and a read returns the written value at once. The copy takes the
-register values in every core cycle in which config_ready is 1, the enable
-has not been passed to lclk and LANE_STATUS reads enabled in lclk 0. The
-enable is passed to lclk one core cycle after LANE_CTRL.enable is set, and
-only while config_ready is 1.
+by the lane's lclk side. Change them only while LANE_CTRL.enable is 0 and
+LANE_STATUS reads enabled in lclk 0. After a core reset you can change them
+from the first access until you set LANE_CTRL.enable, whatever LANE_STATUS
+shows, as given under Core reset alone. COMPENSATION and HB_DELAY are used on
+the core side only and can be changed at any time. The bound never moves
+back, so a smaller value can make the next events late and a larger one holds
+the bound until now − 5 − HB_DELAY catches up.
 
-* A value written before the write that sets LANE_CTRL.enable is used from
-  that enable on.
-* A value written while the lane is enabled is kept in the register. The
-  lclk side takes it once you have cleared LANE_CTRL.enable and LANE_STATUS
-  reads enabled in lclk 0, and uses it from the next enable.
-
-COMPENSATION and HB_DELAY are used on the core side only and act at once. The
-bound never moves back, so a smaller value can make the next events late and
-a larger one holds the bound until now − 5 − HB_DELAY catches up.
-
-An enable that you clear again before LANE_STATUS has shown enabled in lclk 1
-can still reach lclk\ *L* after the copy has taken new values. If you wrote
-lclk-side configuration after that enable, the lane's events are undefined
-until the lane has been disabled and enabled again. Events may be formed or
-missed for any change, and their hits may mix old and new values. These
-properties still hold:
+If you change lclk-side configuration while the lane is enabled, that lane's
+events are undefined until the lane has been disabled and enabled again.
+Events may be formed or missed for any change, and their hits may mix old and
+new values. These properties still hold:
 
 * every event sent by the lane is well formed, with the right lane number,
   type CHANGE and valid 1,
@@ -676,12 +665,14 @@ reset values at once and, like every other register, take writes and return
 them from the first access after the reset. The core side holds a clear
 request to the lclk side until it is acknowledged, and the read side follows
 the write pointer until then, so the FIFO reads empty and no entry from
-before the reset is ever sent. LANE_STATUS.config_ready is 0 until the lclk
-side has taken the request and reads disabled. Until then the lane forms no
-event, and from then on the lclk side takes the register values, including
-those written in the meantime, as given under Lane configuration. If
-lclk\ *L* is stopped, this completes when it runs again, and config_ready
-stays 0 until then.
+before the reset is ever sent. Until the lclk side takes the request, it can
+still form entries from the values that it reads, the reset values and your
+writes included, and these are discarded in the same way.
+LANE_STATUS.config_ready is 0 until the lclk side has taken the request and
+reads disabled, and LANE_CTRL.enable reaches lclk\ *L* only after that. The
+lane's first event is therefore formed under the register values that stand
+when the enable arrives. If lclk\ *L* is stopped, this completes when it runs
+again, and config_ready stays 0 until then.
 
 Lane reset alone
 ~~~~~~~~~~~~~~~~
@@ -752,9 +743,9 @@ Requests that meet
    * - TRIG_CTRL write and the hit of the last event judged on the old setting
      - The clear wins, as given under Triggers.
    * - Lane configuration write while the lane is enabled
-     - Kept in the register. The lane uses it from the enable after its next disable.
+     - Undefined events for that lane only, with the guarantees given under Lane configuration.
    * - Lane configuration write while config_ready is 0
-     - Taken at once and read back at once. The lclk side uses it once config_ready is 1.
+     - Taken and read back at once. The lane uses it once its enable reaches lclk, after config_ready rises.
    * - SYNC_ID write while a marker is pending
      - Ignored, SYNC_LOST increments.
    * - SYNC_ID write against a full FIFO

@@ -53,8 +53,7 @@ Lane, on clk_core
 6. A two-entry link buffer offers the events to the merge, with the bound
    register beside it. The bound takes an unsent event's stamp from the
    clamp stage, one cycle before the event reaches the buffer.
-7. The same side holds the lane configuration registers, the copy of the
-   lclk-side configuration that the lclk side reads, the counters, the
+7. The same side holds the lane configuration registers, the counters, the
    register slave (reg_ack two cycles after reg_sel), the marker insertion,
    the lclk activity detector and the reset handshake.
 
@@ -163,7 +162,7 @@ Crossings
      - max delay 1.0 ns, no hold check
    * - lane configuration
      - clk_core to lclk
-     - a copy loaded only while the lclk side reads disabled, used under the synchronized enable
+     - qualified by the synchronized enable
      - max delay 1.25 ns, no hold check
    * - reset request
      - clk_core to lclk
@@ -231,18 +230,26 @@ following three cycles after the acknowledge has passed its synchronizer.
 
 A core reset alone sets every lane register to its reset value at once, and
 the registers take writes from the first access after the reset (review
-finding C2). The lclk side never reads these registers. It reads a copy of
-the capture mask, qualifiers and filter, which clk_core loads from them in
-every cycle in which config_ready is 1, the enable towards lclk is 0 and the
-lclk side reports itself disabled, so that the copy never changes under a
-running capture (second review case S2). The enable towards lclk is
-LANE_CTRL.enable one cycle later, held at 0 while config_ready is 0, so the
-copy's last load and the enable's rise fall on the same edge. config_ready
-falls with the core reset and rises once the lclk side has acknowledged the
-clear request and reports itself disabled. Until then the lclk side keeps its
-old copy. Any entry that it writes before it takes the request is discarded
-by the follow, and it forms no event after that. The copy and the enable
-register towards lclk add 1,097 flip-flops to each lane.
+finding C2). The lclk side reads the capture mask, qualifiers and filter from
+these registers under its synchronized enable. The enable towards lclk is
+LANE_CTRL.enable one cycle later, held at 0 while config_ready is 0.
+config_ready falls with the core reset and rises once the lclk side has
+acknowledged the clear request and reports itself disabled.
+
+The reset values leave clk_core on the same edge as the fall of the enable
+towards lclk. The lclk side still samples them under its synchronized enable
+at the two lclk edges that the fall takes through the synchronizer, and with
+a slow or stopped lclk it also samples values written in the meantime. The
+write decision formed then can go metastable (second review case S2). It
+reaches the pointer through a register of its own, and every entry that the
+lclk side writes before it takes the clear request is discarded by the
+follow. After the request, the synchronized enable stays 0 until config_ready
+has risen, so the lclk side forms no further event until the enable comes
+through. A copy of these settings for lclk, loaded only while the lclk side
+reads disabled, would never change under a running capture, but it adds 1,097
+flip-flops to each lane and would take the lane past its die-area goal of
+5,450 µm². Metastability itself is not visible in simulation and rests on the
+crossing constraints.
 
 While a lane is in reset, its capture register keeps loading the bus and its
 last-seen marker toggle keeps following, and no event is formed in the three
