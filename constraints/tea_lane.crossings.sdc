@@ -45,6 +45,8 @@ set_false_path -hold -from $marker_record -to [get_clocks clk_core]
 # Lane configuration, clk_core to lclk
 # Software changes the configuration only while the lane is disabled in lclk, and the lclk side
 # samples it once the enable has passed its synchronizer, one lclk period later at the least.
+# The exception is a core reset and the writes soon after it, which can reach an lclk side that
+# is still enabled. The entries formed then are discarded by the reset handshake.
 set configuration_bound 1250
 set lane_configuration [get_cells {u_registers.capture_mask* u_registers.filter_mask* u_registers.qualifier_mask* u_registers.qualifier_match*}]
 set_max_delay -ignore_clock_latency $configuration_bound -from $lane_configuration -to [get_clocks lclk]
