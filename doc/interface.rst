@@ -243,7 +243,10 @@ LANE_STATUS bits have these meanings:
   lclk\ *L*.
 * config_ready is 0 from a core reset until the lane's lclk side has
   acknowledged the clear request of that reset and reads as disabled in
-  lclk, and the lane configuration has been cleared. It is 1 otherwise.
+  lclk. It is 1 otherwise. While it is 0, the enable does not reach lclk,
+  whatever LANE_CTRL.enable holds. Once it is 1, the enable towards lclk
+  follows LANE_CTRL.enable one core cycle later. It has no effect on
+  register access.
 * lclk active is 1 while the core side has seen an lclk\ *L* edge outside a
   lane reset within the last 256 core cycles.
 * lane reset active is 1 while clk_core sees lrst\ *L*\ _n low, and after
@@ -365,7 +368,9 @@ Lane configuration
 
 The capture mask, qualifier masks and match values, and FILTER_MASK are used
 by the lane's lclk side. Change them only while LANE_CTRL.enable is 0 and
-LANE_STATUS reads enabled in lclk 0. COMPENSATION and HB_DELAY are used on
+LANE_STATUS reads enabled in lclk 0. After a core reset you can change them
+from the first access until you set LANE_CTRL.enable, whatever LANE_STATUS
+shows, as given under Core reset alone. COMPENSATION and HB_DELAY are used on
 the core side only and can be changed at any time. The bound never moves
 back, so a smaller value can make the next events late and a larger one holds
 the bound until now − 5 − HB_DELAY catches up.
@@ -410,8 +415,9 @@ side sees it, its core-side pipeline or its link buffer), the lane's bound is
 not after the oldest such event's timestamp. When the lane holds nothing, its
 bound is:
 
-* now − 4 while the lane is disabled (LANE_CTRL.enable is 0 and LANE_STATUS
-  reads it disabled in lclk), while its clock is seen stopped, or while it is
+* now − 4 while the lane is disabled (its enable has not been passed to lclk,
+  because LANE_CTRL.enable or config_ready is 0, and LANE_STATUS reads it
+  disabled in lclk), while its clock is seen stopped, or while it is
   in lane reset, from the cycle in which clk_core sees lrst\ *L*\ _n low
   until the lclk side reports the end of its reset, and
 * now − 5 − HB_DELAY otherwise.
@@ -472,16 +478,37 @@ the newest non-late CHANGE event from lane *L* that hit at least one
 qualifier of the trigger's qual_mask. This is the newest of the lane's hit
 times over those qualifiers, so a lane that hit once and then changed without
 a hit still counts. SYNC, DROP and late events update nothing and fire
-nothing. A write to TRIG_CTRL of trigger *t* clears its times, so hits
-recorded before the write never count for the new setting.
+nothing.
 
 Each non-late CHANGE event *e* that leaves the root is tested against every
 trigger *t*, after *e* itself has updated the times. Lane *L* counts for
 trigger *t* when bit *L* of lane_mask is set and its time *h* for the trigger
-meets *e*.timestamp − *h* ≤ window.
+meets 0 ≤ *e*.timestamp − *h* ≤ window, taken without wrap.
 trig[t] is high for one core cycle when min_lanes is not 0 and at least
 min_lanes lanes count. A min_lanes larger than the number of lanes in
 lane_mask never fires, nor does an empty qual_mask.
+
+The unit keeps the low 10 bits of each time and counts epochs of 256 core
+cycles in bits 9:8. Every event that leaves the root, of any type, expires
+the stored times: a time whose epoch is two or three behind the event's,
+modulo 4, is dropped, and every time is dropped when the event comes 256 or
+more cycles after the event before it. A hit therefore never counts once it
+is 256 or more cycles older than the event under test, however long the
+block runs and however few events pass, and 255, the largest window value,
+is the longest usable window. Apart from this expiry, stored times change
+only on a hit, a TRIG_CTRL write and a core reset.
+
+A TRIG_CTRL or TRIG_WINDOW write takes effect at one clk_core edge within
+the access. Every event that is in the root output register in the cycle
+that ends at that edge, or earlier, is judged entirely on the old lane_mask,
+qual_mask, min_lanes and window. Every later event, from the one that next
+enters the stage after the root output register, is judged entirely on the
+new values. A TRIG_CTRL write also clears the trigger's stored times at the
+next edge, which is the edge at which the last event judged on the old
+setting stores its hit. The clear wins, so the first event judged on the new
+setting finds no stored time, and only hits of events judged on the new
+setting, its own included, count for it. Which event is the first one judged
+on the new setting depends on where the write falls in the access.
 
 If *e* is in the root output register in cycle *n*, its pulse is on trig[t]
 in cycle *n* + *L*\ :sub:`trig`. *L*\ :sub:`trig` is the same for every event
@@ -633,15 +660,19 @@ Core reset alone
 
 Every register of the map takes its reset value, the history is empty, and
 all events held in the merge, the lanes' FIFOs and their core sides are
-discarded. Markers not yet sent are discarded. LANE_CTRL.enable clears at
-once. The other lane configuration registers clear when the lane's lclk side
-has taken the disable, and LANE_STATUS.config_ready is 0 until then. A write
-to any lane RW register while config_ready is 0 is acknowledged and ignored.
-The core side holds a clear request to the lclk side until it is
-acknowledged, and the read side follows the write pointer until then, so the
-FIFO reads empty and no entry from before the reset is ever sent. If
-lclk\ *L* is stopped, this completes when it runs again, and config_ready
-stays 0 until then.
+discarded. Markers not yet sent are discarded. The lane registers take their
+reset values at once and, like every other register, take writes and return
+them from the first access after the reset. The core side holds a clear
+request to the lclk side until it is acknowledged, and the read side follows
+the write pointer until then, so the FIFO reads empty and no entry from
+before the reset is ever sent. Until the lclk side takes the request, it can
+still form entries from the values that it reads, the reset values and your
+writes included, and these are discarded in the same way.
+LANE_STATUS.config_ready is 0 until the lclk side has taken the request and
+reads disabled, and LANE_CTRL.enable reaches lclk\ *L* only after that. The
+lane's first event is therefore formed under the register values that stand
+when the enable arrives. If lclk\ *L* is stopped, this completes when it runs
+again, and config_ready stays 0 until then.
 
 Lane reset alone
 ~~~~~~~~~~~~~~~~
@@ -670,7 +701,8 @@ After core_rst_n rises:
   served then, with the registers at their reset values,
 * LANE_STATUS.config_ready of a lane whose clock runs and whose lane reset is
   not asserted is 1 no later than 8 lclk\ *L* cycles plus 8 core cycles after
-  core_rst_n rises, so you poll it before you configure the lane,
+  core_rst_n rises. You can configure and enable the lane before that, and
+  its enable reaches lclk\ *L* once config_ready is 1,
 * qtr_phase shows the clk_qtr phase from the first cycle, and trace_tvalid
   stays 0 until there is a pair to send.
 
@@ -707,11 +739,13 @@ Requests that meet
    * - Trigger or history register write and events leaving the root
      - Order free. Each event sees either the old or the new setting as a whole.
    * - TRIG_CTRL write and hits already recorded
-     - The trigger's times are cleared. Only hits after the write count.
+     - The trigger's times are cleared. Only hits of events judged on the new setting count for it.
+   * - TRIG_CTRL write and the hit of the last event judged on the old setting
+     - The clear wins, as given under Triggers.
    * - Lane configuration write while the lane is enabled
      - Undefined events for that lane only, with the guarantees given under Lane configuration.
    * - Lane configuration write while config_ready is 0
-     - Acknowledged and ignored.
+     - Taken and read back at once. The lane uses it once its enable reaches lclk, after config_ready rises.
    * - SYNC_ID write while a marker is pending
      - Ignored, SYNC_LOST increments.
    * - SYNC_ID write against a full FIFO

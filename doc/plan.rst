@@ -226,15 +226,72 @@ lclk side clears the rest of its write side on a request that clk_core holds
 until the lclk side acknowledges it. Every core reset cycle raises this
 request, and so does clk_core seeing the lane reset, so a lane reset is never
 lost on a slow or stopped clock (second review case S5). The read side stops
-following three cycles after the acknowledge has passed its synchronizer. On a
-core reset the lane enable clears at once and the rest of the lane
-configuration clears only after the lclk side has taken the disable (second
-review case S2). While a lane is in reset, its capture register keeps loading
-the bus and its last-seen marker toggle keeps following, and no event is
-formed in the three lclk cycles after release (design review finding R7).
+following three cycles after the acknowledge has passed its synchronizer.
+
+A core reset alone sets every lane register to its reset value at once, and
+the registers take writes from the first access after the reset (review
+finding C2). The lclk side reads the capture mask, qualifiers and filter from
+these registers under its synchronized enable. The enable towards lclk is
+LANE_CTRL.enable one cycle later, held at 0 while config_ready is 0.
+config_ready falls with the core reset and rises once the lclk side has
+acknowledged the clear request and reports itself disabled.
+
+The reset values leave clk_core on the same edge as the fall of the enable
+towards lclk. The lclk side still samples them under its synchronized enable
+at the two lclk edges that the fall takes through the synchronizer, and with
+a slow or stopped lclk it also samples values written in the meantime. The
+write decision formed then can go metastable (second review case S2). It
+reaches the pointer through a register of its own, and every entry that the
+lclk side writes before it takes the clear request is discarded by the
+follow. After the request, the synchronized enable stays 0 until config_ready
+has risen, so the lclk side forms no further event until the enable comes
+through. A copy of these settings for lclk, loaded only while the lclk side
+reads disabled, would never change under a running capture, but it adds 1,097
+flip-flops to each lane and would take the lane past its die-area goal of
+5,450 µm². Metastability itself is not visible in simulation and rests on the
+crossing constraints.
+
+While a lane is in reset, its capture register keeps loading the bus and its
+last-seen marker toggle keeps following, and no event is formed in the three
+lclk cycles after release (design review finding R7).
 
 The interface specification gives what each reset alone does at the ports,
 and what happens in the first cycles after it.
+
+FIFO pointers at power-up
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No reset sets either FIFO pointer, so both power up with any value (review
+finding C1). At depth 14 the pointers count from 2 to 29, with Gray codes
+00011 to 10011, and the counts 0, 1, 30 and 31 (Gray 00000, 00001, 10001 and
+10000) are never used. At every lclk edge the write side checks its count
+and the Gray copy beside it. A count outside 2 to 29, a Gray copy that is not
+the code of the count, or an unknown value in either, is set to count 2 and
+Gray 00011 at that edge, whatever the resets. The write pointer is therefore
+legal from the first lclk edge on. The one-bit assertion on the write pointer
+skips the correcting edge.
+
+The read pointer (count, Gray copy and entry index) has no check of its own.
+It is loaded on clk_core from the synchronized write pointer in every cycle
+of the follow, which lasts through the core reset and until three core cycles
+after the acknowledge of the clear request has passed its synchronizer. The
+acknowledge changes only at lclk edges, so it is launched at the correcting
+edge at the earliest. This happens only when power-up values in the request
+synchronizer already show the request. Otherwise the lclk side takes the
+request at its sixth edge at the earliest, five edges after the correction.
+Both codes cross through two synchronizer stages, so the corrected pointer
+reaches clk_core no later than the acknowledge, within the three cycles of
+hold that cover a difference in resolution. The read side therefore ends the
+follow on the corrected code, and the FIFO reads empty. If lclk does not run
+at power-up, all of this starts at its first edge, and the follow holds until
+then.
+
+No event is sent from a pointer's power-up value. The lane forms its first
+event only after config_ready is 1, no later than 8 lclk cycles plus 8 core
+cycles after core_rst_n rises when lclk runs, and after you enable it, from
+the sixth lclk edge after that write's acknowledge. A directed test can force
+the pointers of lane *L* in u_lane\ *L*.u_fifo: write_count and write_gray on
+lclk, and read_count, read_gray and read_index on clk_core.
 
 
 Floorplan
@@ -456,6 +513,43 @@ in every cycle and the root emits one per cycle.
 The merge holds up to 33 events (16 two-entry buffers and the root register),
 and an event that the bounds allow leaves the root within five cycles plus
 one for each event ahead of it.
+
+
+Coincidence unit
+----------------
+
+The unit takes the root output register and drives the trig pins four
+cycles later. The hit stage registers, for each trigger, whether the event is
+a non-late CHANGE that hits the trigger's qual_mask, together with the
+event's window threshold. The compare stage tests every stored time against
+that threshold and stores the event's own hit at its end, the count stage
+adds up the lanes of lane_mask, and the trig register stands at the pin.
+
+Each trigger keeps one time per lane, the low 10 bits of the stamp, with bits
+9:8 as an epoch of 256 cycles (review finding C4). A stored time changes only
+on a hit, a TRIG_CTRL write and a core reset, so on its own bits it would
+match again 1,024 cycles later. Every event that leaves the root, of any
+type, therefore also expires the stored times. A time whose epoch is two or
+three behind the event's, modulo 4, is dropped, and all of them are dropped
+when the event comes 256 or more cycles after the event before it. Between
+events less than 256 cycles apart the epoch moves by one at most, so a time
+is dropped when its lag reaches two, before the 2-bit epoch can wrap. A time
+that is kept is at most 511 cycles old, and the 10-bit compare against the
+threshold is exact over that range for any window up to 255. The window
+field's largest value is therefore the longest usable window, and a wider
+field would need a third epoch bit.
+
+The hit stage reads qual_mask and window as the event enters it. lane_mask
+and min_lanes pass two registers before the count stage, so that the count
+sees the values of the same cycle and each event is judged on one setting as
+a whole. A TRIG_CTRL write acts from the event that next enters the hit
+stage after the edge at which the register changes (review finding C3). The
+clear of the trigger's stored times is delayed by one edge, to the edge at
+which the last event on the old setting stores its hit, and takes priority
+over that store. The first event on the new setting therefore compares
+against no stored time, and no hit formed under the old qual_mask counts
+for the new setting. The scheme keeps the four-cycle latency and adds no
+stage.
 
 
 FIFO depth and slow lanes
