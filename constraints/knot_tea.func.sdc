@@ -40,14 +40,18 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Condition buses
-# The registers that capture a condition bus are inside its lane, and the mean clock arrival that
-# at_mean_arrival takes leaves a block's registers out, so it would count the budget from the lclk
-# port's edge. The budget counts from the clock's arrival at the lane's lclk pin instead, the nearest
-# point to those registers that the top can name. The lane's own insertion to them (about 150 ps at
-# SS and 76 ps at FF) still falls on the top's side, so the top pads each bit for hold, although the
-# chip, whose tree balances the launching registers against the block's whole insertion, needs none.
+# The registers that capture a condition bus are inside its lane. Where the lane is a hardened block,
+# the mean clock arrival that at_mean_arrival takes leaves them out and would count the budget from
+# the lclk port's edge, so the budget counts from the clock's arrival at the lane's lclk pin instead,
+# the nearest point to those registers that the top can name. The lane's own insertion to them (about
+# 150 ps at SS and 76 ps at FF) still falls on the top's side, so the top pads each bit for hold,
+# although the chip, whose tree balances the launching registers against the block's whole insertion,
+# needs none. Timed flat, the lane's registers are seen and the budget counts from their mean arrival.
 foreach lane {0 1 2 3 4 5 6 7} {
-  set outside [list -clock lclk$lane -reference_pin [get_pins u_lane$lane/lclk]]
+  set outside [at_mean_arrival lclk$lane]
+  if {"-reference_pin" ni $outside && [get_property [get_cells u_lane$lane] is_macro]} {
+    set outside [list -clock lclk$lane -reference_pin [get_pins u_lane$lane/lclk]]
+  }
   set_input_delay {*}$outside -max 560 [get_ports cond$lane*]
   set_input_delay {*}$outside -min 0 [get_ports cond$lane*]
 }
