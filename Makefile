@@ -74,10 +74,22 @@ model:
 	bash model/run.sh
 
 # Every level to GDS, then sign-off and the project's own reports and checks
-signoff: lane-final lane-abstract top-final
-	@status=0; \
-	signoff run signoff/tea_lane.toml -j $(JOBS) || status=1; \
-	signoff run signoff/knot_tea.toml -j $(JOBS) || status=1; \
+# The lane's sign-off runs while the top is laid out on the lane's views, and the top's sign-off
+# starts once the lane's has ended, because its levels check reads the lane's verdict.
+SIGNOFF_LANE_JOBS ?= 8
+SIGNOFF_TOP_JOBS ?= 12
+
+signoff: lane-final lane-abstract
+	@status=0; mkdir -p build/signoff; \
+	echo "Sign-off of tea_lane, in the background: build/signoff/tea_lane.log"; \
+	{ signoff run signoff/tea_lane.toml -j $(SIGNOFF_LANE_JOBS) --record > build/signoff/tea_lane.log 2>&1; \
+	  echo $$? > build/signoff/tea_lane.status; } & \
+	$(MAKE) --no-print-directory top-final; top=$$?; \
+	wait; \
+	grep -E "^(PASS|FAIL|OPEN|SIGNOFF)" build/signoff/tea_lane.log; \
+	[ "$$(cat build/signoff/tea_lane.status)" = 0 ] || status=1; \
+	[ $$top = 0 ] || { echo "The top was not laid out, so it is not signed off"; exit 1; }; \
+	signoff run signoff/knot_tea.toml -j $(SIGNOFF_TOP_JOBS) --record || status=1; \
 	$(MAKE) -k reports checks || status=1; \
 	$(MAKE) --no-print-directory views check-views check-views-fault || status=1; \
 	exit $$status
