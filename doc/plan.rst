@@ -95,8 +95,8 @@ Levels
 =========  ==========  ============  ================  ==================  ========  ================
 Level      Module      Instances     Cells (estimate)  Cells (synthesis)   Layers    Size (µm)
 =========  ==========  ============  ================  ==================  ========  ================
-lane       tea_lane    u_lane0 to 7  21,000            15,368              M1 to M5  60.48 × 86.94
-top        knot_tea                  17,000            31,947, with 8      M1 to M7  794.016 × 107.19
+lane       tea_lane    u_lane0 to 7  21,000            15,665              M1 to M5  58.32 × 90.72
+top        knot_tea                  17,000            31,841, with 8      M1 to M7  776.736 × 110.97
                                                        SRAMs and 8 lanes
 =========  ==========  ============  ================  ==================  ========  ================
 
@@ -308,52 +308,59 @@ Width
 
 The width is the sum of eight lanes, eight channels of 9.984 µm (three
 between lanes on each side and one on each side of the centre) and the
-centre:
+centre, rounded up to 0.432 µm:
 
-  8 × 60.48 + 8 × 9.984 + 230.304 = 794.016 µm.
+  8 × 58.32 + 8 × 9.984 + 229.76 = 776.19, rounded to 776.736 µm.
 
 The channel is the largest multiple of the 0.048 µm M5 pitch below 10 µm, so
 that every lane and its pins stay on the top's M5 tracks. The centre holds
 four bank columns of two fakeram_256x128 macros each. A macro is 16.72 × 84
 µm, so a column is 33.44 µm wide and the four take 133.76 µm. The five gaps
-beside and between them share the remaining 96.5 µm, about 19 µm each. A gap wider than 14 µm keeps its placement rows and their
-tap cells, and holds the SRAM interface registers that the macro pins face.
-The channels between lanes and beside the centre have no rows, and
-carry routing only, because rows under 14 µm between macros get no tap cells
-(design review finding R12).
+beside and between them are 19.2 µm each. A gap wider than 14 µm keeps its
+placement rows and their tap cells, and holds the SRAM interface registers
+that the macro pins face. The channels between lanes and beside the centre
+have no rows, and carry routing only, because rows under 14 µm between macros
+get no tap cells (design review finding R12).
 
 Height
 ~~~~~~
 
 The height is the band, the lane and a margin, in rows of 0.27 µm:
 
-  68 rows (18.36 µm) + 322 rows (86.94 µm) + 7 rows (1.89 µm) = 397 rows
-  = 107.19 µm.
+  68 rows (18.36 µm) + 336 rows (90.72 µm) + 7 rows (1.89 µm) = 411 rows
+  = 110.97 µm.
 
-This gives 794.016 / 107.19 = 7.4. The plan's 56 µm lane gave 7.1, and the
-lane has grown with its measured area (see Lanes). The band height comes from
-its wiring. Beside the centre about 360 signals run along the band on each
-side: the long merge link (128 event bits, 48 bound bits, valid and ready),
-the Gray timebase (48), the register bus to four lanes (about 80), the marker
-toggle, identifier and pending lines (37), and reset, test and scan lines.
-The band has 382 tracks on M4 and 286 on M6, so these signals take about
-half of them, and the rest is left for the links between lanes and leaf
-nodes, for local wiring and for the power straps.
+The strip is 776.736 / 110.97 = 7.00 to 1. The band and the margin are fixed,
+and the lane's area is fixed by its cells and its utilization, so the lane's
+height decides the aspect ratio: a taller lane is narrower, which shortens the
+strip and raises it at once. The lane's floorplan script therefore tries every
+height in whole rows, sizes the lane's width for 58% utilization at each, and
+keeps the height whose strip comes nearest 7:1. The top's outline script
+derives the strip from the lane's abstract with the same figures, and the
+floorplan check holds the result to 7:1 within 1%. The die is 86,194 µm², under
+the 88,000 µm² of the outline at RTL freeze. The band height comes from its
+wiring. Beside the centre about 360 signals run along the band on each side:
+the long merge link (128 event bits, 48 bound bits, valid and ready), the Gray
+timebase (48), the register bus to four lanes (about 80), the marker toggle,
+identifier and pending lines (37), and reset, test and scan lines. The band
+has 382 tracks on M4 and 286 on M6, so these signals take about half of them,
+and the rest is left for the links between lanes and leaf nodes, for local
+wiring and for the power straps.
 
 Lanes
 ~~~~~
 
 The plan sized a lane at 56 × 87 µm for an estimated 21,000 cells of 0.135
 µm² at 58% utilization. Synthesis gives fewer and larger cells. At depth 14
-the lane has 15,368 cells in 2,520 µm², of which 4,616 flip-flops take 1,346
-µm² (53%). The FIFO alone holds 14 × 122 = 1,708 of them. The lane is 86.94
-µm high (322 rows) and as wide as its synthesized area, with the scan flops
-that replace its flip-flops, needs at 58% utilization, rounded to 0.432 µm.
-This gives 60.48 µm and 5,258 µm².
+the lane has 15,665 cells in 2,555 µm², of which 4,667 flip-flops take about
+1,360 µm². The FIFO alone holds 14 × 122 = 1,708 of them. With the scan flops
+that replace its flip-flops and its tap cells, the lane needs 58.32 µm at
+58% utilization and 90.72 µm (336 rows) of height, which is 5,291 µm², under
+the 5,450 µm² of the outline at RTL freeze.
 
 The north edge of a lane carries cond (64 pins in bit order, west to east),
 lclk and lrst_n. The south edge carries the other 346 pins, which take under
-a third of the 1,260 M5 tracks across 60.48 µm. Lane signals route on M1 to M5
+a third of the 1,215 M5 tracks across 58.32 µm. Lane signals route on M1 to M5
 and the lane pins are on M5.
 
 Band
