@@ -1,87 +1,277 @@
 Knot-TEA integration notes
 ==========================
 
-Knot-TEA is a hard block of 794.016 × 107.19 µm that sits as a strip between
-the cluster array to its north and the debug fabric to its south. It takes
-the eight cluster groups' condition buses on its north edge and gives the
-debug fabric triggers, a trace stream and a register port on its south edge.
-These notes tell you how to connect, clock, reset and constrain it. The
-interface specification gives every port, register and rule in full.
+Knot-TEA is a hard block in ASAP7 that you place as a strip between the
+cluster array to its north and the debug fabric to its south. It takes the
+eight cluster groups' 64-bit condition buses on its north edge, each on its
+group's own clock, and gives the debug fabric eight trigger lines, a 256-bit
+trace stream and a register port on its south edge. Inside, eight placements
+of the lane partition ``tea_lane`` stand side by side, with the top's SRAMs
+and divided-clock logic in a centre region and the merge in a band along the
+south edge. The interface specification gives every port, register and rule
+in full.
 
-The block is not signed off. Both levels have been routed to GDS, and the
-lane's views are written, but the block's own abstract and timing views are
-not. The last section gives the state of each view.
+The block is not signed off. The figures below come from the routed trial of
+the current outline and from earlier sign-off runs, and each table names its
+run. They will be refreshed from the final run.
+
+==================  ==========================================================  ==========
+Run                 Content                                                     Commit
+==================  ==========================================================  ==========
+routed trial        the routed lane and top in ``build/tea_lane/final`` and     2ea834e
+                    ``build/knot_tea/final``, before the lane register changes
+                    of 4162b8c
+top export          sign-off's netlist and parasitics of the trial top,         2ea834e
+                    ``build/signoff/try_v1``
+lane export         ``signoff run --only parasitics`` on the trial lane,        2ea834e
+                    ``build/reports_docs/lane_signoff``
+views               ``make views`` on the routed trial, ``build/handoff``       cfacb8a
+lane run 05         full sign-off of the previous lane outline                  2355425
+top run 05          full sign-off of the previous top outline                   d125b88
+==================  ==========================================================  ==========
 
 
-Ports and pin sides
--------------------
+Outline and placement
+---------------------
 
-=====================  ==============  ============================================
-Interface              Edge            Ports
-=====================  ==============  ============================================
-condition buses        north           cond0[63:0] to cond7[63:0], each over its
-                                       own lane in lane order, bit 0 westmost
-lane clocks, resets    north           lclk0 to lclk7, lrst0_n to lrst7_n, beside
-                                       their lane's cond pins
-core clock and reset   south, centre   clk_core, core_rst_n
-register port          south, centre   cfg_req, cfg_we, cfg_addr[15:0],
-                                       cfg_wdata[31:0], cfg_ack, cfg_rdata[31:0]
-trace stream           south, centre   trace_tdata[255:0], trace_tvalid,
-                                       trace_tlast, trace_tready
-phase and triggers     south, centre   qtr_phase, trig[7:0]
-test                   south, centre   test_mode, scan_en, scan_in[18:0],
-                                       scan_out[18:0]
-=====================  ==============  ============================================
+The block is a rectangle of 780.192 × 111.51 µm (routed trial), about 7:1.
+Place it unrotated (R0), with its north edge towards the cluster array. Its
+pins, rows and straps are laid out for this orientation alone, and no other
+has been checked.
 
-All signal pins are on M5. The block uses M1 to M7, and its power grid ends in
-an M6 and M7 mesh over the whole die, which the chip grid joins from above.
-Lane *L* occupies its own 60.48 µm column of the strip, at a pitch of
-70.464 µm, so route each cluster group's bus straight down to the pins over
-its lane. The west half holds lanes 0 to 3 and the east half lanes 4 to 7.
-Every cond and lrst_n pin has a port buffer just inside the edge, so your
-driver sees one small input, not the lane behind it.
+The lanes stand above the band, lanes 0 to 3 west of the centre and lanes 4
+to 7 east of it, with channels of 9.984 µm between them.
+The centre holds the eight SRAMs and the logic on the divided clocks, and a
+band of 18.36 µm along the whole south edge carries the merge.
+
+=================  =======================================  =================
+Feature            Size or position                         Source
+=================  =======================================  =================
+outline            780.192 × 111.51 µm                      routed trial
+lane               58.752 × 91.26 µm, lane *L* at x =       routed trial
+                   68.736 *L* µm (lanes 0 to 3) and
+                   515.232 + 68.736 (*L* − 4) µm (lanes 4
+                   to 7), y = 18.36 µm
+centre             x = 274.944 to 505.248 µm, full height   routed trial
+routing layers     M1 to M7 (lanes M1 to M5)                routed trial
+=================  =======================================  =================
+
+The block's abstract has obstructions on M1 to M7 over the whole outline, so
+route your own signals over it on M8 and M9 only. Note that 153 of its supply
+shapes reach up to 9 nm past the outline at the north and south edges (views),
+so keep that clearance to a neighbour's supply wires.
+
+
+Pins
+----
+
+Every signal pin is on M5 at the die edge. The north pins of each lane stand
+straight above the matching lane pin, so route each cluster group's bus
+straight down to the pins over its lane. The south pins of the centre are
+placed on both sides of clk_core, and each lane's two scan chains leave the
+south edge below that lane.
+
+=====================  ======  =================================================
+Pins                   Edge    Order from west to east
+=====================  ======  =================================================
+condL, lclkL, lrstL_n  north   over lane *L*: condL[0] to condL[31], lclkL,
+                               lrstL_n, condL[32] to condL[63], at a pitch of
+                               about 0.82 µm
+scan chains 2L, 2L+1   south   below lane *L*: scan_in[2L], scan_in[2L+1],
+                               scan_out[2L], scan_out[2L+1]
+centre, west half      south   trace_tdata[0] to [127], cfg_req, cfg_we,
+                               cfg_addr[0] to [15], cfg_wdata[0] to [31],
+                               core_rst_n, trig[0] to [3]
+centre, middle         south   clk_core at x = 390.108 µm
+centre, east half      south   trig[4] to [7], qtr_phase, cfg_ack,
+                               cfg_rdata[0] to [31], test_mode, scan_en,
+                               scan_in[16] to [18], scan_out[16] to [18],
+                               trace_tvalid, trace_tlast, trace_tready,
+                               trace_tdata[128] to [255]
+=====================  ======  =================================================
+
+The south edge holds 393 pins, and those of the centre lie between x =
+276.156 and 500.796 µm (routed trial). The floorplan script places every pin
+from the lanes' positions, so the pins move only when the outline does.
+
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner. Its
+supply pins are vertical M7 straps of 0.544 µm over the full height, in VDD
+and VSS pairs every 10.8 µm (72 VDD and 73 VSS straps), joined to an M6 mesh
+below them. Connect your grid to every M7 strap from M8. The abstract also
+shows the ends of the M1 and M2 row rails, which are joined to the mesh inside
+the block.
+
+The specification limits the static drop to 2% per rail (12.6 mV). Because
+the drops of the levels add, the limit is shared out as 0.5% for the lane,
+from its own pins to its cells, and 1.5% for the top, from the block's M7
+pins to its cells and to the lane and SRAM pins. The two shares use up the
+whole 2%, so none of it is left for the chip, and your grid's drop down to
+the M7 pins comes out of the chip's own budget.
+
+=======  ========  ========  ==========  ======================================
+Rail     Lane      Top       Sum         Source
+=======  ========  ========  ==========  ======================================
+limit    0.5%      1.5%      2%          specification
+VDD      0.101%    0.363%    0.464%      lane run 05, top run 05 (estimate)
+VSS      0.102%    0.349%    0.451%      lane run 05, top run 05 (estimate)
+=======  ========  ========  ==========  ======================================
+
+These drops were measured on the previous outline, with each SRAM taken at
+3.5 mW as the specification assumes, so they are estimates. They have not
+been measured on the routed trial.
 
 
 Clocks
 ------
 
-=============  ==========================  ===================================
-Clock          Source                      Requirement
-=============  ==========================  ===================================
-clk_core       chip PLL                    1.0 GHz in func mode, 100 MHz in
-                                           shift mode
-lclk0 to 7     each cluster group's clock  800 MHz or slower, asynchronous to
-                                           each other and to clk_core, may
-                                           stop, 100 MHz in shift mode
-=============  ==========================  ===================================
+You provide clk_core and the eight lane clocks. The block makes clk_half and
+clk_qtr itself, with clock gates on a branch of clk_core, so every rising
+edge of a divided clock is a rising edge of clk_core.
 
-The block makes clk_half and clk_qtr itself from clk_core, so you provide
-only clk_core and the lane clocks. Inside the block clk_core has a budget of
-600 ps of insertion delay, the divided clocks 700 ps and each lclk 400 ps.
-On the routed block at SS, clk_core reaches its registers after 366 ps,
-clk_half after 356 ps, clk_qtr after 353 ps and each lclk after about 152 ps.
-The timing views will carry these figures, so that the chip clock tree can
-balance the block's clock pins against its own leaves.
+=============  =================  ==========================================
+Clock          Func mode          Shift mode
+=============  =================  ==========================================
+clk_core       1.0 ns, chip PLL   10 ns
+clk_half       2.0 ns, internal   follows clk_core, gate held open
+clk_qtr        4.0 ns, internal   follows clk_core, gate held open
+lclk0 to 7     1.25 ns or longer  10 ns
+=============  =================  ==========================================
 
-A lane clock may run slower than 800 MHz, down to about 11.8 MHz while its
-lane is enabled, and may stop at any time. A slow enabled lane holds the merge
-back by its heartbeat delay. Beside a lane that changes on every 800 MHz
-edge, the other enabled lanes should run at 500 MHz or faster, or be
-disabled. Stopped and disabled lanes cost nothing.
+Each lane clock is asynchronous to the others and to clk_core. It may run
+slower than 800 MHz, change its period while its lane is disabled, or stop.
+An enabled lane slower than about 11.8 MHz is outside the interface's rules.
+A slow enabled lane holds the merge back by its heartbeat delay, so beside a
+lane that changes on every 800 MHz edge, keep the other enabled lanes at
+500 MHz or faster, or disable them. Stopped and disabled lanes cost nothing.
+
+The trees inside the block measure as follows. Insertion is the latest late
+arrival at any register, and skew the spread of the arrivals across all
+registers of the clock, each taken midway between early and late.
+
+==========  ========  ======================  =============  ==============  =============================
+Clock       Limit     Insertion, SS and FF    Skew, SS, FF   Sinks           Source
+==========  ========  ======================  =============  ==============  =============================
+clk_core    600 ps    350.5 and 228.9 ps      25.8, 28.5 ps  26,594          make report-clock-trees on
+                                                                             the top and lane exports,
+                                                                             4162b8c
+clk_half    700 ps    340.3 and 213.8 ps      13.7, 12.1 ps  575             as above
+clk_qtr     700 ps    336.1 and 206.9 ps      6.5, 5.4 ps    343             as above
+lclk0 to 7  400 ps    148.2 and 90.2 ps       5.8, 6.0 ps    2,340 per lane  as above
+==========  ========  ======================  =============  ==============  =============================
+
+The port budgets of clk_core and clk_qtr count from the mean arrival of the
+clock at the block's port registers. To use the budgets as they stand, your
+tree must treat the clk_core pin as a sink with that mean as its insertion,
+so that the fabric registers facing the block are clocked at the same time
+as the block's port registers. The handed-off Liberty models hold these
+delays in their arcs and carry no source latency, so your timing adds your
+own tree in front of them.
+
+================  =============================  =============================
+Clock             Mean arrival, SS and FF        Source
+================  =============================  =============================
+clk_core          312.8 and 198.6 ps             make report-port-registers-
+                                                 flat on the top and lane
+                                                 exports, 4162b8c
+clk_qtr           308.5 and 190.1 ps             as above
+lclkL, in lane L  133.1 and 80.4 ps              as above
+================  =============================  =============================
+
+Within the block, the arrival spread between clk_core and each divided clock
+at every crossing register pair must stay within 100 ps at SS and FF. The
+report Arrival spread at the synchronous crossings gives it pair by pair. On
+the routed trial it was at most 16.6 ps at SS and 14.3 ps at FF over 9,714
+pairs (make report-crossing-spread on the top and lane exports, 3148b04).
 
 
-Reset sequencing
-----------------
+Port budgets
+------------
 
-core_rst_n and lrst0_n to lrst7_n are active low and may be asserted
-asynchronously. The block synchronizes their release. Hold core_rst_n low
-for at least 4 clk_core cycles and each lane reset for at least 2 clk_core
-cycles. Lane clocks need not run during a reset, and the resets may come in
-any order.
+A budget is the external delay that the constraints set at the port, against
+the clock that it counts from. The minimum delay of every budget is 0.
 
-After the core reset, bring the block up in this order. Every register,
-the lane registers included, takes writes from the first access after the
-reset.
+====================================  ==========  ==========  ===========================
+Ports                                 Func mode   Shift mode  Counted from
+====================================  ==========  ==========  ===========================
+cond0 to cond7 (in)                   560 ps      4.0 ns      lclkL at its port, see
+                                                              Condition-bus budget
+cfg_req, cfg_we, cfg_addr, cfg_wdata  2.0 ns      4.0 ns      mean clk_qtr arrival
+(in)
+cfg_ack, cfg_rdata (out)              2.0 ns      4.0 ns      mean clk_qtr arrival
+trace_tdata, trace_tvalid,            2.0 ns      4.0 ns      mean clk_qtr arrival
+trace_tlast (out)
+trace_tready (in)                     1.8 ns      4.0 ns      mean clk_qtr arrival
+trig, qtr_phase (out)                 550 ps      4.0 ns      mean clk_core arrival
+scan_in[2L], scan_out[2L]             500 ps      4.0 ns      lclkL at its port
+other scan_in and scan_out bits       500 ps      4.0 ns      mean clk_core arrival
+core_rst_n (in)                       async       4.0 ns      mean clk_core arrival in
+                                                              shift mode
+lrst0_n to lrst7_n (in)               async       4.0 ns      lclkL at its port in shift
+                                                              mode
+test_mode, scan_en (in)               constant    constant    none
+====================================  ==========  ==========  ===========================
+
+In func mode the reset inputs are asynchronous. Inside the block each is
+bounded to 1.0 ns from its pin to its synchronizer, with no hold check.
+
+The register port and the trace stream run on clk_qtr, which exists only
+inside the block. qtr_phase is a clk_core register at the pin that is high in
+exactly those clk_core cycles that end on a clk_qtr edge. Run the fabric's
+side of both interfaces on clk_core, and enable every register that drives
+cfg_req, cfg_we, cfg_addr, cfg_wdata or trace_tready, or that samples
+cfg_ack, cfg_rdata or the trace outputs, with qtr_phase. Your registers then
+change and sample on clk_qtr edges only, and their paths to and from the
+block are four-cycle paths of clk_core, which you constrain as multicycle
+paths named with qtr_phase as their enable. The triggers are one-cycle pulses
+on clk_core.
+
+Every timing exception in the block's constraints is a maximum delay without
+a hold check, on a clock-domain crossing or on a reset input. No path between
+clocks is false for setup, and there is no multicycle path.
+
+Condition-bus budget
+~~~~~~~~~~~~~~~~~~~~
+
+.. The reference of this budget is being changed. This paragraph gives the count that the routed trial was timed with.
+
+In the constraints that the routed trial was timed with, the 560 ps of condL
+count from the edge of lclkL at its port, with no clock latency inside the
+block, because the top holds no register on a lane clock and takes the lane
+as a timing model. Balance your cluster group's launching registers against
+the lclkL pin itself. The lane captures cond 133.1 ps (SS) and 80.4 ps (FF)
+after that pin (mean arrival above), so a bit that changes right at the pin's
+edge needs as much data delay inside the block for hold. The top's hold
+repair adds it as buffers along the condition buses, about 2,600 in the first
+clock tree trial of the top (top run 01b, 7bbb097).
+
+
+Resets and the first cycles
+---------------------------
+
+core_rst_n and lrst0_n to lrst7_n are active low, may be asserted at any time
+and need no running clock. The block synchronizes their release. Hold
+core_rst_n low for at least 4 clk_core cycles and each lane reset for at
+least 2 clk_core cycles. The resets may come in any order, and a lane reset
+affects only its own lane's lclk side.
+
+While the core reset is asserted, no register request is taken, and cfg_ack,
+trace_tvalid and trig are 0 from the third clk_core edge after core_rst_n
+falls until the internal reset ends. In the same cycles the clock gates are
+forced open, so qtr_phase is 1. After the internal reset ends, these hold:
+
+* now is 0 in the first clk_core cycle and counts from there,
+* the first clk_half and clk_qtr edges end that first cycle, and qtr_phase
+  follows clk_qtr from then on,
+* the register port takes a request at the first clk_qtr edge, and a request
+  held through the reset is served then, against the reset values,
+* every register, the lane registers included, takes writes from the first
+  access.
+
+Bring the block up in this order:
 
 1. Write each lane's COMPENSATION and HB_DELAY for its clock period *T* in ns
    (⌈\ *T*\ ⌉ + 1 and ⌈3\ *T*\ ⌉ core cycles), its capture mask, qualifiers
@@ -92,92 +282,167 @@ reset.
    most 8 lclk cycles and 8 core cycles after core_rst_n rises.
 
 To change a lane's capture mask, qualifiers or filter later, clear its
-enable, wait until LANE_STATUS reads the lane as disabled in lclk, then
-write and enable again. A write while the lane is enabled makes its events
-undefined until it has been disabled and enabled again. A lane reset keeps
-the lane's configuration, so a cluster group can be reset alone without
-software.
+enable, wait until LANE_STATUS reads the lane as disabled in lclk, then write
+and enable again. A write while the lane is enabled makes its events
+undefined until it has been disabled and enabled again.
+
+A lane reset keeps the lane's configuration and enable, so a cluster group
+can be reset alone without software. After lrstL_n rises, number the lclkL
+edges from 1. Values registered at edges 1 to 5 form no event, a change at
+edges 6 to 12 may or may not form one, and every qualifying change from edge
+13 on forms an event. The lane's registers can be accessed throughout. The
+interface specification, section Resets, gives what each reset does to the
+events in flight.
 
 
-The qtr_phase output
---------------------
+Test mode and scan
+------------------
 
-The register port and the trace stream run on clk_qtr, a quarter of clk_core
-that exists only inside the block. qtr_phase is high in exactly those
-clk_core cycles that end on a clk_qtr edge. Run the fabric's side of both
-interfaces on clk_core and enable every register that drives cfg_req,
-cfg_we, cfg_addr, cfg_wdata or trace_tready, or that samples cfg_ack,
-cfg_rdata or the trace outputs, with qtr_phase. Your registers then change
-and sample on clk_qtr edges only. Their paths to and from the block are
-four-cycle paths of clk_core, which you constrain as multicycle paths named
-with qtr_phase as the enable, against the block's budgets of 2.0 ns (1.8 ns
-for trace_tready).
+In func mode, hold test_mode and scan_en at 0. The scan_out pins then carry
+the last flip-flop of each chain and must not be used.
 
-trig and qtr_phase are clk_core outputs with a budget of 550 ps, and each
-trigger is a one-cycle pulse. From the third clk_core edge after core_rst_n
-falls until the internal reset ends, qtr_phase is 1 in every cycle and no
-transfer happens. After the reset, the first clk_qtr edge ends the first
-cycle after the internal reset, and qtr_phase follows it from there.
+For scan shift, set test_mode and scan_en to 1 and run clk_core and every lane
+clock at up to 100 MHz. test_mode opens the divider gates, so clk_half and
+clk_qtr follow clk_core, and bypasses the reset synchronizers, so the resets
+come straight from their ports. qtr_phase is then 1. Only the shift is
+constrained. Capture cycles have no mode of their own in the constraints.
 
+There are 19 chains. Lane *L* holds chains 2\ *L* and 2\ *L*\ +1, and the top
+holds chains 16 to 18, which run on clk_core with the divided clocks
+following it. No top flip-flop lies on a lane's chain.
 
-Constraints per mode
---------------------
+=============  ======================  ==========  =========  ============================
+Chains         Pins                    Clock       Flops      Source
+=============  ======================  ==========  =========  ============================
+2L, lane L     scan_in[2L],            lclkL       2,340      routed trial, chains traced
+               scan_out[2L]                                   from scan_in to scan_out
+2L+1, lane L   scan_in[2L+1],          clk_core    2,326      as above
+               scan_out[2L+1]
+16, 17         scan_in[16], [17]       clk_core    2,965      as above
+18             scan_in[18]             clk_core    2,966      as above
+=============  ======================  ==========  =========  ============================
 
-The block's constraints come in one file per mode and level:
-constraints/knot_tea.func.sdc and constraints/knot_tea.shift.sdc for the top,
-and constraints/tea_lane.func.sdc and constraints/tea_lane.shift.sdc for the
-lane, which share constraints/tea_lane.crossings.sdc. Sign-off's early stage
-accepts both levels' constraints on the placed databases: every endpoint is
-constrained, and every exception matches what it names.
-
-=====  ==========================================================================
-Mode   Content at the boundary
-=====  ==========================================================================
-func   clk_core at 1.0 ns, clk_half and clk_qtr generated on the divider outputs,
-       lclk0 to 7 at 1.25 ns, asynchronous. cond 560 ps on its lclk, register
-       port 2.0 ns each way and trace outputs 2.0 ns on clk_qtr, trace_tready
-       1.8 ns, trig and qtr_phase 550 ps on clk_core, scan ports 500 ps on
-       their chain's clock. Budgets count from the mean arrival of the clock at
-       the port registers. test_mode and scan_en are held at 0.
-shift  every clock at 10 ns, test_mode and scan_en held at 1, every input and
-       output 4.0 ns on the clock of the logic behind it.
-=====  ==========================================================================
-
-The SDC that you receive keeps the block's clock names. Every timing exception
-in it is a maximum delay with the hold check removed and its reason written
-beside it, on a clock domain crossing or on a reset input (1.0 ns from the
-port). No path between clocks is false for setup, and there is no multicycle
-path.
-
-Inside the block the 560 ps on cond is split at the lane boundary. The lane
-takes its inputs at 620 ps, which leaves 60 ps of the period for the top's
-port buffer and wire. The Gray timebase and the marker toggle cross into each
-lane under 1.0 ns in all, 600 ps at the top and 400 ps in the lane.
+The longest chain takes 2,966 shift cycles, or 29.7 µs at 100 MHz.
 
 
 Hand-off views
 --------------
 
-``make`` builds these views from the routed databases. The lane's views are
-written by its own flow.
+You build every hand-off view of both levels with ``make views`` once the
+lane and the top are routed (``make lane-final top-final``, which ``make
+signoff`` runs first). Each view is written from the level's final routed
+database into ``build/handoff/tea_lane`` or ``build/handoff/knot_tea``, and
+none is committed. ``make views-lane`` and ``make views-top`` build one
+level each.
 
-==================  ====================================================  ==============================
-View                Content                                               State
-==================  ====================================================  ==============================
-GDS                 the merged layout of the top with its eight lanes     written for the lane and the
-                    and SRAMs                                             top
-LEF                 the abstract of knot_tea, pins on M5, obstructions    lane abstract written, top
-                    M1 to M7                                              not yet
-Liberty             timing of knot_tea per corner: SS (0.63 V, 100 C),    lane views at SS, TT and FF
-                    FF and TT                                             written, top not yet
-netlist             the top netlist and the lane netlist it               routed netlists of both
-                    instantiates eight times                              levels written
-SPEF                parasitics of the top and of the lane                 written for both levels
-SDC                 func and shift constraints, as above                  committed for both levels
-arrival report      the arrival spread between clk_core and each divided  written on the flow's
-                    clock at every crossing register pair, at SS and FF   extraction, worst 21.9 ps over
-                                                                          9,647 pairs against 100 ps
-==================  ====================================================  ==============================
+================  ===========================  ===================================
+View              File                         Corner or mode
+================  ===========================  ===================================
+GDS               ``LEVEL.gds``
+LEF abstract      ``LEVEL.lef``
+Liberty           ``LEVEL_slow.lib``           SS, 0.63 V, 100 C, func mode
+Liberty           ``LEVEL_typ.lib``            TT, 0.70 V, 25 C, func mode
+Liberty           ``LEVEL_fast.lib``           FF, 0.77 V, 0 C, func mode
+netlist           ``LEVEL.v``
+power netlist     ``LEVEL.pg.v``
+SPEF              ``LEVEL.spef``               every corner
+SDC               ``LEVEL.MODE.CORNER.sdc``    func and shift, at slow, typ, fast
+================  ===========================  ===================================
 
-Figures in these views that rest on the SRAM's abstract or typical-only model
-are estimates.
+LEVEL is ``tea_lane`` or ``knot_tea``. The arrival spread report is committed
+with the documents. ``make report-crossing-spread`` rewrites it from the sign-off exports of both
+levels, and only when every pair passes. ``make signoff`` runs it after the
+sign-off of both levels.
+
+``make check-views`` then reads the views of each level together and fails
+when they disagree. It compares the port list, the direction of every port
+bit and the width of every bus across the LEF, the Liberty files, both
+netlists, the SPEF, the constraint files and the GDS pin labels. It also
+holds each GDS label to its LEF pin, the LEF outline to the GDS die area and
+the LEF supply pins to the Liberty and the power netlist, and at the top it
+checks that the lane's GDS stands unchanged inside the top's. ``make
+check-views-fault`` runs the check on four lane views that each carry one
+fault, and each must fail on its own verdict.
+
+Layout and netlists
+~~~~~~~~~~~~~~~~~~~
+
+The top's GDS contains the lane's GDS unchanged, placed eight times. The
+eight SRAM cells (``fakeram_256x128``) are empty, because the kit provides
+only an abstract and a timing view for this memory, so you must place the
+memory's own layout in that cell at chip level. ``LEVEL.v`` leaves out fill
+and tap cells, and ``LEVEL.pg.v`` is the same netlist with VDD and VSS
+connected to every cell, lane and SRAM. The top netlist instantiates
+``tea_lane`` and ``fakeram_256x128`` eight times each, so the chip netlist
+takes the lane netlist beside it.
+
+Parasitics and timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ASAP7 has a single set of extraction rules, so one SPEF of each level serves
+the slow, typical and fast corners alike, as it does at sign-off. The top's
+SPEF covers the top's own nets, and you read the lane's SPEF once for each
+lane instance.
+
+Each Liberty file models the func mode at one corner, from the routed
+database with its SPEF, propagated clocks and the func constraints without
+their driving cell. The divided clocks keep their delay through the divider.
+The shift mode has no Liberty model. The SRAM has a typical view alone, so
+the top's models take its typical delays at every corner, derated by 10%, and
+every figure of the top that passes an SRAM is an estimate. No port arc of
+the top passes an SRAM without a register on the way.
+
+Constraints
+~~~~~~~~~~~
+
+The committed constraints count each budget from the mean clock arrival
+through a helper of the sign-off command. The handed-off files need no
+helper. Each is written from the routed database at one corner, with every
+budget resolved to a number from the clock at its source (the clock port, or
+the divider's gate output for clk_half and clk_qtr). You therefore need one
+file for each mode and corner, and the netlist for the inner pins that the
+exceptions name.
+
+A resolved budget loses the clock reconvergence credit below the clock's
+source, so it is pessimistic. The view build times each written file alone
+on the routed database and compares it port by port with the committed
+constraints, and fails if any port comes out more optimistic or loses more
+than the spread of its reference register's early and late clock arrival.
+
+==========  =======  ===========  ===================  ==================  ======
+Level       Corner   Worst loss   Worst port setup     Worst port hold     Source
+==========  =======  ===========  ===================  ==================  ======
+tea_lane    slow     23.91 ps     88.34 ps             49.10 ps            views
+tea_lane    typ      11.04 ps     220.47 ps            30.01 ps            views
+tea_lane    fast     8.42 ps      267.28 ps            17.43 ps            views
+knot_tea    slow     47.45 ps     103.45 ps            66.62 ps            views
+knot_tea    typ      34.13 ps     214.24 ps            39.26 ps            views
+knot_tea    fast     27.00 ps     270.40 ps            14.92 ps            views
+==========  =======  ===========  ===================  ==================  ======
+
+The slacks are of the func mode under the written file alone, and the losses
+are the same in the shift mode. The views run passed ``make check-views`` at
+both levels and ``make check-views-fault`` on all four bad inputs. Sign-off
+has not been run on the handed-off files, and no check compares the models'
+arcs with flat timing across both levels.
+
+
+Estimates and open items
+------------------------
+
+* The block is not signed off. The lane's own full run fails mutants and the
+  gate-level runs, and the top waits on it for its level check.
+* The routed trial predates the lane register changes of 4162b8c, so the
+  figures taken from it can change with the final run.
+* The SRAM has typical views only. Timing through the SRAMs and the IR drop,
+  which assumes 3.5 mW per SRAM, are estimates.
+* The SRAM cells in the top's GDS are empty, and you place the memory's own
+  layout in them.
+* One SPEF of each level serves every corner, because ASAP7 has one set of
+  extraction rules.
+* The IR drop has not been measured on the current outline.
+* The hold of the condition buses at the top depends on how their budget is
+  referenced, as given under Condition-bus budget.
+* With seven 500 MHz neighbours whose changes all fall on one lclk edge, a
+  saturated 800 MHz lane can lose changes. The no-loss rule of the interface
+  needs a limit on such bursts, or the lane more room.
