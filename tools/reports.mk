@@ -44,7 +44,7 @@ slow_clock_pin = mkdir -p $(REPORT_FAULTS); \
 REPORT_SLOW_LANE_SPEF := $(REPORT_FAULTS)/lane_slow_clock_pin.spef
 REPORT_SLOW_TOP_SPEF := $(REPORT_FAULTS)/top_slow_clock_pin.spef
 REPORT_SLOW_LANE_REGISTER := u_capture.captured[5]$$_DFF_P_
-REPORT_SLOW_TOP_REGISTER := u_drain.read_pair[0]$$_DFF_P_
+REPORT_SLOW_TOP_REGISTER := u_drain.read_pair[0]$$_SDFF_PP0_
 
 .PHONY: report-lane-area report-slvt-share report-clock-trees report-clock-trees-lane report-clock-trees-flat \
 	report-port-registers report-port-registers-lane report-port-registers-flat \
@@ -83,10 +83,13 @@ report-flat-timing-func report-flat-timing-shift: report-flat-timing-%:
 	@echo "Flat timing, $* mode"
 	@$(call report_run,flat_timing_$*,REPORT_LEVEL=flat REPORT_MODE=$*,scripts/report_flat_timing.tcl)
 
-# Arrival spread at the crossings between clk_core and the divided clocks
+# Arrival spread at the crossings between clk_core and the divided clocks, and its hand-off document
+# The script writes the document only when every pair passes.
+REPORT_SPREAD_DOC := doc/arrival_spread.rst
+
 report-crossing-spread:
 	@echo "Arrival spread at the crossings"
-	@$(call report_run,crossing_spread,REPORT_LEVEL=flat REPORT_MODE=func,scripts/report_crossing_spread.tcl)
+	@$(call report_run,crossing_spread,REPORT_LEVEL=flat REPORT_MODE=func REPORT_SPREAD_DOC=$(REPORT_SPREAD_DOC),scripts/report_crossing_spread.tcl)
 
 # Reports that must fail on bad inputs
 report-lane-area-fault:
@@ -128,5 +131,5 @@ report-crossing-spread-fault:
 	@echo "Crossing spread on a bad input: tests/cases/slow_clock_pin.awk"
 	@$(call report_need,$(REPORT_TOP_SPEF),no extracted top yet)
 	@$(call slow_clock_pin,$(REPORT_TOP_SPEF),$(REPORT_SLOW_TOP_REGISTER),$(REPORT_SLOW_TOP_SPEF))
-	@$(call report_miss,crossing_spread,FAIL crossing spread,REPORT_TOP_SPEF=$(REPORT_SLOW_TOP_SPEF) \
+	@$(call report_miss,crossing_spread,FAIL crossing spread,REPORT_TOP_SPEF=$(REPORT_SLOW_TOP_SPEF) REPORT_SPREAD_DOC= \
 		REPORT_LEVEL=flat REPORT_MODE=func $(LAYOUT_EXE) -exit -no_init -threads $(REPORT_CORES) scripts/report_crossing_spread.tcl)
