@@ -50,7 +50,7 @@ REPORT_SLOW_TOP_REGISTER := u_drain.read_pair[0]$$_DFF_P_
 	report-port-registers report-port-registers-lane report-port-registers-flat \
 	report-flat-timing report-flat-timing-func report-flat-timing-shift report-crossing-spread \
 	report-lane-area-fault report-slvt-share-fault report-clock-trees-fault report-port-registers-fault \
-	report-flat-timing-fault report-crossing-spread-fault
+	report-flat-timing-fault report-crossing-spread-fault report-hold-buffers report-hold-buffers-fault
 
 # Lane utilization and channels
 report-lane-area:
@@ -130,3 +130,25 @@ report-crossing-spread-fault:
 	@$(call slow_clock_pin,$(REPORT_TOP_SPEF),$(REPORT_SLOW_TOP_REGISTER),$(REPORT_SLOW_TOP_SPEF))
 	@$(call report_miss,crossing_spread,FAIL crossing spread,REPORT_TOP_SPEF=$(REPORT_SLOW_TOP_SPEF) \
 		REPORT_LEVEL=flat REPORT_MODE=func $(LAYOUT_EXE) -exit -no_init -threads $(REPORT_CORES) scripts/report_crossing_spread.tcl)
+
+# Hold buffers of the top by endpoint group and clocks, at one stage of the flow against the one before
+REPORT_HOLD_STAGE ?= grt
+REPORT_HOLD_BEFORE ?= cts
+REPORT_LANE_FAST_LIB ?= build/tea_lane/results/asap7/tea_lane/base/tea_lane_fast.lib
+REPORT_HOLD_INPUTS = REPORT_MODE=func REPORT_LANE_FAST_LIB=$(REPORT_LANE_FAST_LIB)
+
+report-hold-buffers:
+	@echo "Hold buffers of knot_tea after $(REPORT_HOLD_STAGE)"
+	@$(call report_run,hold_buffers_$(REPORT_HOLD_STAGE),$(REPORT_HOLD_INPUTS) \
+		REPORT_HOLD_DEF=build/knot_tea/knot_tea.$(REPORT_HOLD_STAGE).def \
+		REPORT_HOLD_BEFORE_DEF=$(if $(REPORT_HOLD_BEFORE),build/knot_tea/knot_tea.$(REPORT_HOLD_BEFORE).def),\
+		scripts/report_hold_buffers.tcl)
+
+report-hold-buffers-fault:
+	@echo "Hold buffers on a bad input: tests/cases/hold_buffers_renamed.sed"
+	@$(call report_need,build/knot_tea/knot_tea.cts.def,no top clock tree yet)
+	@mkdir -p $(REPORT_FAULTS) && sed -f tests/cases/hold_buffers_renamed.sed build/knot_tea/knot_tea.cts.def \
+		> $(REPORT_FAULTS)/hold_buffers_renamed.def
+	@$(call report_miss,hold_buffers,FAIL hold buffers,$(REPORT_HOLD_INPUTS) \
+		REPORT_HOLD_DEF=$(REPORT_FAULTS)/hold_buffers_renamed.def \
+		$(LAYOUT_EXE) -exit -no_init -threads $(REPORT_CORES) scripts/report_hold_buffers.tcl)
