@@ -431,6 +431,13 @@ at scan_in[18:0] and scan_out[18:0], with lane *L* on bits 2\ *L* and 2\
 *L*\ +1 and the top on bits 16 to 18. Chains are stitched by location after
 global placement, and no chain ends on the first stage of a synchronizer.
 
+Each divided clock reaches its flops through its own gate and tree branch
+even in shift mode, so the top orders its flops clock by clock. The clk_qtr
+and clk_half flops form one run inside the clk_core order, and a lock-up
+latch (DLLx1, open while the launching clock is low) stands at each of the
+three places where the order changes clock. The top's links run in columns,
+north and south, to keep them out of the band's horizontal tracks.
+
 
 Merge throughput
 ----------------

@@ -118,7 +118,8 @@ proc port_direction {module name} {
 }
 
 # Find where a chain goes from a net: a scan flop, an output port, or a submodule's chain.
-# Buffers, inverters and assignments are passed, and loads that lead to none of these are dropped.
+# Buffers, inverters, low-transparent lock-up latches and assignments are passed, and loads that lead
+# to none of these are dropped.
 proc next_steps {module net inversions} {
   global cells pins loads aliases modules
   set steps {}
@@ -144,6 +145,9 @@ proc next_steps {module net inversions} {
       lappend steps {*}[next_steps $module $pins($module,$inst,Y) $inversions]
     } elseif {[regexp {^INV} $cell] && $pin eq "A"} {
       lappend steps {*}[next_steps $module $pins($module,$inst,Y) [expr {$inversions + 1}]]
+    } elseif {[regexp {^DLL} $cell] && $pin eq "D"} {
+      # A lock-up latch passes its input while the clock is low and adds no shift cycle
+      lappend steps {*}[next_steps $module $pins($module,$inst,Q) $inversions]
     }
   }
   return $steps
