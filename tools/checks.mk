@@ -15,9 +15,10 @@ KIT_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CELLS := $(sort $(wildcard $(KIT_CELL_DIR)/asap7sc7p5t_*.v)) $(KIT_CELL_DIR)/empty.v
 
 .PHONY: checks check-reset-x check-reset-x-fault check-reset-x-netlist check-reset-x-lane-netlist \
-	check-reset-x-top-netlist check-scan-lane check-scan-lane-fault check-scan-top
+	check-reset-x-top-netlist check-scan-lane check-scan-lane-fault check-scan-top check-scan-top-fault
 
-checks: check-reset-x check-reset-x-fault check-reset-x-netlist check-scan-lane check-scan-lane-fault check-scan-top
+checks: check-reset-x check-reset-x-fault check-reset-x-netlist check-scan-lane check-scan-lane-fault check-scan-top \
+	check-scan-top-fault
 
 # Run a simulation into a log and pass only on its closing line: $(call check_pass,COMMAND,LOG,LINE)
 check_pass = $(1) 2>&1 | tee $(2) | grep --line-buffered -v ': warning'; status=$${PIPESTATUS[0]}; \
@@ -135,3 +136,19 @@ check-scan-top: $(CHECK_BUILD)/cells.f
 	@$(call check_pass,$(GATE_SIM) +define+SCAN_TOP -f $(CHECK_BUILD)/cells.f tb/fakeram_256x128.sv $(LANE_NETLIST) \
 		$(TOP_NETLIST) -f $(CHECK_BUILD)/top_chains.f tests/scan_shift/scan_shift_tb.sv --top scan_shift_tb,\
 		$(CHECK_BUILD)/scan_top.log,SCAN-SHIFT PASS)
+
+# The top netlist with its lock-up latches open while the clock is high, which pass a new bit on at
+# once and are no lock-up latches, so the chain trace must stop at them
+check-scan-top-fault:
+	@$(call check_need,$(LANE_NETLIST),lane-place)
+	@$(call check_need,$(TOP_NETLIST),top-place)
+	@mkdir -p $(CHECK_BUILD)/scan_faults
+	@echo "Scan chain trace on a bad input: tests/cases/scan_lockup_high.sed"
+	@sed -f tests/cases/scan_lockup_high.sed $(TOP_NETLIST) > $(CHECK_BUILD)/scan_faults/lockup_high.v
+	@if cmp -s $(CHECK_BUILD)/scan_faults/lockup_high.v $(TOP_NETLIST); then \
+		echo "The bad input changed nothing: the netlist has no lock-up latch"; exit 1; fi
+	@if $(call check_chains,knot_tea,$(CHECK_BUILD)/scan_faults/lockup_high.v $(LANE_NETLIST),/dev/null) \
+		2> $(CHECK_BUILD)/scan_faults/lockup_high.log; then \
+		echo "The chain trace passed on a bad input"; exit 1; fi
+	@grep 'stops at' $(CHECK_BUILD)/scan_faults/lockup_high.log
+	@echo "Failed as expected: the chains stop at the latches"
