@@ -13,3 +13,5 @@ top-03a,knot_tea,5_2_route,8a9889e,,,,2,88,,trial: M6 strap pair over the lanes'
 top-03b,knot_tea,6_final,7bbb097,0.0851,0,0.0140,2,0,6698.6,M6 offset 2.4 um; quick sign-off slack pass and electrical fail on u_lane3/scan_en slew 296 ps against 282 ps
 lane-05,tea_lane,6_final,2355425,0.0392,0,0.0180,0,0,3139.1,RTL frozen at 12197bf; full sign-off: 24 checks pass, gatesim and mutants pass but for two stale pending rows (removed); power 7.56 mW IR 0.102%; mutants 90%
 top-06,knot_tea,6_final,b889ca3,0.0886,0,0.0119,72,0,6992.3,routed hold repair at 15 ps margin; full sign-off 27 passed with only two stale pending rows failing and levels open on the lane; power 120.1 mW
+top-07a,knot_tea,5_1_grt,2ea834e,0.0627,0,0.0142,1,,6650.9,hold buffers by class before the scan change: 5314 in all with 2529 on the condition buses and 1292 on scan links (792 between two clock trees)
+top-07b,knot_tea,5_1_grt,c1d8b50,0.0564,0,0.0118,3,,6627.2,top scan chains ordered by clock in columns with three lock-up latches: 4352 hold buffers with 320 on scan links; three single-track overflows left
