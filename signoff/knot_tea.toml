@@ -69,6 +69,11 @@ reason = "scan flops are swapped in after the floorplan and stitched into three 
 
 # Structure
 [[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lock-up latches of the top scan chains, one at each change of clock tree, open while the launching clock is low"
+
+[[allow]]
 what = "unread_input"
 names = ["cfg_addr[0]", "cfg_addr[1]"]
 reason = "the register port takes word addresses, so the byte offset within a word is ignored"
