@@ -10,6 +10,11 @@ set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.10
 
+# Keep hold buffers one site apart
+# The repairs put clusters of small buffers beside the SRAM pins, whose M1 pins then need more M2 than a
+# global-route cell there holds: the last overflow was a few single M2 tracks at such clusters.
+set_placement_padding -masters {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL} -left 1 -right 1
+
 # Apply the router's own settings, where the flow gives any
 if {[info exists ::env(ROUTER_SETTINGS_TCL)] && $::env(ROUTER_SETTINGS_TCL) ne ""} {
   source $::env(ROUTER_SETTINGS_TCL)
