@@ -61,6 +61,9 @@ export TNS_END_PERCENT = 100
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)wire_rc.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
+# The platform bars every xp cell, the kit's HB delay buffers among them. The repairs take those back,
+# because one of them carries the delay of several BUFx2, which halved the hold buffers of the tree's repair.
+export HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export POST_CTS_TCL = $(TOP_FLOW_DIR)cts.tcl
 export SETUP_SLACK_MARGIN = 10
 # Hold is repaired 15 ps beyond the limit, because each corner is timed alone at sign-off on extracted

@@ -389,11 +389,13 @@ if {$mode eq "func" && $corner eq "slow"} {
   puts [format "Cells %d, cell area %.1f um2 (%.1f%% of %.1f um2 of rows), macros %.1f um2, SLVT %.1f%% of cells" \
     $cells $area [expr {100.0 * $area / $row_area}] $row_area $macro_area [expr {100.0 * $slvt / $cells}]]
 
-  # Barred cells: none may have come in through a repair, the clock gates of the wrappers and fill aside
+  # Barred cells: none may have come in through a repair, the clock gates of the wrappers, the freed hold
+  # buffers and fill aside
   set barred 0
   foreach inst [$block getInsts] {
     if {[string match *.u_icg [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
     set name [[$inst getMaster] getName]
+    if {$name in $::env(HOLD_BUFFER_CELLS)} continue
     foreach pattern $::env(DONT_USE_CELLS) {
       if {[string match $pattern $name]} {
         incr barred

@@ -10,10 +10,12 @@ set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.10
 
-# Keep hold buffers one site apart
+# Free the kit's delay buffers for hold repair, and keep hold buffers one site apart
 # The repairs put clusters of small buffers beside the SRAM pins, whose M1 pins then need more M2 than a
 # global-route cell there holds: the last overflow was a few single M2 tracks at such clusters.
-set_placement_padding -masters {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL} -left 1 -right 1
+unset_dont_use $::env(HOLD_BUFFER_CELLS)
+set_placement_padding -masters [concat {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL} $::env(HOLD_BUFFER_CELLS)] \
+  -left 1 -right 1
 
 # Apply the router's own settings, where the flow gives any
 if {[info exists ::env(ROUTER_SETTINGS_TCL)] && $::env(ROUTER_SETTINGS_TCL) ne ""} {

@@ -9,6 +9,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 # Pad the ends that hold misses by less than 15 ps, and route the changed nets again
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use $::env(HOLD_BUFFER_CELLS)
 repair_timing -hold -hold_margin 15
 detailed_placement
 global_route -end_incremental
