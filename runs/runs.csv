@@ -15,3 +15,5 @@ lane-05,tea_lane,6_final,2355425,0.0392,0,0.0180,0,0,3139.1,RTL frozen at 12197b
 top-06,knot_tea,6_final,b889ca3,0.0886,0,0.0119,72,0,6992.3,routed hold repair at 15 ps margin; full sign-off 27 passed with only two stale pending rows failing and levels open on the lane; power 120.1 mW
 top-07a,knot_tea,5_1_grt,2ea834e,0.0627,0,0.0142,1,,6650.9,hold buffers by class before the scan change: 5314 in all with 2529 on the condition buses and 1292 on scan links (792 between two clock trees)
 top-07b,knot_tea,5_1_grt,c1d8b50,0.0564,0,0.0118,3,,6627.2,top scan chains ordered by clock in columns with three lock-up latches: 4352 hold buffers with 320 on scan links; three single-track overflows left
+top-08,knot_tea,6_final,4162b8c,0.1184,0,0.0128,4,0,6631.2,7:1 strip (776.736 x 110.97 um) on the lane of the C2 fix; full sign-off 24 passed; bench family failed on the old C2 expectation; record figures moved
+lane-07,tea_lane,6_final,4162b8c,0.0360,0,0.0127,0,0,3113.3,lane 58.32 x 90.72 um for the 7:1 strip on the C2 RTL; full sign-off 23 passed; bench family failed on the old C2 expectation
