@@ -197,8 +197,8 @@ the clock that it counts from. The minimum delay of every budget is 0.
 ====================================  ==========  ==========  ===========================
 Ports                                 Func mode   Shift mode  Counted from
 ====================================  ==========  ==========  ===========================
-cond0 to cond7 (in)                   560 ps      4.0 ns      lclkL at its port, see
-                                                              Condition-bus budget
+cond0 to cond7 (in)                   560 ps      4.0 ns      lclkL at the lane's pin,
+                                                              see Condition-bus budget
 cfg_req, cfg_we, cfg_addr, cfg_wdata  2.0 ns      4.0 ns      mean clk_qtr arrival
 (in)
 cfg_ack, cfg_rdata (out)              2.0 ns      4.0 ns      mean clk_qtr arrival
@@ -206,12 +206,12 @@ trace_tdata, trace_tvalid,            2.0 ns      4.0 ns      mean clk_qtr arriv
 trace_tlast (out)
 trace_tready (in)                     1.8 ns      4.0 ns      mean clk_qtr arrival
 trig, qtr_phase (out)                 550 ps      4.0 ns      mean clk_core arrival
-scan_in[2L], scan_out[2L]             500 ps      4.0 ns      lclkL at its port
+scan_in[2L], scan_out[2L]             500 ps      4.0 ns      lclkL at the lane's pin
 other scan_in and scan_out bits       500 ps      4.0 ns      mean clk_core arrival
 core_rst_n (in)                       async       4.0 ns      mean clk_core arrival in
                                                               shift mode
-lrst0_n to lrst7_n (in)               async       4.0 ns      lclkL at its port in shift
-                                                              mode
+lrst0_n to lrst7_n (in)               async       4.0 ns      lclkL at the lane's pin in
+                                                              shift mode
 test_mode, scan_en (in)               constant    constant    none
 ====================================  ==========  ==========  ===========================
 
@@ -236,17 +236,17 @@ clocks is false for setup, and there is no multicycle path.
 Condition-bus budget
 ~~~~~~~~~~~~~~~~~~~~
 
-.. The reference of this budget is being changed. This paragraph gives the count that the routed trial was timed with.
-
-In the constraints that the routed trial was timed with, the 560 ps of condL
-count from the edge of lclkL at its port, with no clock latency inside the
-block, because the top holds no register on a lane clock and takes the lane
-as a timing model. Balance your cluster group's launching registers against
-the lclkL pin itself. The lane captures cond 133.1 ps (SS) and 80.4 ps (FF)
-after that pin (mean arrival above), so a bit that changes right at the pin's
-edge needs as much data delay inside the block for hold. The top's hold
-repair adds it as buffers along the condition buses, about 2,600 in the first
-clock tree trial of the top (top run 01b, 7bbb097).
+The 560 ps of condL count from the arrival of lclkL at the lane's lclk pin,
+which the top's tree reaches about 4 ps after the port. The registers that
+capture the bus lie inside the lane, another 150 ps (SS) or 76 ps (FF) later,
+and the block's constraints cannot name them at the top, so the block is
+built to take a bit that changes right at the pin's edge. The top's hold
+repair pads each condition bit for that, with delay buffers along the bus in
+the rows above the lanes. The hold check in the top's Liberty view is
+therefore met at the lclkL port, and your cluster group's launching
+registers need no balancing against the block for hold. If you balance them
+against the block's whole lclk insertion instead (table Clocks), as is usual,
+the padding is margin.
 
 
 Resets and the first cycles
@@ -441,8 +441,9 @@ Estimates and open items
 * One SPEF of each level serves every corner, because ASAP7 has one set of
   extraction rules.
 * The IR drop has not been measured on the current outline.
-* The hold of the condition buses at the top depends on how their budget is
-  referenced, as given under Condition-bus budget.
+* The condition buses carry hold padding at the top that the chip does not
+  need if it balances its launching registers against the block's lclk
+  insertion (Condition-bus budget).
 * With seven 500 MHz neighbours whose changes all fall on one lclk edge, a
   saturated 800 MHz lane can lose changes. The no-loss rule of the interface
   needs a limit on such bursts, or the lane more room.
