@@ -1088,7 +1088,7 @@ module knot_tea_tb;
       error($sformatf("timebase at %0d shortly after the reset", now_value));
     end
 
-    step("lane 3 stopped keeps config_ready low and ignores writes");
+    step("lane 3 stopped keeps config_ready low and takes writes at once");
     ready_percent = 100;
     lane_wait_edges(2, 12);
     expect_read(lane_address(2, LANE_STATUS), 32'h6, "lane 2 status after the reset");
@@ -1098,6 +1098,10 @@ module knot_tea_tb;
     end
     reg_write(lane_address(3, HB_DELAY), 99);
     reg_write(lane_address(3, LANE_CTRL), 1);
+    expect_read(lane_address(3, HB_DELAY), 99, "lane 3 HB_DELAY written while config_ready is 0");
+    expect_read(lane_address(3, LANE_CTRL), 1, "lane 3 LANE_CTRL written while config_ready is 0");
+    reg_write(lane_address(3, HB_DELAY), HB_DELAY_RESET);
+    reg_write(lane_address(3, LANE_CTRL), 0);
     wait_cycles(300);
     reg_read(lane_address(3, LANE_STATUS), data);
     if (data[2:0] !== 3'b001) begin
