@@ -101,9 +101,9 @@ run is marked as such.
    * - S2
      - A core reset clears the lane masks on the same clk_core edge while the lclk side still uses them, so the FIFO write decision can go metastable and corrupt the write pointer beyond the reset.
      - high
-     - A core reset clears the lane enable at once and the rest of the configuration only after lclk acknowledges the disable. LANE_STATUS.config_ready is 0 until then and configuration writes are ignored. The write decision reaches the pointer through a register of its own.
-     - +test=core_reset, lane 3 stopped keeps config_ready low and ignores writes. +test=registers. Metastability itself is not visible in simulation and rests on the crossing constraints.
-     - passes (B4).
+     - Reopened by finding C2. A core reset clears the whole configuration at once, and writes are taken at once, while the enable towards lclk waits until the lclk side acknowledges the disable (LANE_STATUS.config_ready). Entries that the lclk side writes in the two lclk edges before the disable arrives are discarded by the reset handshake, and the write decision reaches the pointer through a register of its own, which the pointer correction of finding C1 backs. A copy of the settings for the lclk side would close the window but adds 1,097 flip-flops to every lane, beyond the lane's die-area goal. The mean time between failures of that window has not been computed.
+     - +test=core_reset, lane 3 stopped keeps config_ready low and takes writes at once. +test=registers. Metastability itself is not visible in simulation and rests on the crossing constraints.
+     - passes (B5). The metastability window is open and listed.
    * - S3
      - A change caught in the lclk pipeline by a clock stop arrives after restart clamped to the new bound, updates the coincidence unit with a false time and fires a trigger.
      - high
