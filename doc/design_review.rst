@@ -147,6 +147,10 @@ The results rest on these runs.
      - sign-off's testbench stage, after the lane reader fix
      - 1491c98
      - 22 of 22 items pass. merge_events_per_cycle 1.0000, change_events_per_cycle 0.9405, trace_events_per_qtr_cycle 2.0000.
+   * - B5
+     - sign-off's testbench stage at both levels, after the fix of finding C2
+     - 2c379d0
+     - 22 of 22 items pass at the top and 15 of 15 at the lane. merge_events_per_cycle 1.0000, change_events_per_cycle 0.9142, trace_events_per_qtr_cycle 2.0000.
    * - C1
      - make check-reset-x and check-reset-x-fault on the RTL
      - d7a9a8d
