@@ -45,6 +45,7 @@ counted from the lclk port's edge (try_v1) and from the lane's lclk pin (try_v2)
 clocks 19 of 19, slack 36 of 36. The sdc check took 1,600 s. The lane pin is now the reference where
 the lane is a hardened block. It gains only the top's lclk wire (about 3 ps), because the lane's own
 insertion to its capture registers, 150 ps at SS and 76 ps at FF, still counts on the top's side.
-The lane's tree there is four levels deep with 4 ps of skew, and its capture registers must stay
-within 30 ps of the lane's mean arrival, so the lane could give back at most about 15 ps at FF. The
-condition bits therefore keep their hold padding at the top.
+The lane's tree there is four levels deep with 4 ps of skew. Its capture registers may lie up to
+62.5 ps (5% of the lclk period) from the lane's mean arrival at the port-skew check, so clocking them
+early could give back about 30 ps at FF, about half the padding. That was not tried. The condition
+bits therefore keep their hold padding at the top.
