@@ -662,19 +662,95 @@ The logs of these runs are kept under build/ and are not committed.
 
 At the choice, eight lanes and the top came to 8 × 15,232 + 28,973 = 150,829
 cells, or 153,603 with the flow's top synthesis. That is about 17% below
-185,000 with the depth at its largest accepted value. The lane's count has
-moved with its RTL since, between 15,368 and 16,880 cells at the same number
-of flip-flops, and the current lane gives 8 × 15,368 + 31,947 = 154,891
-cells, about 16% below. The requirements count cells as placed, where timing
-repair and the top's port buffers add cells. The placed design of lane RTL
-a83bbf1 holds 8 × 18,299 + 43,540 = 189,932 cells without tap cells, about
-3% above 185,000, and 202,063 with them. No logic is added to reach a size, because the
-requirements forbid it, and no function is cut.
+185,000 with the depth at its largest accepted value. The requirements count
+cells as placed, where the clock tree, timing repair, hold buffers and port
+buffers add cells, and the current design comes close to 185,000 there (table
+below). No logic is added to reach a size, and no function is cut.
 
-The top is nearly twice its estimate. Its merge tree alone takes about
-14,700 cells, because each of its 16 two-entry buffers holds 126-bit events
-and a 48-bit bound, and the coincidence unit takes about 6,100 with one
-stored time per trigger and lane.
+Cells by unit
+~~~~~~~~~~~~~
+
+scripts/report_cells_by_unit.tcl counts the cells of a database by unit.
+Registers and fixed cells carry their unit in their instance names. Every
+other cell goes to the unit whose registers it feeds, or, where it feeds none
+or several, to the one unit that feeds it, which leaves 0.1% to 0.2% of the
+cells to several units. Cells that the flow adds in placement, clock tree and
+routing are counted apart, and so are tap, fill and decap cells. The figures
+come from 1_synth.odb and 6_final.odb of both levels as ``make signoff`` built
+them at commit 2c379d0.
+
+=================  =================================================  ===========  ======
+Lane unit          Function                                           Synthesized  Placed
+=================  =================================================  ===========  ======
+u_capture          capture, change detection, eight qualifiers              1,016   1,012
+u_event_former     event former, timebase synchronizer                      1,026   1,024
+u_fifo             FIFO storage, pointers and synchronizers                 3,670   3,654
+u_reader           FIFO read, stamp reconstruction, compensation,           5,000   4,964
+                   link buffer and markers
+u_registers        configuration registers, event and drop counters         4,775   4,770
+controls           u_write_control, u_core_control, u_lane_reset              145     145
+other              lane level and cells of several units                       33      27
+clock tree                                                                      0     158
+hold buffers                                                                    0     618
+timing repair      buffers and remapped cells                                   0   1,279
+port buffers                                                                    0     402
+total              estimate 21,000                                         15,665  18,053
+=================  =================================================  ===========  ======
+
+The routed lane also holds 986 tap, 9,784 fill and 10,127 decap cells. The
+FIFO's read multiplexer counts in u_reader, because it feeds the reader's
+first stage. The FIFO holds 14 × 122 = 1,708 of the lane's 4,667 flip-flops,
+and the configuration registers hold 1,024 qualifier mask and match bits.
+
+=========================  ==============================================  ===========  ======
+Top unit                   Function                                        Synthesized  Placed
+=========================  ==============================================  ===========  ======
+u_merge                    link stages and the seven merge nodes                16,656  16,167
+u_coincidence              last-event times and window compares                  6,554   6,548
+u_drain                    trace drain                                           3,643   3,533
+u_history                  history packer and SRAM interface                     2,377   2,338
+u_bridge                   register bridge                                       1,079   1,077
+u_globals                  global registers                                        734     688
+u_band_west, u_band_east   register bus along the band                             481     481
+u_timebase                 timebase and its Gray copy                              364     353
+clocks and reset           dividers and the core reset synchronizer                 23      23
+other                      trig registers, ties, lanes, SRAMs and cells             72     112
+                           of several units
+clock tree                                                                           0     425
+hold buffers                                                                         0   2,541
+timing repair              buffers and remapped cells                                0   7,458
+port buffers                                                                         0     902
+total                      estimate 17,000                                      31,983  42,630
+=========================  ==============================================  ===========  ======
+
+The routed top also holds 4,670 tap, 31,511 fill and 66,841 decap cells. The
+merge tree is the largest unit because each of its 16 two-entry buffers holds
+126-bit events and a 48-bit bound (4,961 flip-flops), and the coincidence unit
+keeps one stored time per trigger and lane.
+
+=================  ========  ===========  =======
+Level              Estimate  Synthesized  Placed
+=================  ========  ===========  =======
+lane               21,000    15,665       18,053
+top                17,000    31,983       42,630
+8 lanes and top    185,000   157,303      186,054
+=================  ========  ===========  =======
+
+With FIFO_DEPTH at 14 the block has 186,054 logic cells as placed, 0.6% above
+185,000, and 12,558 tap cells besides. The lanes are about 3,000 cells each
+below their estimate and the top about 25,600 above it, mostly in the merge
+tree, the coincidence unit and the cells that timing repair adds. These
+figures replace the estimates as the planned sizes: 15,700 cells for a lane
+and 32,000 for the top at synthesis, and 18,100 and 42,600 as placed.
+
+The lane's count at synthesis depends on how the FIFO's hold multiplexers are
+mapped. The synthesis of lane run 05 gave each of the 1,708 storage bits an
+inverter on its own output, which added about 1,800 cells and 30 µm² for the
+same function. The RTL of the C2 fix maps them without it, as lane run 04 did
+(lane run 06 traces this), so another change of the RTL's text can move the
+lane by about 1,800 cells again. Each FIFO entry costs about 300 cells at
+synthesis (122 flip-flops, their hold multiplexers and a share of the read
+multiplexer), and about 420 with the inverters.
 
 
 Timing risks
