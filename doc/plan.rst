@@ -714,7 +714,7 @@ u_globals                  global registers                                     
 u_band_west, u_band_east   register bus along the band                             481     481
 u_timebase                 timebase and its Gray copy                              364     353
 clocks and reset           dividers and the core reset synchronizer                 23      23
-other                      trig registers, ties, lanes, SRAMs and cells             72     112
+other                      trig registers, ties, lanes, SRAMs and cells             72      96
                            of several units
 clock tree                                                                           0     425
 hold buffers                                                                         0   2,541
