@@ -721,6 +721,18 @@ module knot_tea_tb;
     expect_read(lane_address(lane, LANE_CTRL), 1, "LANE_CTRL");
     disable_lane(lane);
     expect_read(lane_address(lane, LANE_STATUS), 32'h6, "LANE_STATUS after the disable");
+
+    step("a core reset, then a lane write and its read-back as the first two accesses");
+    port_idle();
+    @(negedge clk_core);
+    core_rst_n = 1'b0;
+    wait_cycles(6);
+    core_rst_n = 1'b1;
+    lane = int'($urandom_range(7, 0));
+    reg_write(lane_address(lane, FILTER_MASK), 32'h81);
+    expect_read(lane_address(lane, FILTER_MASK), 32'h81, "FILTER_MASK written in the first access after a core reset");
+    expect_read(lane_address(lane, HB_DELAY), HB_DELAY_RESET, "HB_DELAY after a core reset");
+    expect_read(lane_address(lane, LANE_STATUS), 32'h6, "LANE_STATUS after a core reset");
   endtask
 
   task automatic run_merge_order();
@@ -1040,12 +1052,13 @@ module knot_tea_tb;
     bit [31:0] data;
     longint now_value;
 
-    step("traffic with lane 3 stopped holding events and lane 2 at 100 MHz");
+    step("traffic with lane 3 stopped holding events, lane 2 at 100 MHz and lane 4 at 50 MHz");
     for (int lane = 0; lane < LANES; lane++) begin
       lane_period[lane] = random_period();
     end
     lane_period[2] = 10.0;
     lane_period[3] = 1.25;
+    lane_period[4] = 20.0;
     set_history(1'b1, 1'b0, 0, 0);
     lanes_up(8'hFF);
     reg_write(lane_address(5, HB_DELAY), 255);
@@ -1079,16 +1092,25 @@ module knot_tea_tb;
     wait_cycles(5);
     core_rst_n = 1'b1;
 
-    step("a request in the first cycle after the reset");
+    step("lane writes in the first cycles after the reset, to stopped lane 3 and 50 MHz lane 4, read back at once");
+    reg_write(lane_address(3, QUAL_BASE + QUAL_MATCH_LO), 32'hC2C2_0003);
+    reg_write(lane_address(4, CAPTURE_MASK_HI), 32'h0000_0000);
+    expect_read(lane_address(3, QUAL_BASE + QUAL_MATCH_LO), 32'hC2C2_0003, "lane 3 QUAL_MATCH_LO written just after the reset");
+    expect_read(lane_address(4, CAPTURE_MASK_HI), 32'h0000_0000, "lane 4 CAPTURE_MASK_HI written just after the reset");
+    reg_write(lane_address(4, CAPTURE_MASK_LO), 32'h0000_FFFF);
+    expect_read(lane_address(4, CAPTURE_MASK_LO), 32'h0000_FFFF, "lane 4 CAPTURE_MASK_LO written just after the reset");
     reg_write(trig_address(0, TRIG_WINDOW), 32'h55);
-    wait_cycles(1);
     expect_read(trig_address(0, TRIG_WINDOW), 32'h55, "TRIG_WINDOW written just after the reset");
+    reg_read(lane_address(4, LANE_STATUS), data);
+    if (data[1] !== 1'b0) begin
+      error($sformatf("lane 4 status %h, so its writes did not fall before config_ready", data));
+    end
     read_time(now_value);
     if (now_value > 200) begin
       error($sformatf("timebase at %0d shortly after the reset", now_value));
     end
 
-    step("lane 3 stopped keeps config_ready low and ignores writes");
+    step("lane 3 stopped keeps config_ready low, takes writes, and its enable waits for its clock");
     ready_percent = 100;
     lane_wait_edges(2, 12);
     expect_read(lane_address(2, LANE_STATUS), 32'h6, "lane 2 status after the reset");
@@ -1098,6 +1120,8 @@ module knot_tea_tb;
     end
     reg_write(lane_address(3, HB_DELAY), 99);
     reg_write(lane_address(3, LANE_CTRL), 1);
+    expect_read(lane_address(3, HB_DELAY), 99, "lane 3 HB_DELAY while config_ready is 0");
+    expect_read(lane_address(3, LANE_CTRL), 1, "lane 3 LANE_CTRL while config_ready is 0");
     wait_cycles(300);
     reg_read(lane_address(3, LANE_STATUS), data);
     if (data[2:0] !== 3'b001) begin
@@ -1107,12 +1131,26 @@ module knot_tea_tb;
     expect_read(REG_HIST_STATUS, 0, "HIST_STATUS after the reset");
     lane_running[3] = 1'b1;
     wait_lane_status(3, 1, 1'b1, 40);
+    wait_lane_status(3, 0, 1'b1, 40);
     for (int lane = 0; lane < LANES; lane++) begin
-      expect_read(lane_address(lane, LANE_CTRL), 0, "LANE_CTRL after the reset");
+      expect_read(lane_address(lane, LANE_CTRL), lane == 3, "LANE_CTRL after the reset");
       expect_read(lane_address(lane, COMPENSATION), 0, "COMPENSATION after the reset");
-      expect_read(lane_address(lane, HB_DELAY), HB_DELAY_RESET, "HB_DELAY after the reset");
+      expect_read(lane_address(lane, HB_DELAY), lane == 3 ? 99 : HB_DELAY_RESET, "HB_DELAY after the reset");
       expect_read(lane_address(lane, EVENT_COUNT), 0, "EVENT_COUNT after the reset");
     end
+    expect_read(lane_address(4, CAPTURE_MASK_LO), 32'h0000_FFFF, "lane 4 CAPTURE_MASK_LO after config_ready");
+
+    step("lane 4 forms events under the capture mask written just after the reset");
+    lanes_up(8'h10);
+    present(4, 64'h0123_4567_89AB_0000);
+    present(4, 64'hFEDC_BA98_7654_0000);
+    present(4, 64'hFEDC_BA98_7654_00C2);
+    settle(400);
+    expect_read(lane_address(4, EVENT_COUNT), 1, "lane 4 EVENT_COUNT under its capture mask");
+    reg_write(lane_address(4, LANE_CTRL), 0);
+    wait_lane_status(4, 0, 1'b0, 40);
+    reg_write(lane_address(4, CAPTURE_MASK_LO), 32'hFFFF_FFFF);
+    reg_write(lane_address(4, CAPTURE_MASK_HI), 32'hFFFF_FFFF);
 
     step("no event from before the reset, and every lane works again");
     set_history(1'b1, 1'b0, 0, 0);
@@ -1141,6 +1179,8 @@ module knot_tea_tb;
     core_rst_n = 1'b0;
     wait_cycles(20);
     core_rst_n = 1'b1;
+    reg_write(qual_address(7, 5, QUAL_MASK_LO), 32'h5555_0000);
+    expect_read(qual_address(7, 5, QUAL_MASK_LO), 32'h5555_0000, "lane 7 QUAL_MASK_LO written just after the reset");
     expect_read(REG_HIST_CTRL, 0, "HIST_CTRL after the reset");
     wait_cycles(8 * 19 + 8 + 16);
     for (int lane = 0; lane < LANES; lane++) begin
