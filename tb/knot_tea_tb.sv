@@ -8,8 +8,9 @@ module knot_tea_tb;
   localparam int SATURATE = 1;
   localparam int RANDOM = 2;
 
-  // marker byte for directed qualifier hits, never produced by the patterns
+  // marker bytes for directed qualifier hits, never produced by the patterns
   localparam bit [7:0] MARK = 8'h5A;
+  localparam bit [7:0] MARK_OTHER = 8'h6B;
 
   real period_ns;
   string test_name;
@@ -61,6 +62,8 @@ module knot_tea_tb;
   // measurement counters
   longint qtr_cycles;
   longint trig_pulses [TRIGGERS];
+  longint last_pulse [TRIGGERS];
+  longint control_ack [TRIGGERS];
 
   // qtr_phase checks
   bit qtr_phase_seen;
@@ -177,6 +180,8 @@ module knot_tea_tb;
     qtr_cycles = 0;
     for (int trigger = 0; trigger < TRIGGERS; trigger++) begin
       trig_pulses[trigger] = 0;
+      last_pulse[trigger] = 0;
+      control_ack[trigger] = 0;
     end
     for (int lane = 0; lane < LANES; lane++) begin
       for (int counter = 0; counter < 3; counter++) begin
@@ -277,7 +282,15 @@ module knot_tea_tb;
     if (checking && core_rst_n) begin
       for (int trigger = 0; trigger < TRIGGERS; trigger++) begin
         trig_pulses[trigger] += longint'(trig[trigger] === 1'b1);
+        if (trig[trigger] === 1'b1) begin
+          last_pulse[trigger] = cycle;
+        end
       end
+    end
+
+    // Note the acknowledge of each TRIG_CTRL write
+    if (qtr_phase && cfg_ack && cfg_req && cfg_we && cfg_addr[15:8] == 8'h01 && !cfg_addr[7] && cfg_addr[3:2] == 2'd0) begin
+      control_ack[cfg_addr[6:4]] = cycle;
     end
   end
 
@@ -390,14 +403,14 @@ module knot_tea_tb;
   endtask
 
   // A value with the marker byte, which only directed stimulus uses
-  function automatic bit [63:0] marked(int lane, int number);
-    return {MARK, 8'(lane), 16'(number), 32'($urandom)};
+  function automatic bit [63:0] marked(int lane, int number, bit [7:0] marker = MARK);
+    return {marker, 8'(lane), 16'(number), 32'($urandom)};
   endfunction
 
   // Qualifier q of a lane hits on the marker byte
-  task automatic mark_qualifier(int lane, int qualifier);
+  task automatic mark_qualifier(int lane, int qualifier, bit [7:0] marker = MARK);
     reg_write(qual_address(lane, qualifier, QUAL_MASK_HI), 32'hFF00_0000);
-    reg_write(qual_address(lane, qualifier, QUAL_MATCH_HI), {MARK, 24'h0});
+    reg_write(qual_address(lane, qualifier, QUAL_MATCH_HI), {marker, 24'h0});
   endtask
 
   task automatic set_trigger(int trigger, bit [7:0] lanes, bit [7:0] qualifiers, int minimum, int window);
@@ -1771,6 +1784,148 @@ module knot_tea_tb;
     settle(1000);
   endtask
 
+  // TRIG_CTRL writes against hits in flight. Trigger 0 goes from lane 0's qualifier 0 with two lanes to
+  // qualifier 1 with one, trigger 4 from lanes 0 and 1 on qualifier 0 with three lanes to qualifier 1 with two.
+  // Lane 0 hits qualifier 0, and lane 1 hits qualifier 1 just after it and again after the write, so neither setting
+  // alone fires. A pulse of trigger 0 means that one event mixed the settings, and one of trigger 4 that lane
+  // 0's old hit counted for the new setting. Trigger 2 fires on every hit of lane 0, and its pulse dates the hit.
+  task automatic trigger_write_sweep();
+    int offset;
+    int delay;
+    int base;
+    int written;
+    longint pulse_before;
+    bit [31:0] count_before [2];
+    bit reached [2][int];
+    int watched [2] = '{0, 4};
+    bit [31:0] old_setting [2] = '{{12'h0, 4'd2, 8'h01, 8'h01}, {12'h0, 4'd3, 8'h01, 8'h03}};
+    bit [31:0] new_setting [2] = '{{12'h0, 4'd1, 8'h02, 8'h01}, {12'h0, 4'd2, 8'h02, 8'h03}};
+
+    for (int lane = 0; lane < 2; lane++) begin
+      disable_lane(lane);
+      mark_qualifier(lane, 0);
+      mark_qualifier(lane, 1, MARK_OTHER);
+      enable_lane(lane);
+    end
+    lane_period[2] = 1.25;
+    set_lane_clock(2, 1.25);
+    enable_lane(2);
+    for (int trigger = 0; trigger < TRIGGERS; trigger++) begin
+      set_trigger(trigger, 8'h00, 8'h00, 0, trigger == 0 || trigger == 4 ? 255 : 0);
+    end
+    set_trigger(2, 8'h01, 8'h01, 1, 0);
+    model.restart_coincidence();
+    for (int index = 0; index < 2; index++) begin
+      reg_read(trig_address(watched[index], TRIG_COUNT), count_before[index]);
+    end
+
+    // The hits leave the root once idle lane 2's bound, now - 5 - HB_DELAY, has passed them, so each step of
+    // lane 2's HB_DELAY moves them by one core cycle against the write. The write acts at one edge of its
+    // access, 3 to 11 cycles before its acknowledge is sampled, so pulses from 12 cycles before to 3 after
+    // the acknowledge find the hit in each stage, and before and after them, for every such edge.
+    base = -24;
+    for (int index = 0; index < 2; index++) begin
+      written = watched[index];
+      for (int wanted = -12; wanted <= 3; wanted++) begin
+        for (int attempt = 0; attempt < 4 && !reached[index].exists(wanted); attempt++) begin
+          delay = wanted - base;
+          delay = delay < 6 ? 6 : delay;
+          reg_write(lane_address(2, HB_DELAY), delay);
+          reg_write(trig_address(written, TRIG_CTRL), old_setting[index]);
+          port_idle();
+          wait_cycles(40);
+          pulse_before = last_pulse[2];
+          do begin
+            @(negedge clk_core);
+          end while (!qtr_phase);
+          @(posedge clk_core);
+          lane_hold[0] = marked(0, 400 + wanted);
+          wait_cycles(2);
+          lane_hold[1] = marked(1, 500 + wanted, MARK_OTHER);
+          wait_cycles(26);
+          reg_write(trig_address(written, TRIG_CTRL), new_setting[index]);
+          port_idle();
+          present(1, marked(1, 400 + wanted, MARK_OTHER));
+          settle(300);
+          if (last_pulse[2] == pulse_before) begin
+            error("lane 0's hit did not fire trigger 2");
+            break;
+          end
+          offset = int'(last_pulse[2] - control_ack[written]);
+          reached[index][offset] = 1'b1;
+          base = offset - delay;
+        end
+        if (!reached[index].exists(wanted)) begin
+          error($sformatf("no hit of lane 0 pulsed %0d cycles after a write to trigger %0d", wanted, written));
+        end
+      end
+      step($sformatf("trigger %0d: hits of lane 0 pulsed from 12 cycles before to 3 after the write's acknowledge",
+                     written));
+    end
+    for (int index = 0; index < 2; index++) begin
+      expect_read(trig_address(watched[index], TRIG_COUNT), count_before[index],
+                  $sformatf("TRIG_COUNT of trigger %0d after writes against hits in flight", watched[index]));
+    end
+    disable_lane(2);
+  endtask
+
+  // A lone hit of lane 0, then hits of lane 1 at multiples of the 256-cycle epoch plus 100 cycles, with the
+  // window at 255. None may fire. With nothing else leaving the root, the gap between events expires the hit.
+  // With lane 2 changing every 100 cycles, the epoch bits must expire it before their own count wraps.
+  task automatic epoch_multiples();
+    int multiples [6] = '{1, 2, 3, 4, 5, 8};
+    bit [31:0] count_before;
+    longint start;
+    bit filling;
+
+    for (int trigger = 0; trigger < TRIGGERS; trigger++) begin
+      set_trigger(trigger, 8'h00, 8'h00, 0, 0);
+    end
+    set_trigger(3, 8'h03, 8'h01, 2, 255);
+    lane_period[2] = 1.25;
+    set_lane_clock(2, 1.25);
+    enable_lane(2);
+    model.restart_coincidence();
+    reg_read(trig_address(3, TRIG_COUNT), count_before);
+
+    // Hits alone, four and eight epochs apart
+    for (int index = 3; index < 6; index += 2) begin
+      present(0, marked(0, 600 + index));
+      start = cycle;
+      wait (cycle >= start + 256 * multiples[index] + 100);
+      present(1, marked(1, 600 + index));
+      wait_cycles(300);
+    end
+    settle(300);
+
+    // Hits with lane 2 changing every 100 cycles, one to eight epochs after the lone hit
+    filling = 1'b1;
+    fork
+      begin
+        for (int number = 0; filling; number++) begin
+          lane_hold[2] = pattern_value(2, 7000 + number);
+          wait_cycles(100);
+        end
+      end
+      begin
+        present(0, marked(0, 610));
+        start = cycle;
+        foreach (multiples[index]) begin
+          wait (cycle >= start + 256 * multiples[index] + 100);
+          present(1, marked(1, 610 + index));
+        end
+        wait_cycles(100);
+        filling = 1'b0;
+      end
+    join
+    settle(300);
+    expect_read(trig_address(3, TRIG_COUNT), count_before, "TRIG_COUNT after hits whole epochs apart");
+    if (model.pulses_predicted[3] != 0) begin
+      error("the model fired on hits whole epochs apart");
+    end
+    disable_lane(2);
+  endtask
+
   task automatic run_triggers();
     bit [7:0] lanes;
     bit [7:0] qualifiers;
@@ -1826,6 +1981,12 @@ module knot_tea_tb;
     settle(300);
     sync_written(32'h7716_0001);
     model.trig_latency_bound = 0;
+
+    step("TRIG_CTRL writes while a hit is in each stage of the coincidence unit");
+    trigger_write_sweep();
+
+    step("a lone hit, then hits of another lane whole epochs later, never fire");
+    epoch_multiples();
 
     step("disabled, stopped and reset lanes hold nobody back");
     idle_neighbours(0);

@@ -60,6 +60,13 @@ module tea_ref_model (
     longint cycle;
   } pulse_t;
 
+  typedef struct {
+    bit [7:0] lane_mask;
+    bit [7:0] qual_mask;
+    int min_lanes;
+    int window;
+  } setting_t;
+
   real period_ns;
   longint cycle;
   int errors;
@@ -130,13 +137,18 @@ module tea_ref_model (
   bit hold_last;
   longint capture_ends;
 
-  // coincidence
-  bit [7:0] trig_lane_mask [TRIGGERS];
-  bit [7:0] trig_qual_mask [TRIGGERS];
-  int trig_min_lanes [TRIGGERS];
-  int trig_window [TRIGGERS];
+  // coincidence, with the setting and times from before the last trigger write for events that straddle it
+  setting_t trig_setting [TRIGGERS];
+  setting_t trig_before [TRIGGERS];
+  longint trig_written [TRIGGERS];
+  bit trig_settled [TRIGGERS];
+  bit trig_cleared [TRIGGERS];
+  bit [7:0] trig_unsure;
+  bit [47:0] unsure_until [TRIGGERS];
   bit [47:0] last_hit [TRIGGERS][LANES];
   bit last_hit_valid [TRIGGERS][LANES];
+  bit [47:0] before_hit [TRIGGERS][LANES];
+  bit before_hit_valid [TRIGGERS][LANES];
   bit trig_tracking;
   pulse_t predicted_pulses [$];
   pulse_t observed_pulses [$];
@@ -232,6 +244,8 @@ module tea_ref_model (
       for (int trigger = 0; trigger < TRIGGERS; trigger++) begin
         last_hit[trigger][lane] = '0;
         last_hit_valid[trigger][lane] = 1'b0;
+        before_hit[trigger][lane] = '0;
+        before_hit_valid[trigger][lane] = 1'b0;
       end
       expected[lane].delete();
       expected_sync[lane].delete();
@@ -248,11 +262,14 @@ module tea_ref_model (
       lane_undefined[lane] = 1'b0;
     end
     for (int trigger = 0; trigger < TRIGGERS; trigger++) begin
-      trig_lane_mask[trigger] = '0;
-      trig_qual_mask[trigger] = '0;
-      trig_min_lanes[trigger] = 0;
-      trig_window[trigger] = 0;
+      trig_setting[trigger] = '{lane_mask: 8'h00, qual_mask: 8'h00, min_lanes: 0, window: 0};
+      trig_before[trigger] = trig_setting[trigger];
+      trig_written[trigger] = 0;
+      trig_settled[trigger] = 1'b1;
+      trig_cleared[trigger] = 1'b0;
+      unsure_until[trigger] = '0;
     end
+    trig_unsure = '0;
     predicted_pulses.delete();
     observed_pulses.delete();
     trig_tracking = 1'b1;
@@ -535,14 +552,18 @@ module tea_ref_model (
       trigger = int'(address[6:4]);
       case (address[3:0])
         4'h0: begin
-          trig_lane_mask[trigger] = data[7:0];
-          trig_qual_mask[trigger] = data[15:8];
-          trig_min_lanes[trigger] = int'(data[19:16]);
+          trigger_written(trigger, 1'b1);
+          trig_setting[trigger].lane_mask = data[7:0];
+          trig_setting[trigger].qual_mask = data[15:8];
+          trig_setting[trigger].min_lanes = int'(data[19:16]);
           for (int lane = 0; lane < LANES; lane++) begin
             last_hit_valid[trigger][lane] = 1'b0;
           end
         end
-        4'h4: trig_window[trigger] = int'(data[7:0]);
+        4'h4: begin
+          trigger_written(trigger, 1'b0);
+          trig_setting[trigger].window = int'(data[7:0]);
+        end
         default: ;
       endcase
     end else if (address == REG_SYNC_ID) begin
@@ -855,32 +876,93 @@ module tea_ref_model (
     end
   endfunction
 
-  // Coincidence: one time per trigger and lane, updated before the event is tested
-  function automatic void coincidence(event_t item, longint edge_cycle);
-    bit [7:0] vector;
+  // A trigger write acts at one edge of its access. Keep the setting and times from before it for the events
+  // that may have entered the hit stage before that edge. A second write before the first has settled keeps
+  // the oldest setting, so events that straddle two writes are not modelled.
+  function automatic void trigger_written(int trigger, bit clears);
+    if (trig_settled[trigger]) begin
+      trig_before[trigger] = trig_setting[trigger];
+      for (int lane = 0; lane < LANES; lane++) begin
+        before_hit[trigger][lane] = last_hit[trigger][lane];
+        before_hit_valid[trigger][lane] = last_hit_valid[trigger][lane];
+      end
+      trig_cleared[trigger] = clears;
+    end else begin
+      trig_cleared[trigger] |= clears;
+    end
+    trig_written[trigger] = cycle;
+    trig_settled[trigger] = 1'b0;
+  endfunction
+
+  // Whether a setting fires on an event at a stamp, with one time per lane
+  function automatic bit fires(setting_t setting, bit [47:0] stamp, bit [47:0] hit_time [LANES],
+                               bit hit_valid [LANES]);
     int count;
     bit [47:0] age;
+    if (setting.min_lanes == 0) begin
+      return 1'b0;
+    end
+    count = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      age = stamp - hit_time[lane];
+      if (setting.lane_mask[lane] && hit_valid[lane] && !age[47] && age <= 48'(setting.window)) begin
+        count++;
+      end
+    end
+    return count >= setting.min_lanes;
+  endfunction
+
+  // Leave a trigger's pulses unchecked until its diverging times are older than any window
+  function automatic void unsure(int trigger, bit [47:0] stamp);
+    trig_unsure[trigger] = 1'b1;
+    unsure_until[trigger] = stamp + 48'd256;
+  endfunction
+
+  // Coincidence: one time per trigger and lane, updated before the event is tested.
+  // An event registered after a trigger write's acknowledge is judged on the new setting. One registered
+  // before it may be judged on either, as a whole, so the model judges it on both. Where they differ, or
+  // where its hit counts for the new setting only if it is judged on it, that trigger is left unsure.
+  function automatic void coincidence(event_t item, longint edge_cycle);
+    bit [7:0] vector;
+    bit straddles;
+    bit old_fires;
+    bit new_fires;
     if (item.late) begin
       return;
     end
     vector = '0;
     for (int trigger = 0; trigger < TRIGGERS; trigger++) begin
-      if ((item.hits & trig_qual_mask[trigger]) != 0) begin
+      straddles = !trig_settled[trigger] && (edge_cycle == 0 || edge_cycle < trig_written[trigger]);
+      if (!trig_settled[trigger] && !straddles) begin
+        trig_settled[trigger] = 1'b1;
+      end
+      if (trig_unsure[trigger] && !straddles && !stamp_before(item.stamp, unsure_until[trigger])) begin
+        trig_unsure[trigger] = 1'b0;
+      end
+
+      // Judge a straddling event on the old setting, with the old times
+      old_fires = 1'b0;
+      if (straddles) begin
+        if ((item.hits & trig_before[trigger].qual_mask) != 0) begin
+          before_hit[trigger][item.lane] = item.stamp;
+          before_hit_valid[trigger][item.lane] = 1'b1;
+        end
+        old_fires = fires(trig_before[trigger], item.stamp, before_hit[trigger], before_hit_valid[trigger]);
+      end
+
+      // Judge every event on the new setting
+      if ((item.hits & trig_setting[trigger].qual_mask) != 0) begin
         last_hit[trigger][item.lane] = item.stamp;
         last_hit_valid[trigger][item.lane] = 1'b1;
-      end
-      if (trig_min_lanes[trigger] == 0) begin
-        continue;
-      end
-      count = 0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        age = item.stamp - last_hit[trigger][lane];
-        if (trig_lane_mask[trigger][lane] && last_hit_valid[trigger][lane] && !age[47]
-            && age <= 48'(trig_window[trigger])) begin
-          count++;
+        if (straddles && trig_cleared[trigger]) begin
+          unsure(trigger, item.stamp);
         end
       end
-      vector[trigger] = count >= trig_min_lanes[trigger];
+      new_fires = fires(trig_setting[trigger], item.stamp, last_hit[trigger], last_hit_valid[trigger]);
+      if (straddles && old_fires != new_fires) begin
+        unsure(trigger, item.stamp);
+      end
+      vector[trigger] = new_fires && !trig_unsure[trigger];
     end
     if (vector != 0) begin
       for (int trigger = 0; trigger < TRIGGERS; trigger++) begin
@@ -910,14 +992,25 @@ module tea_ref_model (
     end
   end
 
+  // Drop pulses that only unsure triggers give
+  function automatic void drop_unsure();
+    while (observed_pulses.size() > 0 && (observed_pulses[0].vector & ~trig_unsure) == 0) begin
+      void'(observed_pulses.pop_front());
+    end
+    while (predicted_pulses.size() > 0 && (predicted_pulses[0].vector & ~trig_unsure) == 0) begin
+      void'(predicted_pulses.pop_front());
+    end
+  endfunction
+
   function automatic void compare_pulses();
     pulse_t seen;
     pulse_t want;
+    drop_unsure();
     while (observed_pulses.size() > 0 && predicted_pulses.size() > 0) begin
       seen = observed_pulses.pop_front();
       want = predicted_pulses.pop_front();
       pulses_matched++;
-      if (seen.vector != want.vector) begin
+      if ((seen.vector & ~trig_unsure) != (want.vector & ~trig_unsure)) begin
         fail($sformatf("trig %b at cycle %0d, expected %b for lane %0d stamp %0d", seen.vector, seen.cycle,
                        want.vector, want.lane, want.stamp));
       end
@@ -925,6 +1018,7 @@ module tea_ref_model (
         fail($sformatf("trig %b %0d cycles after the edge that registered lane %0d's change (bound %0d)", seen.vector,
                        seen.cycle - want.cycle, want.lane, trig_latency_bound));
       end
+      drop_unsure();
     end
   endfunction
 
@@ -1056,8 +1150,11 @@ module tea_ref_model (
     for (int trigger = 0; trigger < TRIGGERS; trigger++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         last_hit_valid[trigger][lane] = 1'b0;
+        before_hit_valid[trigger][lane] = 1'b0;
       end
+      trig_settled[trigger] = 1'b1;
     end
+    trig_unsure = '0;
     predicted_pulses.delete();
     observed_pulses.delete();
     trig_tracking = 1'b1;
@@ -1084,6 +1181,7 @@ module tea_ref_model (
     if (!trig_tracking) begin
       return;
     end
+    drop_unsure();
     if (observed_pulses.size() != 0 || predicted_pulses.size() != 0) begin
       fail($sformatf("%0d trig pulses not predicted, %0d predicted pulses not seen", observed_pulses.size(),
                      predicted_pulses.size()));
