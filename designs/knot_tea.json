@@ -149,7 +149,8 @@
    "+test=triggers",
    "+test=history",
    "+test=registers",
-   "+test=fifo_wrap"
+   "+test=fifo_wrap",
+   "+test=depth_rule"
   ],
   "timescale": "1ns/1ps"
  },

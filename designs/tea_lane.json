@@ -79,7 +79,8 @@
    "+test=triggers",
    "+test=history",
    "+test=registers",
-   "+test=fifo_wrap"
+   "+test=fifo_wrap",
+   "+test=depth_rule"
   ],
   "instance": "dut.u_lane0",
   "timescale": "1ns/1ps"

@@ -2203,6 +2203,99 @@ module knot_tea_tb;
     settle(2000);
   endtask
 
+  // Change the bus of the next few lanes after the fast one, each at its next lclk edge
+  task automatic change_neighbours(int fast, int count, inout int next, inout int unsigned serial);
+    for (int index = 0; index < count; index++) begin
+      if (next == fast) begin
+        next = (next + 1) % LANES;
+      end
+      lane_hold[next] = pattern_value(next, 20000 + serial);
+      serial++;
+      next = (next + 1) % LANES;
+    end
+  endtask
+
+  // Saturate the fast lane while its neighbours send bursts, then check its losses against the model
+  task automatic neighbour_phase(int fast, int burst, int shortest, int longest, bit bucket, bit losing);
+    int unsigned serial;
+    int next;
+    int gap;
+    int count;
+    int elapsed;
+    real tokens;
+    bit [31:0] overflow_before;
+    bit [31:0] overflow;
+    longint lost_before;
+    longint formed_before;
+    serial = 0;
+    next = (fast + 1) % LANES;
+    elapsed = 0;
+    tokens = real'(burst);
+    reg_read(REG_HIST_OVERFLOW, overflow_before);
+    snapshot_counters();
+    lost_before = model.drop_sum[fast];
+    formed_before = model.required_changes[fast];
+    model.loss_allowed[fast] = losing;
+    set_traffic(fast, SATURATE, 0);
+
+    // Keep each phase short enough for the history ring to hold what the trace cannot yet carry
+    while (elapsed < 2800) begin
+      count = burst;
+      if (bucket) begin
+        count = $urandom_range(1, 0) ? int'($floor(tokens)) : int'($urandom_range(int'($floor(tokens)), 0));
+        tokens -= real'(count);
+      end
+      change_neighbours(fast, count, next, serial);
+      gap = int'($urandom_range(longest, shortest));
+      wait_cycles(gap);
+      elapsed += gap;
+      tokens += 0.1 * real'(gap);
+      if (tokens > real'(burst)) begin
+        tokens = real'(burst);
+      end
+    end
+    hold_all();
+    settle(4000);
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_lane_counters(lane);
+    end
+    check_lane_accounting(fast);
+    reg_read(REG_HIST_OVERFLOW, overflow);
+    if (overflow != overflow_before) begin
+      error($sformatf("%0d pairs overwritten, so the trace is not complete", overflow - overflow_before));
+    end
+    step($sformatf("lane %0d formed %0d changes in this phase and lost %0d of them", fast,
+                   model.required_changes[fast] - formed_before, model.drop_sum[fast] - lost_before));
+    if (losing && model.drop_sum[fast] == lost_before) begin
+      error("the bursts beyond the depth rule lost nothing");
+    end
+    model.loss_allowed[fast] = 1'b0;
+  endtask
+
+  task automatic run_depth_rule();
+    step("lane 0 at 800 MHz beside seven 500 MHz lanes, each with the recommended settings");
+    lane_period[0] = 1.25;
+    for (int lane = 1; lane < LANES; lane++) begin
+      lane_period[lane] = 2.0;
+    end
+    set_history(1'b1, 1'b0, 0, 0);
+    lanes_up(8'hFF);
+
+    step("beyond the rule: the seven neighbours change on one edge, on average every 36 cycles");
+    neighbour_phase(0, 7, 1, 71, 1'b0, 1'b1);
+
+    step("inside the rule: the seven neighbours change on one edge every 70 cycles");
+    neighbour_phase(0, 7, 70, 70, 1'b0, 1'b0);
+
+    step("inside the rule: lane 5 at 800 MHz, random bursts of up to 7 at 0.1 events per cycle");
+    disable_lane(0);
+    disable_lane(5);
+    lane_period[0] = 2.0;
+    lane_period[5] = 1.25;
+    lanes_up(8'h21);
+    neighbour_phase(5, 7, 3, 40, 1'b1, 1'b0);
+  endtask
+
   task automatic run_fifo_wrap();
     real periods [8] = '{1.25, 1.37, 1.93, 2.71, 3.3, 4.1, 6.7, 9.9};
     step("every lane at an unrelated clock, bursts and random traffic");
@@ -2265,6 +2358,7 @@ module knot_tea_tb;
       "triggers": run_triggers();
       "history": run_history();
       "fifo_wrap": run_fifo_wrap();
+      "depth_rule": run_depth_rule();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     port_idle();
