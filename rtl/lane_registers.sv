@@ -12,7 +12,6 @@ module lane_registers
   output logic [31:0]      reg_rdata,
 
   input  logic             config_ready,
-  input  logic             config_clear,
   input  logic             active_seen,
   input  logic             stopped,
   input  logic             reset_seen,
@@ -43,17 +42,18 @@ module lane_registers
 
   localparam logic [7:0] HB_DELAY_RESET = 8'd64;
 
-  logic        request_valid;
-  logic        request_write;
-  logic [7:0]  request_address;
-  logic [31:0] request_data;
-  logic        write_strobe;
-  logic        qualifier_access;
-  logic [2:0]  qualifier;
-  logic [31:0] read_value;
-  logic [31:0] event_count;
-  logic [31:0] drop_count;
-  logic [31:0] late_count;
+  logic             request_valid;
+  logic             request_write;
+  logic [7:0]       request_address;
+  logic [31:0]      request_data;
+  logic             write_strobe;
+  logic             qualifier_access;
+  logic [2:0]       qualifier;
+  logic             setting_enable;
+  logic [31:0]      read_value;
+  logic [31:0]      event_count;
+  logic [31:0]      drop_count;
+  logic [31:0]      late_count;
 
   // Register the request
   always_ff @(posedge clk_core) begin
@@ -74,26 +74,21 @@ module lane_registers
   assign qualifier_access = (request_address[7:6] == 2'b01) || (request_address[7:6] == 2'b10);
   assign qualifier = 3'(request_address[7:4] - 4'd4);
 
-  // Ignore configuration writes until the write side has seen the disable
-  assign write_strobe = request_valid && request_write && config_ready;
+  assign write_strobe = request_valid && request_write;
 
-  // Write the lane-side configuration
+  // Write the lane configuration, which takes its reset values with the core reset.
+  // A core reset changes it while the lclk side can still be enabled for two lclk edges. The
+  // entries formed then are discarded by the follow, and the enable stays low until config_ready.
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
-      enable <= 1'b0;
-    end else if (write_strobe && request_address == LANE_CTRL) begin
-      enable <= request_data[0];
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (config_clear) begin
+      setting_enable <= 1'b0;
       capture_mask <= '1;
       filter_mask <= '0;
       qualifier_mask <= '0;
       qualifier_match <= '0;
     end else if (write_strobe) begin
       case (request_address)
+        LANE_CTRL: setting_enable <= request_data[0];
         CAPTURE_MASK_LO: capture_mask[31:0] <= request_data;
         CAPTURE_MASK_HI: capture_mask[63:32] <= request_data;
         FILTER_MASK: filter_mask <= request_data[7:0];
@@ -110,7 +105,16 @@ module lane_registers
     end
   end
 
-  // Write the core-side configuration, which has no lclk reader and clears at once
+  // Pass the enable to lclk only once config_ready is 1
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      enable <= 1'b0;
+    end else begin
+      enable <= setting_enable && config_ready;
+    end
+  end
+
+  // Write the core-side configuration, which has no lclk reader
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       compensation <= 8'd0;
@@ -147,7 +151,7 @@ module lane_registers
   always_comb begin
     read_value = '0;
     case (request_address)
-      LANE_CTRL: read_value = {31'd0, enable};
+      LANE_CTRL: read_value = {31'd0, setting_enable};
       LANE_STATUS: read_value = {28'd0, reset_seen, !stopped, config_ready, active_seen};
       CAPTURE_MASK_LO: read_value = capture_mask[31:0];
       CAPTURE_MASK_HI: read_value = capture_mask[63:32];
