@@ -1108,16 +1108,16 @@ module knot_tea_tb;
     step("lane writes in the first cycles after the reset, to stopped lane 3 and 50 MHz lane 4, read back at once");
     reg_write(lane_address(3, QUAL_BASE + QUAL_MATCH_LO), 32'hC2C2_0003);
     reg_write(lane_address(4, CAPTURE_MASK_HI), 32'h0000_0000);
+    reg_read(lane_address(4, LANE_STATUS), data);
+    if (data[1] !== 1'b0) begin
+      error($sformatf("lane 4 status %h, so its write did not fall before config_ready", data));
+    end
     expect_read(lane_address(3, QUAL_BASE + QUAL_MATCH_LO), 32'hC2C2_0003, "lane 3 QUAL_MATCH_LO written just after the reset");
     expect_read(lane_address(4, CAPTURE_MASK_HI), 32'h0000_0000, "lane 4 CAPTURE_MASK_HI written just after the reset");
     reg_write(lane_address(4, CAPTURE_MASK_LO), 32'h0000_FFFF);
     expect_read(lane_address(4, CAPTURE_MASK_LO), 32'h0000_FFFF, "lane 4 CAPTURE_MASK_LO written just after the reset");
     reg_write(trig_address(0, TRIG_WINDOW), 32'h55);
     expect_read(trig_address(0, TRIG_WINDOW), 32'h55, "TRIG_WINDOW written just after the reset");
-    reg_read(lane_address(4, LANE_STATUS), data);
-    if (data[1] !== 1'b0) begin
-      error($sformatf("lane 4 status %h, so its writes did not fall before config_ready", data));
-    end
     read_time(now_value);
     if (now_value > 200) begin
       error($sformatf("timebase at %0d shortly after the reset", now_value));
@@ -1154,6 +1154,7 @@ module knot_tea_tb;
     expect_read(lane_address(4, CAPTURE_MASK_LO), 32'h0000_FFFF, "lane 4 CAPTURE_MASK_LO after config_ready");
 
     step("lane 4 forms events under the capture mask written just after the reset");
+    set_history(1'b1, 1'b0, 0, 0);
     lanes_up(8'h10);
     present(4, 64'h0123_4567_89AB_0000);
     present(4, 64'hFEDC_BA98_7654_0000);
