@@ -8,8 +8,9 @@ module knot_tea_tb;
   localparam int SATURATE = 1;
   localparam int RANDOM = 2;
 
-  // marker byte for directed qualifier hits, never produced by the patterns
+  // marker bytes for directed qualifier hits, never produced by the patterns
   localparam bit [7:0] MARK = 8'h5A;
+  localparam bit [7:0] MARK_OTHER = 8'h6B;
 
   real period_ns;
   string test_name;
@@ -61,6 +62,8 @@ module knot_tea_tb;
   // measurement counters
   longint qtr_cycles;
   longint trig_pulses [TRIGGERS];
+  longint last_pulse [TRIGGERS];
+  longint control_ack [TRIGGERS];
 
   // qtr_phase checks
   bit qtr_phase_seen;
@@ -177,6 +180,8 @@ module knot_tea_tb;
     qtr_cycles = 0;
     for (int trigger = 0; trigger < TRIGGERS; trigger++) begin
       trig_pulses[trigger] = 0;
+      last_pulse[trigger] = 0;
+      control_ack[trigger] = 0;
     end
     for (int lane = 0; lane < LANES; lane++) begin
       for (int counter = 0; counter < 3; counter++) begin
@@ -277,7 +282,15 @@ module knot_tea_tb;
     if (checking && core_rst_n) begin
       for (int trigger = 0; trigger < TRIGGERS; trigger++) begin
         trig_pulses[trigger] += longint'(trig[trigger] === 1'b1);
+        if (trig[trigger] === 1'b1) begin
+          last_pulse[trigger] = cycle;
+        end
       end
+    end
+
+    // Note the acknowledge of each TRIG_CTRL write
+    if (qtr_phase && cfg_ack && cfg_req && cfg_we && cfg_addr[15:8] == 8'h01 && !cfg_addr[7] && cfg_addr[3:2] == 2'd0) begin
+      control_ack[cfg_addr[6:4]] = cycle;
     end
   end
 
@@ -390,14 +403,14 @@ module knot_tea_tb;
   endtask
 
   // A value with the marker byte, which only directed stimulus uses
-  function automatic bit [63:0] marked(int lane, int number);
-    return {MARK, 8'(lane), 16'(number), 32'($urandom)};
+  function automatic bit [63:0] marked(int lane, int number, bit [7:0] marker = MARK);
+    return {marker, 8'(lane), 16'(number), 32'($urandom)};
   endfunction
 
   // Qualifier q of a lane hits on the marker byte
-  task automatic mark_qualifier(int lane, int qualifier);
+  task automatic mark_qualifier(int lane, int qualifier, bit [7:0] marker = MARK);
     reg_write(qual_address(lane, qualifier, QUAL_MASK_HI), 32'hFF00_0000);
-    reg_write(qual_address(lane, qualifier, QUAL_MATCH_HI), {MARK, 24'h0});
+    reg_write(qual_address(lane, qualifier, QUAL_MATCH_HI), {marker, 24'h0});
   endtask
 
   task automatic set_trigger(int trigger, bit [7:0] lanes, bit [7:0] qualifiers, int minimum, int window);
@@ -721,6 +734,18 @@ module knot_tea_tb;
     expect_read(lane_address(lane, LANE_CTRL), 1, "LANE_CTRL");
     disable_lane(lane);
     expect_read(lane_address(lane, LANE_STATUS), 32'h6, "LANE_STATUS after the disable");
+
+    step("a core reset, then a lane write and its read-back as the first two accesses");
+    port_idle();
+    @(negedge clk_core);
+    core_rst_n = 1'b0;
+    wait_cycles(6);
+    core_rst_n = 1'b1;
+    lane = int'($urandom_range(7, 0));
+    reg_write(lane_address(lane, FILTER_MASK), 32'h81);
+    expect_read(lane_address(lane, FILTER_MASK), 32'h81, "FILTER_MASK written in the first access after a core reset");
+    expect_read(lane_address(lane, HB_DELAY), HB_DELAY_RESET, "HB_DELAY after a core reset");
+    expect_read(lane_address(lane, LANE_STATUS), 32'h6, "LANE_STATUS after a core reset");
   endtask
 
   task automatic run_merge_order();
@@ -1040,12 +1065,13 @@ module knot_tea_tb;
     bit [31:0] data;
     longint now_value;
 
-    step("traffic with lane 3 stopped holding events and lane 2 at 100 MHz");
+    step("traffic with lane 3 stopped holding events, lane 2 at 100 MHz and lane 4 at 50 MHz");
     for (int lane = 0; lane < LANES; lane++) begin
       lane_period[lane] = random_period();
     end
     lane_period[2] = 10.0;
     lane_period[3] = 1.25;
+    lane_period[4] = 20.0;
     set_history(1'b1, 1'b0, 0, 0);
     lanes_up(8'hFF);
     reg_write(lane_address(5, HB_DELAY), 255);
@@ -1079,16 +1105,25 @@ module knot_tea_tb;
     wait_cycles(5);
     core_rst_n = 1'b1;
 
-    step("a request in the first cycle after the reset");
+    step("lane writes in the first cycles after the reset, to stopped lane 3 and 50 MHz lane 4, read back at once");
+    reg_write(lane_address(3, QUAL_BASE + QUAL_MATCH_LO), 32'hC2C2_0003);
+    reg_write(lane_address(4, CAPTURE_MASK_HI), 32'h0000_0000);
+    reg_read(lane_address(4, LANE_STATUS), data);
+    if (data[1] !== 1'b0) begin
+      error($sformatf("lane 4 status %h, so its write did not fall before config_ready", data));
+    end
+    expect_read(lane_address(3, QUAL_BASE + QUAL_MATCH_LO), 32'hC2C2_0003, "lane 3 QUAL_MATCH_LO written just after the reset");
+    expect_read(lane_address(4, CAPTURE_MASK_HI), 32'h0000_0000, "lane 4 CAPTURE_MASK_HI written just after the reset");
+    reg_write(lane_address(4, CAPTURE_MASK_LO), 32'h0000_FFFF);
+    expect_read(lane_address(4, CAPTURE_MASK_LO), 32'h0000_FFFF, "lane 4 CAPTURE_MASK_LO written just after the reset");
     reg_write(trig_address(0, TRIG_WINDOW), 32'h55);
-    wait_cycles(1);
     expect_read(trig_address(0, TRIG_WINDOW), 32'h55, "TRIG_WINDOW written just after the reset");
     read_time(now_value);
     if (now_value > 200) begin
       error($sformatf("timebase at %0d shortly after the reset", now_value));
     end
 
-    step("lane 3 stopped keeps config_ready low and takes writes at once");
+    step("lane 3 stopped keeps config_ready low, takes writes, and its enable waits for its clock");
     ready_percent = 100;
     lane_wait_edges(2, 12);
     expect_read(lane_address(2, LANE_STATUS), 32'h6, "lane 2 status after the reset");
@@ -1098,10 +1133,8 @@ module knot_tea_tb;
     end
     reg_write(lane_address(3, HB_DELAY), 99);
     reg_write(lane_address(3, LANE_CTRL), 1);
-    expect_read(lane_address(3, HB_DELAY), 99, "lane 3 HB_DELAY written while config_ready is 0");
-    expect_read(lane_address(3, LANE_CTRL), 1, "lane 3 LANE_CTRL written while config_ready is 0");
-    reg_write(lane_address(3, HB_DELAY), HB_DELAY_RESET);
-    reg_write(lane_address(3, LANE_CTRL), 0);
+    expect_read(lane_address(3, HB_DELAY), 99, "lane 3 HB_DELAY while config_ready is 0");
+    expect_read(lane_address(3, LANE_CTRL), 1, "lane 3 LANE_CTRL while config_ready is 0");
     wait_cycles(300);
     reg_read(lane_address(3, LANE_STATUS), data);
     if (data[2:0] !== 3'b001) begin
@@ -1111,12 +1144,27 @@ module knot_tea_tb;
     expect_read(REG_HIST_STATUS, 0, "HIST_STATUS after the reset");
     lane_running[3] = 1'b1;
     wait_lane_status(3, 1, 1'b1, 40);
+    wait_lane_status(3, 0, 1'b1, 40);
     for (int lane = 0; lane < LANES; lane++) begin
-      expect_read(lane_address(lane, LANE_CTRL), 0, "LANE_CTRL after the reset");
+      expect_read(lane_address(lane, LANE_CTRL), lane == 3, "LANE_CTRL after the reset");
       expect_read(lane_address(lane, COMPENSATION), 0, "COMPENSATION after the reset");
-      expect_read(lane_address(lane, HB_DELAY), HB_DELAY_RESET, "HB_DELAY after the reset");
+      expect_read(lane_address(lane, HB_DELAY), lane == 3 ? 99 : HB_DELAY_RESET, "HB_DELAY after the reset");
       expect_read(lane_address(lane, EVENT_COUNT), 0, "EVENT_COUNT after the reset");
     end
+    expect_read(lane_address(4, CAPTURE_MASK_LO), 32'h0000_FFFF, "lane 4 CAPTURE_MASK_LO after config_ready");
+
+    step("lane 4 forms events under the capture mask written just after the reset");
+    set_history(1'b1, 1'b0, 0, 0);
+    lanes_up(8'h10);
+    present(4, 64'h0123_4567_89AB_0000);
+    present(4, 64'hFEDC_BA98_7654_0000);
+    present(4, 64'hFEDC_BA98_7654_00C2);
+    settle(400);
+    expect_read(lane_address(4, EVENT_COUNT), 1, "lane 4 EVENT_COUNT under its capture mask");
+    reg_write(lane_address(4, LANE_CTRL), 0);
+    wait_lane_status(4, 0, 1'b0, 40);
+    reg_write(lane_address(4, CAPTURE_MASK_LO), 32'hFFFF_FFFF);
+    reg_write(lane_address(4, CAPTURE_MASK_HI), 32'hFFFF_FFFF);
 
     step("no event from before the reset, and every lane works again");
     set_history(1'b1, 1'b0, 0, 0);
@@ -1145,6 +1193,8 @@ module knot_tea_tb;
     core_rst_n = 1'b0;
     wait_cycles(20);
     core_rst_n = 1'b1;
+    reg_write(qual_address(7, 5, QUAL_MASK_LO), 32'h5555_0000);
+    expect_read(qual_address(7, 5, QUAL_MASK_LO), 32'h5555_0000, "lane 7 QUAL_MASK_LO written just after the reset");
     expect_read(REG_HIST_CTRL, 0, "HIST_CTRL after the reset");
     wait_cycles(8 * 19 + 8 + 16);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1735,6 +1785,148 @@ module knot_tea_tb;
     settle(1000);
   endtask
 
+  // TRIG_CTRL writes against hits in flight. Trigger 0 goes from lane 0's qualifier 0 with two lanes to
+  // qualifier 1 with one, trigger 4 from lanes 0 and 1 on qualifier 0 with three lanes to qualifier 1 with two.
+  // Lane 0 hits qualifier 0, and lane 1 hits qualifier 1 just after it and again after the write, so neither setting
+  // alone fires. A pulse of trigger 0 means that one event mixed the settings, and one of trigger 4 that lane
+  // 0's old hit counted for the new setting. Trigger 2 fires on every hit of lane 0, and its pulse dates the hit.
+  task automatic trigger_write_sweep();
+    int offset;
+    int delay;
+    int base;
+    int written;
+    longint pulse_before;
+    bit [31:0] count_before [2];
+    bit reached [2][int];
+    int watched [2] = '{0, 4};
+    bit [31:0] old_setting [2] = '{{12'h0, 4'd2, 8'h01, 8'h01}, {12'h0, 4'd3, 8'h01, 8'h03}};
+    bit [31:0] new_setting [2] = '{{12'h0, 4'd1, 8'h02, 8'h01}, {12'h0, 4'd2, 8'h02, 8'h03}};
+
+    for (int lane = 0; lane < 2; lane++) begin
+      disable_lane(lane);
+      mark_qualifier(lane, 0);
+      mark_qualifier(lane, 1, MARK_OTHER);
+      enable_lane(lane);
+    end
+    lane_period[2] = 1.25;
+    set_lane_clock(2, 1.25);
+    enable_lane(2);
+    for (int trigger = 0; trigger < TRIGGERS; trigger++) begin
+      set_trigger(trigger, 8'h00, 8'h00, 0, trigger == 0 || trigger == 4 ? 255 : 0);
+    end
+    set_trigger(2, 8'h01, 8'h01, 1, 0);
+    model.restart_coincidence();
+    for (int index = 0; index < 2; index++) begin
+      reg_read(trig_address(watched[index], TRIG_COUNT), count_before[index]);
+    end
+
+    // The hits leave the root once idle lane 2's bound, now - 5 - HB_DELAY, has passed them, so each step of
+    // lane 2's HB_DELAY moves them by one core cycle against the write. The write acts at one edge of its
+    // access, 3 to 11 cycles before its acknowledge is sampled, so pulses from 12 cycles before to 3 after
+    // the acknowledge find the hit in each stage, and before and after them, for every such edge.
+    base = -24;
+    for (int index = 0; index < 2; index++) begin
+      written = watched[index];
+      for (int wanted = -12; wanted <= 3; wanted++) begin
+        for (int attempt = 0; attempt < 4 && !reached[index].exists(wanted); attempt++) begin
+          delay = wanted - base;
+          delay = delay < 6 ? 6 : delay;
+          reg_write(lane_address(2, HB_DELAY), delay);
+          reg_write(trig_address(written, TRIG_CTRL), old_setting[index]);
+          port_idle();
+          wait_cycles(40);
+          pulse_before = last_pulse[2];
+          do begin
+            @(negedge clk_core);
+          end while (!qtr_phase);
+          @(posedge clk_core);
+          lane_hold[0] = marked(0, 400 + wanted);
+          wait_cycles(2);
+          lane_hold[1] = marked(1, 500 + wanted, MARK_OTHER);
+          wait_cycles(26);
+          reg_write(trig_address(written, TRIG_CTRL), new_setting[index]);
+          port_idle();
+          present(1, marked(1, 400 + wanted, MARK_OTHER));
+          settle(300);
+          if (last_pulse[2] == pulse_before) begin
+            error("lane 0's hit did not fire trigger 2");
+            break;
+          end
+          offset = int'(last_pulse[2] - control_ack[written]);
+          reached[index][offset] = 1'b1;
+          base = offset - delay;
+        end
+        if (!reached[index].exists(wanted)) begin
+          error($sformatf("no hit of lane 0 pulsed %0d cycles after a write to trigger %0d", wanted, written));
+        end
+      end
+      step($sformatf("trigger %0d: hits of lane 0 pulsed from 12 cycles before to 3 after the write's acknowledge",
+                     written));
+    end
+    for (int index = 0; index < 2; index++) begin
+      expect_read(trig_address(watched[index], TRIG_COUNT), count_before[index],
+                  $sformatf("TRIG_COUNT of trigger %0d after writes against hits in flight", watched[index]));
+    end
+    disable_lane(2);
+  endtask
+
+  // A lone hit of lane 0, then hits of lane 1 at multiples of the 256-cycle epoch plus 100 cycles, with the
+  // window at 255. None may fire. With nothing else leaving the root, the gap between events expires the hit.
+  // With lane 2 changing every 100 cycles, the epoch bits must expire it before their own count wraps.
+  task automatic epoch_multiples();
+    int multiples [6] = '{1, 2, 3, 4, 5, 8};
+    bit [31:0] count_before;
+    longint start;
+    bit filling;
+
+    for (int trigger = 0; trigger < TRIGGERS; trigger++) begin
+      set_trigger(trigger, 8'h00, 8'h00, 0, 0);
+    end
+    set_trigger(3, 8'h03, 8'h01, 2, 255);
+    lane_period[2] = 1.25;
+    set_lane_clock(2, 1.25);
+    enable_lane(2);
+    model.restart_coincidence();
+    reg_read(trig_address(3, TRIG_COUNT), count_before);
+
+    // Hits alone, four and eight epochs apart
+    for (int index = 3; index < 6; index += 2) begin
+      present(0, marked(0, 600 + index));
+      start = cycle;
+      wait (cycle >= start + 256 * multiples[index] + 100);
+      present(1, marked(1, 600 + index));
+      wait_cycles(300);
+    end
+    settle(300);
+
+    // Hits with lane 2 changing every 100 cycles, one to eight epochs after the lone hit
+    filling = 1'b1;
+    fork
+      begin
+        for (int number = 0; filling; number++) begin
+          lane_hold[2] = pattern_value(2, 7000 + number);
+          wait_cycles(100);
+        end
+      end
+      begin
+        present(0, marked(0, 610));
+        start = cycle;
+        foreach (multiples[index]) begin
+          wait (cycle >= start + 256 * multiples[index] + 100);
+          present(1, marked(1, 610 + index));
+        end
+        wait_cycles(100);
+        filling = 1'b0;
+      end
+    join
+    settle(300);
+    expect_read(trig_address(3, TRIG_COUNT), count_before, "TRIG_COUNT after hits whole epochs apart");
+    if (model.pulses_predicted[3] != 0) begin
+      error("the model fired on hits whole epochs apart");
+    end
+    disable_lane(2);
+  endtask
+
   task automatic run_triggers();
     bit [7:0] lanes;
     bit [7:0] qualifiers;
@@ -1790,6 +1982,12 @@ module knot_tea_tb;
     settle(300);
     sync_written(32'h7716_0001);
     model.trig_latency_bound = 0;
+
+    step("TRIG_CTRL writes while a hit is in each stage of the coincidence unit");
+    trigger_write_sweep();
+
+    step("a lone hit, then hits of another lane whole epochs later, never fire");
+    epoch_multiples();
 
     step("disabled, stopped and reset lanes hold nobody back");
     idle_neighbours(0);
@@ -2006,6 +2204,99 @@ module knot_tea_tb;
     settle(2000);
   endtask
 
+  // Change the bus of the next few lanes after the fast one, each at its next lclk edge
+  task automatic change_neighbours(int fast, int count, inout int next, inout int unsigned serial);
+    for (int index = 0; index < count; index++) begin
+      if (next == fast) begin
+        next = (next + 1) % LANES;
+      end
+      lane_hold[next] = pattern_value(next, 20000 + serial);
+      serial++;
+      next = (next + 1) % LANES;
+    end
+  endtask
+
+  // Saturate the fast lane while its neighbours send bursts, then check its losses against the model
+  task automatic neighbour_phase(int fast, int burst, int shortest, int longest, bit bucket, bit losing);
+    int unsigned serial;
+    int next;
+    int gap;
+    int count;
+    int elapsed;
+    real tokens;
+    bit [31:0] overflow_before;
+    bit [31:0] overflow;
+    longint lost_before;
+    longint formed_before;
+    serial = 0;
+    next = (fast + 1) % LANES;
+    elapsed = 0;
+    tokens = real'(burst);
+    reg_read(REG_HIST_OVERFLOW, overflow_before);
+    snapshot_counters();
+    lost_before = model.drop_sum[fast];
+    formed_before = model.required_changes[fast];
+    model.loss_allowed[fast] = losing;
+    set_traffic(fast, SATURATE, 0);
+
+    // Keep each phase short enough for the history ring to hold what the trace cannot yet carry
+    while (elapsed < 2800) begin
+      count = burst;
+      if (bucket) begin
+        count = $urandom_range(1, 0) ? int'($floor(tokens)) : int'($urandom_range(int'($floor(tokens)), 0));
+        tokens -= real'(count);
+      end
+      change_neighbours(fast, count, next, serial);
+      gap = int'($urandom_range(longest, shortest));
+      wait_cycles(gap);
+      elapsed += gap;
+      tokens += 0.1 * real'(gap);
+      if (tokens > real'(burst)) begin
+        tokens = real'(burst);
+      end
+    end
+    hold_all();
+    settle(4000);
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_lane_counters(lane);
+    end
+    check_lane_accounting(fast);
+    reg_read(REG_HIST_OVERFLOW, overflow);
+    if (overflow != overflow_before) begin
+      error($sformatf("%0d pairs overwritten, so the trace is not complete", overflow - overflow_before));
+    end
+    step($sformatf("lane %0d formed %0d changes in this phase and lost %0d of them", fast,
+                   model.required_changes[fast] - formed_before, model.drop_sum[fast] - lost_before));
+    if (losing && model.drop_sum[fast] == lost_before) begin
+      error("the bursts beyond the depth rule lost nothing");
+    end
+    model.loss_allowed[fast] = 1'b0;
+  endtask
+
+  task automatic run_depth_rule();
+    step("lane 0 at 800 MHz beside seven 500 MHz lanes, each with the recommended settings");
+    lane_period[0] = 1.25;
+    for (int lane = 1; lane < LANES; lane++) begin
+      lane_period[lane] = 2.0;
+    end
+    set_history(1'b1, 1'b0, 0, 0);
+    lanes_up(8'hFF);
+
+    step("beyond the rule: the seven neighbours change on one edge, on average every 36 cycles");
+    neighbour_phase(0, 7, 1, 71, 1'b0, 1'b1);
+
+    step("inside the rule: the seven neighbours change on one edge every 70 cycles");
+    neighbour_phase(0, 7, 70, 70, 1'b0, 1'b0);
+
+    step("inside the rule: lane 5 at 800 MHz, random bursts of up to 7 at 0.1 events per cycle");
+    disable_lane(0);
+    disable_lane(5);
+    lane_period[0] = 2.0;
+    lane_period[5] = 1.25;
+    lanes_up(8'h21);
+    neighbour_phase(5, 7, 3, 40, 1'b1, 1'b0);
+  endtask
+
   task automatic run_fifo_wrap();
     real periods [8] = '{1.25, 1.37, 1.93, 2.71, 3.3, 4.1, 6.7, 9.9};
     step("every lane at an unrelated clock, bursts and random traffic");
@@ -2068,6 +2359,7 @@ module knot_tea_tb;
       "triggers": run_triggers();
       "history": run_history();
       "fifo_wrap": run_fifo_wrap();
+      "depth_rule": run_depth_rule();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     port_idle();
