@@ -14,6 +14,8 @@ include tools/sim.mk
 include tools/checks.mk
 include tools/reports.mk
 include tools/views.mk
+include tools/powerup.mk
+include tests/fifo_powerup/rules.mk
 
 LEVELS := tea_lane knot_tea
 

@@ -34,7 +34,8 @@ step "scan shift on the placed lane" make check-scan-lane
 step "equivalence of the placed lane" make lane-equivalence
 step "early sign-off" make early
 step "four-state reset" make check-reset-x
-step "checks fail on their bad inputs" make lane-check-floorplan-fault check-reset-x-fault check-scan-lane-fault
+step "FIFO pointers at power-up" make check-fifo-powerup
+step "checks fail on their bad inputs" make lane-check-floorplan-fault check-reset-x-fault check-scan-lane-fault check-fifo-powerup-fault
 
 [ -z "$failures" ] || echo "failed steps:${failures}"
 echo "ci: ${passed} passed, ${failed} failed"
