@@ -204,9 +204,14 @@ proc reached_by {clock pins} {
 # Find the register clock pins that a clock reaches
 # The register queries also name registers behind a generated clock of this one, so only pins
 # where the clock itself arrives are kept. Cells that pass the clock on (the divider clock
-# gates) are no sinks of the tree.
+# gates) are no sinks of the tree, and neither are the top's scan lock-up latches, which only
+# shift mode uses.
 proc clock_sinks {clock} {
   set pins [reached_by $clock [all_registers -clock $clock -clock_pins]]
+  set pins [lmap pin $pins {
+    if {[string match scan_lockup* [get_full_name [get_property $pin instance]]]} continue
+    set pin
+  }]
   set rising [reached_by $clock [all_registers -rise_clock $clock -edge_triggered -clock_pins]]
   if {[llength $pins] != [llength $rising]} {
     stop "$clock reaches [expr {[llength $pins] - [llength $rising]}] registers on its falling edge or through a latch"
