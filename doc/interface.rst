@@ -439,9 +439,14 @@ MERGE_COUNT counts the events that leave it. These rules hold for it:
   events that leave the root in between.
 * Depth. Beside one lane that changes on every edge of an 800 MHz clock, no
   change is lost while every other enabled lane runs at 500 MHz or faster with
-  the settings above and the other lanes together send fewer than 0.2 events
-  per cycle. A lane at 50 MHz with HB_DELAY 60 beside it makes the fast lane
-  lose changes, and each loss is reported in its DROP events.
+  the settings above, and the other lanes together send at most 7 + τ/10
+  events of any type in every τ consecutive core cycles. Their average is
+  then at most 0.1 events per cycle, and after a burst of 7, such as one
+  change on each of seven lanes at once or the SYNC events of one marker, the
+  next burst of 7 may follow only 70 cycles later. Beyond this rule the
+  fast lane can lose changes, and every loss is counted in its DROP events
+  and DROP_COUNT. A lane at 50 MHz with HB_DELAY 60 beside it also makes the
+  fast lane lose changes.
 
 The rules above are what you verify. The latencies of this design lie within
 them, and are given here for reference. *n* is the cycle in which an event is

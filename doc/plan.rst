@@ -584,11 +584,32 @@ count allows *H* ≤ 18 at depth 14, which would put the slowest neighbour at
 about 167 MHz. The count is optimistic. The testbench run at commit 0e695c4
 saw F lose changes beside one 500 MHz lane with light traffic and *H* = 13,
 where the count leaves 4 places spare, and the cause of that gap is not yet
-known. **The specification therefore states the rule only at 500 MHz with the
-recommended H = 6, where the count leaves 9.6 places spare, and claims no
-slower neighbour for depth 14.** The testbench checks it with F and S in one
-leaf pair and beside seven such lanes, and sign-off's testbench run at commit
-6779012 passes both.
+known. The rule is therefore stated only for neighbours at 500 MHz or faster,
+where *H* ≤ 6 and the count leaves 9.6 places spare.
+
+The count also leaves out the other lanes' own events, which carry older
+stamps than F's and take root cycles that F would use. The root serves one
+event per cycle and F takes 0.8 of it, so while the other lanes send *A*
+events in *τ* cycles, F's backlog grows by *A* − 0.2\ *τ*. An average below
+0.2 events per cycle is not enough. Seven 500 MHz lanes that change on one
+edge send 7 events in about 2 cycles, and at random intervals averaging 36
+cycles one burst often comes before F has worked off the last, so F loses
+changes (review finding B6). The rule therefore bounds bursts as well as the
+rate: in every *τ* cycles the other lanes send at most *B* + *ρ*\ *τ* events.
+With *ρ* below 0.2, F's backlog beyond its standing 0.8 × (*H* + 7) never
+exceeds *B*, and F works it off at 0.2 − *ρ* events per cycle. *ρ* = 0.1
+leaves half of the root's spare cycles as headroom, so a full burst is worked
+off in 70 cycles, as fast as the allowance refills. *B* is what is left of F's
+places after the standing backlog, less a reserve of two places:
+
+  *B* = ⌊\ *D* + 6 − 0.8 × (*H* + 7) − 2\ ⌋ = ⌊20 − 10.4 − 2⌋ = 7 for *D* = 14
+  and *H* = 6.
+
+The reserve covers the count's optimism. In the record of testbench run 02, F
+lost changes after single bursts of 9 events in three of four seeds and never
+after bursts of 8, so the count is about one place too high. The interface
+specification states the rule with *B* = 7 and *ρ* = 0.1, and the depth_rule
+run of the testbench checks it on both sides.
 
 A 50 MHz lane needs *H* = 60, so F would have to hold about 54 events. It
 keeps about 20 of them and loses more than half of its changes, each one
