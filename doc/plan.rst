@@ -289,9 +289,14 @@ then.
 No event is sent from a pointer's power-up value. The lane forms its first
 event only after config_ready is 1, no later than 8 lclk cycles plus 8 core
 cycles after core_rst_n rises when lclk runs, and after you enable it, from
-the sixth lclk edge after that write's acknowledge. A directed test can force
-the pointers of lane *L* in u_lane\ *L*.u_fifo: write_count and write_gray on
-lclk, and read_count, read_gray and read_index on clk_core.
+the sixth lclk edge after that write's acknowledge. The FIFO power-up check
+(make check-fifo-powerup) starts six lanes with write_count and write_gray in
+u_fifo on the four unused counts, on a Gray copy that disagrees with its
+count and unknown, with the read pointer elsewhere. After both resets no lane
+sends an event or an unknown link_valid, idle or enabled with a steady bus,
+and 30 changes on successive lclk edges come out as 30 events in order. On a
+copy of the lane whose write side has lost the correction it fails in all six
+cases.
 
 
 Floorplan
@@ -726,7 +731,8 @@ workload        every lane saturated for at least 10,000 cycles, and prints FIGU
 merge_order     all lanes idle then one event, lanes 0 to 3 backlogged and older than 4 to
                 7, the total order and the progress bound
 core_reset      core_rst_n alone in mid-traffic, beside a stopped lane and as a 5 ns pulse
-                beside a 100 MHz lane, with an access in the first cycle after
+                beside a 100 MHz lane, with an access in the first cycle after, and lane
+                writes read back at once to a stopped and a 50 MHz lane
 lane_reset      each lrstL_n alone in mid-traffic, a steady nonzero bus after an odd
                 number of SYNC_ID writes, a reset on a 50 MHz lane, no event created
 clock_stop      disabled, stopped and slow lane clocks beside a saturated lane (no loss
@@ -737,12 +743,17 @@ overload        drops and DROP events, late events from a small HB_DELAY or
 sync            SYNC markers, against a full FIFO and a change at the same edge, a write
                 while a marker is pending
 triggers        every trigger, latency, a pulse in one lane and a hit in another within
-                the window, late events ignored
+                the window, late events ignored, TRIG_CTRL writes against a hit in each
+                stage of the coincidence unit, hits whole 256-cycle epochs apart
 history         capture, freeze, an odd event then silence in both modes, sparse events
                 filling 2,048, trace_tready backpressure, HIST_RESTART during a drain
 registers       register access, unmapped and unaligned addresses, every reset then an
-                access in the first cycle after
+                access in the first cycle after, a lane write as the first access after
+                a core reset
 fifo_wrap       long FIFO wraps with unrelated clocks, under the one-bit pointer assertion
+depth_rule      a saturated 800 MHz lane beside seven 500 MHz lanes, with bursts beyond
+                the depth rule (every loss checked in DROP events and counters) and at
+                its limit (no loss)
 ==============  ==========================================================================
 
 Rules that the ports do not show are assertions in the RTL: the link and
@@ -761,7 +772,7 @@ and model/README.rst says what each model leaves out.
 Scripts of the project cover what sign-off does not measure: the CI floorplan
 check (utilization, channels without cells, pin sides, macro orientation,
 chains, routing layers), the port register offset report, the four-state reset
-simulation, the scan shift through every chain, flat timing across the
+simulation, the FIFO power-up check, the scan shift through every chain, flat timing across the
 hierarchy, skew, insertion, the arrival spread report, the SLVT share and the
 IR sum of the two levels. Each finding of the design review and each case of
 the second review has its test or run in the design review table.
