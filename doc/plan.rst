@@ -289,9 +289,14 @@ then.
 No event is sent from a pointer's power-up value. The lane forms its first
 event only after config_ready is 1, no later than 8 lclk cycles plus 8 core
 cycles after core_rst_n rises when lclk runs, and after you enable it, from
-the sixth lclk edge after that write's acknowledge. A directed test can force
-the pointers of lane *L* in u_lane\ *L*.u_fifo: write_count and write_gray on
-lclk, and read_count, read_gray and read_index on clk_core.
+the sixth lclk edge after that write's acknowledge. The FIFO power-up check
+(make check-fifo-powerup) starts six lanes with write_count and write_gray in
+u_fifo on the four unused counts, on a Gray copy that disagrees with its
+count and unknown, with the read pointer elsewhere. After both resets no lane
+sends an event or an unknown link_valid, idle or enabled with a steady bus,
+and 30 changes on successive lclk edges come out as 30 events in order. On a
+copy of the lane whose write side has lost the correction it fails in all six
+cases.
 
 
 Floorplan
@@ -598,11 +603,32 @@ count allows *H* ≤ 18 at depth 14, which would put the slowest neighbour at
 about 167 MHz. The count is optimistic. The testbench run at commit 0e695c4
 saw F lose changes beside one 500 MHz lane with light traffic and *H* = 13,
 where the count leaves 4 places spare, and the cause of that gap is not yet
-known. **The specification therefore states the rule only at 500 MHz with the
-recommended H = 6, where the count leaves 9.6 places spare, and claims no
-slower neighbour for depth 14.** The testbench checks it with F and S in one
-leaf pair and beside seven such lanes, and sign-off's testbench run at commit
-6779012 passes both.
+known. The rule is therefore stated only for neighbours at 500 MHz or faster,
+where *H* ≤ 6 and the count leaves 9.6 places spare.
+
+The count also leaves out the other lanes' own events, which carry older
+stamps than F's and take root cycles that F would use. The root serves one
+event per cycle and F takes 0.8 of it, so while the other lanes send *A*
+events in *τ* cycles, F's backlog grows by *A* − 0.2\ *τ*. An average below
+0.2 events per cycle is not enough. Seven 500 MHz lanes that change on one
+edge send 7 events in about 2 cycles, and at random intervals averaging 36
+cycles one burst often comes before F has worked off the last, so F loses
+changes (review finding B6). The rule therefore bounds bursts as well as the
+rate: in every *τ* cycles the other lanes send at most *B* + *ρ*\ *τ* events.
+With *ρ* below 0.2, F's backlog beyond its standing 0.8 × (*H* + 7) never
+exceeds *B*, and F works it off at 0.2 − *ρ* events per cycle. *ρ* = 0.1
+leaves half of the root's spare cycles as headroom, so a full burst is worked
+off in 70 cycles, as fast as the allowance refills. *B* is what is left of F's
+places after the standing backlog, less a reserve of two places:
+
+  *B* = ⌊\ *D* + 6 − 0.8 × (*H* + 7) − 2\ ⌋ = ⌊20 − 10.4 − 2⌋ = 7 for *D* = 14
+  and *H* = 6.
+
+The reserve covers the count's optimism. In the record of testbench run 02, F
+lost changes after single bursts of 9 events in three of four seeds and never
+after bursts of 8, so the count is about one place too high. The interface
+specification states the rule with *B* = 7 and *ρ* = 0.1, and the depth_rule
+run of the testbench checks it on both sides.
 
 A 50 MHz lane needs *H* = 60, so F would have to hold about 54 events. It
 keeps about 20 of them and loses more than half of its changes, each one
@@ -795,7 +821,8 @@ workload        every lane saturated for at least 10,000 cycles, and prints FIGU
 merge_order     all lanes idle then one event, lanes 0 to 3 backlogged and older than 4 to
                 7, the total order and the progress bound
 core_reset      core_rst_n alone in mid-traffic, beside a stopped lane and as a 5 ns pulse
-                beside a 100 MHz lane, with an access in the first cycle after
+                beside a 100 MHz lane, with an access in the first cycle after, and lane
+                writes read back at once to a stopped and a 50 MHz lane
 lane_reset      each lrstL_n alone in mid-traffic, a steady nonzero bus after an odd
                 number of SYNC_ID writes, a reset on a 50 MHz lane, no event created
 clock_stop      disabled, stopped and slow lane clocks beside a saturated lane (no loss
@@ -806,12 +833,17 @@ overload        drops and DROP events, late events from a small HB_DELAY or
 sync            SYNC markers, against a full FIFO and a change at the same edge, a write
                 while a marker is pending
 triggers        every trigger, latency, a pulse in one lane and a hit in another within
-                the window, late events ignored
+                the window, late events ignored, TRIG_CTRL writes against a hit in each
+                stage of the coincidence unit, hits whole 256-cycle epochs apart
 history         capture, freeze, an odd event then silence in both modes, sparse events
                 filling 2,048, trace_tready backpressure, HIST_RESTART during a drain
 registers       register access, unmapped and unaligned addresses, every reset then an
-                access in the first cycle after
+                access in the first cycle after, a lane write as the first access after
+                a core reset
 fifo_wrap       long FIFO wraps with unrelated clocks, under the one-bit pointer assertion
+depth_rule      a saturated 800 MHz lane beside seven 500 MHz lanes, with bursts beyond
+                the depth rule (every loss checked in DROP events and counters) and at
+                its limit (no loss)
 ==============  ==========================================================================
 
 Rules that the ports do not show are assertions in the RTL: the link and
@@ -830,7 +862,7 @@ and model/README.rst says what each model leaves out.
 Scripts of the project cover what sign-off does not measure: the CI floorplan
 check (utilization, channels without cells, pin sides, macro orientation,
 chains, routing layers), the port register offset report, the four-state reset
-simulation, the scan shift through every chain, flat timing across the
+simulation, the FIFO power-up check, the scan shift through every chain, flat timing across the
 hierarchy, skew, insertion, the arrival spread report, the SLVT share and the
 IR sum of the two levels. Each finding of the design review and each case of
 the second review has its test or run in the design review table.
