@@ -17,3 +17,5 @@ top-07a,knot_tea,5_1_grt,2ea834e,0.0627,0,0.0142,1,,6650.9,hold buffers by class
 top-07b,knot_tea,5_1_grt,c1d8b50,0.0564,0,0.0118,3,,6627.2,top scan chains ordered by clock in columns with three lock-up latches: 4352 hold buffers with 320 on scan links; three single-track overflows left
 top-08,knot_tea,6_final,4162b8c,0.1184,0,0.0128,4,0,6631.2,7:1 strip (776.736 x 110.97 um) on the lane of the C2 fix; full sign-off 24 passed; bench family failed on the old C2 expectation; record figures moved
 lane-07,tea_lane,6_final,4162b8c,0.0360,0,0.0127,0,0,3113.3,lane 58.32 x 90.72 um for the 7:1 strip on the C2 RTL; full sign-off 23 passed; bench family failed on the old C2 expectation
+lane-08,tea_lane,6_final,f8ffe16,0.0360,0,0.0127,0,0,3113.3,make signoff from a clean checkout at 2c379d0 and again at f8ffe16 in that checkout; SIGNOFF PASS 27 passed both times; power 7.59 mW IR 0.095%
+top-09,knot_tea,6_final,f8ffe16,0.1152,0,0.0170,5,0,6655.3,make signoff at f8ffe16: SIGNOFF FAIL 28 passed with electrical failing on 16 SE pins (344 ps against 320 ps at SS); first pass at 2c379d0 failed electrical sdc levels

@@ -5,48 +5,56 @@ Eight lanes stamp every change on a 64-bit trigger-condition bus, each on its ow
 cluster clock, against one 48-bit core timebase. A seven-node merge tree orders
 the events at one per core cycle, a coincidence unit drives eight trigger lines,
 and a 2,048-event history in eight SRAMs feeds a 256-bit AXI4-Stream trace port.
-The block is built in ASAP7 at a 1.0 GHz core clock as a 7:1 strip: eight
-placements of the hardened lane `tea_lane` under the top `knot_tea`.
+The block is built in ASAP7 at a 1.0 GHz core clock as a 7:1 strip, 776.736 ×
+110.97 µm: eight placements of the hardened lane `tea_lane` under the top
+`knot_tea`.
 
 ![Routed top: eight lanes, the south band and the SRAM centre](doc/layout.png)
 
-**Status: not signed off.** Both levels are routed to GDS and have been
-through the sign-off command in full; the open items are listed under Open
-items below. The RTL is frozen at commit 12197bf for this pass.
+**Status: not signed off. The lane gives SIGNOFF PASS; the top gives SIGNOFF FAIL on one check, electrical (16 scan enable pins over their slew limit), with every other check passing. The four-state reset check fails on the netlists. Both misses are listed in `signoff/pending` and under Open items. This is the block's 1.0 candidate at commit f8ffe16, handed over from the best routed databases.**
 
 ## Results
 
-Figures come from the sign-off command (`signoff`) and from the project's own
-reports (`make reports`). Each names its run in `runs/` and the commit of the
-layout it measured. The lane was routed at commit 2355425 on the frozen RTL
-(lane run 05), and the top at b889ca3 on the frozen RTL and that lane's views
-(top run 06).
+Every figure below comes from one `make signoff` at commit f8ffe16 (lane run 08
+and top run 09, runs/top-09-release-signoff.rst): the sign-off command `signoff`
+at both levels, and the project's own reports and checks on the same databases.
+`make signoff` first ran from a clean checkout with an empty `build/` at commit
+2c379d0, and ran again in that checkout at f8ffe16 after the fixes that its top
+needed. The second run rebuilt the top from synthesis, reused the lane's layout,
+none of whose inputs had changed, and ran both sign-offs again.
 
-| target | limit | measured | run, commit |
-|---|---|---|---|
-| setup at SS, both modes | slack >= 0 | lane +39.2 ps; top +88.6 ps | lane-05, 2355425; top-06, b889ca3 |
-| hold at SS and FF, both modes | slack >= 0 | lane +18.0 ps; top +11.9 ps at FF | lane-05, 2355425; top-06, b889ca3 |
-| flat setup and hold across the hierarchy | slack >= 0 | clk_core +41.1 ps, hold FF +14.0 ps | reports P1, top 7bbb097 |
-| merge events per core cycle | >= 0.999 | 1.0000 | testbench workload, 6f2694d |
-| trace events per clk_qtr cycle | >= 1.998 | 2.0000 | testbench workload, 6f2694d |
-| merge root register to trigger pin | <= 6 cycles | 4 (RTL assertion) | testbench, 6f2694d |
-| lane utilization | 58% | 58% at the floorplan, 61.5% routed | lane-05, 2355425 |
-| channels between lanes | <= 10 um | 9.984 um | reports P1, top 7bbb097 |
-| SLVT share | <= 28% | lane 0.6%, top 5.8%, all 1.8% | reports P1, top 7bbb097 |
-| skew within a lane / across | 80 / 100 ps | 3.9 / 24.8 ps at SS | reports P1, top 7bbb097 |
-| insertion clk_core / divided / lclk | 600 / 700 / 400 ps | 365.7 / 355.6 / 152 ps at SS | reports P1, top 7bbb097 |
-| arrival spread clk_core to divided clocks | <= 100 ps at SS and FF | 21.9 ps worst of 9,647 pairs | reports P1, top 7bbb097 |
-| port registers from the mean arrival | 5% of period or 30 ps | lane 3.6 ps, flat 12.6 ps (trig[5]) | reports P1, top 7bbb097 |
-| static IR drop per rail, lane + top | 0.5% + 1.5% = 2% | lane 0.101% VDD, 0.102% VSS; top 0.363% VDD, 0.349% VSS; sum 0.46% | lane-05; top-05 |
-| cells as placed | about 185,000 | 8 x 17,831 + 45,491 = 188,139 (lane of run 04); 8 x 19,758 + 45,491 = 203,555 with the lane of run 05 | lane-04, lane-05, top-05 |
-| DRC and LVS | clean | lane pass; top pass | lane-05; top-06 |
-| mutants caught, all / control | 85% / 70% | top 27 of 30 / 17 of 20, lane 27 of 30 / 19 of 20 | testbench run of 63bd698; lane-05 |
-| coverage of lines and branches | 90% | pass at both levels | CI run of 2d0eb5d; lane-05 |
+| target | limit | measured |
+|---|---|---|
+| setup at SS, both modes | slack >= 0 | lane +36.0 ps; top +115.2 ps (func), +139.2 ps (shift) |
+| hold at SS and FF, both modes | slack >= 0 | lane +12.7 ps; top +17.0 ps, both at FF |
+| flat setup and hold across the hierarchy (own report) | slack >= 0 | worst endpoint +17.0 ps in func and shift mode, no failing endpoint |
+| uncertainty | setup 3% of the period, hold 8 ps | in the constraints of both levels; sign-off's sdc check passes at both |
+| condition inputs / register port / trace / triggers | 560 ps; 2.0 ns; 2.0 ns out, 1.8 ns in; 550 ps | sign-off's sdc check passes at both levels |
+| merge events per core cycle | about 1.0 (goal 0.999) | 1.0000 (testbench workload) |
+| trace events per clk_qtr cycle | about 2.0 (goal 1.998) | 2.0000 (testbench workload) |
+| merge root register to trigger pin | <= 6 core cycles | 4 (testbench assertion) |
+| lane utilization | 58% | 58% at the floorplan, 62.0% routed |
+| channels between lanes | <= 10 um | 9.984 um |
+| aspect ratio of the strip | 7:1 | 776.736 x 110.97 um, 7.00:1 |
+| die area (outline goals) | lane <= 5,450 um2, top <= 88,000 um2 | lane 5,291 um2, top 86,194 um2 |
+| SLVT share | <= 28% | lane 1.1%, top 7.4%, all 2.6% |
+| skew within a lane / across the hierarchy | 80 / 100 ps | clk_core 6.8 / 30.7 ps at SS, lclk 6.4 ps |
+| insertion clk_core / divided / lclk | 600 / 700 / 700 / 400 ps | 352.7 / 344.9 (clk_half) / 329.8 (clk_qtr) / 154.3 ps at SS |
+| arrival spread, clk_core to each divided clock | <= 100 ps at SS and FF | 24.3 ps worst of 9,485 pairs (doc/arrival_spread.rst) |
+| static IR drop per rail, lane + top | 0.5% + 1.5% = 2% | VDD 0.095% + 0.293% = 0.388%; VSS 0.093% + 0.321% = 0.414% (estimate: 3.5 mW per SRAM) |
+| power, testbench workload at TT | none | lane 7.59 mW; top 119.0 mW with the eight lanes (estimate) |
+| cells as placed | about 185,000 | 8 x 18,053 + 43,823 = 188,247 logic cells, 1.8% above |
+| DRC and LVS | clean | pass at both levels |
+| electrical (slew, capacitance, fanout) | Liberty and SDC limits | lane pass; top fails: 16 SE pins at 344 ps against 320 ps at SS |
+| mutants caught, all / control | 85% / 70% | lane 90% / 95%; top 90% / 85% |
+| coverage of lines and branches | 90% | lane 100% / 100%; top 99.9% / 99.5% |
+| four-state reset check (own) | no unknown output after reset | passes on the RTL; fails on the lane and top netlists |
+| scan shift through every chain (own) | every chain | 2 lane chains and 19 top chains pass |
 
-Reports P1 ran on the flow's own extraction of the lane of 07:34 and the top
-of 07:39 (commit 7bbb097), before the reader fix; the full table is in
-`doc/design_review.rst`. The open items of each level, with their figures,
-are in `signoff/pending`.
+The arrival spread at every crossing register pair is in
+[doc/arrival_spread.rst](doc/arrival_spread.rst), which the report writes.
+Figures that rest on the SRAM's typical-only views (timing through the SRAMs,
+power and IR drop) are estimates.
 
 ## Using the repository
 
@@ -54,16 +62,18 @@ You need the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7
 platform, OpenROAD, Verilator, Python 3 and tclsh. Synthesis, layout,
 simulation and equivalence run on the team's tools, which are listed with their
 versions and the steps they run in [tools/README.rst](tools/README.rst).
-`make model` also needs the Debian package `rumur`.
+`make model` also needs the Debian package `rumur`. The integration notes for
+chip integration are in [doc/integration.rst](doc/integration.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: testbench through sign-off at both levels, the lane through placement, floorplan, scan and equivalence checks, early sign-off of both levels, the four-state reset check |
+| `make ci` | the test command: testbench, coverage and mutants through sign-off at both levels, the lane through placement, floorplan, scan and equivalence checks, early sign-off of both levels, the four-state reset and FIFO power-up checks, and each check on its bad input |
 | `make sim TEST=workload` | one testbench run in the simulator |
 | `make lane-place`, `make lane-final`, `make lane-abstract` | the lane to placement, to GDS, and its LEF and timing views |
 | `make top-place`, `make top-final` | the top to placement and to GDS |
-| `make signoff` | every level from a clean checkout to GDS, then sign-off and the project's own reports |
-| `make reports` | flat timing, clock trees, crossing spread, port registers, utilization, SLVT share, IR sum |
+| `make signoff` | every level from a clean checkout to GDS, both sign-offs, the project's reports and checks, and the hand-off views |
+| `make views`, `make check-views` | the hand-off views of both levels in `build/handoff`, and the check that they agree |
+| `make reports` | flat timing, clock trees, crossing spread, port registers, lane area and aspect, SLVT share, IR sum |
 | `make model` | the Murphi models of the merge (outside CI) |
 
 Stages keep their databases under `build/`, and a stage runs again only when
@@ -76,37 +86,34 @@ the content of its inputs changes.
 | `rtl/` | SystemVerilog, one module per file; `tea_lane.sv` and `lane_*.sv` are the lane, `knot_tea.sv` and `top_*.sv` the top |
 | `tb/` | self-checking testbench and reference model |
 | `constraints/` | SDC for each level and mode (func, shift) |
-| `flow/` | floorplan, pins, power grid, scan, clock tree and routing hooks and settings for each level |
+| `flow/` | floorplan, pins, power grid, scan, clock tree, routing and routed-repair hooks and settings for each level |
 | `tools/` | make includes and scripts of the team's tools |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `designs/` | design descriptions for sign-off |
-| `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review (`design_review.rst`), integration notes (`integration.rst`) |
+| `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review (`design_review.rst`), integration notes (`integration.rst`), arrival spread (`arrival_spread.rst`) |
 | `model/` | Murphi models of the heartbeat merge |
-| `scripts/` | CI steps, floorplan check, the project's own reports, layout picture |
-| `tests/` | reset and scan checks, and the bad inputs that each check must fail on |
+| `scripts/` | CI steps, floorplan check, the project's own reports, the views check, layout picture |
+| `tests/` | reset, scan and FIFO power-up checks, and the bad inputs that each check must fail on |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Open items
 
-- Neither level has a clean SIGNOFF PASS yet. Lane run 05 and top run 06 passed
-  every check but read FAIL for pending rows under which nothing failed any
-  more; those rows are removed and neither run has been repeated. The top's
-  check `levels` then needs the lane's own run to pass on the same GDS and RTL,
-  and the top needs a run with `--record`. The IR drop of the top is taken from
-  top run 05.
-- With seven 500 MHz neighbours whose changes all fall on one lclk edge, a
-  saturated 800 MHz lane loses changes although the neighbours stay under the
-  interface's 0.2 events per cycle in all. The no-loss rule of the interface
-  needs a limit on such bursts, or the lane more room. The testbench no longer
-  drives identical streams into every lane, so no run shows this now.
-- The coincidence unit keeps one time per trigger and lane instead of one per
-  lane and qualifier. This change of the architecture has not had its own
-  review yet.
-- By synthesis the design has about 155,000 cells, 16% short of 185,000 with
-  FIFO_DEPTH at its largest accepted value of 14; as placed it has about 188,000
-  with the lane of run 04 and about 205,000 with the lane of run 05, whose
-  growth of about 2,200 cells at synthesis is only partly traced.
-- Global routing of the top ends with 72 single-track overflows from hold
-  buffers in the band, which detailed routing clears.
-- The block's own LEF and Liberty for chip integration have not been written,
-  and `make signoff` has not yet been run from a clean checkout in one pass.
+- The top's electrical check fails on 16 SE pins of the west long link stage, which reach 344 ps at SS
+  against 320 ps behind a BUFx4f at the end of 134 um of band wire. The routed repair reads 248 ps there on
+  the flow's extraction and leaves them. The next step is an ECO stage on sign-off's own parasitics, or a
+  stronger scan enable buffer for long nets at the clock tree (runs/top-09).
+- The four-state reset check passes on the RTL and fails on the lane and top netlists, where LANE_STATUS
+  bit 0 and the lanes' event, drop and late counters read unknown after reset. The cause was not traced.
+- The fix of review finding C2 clears the lane configuration at once on a core reset, which reopens the
+  window of review case S2 (two lclk edges in which the lclk side samples changing settings). A copy of
+  the settings would close it at 1,097 flip-flops a lane, beyond the lane's die-area goal
+  (doc/design_review.rst).
+- Global routing of the top ends with 5 single-track M2 edges over their adjusted capacity, each with free
+  tracks, which detailed routing clears (0 violations). Four attempts did not reach zero (runs/top-09).
+- The condition buses carry about 1,240 hold buffers at the top, because the lane's insertion to its capture
+  registers counts on the top's side. Clocking those registers early inside the lane was not tried (runs/top-08).
+- `make signoff` ran from a clean checkout at 2c379d0 and, after the top's fixes, again in the same checkout
+  at f8ffe16, where it reused the unchanged lane layout. `signoff run --release` was not run, because the
+  top does not pass.
+- The SRAM has typical views only, so timing through the SRAMs, power and IR drop are estimates, and the
+  SRAM cells in the top's GDS are empty.
