@@ -11,30 +11,24 @@ and divided-clock logic in a centre region and the merge in a band along the
 south edge. The interface specification gives every port, register and rule
 in full.
 
-The block is not signed off. The figures below come from the routed trial of
-the current outline and from earlier sign-off runs, and each table names its
-run. They will be refreshed from the final run.
+The block is not signed off (see Estimates and open items). The figures below
+come from one ``make signoff`` at commit f8ffe16, which built both levels,
+ran the sign-off of each, the project's reports and checks, and wrote the
+views, and each table names its source.
 
 ==================  ==========================================================  ==========
 Run                 Content                                                     Commit
 ==================  ==========================================================  ==========
-routed trial        the routed lane and top in ``build/tea_lane/final`` and     2ea834e
-                    ``build/knot_tea/final``, before the lane register changes
-                    of 4162b8c
-top export          sign-off's netlist and parasitics of the trial top,         2ea834e
-                    ``build/signoff/try_v1``
-lane export         ``signoff run --only parasitics`` on the trial lane,        2ea834e
-                    ``build/reports_docs/lane_signoff``
-views               ``make views`` on the routed trial, ``build/handoff``       cfacb8a
-lane run 05         full sign-off of the previous lane outline                  2355425
-top run 05          full sign-off of the previous top outline                   d125b88
+make signoff        the routed lane and top, sign-off of both levels in         f8ffe16
+                    ``build/signoff``, reports in ``build/reports`` and the
+                    views in ``build/handoff`` (lane run 08, top run 09)
 ==================  ==========================================================  ==========
 
 
 Outline and placement
 ---------------------
 
-The block is a rectangle of 780.192 × 111.51 µm (routed trial), about 7:1.
+The block is a rectangle of 776.736 × 110.97 µm, 7.00:1.
 Place it unrotated (R0), with its north edge towards the cluster array. Its
 pins, rows and straps are laid out for this orientation alone, and no other
 has been checked.
@@ -47,13 +41,13 @@ band of 18.36 µm along the whole south edge carries the merge.
 =================  =======================================  =================
 Feature            Size or position                         Source
 =================  =======================================  =================
-outline            780.192 × 111.51 µm                      routed trial
-lane               58.752 × 91.26 µm, lane *L* at x =       routed trial
-                   68.736 *L* µm (lanes 0 to 3) and
-                   515.232 + 68.736 (*L* − 4) µm (lanes 4
+outline            776.736 × 110.97 µm                      make signoff
+lane               58.32 × 90.72 µm, lane *L* at x =        make signoff
+                   68.304 *L* µm (lanes 0 to 3) and
+                   513.504 + 68.304 (*L* − 4) µm (lanes 4
                    to 7), y = 18.36 µm
-centre             x = 274.944 to 505.248 µm, full height   routed trial
-routing layers     M1 to M7 (lanes M1 to M5)                routed trial
+centre             x = 273.216 to 503.52 µm, full height    make signoff
+routing layers     M1 to M7 (lanes M1 to M5)                make signoff
 =================  =======================================  =================
 
 The block's abstract has obstructions on M1 to M7 over the whole outline, so
@@ -82,7 +76,7 @@ scan chains 2L, 2L+1   south   below lane *L*: scan_in[2L], scan_in[2L+1],
 centre, west half      south   trace_tdata[0] to [127], cfg_req, cfg_we,
                                cfg_addr[0] to [15], cfg_wdata[0] to [31],
                                core_rst_n, trig[0] to [3]
-centre, middle         south   clk_core at x = 390.108 µm
+centre, middle         south   clk_core at x = 388.476 µm
 centre, east half      south   trig[4] to [7], qtr_phase, cfg_ack,
                                cfg_rdata[0] to [31], test_mode, scan_en,
                                scan_in[16] to [18], scan_out[16] to [18],
@@ -91,7 +85,7 @@ centre, east half      south   trig[4] to [7], qtr_phase, cfg_ack,
 =====================  ======  =================================================
 
 The south edge holds 393 pins, and those of the centre lie between x =
-276.156 and 500.796 µm (routed trial). The floorplan script places every pin
+274.188 and 498.828 µm (make signoff). The floorplan script places every pin
 from the lanes' positions, so the pins move only when the outline does.
 
 
@@ -116,13 +110,12 @@ the M7 pins comes out of the chip's own budget.
 Rail     Lane      Top       Sum         Source
 =======  ========  ========  ==========  ======================================
 limit    0.5%      1.5%      2%          specification
-VDD      0.101%    0.363%    0.464%      lane run 05, top run 05 (estimate)
-VSS      0.102%    0.349%    0.451%      lane run 05, top run 05 (estimate)
+VDD      0.095%    0.293%    0.388%      make signoff (estimate)
+VSS      0.093%    0.321%    0.414%      make signoff (estimate)
 =======  ========  ========  ==========  ======================================
 
-These drops were measured on the previous outline, with each SRAM taken at
-3.5 mW as the specification assumes, so they are estimates. They have not
-been measured on the routed trial.
+Each SRAM is taken at 3.5 mW, as the specification assumes, so these drops
+are estimates.
 
 
 Clocks
@@ -155,12 +148,11 @@ registers of the clock, each taken midway between early and late.
 ==========  ========  ======================  =============  ==============  =============================
 Clock       Limit     Insertion, SS and FF    Skew, SS, FF   Sinks           Source
 ==========  ========  ======================  =============  ==============  =============================
-clk_core    600 ps    350.5 and 228.9 ps      25.8, 28.5 ps  26,594          make report-clock-trees on
-                                                                             the top and lane exports,
-                                                                             4162b8c
-clk_half    700 ps    340.3 and 213.8 ps      13.7, 12.1 ps  575             as above
-clk_qtr     700 ps    336.1 and 206.9 ps      6.5, 5.4 ps    343             as above
-lclk0 to 7  400 ps    148.2 and 90.2 ps       5.8, 6.0 ps    2,340 per lane  as above
+clk_core    600 ps    352.7 and 229.1 ps      30.7, 30.6 ps  26,602          make report-clock-trees in
+                                                                             make signoff
+clk_half    700 ps    344.9 and 214.1 ps      15.8, 12.3 ps  575             as above
+clk_qtr     700 ps    329.8 and 203.1 ps      8.2, 8.9 ps    343             as above
+lclk0 to 7  400 ps    154.3 and 91.9 ps       6.4, 5.4 ps    2,340 per lane  as above
 ==========  ========  ======================  =============  ==============  =============================
 
 The port budgets of clk_core and clk_qtr count from the mean arrival of the
@@ -174,18 +166,17 @@ own tree in front of them.
 ================  =============================  =============================
 Clock             Mean arrival, SS and FF        Source
 ================  =============================  =============================
-clk_core          312.8 and 198.6 ps             make report-port-registers-
-                                                 flat on the top and lane
-                                                 exports, 4162b8c
-clk_qtr           308.5 and 190.1 ps             as above
-lclkL, in lane L  133.1 and 80.4 ps              as above
+clk_core          316.1 and 200.4 ps             make report-port-registers-
+                                                 flat in make signoff
+clk_qtr           302.5 and 185.4 ps             as above
+lclkL, in lane L  139.8 and 82.3 ps              as above
 ================  =============================  =============================
 
 Within the block, the arrival spread between clk_core and each divided clock
 at every crossing register pair must stay within 100 ps at SS and FF. The
-report Arrival spread at the synchronous crossings gives it pair by pair. On
-the routed trial it was at most 16.6 ps at SS and 14.3 ps at FF over 9,714
-pairs (make report-crossing-spread on the top and lane exports, 3148b04).
+report Arrival spread at the synchronous crossings gives it pair by pair. In
+make signoff it was at most 24.3 ps at SS and 17.3 ps at FF over 9,485
+pairs.
 
 
 Port budgets
@@ -314,7 +305,7 @@ following it. No top flip-flop lies on a lane's chain.
 =============  ======================  ==========  =========  ============================
 Chains         Pins                    Clock       Flops      Source
 =============  ======================  ==========  =========  ============================
-2L, lane L     scan_in[2L],            lclkL       2,340      routed trial, chains traced
+2L, lane L     scan_in[2L],            lclkL       2,340      make signoff, chains
                scan_out[2L]                                   from scan_in to scan_out
 2L+1, lane L   scan_in[2L+1],          clk_core    2,326      as above
                scan_out[2L+1]
@@ -430,17 +421,18 @@ arcs with flat timing across both levels.
 Estimates and open items
 ------------------------
 
-* The block is not signed off. The lane's own full run fails mutants and the
-  gate-level runs, and the top waits on it for its level check.
-* The routed trial predates the lane register changes of 4162b8c, so the
-  figures taken from it can change with the final run.
+* The block is not signed off. The lane passes its sign-off. The top fails
+  its electrical check on 16 scan enable pins of the west long link stage,
+  which reach 344 ps at SS against 320 ps. They matter in shift mode only,
+  where scan_en is a static 10 ns signal.
+* The four-state reset check fails on the lane and top netlists, where lane
+  status and counter bits read unknown after reset. It passes on the RTL.
 * The SRAM has typical views only. Timing through the SRAMs and the IR drop,
   which assumes 3.5 mW per SRAM, are estimates.
 * The SRAM cells in the top's GDS are empty, and you place the memory's own
   layout in them.
 * One SPEF of each level serves every corner, because ASAP7 has one set of
   extraction rules.
-* The IR drop has not been measured on the current outline.
 * The condition buses carry hold padding at the top that the chip does not
   need if it balances its launching registers against the block's lclk
   insertion (Condition-bus budget).
