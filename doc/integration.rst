@@ -94,7 +94,7 @@ Power
 
 The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner. Its
 supply pins are vertical M7 straps of 0.544 µm over the full height, in VDD
-and VSS pairs every 10.8 µm (72 VDD and 73 VSS straps), joined to an M6 mesh
+and VSS pairs every 10.8 µm (72 VDD and 72 VSS straps), joined to an M6 mesh
 below them. Connect your grid to every M7 strap from M8. The abstract also
 shows the ends of the M1 and M2 row rails, which are joined to the mesh inside
 the block.
