@@ -4,7 +4,9 @@ Knot-TEA design review
 Before any design work, the plan was reviewed against the requirements alone
 by reviewers who had no part in it. They worked concrete cases through the
 plan and reported only faults that they could show. Findings R1 to R12 come
-from that review, and cases S1 to S6 from a second reading of the plan. Every
+from that review, and cases S1 to S6 from a second reading of the plan.
+Findings C1 to C4 come from a later review of two changes to the
+architecture, and finding B6 concerns the depth rule of the interface. Every
 case held, and each is fixed in the design specification or the interface
 specification. A name with +test= is a run of the testbench knot_tea_tb. The
 result column cites the runs listed below the table, and a cover without a
@@ -73,7 +75,7 @@ run is marked as such.
      - high
      - Both divider gates are forced open while the synchronized core reset is asserted.
      - +test=core_reset, a 5 ns core reset while trace_tvalid is high, at a cfg_ack. The four-state reset check (make check-reset-x) is a weak cover, because without the fix the first gate edges from an unknown enable still act as clock edges and reset the divided registers.
-     - core_reset passes (B4). check-reset-x passes (C1).
+     - core_reset passes (B4). check-reset-x passes (X1).
    * - R10
      - Gray pointers over 24 codes for a 12-entry FIFO change three bits at the wrap, and a read side sampling mid-change can read stale entries.
      - high
@@ -128,6 +130,36 @@ run is marked as such.
      - The marker is recorded beside the FIFO with its write position and inserted there by the core side. A change decided at the same edge goes first.
      - +test=sync, a marker against full FIFOs on seven saturated lanes, and markers for a disabled, a stopped and a resetting lane.
      - passes (B4).
+   * - C1
+     - No reset sets the FIFO write pointer. In a four-state run it stays unknown, and a pointer that powers up on one of the four counts that depth 14 never uses (0, 1, 30, 31) relies on a correction that the specification did not state.
+     - high
+     - The specification states the rule. At every lclk edge a count outside 2 to 29, a Gray copy that disagrees with its count, or an unknown value is set to count 2 and Gray 00011, and the read side follows the corrected pointer before the core reset's follow ends. The RTL already did this.
+     - make check-fifo-powerup, six lanes whose pointers start on the unused counts, on a disagreeing Gray copy and unknown, which must send no event, idle or enabled, and exactly their 30 changes after that. make check-fifo-powerup-fault runs it on a lane without the correction.
+     - passes, and fails in all six cases on its bad input (K1).
+   * - C2
+     - A lane register write held through a core reset was acknowledged and ignored while config_ready was 0, for about 160 ns beside a 50 MHz lane and without end beside a stopped one, so the port accepted a transfer while the logic behind it was in reset.
+     - high
+     - The lane registers take their reset values with the core reset and take writes and read them back from the first access after it. Only the enable towards lclk waits for config_ready. The copy of the lclk-side settings that the finding proposed would add 1,097 flip-flops to every lane and break the lane's die-area goal, so there is none, and case S2 above gives what guards the lclk side instead.
+     - +test=core_reset, writes to a stopped lane and a 50 MHz lane in the first accesses after a 5 ns core reset, read back at once, then the 50 MHz lane's first events under the capture mask written then, and a write to a 53 MHz lane after a 20-cycle reset. +test=registers, a lane write and its read-back as the first two accesses after a core reset.
+     - both runs fail before the fix (T1) and pass after it (T2).
+   * - C3
+     - A TRIG_CTRL write that changes qual_mask meets a hit formed under the old mask one stage earlier. The clear and that hit's update meet on one stored time with no stated winner, and fields read in different stages could mix the old qual_mask with the new min_lanes, so a trigger could fire where neither setting would.
+     - medium
+     - The specification states that the write acts from the event that next enters the hit stage, that every event is judged on one setting as a whole, and that the clear, one edge after the write, wins over the hit of the last event on the old setting. The RTL already did this. The reference model judges an event that may straddle a trigger write on both settings.
+     - +test=triggers, writes to two triggers while a hit of lane 0 stands in each stage, and before and after them, for every edge at which the access can act (its pulse from 12 cycles before to 3 after the acknowledge), with a hit of lane 1 just after it and another after the write. Neither setting alone fires, and neither trigger may.
+     - passes before and after the C2 fix (T1, T2). It fails on three variants of the coincidence unit, which clear at the write's own edge, clear one edge late, or count with the new min_lanes at once (V1).
+   * - C4
+     - Stored trigger times change only on a hit, a write or a reset, and the specification did not say how the RTL's two epoch bits expire them, nor what the longest usable window is.
+     - low
+     - The specification states the expiry. The unit keeps 10 bits of each time with epochs of 256 cycles, drops a time two or three epochs behind the event under test, and drops every time when an event comes 256 or more cycles after the one before. A hit therefore never counts once it is 256 cycles older, and 255 is the longest usable window.
+     - +test=triggers, a lone hit of lane 0 and hits of lane 1 one to eight epochs plus 100 cycles later with a window of 255, alone and with lane 2 changing every 100 cycles. None may fire.
+     - passes (T1, T2). It fails on variants without the epoch check and without the check of the gap between events (V1).
+   * - B6
+     - With seven 500 MHz neighbours whose changes fall on one lclk edge, at random intervals averaging 36 cycles (0.19 events per cycle), a saturated 800 MHz lane loses changes, although the depth rule bounded only the average below 0.2 and promised no loss.
+     - high
+     - The depth rule also bounds bursts. The other lanes may send at most 7 + τ/10 events in every τ cycles. The rate of 0.1 leaves half of the root's spare cycles as headroom, and the burst of 7 is what remains of the fast lane's places at depth 14 after the heartbeat delay of a 500 MHz lane, less two places in reserve, as the design specification derives under FIFO depth and slow lanes.
+     - +test=depth_rule, the B6 stimulus, in which every loss must appear in DROP events and counters as the model counts them, then bursts of 7 every 70 cycles and random bursts within the rule, which must lose nothing.
+     - passes (T2). Beyond the rule lane 0 lost 150 of 2,277 changes, all reported, and none inside it. Seeds 1 to 8 lost 107 to 180 and none (D1).
 
 The results rest on these runs.
 
@@ -151,7 +183,7 @@ The results rest on these runs.
      - sign-off's testbench stage at both levels, after the fix of finding C2
      - 2c379d0
      - 22 of 22 items pass at the top and 15 of 15 at the lane. merge_events_per_cycle 1.0000, change_events_per_cycle 0.9142, trace_events_per_qtr_cycle 2.0000.
-   * - C1
+   * - X1
      - make check-reset-x and check-reset-x-fault on the RTL
      - d7a9a8d
      - passes, and fails as it must on its bad input (cfg_ack unknown)
@@ -183,17 +215,37 @@ The results rest on these runs.
      - make lane-early and make top-early, sign-off's early stage on the placed databases
      - lane RTL of 5df53a9, top RTL of f8dd5b1
      - SIGNOFF PARTIAL at both levels, with the placement check passing
+   * - T1
+     - sign-off's testbench stage at both levels with the twelve runs, on the RTL before the C2 fix
+     - 8176a5f
+     - 21 of 23 items pass at the top and 14 of 16 in the lane. core_reset and registers fail on the lane writes after a core reset, and triggers and depth_rule pass.
+   * - T2
+     - make signoff at both levels, with the twelve runs and the C2 fix
+     - f8ffe16
+     - the testbench passes 23 of 23 items at the top and 16 of 16 in the lane. Mutants: top 27 of 30 and 17 of 20 caught, lane 27 of 30 and 19 of 20. Gate-level runs pass at both levels.
+   * - K1
+     - make check-fifo-powerup and check-fifo-powerup-fault, before and after the C2 fix
+     - 8176a5f, f8ffe16
+     - passes, and fails as it must on its bad input
+   * - V1
+     - +test=triggers in Verilator on five variants of the coincidence unit made by hand and not kept
+     - 4a0275c
+     - each variant fails the run
+   * - D1
+     - the depth_rule run on seeds 1 to 8, and a probe variant of it, as the record of testbench run 02 gives
+     - 3c4ac03
+     - every seed passes. The probe lost changes after single bursts of 9 in three of four seeds and never after bursts of 8.
 
 What each model leaves out is written in model/README.rst.
 
-Two changes to the architecture came after the review and have not yet had a
-review of their own. The coincidence unit keeps one time per trigger and
-lane instead of one per lane and qualifier, and a TRIG_CTRL write clears that
-trigger's times. It gives the same result while qual_mask is unchanged, at
-one eighth of the window compares, and +test=triggers covers it. No reset
-moves a FIFO pointer, because a cleared write pointer could step back under
-the read side and make a false DROP event. +test=core_reset and
-+test=lane_reset cover it.
+Two changes to the architecture came after the first review and had a review
+of their own, which gave findings C1 to C4. The coincidence unit keeps one
+time per trigger and lane instead of one per lane and qualifier, and a
+TRIG_CTRL write clears that trigger's times. It gives the same result while
+qual_mask is unchanged, at one eighth of the window compares, and
++test=triggers covers it. No reset moves a FIFO pointer, because a cleared
+write pointer could step back under the read side and make a false DROP
+event. +test=core_reset and +test=lane_reset cover it.
 
 The review also noted two points that need no test. The top may come to
 about 21,000 cells rather than 17,000. The first synthesis gave 28,973 to
