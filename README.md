@@ -78,7 +78,7 @@ chip integration are in [doc/integration.rst](doc/integration.rst).
 
 Stages keep their databases under `build/`, and a stage runs again only when
 the content of its inputs changes. A run of `.ci/run` from a clean clone of
-commit 2bf5c75 with an empty HOME, at the default 12 jobs on an otherwise idle
+commit 2bf5c75 with an empty HOME, at the default 12 jobs on a lightly loaded
 15-core machine, ended with "ci: 9 passed, 0 failed" in 19 minutes.
 
 ## Contents
