@@ -18,7 +18,7 @@ sim: $(SIM_BUILD)/files.f
 	$(SIM_EXE) sim -f $< --top knot_tea_tb --seed $(SEED) --timescale 1ns/1ps +test=$(TEST)
 
 sim-all: $(SIM_BUILD)/files.f
-	@for test in workload merge_order core_reset lane_reset clock_stop overload sync triggers history registers fifo_wrap; do \
+	@for test in workload merge_order core_reset lane_reset clock_stop overload sync triggers history registers fifo_wrap depth_rule; do \
 	  echo "Simulator run $$test"; \
 	  $(SIM_EXE) sim -f $< --top knot_tea_tb --seed $(SEED) --timescale 1ns/1ps +test=$$test > $(SIM_BUILD)/$$test.log 2>&1; \
 	  tail -1 $(SIM_BUILD)/$$test.log; \
