@@ -147,7 +147,7 @@ lane-route: $(LANE_STAMPS)/route.done
 # Final report, extraction and GDS, copied where sign-off reads them
 $(LANE_STAMPS)/final.hash: FORCE $(LANE_STAMPS)/route.done
 	$(call update_hash,$(LANE_FINAL)/tea_lane.gds,\
-	cat $(LANE_STAMPS)/route.hash flow/common/via_resistance.tcl $(LANE_CONFIG))
+	cat $(LANE_STAMPS)/route.hash)
 
 $(LANE_STAMPS)/final.done: $(LANE_STAMPS)/final.hash
 	@echo "Finishing tea_lane"

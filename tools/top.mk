@@ -170,7 +170,7 @@ top-grt: $(TOP_STAMPS)/grt.done
 # Detailed routing and fill cells
 $(TOP_STAMPS)/route.hash: FORCE $(TOP_STAMPS)/grt.done
 	$(call update_hash,$(TOP_RESULTS)/5_route.odb,\
-	cat $(TOP_STAMPS)/grt.hash flow/knot_tea/route_repair.tcl flow/common/via_resistance.tcl; $(call top_settings,Finishing))
+	cat $(TOP_STAMPS)/grt.hash flow/knot_tea/route_repair.tcl; $(call top_settings,Finishing))
 
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash
 	@echo "Detailed routing of knot_tea"
