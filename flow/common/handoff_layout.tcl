@@ -25,7 +25,6 @@ puts "Views: wrote $out/$name.pg.v"
 
 # Extract the routed wires last, because extraction drops the router's patches from the database
 # The kit's rules hold one model, which serves the slow, typical and fast timing corners alike.
-source [file join [file dirname [file normalize [info script]]] .. common via_resistance.tcl]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out/$name.spef

@@ -18,7 +18,6 @@ if {$stage_number <= 4} {
 } elseif {$::env(STAGE) eq "5_1_grt"} {
   estimate_parasitics -global_routing
 } else {
-  source [file join [file dirname [file normalize [info script]]] .. common via_resistance.tcl]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$::env(STAGE)_report.spef

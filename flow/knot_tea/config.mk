@@ -80,6 +80,5 @@ export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Finishing
-export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/common/via_resistance.tcl
 LANE_GDS ?= $(PROJECT_DIR)/build/tea_lane/final/tea_lane.gds
 export ADDITIONAL_GDS = $(LANE_GDS)

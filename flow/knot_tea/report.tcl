@@ -26,7 +26,6 @@ if {[string index $stage 0] <= 4} {
 } else {
   set spef $::env(RESULTS_DIR)/${stage}_report.spef
   if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(RESULTS_DIR)/$stage.odb]} {
-    source [file join [file dirname [file normalize [info script]]] .. common via_resistance.tcl]
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef

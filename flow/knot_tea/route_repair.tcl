@@ -3,7 +3,6 @@
 # Time the routed top on extracted wires, which reach the timer through a SPEF file. Sign-off found
 # scan links between clk_core and clk_qtr meeting hold at FF by less than 1 ps after the repairs on
 # estimated wires had kept 15 ps, and the timer here reads such hold about 5 ps better than sign-off.
-source [file join [file dirname [file normalize [info script]]] .. common via_resistance.tcl]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_2_route_repair.spef

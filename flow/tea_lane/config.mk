@@ -59,4 +59,3 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Finishing
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES)
-export PRE_FINAL_REPORT_TCL = flow/common/via_resistance.tcl
