@@ -54,10 +54,17 @@ foreach step {1 2 3 4 5} {
     -buffer_name reset_hold -net_name reset_hold
 }
 
+# Repair the nets behind scan_en and test_mode
+# Both modes hold the two ports constant, and the timer gives a constant net's driver no slew, so the
+# repairs of placement saw none on the scan enable tree. They are repaired here with both ports free.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 # Size up the scan enable tree
-# Constraints hold scan_en constant in both modes, so the repairs leave its buffer tree as it came and
-# a small buffer at the end of it gave the lane scan_en pins a slew of 296 ps at SS, above their 282 ps.
-# Every buffer of the tree becomes at least a BUFx4f and is kept from later resizing.
+# A small buffer at the end of the tree gave the lane scan_en pins a slew of 296 ps at SS, above their
+# 282 ps. Every buffer of the tree becomes at least a BUFx4f and is kept from the later repairs, which
+# see the tree constant again.
 set nets [list [get_nets -of_objects [get_ports scan_en]]]
 set sized 0
 while {[llength $nets]} {

@@ -15,9 +15,11 @@ unset_dont_use $::env(HOLD_BUFFER_CELLS)
 repair_timing -hold -hold_margin 15
 
 # Strengthen the drivers of nets over a slew or capacitance limit, the scan enable tree among them
-# The clock tree's step keeps the scan enable buffers from later resizing. On the routed top of
-# 2c379d0 sign-off then found a BUFx4f at the end of 134 um of band wire driving 17 SE pins in
-# 345 ps at SS, against 320 ps, so the tree is freed for this repair and held again after it.
+# Both modes hold scan_en and test_mode constant, and the timer then gives a constant net's driver no
+# slew at all. On the routed top of f8ffe16 it read 248 ps at 16 SE pins of the west long link stage,
+# which sign-off's timer and this one without the constant both read at 344 to 350 ps against 320 ps.
+# The repair therefore runs with both ports free, and with the scan enable buffers, which the clock
+# tree's step keeps from resizing, released for it.
 set block [ord::get_db_block]
 set held {}
 foreach inst [$block getInsts] {
@@ -26,7 +28,9 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
 }
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 foreach name $held {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} { $inst setDoNotTouch 1 }
