@@ -43,6 +43,7 @@ module reset_x_tb;
   int                planned_reads;
   int                checked_cycles;
   bit                watching;
+  int                read_file;
 
   knot_tea dut (
     .clk_core(clk_core),
@@ -157,6 +158,9 @@ module reset_x_tb;
     end while (cfg_ack !== 1'b1 && waited < 16);
     acknowledged = cfg_ack === 1'b1;
     reads++;
+    if (read_file != 0) begin
+      $fdisplay(read_file, "%04h %s", address, acknowledged ? $sformatf("%h", cfg_rdata) : "none");
+    end
     if (!acknowledged) begin
       $display("reset_x: no cfg_ack for a read of 0x%04h", address);
     end else if ($isunknown(cfg_rdata)) begin
@@ -194,10 +198,20 @@ module reset_x_tb;
 
   initial begin
     int failures;
+    string read_name;
     unknown_reads = 0;
     reads = 0;
     checked_cycles = 0;
     watching = 1'b0;
+
+    // Record every read for a comparison between runs when a file is given
+    read_file = 0;
+    if ($value$plusargs("reads=%s", read_name)) begin
+      read_file = $fopen(read_name, "w");
+      if (read_file == 0) begin
+        $fatal(1, "reset_x: cannot write %s", read_name);
+      end
+    end
 
     // Drive every input from time 0 and assert both resets
     core_rst_n = 1'b0;
@@ -256,6 +270,9 @@ module reset_x_tb;
     end
     if (failures != 0) begin
       $fatal(1, "reset_x: FAIL");
+    end
+    if (read_file != 0) begin
+      $fclose(read_file);
     end
     $display("reset_x: %0d cycles and %0d register reads checked", checked_cycles, reads);
     $display("RESET-X PASS");
