@@ -15,9 +15,10 @@ KIT_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CELLS := $(sort $(wildcard $(KIT_CELL_DIR)/asap7sc7p5t_*.v)) $(KIT_CELL_DIR)/empty.v
 
 .PHONY: checks check-reset-x check-reset-x-fault check-reset-x-netlist check-reset-x-lane-netlist \
-	check-reset-x-top-netlist check-scan-lane check-scan-lane-fault check-scan-top check-scan-top-fault
+	check-reset-x-top-netlist check-reset-random-netlist check-reset-random-netlist-fault check-scan-lane check-scan-lane-fault check-scan-top check-scan-top-fault
 
-checks: check-reset-x check-reset-x-fault check-reset-x-netlist check-scan-lane check-scan-lane-fault check-scan-top \
+checks: check-reset-x check-reset-x-fault check-reset-x-netlist check-reset-random-netlist \
+	check-reset-random-netlist-fault check-scan-lane check-scan-lane-fault check-scan-top \
 	check-scan-top-fault
 
 # Run a simulation into a log and pass only on its closing line: $(call check_pass,COMMAND,LOG,LINE)
@@ -95,6 +96,63 @@ check-reset-x-top-netlist: $(CHECK_BUILD)/cells.f
 		tests/reset_x/reset_x_tb.sv --top reset_x_tb,$(CHECK_BUILD)/reset_x_top_netlist.log,RESET-X PASS)
 
 check-reset-x-netlist: check-reset-x-lane-netlist check-reset-x-top-netlist
+
+# Reset from random power-up values on both netlists, compared read for read with the RTL.
+# The clear handshake, the FIFO pointers and the follow hold have no reset by design, and a
+# four-state gate run never resolves them, where the RTL's branch forms do. Every netlist
+# flop starts here at a seeded 0 or 1 instead, as in silicon, and the rest stays four-state.
+RESET_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8
+RESET_RANDOM_BUILD := $(CHECK_BUILD)/reset_random
+
+# Run every seed on a lane netlist and compare its reads: $(call reset_random_runs,LANE NETLIST,FOLDER)
+reset_random_runs = for seed in $(RESET_RANDOM_SEEDS); do \
+	  echo "Random power-up seed $$seed"; \
+	  rm -f $(2)/reads_$$seed.txt; \
+	  $(GATE_SIM) -initreg random:$$seed -f $(CHECK_BUILD)/cells.f tb/fakeram_256x128.sv $(1) $(TOP_NETLIST) \
+	    tests/reset_x/reset_x_tb.sv --top reset_x_tb +reads=$(2)/reads_$$seed.txt > $(2)/seed_$$seed.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q '^RESET-X PASS' $(2)/seed_$$seed.log; then \
+	    grep -v ': warning' $(2)/seed_$$seed.log | tail -6; echo "reset_random: seed $$seed FAIL"; failed=1; \
+	  elif ! cmp -s $(RESET_RANDOM_BUILD)/rtl_reads.txt $(2)/reads_$$seed.txt; then \
+	    diff $(RESET_RANDOM_BUILD)/rtl_reads.txt $(2)/reads_$$seed.txt | grep '^[<>]' | head -8; \
+	    echo "reset_random: seed $$seed reads differ from the RTL"; failed=1; \
+	  fi; \
+	done
+
+# Record the reads of the four-state RTL run as the reference
+reset_random_reference = mkdir -p $(RESET_RANDOM_BUILD); rm -f $(RESET_RANDOM_BUILD)/rtl_reads.txt; \
+	echo "Reference reads from the four-state RTL run"; \
+	$(CHECK_SIM) -f $(CHECK_BUILD)/rtl.f tests/reset_x/reset_x_tb.sv --top reset_x_tb \
+	  +reads=$(RESET_RANDOM_BUILD)/rtl_reads.txt > $(RESET_RANDOM_BUILD)/rtl.log 2>&1 && \
+	grep -q '^RESET-X PASS' $(RESET_RANDOM_BUILD)/rtl.log && test -s $(RESET_RANDOM_BUILD)/rtl_reads.txt || \
+	{ grep -v ': warning' $(RESET_RANDOM_BUILD)/rtl.log | tail -6; echo "The RTL run gave no reference"; exit 1; }
+
+check-reset-random-netlist: $(CHECK_BUILD)/cells.f $(CHECK_BUILD)/rtl.f
+	@echo "Reset from random power-up values on the netlists $(LANE_NETLIST) and $(TOP_NETLIST)"
+	@$(call check_need,$(LANE_NETLIST),lane-place)
+	@$(call check_need,$(TOP_NETLIST),top-place)
+	@$(reset_random_reference)
+	@failed=0; $(call reset_random_runs,$(LANE_NETLIST),$(RESET_RANDOM_BUILD)); \
+	if [ $$failed -ne 0 ]; then echo "RESET-RANDOM FAIL"; exit 1; fi; \
+	echo "$(words $(RESET_RANDOM_SEEDS)) seeds read as the RTL does"; echo "RESET-RANDOM PASS"
+
+# The same runs on a lane netlist whose event counter bit 0 keeps its power-up value
+check-reset-random-netlist-fault: $(CHECK_BUILD)/cells.f $(CHECK_BUILD)/rtl.f
+	@$(call check_need,$(LANE_NETLIST),lane-place)
+	@$(call check_need,$(TOP_NETLIST),top-place)
+	@$(reset_random_reference)
+	@echo "Random power-up check on a bad input: tests/cases/reset_random_count_frozen.sed"
+	@mkdir -p $(RESET_RANDOM_BUILD)/count_frozen
+	@sed -f tests/cases/reset_random_count_frozen.sed $(LANE_NETLIST) > $(RESET_RANDOM_BUILD)/count_frozen/lane.v
+	@if cmp -s $(RESET_RANDOM_BUILD)/count_frozen/lane.v $(LANE_NETLIST); then \
+		echo "The bad input changed nothing: no event counter flop found"; exit 1; fi
+	@failed=0; $(call reset_random_runs,$(RESET_RANDOM_BUILD)/count_frozen/lane.v,$(RESET_RANDOM_BUILD)/count_frozen) \
+		> $(RESET_RANDOM_BUILD)/count_frozen/check.log; \
+	tail -8 $(RESET_RANDOM_BUILD)/count_frozen/check.log; \
+	if [ $$failed -eq 0 ]; then echo "The check passed on a bad input"; exit 1; fi; \
+	if grep -q 'reads differ from the RTL' $(RESET_RANDOM_BUILD)/count_frozen/check.log; then \
+		echo "Failed as expected: reads differ from the RTL"; \
+	else echo "Failed, but without: reads differ from the RTL"; exit 1; fi
 
 # Scan chains traced from a netlist: $(call check_chains,TOP MODULE,NETLISTS,OUTPUT)
 check_chains = tclsh tests/scan_shift/scan_chains.tcl $(1) $(2) > $(3)
