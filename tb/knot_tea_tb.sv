@@ -989,7 +989,7 @@ module knot_tea_tb;
     end
     expect_read(trig_address(1, TRIG_COUNT), 1, "TRIG_COUNT 1");
 
-    step("late events: HB_DELAY and COMPENSATION 0 on lane 2");
+    step("late events: HB_DELAY and COMPENSATION 0 on lane 2, beside saturated lane 3");
     set_trigger(1, 8'h00, 8'h00, 0, 0);
     set_trigger(2, 8'h04, 8'h01, 1, 0);
     set_history(1'b1, 1'b0, 0, 0);
@@ -1003,10 +1003,15 @@ module knot_tea_tb;
     reg_write(lane_address(2, HB_DELAY), 0);
     model.late_allowed[2] = 1'b1;
     wait_cycles(100);
+
+    // Lane 3's changes fall between each late event's own stamp and the bound it is clamped to, so a late
+    // event sent with its own stamp, or a bound that moves back, breaks the merge order
+    set_traffic(3, SATURATE, 0);
     for (int number = 0; number < 10; number++) begin
       present(2, marked(2, number));
       wait_cycles(40);
     end
+    hold_all();
     settle(500);
     if (model.late_seen[2] != 10) begin
       error($sformatf("%0d of 10 events late with HB_DELAY 0", model.late_seen[2]));
@@ -1024,6 +1029,32 @@ module knot_tea_tb;
     end
     settle(500);
     expect_read(trig_address(2, TRIG_COUNT), 5, "TRIG_COUNT after the late events");
+
+    // Send pairs of changes on successive edges, with five quiet edges after each, so that the lane is empty when
+    // each pair arrives and both are late. Their rate stays below the trace rate of 0.5 events per cycle, so
+    // the trace shows every one.
+    step("LATE_COUNT past 2,048: pairs of changes on lane 2 with HB_DELAY and COMPENSATION 0");
+    set_trigger(2, 8'h00, 8'h00, 0, 0);
+    reg_write(lane_address(2, COMPENSATION), 0);
+    reg_write(lane_address(2, HB_DELAY), 0);
+    port_idle();
+    model.late_allowed[2] = 1'b1;
+    lane_mode[2] = HOLD;
+    for (int pair = 0; pair < 1500 && model.late_seen[2] < 2100; pair++) begin
+      lane_hold[2] = marked(2, 100 + 2 * pair);
+      lane_wait_edges(2, 1);
+      lane_hold[2] = marked(2, 101 + 2 * pair);
+      lane_wait_edges(2, 6);
+    end
+    settle(1000);
+    step($sformatf("%0d late events on lane 2 in all", model.late_seen[2]));
+    if (model.late_seen[2] < 2100) begin
+      error($sformatf("only %0d late events on lane 2, too few to carry LATE_COUNT past 2,048", model.late_seen[2]));
+    end
+    expect_read(lane_address(2, LATE_COUNT), 32'(model.late_seen[2]), "LATE_COUNT past 2,048");
+    set_lane_clock(2, 1.25);
+    wait_cycles(100);
+    model.late_allowed[2] = 1'b0;
 
     step("a 50 MHz lane with HB_DELAY 60 beside a saturated lane");
     set_trigger(2, 8'h00, 8'h00, 0, 0);
@@ -1303,6 +1334,30 @@ module knot_tea_tb;
       end
     end
 
+    step("a marker written just after a reset of each busy lane, at every phase of its 10 ns clock");
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int delay = 0; delay < 12; delay++) begin
+        wait_lane_sync_idle();
+        set_traffic(lane, SATURATE, 0);
+        wait_cycles(40);
+        lrst_n[lane] = 1'b0;
+        fork
+          begin
+            wait_cycles(3);
+            lrst_n[lane] = 1'b1;
+          end
+          begin
+            wait_cycles(delay);
+            reg_write(REG_SYNC_ID, 32'hC0DE_0400 + 32'(lane * 16 + delay));
+            port_idle();
+          end
+        join
+        model.marker_after_reset(lane);
+        hold_all();
+        settle(1000);
+      end
+    end
+
     step("every lane held in reset shows it in LANE_STATUS");
     hold_all();
     lrst_n = '0;
@@ -1406,6 +1461,9 @@ module knot_tea_tb;
   endtask
 
   task automatic run_clock_stop();
+    bit [31:0] data;
+    longint stop_cycle [LANES];
+    longint latest;
     step("lane 0 saturated beside a stopped lane 1");
     for (int lane = 0; lane < LANES; lane++) begin
       lane_period[lane] = lane == 0 ? 1.25 : 2.0;
@@ -1476,14 +1534,37 @@ module knot_tea_tb;
     end
     model.late_allowed[0] = 1'b0;
 
-    step("every lane clock stopped: status, and markers from the core side");
+    step("every lane clock stopped in turn: lclk active for 256 cycles, then status, and markers from the core side");
     lanes_up(8'hFC);
     hold_all();
     wait_cycles(40);
+    port_idle();
+
+    // Stop the clocks 24 cycles apart, longer than a register read, so that each lane's read lands 215 to 245
+    // cycles after its own stop
     for (int lane = 0; lane < LANES; lane++) begin
       lane_running[lane] = 1'b0;
       model.clock_stopped(lane);
+      stop_cycle[lane] = cycle;
+      wait_cycles(24);
     end
+
+    // Read each lane while its last edge is still within 256 cycles
+    latest = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      while (cycle < stop_cycle[lane] + 215) begin
+        wait_cycles(1);
+      end
+      reg_read(lane_address(lane, LANE_STATUS), data);
+      if (cycle > stop_cycle[lane] + 245) begin
+        error($sformatf("lane %0d status read %0d cycles after its clock stopped, too late for the check",
+                        lane, cycle - stop_cycle[lane]));
+      end else if (data !== 32'h7) begin
+        error($sformatf("lane %0d status %h %0d cycles after its clock stopped", lane, data, cycle - stop_cycle[lane]));
+      end
+      latest = cycle - stop_cycle[lane] > latest ? cycle - stop_cycle[lane] : latest;
+    end
+    step($sformatf("lclk active still read 1 on every lane, the last read ending %0d cycles after its stop", latest));
     wait_cycles(300);
     for (int lane = 0; lane < LANES; lane++) begin
       expect_read(lane_address(lane, LANE_STATUS), 32'h3, "LANE_STATUS with the clock stopped");

@@ -1113,6 +1113,15 @@ module tea_ref_model (
     end
   endtask
 
+  // A marker that reaches a lane as its reset ends may be recorded by the lclk side or sent by the core side
+  // with the lane's bound
+  task automatic marker_after_reset(int lane);
+    for (int position = 0; position < expected_sync[lane].size(); position++) begin
+      expected_sync[lane][position].stamp_low = expected_sync[lane][position].time_low - 4;
+      expected_sync[lane][position].stamp_high += 4000;
+    end
+  endtask
+
   // A lane disabled just after a marker write may send it from either side, after every change registered
   // before that write
   task automatic marker_either_side(int lane);
