@@ -19,7 +19,7 @@ include tests/fifo_powerup/rules.mk
 
 LEVELS := tea_lane knot_tea
 
-.PHONY: help bench early ci model signoff clean
+.PHONY: help bench early ci model signoff release clean
 
 help:
 	@echo "make bench       testbench, coverage and mutants at both levels through sign-off"
@@ -29,7 +29,8 @@ help:
 	@echo "make early       early sign-off of both levels on their placed designs"
 	@echo "make ci          what continuous integration runs"
 	@echo "make model       protocol models (outside CI)"
-	@echo "make signoff     every level from a clean checkout to GDS, then sign-off (SIGNOFF_FLAGS=\"--record --release\" for a release)"
+	@echo "make signoff     every level from a clean checkout to GDS, then sign-off"
+	@echo "make release     sign-off of both levels with the release bars, after make signoff"
 	@echo "make views       hand-off views of both levels into build/handoff, then make check-views"
 
 # Testbench, coverage and mutants through sign-off
@@ -81,22 +82,35 @@ model:
 SIGNOFF_LANE_JOBS ?= 8
 SIGNOFF_TOP_JOBS ?= 12
 
-# Add --release for a release, which fails on any open item
-SIGNOFF_FLAGS ?= --record
-
 signoff: lane-final lane-abstract
 	@status=0; mkdir -p build/signoff; \
 	echo "Sign-off of tea_lane, in the background: build/signoff/tea_lane.log"; \
-	{ signoff run signoff/tea_lane.toml -j $(SIGNOFF_LANE_JOBS) $(SIGNOFF_FLAGS) > build/signoff/tea_lane.log 2>&1; \
+	{ signoff run signoff/tea_lane.toml -j $(SIGNOFF_LANE_JOBS) --record > build/signoff/tea_lane.log 2>&1; \
 	  echo $$? > build/signoff/tea_lane.status; } & \
 	$(MAKE) --no-print-directory top-final; top=$$?; \
 	wait; \
 	grep -E "^(PASS|FAIL|OPEN|SIGNOFF)" build/signoff/tea_lane.log; \
 	[ "$$(cat build/signoff/tea_lane.status)" = 0 ] || status=1; \
 	[ $$top = 0 ] || { echo "The top was not laid out, so it is not signed off"; exit 1; }; \
-	signoff run signoff/knot_tea.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/knot_tea.toml -j $(SIGNOFF_TOP_JOBS) --record || status=1; \
 	$(MAKE) -k reports checks || status=1; \
 	$(MAKE) --no-print-directory views check-views check-views-fault || status=1; \
+	exit $$status
+
+# Release: both levels again with the release bars, which compare the figures with the record that
+# make signoff wrote, so it runs in a sign-off of its own
+RELEASE_LANE_JOBS ?= 5
+RELEASE_TOP_JOBS ?= 10
+
+release:
+	@status=0; \
+	echo "Release sign-off of tea_lane, in the background: build/signoff/tea_lane.release.log"; \
+	{ signoff run signoff/tea_lane.toml -j $(RELEASE_LANE_JOBS) --release --out build/signoff/tea_lane.release \
+	  > build/signoff/tea_lane.release.log 2>&1; echo $$? > build/signoff/tea_lane.release.status; } & \
+	signoff run signoff/knot_tea.toml -j $(RELEASE_TOP_JOBS) --release --out build/signoff/knot_tea.release || status=1; \
+	wait; \
+	grep -E "^(PASS|FAIL|OPEN|SIGNOFF)" build/signoff/tea_lane.release.log; \
+	[ "$$(cat build/signoff/tea_lane.release.status)" = 0 ] || status=1; \
 	exit $$status
 
 # Project reports on the routed levels
