@@ -2,7 +2,7 @@ name,figure,value
 knot_tea,bench_change_events_per_cycle,0.9142
 knot_tea,bench_merge_events_per_cycle,1
 knot_tea,bench_trace_events_per_qtr_cycle,2
-knot_tea,cell_area_um2,6655.26
+knot_tea,cell_area_um2,6655.48
 knot_tea,core_area_um2,86194.4
 knot_tea,die_area_um2,86194.4
 knot_tea,excepted_endpoints,1588
@@ -11,10 +11,10 @@ knot_tea,hold_slack_ns,0.017017
 knot_tea,max_delays_ns,1.6
 knot_tea,period_ns,1
 knot_tea,power_mw,118.992
-knot_tea,setup_slack_ns,0.115197
+knot_tea,setup_slack_ns,0.1152
 knot_tea,synth_cells,31983
 knot_tea,timed_endpoints,41476
-knot_tea,wire_length_um,652125
+knot_tea,wire_length_um,652130
 tea_lane,bench_change_events_per_cycle,0.9142
 tea_lane,bench_merge_events_per_cycle,1
 tea_lane,bench_trace_events_per_qtr_cycle,2
