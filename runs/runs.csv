@@ -21,3 +21,5 @@ lane-08,tea_lane,6_final,f8ffe16,0.0360,0,0.0127,0,0,3113.3,make signoff from a 
 top-09,knot_tea,6_final,f8ffe16,0.1152,0,0.0170,5,0,6655.3,make signoff at f8ffe16: SIGNOFF FAIL 28 passed with electrical failing on 16 SE pins (344 ps against 320 ps at SS); first pass at 2c379d0 failed electrical sdc levels
 bench-02,knot_tea,rtl,3c4ac03,,,,,,,depth_rule: 150 of 2277 changes lost and reported beside 7 neighbours bursting at 0.19 events per cycle; none lost at the new limit of 7 + t/10; sign-off testbench 23 of 23
 top-10,knot_tea,6_final,2a5c8fa,0.1152,0,0.0170,5,0,6655.5,repair_design with scan_en and test_mode free of case analysis at the tree and after routing; signoff --only electrical timing: electrical passes but for the two stale pending rows (setup 0.1152 hold 0.0170)
+lane-09,tea_lane,6_final,de22cdd,0.0360,0,0.0127,0,0,3113.3,release 1.0: make signoff from a clean checkout; SIGNOFF PASS 27 passed; make release SIGNOFF PASS 28 passed; layout as lane-08 byte for byte
+top-11,knot_tea,6_final,de22cdd,0.1152,0,0.0170,5,0,6655.5,release 1.0: make signoff from a clean checkout; SIGNOFF PASS 29 passed; make release SIGNOFF PASS 30 passed; four-state netlist reset check a listed miss
