@@ -11,17 +11,18 @@ and divided-clock logic in a centre region and the merge in a band along the
 south edge. The interface specification gives every port, register and rule
 in full.
 
-The block is not signed off (see Estimates and open items). The figures below
-come from one ``make signoff`` at commit f8ffe16, which built both levels,
-ran the sign-off of each, the project's reports and checks, and wrote the
-views, and each table names its source.
+Both levels give SIGNOFF PASS. The figures below come from one ``make signoff``
+from a clean checkout of commit de22cdd, which built both levels, ran the
+sign-off of each, the project's reports and checks, and wrote the views, and
+each table names its source.
 
 ==================  ==========================================================  ==========
 Run                 Content                                                     Commit
 ==================  ==========================================================  ==========
-make signoff        the routed lane and top, sign-off of both levels in         f8ffe16
+make signoff        the routed lane and top, sign-off of both levels in         de22cdd
                     ``build/signoff``, reports in ``build/reports`` and the
-                    views in ``build/handoff`` (lane run 08, top run 09)
+                    views in ``build/handoff`` (lane run 09, top run 11)
+make release        both sign-offs again with the release bars                  de22cdd
 ==================  ==========================================================  ==========
 
 
@@ -413,7 +414,7 @@ knot_tea    fast     27.00 ps     270.40 ps            14.92 ps            views
 
 The slacks are of the func mode under the written file alone, and the losses
 are the same in the shift mode. The views run passed ``make check-views`` at
-both levels and ``make check-views-fault`` on all four bad inputs. Sign-off
+both levels and ``make check-views-fault`` on all five bad inputs. Sign-off
 has not been run on the handed-off files, and no check compares the models'
 arcs with flat timing across both levels.
 
@@ -421,12 +422,13 @@ arcs with flat timing across both levels.
 Estimates and open items
 ------------------------
 
-* The block is not signed off. The lane passes its sign-off. The top fails
-  its electrical check on 16 scan enable pins of the west long link stage,
-  which reach 344 ps at SS against 320 ps. They matter in shift mode only,
-  where scan_en is a static 10 ns signal.
 * The four-state reset check fails on the lane and top netlists, where lane
-  status and counter bits read unknown after reset. It passes on the RTL.
+  status and counter bits read unknown after reset. It passes on the RTL. The
+  lane's clear handshake, FIFO pointers and follow hold have no reset by
+  design, and a four-state gate simulation never resolves them. If your
+  netlist simulation starts in X, give the block's flops a random 0 or 1 at
+  time 0, as ``make check-reset-random-netlist`` does. In its eight seeds every
+  register read after reset gave the RTL's value.
 * The SRAM has typical views only. Timing through the SRAMs and the IR drop,
   which assumes 3.5 mW per SRAM, are estimates.
 * The SRAM cells in the top's GDS are empty, and you place the memory's own
@@ -436,6 +438,7 @@ Estimates and open items
 * The condition buses carry hold padding at the top that the chip does not
   need if it balances its launching registers against the block's lclk
   insertion (Condition-bus budget).
-* With seven 500 MHz neighbours whose changes all fall on one lclk edge, a
-  saturated 800 MHz lane can lose changes. The no-loss rule of the interface
-  needs a limit on such bursts, or the lane more room.
+* The no-loss rule of the interface bounds the bursts of the other lanes
+  (at most 7 + τ/10 events in any τ core cycles) as well as their rate.
+  Beyond it a lane can lose changes, and every loss is reported in DROP
+  events and counters.

@@ -11,21 +11,18 @@ The block is built in ASAP7 at a 1.0 GHz core clock as a 7:1 strip, 776.736 ×
 
 ![Routed top: eight lanes, the south band and the SRAM centre](doc/layout.png)
 
-**Status: not signed off. The lane gives SIGNOFF PASS; the top gives SIGNOFF FAIL on one check, electrical (16 scan enable pins over their slew limit), with every other check passing. The four-state reset check fails on the netlists. Both misses are listed in `signoff/pending` and under Open items. This is the block's 1.0 candidate at commit f8ffe16, handed over from the best routed databases.**
+**Release 1.0, built from commit de22cdd: SIGNOFF PASS at both levels.** `make signoff` ran once from a clean checkout of de22cdd with an empty `build/` and gave SIGNOFF PASS for the lane (27 checks) and for the top (29 checks). `make release` then ran both sign-offs again with the release bars (`signoff run --release`) and gave SIGNOFF PASS for the lane (28 checks) and the top (30 checks), the record check included. The project's own reports and checks pass on the same databases, except the four-state reset check on the netlists, which is a listed miss (see Open items). Later commits change documents and records only.
 
 ## Results
 
-Every figure below comes from one `make signoff` at commit f8ffe16 (lane run 08
-and top run 09, runs/top-09-release-signoff.rst): the sign-off command `signoff`
-at both levels, and the project's own reports and checks on the same databases.
-`make signoff` first ran from a clean checkout with an empty `build/` at commit
-2c379d0, and ran again in that checkout at f8ffe16 after the fixes that its top
-needed. The second run rebuilt the top from synthesis, reused the lane's layout,
-none of whose inputs had changed, and ran both sign-offs again.
+Every figure below comes from that one run of `make signoff` at commit de22cdd
+(lane run 09 and top run 11, runs/top-11-release.rst): the sign-off command
+`signoff` at both levels with `--record`, then the project's own reports and
+checks on the same databases.
 
 | target | limit | measured |
 |---|---|---|
-| setup at SS, both modes | slack >= 0 | lane +36.0 ps; top +115.2 ps (func), +139.2 ps (shift) |
+| setup at SS, both modes | slack >= 0 | lane +36.0 ps (func), +181.9 ps (shift); top +115.2 ps (func), +139.2 ps (shift) |
 | hold at SS and FF, both modes | slack >= 0 | lane +12.7 ps; top +17.0 ps, both at FF |
 | flat setup and hold across the hierarchy (own report) | slack >= 0 | worst endpoint +17.0 ps in func and shift mode, no failing endpoint |
 | uncertainty | setup 3% of the period, hold 8 ps | in the constraints of both levels; sign-off's sdc check passes at both |
@@ -43,12 +40,13 @@ none of whose inputs had changed, and ran both sign-offs again.
 | arrival spread, clk_core to each divided clock | <= 100 ps at SS and FF | 24.3 ps worst of 9,485 pairs (doc/arrival_spread.rst) |
 | static IR drop per rail, lane + top | 0.5% + 1.5% = 2% | VDD 0.095% + 0.293% = 0.388%; VSS 0.093% + 0.321% = 0.414% (estimate: 3.5 mW per SRAM) |
 | power, testbench workload at TT | none | lane 7.59 mW; top 119.0 mW with the eight lanes (estimate) |
-| cells as placed | about 185,000 | 8 x 18,053 + 43,823 = 188,247 logic cells, 1.8% above |
+| cells as placed | about 185,000 | 8 x 18,053 + 43,829 = 188,253 logic cells, 1.8% above |
 | DRC and LVS | clean | pass at both levels |
-| electrical (slew, capacitance, fanout) | Liberty and SDC limits | lane pass; top fails: 16 SE pins at 344 ps against 320 ps at SS |
-| mutants caught, all / control | 85% / 70% | lane 90% / 95%; top 90% / 85% |
+| electrical (slew, capacitance, fanout) | Liberty and SDC limits | pass at both levels |
+| mutants caught, all / control | 85% / 70% | lane 93% / 95%; top 90% / 100% |
 | coverage of lines and branches | 90% | lane 100% / 100%; top 99.9% / 99.5% |
-| four-state reset check (own) | no unknown output after reset | passes on the RTL; fails on the lane and top netlists |
+| four-state reset check (own) | no unknown output after reset | passes on the RTL; fails on the lane and top netlists (listed miss) |
+| reset from random power-up values (own) | reads as the RTL | 8 seeds, every flop of both netlists at a seeded 0 or 1: all 431 reads as the RTL's |
 | scan shift through every chain (own) | every chain | 2 lane chains and 19 top chains pass |
 
 The arrival spread at every crossing register pair is in
@@ -72,6 +70,7 @@ chip integration are in [doc/integration.rst](doc/integration.rst).
 | `make lane-place`, `make lane-final`, `make lane-abstract` | the lane to placement, to GDS, and its LEF and timing views |
 | `make top-place`, `make top-final` | the top to placement and to GDS |
 | `make signoff` | every level from a clean checkout to GDS, both sign-offs, the project's reports and checks, and the hand-off views |
+| `make release` | both sign-offs again with the release bars, after `make signoff` |
 | `make views`, `make check-views` | the hand-off views of both levels in `build/handoff`, and the check that they agree |
 | `make reports` | flat timing, clock trees, crossing spread, port registers, lane area and aspect, SLVT share, IR sum |
 | `make model` | the Murphi models of the merge (outside CI) |
@@ -100,22 +99,31 @@ commit 2bf5c75 with an empty HOME, at the default 12 jobs on a lightly loaded
 
 ## Open items
 
-- The top's electrical check fails on 16 SE pins of the west long link stage, which reach 344 ps at SS
-  against 320 ps behind a BUFx4f at the end of 134 um of band wire. The routed repair reads 248 ps there on
-  the flow's extraction and leaves them. The next step is an ECO stage on sign-off's own parasitics, or a
-  stronger scan enable buffer for long nets at the clock tree (runs/top-09).
 - The four-state reset check passes on the RTL and fails on the lane and top netlists, where LANE_STATUS
-  bit 0 and the lanes' event, drop and late counters read unknown after reset. The cause was not traced.
+  bit 0 and the lanes' counters read unknown after reset (32 and 33 of 431 reads). The lane's clear
+  handshake is a toggle loop between two registers without reset, and the FIFO pointers and the follow
+  hold have no reset either, all by design (doc/plan.rst). The RTL's branch forms resolve them in a
+  four-state start, and a four-state gate run never does. The check stays in as a listed miss
+  (`signoff/pending`). Beside it, `make check-reset-random-netlist` starts every flop of both netlists at
+  a seeded 0 or 1 and compares all 431 reads with the RTL's. It passes on eight seeds, and fails on its
+  bad input. Eight seeds sample the power-up states and prove nothing for all of them.
+- Mutants that survive the sign-off draw: top 10 and lane 13 change only which changes form events in the
+  lclk edges 6 to 12 after a short lane reset, where the interface allows either, so no test against the
+  specification can catch them without narrowing that window. Top 17 and 25 need the timebase past 2^27
+  and 2^43 cycles. Lane 11 (a synchronizer stage count) only frees FIFO entries an edge sooner, and lane
+  109 is hidden by the top's reset order, which clears the register select a cycle before the lane's copy
+  of the reset falls.
 - The fix of review finding C2 clears the lane configuration at once on a core reset, which reopens the
   window of review case S2 (two lclk edges in which the lclk side samples changing settings). A copy of
   the settings would close it at 1,097 flip-flops a lane, beyond the lane's die-area goal
   (doc/design_review.rst).
-- Global routing of the top ends with 5 single-track M2 edges over their adjusted capacity, each with free
-  tracks, which detailed routing clears (0 violations). Four attempts did not reach zero (runs/top-09).
+- Global routing of the top ends with 5 single-track M2 edges over their adjusted capacity after its
+  repair, each with free tracks, near the centre of the band, which detailed routing clears (0
+  violations). Four attempts did not reach zero (runs/top-09).
 - The condition buses carry about 1,240 hold buffers at the top, because the lane's insertion to its capture
   registers counts on the top's side. Clocking those registers early inside the lane was not tried (runs/top-08).
-- `make signoff` ran from a clean checkout at 2c379d0 and, after the top's fixes, again in the same checkout
-  at f8ffe16, where it reused the unchanged lane layout. `signoff run --release` was not run, because the
-  top does not pass.
+- The lane's flow keeps scan_en and test_mode under case analysis in its repairs. The top's electrical
+  miss came from that (runs/top-10), and the lane's worst slew is 178 ps against 320 ps, so the lane's
+  flow was left as it is.
 - The SRAM has typical views only, so timing through the SRAMs, power and IR drop are estimates, and the
   SRAM cells in the top's GDS are empty.
