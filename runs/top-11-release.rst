@@ -64,8 +64,8 @@ views                                  check-views at both levels, 5 bad inputs 
 =====================================  ===================================================  =======
 
 Each check that ``make signoff`` also runs on a bad input (four-state reset, random power-up,
-scan shift at both levels, views) failed on it as it must. The reports' bad inputs belong to
-``make report-faults``, which this run did not include. ``make signoff`` ends with an error,
+scan shift at both levels, views) failed on it as it must. ``make report-faults`` ran afterwards in the
+same checkout, and each of the seven reports failed on its bad input. ``make signoff`` ends with an error,
 from the two four-state netlist runs, which stay in as a listed miss (signoff/pending). The lane's
 clear handshake is a toggle loop of two registers without reset, and a four-state gate run never
 resolves it, where the RTL's branch forms do.
