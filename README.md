@@ -77,8 +77,9 @@ chip integration are in [doc/integration.rst](doc/integration.rst).
 
 Stages keep their databases under `build/`, and a stage runs again only when
 the content of its inputs changes. A run of `.ci/run` from a clean clone of
-commit 2bf5c75 with an empty HOME, at the default 12 jobs on a lightly loaded
-15-core machine, ended with "ci: 9 passed, 0 failed" in 19 minutes.
+commit 3bfd24a with an empty HOME, at the default 12 jobs on an otherwise idle
+15-core machine, ended with "ci: 9 passed, 0 failed" in 17.5 minutes, 12.8 of
+them in the testbench, coverage and mutants of both levels.
 
 ## Contents
 
