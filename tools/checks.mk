@@ -7,8 +7,8 @@ CHECK_BUILD := build/checks
 CHECK_SIM = $(SIM_EXE) sim --threads 2 --build-threads 2 --seed 1 --timescale 1ns/1ps
 GATE_SIM = $(CHECK_SIM) -nospecify
 
-LANE_NETLIST ?= build/tea_lane/tea_lane.place.v
-TOP_NETLIST ?= build/knot_tea/knot_tea.place.v
+LANE_NETLIST ?= build/tea_lane/final/tea_lane.v
+TOP_NETLIST ?= build/knot_tea/final/knot_tea.v
 
 # Kit cell models, read where they lie
 KIT_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -84,14 +84,14 @@ check-reset-x-fault: $(CHECK_BUILD)/rtl.f
 # Four-state reset with the placed lane in the top RTL, and with both netlists
 check-reset-x-lane-netlist: $(CHECK_BUILD)/cells.f $(CHECK_BUILD)/top_rtl.f
 	@echo "Four-state reset check on the top RTL with the lane netlist $(LANE_NETLIST)"
-	@$(call check_need,$(LANE_NETLIST),lane-place)
+	@$(call check_need,$(LANE_NETLIST),lane-final)
 	@$(call check_pass,$(GATE_SIM) -f $(CHECK_BUILD)/cells.f -f $(CHECK_BUILD)/top_rtl.f $(LANE_NETLIST) \
 		tests/reset_x/reset_x_tb.sv --top reset_x_tb,$(CHECK_BUILD)/reset_x_lane_netlist.log,RESET-X PASS)
 
 check-reset-x-top-netlist: $(CHECK_BUILD)/cells.f
 	@echo "Four-state reset check on the top netlist $(TOP_NETLIST)"
-	@$(call check_need,$(LANE_NETLIST),lane-place)
-	@$(call check_need,$(TOP_NETLIST),top-place)
+	@$(call check_need,$(LANE_NETLIST),lane-final)
+	@$(call check_need,$(TOP_NETLIST),top-final)
 	@$(call check_pass,$(GATE_SIM) -f $(CHECK_BUILD)/cells.f tb/fakeram_256x128.sv $(LANE_NETLIST) $(TOP_NETLIST) \
 		tests/reset_x/reset_x_tb.sv --top reset_x_tb,$(CHECK_BUILD)/reset_x_top_netlist.log,RESET-X PASS)
 
@@ -129,8 +129,8 @@ reset_random_reference = mkdir -p $(RESET_RANDOM_BUILD); rm -f $(RESET_RANDOM_BU
 
 check-reset-random-netlist: $(CHECK_BUILD)/cells.f $(CHECK_BUILD)/rtl.f
 	@echo "Reset from random power-up values on the netlists $(LANE_NETLIST) and $(TOP_NETLIST)"
-	@$(call check_need,$(LANE_NETLIST),lane-place)
-	@$(call check_need,$(TOP_NETLIST),top-place)
+	@$(call check_need,$(LANE_NETLIST),lane-final)
+	@$(call check_need,$(TOP_NETLIST),top-final)
 	@$(reset_random_reference)
 	@failed=0; $(call reset_random_runs,$(LANE_NETLIST),$(RESET_RANDOM_BUILD)); \
 	if [ $$failed -ne 0 ]; then echo "RESET-RANDOM FAIL"; exit 1; fi; \
@@ -138,8 +138,8 @@ check-reset-random-netlist: $(CHECK_BUILD)/cells.f $(CHECK_BUILD)/rtl.f
 
 # The same runs on a lane netlist whose event counter bit 0 keeps its power-up value
 check-reset-random-netlist-fault: $(CHECK_BUILD)/cells.f $(CHECK_BUILD)/rtl.f
-	@$(call check_need,$(LANE_NETLIST),lane-place)
-	@$(call check_need,$(TOP_NETLIST),top-place)
+	@$(call check_need,$(LANE_NETLIST),lane-final)
+	@$(call check_need,$(TOP_NETLIST),top-final)
 	@$(reset_random_reference)
 	@echo "Random power-up check on a bad input: tests/cases/reset_random_count_frozen.sed"
 	@mkdir -p $(RESET_RANDOM_BUILD)/count_frozen
@@ -160,7 +160,7 @@ check_chains = tclsh tests/scan_shift/scan_chains.tcl $(1) $(2) > $(3)
 # Scan shift through both lane chains
 check-scan-lane: $(CHECK_BUILD)/cells.f
 	@echo "Scan shift check on the lane netlist $(LANE_NETLIST)"
-	@$(call check_need,$(LANE_NETLIST),lane-place)
+	@$(call check_need,$(LANE_NETLIST),lane-final)
 	@$(call check_chains,tea_lane,$(LANE_NETLIST),$(CHECK_BUILD)/lane_chains.f)
 	@$(call check_pass,$(GATE_SIM) -f $(CHECK_BUILD)/cells.f $(LANE_NETLIST) -f $(CHECK_BUILD)/lane_chains.f \
 		tests/scan_shift/scan_shift_tb.sv --top scan_shift_tb,$(CHECK_BUILD)/scan_lane.log,SCAN-SHIFT PASS)
@@ -169,7 +169,7 @@ check-scan-lane: $(CHECK_BUILD)/cells.f
 # A cut scan enable leaves the traced chain intact, so the shift itself must fail.
 # A moved scan input fails the trace, and the shift against the good chain table.
 check-scan-lane-fault: $(CHECK_BUILD)/cells.f
-	@$(call check_need,$(LANE_NETLIST),lane-place)
+	@$(call check_need,$(LANE_NETLIST),lane-final)
 	@mkdir -p $(CHECK_BUILD)/scan_faults
 	@$(call check_chains,tea_lane,$(LANE_NETLIST),$(CHECK_BUILD)/scan_faults/good_chains.f) 2> /dev/null
 	@echo "Scan shift check on a bad input: tests/cases/scan_enable_cut.sed"
@@ -188,8 +188,8 @@ check-scan-lane-fault: $(CHECK_BUILD)/cells.f
 # Scan shift through all 19 chains of the top, lanes included
 check-scan-top: $(CHECK_BUILD)/cells.f
 	@echo "Scan shift check on the top netlist $(TOP_NETLIST)"
-	@$(call check_need,$(LANE_NETLIST),lane-place)
-	@$(call check_need,$(TOP_NETLIST),top-place)
+	@$(call check_need,$(LANE_NETLIST),lane-final)
+	@$(call check_need,$(TOP_NETLIST),top-final)
 	@$(call check_chains,knot_tea,$(TOP_NETLIST) $(LANE_NETLIST),$(CHECK_BUILD)/top_chains.f)
 	@$(call check_pass,$(GATE_SIM) +define+SCAN_TOP -f $(CHECK_BUILD)/cells.f tb/fakeram_256x128.sv $(LANE_NETLIST) \
 		$(TOP_NETLIST) -f $(CHECK_BUILD)/top_chains.f tests/scan_shift/scan_shift_tb.sv --top scan_shift_tb,\
@@ -198,8 +198,8 @@ check-scan-top: $(CHECK_BUILD)/cells.f
 # The top netlist with its lock-up latches open while the clock is high, which pass a new bit on at
 # once and are no lock-up latches, so the chain trace must stop at them
 check-scan-top-fault:
-	@$(call check_need,$(LANE_NETLIST),lane-place)
-	@$(call check_need,$(TOP_NETLIST),top-place)
+	@$(call check_need,$(LANE_NETLIST),lane-final)
+	@$(call check_need,$(TOP_NETLIST),top-final)
 	@mkdir -p $(CHECK_BUILD)/scan_faults
 	@echo "Scan chain trace on a bad input: tests/cases/scan_lockup_high.sed"
 	@sed -f tests/cases/scan_lockup_high.sed $(TOP_NETLIST) > $(CHECK_BUILD)/scan_faults/lockup_high.v
