@@ -1,6 +1,6 @@
 # Layout flow stages
 
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 SYNTH_EXE ?= gatesyn
 LAYOUT_EXE ?= /usr/local/bin/laypnr
 EQUIV_EXE ?= eqcheck
