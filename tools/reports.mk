@@ -50,7 +50,8 @@ REPORT_SLOW_TOP_REGISTER := u_drain.read_pair[0]$$_SDFF_PP0_
 	report-port-registers report-port-registers-lane report-port-registers-flat \
 	report-flat-timing report-flat-timing-func report-flat-timing-shift report-crossing-spread \
 	report-lane-area-fault report-slvt-share-fault report-clock-trees-fault report-port-registers-fault \
-	report-flat-timing-fault report-crossing-spread-fault report-hold-buffers report-hold-buffers-fault
+	report-flat-timing-fault report-crossing-spread-fault report-hold-buffers report-hold-buffers-fault \
+	report-power-groups report-power-groups-fault
 
 # Lane utilization and channels
 report-lane-area:
@@ -155,3 +156,16 @@ report-hold-buffers-fault:
 	@$(call report_miss,hold_buffers,FAIL hold buffers,$(REPORT_HOLD_INPUTS) \
 		REPORT_HOLD_DEF=$(REPORT_FAULTS)/hold_buffers_renamed.def \
 		$(LAYOUT_EXE) -exit -no_init -threads $(REPORT_CORES) scripts/report_hold_buffers.tcl)
+
+# Power of both levels by group, and the enable rate of each clock gate, from sign-off's power check
+report-power-groups:
+	@echo "Power by group of tea_lane and knot_tea"
+	@mkdir -p $(REPORT_DIR)
+	@set -o pipefail; python3 scripts/report_power_groups.py $(REPORT_LANE_SIGNOFF)/power/instances.tsv --banks 40 \
+		--activity $(REPORT_LANE_SIGNOFF)/activity/activity.tcl | tee $(REPORT_DIR)/power_groups_lane.txt
+	@set -o pipefail; python3 scripts/report_power_groups.py $(REPORT_TOP_SIGNOFF)/power/instances.tsv --depth 2 --banks 40 \
+		--activity $(REPORT_TOP_SIGNOFF)/activity/activity.tcl | tee $(REPORT_DIR)/power_groups_top.txt
+
+report-power-groups-fault:
+	@echo "Power by group on a bad input: tests/cases/power_groups_short_row.tsv"
+	@$(call report_miss,power_groups,FAIL: .*fields,python3 scripts/report_power_groups.py tests/cases/power_groups_short_row.tsv)
