@@ -115,7 +115,7 @@ release:
 
 # Project reports on the routed levels
 REPORTS := report-lane-area report-slvt-share report-clock-trees report-port-registers \
-	report-flat-timing report-crossing-spread report-ir-drop
+	report-flat-timing report-crossing-spread report-ir-drop report-power-groups
 
 .PHONY: reports report-faults report-ir-drop report-ir-drop-fault
 
