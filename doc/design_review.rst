@@ -6,7 +6,9 @@ by reviewers who had no part in it. They worked concrete cases through the
 plan and reported only faults that they could show. Findings R1 to R12 come
 from that review, and cases S1 to S6 from a second reading of the plan.
 Findings C1 to C4 come from a later review of two changes to the
-architecture, and finding B6 concerns the depth rule of the interface. Every
+architecture, and finding B6 concerns the depth rule of the interface. Findings G1 to G8 come
+from a review of the clock gating of release 1.1, against the requirements
+and the design specification alone. Every
 case held, and each is fixed in the design specification or the interface
 specification. A name with +test= is a run of the testbench knot_tea_tb. The
 result column cites the runs listed below the table, and a cover without a
@@ -160,6 +162,54 @@ run is marked as such.
      - The depth rule also bounds bursts. The other lanes may send at most 7 + τ/10 events in every τ cycles. The rate of 0.1 leaves half of the root's spare cycles as headroom, and the burst of 7 is what remains of the fast lane's places at depth 14 after the heartbeat delay of a 500 MHz lane, less two places in reserve, as the design specification derives under FIFO depth and slow lanes.
      - +test=depth_rule, the B6 stimulus, in which every loss must appear in DROP events and counters as the model counts them, then bursts of 7 every 70 cycles and random bursts within the rule, which must lose nothing.
      - passes (T2). Beyond the rule lane 0 lost 150 of 2,277 changes, all reported, and none inside it. Seeds 1 to 8 lost 107 to 180 and none (D1).
+   * - G1
+     - The clock-gating plan gave the stored trigger times an enable of "a hit" alone, while a stored time must also stop counting after a core reset, a TRIG_CTRL write and expiry. Read so, a hit of lane 0, a core reset and a hit of lane 1 would fire a two-lane trigger.
+     - high
+     - The plan now states what the RTL does, as in 1.0. The times load only on a hit, and their 64 valid bits stay on the free clock and are cleared by the core reset, the TRIG_CTRL clear and expiry, so a time from before any of these never counts.
+     - +test=triggers (findings C3 and C4 cases), +test=core_reset, and the four-state reset check on the RTL, which requires trig known after reset.
+     - pass on the gated RTL (G9).
+   * - G2
+     - The plan gave the FIFO slot enable once as write_enable and write_index and once as a 4-bit decode of write_count, which cannot select a slot of a count that runs from 2 to 29, so a write could go to no slot or to the wrong one.
+     - medium
+     - The enable is write_pending and the slot that the corrected 5-bit count points to (count less 2, modulo 14), the same index that selected the entry in 1.0. The plan says so.
+     - +test=fifo_wrap under the one-bit pointer assertion, +test=overload with full FIFOs, +test=lane_reset, and make check-fifo-powerup with its bad input.
+     - pass on the gated RTL (G9). check-fifo-powerup passes in the release run (G10).
+   * - G3
+     - Gated leaves are most of the lane's registers, so the port register rule counts from their mean arrival, and a gated branch 45 ps behind the free ones would put the free cond capture registers 33 ps from the mean. The core reset input also reaches 37 gate enables.
+     - medium
+     - The tree builder balances gated branches against the free ones, and the stage report prints every port register's offset after the tree and after routing. The lane's core reset input is registered at the lane on the free clock, so every enable is launched from a register.
+     - the port register lines of the stage reports, and sign-off's port skew check at both levels
+     - lane worst offset 12.6 ps (lclk) and 7.6 ps (clk_core), top 28.5 ps (clk_core) at global routing on the first gated build (G9). Sign-off in the release run (G10).
+   * - G4
+     - The plan said that no gate opens during a core reset. If the core-side copy of the echo toggle were reset while the synchronized echo stayed high, the held marker record would load a stale record at a core reset beside a stopped lane.
+     - medium
+     - The core-side copy of the echo follows the synchronized echo every cycle without a reset, as in 1.0, so a core reset alone makes no change and the record loads only when the echo moves. The plan now says so.
+     - +test=core_reset beside a stopped lane and +test=sync, markers against resets.
+     - pass on the gated RTL (G9).
+   * - G5
+     - The plan's budget for gate enables covered short decodes, while tail_load depends on the node's 48-bit key compare and a pulse count's enable on its fire register.
+     - low
+     - The plan names both enables, and they are timed as they stand in func mode.
+     - sign-off's setup check in func mode at SS at the top
+     - top setup in func mode at SS +75.2 ps at global routing (G9). Sign-off in the release run (G10).
+   * - G6
+     - The plan's lane chains held 2,340 and 2,276 flops, 51 fewer than the lane's 4,667.
+     - low
+     - The chain 1 figure was out of date. The chains hold 2,340 and 2,327 flops, every flop of the lane.
+     - make check-scan-lane, which traces each chain and counts its flops, on the final netlist
+     - both chains pass with 2,340 and 2,327 flops on the netlist of release 1.0 (G10 repeats it on 1.1).
+   * - G7
+     - Without the hold multiplexers the block falls to about 161,000 cells as placed, 13% under the requirements' 185,000, and the area reason for having no lclk copy of the lane settings (case S2) changes.
+     - low
+     - The cell counts by unit are measured again and the planned sizes corrected. No logic is added to reach a size. Case S2 stays open as the README lists it.
+     - the cell counts of the release run
+     - figures in the design specification under Cell counts and FIFO depth (G10).
+   * - G8
+     - stage0_word and spare load once for each event, the same rate at which the reader's stages 1 and 2 were said to load, so the rule for which banks are gated looked inconsistent.
+     - low
+     - None needed. Stages 1 and 2 load at almost every cycle, events or not, because their load condition is a free slot ahead, while stage0_word and spare load only with an event. spare's enable is push, exactly its load condition. The enable rates of the workload show the difference.
+     - the enable rates in the power record of the gated build
+     - runs/power-02-clock-gating.rst
 
 The results rest on these runs.
 

@@ -489,16 +489,126 @@ clk_qtr port registers, and each lane's cond capture and link registers. A
 script reports each one's offset after clock-tree synthesis.
 
 
+Clock gating
+------------
+
+Most registers of the block hold their value for long stretches: the lane
+settings change only on a register write, a FIFO entry changes only when an
+event is written to it, and a link stage's second entry loads only when the
+stage backs up. Clocking them at every edge costs about two thirds of a lane's
+power (runs/power-01-groups.rst). Each bank below is clocked through its own
+clock gate (tea_clock_gate, an ICGx2 cell) whose enable is exactly the bank's
+load condition. The bank's always_ff block then has no load condition of its
+own, so synthesis maps no hold multiplexer, and a wrong enable changes what
+the bank holds.
+
+=====  ===========================================  ======  ======  =================================================================
+Level  Bank                                         Gates   Flops   Enable
+=====  ===========================================  ======  ======  =================================================================
+lane   u_fifo entry *s* (lclk)                      14      1,708   write_pending and slot *s* of the write count
+lane   u_registers qualifier word *q*, *w*          32      1,024   core reset, or a write to that word
+lane   u_registers capture mask, low and high word  2       64      core reset, or a write to that word
+lane   u_registers event, drop and late counts      3       96      core reset, or a transfer that advances that count
+lane   u_reader stage0_word                         1       122     read_enable or sync_insert
+lane   u_reader spare                               1       128     push
+lane   u_reader sync_value and marker_time          1       80      a marker toggle not yet seen
+lane   u_reader held stamp, position, recorded      1       54      an echo toggle not yet seen
+top    u_merge link stage tail_data, each of 16     16      2,016   tail_load
+top    u_coincidence trigger control *t*            8       160     core reset, or a TRIG_CTRL write for *t*
+top    u_coincidence trigger window *t*             8       64      core reset, or a TRIG_WINDOW write for *t*
+top    u_coincidence pulse count *t*                8       256     core reset, or a pulse of trigger *t*
+top    u_coincidence stored time *t*, *l*           64      640     a hit of lane *l* on trigger *t*
+=====  ===========================================  ======  ======  =================================================================
+
+A lane thus gets 55 gates over 3,276 of its 4,667 flip-flops, and the top 104
+gates over 3,136 of its own. Banks whose load condition is true on nearly
+every edge of the workload stay on the free clock: the capture and value
+registers, the event former's word, the reader's stages 1 and 2 and its
+head, the head of each link stage, the history's delay line and slot, and the
+drain. The lane's four small settings (LANE_CTRL, FILTER_MASK, COMPENSATION
+and HB_DELAY, 25 flip-flops) would each need a gate of their own and stay on
+the free clock too. So do the registers on port paths (cond capture, link head, reg_ack
+and reg_rdata, sync_pending), every synchronizer stage, and the SRAM
+interface and every other register pair between clk_core and a divided
+clock, so that the arrival spread at those crossings does not move.
+
+Enable timing
+~~~~~~~~~~~~~
+
+Every enable is formed from registers of the gate's own clock and is timed in
+func mode as the gate's setup and hold check at its clock pin. A gate stands
+at the root of its own branch, so its clock arrives earlier than the clock of
+the registers that it feeds by its own delay and its branch, about 40 to 60
+ps at SS. The enable paths are short decodes of a count, an address or a
+valid bit: a FIFO slot enable is write_pending and the slot that the
+corrected 5-bit write count points to (the count less 2, modulo 14, the same
+index that selects the entry in 1.0), launched at the same lclk edge, and a
+settings word enable is request_valid, request_write and a compare of the
+8-bit request_address. Each therefore has most of its period to spare (1.25 ns
+on lclk, 1.0 ns on clk_core). Two enables are longer. A link stage's tail_load comes from
+out_pop, which the node above forms from its 48-bit key compare, and a pulse
+count's enable is the fire register of its trigger. Both are timed as they
+stand, and sign-off's setup check in func mode at SS covers them. The gate's
+test enable is scan_en. In shift mode scan_en is 1, so
+every gate passes its clock and every flip-flop shifts. In capture (test_mode
+1, scan_en 0) the functional enables act, so the enable logic is tested too.
+
+Resets
+~~~~~~
+
+Each bank that a reset loads has the synchronous reset in its enable, so the
+reset value is loaded under the gate at the same edge as before. A lane reset
+alone (lrst_n) reaches no core-side bank. It clears write_pending through
+write_reset_n, so no FIFO slot is enabled during an lclk-side reset, and the
+entries keep their words as before. A core reset alone enables every settings
+and count gate for as long as it is asserted. The reader's gated banks have
+no reset, and neither had they before. Their enables are formed from reset
+registers (stage and link valid bits, sync_pending and the marker toggle), so
+no gate opens during a core reset, except the held marker record's. Its
+enable is a change of the synchronized echo toggle, which the lclk side owns.
+The core-side copy of the echo follows it every cycle without a reset, so a
+core reset alone never makes a change, and the record loads only when the
+echo really moves, as in 1.0. In the coincidence unit, the stored times load
+only on a hit, as before. Their 64 valid bits stay on the free clock and are
+cleared by the core reset, by a TRIG_CTRL write of their trigger and by
+expiry, so a stored time from before any of these is never counted. The FIFO pointers keep their free-running power-up correction,
+and the FIFO entries stay qualified data: each is written at the same lclk
+edge as before, a gate delay later, against a read that waits for the write
+pointer to pass two synchronizer stages.
+
+Clock trees with gates
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder balances each gate's branch against the rest of its tree, so
+a gated flip-flop is clocked within the same skew limit as a free one (80 ps
+within a lane, 100 ps across the hierarchy). The gate's own delay is taken
+from its parent branch, which lets the gate's clock pin lead. Gated leaves
+are most of the lane's registers, so the mean arrival that the port register
+rule (5% of the period or 30 ps from the clock's mean arrival) counts from is
+set by them, and the free port registers must be balanced to it as well. The
+stage report prints the offset of every port register after the tree and
+after routing. The lane's core reset input is registered once more at the
+lane on the free clock (core_reset_n), so every gate enable that contains the
+core reset is launched from a register, never from a port. The insertion limits
+stand as before (clk_core 600 ps, divided clocks 700 ps, lclk 400 ps).
+
+Removing the hold multiplexers takes about 2,800 cells from a lane and about
+2,900 from the top at synthesis. The cell counts by unit below are those of
+release 1.0 and are updated once the gated design is built.
+
 Scan
 ----
 
 Each lane has two chains, chain 0 on lclk (2,340 flops) and chain 1 on
-clk_core (2,276 flops). The top has three chains of 2,965, 2,965 and 2,966
+clk_core (2,327 flops), which hold every one of its 4,667 flip-flops. The top has three chains of 2,965, 2,965 and 2,966
 flops over clk_core and the divided clocks, which all run as clk_core in
 shift mode. This makes 19 chains
 at scan_in[18:0] and scan_out[18:0], with lane *L* on bits 2\ *L* and 2\
 *L*\ +1 and the top on bits 16 to 18. Chains are stitched by location after
-global placement, and no chain ends on the first stage of a synchronizer.
+global placement, and no chain ends on the first stage of a synchronizer. In
+a lane, the flops behind one clock gate are linked in one run, placed where
+the first of them stands in the location order, so that a scan link crosses
+between two gated branches only at the ends of a run.
 
 Each divided clock reaches its flops through its own gate and tree branch
 even in shift mode, so the top orders its flops clock by clock. The clk_qtr
