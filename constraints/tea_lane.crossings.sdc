@@ -29,7 +29,7 @@ set_false_path -hold -from [get_clocks clk_core] -to $read_pointer_first
 # FIFO words, lclk to clk_core
 # A word is written at the lclk edge that moves the write pointer, and the read side takes it
 # no sooner than two clk_core edges after that pointer reaches its first stage.
-set fifo_entries [get_cells {u_fifo.entry*}]
+set fifo_entries [get_cells {u_fifo.entry_slot*word*}]
 set_max_delay -ignore_clock_latency $crossing_bound -from $fifo_entries -to [get_clocks clk_core]
 # The read side takes a word only once the synchronized write pointer covers it.
 set_false_path -hold -from $fifo_entries -to [get_clocks clk_core]
@@ -48,7 +48,7 @@ set_false_path -hold -from $marker_record -to [get_clocks clk_core]
 # The exception is a core reset and the writes soon after it, which can reach an lclk side that
 # is still enabled. The entries formed then are discarded by the reset handshake.
 set configuration_bound 1250
-set lane_configuration [get_cells {u_registers.capture_mask* u_registers.filter_mask* u_registers.qualifier_mask* u_registers.qualifier_match*}]
+set lane_configuration [get_cells {u_registers.capture_mask_* u_registers.filter_mask* u_registers.qualifier_bank*mask_* u_registers.qualifier_bank*match_*}]
 set_max_delay -ignore_clock_latency $configuration_bound -from $lane_configuration -to [get_clocks lclk]
 # The lclk side ignores the configuration while its synchronized enable is low.
 set_false_path -hold -from $lane_configuration -to [get_clocks lclk]

@@ -4,6 +4,7 @@ module lane_fifo #(
   parameter int WIDTH = 122
 ) (
   input  logic             lclk,
+  input  logic             scan_en,
   input  logic             write_enable,
   input  logic [WIDTH-1:0] write_word,
   input  logic             reserve,
@@ -66,6 +67,8 @@ module lane_fifo #(
   endfunction
 
   logic [WIDTH-1:0] entry [DEPTH];
+  logic [DEPTH-1:0] slot_write;
+  logic [DEPTH-1:0] slot_clock;
   logic [4:0]       write_count;
   logic             write_legal;
   logic [3:0]       write_index;
@@ -99,13 +102,24 @@ module lane_fifo #(
     end
   end
 
-  // Store entries
-  always_ff @(posedge lclk) begin
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      if (write_enable && write_index == 4'(slot)) begin
-        entry[slot] <= write_word;
-      end
+  // Store entries, each on a clock that runs only at its own writes
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : entry_slot
+    logic [WIDTH-1:0] word;
+
+    assign slot_write[slot] = write_enable && write_index == 4'(slot);
+
+    tea_clock_gate u_gate (
+      .clk(lclk),
+      .enable(slot_write[slot]),
+      .test_enable(scan_en),
+      .gated_clk(slot_clock[slot])
+    );
+
+    always_ff @(posedge slot_clock[slot]) begin
+      word <= write_word;
     end
+
+    assign entry[slot] = word;
   end
 
   // Bring the read pointer into lclk

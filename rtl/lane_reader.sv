@@ -4,6 +4,7 @@ module lane_reader
 (
   input  logic                   clk_core,
   input  logic                   core_reset_n,
+  input  logic                   scan_en,
   input  logic [2:0]             lane_id,
   input  logic [TIME_WIDTH-1:0]  tb_gray,
   input  logic [7:0]             compensation,
@@ -70,6 +71,13 @@ module lane_reader
   logic                   sync_direct;
   logic                   sync_insert;
   logic                   direct_insert;
+  logic                   marker_flip;
+  logic                   marker_clock;
+  logic                   echo_flip;
+  logic                   echo_clock;
+  logic                   stage0_write;
+  logic                   stage0_clock;
+  logic                   spare_clock;
 
   logic                   advance;
   logic                   stage0_load;
@@ -152,11 +160,18 @@ module lane_reader
   end
 
   // Keep the marker's own time, now less 4 in the cycle the toggle is seen, as the earliest stamp it may take
-  always_ff @(posedge clk_core) begin
-    if (sync_toggle != toggle) begin
-      sync_value <= sync_id;
-      marker_time <= lane_time - TIME_WIDTH'(1);
-    end
+  assign marker_flip = sync_toggle != toggle;
+
+  tea_clock_gate u_marker_gate (
+    .clk(clk_core),
+    .enable(marker_flip),
+    .test_enable(scan_en),
+    .gated_clk(marker_clock)
+  );
+
+  always_ff @(posedge marker_clock) begin
+    sync_value <= sync_id;
+    marker_time <= lane_time - TIME_WIDTH'(1);
   end
 
   // Take the held marker when the write side echoes the toggle
@@ -171,11 +186,21 @@ module lane_reader
 
   always_ff @(posedge clk_core) begin
     echo_last <= echo_seen;
-    if (echo_seen != echo_last) begin
-      held_recorded <= hold_recorded;
-      held_stamp <= hold_stamp;
-      held_position <= hold_position;
-    end
+  end
+
+  assign echo_flip = echo_seen != echo_last;
+
+  tea_clock_gate u_echo_gate (
+    .clk(clk_core),
+    .enable(echo_flip),
+    .test_enable(scan_en),
+    .gated_clk(echo_clock)
+  );
+
+  always_ff @(posedge echo_clock) begin
+    held_recorded <= hold_recorded;
+    held_stamp <= hold_stamp;
+    held_position <= hold_position;
   end
 
   // Place the marker at its recorded position, or send it with the bound once the lane holds nothing.
@@ -238,10 +263,19 @@ module lane_reader
   end
 
   // Read the FIFO word or the held marker
-  always_ff @(posedge clk_core) begin
+  assign stage0_write = read_enable || sync_insert;
+
+  tea_clock_gate u_stage0_gate (
+    .clk(clk_core),
+    .enable(stage0_write),
+    .test_enable(scan_en),
+    .gated_clk(stage0_clock)
+  );
+
+  always_ff @(posedge stage0_clock) begin
     if (read_enable) begin
       stage0_word <= read_word;
-    end else if (sync_insert) begin
+    end else begin
       stage0_word <= {held_stamp, 32'd0, sync_value, 8'd0, TYPE_SYNC};
     end
   end
@@ -307,9 +341,17 @@ module lane_reader
     if (!head_valid || pop) begin
       head <= spare_valid ? spare : entering;
     end
-    if (push) begin
-      spare <= entering;
-    end
+  end
+
+  tea_clock_gate u_spare_gate (
+    .clk(clk_core),
+    .enable(push),
+    .test_enable(scan_en),
+    .gated_clk(spare_clock)
+  );
+
+  always_ff @(posedge spare_clock) begin
+    spare <= entering;
   end
 
   assign link_valid = head_valid;

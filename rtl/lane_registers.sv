@@ -4,6 +4,7 @@ module lane_registers
 (
   input  logic             clk_core,
   input  logic             core_reset_n,
+  input  logic             scan_en,
   input  logic             reg_sel,
   input  logic             reg_we,
   input  logic [7:0]       reg_addr,
@@ -54,6 +55,18 @@ module lane_registers
   logic [31:0]      event_count;
   logic [31:0]      drop_count;
   logic [31:0]      late_count;
+  logic [31:0]      capture_mask_low;
+  logic [31:0]      capture_mask_high;
+  logic             capture_low_load;
+  logic             capture_high_load;
+  logic             capture_low_clock;
+  logic             capture_high_clock;
+  logic             event_load;
+  logic             drop_load;
+  logic             late_load;
+  logic             event_clock;
+  logic             drop_clock;
+  logic             late_clock;
 
   // Register the request
   always_ff @(posedge clk_core) begin
@@ -82,27 +95,82 @@ module lane_registers
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       setting_enable <= 1'b0;
-      capture_mask <= '1;
       filter_mask <= '0;
-      qualifier_mask <= '0;
-      qualifier_match <= '0;
     end else if (write_strobe) begin
       case (request_address)
         LANE_CTRL: setting_enable <= request_data[0];
-        CAPTURE_MASK_LO: capture_mask[31:0] <= request_data;
-        CAPTURE_MASK_HI: capture_mask[63:32] <= request_data;
         FILTER_MASK: filter_mask <= request_data[7:0];
         default: ;
       endcase
-      if (qualifier_access) begin
-        case (request_address[3:2])
-          2'd0: qualifier_mask[qualifier][31:0] <= request_data;
-          2'd1: qualifier_mask[qualifier][63:32] <= request_data;
-          2'd2: qualifier_match[qualifier][31:0] <= request_data;
-          default: qualifier_match[qualifier][63:32] <= request_data;
-        endcase
-      end
     end
+  end
+
+  // Clock each capture mask word only at its reset and its writes
+  assign capture_low_load = !core_reset_n || (write_strobe && request_address == CAPTURE_MASK_LO);
+  assign capture_high_load = !core_reset_n || (write_strobe && request_address == CAPTURE_MASK_HI);
+
+  tea_clock_gate u_capture_low_gate (
+    .clk(clk_core),
+    .enable(capture_low_load),
+    .test_enable(scan_en),
+    .gated_clk(capture_low_clock)
+  );
+
+  tea_clock_gate u_capture_high_gate (
+    .clk(clk_core),
+    .enable(capture_high_load),
+    .test_enable(scan_en),
+    .gated_clk(capture_high_clock)
+  );
+
+  always_ff @(posedge capture_low_clock) begin
+    capture_mask_low <= core_reset_n ? request_data : '1;
+  end
+
+  always_ff @(posedge capture_high_clock) begin
+    capture_mask_high <= core_reset_n ? request_data : '1;
+  end
+
+  assign capture_mask = {capture_mask_high, capture_mask_low};
+
+  // Clock each qualifier word only at its reset and its writes
+  for (genvar index = 0; index < 8; index++) begin : qualifier_bank
+    logic [3:0]  word_load;
+    logic [3:0]  word_clock;
+    logic [31:0] mask_low;
+    logic [31:0] mask_high;
+    logic [31:0] match_low;
+    logic [31:0] match_high;
+
+    for (genvar word = 0; word < 4; word++) begin : word_gate
+      assign word_load[word] = !core_reset_n || (write_strobe && qualifier_access && qualifier == 3'(index) && request_address[3:2] == 2'(word));
+
+      tea_clock_gate u_gate (
+        .clk(clk_core),
+        .enable(word_load[word]),
+        .test_enable(scan_en),
+        .gated_clk(word_clock[word])
+      );
+    end
+
+    always_ff @(posedge word_clock[0]) begin
+      mask_low <= core_reset_n ? request_data : '0;
+    end
+
+    always_ff @(posedge word_clock[1]) begin
+      mask_high <= core_reset_n ? request_data : '0;
+    end
+
+    always_ff @(posedge word_clock[2]) begin
+      match_low <= core_reset_n ? request_data : '0;
+    end
+
+    always_ff @(posedge word_clock[3]) begin
+      match_high <= core_reset_n ? request_data : '0;
+    end
+
+    assign qualifier_mask[index] = {mask_high, mask_low};
+    assign qualifier_match[index] = {match_high, match_low};
   end
 
   // Pass the enable to lclk only once config_ready is 1
@@ -128,23 +196,42 @@ module lane_registers
     end
   end
 
-  // Count transfers
-  always_ff @(posedge clk_core) begin
-    if (!core_reset_n) begin
-      event_count <= '0;
-      drop_count <= '0;
-      late_count <= '0;
-    end else if (sent) begin
-      if (sent_type == TYPE_CHANGE) begin
-        event_count <= event_count + 32'd1;
-      end
-      if (sent_type == TYPE_DROP) begin
-        drop_count <= drop_count + 32'(sent_lost);
-      end
-      if (sent_late) begin
-        late_count <= late_count + 32'd1;
-      end
-    end
+  // Count transfers, each count on a clock that runs only at its reset and its steps
+  assign event_load = !core_reset_n || (sent && sent_type == TYPE_CHANGE);
+  assign drop_load = !core_reset_n || (sent && sent_type == TYPE_DROP);
+  assign late_load = !core_reset_n || (sent && sent_late);
+
+  tea_clock_gate u_event_gate (
+    .clk(clk_core),
+    .enable(event_load),
+    .test_enable(scan_en),
+    .gated_clk(event_clock)
+  );
+
+  tea_clock_gate u_drop_gate (
+    .clk(clk_core),
+    .enable(drop_load),
+    .test_enable(scan_en),
+    .gated_clk(drop_clock)
+  );
+
+  tea_clock_gate u_late_gate (
+    .clk(clk_core),
+    .enable(late_load),
+    .test_enable(scan_en),
+    .gated_clk(late_clock)
+  );
+
+  always_ff @(posedge event_clock) begin
+    event_count <= core_reset_n ? event_count + 32'd1 : '0;
+  end
+
+  always_ff @(posedge drop_clock) begin
+    drop_count <= core_reset_n ? drop_count + 32'(sent_lost) : '0;
+  end
+
+  always_ff @(posedge late_clock) begin
+    late_count <= core_reset_n ? late_count + 32'd1 : '0;
   end
 
   // Select read data

@@ -171,6 +171,7 @@ module tea_lane
     .WIDTH(WORD_WIDTH)
   ) u_fifo (
     .lclk(lclk),
+    .scan_en(scan_en),
     .write_enable(write_pending),
     .write_word(write_word),
     .reserve(decision),
@@ -211,6 +212,7 @@ module tea_lane
   lane_reader u_reader (
     .clk_core(clk_core),
     .core_reset_n(core_reset_n),
+    .scan_en(scan_en),
     .lane_id(lane_id),
     .tb_gray(tb_gray),
     .compensation(compensation),
@@ -243,6 +245,7 @@ module tea_lane
   lane_registers u_registers (
     .clk_core(clk_core),
     .core_reset_n(core_reset_n),
+    .scan_en(scan_en),
     .reg_sel(reg_sel),
     .reg_we(reg_we),
     .reg_addr(reg_addr),

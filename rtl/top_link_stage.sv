@@ -5,6 +5,7 @@ module top_link_stage
   input  logic                   clk,
   input  logic                   reset_n,
   input  logic                   port_reset_n,
+  input  logic                   scan_en,
 
   input  logic                   in_valid,
   input  logic [EVENT_WIDTH-1:0] in_event,
@@ -31,6 +32,7 @@ module top_link_stage
   logic                    pop;
   logic                    head_load;
   logic                    tail_load;
+  logic                    tail_clock;
 
   // accept and pop
   assign in_ready = !tail_valid;
@@ -54,14 +56,22 @@ module top_link_stage
     end
   end
 
-  // load the entries
+  // load the entries, the second on a clock that runs only when the stage backs up
   always_ff @(posedge clk) begin
     if (head_load) begin
       head_data <= (pop && tail_valid) ? tail_data : in_event[EVENT_WIDTH-1:2];
     end
-    if (tail_load) begin
-      tail_data <= in_event[EVENT_WIDTH-1:2];
-    end
+  end
+
+  tea_clock_gate u_tail_gate (
+    .clk(clk),
+    .enable(tail_load),
+    .test_enable(scan_en),
+    .gated_clk(tail_clock)
+  );
+
+  always_ff @(posedge tail_clock) begin
+    tail_data <= in_event[EVENT_WIDTH-1:2];
   end
 
   // Check the constant bits before dropping them.

@@ -76,7 +76,7 @@ reason = "raw lane reset, synchronized separately into lclk and into clk_core"
 # Qualified data
 [[crossing]]
 scheme = "qualified"
-from = ["u_fifo.entry"]
+from = ["u_fifo.entry_slot"]
 reason = "FIFO words, read only below the synchronized write pointer"
 
 [[crossing]]
@@ -86,7 +86,7 @@ reason = "recorded marker, held until the core side echoes the synchronized togg
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_registers.capture_mask", "u_registers.filter_mask", "u_registers.qualifier_mask", "u_registers.qualifier_match"]
+from = ["u_registers.capture_mask_low", "u_registers.capture_mask_high", "u_registers.filter_mask", "u_registers.qualifier_bank"]
 reason = "lane configuration, changed only while the lane is disabled and used in lclk only under the synchronized enable"
 
 # Structure
