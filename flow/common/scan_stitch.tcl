@@ -1,8 +1,8 @@
 # Scan chain stitching by location
 
 # Link the scan flops of a list of clocks into chains of equal length, one for each scan_in and
-# scan_out pair. The flops are ordered in horizontal stripes that alternate in direction, and
-# each chain takes the next run of them. A synchronizer's first stage never ends a chain,
+# scan_out pair. The flops are ordered in horizontal stripes that alternate in direction, the flops
+# of one clock gate in one run, and each chain takes the next run of them. A synchronizer's first stage never ends a chain,
 # because its output would reach a port with no resolution time.
 proc stitch_scan_chains {clocks scan_ins scan_outs {first_stages {}} {stripe 1.08}} {
   set block [ord::get_db_block]
@@ -22,7 +22,27 @@ proc stitch_scan_chains {clocks scan_ins scan_outs {first_stages {}} {stripe 1.0
       lappend keyed [list $row $along $inst]
     }
   }
-  set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+  set sorted [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+
+  # Keep the flops behind each clock gate together, where the first of them stands
+  # Neighbours on different gated branches see the skew between the branches, and such links took
+  # more hold buffers than every other path of the lane together.
+  set gated {}
+  foreach inst $sorted {
+    set net [[$inst findITerm CLK] getNet]
+    if {[llength [$net getBTerms]] == 0} { dict lappend gated [$net getName] $inst }
+  }
+  set order {}
+  set placed {}
+  foreach inst $sorted {
+    if {[dict exists $placed $inst]} continue
+    set net [[$inst findITerm CLK] getNet]
+    set group [expr {[dict exists $gated [$net getName]] ? [dict get $gated [$net getName]] : [list $inst]}]
+    foreach member $group {
+      lappend order $member
+      dict set placed $member 1
+    }
+  }
   set count [llength $scan_ins]
   if {[llength $order] < $count} { error "[llength $order] scan flops on $clocks for $count chains" }
 
