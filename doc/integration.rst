@@ -153,7 +153,7 @@ clk_core    600 ps    352.7 and 229.1 ps      30.7, 30.6 ps  26,602          mak
                                                                              make signoff
 clk_half    700 ps    344.9 and 214.1 ps      15.8, 12.3 ps  575             as above
 clk_qtr     700 ps    329.8 and 203.1 ps      8.2, 8.9 ps    343             as above
-lclk0 to 7  400 ps    154.3 and 91.9 ps       6.4, 5.4 ps    2,340 per lane  as above
+lclk0 to 7  400 ps    155.6 and 92.5 ps       53.6, 41.3 ps  2,340 per lane  lane run 10, lane level
 ==========  ========  ======================  =============  ==============  =============================
 
 The port budgets of clk_core and clk_qtr count from the mean arrival of the
@@ -170,7 +170,7 @@ Clock             Mean arrival, SS and FF        Source
 clk_core          316.1 and 200.4 ps             make report-port-registers-
                                                  flat in make signoff
 clk_qtr           302.5 and 185.4 ps             as above
-lclkL, in lane L  139.8 and 82.3 ps              as above
+lclkL, in lane L  139.6 and 81.8 ps              lane run 10, lane level
 ================  =============================  =============================
 
 Within the block, the arrival spread between clk_core and each divided clock
@@ -229,16 +229,22 @@ Condition-bus budget
 ~~~~~~~~~~~~~~~~~~~~
 
 The 560 ps of condL count from the arrival of lclkL at the lane's lclk pin,
-which the top's tree reaches about 4 ps after the port. The registers that
-capture the bus lie inside the lane, another 150 ps (SS) or 76 ps (FF) later,
-and the block's constraints cannot name them at the top, so the block is
-built to take a bit that changes right at the pin's edge. The top's hold
-repair pads each condition bit for that, with delay buffers along the bus in
-the rows above the lanes. The hold check in the top's Liberty view is
-therefore met at the lclkL port, and your cluster group's launching
-registers need no balancing against the block for hold. If you balance them
-against the block's whole lclk insertion instead (table Clocks), as is usual,
-the padding is margin.
+which the top's tree reaches about 4 ps after the port. The 64 registers that
+capture the bus hang on a short branch of lclkL of their own, about 50 ps (SS)
+and 37 ps (FF) ahead of the mean arrival at the lane's other registers. They
+cannot be clocked earlier, because sign-off allows a register on a port path
+at most 62.5 ps from the mean at this period. The lane's timing view therefore
+still asks 26 to 46 ps of hold at the cond pins at FF, and the top's hold
+repair pads each bit with about two delay cells along the bus in the rows
+above the lanes.
+
+With that padding, a cond bit that changes at the arrival of lclkL at the
+lane's pin meets hold with 15.1 ps to spare at FF and 51.3 ps at SS (top at
+global routing, estimate). If your launching registers are clocked at the edge
+of the block's lclkL port, your hold margin at the cond pins is therefore
+about 11 ps at FF, and your own clock-to-output and wire add to it. If you
+balance them against the block's mean lclk insertion instead (table Clocks),
+as is usual, the margin grows by that insertion, about 82 ps at FF.
 
 
 Resets and the first cycles
@@ -435,9 +441,9 @@ Estimates and open items
   layout in them.
 * One SPEF of each level serves every corner, because ASAP7 has one set of
   extraction rules.
-* The condition buses carry hold padding at the top that the chip does not
-  need if it balances its launching registers against the block's lclk
-  insertion (Condition-bus budget).
+* The condition buses carry hold padding at the top, about two delay cells a
+  bit, that the chip does not need if it balances its launching registers
+  against the block's lclk insertion (Condition-bus budget).
 * The no-loss rule of the interface bounds the bursts of the other lanes
   (at most 7 + τ/10 events in any τ core cycles) as well as their rate.
   Beyond it a lane can lose changes, and every loss is reported in DROP

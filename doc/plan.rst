@@ -446,7 +446,7 @@ Clock trees
      - gates on a centre branch of clk_core, subtrees built from the same buffers as the parallel clk_core subtree
    * - lclk0 to 7
      - 400 ps
-     - from the north pin over the lane, inside the lane
+     - from the north pin over the lane, inside the lane, with the cond capture registers on a branch of their own
 
 The clk_core trunk runs from the south-centre pin along the band. The
 farthest lane pin is about 350 µm away, and the nearer lane pins are padded
@@ -483,10 +483,13 @@ SS and 11.8 ps at FF, against 100 ps.
 
 Sign-off fails a register on a port path that lies more than 5% of its period
 or 30 ps from its clock's mean arrival (design review finding R11). The plan
-holds every port register within 30 ps, which meets the bar at every period.
-These registers sit on leaves balanced to the mean: trig, qtr_phase, the
-clk_qtr port registers, and each lane's cond capture and link registers. A
-script reports each one's offset after clock-tree synthesis.
+holds these registers within 30 ps on leaves balanced to the mean: trig,
+qtr_phase, the clk_qtr port registers, and each lane's link registers. Each
+lane's cond capture registers are the exception. Two buffers from the lclk
+pin clock them about 50 ps (SS) ahead of the mean, within the 62.5 ps that
+the bar allows at 1.25 ns, so that the lane puts no delay cells on its cond
+inputs (lane run 10). A script reports each port register's offset after
+clock-tree synthesis.
 
 
 Clock gating
@@ -909,7 +912,7 @@ Timing risks
    * - Gray bus along the strip
      - no pipeline stage, max delay split 600 ps top and 400 ps lane, first stages at the lane's south edge
    * - condition inputs at 560 ps of a 1.25 ns lclk period
-     - a port buffer at the top and 620 ps at the lane pin, capture registers at the north edge on leaves balanced to the mean
+     - a port buffer at the top and 620 ps at the lane pin, capture registers on an lclk branch about 50 ps (SS) ahead of the mean
 
 
 Verification plan

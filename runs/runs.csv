@@ -23,3 +23,4 @@ bench-02,knot_tea,rtl,3c4ac03,,,,,,,depth_rule: 150 of 2277 changes lost and rep
 top-10,knot_tea,6_final,2a5c8fa,0.1152,0,0.0170,5,0,6655.5,repair_design with scan_en and test_mode free of case analysis at the tree and after routing; signoff --only electrical timing: electrical passes but for the two stale pending rows (setup 0.1152 hold 0.0170)
 lane-09,tea_lane,6_final,de22cdd,0.0360,0,0.0127,0,0,3113.3,release 1.0: make signoff from a clean checkout; SIGNOFF PASS 27 passed; make release SIGNOFF PASS 28 passed; layout as lane-08 byte for byte
 top-11,knot_tea,6_final,de22cdd,0.1152,0,0.0170,5,0,6655.5,release 1.0: make signoff from a clean checkout; SIGNOFF PASS 29 passed; make release SIGNOFF PASS 30 passed; four-state netlist reset check a listed miss
+lane-10,tea_lane,6_final,19436ac,0.0340,0,0.0174,,0,3100.2,cond capture registers on an early lclk branch (uncommitted flow); signoff --only slack clocks passes with the capture registers 50.0 ps from the lclk mean (at most 62.5); lane cond hold cells 161 to 0; top cond hold cells at global routing 1024 to 1084

@@ -11,9 +11,87 @@
 #   lclk      2,300    400 ps at most     80 ps at most
 #
 # The top's clk_core budget is 600 ps, of which about 350 ps reach the lane pin. Port registers
-# (cond capture on lclk, link, register bus and sync registers on clk_core) are ordinary leaves
-# of the balanced tree, and each must lie within 5% of its period or 30 ps of its clock's mean
-# arrival. The stage report prints every port register's offset.
+# (link, register bus and sync registers on clk_core) are ordinary leaves of the balanced tree,
+# and each must lie within 5% of its period or 30 ps of its clock's mean arrival. The stage
+# report prints every port register's offset.
+#
+# The cond capture registers are the exception. They hang on a branch of their own, two buffers
+# from the lclk port, and take the bus about 50 ps (SS) ahead of the mean, inside the 62.5 ps
+# that the rule allows at 1.25 ns. The lane's hold check on cond, which counts from the mean,
+# then needs no delay cells on the bus. The hold that the lane's view asks at the cond pins
+# (about 40 ps at FF) stays much as it was, because the rule keeps the branch at about 45 ps at FF.
+
+# Find the cond capture registers, the first registers behind the cond ports
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set capture {}
+foreach bterm [$block getBTerms] {
+  if {![string match {cond\[*} [$bterm getName]]} continue
+  set nets [list [$bterm getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        lappend capture $inst
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} { lappend nets [$output getNet] }
+      }
+    }
+  }
+}
+set capture [lsort -unique $capture]
+puts "Condition capture: [llength $capture] registers"
+
+# Split them into a west and an east half
+set placed {}
+foreach inst $capture {
+  set box [$inst getBBox]
+  lappend placed [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $inst]
+}
+set placed [lsort -real -index 0 $placed]
+set half [expr {[llength $placed] / 2}]
+
+# Drive each half from a buffer at its centre, off the lclk port net
+# The branch is RVT, which slows more than LVT from FF to SS, so for the offset that SS allows
+# it gains more hold at FF.
+set port_net [[$block findBTerm lclk] getNet]
+set driver_inputs {}
+foreach side {west east} part [list [lrange $placed 0 $half-1] [lrange $placed $half end]] {
+  set pins {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach entry $part {
+    lassign $entry x y inst
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    lappend pins [get_pins "[$inst getName]/CLK"]
+  }
+  set centre [list [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]]
+  set driver [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pins -load_pins_on_diff_nets \
+    -location $centre -buffer_name cond_clock_$side -net_name cond_clock_$side]
+  set driver [$block findInst [get_full_name $driver]]
+  set input [$driver findITerm A]
+  $input disconnect
+  $input connect $port_net
+  [[$driver findITerm Y] getNet] setSigType CLOCK
+  lappend driver_inputs [get_pins "[$driver getName]/A"]
+  puts [format "Condition capture: %s half, %d registers under %s at (%.1f, %.1f)" $side [llength $part] \
+    [$driver getName] {*}$centre]
+}
+
+# Put one buffer beside the lclk pin in front of both
+set pin_box [[lindex [[$block findBTerm lclk] getBPins] 0] getBBox]
+set beside [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu) - 2.0}]]
+set root [insert_buffer -buffer_cell BUFx3_ASAP7_75t_R -load_pins $driver_inputs \
+  -location $beside -buffer_name cond_clock_root -net_name cond_clock_root]
+set root [$block findInst [get_full_name $root]]
+[[$root findITerm Y] getNet] setSigType CLOCK
 
 # Constrain the ports against the built tree
 # The output delays set before the tree are removed first, because the new ones, which name a
