@@ -100,8 +100,29 @@ foreach clock [all_clocks] { unset_output_delay -clock $clock [all_outputs] }
 set ::clock_tree_built 1
 read_sdc $::env(LANE_SDC)
 
-# Repair setup and hold on the propagated clocks
+# Hold the capture registers at most 45 ps ahead of the tree's mean arrival at SS
+# The gated branches make the lclk tree's depth depend on the RTL, so the branch is lengthened in
+# front of its root, one buffer at a time, until it lies within the port register rule with margin.
 estimate_parasitics -placement
+set capture_pins [lmap inst $capture { get_pins "[$inst getName]/CLK" }]
+proc late_mean {pins} {
+  set values [lmap pin $pins { get_property $pin arrival_max_rise }]
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+set lengthened 0
+while {1} {
+  set ahead [expr {[late_mean [all_registers -clock lclk -rise_clock lclk -clock_pins]] - [late_mean $capture_pins]}]
+  puts [format "Condition capture: %.1f ps ahead of the lclk mean at SS" $ahead]
+  if {$ahead <= 45.0 || $lengthened == 4} break
+  set root [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins "[$root getName]/A"] \
+    -location $beside -buffer_name cond_clock_delay -net_name cond_clock_delay]
+  set root [$block findInst [get_full_name $root]]
+  [[$root findITerm Y] getNet] setSigType CLOCK
+  estimate_parasitics -placement
+  incr lengthened
+}
+
+# Repair setup and hold on the propagated clocks
 repair_timing_helper
 
 # Legalize the repaired cells
