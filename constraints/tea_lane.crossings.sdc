@@ -29,7 +29,7 @@ set_false_path -hold -from [get_clocks clk_core] -to $read_pointer_first
 # FIFO words, lclk to clk_core
 # A word is written at the lclk edge that moves the write pointer, and the read side takes it
 # no sooner than two clk_core edges after that pointer reaches its first stage.
-set fifo_entries [get_cells {u_fifo.entry_slot*word*}]
+set fifo_entries [get_cells {u_fifo.entry_slot*bits*}]
 set_max_delay -ignore_clock_latency $crossing_bound -from $fifo_entries -to [get_clocks clk_core]
 # The read side takes a word only once the synchronized write pointer covers it.
 set_false_path -hold -from $fifo_entries -to [get_clocks clk_core]

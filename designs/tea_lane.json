@@ -5,6 +5,7 @@
   "rtl/tea_sync.sv",
   "rtl/tea_reset_sync.sv",
   "rtl/tea_clock_gate.sv",
+  "rtl/tea_gated_bank.sv",
   "rtl/lane_capture.sv",
   "rtl/lane_core_control.sv",
   "rtl/lane_event_former.sv",

@@ -68,7 +68,6 @@ module lane_fifo #(
 
   logic [WIDTH-1:0] entry [DEPTH];
   logic [DEPTH-1:0] slot_write;
-  logic [DEPTH-1:0] slot_clock;
   logic [4:0]       write_count;
   logic             write_legal;
   logic [3:0]       write_index;
@@ -104,22 +103,17 @@ module lane_fifo #(
 
   // Store entries, each on a clock that runs only at its own writes
   for (genvar slot = 0; slot < DEPTH; slot++) begin : entry_slot
-    logic [WIDTH-1:0] word;
-
     assign slot_write[slot] = write_enable && write_index == 4'(slot);
 
-    tea_clock_gate u_gate (
+    tea_gated_bank #(
+      .WIDTH(WIDTH)
+    ) u_bank (
       .clk(lclk),
       .enable(slot_write[slot]),
       .test_enable(scan_en),
-      .gated_clk(slot_clock[slot])
+      .d(write_word),
+      .q(entry[slot])
     );
-
-    always_ff @(posedge slot_clock[slot]) begin
-      word <= write_word;
-    end
-
-    assign entry[slot] = word;
   end
 
   // Bring the read pointer into lclk

@@ -72,12 +72,9 @@ module lane_reader
   logic                   sync_insert;
   logic                   direct_insert;
   logic                   marker_flip;
-  logic                   marker_clock;
   logic                   echo_flip;
-  logic                   echo_clock;
   logic                   stage0_write;
-  logic                   stage0_clock;
-  logic                   spare_clock;
+  logic [121:0]           stage0_next;
 
   logic                   advance;
   logic                   stage0_load;
@@ -162,17 +159,15 @@ module lane_reader
   // Keep the marker's own time, now less 4 in the cycle the toggle is seen, as the earliest stamp it may take
   assign marker_flip = sync_toggle != toggle;
 
-  tea_clock_gate u_marker_gate (
+  tea_gated_bank #(
+    .WIDTH(32 + TIME_WIDTH)
+  ) u_marker (
     .clk(clk_core),
     .enable(marker_flip),
     .test_enable(scan_en),
-    .gated_clk(marker_clock)
+    .d({sync_id, lane_time - TIME_WIDTH'(1)}),
+    .q({sync_value, marker_time})
   );
-
-  always_ff @(posedge marker_clock) begin
-    sync_value <= sync_id;
-    marker_time <= lane_time - TIME_WIDTH'(1);
-  end
 
   // Take the held marker when the write side echoes the toggle
   tea_sync #(
@@ -190,18 +185,15 @@ module lane_reader
 
   assign echo_flip = echo_seen != echo_last;
 
-  tea_clock_gate u_echo_gate (
+  tea_gated_bank #(
+    .WIDTH(TIME_WIDTH + 6)
+  ) u_held (
     .clk(clk_core),
     .enable(echo_flip),
     .test_enable(scan_en),
-    .gated_clk(echo_clock)
+    .d({hold_stamp, hold_position, hold_recorded}),
+    .q({held_stamp, held_position, held_recorded})
   );
-
-  always_ff @(posedge echo_clock) begin
-    held_recorded <= hold_recorded;
-    held_stamp <= hold_stamp;
-    held_position <= hold_position;
-  end
 
   // Place the marker at its recorded position, or send it with the bound once the lane holds nothing.
   // A stopped lclk can leave the write before the recorded position undone, so a stopped lane with an
@@ -265,20 +257,17 @@ module lane_reader
   // Read the FIFO word or the held marker
   assign stage0_write = read_enable || sync_insert;
 
-  tea_clock_gate u_stage0_gate (
+  assign stage0_next = read_enable ? read_word : {held_stamp, 32'd0, sync_value, 8'd0, TYPE_SYNC};
+
+  tea_gated_bank #(
+    .WIDTH(122)
+  ) u_stage0 (
     .clk(clk_core),
     .enable(stage0_write),
     .test_enable(scan_en),
-    .gated_clk(stage0_clock)
+    .d(stage0_next),
+    .q(stage0_word)
   );
-
-  always_ff @(posedge stage0_clock) begin
-    if (read_enable) begin
-      stage0_word <= read_word;
-    end else begin
-      stage0_word <= {held_stamp, 32'd0, sync_value, 8'd0, TYPE_SYNC};
-    end
-  end
 
   // Compensate the stamp and the first-loss time of a DROP event
   always_ff @(posedge clk_core) begin
@@ -343,16 +332,15 @@ module lane_reader
     end
   end
 
-  tea_clock_gate u_spare_gate (
+  tea_gated_bank #(
+    .WIDTH(EVENT_WIDTH)
+  ) u_spare (
     .clk(clk_core),
     .enable(push),
     .test_enable(scan_en),
-    .gated_clk(spare_clock)
+    .d(entering),
+    .q(spare)
   );
-
-  always_ff @(posedge spare_clock) begin
-    spare <= entering;
-  end
 
   assign link_valid = head_valid;
   assign link_event = head;

@@ -32,7 +32,6 @@ module top_link_stage
   logic                    pop;
   logic                    head_load;
   logic                    tail_load;
-  logic                    tail_clock;
 
   // accept and pop
   assign in_ready = !tail_valid;
@@ -63,16 +62,15 @@ module top_link_stage
     end
   end
 
-  tea_clock_gate u_tail_gate (
+  tea_gated_bank #(
+    .WIDTH(STORED_WIDTH)
+  ) u_tail (
     .clk(clk),
     .enable(tail_load),
     .test_enable(scan_en),
-    .gated_clk(tail_clock)
+    .d(in_event[EVENT_WIDTH-1:2]),
+    .q(tail_data)
   );
-
-  always_ff @(posedge tail_clock) begin
-    tail_data <= in_event[EVENT_WIDTH-1:2];
-  end
 
   // Check the constant bits before dropping them.
   // The check also waits for the reset port, because a random start can show the

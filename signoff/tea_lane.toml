@@ -76,7 +76,7 @@ reason = "raw lane reset, synchronized separately into lclk and into clk_core"
 # Qualified data
 [[crossing]]
 scheme = "qualified"
-from = ["u_fifo.entry_slot"]
+from = ["u_fifo.entry_slot[*].u_bank.part[*].bits"]
 reason = "FIFO words, read only below the synchronized write pointer"
 
 [[crossing]]
@@ -86,7 +86,7 @@ reason = "recorded marker, held until the core side echoes the synchronized togg
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_registers.capture_mask_low", "u_registers.capture_mask_high", "u_registers.filter_mask", "u_registers.qualifier_bank"]
+from = ["u_registers.capture_mask_low", "u_registers.capture_mask_high", "u_registers.filter_mask", "u_registers.qualifier_bank[*].mask_low", "u_registers.qualifier_bank[*].mask_high", "u_registers.qualifier_bank[*].match_low", "u_registers.qualifier_bank[*].match_high"]
 reason = "lane configuration, changed only while the lane is disabled and used in lclk only under the synchronized enable"
 
 # Structure

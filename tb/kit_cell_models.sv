@@ -1,5 +1,5 @@
 // Kit cell models for the simulator runs
-module ICGx2_ASAP7_75t_R (
+module ICGx4_ASAP7_75t_L (
   output logic GCLK,
   input  logic ENA,
   input  logic SE,

@@ -125,6 +125,14 @@ while {1} {
 # Repair setup and hold on the propagated clocks
 repair_timing_helper
 
+# Repair the nets behind scan_en and test_mode
+# Both modes hold the two ports constant, and the timer gives a constant net's driver no slew, so no
+# repair sees the scan enable tree, which also reaches the clock gates' test enables. It is repaired
+# here with both ports free.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 # Legalize the repaired cells
 detailed_placement
 check_placement -verbose
