@@ -496,39 +496,46 @@ Clock gating
 ------------
 
 Most registers of the block hold their value for long stretches: the lane
-settings change only on a register write, a FIFO entry changes only when an
-event is written to it, and a link stage's second entry loads only when the
-stage backs up. Clocking them at every edge costs about two thirds of a lane's
-power (runs/power-01-groups.rst). Each bank below is clocked through its own
-clock gate (tea_clock_gate, an ICGx2 cell) whose enable is exactly the bank's
-load condition. The bank's always_ff block then has no load condition of its
-own, so synthesis maps no hold multiplexer, and a wrong enable changes what
-the bank holds.
+settings change only on a register write, and a FIFO entry changes only when
+an event is written to it. Clocking them at every edge costs about two thirds
+of a lane's power (runs/power-01-groups.rst). Each lane bank below is clocked
+through clock gates (tea_clock_gate, an ICGx4 cell) whose enable is exactly
+the bank's load condition. A bank wider than 32 bits is split into parts of
+32 flip-flops, each behind a gate of its own (tea_gated_bank), so that a gate
+drives no more flops than a leaf buffer of the tree. The bank's always_ff
+block then has no load condition of its own, so synthesis maps no hold
+multiplexer, and a wrong enable changes what the bank holds.
 
-=====  ===========================================  ======  ======  =================================================================
-Level  Bank                                         Gates   Flops   Enable
-=====  ===========================================  ======  ======  =================================================================
-lane   u_fifo entry *s* (lclk)                      14      1,708   write_pending and slot *s* of the write count
-lane   u_registers qualifier word *q*, *w*          32      1,024   core reset, or a write to that word
-lane   u_registers capture mask, low and high word  2       64      core reset, or a write to that word
-lane   u_registers event, drop and late counts      3       96      core reset, or a transfer that advances that count
-lane   u_reader stage0_word                         1       122     read_enable or sync_insert
-lane   u_reader spare                               1       128     push
-lane   u_reader sync_value and marker_time          1       80      a marker toggle not yet seen
-lane   u_reader held stamp, position, recorded      1       54      an echo toggle not yet seen
-top    u_merge link stage tail_data, each of 16     16      2,016   tail_load
-top    u_coincidence trigger control *t*            8       160     core reset, or a TRIG_CTRL write for *t*
-top    u_coincidence trigger window *t*             8       64      core reset, or a TRIG_WINDOW write for *t*
-top    u_coincidence pulse count *t*                8       256     core reset, or a pulse of trigger *t*
-top    u_coincidence stored time *t*, *l*           64      640     a hit of lane *l* on trigger *t*
-=====  ===========================================  ======  ======  =================================================================
+===========================================  ======  ======  =================================================================
+Bank                                         Gates   Flops   Enable
+===========================================  ======  ======  =================================================================
+u_fifo entry *s* (lclk)                      56      1,708   write_pending and slot *s* of the write count
+u_registers qualifier word *q*, *w*          32      1,024   core reset, or a write to that word
+u_registers capture mask, low and high word  2       64      core reset, or a write to that word
+u_registers event, drop and late counts      3       96      core reset, or a transfer that advances that count
+u_reader stage0_word                         4       122     read_enable or sync_insert
+u_reader spare                               4       128     push
+u_reader sync_value and marker_time          3       80      a marker toggle not yet seen
+u_reader held stamp, position, recorded      2       54      an echo toggle not yet seen
+===========================================  ======  ======  =================================================================
 
-A lane thus gets 55 gates over 3,276 of its 4,667 flip-flops, and the top 104
-gates over 3,136 of its own. Banks whose load condition is true on nearly
+A lane thus gates 3,276 of its 4,667 flip-flops, behind 106 gates: 56 for
+the FIFO entries, 32 for the qualifier words, 2 for the capture mask, 3 for
+the counts and 13 for the reader's banks.
+
+The top has no bank gates. Its link stages' second entries (2,016 flip-flops,
+2.4 mW), stored trigger times, pulse counts and trigger settings were gated in
+a trial build. The gates stand scattered along the band, and the top's
+clk_core tree spread from 38 ps to 92 ps across its registers, against the
+limit of 100 ps, with 11 port registers more than 50 ps from the mean and
+5,343 hold buffers at global routing against 2,760 (top run 13). With the
+link stages' gates alone the spread was 82 ps. The lanes' gates alone take
+the whole block well past its power target, so the top keeps its free clock.
+
+Banks whose load condition is true on nearly
 every edge of the workload stay on the free clock: the capture and value
-registers, the event former's word, the reader's stages 1 and 2 and its
-head, the head of each link stage, the history's delay line and slot, and the
-drain. The lane's four small settings (LANE_CTRL, FILTER_MASK, COMPENSATION
+registers, the event former's word, and the reader's stages 1 and 2 and its
+head. The lane's four small settings (LANE_CTRL, FILTER_MASK, COMPENSATION
 and HB_DELAY, 25 flip-flops) would each need a gate of their own and stay on
 the free clock too. So do the registers on port paths (cond capture, link head, reg_ack
 and reg_rdata, sync_pending), every synchronizer stage, and the SRAM
@@ -539,22 +546,21 @@ Enable timing
 ~~~~~~~~~~~~~
 
 Every enable is formed from registers of the gate's own clock and is timed in
-func mode as the gate's setup and hold check at its clock pin. A gate stands
-at the root of its own branch, so its clock arrives earlier than the clock of
-the registers that it feeds by its own delay and its branch, about 40 to 60
-ps at SS. The enable paths are short decodes of a count, an address or a
+func mode as the gate's setup and hold check at its clock pin. A gate drives
+its flops directly, like a leaf buffer, so its clock arrives earlier than the
+clock of the registers that it feeds by its own delay, about 20 to 30 ps at
+SS. The enable paths are short decodes of a count, an address or a
 valid bit: a FIFO slot enable is write_pending and the slot that the
 corrected 5-bit write count points to (the count less 2, modulo 14, the same
 index that selects the entry in 1.0), launched at the same lclk edge, and a
 settings word enable is request_valid, request_write and a compare of the
 8-bit request_address. Each therefore has most of its period to spare (1.25 ns
-on lclk, 1.0 ns on clk_core). Two enables are longer. A link stage's tail_load comes from
-out_pop, which the node above forms from its 48-bit key compare, and a pulse
-count's enable is the fire register of its trigger. Both are timed as they
-stand, and sign-off's setup check in func mode at SS covers them. The gate's
-test enable is scan_en. In shift mode scan_en is 1, so
-every gate passes its clock and every flip-flop shifts. In capture (test_mode
-1, scan_en 0) the functional enables act, so the enable logic is tested too.
+on lclk, 1.0 ns on clk_core). The reader's enables (read_enable,
+sync_insert and push) come from its stage valid bits and the FIFO's
+synchronized pointer, within one stage of logic. The gate's test enable is
+scan_en. In shift mode scan_en is 1, so every gate passes its clock and
+every flip-flop shifts. In capture (test_mode 1, scan_en 0) the functional
+enables act, so the enable logic is tested too.
 
 Resets
 ~~~~~~
@@ -571,11 +577,8 @@ no gate opens during a core reset, except the held marker record's. Its
 enable is a change of the synchronized echo toggle, which the lclk side owns.
 The core-side copy of the echo follows it every cycle without a reset, so a
 core reset alone never makes a change, and the record loads only when the
-echo really moves, as in 1.0. In the coincidence unit, the stored times load
-only on a hit, as before. Their 64 valid bits stay on the free clock and are
-cleared by the core reset, by a TRIG_CTRL write of their trigger and by
-expiry, so a stored time from before any of these is never counted. The FIFO pointers keep their free-running power-up correction,
-and the FIFO entries stay qualified data: each is written at the same lclk
+echo really moves, as in 1.0. The FIFO pointers keep their free-running
+power-up correction, and the FIFO entries stay qualified data: each is written at the same lclk
 edge as before, a gate delay later, against a read that waits for the write
 pointer to pass two synchronizer stages.
 
@@ -592,12 +595,18 @@ set by them, and the free port registers must be balanced to it as well. The
 stage report prints the offset of every port register after the tree and
 after routing. The lane's core reset input is registered once more at the
 lane on the free clock (core_reset_n), so every gate enable that contains the
-core reset is launched from a register, never from a port. The insertion limits
-stand as before (clk_core 600 ps, divided clocks 700 ps, lclk 400 ps).
+core reset is launched from a register, never from a port.
 
-Removing the hold multiplexers takes about 2,800 cells from a lane and about
-2,900 from the top at synthesis. The cell counts by unit below are those of
-release 1.0 and are updated once the gated design is built.
+Balancing the gated branches adds a level to every free branch of the lane,
+so the lane's trees reach their registers at about 175 to 195 ps at SS
+instead of about 150 ps. The top's tree balances its own registers against
+the lanes' and moves with them, to about 414 ps on average at SS on global
+routes, within the insertion limits (clk_core 600 ps, divided clocks 700 ps,
+lclk 400 ps).
+
+Removing the hold multiplexers takes about 2,800 cells from a lane at
+synthesis. The section Cell counts and FIFO depth gives the counts of release
+1.1.
 
 Scan
 ----

@@ -376,7 +376,6 @@ module knot_tea
     .clk(clk_core),
     .reset_n(core_reset_n),
     .port_reset_n(core_rst_n),
-    .scan_en(scan_en),
     .link_valid(link_valid),
     .link_event(link_event),
     .link_bound(link_bound),
@@ -389,7 +388,6 @@ module knot_tea
   top_coincidence u_coincidence (
     .clk(clk_core),
     .reset_n(core_reset_n),
-    .scan_en(scan_en),
     .root_valid(root_valid),
     .root_event(root_event),
     .bus_write(bus_write),

@@ -4,7 +4,6 @@ module top_coincidence
 (
   input  logic                   clk,
   input  logic                   reset_n,
-  input  logic                   scan_en,
 
   input  logic                   root_valid,
   input  logic [EVENT_WIDTH-1:0] root_event,
@@ -73,85 +72,24 @@ module top_coincidence
     end
   end
 
-  // Clock each trigger's settings, pulse count and stored times only when they load
-  for (genvar trigger = 0; trigger < TRIGGERS; trigger++) begin : trigger_bank
-    logic                  control_load;
-    logic                  window_load;
-    logic                  count_load;
-    logic                  control_clock;
-    logic                  window_clock;
-    logic                  count_clock;
-    logic [LANES-1:0]      time_clock;
-    logic [7:0]            lane_bits;
-    logic [7:0]            qualifier_bits;
-    logic [3:0]            lane_count;
-    logic [7:0]            window_bits;
-    logic [31:0]           pulses;
-
-    assign control_load = !reset_n || control_write[trigger];
-    assign window_load = !reset_n || window_write[trigger];
-    assign count_load = !reset_n || fire[trigger];
-
-    tea_clock_gate u_control_gate (
-      .clk(clk),
-      .enable(control_load),
-      .test_enable(scan_en),
-      .gated_clk(control_clock)
-    );
-
-    tea_clock_gate u_window_gate (
-      .clk(clk),
-      .enable(window_load),
-      .test_enable(scan_en),
-      .gated_clk(window_clock)
-    );
-
-    tea_clock_gate u_count_gate (
-      .clk(clk),
-      .enable(count_load),
-      .test_enable(scan_en),
-      .gated_clk(count_clock)
-    );
-
-    // hold the trigger settings
-    always_ff @(posedge control_clock) begin
-      lane_bits <= reset_n ? bus_wdata[7:0] : '0;
-      qualifier_bits <= reset_n ? bus_wdata[15:8] : '0;
-      lane_count <= reset_n ? bus_wdata[19:16] : '0;
-    end
-
-    always_ff @(posedge window_clock) begin
-      window_bits <= reset_n ? bus_wdata[7:0] : '0;
-    end
-
-    assign lane_mask[trigger] = lane_bits;
-    assign qual_mask[trigger] = qualifier_bits;
-    assign min_lanes[trigger] = lane_count;
-    assign window[trigger] = window_bits;
-
-    // count pulses
-    always_ff @(posedge count_clock) begin
-      pulses <= reset_n ? pulses + 32'd1 : '0;
-    end
-
-    assign pulse_count[trigger] = pulses;
-
-    // update the times, each on a clock that runs only at its lane's hits
-    for (genvar lane = 0; lane < LANES; lane++) begin : lane_slot
-      logic [KEPT_WIDTH-1:0] stored;
-
-      tea_clock_gate u_gate (
-        .clk(clk),
-        .enable(entry_self[trigger][lane]),
-        .test_enable(scan_en),
-        .gated_clk(time_clock[lane])
-      );
-
-      always_ff @(posedge time_clock[lane]) begin
-        stored <= stage1_time;
+  // hold the trigger settings
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TRIGGERS; t++) begin
+      if (!reset_n) begin
+        lane_mask[t] <= '0;
+        qual_mask[t] <= '0;
+        min_lanes[t] <= '0;
+        window[t] <= '0;
+      end else begin
+        if (control_write[t]) begin
+          lane_mask[t] <= bus_wdata[7:0];
+          qual_mask[t] <= bus_wdata[15:8];
+          min_lanes[t] <= bus_wdata[19:16];
+        end
+        if (window_write[t]) begin
+          window[t] <= bus_wdata[7:0];
+        end
       end
-
-      assign entry_time[trigger][lane] = stored;
     end
   end
 
@@ -235,6 +173,16 @@ module top_coincidence
   end
 
   always_ff @(posedge clk) begin
+    for (int t = 0; t < TRIGGERS; t++) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (entry_self[t][l]) begin
+          entry_time[t][l] <= stage1_time;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       stage2_change <= 1'b0;
     end else begin
@@ -255,6 +203,17 @@ module top_coincidence
         fire[t] <= 1'b0;
       end else begin
         fire[t] <= stage2_change && min_lanes_stage2[t] != '0 && $countones(stage2_recent[t] & lane_mask_stage2[t]) >= min_lanes_stage2[t];
+      end
+    end
+  end
+
+  // count pulses
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TRIGGERS; t++) begin
+      if (!reset_n) begin
+        pulse_count[t] <= '0;
+      end else if (fire[t]) begin
+        pulse_count[t] <= pulse_count[t] + 32'd1;
       end
     end
   end

@@ -5,7 +5,6 @@ module top_link_stage
   input  logic                   clk,
   input  logic                   reset_n,
   input  logic                   port_reset_n,
-  input  logic                   scan_en,
 
   input  logic                   in_valid,
   input  logic [EVENT_WIDTH-1:0] in_event,
@@ -55,22 +54,15 @@ module top_link_stage
     end
   end
 
-  // load the entries, the second on a clock that runs only when the stage backs up
+  // load the entries
   always_ff @(posedge clk) begin
     if (head_load) begin
       head_data <= (pop && tail_valid) ? tail_data : in_event[EVENT_WIDTH-1:2];
     end
+    if (tail_load) begin
+      tail_data <= in_event[EVENT_WIDTH-1:2];
+    end
   end
-
-  tea_gated_bank #(
-    .WIDTH(STORED_WIDTH)
-  ) u_tail (
-    .clk(clk),
-    .enable(tail_load),
-    .test_enable(scan_en),
-    .d(in_event[EVENT_WIDTH-1:2]),
-    .q(tail_data)
-  );
 
   // Check the constant bits before dropping them.
   // The check also waits for the reset port, because a random start can show the

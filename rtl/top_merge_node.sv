@@ -5,7 +5,6 @@ module top_merge_node
   input  logic                   clk,
   input  logic                   reset_n,
   input  logic                   port_reset_n,
-  input  logic                   scan_en,
 
   input  logic                   a_valid,
   input  logic [EVENT_WIDTH-1:0] a_event,
@@ -53,7 +52,6 @@ module top_merge_node
     .clk(clk),
     .reset_n(reset_n),
     .port_reset_n(port_reset_n),
-    .scan_en(scan_en),
     .in_valid(win_valid),
     .in_event(win_event),
     .in_key(win_key),
