@@ -165,9 +165,9 @@ run is marked as such.
    * - G1
      - The clock-gating plan gave the stored trigger times an enable of "a hit" alone, while a stored time must also stop counting after a core reset, a TRIG_CTRL write and expiry. Read so, a hit of lane 0, a core reset and a hit of lane 1 would fire a two-lane trigger.
      - high
-     - The plan now states what the RTL does, as in 1.0. The times load only on a hit, and their 64 valid bits stay on the free clock and are cleared by the core reset, the TRIG_CTRL clear and expiry, so a time from before any of these never counts.
+     - The plan stated what the RTL does, as in 1.0. The times load only on a hit, and their 64 valid bits stay on the free clock and are cleared by the core reset, the TRIG_CTRL clear and expiry, so a time from before any of these never counts. The top's gates were later dropped (top run 13), so the stored times are on the free clock again.
      - +test=triggers (findings C3 and C4 cases), +test=core_reset, and the four-state reset check on the RTL, which requires trig known after reset.
-     - pass on the gated RTL (G9).
+     - pass on the gated RTL (G9), which still gated the stored times.
    * - G2
      - The plan gave the FIFO slot enable once as write_enable and write_index and once as a 4-bit decode of write_count, which cannot select a slot of a count that runs from 2 to 29, so a write could go to no slot or to the wrong one.
      - medium
@@ -189,9 +189,9 @@ run is marked as such.
    * - G5
      - The plan's budget for gate enables covered short decodes, while tail_load depends on the node's 48-bit key compare and a pulse count's enable on its fire register.
      - low
-     - The plan names both enables, and they are timed as they stand in func mode.
+     - The plan named both enables, timed as they stand in func mode. The top's gates were later dropped (top run 13), and neither enable remains.
      - sign-off's setup check in func mode at SS at the top
-     - top setup in func mode at SS +75.2 ps at global routing (G9). Sign-off in the release run (G10).
+     - with the gates, the enable of the west long link stage missed setup by 10 ps at global routing (top run 13, build B). Without them, sign-off in the release run (G10).
    * - G6
      - The plan's lane chains held 2,340 and 2,276 flops, 51 fewer than the lane's 4,667.
      - low
