@@ -128,9 +128,10 @@ repair_timing_helper
 # Repair the nets behind scan_en and test_mode
 # Both modes hold the two ports constant, and the timer gives a constant net's driver no slew, so no
 # repair sees the scan enable tree, which also reaches the clock gates' test enables. It is repaired
-# here with both ports free.
+# here with both ports free, with half the limit in reserve, because routing took the tree from
+# within 20% of the slew limit at this stage to 10% over it at SS.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 50 -cap_margin 50
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Legalize the repaired cells
