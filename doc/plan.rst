@@ -491,6 +491,12 @@ the bar allows at 1.25 ns, so that the lane puts no delay cells on its cond
 inputs (lane run 10). A script reports each port register's offset after
 clock-tree synthesis.
 
+The 256 registers that write the SRAM data leave the balanced tree on
+purpose. Each of their leaves gives them a clock buffer of their own, so they
+are clocked about 13 ps at FF and 26 ps at SS after the rest, because an SRAM
+input holds 50 ps past the SRAM clock. They are on no port path, and they
+widen the skew across the hierarchy to about 80 ps at SS.
+
 
 Clock gating
 ------------
@@ -628,6 +634,12 @@ and clk_half flops form one run inside the clk_core order, and a lock-up
 latch (DLLx1, open while the launching clock is low) stands at each of the
 three places where the order changes clock. The top's links run in columns,
 north and south, to keep them out of the band's horizontal tracks.
+
+Once the clock tree is built, the top orders each run of one clock again,
+between its first and last flop, along the tree: the leaves in the order of a
+walk from the root, and the flops of a leaf one after another. Most links then
+join two flops of one leaf and need no hold buffer. The scan ports and the
+lock-up latches keep their neighbours.
 
 
 Merge throughput

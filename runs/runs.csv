@@ -24,3 +24,4 @@ top-10,knot_tea,6_final,2a5c8fa,0.1152,0,0.0170,5,0,6655.5,repair_design with sc
 lane-09,tea_lane,6_final,de22cdd,0.0360,0,0.0127,0,0,3113.3,release 1.0: make signoff from a clean checkout; SIGNOFF PASS 27 passed; make release SIGNOFF PASS 28 passed; layout as lane-08 byte for byte
 top-11,knot_tea,6_final,de22cdd,0.1152,0,0.0170,5,0,6655.5,release 1.0: make signoff from a clean checkout; SIGNOFF PASS 29 passed; make release SIGNOFF PASS 30 passed; four-state netlist reset check a listed miss
 lane-10,tea_lane,6_final,19436ac,0.0340,0,0.0174,,0,3100.2,cond capture registers on an early lclk branch (uncommitted flow); signoff --only slack clocks passes with the capture registers 50.0 ps from the lclk mean (at most 62.5); lane cond hold cells 161 to 0; top cond hold cells at global routing 1024 to 1084
+top-12,knot_tea,6_final,19436ac,0.1054,0,0.0170,1,0,6530.1,hold buffers by cause on the flow of this record over 19436ac: scan order by clock leaf after the tree; SRAM data registers clocked 13 ps later; setup repaired before hold at the tree; 2402 hold buffers (1.0: 3729); sign-off slack, clocks and electrical pass (setup 0.1054 hold 0.0170)

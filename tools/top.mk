@@ -140,7 +140,7 @@ top-place: $(TOP_STAMPS)/place.done
 # Clock tree, its timing repair and its checks
 $(TOP_STAMPS)/cts.hash: FORCE $(TOP_STAMPS)/place.done
 	$(call update_hash,$(TOP_RESULTS)/4_cts.odb,\
-	. ./$(TOP_VARS) && cat $(TOP_STAMPS)/place.hash $$FAST_LIB_FILES flow/knot_tea/cts.tcl \
+	. ./$(TOP_VARS) && cat $(TOP_STAMPS)/place.hash $$FAST_LIB_FILES flow/knot_tea/cts.tcl flow/knot_tea/scan_order.tcl \
 	flow/knot_tea/wire_rc.tcl flow/knot_tea/report.tcl; echo '$(TOP_CTS_ARGS)'; \
 	$(call top_settings,Global routing))
 

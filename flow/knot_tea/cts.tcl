@@ -23,9 +23,9 @@
 #
 # The SRAMs stay on clk_half while the tree is built. This tree builder gives each SRAM clock pin a
 # leaf of its own on a branch shared with registers and balances it with them, so the SRAMs are
-# clocked with the registers that write and read them. Their hold time of 50 ps is then met by the
-# repair below, with buffers in the gaps beside their pins. The stage report prints the arrivals,
-# the crossing spread and the port register offsets.
+# clocked with the registers that write and read them. Their hold time of 50 ps is met partly by
+# clocking the registers that write their data a little later, and the rest by the repair below. The
+# stage report prints the arrivals, the crossing spread and the port register offsets.
 
 # Constrain the ports against the built tree
 # The output delays are removed first, because those with a reference pin would be added beside the
@@ -41,9 +41,40 @@ unset_dont_use $::env(HOLD_BUFFER_CELLS)
 set_placement_padding -masters [concat {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL} $::env(HOLD_BUFFER_CELLS)] \
   -left 1 -right 1
 
-# Repair setup and hold on the propagated clocks
+# Clock the SRAM write data registers later
+# An SRAM input holds 50 ps past its clock, more than a register's clock-to-output at FF, and the SRAMs
+# sit on one balanced tree with the registers that write their data, so the hold repair padded the SRAM
+# data inputs. An earlier branch for the SRAMs saves nothing, because the wire from the clk_half gate to
+# the SRAMs takes as long as the buffers that it skips. The data registers get a clock buffer of their
+# own under each of their leaves instead, about 13 ps at FF. A BUFx4 there, about 24 ps, moved the
+# padding onto the registers' own inputs.
+set data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name =~ wd_in*"]
+set data_registers [lmap cell [get_fanin -to $data_pins -startpoints_only -only_cells] {
+  if {[get_name $cell] eq ""} continue
+  set cell
+}]
+set leaves {}
+foreach pin [get_pins -of_objects $data_registers -filter "is_register_clock"] {
+  dict lappend leaves [get_name [get_nets -of_objects $pin]] $pin
+}
+set inserted 0
+dict for {leaf pins} $leaves {
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -buffer_name sram_data_clock -net_name sram_data_clock
+  incr inserted
+}
+puts "cts: [llength $data_registers] SRAM data registers under $inserted buffers of their own"
+
+# Order the top scan chains along the built tree
+source [file join [file dirname [info script]] scan_order.tcl]
+
+# Repair setup, then hold, on the propagated clocks
+# The delay buffers stay barred while setup is repaired, because its sizing of paths that meet took
+# them for the port buffers and so moved hundreds of hold buffers onto the condition bus pins.
 estimate_parasitics -placement
-repair_timing_helper
+set_dont_use $::env(HOLD_BUFFER_CELLS)
+repair_timing_helper -setup
+unset_dont_use $::env(HOLD_BUFFER_CELLS)
+repair_timing_helper -hold
 
 # Pad the core reset synchronizer for shift mode
 # In shift mode the tester may change core_rst_n right at the clk_core edge, a hold check that the

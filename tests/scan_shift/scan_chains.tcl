@@ -143,7 +143,7 @@ proc next_steps {module net inversions} {
       lappend steps [list flop $inst $inversions]
     } elseif {[regexp {^(BUF|HB)} $cell] && $pin eq "A"} {
       lappend steps {*}[next_steps $module $pins($module,$inst,Y) $inversions]
-    } elseif {[regexp {^INV} $cell] && $pin eq "A"} {
+    } elseif {[regexp {^(INV|CKINVDC)} $cell] && $pin eq "A"} {
       lappend steps {*}[next_steps $module $pins($module,$inst,Y) [expr {$inversions + 1}]]
     } elseif {[regexp {^DLL} $cell] && $pin eq "D"} {
       # A lock-up latch passes its input while the clock is low and adds no shift cycle
