@@ -15,6 +15,7 @@
   "rtl/lane_write_control.sv",
   "rtl/tea_lane.sv",
   "rtl/tea_clock_gate.sv",
+  "rtl/tea_bank_gate.sv",
   "rtl/tea_gated_bank.sv",
   "rtl/tea_sram_256x128.sv",
   "rtl/top_clock_divider.sv",

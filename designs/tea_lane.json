@@ -4,7 +4,7 @@
   "rtl/tea_pkg.sv",
   "rtl/tea_sync.sv",
   "rtl/tea_reset_sync.sv",
-  "rtl/tea_clock_gate.sv",
+  "rtl/tea_bank_gate.sv",
   "rtl/tea_gated_bank.sv",
   "rtl/lane_capture.sv",
   "rtl/lane_core_control.sv",
@@ -45,6 +45,7 @@
  "bench": {
   "top": "knot_tea_tb",
   "files": [
+   "rtl/tea_clock_gate.sv",
    "rtl/tea_sram_256x128.sv",
    "rtl/top_clock_divider.sv",
    "rtl/top_coincidence.sv",

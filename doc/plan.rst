@@ -505,7 +505,7 @@ Most registers of the block hold their value for long stretches: the lane
 settings change only on a register write, and a FIFO entry changes only when
 an event is written to it. Clocking them at every edge costs about two thirds
 of a lane's power (runs/power-01-groups.rst). Each lane bank below is clocked
-through clock gates (tea_clock_gate, an ICGx4 cell) whose enable is exactly
+through clock gates (tea_bank_gate, an LVT ICGx4 cell) whose enable is exactly
 the bank's load condition. A bank wider than 32 bits is split into parts of
 32 flip-flops, each behind a gate of its own (tea_gated_bank), so that a gate
 drives no more flops than a leaf buffer of the tree. The bank's always_ff

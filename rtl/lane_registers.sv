@@ -109,14 +109,14 @@ module lane_registers
   assign capture_low_load = !core_reset_n || (write_strobe && request_address == CAPTURE_MASK_LO);
   assign capture_high_load = !core_reset_n || (write_strobe && request_address == CAPTURE_MASK_HI);
 
-  tea_clock_gate u_capture_low_gate (
+  tea_bank_gate u_capture_low_gate (
     .clk(clk_core),
     .enable(capture_low_load),
     .test_enable(scan_en),
     .gated_clk(capture_low_clock)
   );
 
-  tea_clock_gate u_capture_high_gate (
+  tea_bank_gate u_capture_high_gate (
     .clk(clk_core),
     .enable(capture_high_load),
     .test_enable(scan_en),
@@ -145,7 +145,7 @@ module lane_registers
     for (genvar word = 0; word < 4; word++) begin : word_gate
       assign word_load[word] = !core_reset_n || (write_strobe && qualifier_access && qualifier == 3'(index) && request_address[3:2] == 2'(word));
 
-      tea_clock_gate u_gate (
+      tea_bank_gate u_gate (
         .clk(clk_core),
         .enable(word_load[word]),
         .test_enable(scan_en),
@@ -201,21 +201,21 @@ module lane_registers
   assign drop_load = !core_reset_n || (sent && sent_type == TYPE_DROP);
   assign late_load = !core_reset_n || (sent && sent_late);
 
-  tea_clock_gate u_event_gate (
+  tea_bank_gate u_event_gate (
     .clk(clk_core),
     .enable(event_load),
     .test_enable(scan_en),
     .gated_clk(event_clock)
   );
 
-  tea_clock_gate u_drop_gate (
+  tea_bank_gate u_drop_gate (
     .clk(clk_core),
     .enable(drop_load),
     .test_enable(scan_en),
     .gated_clk(drop_clock)
   );
 
-  tea_clock_gate u_late_gate (
+  tea_bank_gate u_late_gate (
     .clk(clk_core),
     .enable(late_load),
     .test_enable(scan_en),

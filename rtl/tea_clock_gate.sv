@@ -6,7 +6,7 @@ module tea_clock_gate (
   output logic gated_clk
 );
 
-  ICGx4_ASAP7_75t_L u_icg (
+  ICGx2_ASAP7_75t_R u_icg (
     .GCLK(gated_clk),
     .ENA(enable),
     .SE(test_enable),

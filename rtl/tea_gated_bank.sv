@@ -22,7 +22,7 @@ module tea_gated_bank #(
     logic            gated_clk;
     logic [HIGH:LOW] bits;
 
-    tea_clock_gate u_gate (
+    tea_bank_gate u_gate (
       .clk(clk),
       .enable(enable),
       .test_enable(test_enable),

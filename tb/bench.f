@@ -11,6 +11,7 @@ rtl/lane_reader.sv
 rtl/lane_registers.sv
 rtl/lane_write_control.sv
 rtl/tea_clock_gate.sv
+rtl/tea_bank_gate.sv
 rtl/tea_gated_bank.sv
 rtl/tea_lane.sv
 rtl/tea_reset_sync.sv

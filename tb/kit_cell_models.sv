@@ -19,6 +19,26 @@ module ICGx4_ASAP7_75t_L (
 
 endmodule
 
+module ICGx2_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latched;
+
+  // Latch the enable while the clock is low
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
+
 // Inverter cell model
 module INVx1_ASAP7_75t_R (
   output logic Y,

@@ -2,7 +2,7 @@
 
 export PLATFORM = asap7
 export DESIGN_NAME = tea_lane
-export VERILOG_FILES ?= rtl/tea_pkg.sv rtl/tea_sync.sv rtl/tea_reset_sync.sv rtl/tea_clock_gate.sv rtl/tea_gated_bank.sv $(sort $(wildcard rtl/lane_*.sv)) rtl/tea_lane.sv
+export VERILOG_FILES ?= rtl/tea_pkg.sv rtl/tea_sync.sv rtl/tea_reset_sync.sv rtl/tea_bank_gate.sv rtl/tea_gated_bank.sv $(sort $(wildcard rtl/lane_*.sv)) rtl/tea_lane.sv
 export SDC_FILE = constraints/tea_lane.func.sdc
 export LANE_SDC = $(SDC_FILE)
 
