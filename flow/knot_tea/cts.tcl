@@ -85,6 +85,26 @@ foreach step {1 2 3 4 5} {
     -buffer_name reset_hold -net_name reset_hold
 }
 
+# Put back the port buffers that the placement repairs took away
+# The setup repair of placement removed the input buffer of core_rst_n, which then met the reset bypass
+# gate directly, and sign-off wants every data input to meet a buffer first. The new buffers are kept
+# from the later repairs.
+set restored 0
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] in {scan_en test_mode}} continue
+  set net [get_nets -of_objects $port]
+  set bare 0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_property [get_property $pin instance] ref_name]
+    if {![string match {BUF*} $cell] && ![string match {HB*} $cell]} { set bare 1 }
+  }
+  if {!$bare} continue
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -buffer_name input_restored -net_name input_restored]
+  set_dont_touch $buffer
+  incr restored
+}
+puts "cts: $restored port buffers restored"
+
 # Repair the nets behind scan_en and test_mode
 # Both modes hold the two ports constant, and the timer gives a constant net's driver no slew, so the
 # repairs of placement saw none on the scan enable tree. They are repaired here with both ports free.
