@@ -53,6 +53,7 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 20
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = flow/tea_lane/route_layers.tcl
 # The kit's technology file has no antenna rules, so antenna repair finds nothing to mend.
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
