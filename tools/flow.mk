@@ -117,7 +117,7 @@ lane-cts: $(LANE_STAMPS)/cts.done
 # Global routing and its repair
 $(LANE_STAMPS)/grt.hash: FORCE $(LANE_STAMPS)/cts.done
 	$(call update_hash,$(LANE_RESULTS)/5_1_grt.odb,\
-	cat $(LANE_STAMPS)/cts.hash; $(call lane_settings,Finishing))
+	cat $(LANE_STAMPS)/cts.hash flow/tea_lane/route_layers.tcl; $(call lane_settings,Finishing))
 
 $(LANE_STAMPS)/grt.done: $(LANE_STAMPS)/grt.hash
 	@echo "Global routing of tea_lane"
