@@ -259,24 +259,34 @@ foreach chain [dict get $target chains] {
 }
 verdict chains [expr {$chained == $scan_flops && $scan_flops > 0}] "$chained of $scan_flops scan flops on the chains"
 
-# The scan enable reaches every scan flop through a buffer tree
+# The scan enable reaches every scan flop and every clock gate's test enable through a buffer tree
 set enable_net [[$block findBTerm scan_en] getNet]
 set port_loads [llength [loads $enable_net]]
 set reached 0
+set gates_reached 0
 set frontier [list $enable_net]
 while {[llength $frontier]} {
   set net [lindex $frontier 0]
   set frontier [lrange $frontier 1 end]
   foreach iterm [loads $net] {
     if {[[$iterm getMTerm] getName] eq "SE"} {
-      incr reached
+      if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        incr gates_reached
+      } else {
+        incr reached
+      }
     } else {
       set output [repeater_output $iterm]
       if {$output ne ""} { lappend frontier [$output getNet] }
     }
   }
 }
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} { incr gates }
+}
 verdict scan_enable [expr {$reached == $scan_flops}] "reaches $reached of $scan_flops scan flops"
+verdict scan_enable_gates [expr {$gates_reached == $gates}] "reaches the test enables of $gates_reached of $gates clock gates"
 verdict scan_enable_buffered [expr {$port_loads <= 16}] "the port drives $port_loads loads"
 
 if {$failures} {
