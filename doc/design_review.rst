@@ -285,6 +285,14 @@ The results rest on these runs.
      - the depth_rule run on seeds 1 to 8, and a probe variant of it, as the record of testbench run 02 gives
      - 3c4ac03
      - every seed passes. The probe lost changes after single bursts of 9 in three of four seeds and never after bursts of 8.
+   * - G9
+     - the twelve testbench runs in the simulator, four-state, seed 1, on the gated RTL, and the stage reports of the lane and top layouts of the gated RTL to global routing, as the records of power run 02 and top run 13 give
+     - e031db5, 65e7606, 5bce4bb
+     - all twelve runs pass at each commit. Port register offsets and setup at global routing as in the rows above.
+   * - G10
+     - make signoff of release 1.1 from a clean checkout, with the project's checks and reports, then make release
+     - 3bba5b3
+     - SIGNOFF PASS at both levels (lane 27 checks, top 29), and the project's reports and checks pass but for the four-state netlist check, a listed miss.
 
 What each model leaves out is written in model/README.rst.
 

@@ -11,25 +11,26 @@ and divided-clock logic in a centre region and the merge in a band along the
 south edge. The interface specification gives every port, register and rule
 in full.
 
-Both levels give SIGNOFF PASS. The figures below come from one ``make signoff``
-from a clean checkout of commit de22cdd, which built both levels, ran the
+Both levels give SIGNOFF PASS in release 1.1. The figures below come from one
+``make signoff`` from a clean checkout of commit 3bba5b3, which built both
+levels, ran the
 sign-off of each, the project's reports and checks, and wrote the views, and
 each table names its source.
 
 ==================  ==========================================================  ==========
 Run                 Content                                                     Commit
 ==================  ==========================================================  ==========
-make signoff        the routed lane and top, sign-off of both levels in         de22cdd
+make signoff        the routed lane and top, sign-off of both levels in         3bba5b3
                     ``build/signoff``, reports in ``build/reports`` and the
-                    views in ``build/handoff`` (lane run 09, top run 11)
-make release        both sign-offs again with the release bars                  de22cdd
+                    views in ``build/handoff`` (lane run 11, top run 14)
+make release        both sign-offs again with the release bars                  3bba5b3
 ==================  ==========================================================  ==========
 
 
 Outline and placement
 ---------------------
 
-The block is a rectangle of 776.736 × 110.97 µm, 7.00:1.
+The block is a rectangle of 738.72 × 105.3 µm, 7.02:1.
 Place it unrotated (R0), with its north edge towards the cluster array. Its
 pins, rows and straps are laid out for this orientation alone, and no other
 has been checked.
@@ -42,12 +43,12 @@ band of 18.36 µm along the whole south edge carries the merge.
 =================  =======================================  =================
 Feature            Size or position                         Source
 =================  =======================================  =================
-outline            776.736 × 110.97 µm                      make signoff
-lane               58.32 × 90.72 µm, lane *L* at x =        make signoff
-                   68.304 *L* µm (lanes 0 to 3) and
-                   513.504 + 68.304 (*L* − 4) µm (lanes 4
+outline            738.72 × 105.3 µm                        make signoff
+lane               53.568 × 85.05 µm, lane *L* at x =       make signoff
+                   63.552 *L* µm (lanes 0 to 3) and
+                   494.496 + 63.552 (*L* − 4) µm (lanes 4
                    to 7), y = 18.36 µm
-centre             x = 273.216 to 503.52 µm, full height    make signoff
+centre             x = 254.208 to 484.512 µm, full height   make signoff
 routing layers     M1 to M7 (lanes M1 to M5)                make signoff
 =================  =======================================  =================
 
@@ -71,13 +72,13 @@ Pins                   Edge    Order from west to east
 =====================  ======  =================================================
 condL, lclkL, lrstL_n  north   over lane *L*: condL[0] to condL[31], lclkL,
                                lrstL_n, condL[32] to condL[63], at a pitch of
-                               about 0.82 µm
+                               about 0.78 µm
 scan chains 2L, 2L+1   south   below lane *L*: scan_in[2L], scan_in[2L+1],
                                scan_out[2L], scan_out[2L+1]
 centre, west half      south   trace_tdata[0] to [127], cfg_req, cfg_we,
                                cfg_addr[0] to [15], cfg_wdata[0] to [31],
                                core_rst_n, trig[0] to [3]
-centre, middle         south   clk_core at x = 388.476 µm
+centre, middle         south   clk_core at x = 369.372 µm
 centre, east half      south   trig[4] to [7], qtr_phase, cfg_ack,
                                cfg_rdata[0] to [31], test_mode, scan_en,
                                scan_in[16] to [18], scan_out[16] to [18],
@@ -86,7 +87,7 @@ centre, east half      south   trig[4] to [7], qtr_phase, cfg_ack,
 =====================  ======  =================================================
 
 The south edge holds 393 pins, and those of the centre lie between x =
-274.188 and 498.828 µm (make signoff). The floorplan script places every pin
+255.18 and 479.82 µm (make signoff). The floorplan script places every pin
 from the lanes' positions, so the pins move only when the outline does.
 
 
@@ -95,7 +96,7 @@ Power
 
 The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner. Its
 supply pins are vertical M7 straps of 0.544 µm over the full height, in VDD
-and VSS pairs every 10.8 µm (72 VDD and 72 VSS straps), joined to an M6 mesh
+and VSS pairs every 10.8 µm (69 VDD and 69 VSS straps), joined to an M6 mesh
 below them. Connect your grid to every M7 strap from M8. The abstract also
 shows the ends of the M1 and M2 row rails, which are joined to the mesh inside
 the block.
@@ -111,8 +112,8 @@ the M7 pins comes out of the chip's own budget.
 Rail     Lane      Top       Sum         Source
 =======  ========  ========  ==========  ======================================
 limit    0.5%      1.5%      2%          specification
-VDD      0.095%    0.293%    0.388%      make signoff (estimate)
-VSS      0.093%    0.321%    0.414%      make signoff (estimate)
+VDD      0.062%    0.267%    0.329%      make signoff (estimate)
+VSS      0.060%    0.257%    0.317%      make signoff (estimate)
 =======  ========  ========  ==========  ======================================
 
 Each SRAM is taken at 3.5 mW, as the specification assumes, so these drops
@@ -149,11 +150,11 @@ registers of the clock, each taken midway between early and late.
 ==========  ========  ======================  =============  ==============  =============================
 Clock       Limit     Insertion, SS and FF    Skew, SS, FF   Sinks           Source
 ==========  ========  ======================  =============  ==============  =============================
-clk_core    600 ps    352.7 and 229.1 ps      30.7, 30.6 ps  26,602          make report-clock-trees in
+clk_core    600 ps    383.0 and 243.9 ps      48.1, 43.5 ps  26,602          make report-clock-trees in
                                                                              make signoff
-clk_half    700 ps    344.9 and 214.1 ps      15.8, 12.3 ps  575             as above
-clk_qtr     700 ps    329.8 and 203.1 ps      8.2, 8.9 ps    343             as above
-lclk0 to 7  400 ps    155.6 and 92.5 ps       53.6, 41.3 ps  2,340 per lane  lane run 10, lane level
+clk_half    700 ps    364.5 and 223.7 ps      29.3, 22.7 ps  575             as above
+clk_qtr     700 ps    349.3 and 209.2 ps      6.4, 8.1 ps    343             as above
+lclk0 to 7  400 ps    205.8 and 121.1 ps      33.9, 34.4 ps  2,340 per lane  as above
 ==========  ========  ======================  =============  ==============  =============================
 
 The port budgets of clk_core and clk_qtr count from the mean arrival of the
@@ -167,16 +168,17 @@ own tree in front of them.
 ================  =============================  =============================
 Clock             Mean arrival, SS and FF        Source
 ================  =============================  =============================
-clk_core          316.1 and 200.4 ps             make report-port-registers-
+clk_core          333.1 and 207.4 ps             make report-port-registers-
                                                  flat in make signoff
-clk_qtr           302.5 and 185.4 ps             as above
-lclkL, in lane L  139.6 and 81.8 ps              lane run 10, lane level
+clk_qtr           322.0 and 191.3 ps             as above
+lclkL, in lane L  179.6 and 104.3 ps             make report-port-registers-
+                                                 lane in make signoff
 ================  =============================  =============================
 
 Within the block, the arrival spread between clk_core and each divided clock
 at every crossing register pair must stay within 100 ps at SS and FF. The
 report Arrival spread at the synchronous crossings gives it pair by pair. In
-make signoff it was at most 24.3 ps at SS and 17.3 ps at FF over 9,485
+make signoff it was at most 33.9 ps at SS and 23.9 ps at FF over 9,485
 pairs.
 
 
@@ -230,21 +232,24 @@ Condition-bus budget
 
 The 560 ps of condL count from the arrival of lclkL at the lane's lclk pin,
 which the top's tree reaches about 4 ps after the port. The 64 registers that
-capture the bus hang on a short branch of lclkL of their own, about 50 ps (SS)
-and 37 ps (FF) ahead of the mean arrival at the lane's other registers. They
-cannot be clocked earlier, because sign-off allows a register on a port path
-at most 62.5 ps from the mean at this period. The lane's timing view therefore
-still asks 26 to 46 ps of hold at the cond pins at FF, and the top's hold
-repair pads each bit with about two delay cells along the bus in the rows
+capture the bus hang on a short branch of lclkL of their own, which the flow
+lengthens until it lies at most 45 ps ahead of the mean arrival at the lane's
+other registers at SS. In the release build they are 26.7 ps ahead at SS.
+They cannot be clocked much earlier, because sign-off allows a register on a
+port path at most 62.5 ps from the mean at this period. The lane's timing view
+therefore still asks 55 to 68 ps of hold at the cond pins at FF and 102 to
+129 ps at SS (the lane's Liberty views, at the smallest slews), and the top's
+hold repair pads each bit with about two delay cells along the bus in the rows
 above the lanes.
 
-With that padding, a cond bit that changes at the arrival of lclkL at the
-lane's pin meets hold with 15.1 ps to spare at FF and 51.3 ps at SS (top at
-global routing, estimate). If your launching registers are clocked at the edge
-of the block's lclkL port, your hold margin at the cond pins is therefore
-about 11 ps at FF, and your own clock-to-output and wire add to it. If you
-balance them against the block's mean lclk insertion instead (table Clocks),
-as is usual, the margin grows by that insertion, about 82 ps at FF.
+With that padding, the top meets hold on every cond bit that changes at the
+arrival of lclkL at the lane's pin, with 21.2 ps to spare at FF (a timing run of
+the routed top at FF on the release build's extraction, the lanes from their
+fast views). If your launching registers are clocked at the edge of the
+block's lclkL port, that is your hold margin at the cond pins, and your own
+clock-to-output and wire add to it. If you balance them against the block's
+mean lclk insertion instead (table Clocks), as is usual, the margin grows by
+that insertion, about 105 ps at FF.
 
 
 Resets and the first cycles
@@ -314,7 +319,7 @@ Chains         Pins                    Clock       Flops      Source
 =============  ======================  ==========  =========  ============================
 2L, lane L     scan_in[2L],            lclkL       2,340      make signoff, chains
                scan_out[2L]                                   from scan_in to scan_out
-2L+1, lane L   scan_in[2L+1],          clk_core    2,326      as above
+2L+1, lane L   scan_in[2L+1],          clk_core    2,327      as above
                scan_out[2L+1]
 16, 17         scan_in[16], [17]       clk_core    2,965      as above
 18             scan_in[18]             clk_core    2,966      as above
@@ -410,12 +415,12 @@ than the spread of its reference register's early and late clock arrival.
 ==========  =======  ===========  ===================  ==================  ======
 Level       Corner   Worst loss   Worst port setup     Worst port hold     Source
 ==========  =======  ===========  ===================  ==================  ======
-tea_lane    slow     23.91 ps     88.34 ps             49.10 ps            views
-tea_lane    typ      11.04 ps     220.47 ps            30.01 ps            views
-tea_lane    fast     8.42 ps      267.28 ps            17.43 ps            views
-knot_tea    slow     47.45 ps     103.45 ps            66.62 ps            views
-knot_tea    typ      34.13 ps     214.24 ps            39.26 ps            views
-knot_tea    fast     27.00 ps     270.40 ps            14.92 ps            views
+tea_lane    slow     13.82 ps     58.48 ps             24.58 ps            views
+tea_lane    typ      6.00 ps      189.86 ps            22.37 ps            views
+tea_lane    fast     4.50 ps      240.96 ps            14.51 ps            views
+knot_tea    slow     46.81 ps     98.84 ps             50.30 ps            views
+knot_tea    typ      34.31 ps     197.94 ps            29.74 ps            views
+knot_tea    fast     26.32 ps     250.19 ps            21.42 ps            views
 ==========  =======  ===========  ===================  ==================  ======
 
 The slacks are of the func mode under the written file alone, and the losses

@@ -95,8 +95,8 @@ Levels
 =========  ==========  ============  ================  ==================  ========  ================
 Level      Module      Instances     Cells (estimate)  Cells (synthesis)   Layers    Size (µm)
 =========  ==========  ============  ================  ==================  ========  ================
-lane       tea_lane    u_lane0 to 7  21,000            15,665              M1 to M5  58.32 × 90.72
-top        knot_tea                  17,000            31,841, with 8      M1 to M7  776.736 × 110.97
+lane       tea_lane    u_lane0 to 7  21,000            12,040              M1 to M5  53.568 × 85.05
+top        knot_tea                  17,000            32,027, with 8      M1 to M7  738.72 × 105.3
                                                        SRAMs and 8 lanes
 =========  ==========  ============  ================  ==================  ========  ================
 
@@ -247,9 +247,11 @@ follow. After the request, the synchronized enable stays 0 until config_ready
 has risen, so the lclk side forms no further event until the enable comes
 through. A copy of these settings for lclk, loaded only while the lclk side
 reads disabled, would never change under a running capture, but it adds 1,097
-flip-flops to each lane and would take the lane past its die-area goal of
-5,450 µm². Metastability itself is not visible in simulation and rests on the
-crossing constraints.
+flip-flops to each lane. In release 1.0 that would have taken the lane past
+its die-area goal of 5,450 µm². The gated lane of release 1.1 takes 4,556
+µm², so the copy would now fit, but it is not part of this release.
+Metastability itself is not visible in simulation and rests on the crossing
+constraints.
 
 While a lane is in reset, its capture register keeps loading the bus and its
 last-seen marker toggle keeps following, and no event is formed in the three
@@ -315,7 +317,7 @@ The width is the sum of eight lanes, eight channels of 9.984 µm (three
 between lanes on each side and one on each side of the centre) and the
 centre, rounded up to 0.432 µm:
 
-  8 × 58.32 + 8 × 9.984 + 229.76 = 776.19, rounded to 776.736 µm.
+  8 × 53.568 + 8 × 9.984 + 229.76 = 738.18, rounded to 738.72 µm.
 
 The channel is the largest multiple of the 0.048 µm M5 pitch below 10 µm, so
 that every lane and its pins stay on the top's M5 tracks. The centre holds
@@ -332,18 +334,18 @@ Height
 
 The height is the band, the lane and a margin, in rows of 0.27 µm:
 
-  68 rows (18.36 µm) + 336 rows (90.72 µm) + 7 rows (1.89 µm) = 411 rows
-  = 110.97 µm.
+  68 rows (18.36 µm) + 315 rows (85.05 µm) + 7 rows (1.89 µm) = 390 rows
+  = 105.3 µm.
 
-The strip is 776.736 / 110.97 = 7.00 to 1. The band and the margin are fixed,
+The strip is 738.72 / 105.3 = 7.02 to 1. The band and the margin are fixed,
 and the lane's area is fixed by its cells and its utilization, so the lane's
 height decides the aspect ratio: a taller lane is narrower, which shortens the
 strip and raises it at once. The lane's floorplan script therefore tries every
 height in whole rows, sizes the lane's width for 58% utilization at each, and
 keeps the height whose strip comes nearest 7:1. The top's outline script
 derives the strip from the lane's abstract with the same figures, and the
-floorplan check holds the result to 7:1 within 1%. The die is 86,194 µm², under
-the 88,000 µm² of the outline at RTL freeze. The band height comes from its
+floorplan check holds the result to 7:1 within 1%. The die is 77,787 µm², under
+the 88,000 µm² of the outline at RTL freeze (86,194 µm² in release 1.0). The band height comes from its
 wiring. Beside the centre about 360 signals run along the band on each side:
 the long merge link (128 event bits, 48 bound bits, valid and ready), the Gray
 timebase (48), the register bus to four lanes (about 80), the marker toggle,
@@ -357,15 +359,17 @@ Lanes
 
 The plan sized a lane at 56 × 87 µm for an estimated 21,000 cells of 0.135
 µm² at 58% utilization. Synthesis gives fewer and larger cells. At depth 14
-the lane has 15,665 cells in 2,555 µm², of which 4,667 flip-flops take about
-1,360 µm². The FIFO alone holds 14 × 122 = 1,708 of them. With the scan flops
-that replace its flip-flops and its tap cells, the lane needs 58.32 µm at
-58% utilization and 90.72 µm (336 rows) of height, which is 5,291 µm², under
-the 5,450 µm² of the outline at RTL freeze.
+and with its banks behind clock gates, the lane has 12,040 cells, of which
+4,667 are flip-flops, and 2,473 µm² of cells with the scan flops that replace
+its flip-flops. The FIFO alone holds 14 × 122 = 1,708 of the flip-flops. With
+its tap cells, the lane needs 53.568 µm at 58% utilization and 85.05 µm (315
+rows) of height, which is 4,556 µm², under the 5,450 µm² of the outline at
+RTL freeze. Release 1.0, without the gates, had 15,665 cells and took 58.32
+× 90.72 µm.
 
 The north edge of a lane carries cond (64 pins in bit order, west to east),
 lclk and lrst_n. The south edge carries the other 346 pins, which take under
-a third of the 1,215 M5 tracks across 58.32 µm. Lane signals route on M1 to M5
+a third of the 1,116 M5 tracks across 53.568 µm. Lane signals route on M1 to M5
 and the lane pins are on M5.
 
 Band
@@ -833,84 +837,93 @@ Cells by unit
 scripts/report_cells_by_unit.tcl counts the cells of a database by unit.
 Registers and fixed cells carry their unit in their instance names. Every
 other cell goes to the unit whose registers it feeds, or, where it feeds none
-or several, to the one unit that feeds it, which leaves 0.1% to 0.2% of the
+or several, to the one unit that feeds it, which leaves 0.1% to 0.3% of the
 cells to several units. Cells that the flow adds in placement, clock tree and
 routing are counted apart, and so are tap, fill and decap cells. The figures
-come from 1_synth.odb and 6_final.odb of both levels as ``make signoff`` built
-them at commit 2c379d0.
+come from 1_synth.odb and 6_final.odb of both levels as ``make signoff``
+built them for release 1.0 (commit de22cdd) and release 1.1 (commit 3bba5b3).
 
-=================  =================================================  ===========  ======
-Lane unit          Function                                           Synthesized  Placed
-=================  =================================================  ===========  ======
-u_capture          capture, change detection, eight qualifiers              1,016   1,012
-u_event_former     event former, timebase synchronizer                      1,026   1,024
-u_fifo             FIFO storage, pointers and synchronizers                 3,670   3,654
-u_reader           FIFO read, stamp reconstruction, compensation,           5,000   4,964
-                   link buffer and markers
-u_registers        configuration registers, event and drop counters         4,775   4,770
-controls           u_write_control, u_core_control, u_lane_reset              145     145
-other              lane level and cells of several units                       33      27
-clock tree                                                                      0     158
-hold buffers                                                                    0     618
-timing repair      buffers and remapped cells                                   0   1,279
-port buffers                                                                    0     402
-total              estimate 21,000                                         15,665  18,053
-=================  =================================================  ===========  ======
+==============  ================================================  ================  ===========  ================  ===========
+Lane unit       Function                                          Synthesized, 1.0  Placed, 1.0  Synthesized, 1.1  Placed, 1.1
+==============  ================================================  ================  ===========  ================  ===========
+u_capture       capture, change detection, eight qualifiers       1,016             1,012        1,524             1,514
+u_event_former  event former, timebase synchronizer               1,026             1,024        1,044             1,046
+u_fifo          FIFO storage, pointers and synchronizers          3,670             3,654        2,119             2,113
+u_reader        FIFO read, stamp reconstruction, compensation,    5,000             4,964        4,641             4,635
+                link buffer and markers
+u_registers     configuration registers, event and drop counters  4,775             4,770        2,533             2,531
+controls        u_write_control, u_core_control, u_lane_reset     145               145          145               144
+other           lane level and cells of several units             33                27           34                35
+clock tree                                                        0                 158          0                 288
+hold buffers                                                      0                 618          0                 506
+timing repair   buffers and remapped cells                        0                 1,279        0                 765
+port buffers                                                      0                 402          0                 402
+total           estimate 21,000                                   15,665            18,053       12,040            13,979
+==============  ================================================  ================  ===========  ================  ===========
 
-The routed lane also holds 986 tap, 9,784 fill and 10,127 decap cells. The
-FIFO's read multiplexer counts in u_reader, because it feeds the reader's
-first stage. The FIFO holds 14 × 122 = 1,708 of the lane's 4,667 flip-flops,
-and the configuration registers hold 1,024 qualifier mask and match bits.
+The routed lane of release 1.1 also holds 923 tap, 7,542 fill and 8,555
+decap cells. The FIFO's read multiplexer counts in u_reader, because it feeds
+the reader's first stage. The FIFO holds 14 × 122 = 1,708 of the lane's 4,667
+flip-flops, and the configuration registers hold 1,024 qualifier mask and
+match bits. Behind clock gates, neither needs a hold multiplexer, which takes
+1,550 cells from u_fifo and 2,240 from u_registers. The qualifiers' compares
+now read each word from a register of its own, and synthesis maps them into
+508 more cells in u_capture. The clock gates add 106 cells and the deeper
+trees 130, and the lane's own hold buffers fall from 618 to 506, since the
+capture registers' early branch takes the cond pins' 161 delay cells away.
 
-=========================  ==============================================  ===========  ======
-Top unit                   Function                                        Synthesized  Placed
-=========================  ==============================================  ===========  ======
-u_merge                    link stages and the seven merge nodes                16,656  16,167
-u_coincidence              last-event times and window compares                  6,554   6,548
-u_drain                    trace drain                                           3,643   3,533
-u_history                  history packer and SRAM interface                     2,377   2,338
-u_bridge                   register bridge                                       1,079   1,077
-u_globals                  global registers                                        734     688
-u_band_west, u_band_east   register bus along the band                             481     481
-u_timebase                 timebase and its Gray copy                              364     353
-clocks and reset           dividers and the core reset synchronizer                 23      23
-other                      trig registers, ties, lanes, SRAMs and cells             72      96
-                           of several units
-clock tree                                                                           0     425
-hold buffers                                                                         0   2,541
-timing repair              buffers and remapped cells                                0   7,458
-port buffers                                                                         0     902
-total                      estimate 17,000                                      31,983  42,630
-=========================  ==============================================  ===========  ======
+========================  ============================================  ================  ===========  ================  ===========
+Top unit                  Function                                      Synthesized, 1.0  Placed, 1.0  Synthesized, 1.1  Placed, 1.1
+========================  ============================================  ================  ===========  ================  ===========
+u_merge                   link stages and the seven merge nodes         16,656            16,167       16,690            16,328
+u_coincidence             last-event times and window compares          6,554             6,548        6,539             6,490
+u_drain                   trace drain                                   3,643             3,533        3,636             3,523
+u_history                 history packer and SRAM interface             2,377             2,338        2,390             2,283
+u_bridge                  register bridge                               1,079             1,077        1,079             1,047
+u_globals                 global registers                              734               688          729               695
+u_band_west, u_band_east  register bus along the band                   481               481          481               481
+u_timebase                timebase and its Gray copy                    364               353          371               348
+clocks and reset          dividers and the core reset synchronizer      23                23           24                24
+other                     trig registers, ties, lanes, SRAMs and cells  72                96           72                122
+                          of several units
+clock tree                                                              0                 425          0                 463
+hold buffers                                                            0                 3,734        0                 2,611
+timing repair             buffers and remapped cells                    0                 7,464        0                 7,737
+port buffers                                                            0                 902          0                 902
+total                     estimate 17,000                               31,983            43,829       32,011            43,054
+========================  ============================================  ================  ===========  ================  ===========
 
-The routed top also holds 4,670 tap, 31,511 fill and 66,841 decap cells. The
-merge tree is the largest unit because each of its 16 two-entry buffers holds
-126-bit events and a 48-bit bound (4,961 flip-flops), and the coincidence unit
-keeps one stored time per trigger and lane.
+The routed top of release 1.1 also holds 4,457 tap, 30,657 fill and 60,189
+decap cells. The merge tree is the largest unit because each of its 16
+two-entry buffers holds 126-bit events and a 48-bit bound (4,961 flip-flops),
+and the coincidence unit keeps one stored time per trigger and lane. The top
+RTL is that of release 1.0. Its clock tree grows by the buffers that clock the
+SRAM data registers later, and its hold buffers fall from 3,734 to 2,611 (top
+run 12 and the release record).
 
-=================  ========  ===========  =======
-Level              Estimate  Synthesized  Placed
-=================  ========  ===========  =======
-lane               21,000    15,665       18,053
-top                17,000    31,983       42,630
-8 lanes and top    185,000   157,303      186,054
-=================  ========  ===========  =======
+===============  ========  ================  ===========  ================  ===========
+Level            Estimate  Synthesized, 1.0  Placed, 1.0  Synthesized, 1.1  Placed, 1.1
+===============  ========  ================  ===========  ================  ===========
+lane             21,000    15,665            18,053       12,040            13,979
+top              17,000    31,983            43,829       32,011            43,054
+8 lanes and top  185,000   157,303           188,253      128,331           154,886
+===============  ========  ================  ===========  ================  ===========
 
-With FIFO_DEPTH at 14 the block has 186,054 logic cells as placed, 0.6% above
-185,000, and 12,558 tap cells besides. The lanes are about 3,000 cells each
-below their estimate and the top about 25,600 above it, mostly in the merge
-tree, the coincidence unit and the cells that timing repair adds. These
-figures replace the estimates as the planned sizes: 15,700 cells for a lane
-and 32,000 for the top at synthesis, and 18,100 and 42,600 as placed.
+With FIFO_DEPTH at 14, release 1.0 had 188,253 logic cells as placed, 1.8%
+above the requirements' 185,000. Release 1.1 has 154,886, 16% below it,
+because the lane's gated banks need no hold multiplexers and the lane's cond
+inputs no delay cells. No logic is added to reach a size, and no function is
+cut. These figures replace the planned sizes: 12,000 cells for a lane and
+32,000 for the top at synthesis, and 14,000 and 43,000 as placed. The lane at
+58% utilization is 53.568 × 85.05 µm, and the strip 738.72 × 105.3 µm
+(77,787 µm², 7.02:1).
 
-The lane's count at synthesis depends on how the FIFO's hold multiplexers are
-mapped. The synthesis of lane run 05 gave each of the 1,708 storage bits an
-inverter on its own output, which added about 1,800 cells and 30 µm² for the
-same function. The RTL of the C2 fix maps them without it, as lane run 04 did
-(lane run 06 traces this), so another change of the RTL's text can move the
-lane by about 1,800 cells again. Each FIFO entry costs about 300 cells at
-synthesis (122 flip-flops, their hold multiplexers and a share of the read
-multiplexer), and about 420 with the inverters.
+The lane's count at synthesis depends on how its storage is mapped. Release
+1.0 held each FIFO bit behind a hold multiplexer, and its lane run 05 gave
+each bit an inverter on its own output besides, which added about 1,800
+cells (lane run 06 traces this). With the gates, a FIFO entry costs about 180
+cells at synthesis (122 flip-flops, 4 gates and a share of the read
+multiplexer), against about 300 with the multiplexers.
 
 
 Timing risks

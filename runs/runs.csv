@@ -4,14 +4,14 @@ lane-02,tea_lane,6_final,d245299,0.0299,0,0.0174,,0,3073.7,hold margin 20 ps; fu
 lane-03,tea_lane,6_final,dd13750,0.0411,0,0.0185,1,0,3074.5,M5 straps every 1.8 um for IR drop (estimate 0.32%); full sign-off FAIL with 18 checks passed (setup 0.047 hold 0.018)
 lane-04,tea_lane,6_final,1491c98,0.0347,0,0.0180,0,0,3079.5,RTL e5e267c reader fix; full sign-off FAIL with 20 checks passed (setup 0.041 hold 0.018 power 7.72 mW IR 0.104%); mutants 76.7% and gatesim seed2 open
 bench-01,knot_tea,rtl,e5e267c,,,,,,,workload merge events per cycle 0.9972 -> 1.0000 after the lane reader fix (seed 1; 40 seeds 1.0000); sign-off testbench 22 of 22
-top-05,knot_tea,6_final,d125b88,0.0643,0,0.0008,,0,6788.3,full sign-off: every layout and timing check passes; bench, gatesim, coverage, mutants wait on the lane_reset fix of 6f2694d; levels and record open; power 120.1 mW IR 0.363%
+top-05,knot_tea,6_final,d125b88,0.0643,0,0.0008,,0,6788.3,"full sign-off: every layout and timing check passes; bench, gatesim, coverage, mutants wait on the lane_reset fix of 6f2694d; levels and record open; power 120.1 mW IR 0.363%"
 top-01a,knot_tea,4_cts,8a9889e,0.0714,0,0.0126,,,,trial with an uncommitted hook: SRAM clock pins off the tree and hung by buffers of their own; SRAMs 40 to 70 ps late at SS; 5486 hold buffers
 top-01b,knot_tea,4_cts,7bbb097,0.0662,0,0.0084,,,6645.0,SRAMs kept on clk_half while the tree is built and balanced as leaves with the registers; 3846 hold buffers; crossing spread 13.0 ps SS
 top-02a,knot_tea,5_1_grt,8a9889e,,,,38898,,,trial: 25% reserves on every layer and crosstalk buffers in the repair (16670 buffers); first route 1566 tracks
 top-02b,knot_tea,5_1_grt,7bbb097,0.0467,0,0.0146,2,,6760.6,crosstalk buffers off and 5 to 10% reserves on M4 to M7; first route 3 tracks
 top-03a,knot_tea,5_2_route,8a9889e,,,,2,88,,trial: M6 strap pair over the lanes' north pin row; 55 M6 shorts to VSS; extraction refused
 top-03b,knot_tea,6_final,7bbb097,0.0851,0,0.0140,2,0,6698.6,M6 offset 2.4 um; quick sign-off slack pass and electrical fail on u_lane3/scan_en slew 296 ps against 282 ps
-lane-05,tea_lane,6_final,2355425,0.0392,0,0.0180,0,0,3139.1,RTL frozen at 12197bf; full sign-off: 24 checks pass, gatesim and mutants pass but for two stale pending rows (removed); power 7.56 mW IR 0.102%; mutants 90%
+lane-05,tea_lane,6_final,2355425,0.0392,0,0.0180,0,0,3139.1,"RTL frozen at 12197bf; full sign-off: 24 checks pass, gatesim and mutants pass but for two stale pending rows (removed); power 7.56 mW IR 0.102%; mutants 90%"
 top-06,knot_tea,6_final,b889ca3,0.0886,0,0.0119,72,0,6992.3,routed hold repair at 15 ps margin; full sign-off 27 passed with only two stale pending rows failing and levels open on the lane; power 120.1 mW
 top-07a,knot_tea,5_1_grt,2ea834e,0.0627,0,0.0142,1,,6650.9,hold buffers by class before the scan change: 5314 in all with 2529 on the condition buses and 1292 on scan links (792 between two clock trees)
 top-07b,knot_tea,5_1_grt,c1d8b50,0.0564,0,0.0118,3,,6627.2,top scan chains ordered by clock in columns with three lock-up latches: 4352 hold buffers with 320 on scan links; three single-track overflows left
@@ -24,4 +24,8 @@ top-10,knot_tea,6_final,2a5c8fa,0.1152,0,0.0170,5,0,6655.5,repair_design with sc
 lane-09,tea_lane,6_final,de22cdd,0.0360,0,0.0127,0,0,3113.3,release 1.0: make signoff from a clean checkout; SIGNOFF PASS 27 passed; make release SIGNOFF PASS 28 passed; layout as lane-08 byte for byte
 top-11,knot_tea,6_final,de22cdd,0.1152,0,0.0170,5,0,6655.5,release 1.0: make signoff from a clean checkout; SIGNOFF PASS 29 passed; make release SIGNOFF PASS 30 passed; four-state netlist reset check a listed miss
 lane-10,tea_lane,6_final,19436ac,0.0340,0,0.0174,,0,3100.2,cond capture registers on an early lclk branch (uncommitted flow); signoff --only slack clocks passes with the capture registers 50.0 ps from the lclk mean (at most 62.5); lane cond hold cells 161 to 0; top cond hold cells at global routing 1024 to 1084
-top-12,knot_tea,6_final,19436ac,0.1054,0,0.0170,1,0,6530.1,hold buffers by cause on the flow of this record over 19436ac: scan order by clock leaf after the tree; SRAM data registers clocked 13 ps later; setup repaired before hold at the tree; 2402 hold buffers (1.0: 3729); sign-off slack, clocks and electrical pass (setup 0.1054 hold 0.0170)
+top-12,knot_tea,6_final,19436ac,0.1054,0,0.0170,1,0,6530.1,"hold buffers by cause on the flow of this record over 19436ac: scan order by clock leaf after the tree; SRAM data registers clocked 13 ps later; setup repaired before hold at the tree; 2402 hold buffers (1.0: 3729); sign-off slack, clocks and electrical pass (setup 0.1054 hold 0.0170)"
+top-13,knot_tea,5_1_grt,65e7606,0.0230,0,,,,,104 top clock gates on gated lane views: top clk_core spread 92.4 ps and 5343 hold buffers and 14 overflow edges at the first route; the same lanes without top gates (top RTL of e18b141) 38.1 ps and 2760; link stage gates alone 82.5 ps; top gates dropped
+lane-11-stopped,tea_lane,5_1_grt,74de55b,,,,396,0,,make signoff stopped after the lane's first sign-off checks passed: global route ended with 396 gcell edges over adjusted capacity; lane layers then kept 10% in reserve (0869b2b)
+lane-11,tea_lane,6_final,3bba5b3,0.0488,0,0.0142,8,0,2648.9,release 1.1: make signoff from a clean checkout; SIGNOFF PASS 27 passed; 106 clock gates; power 3.109 mW at TT on the workload (7.595 in 1.0)
+top-14,knot_tea,6_final,3bba5b3,0.1039,0,0.0174,2,0,6545.9,release 1.1: make signoff from a clean checkout; SIGNOFF PASS 29 passed; power 83.13 mW with lanes (118.99 in 1.0); top hold buffers 2606; four-state netlist reset check a listed miss
