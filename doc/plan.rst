@@ -469,21 +469,24 @@ subtree beside them, the difference scales with the corner and stays within
 the limit at both. This spread is measured on the routed database and goes
 into the hand-off report.
 
-On the routed block, with the flow's extraction, the trees came out shorter
-than planned, with the divided clocks slightly ahead of clk_core.
+On the routed block of release 1.1, with sign-off's extraction (make
+report-clock-trees), the trees came out shorter than planned, with the
+divided clocks slightly ahead of clk_core.
 
-=============  =====================  ================  ================
-Clock          Insertion, SS and FF   Skew, SS          Limit
-=============  =====================  ================  ================
-clk_core       366 and 227 ps         24.8 ps across,   600 ps, 100 ps
-                                      3.9 ps in a lane  and 80 ps
-clk_half       356 and 226 ps         15.2 ps           700 ps
-clk_qtr        353 and 216 ps         7.4 ps            700 ps
-lclk0 to 7     about 152 and 91 ps    8.0 ps            400 ps, 80 ps
-=============  =====================  ================  ================
+=============  =====================  ==================  ================
+Clock          Insertion, SS and FF   Skew, SS            Limit
+=============  =====================  ==================  ================
+clk_core       383 and 244 ps         48.1 ps across,     600 ps, 100 ps
+                                      20.9 ps in a lane   and 80 ps
+clk_half       365 and 224 ps         29.3 ps             700 ps
+clk_qtr        349 and 209 ps         6.4 ps              700 ps
+lclk0 to 7     206 and 121 ps         33.9 ps             400 ps, 80 ps
+=============  =====================  ==================  ================
 
-The arrival spread at the 9,647 crossing register pairs is at most 21.9 ps at
-SS and 11.8 ps at FF, against 100 ps.
+The lane's clock gates deepen its trees (see Clock gating), and the cond
+capture registers' early branch accounts for most of the lclk skew. The
+arrival spread at the 9,485 crossing register pairs is at most 33.9 ps at SS
+and 23.9 ps at FF, against 100 ps.
 
 Sign-off fails a register on a port path that lies more than 5% of its period
 or 30 ps from its clock's mean arrival (design review finding R11). The plan
