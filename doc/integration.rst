@@ -449,6 +449,11 @@ Estimates and open items
 * The condition buses carry hold padding at the top, about two delay cells a
   bit, that the chip does not need if it balances its launching registers
   against the block's lclk insertion (Condition-bus budget).
+* Each lane clocks its FIFO entries, settings words, counts and four reader
+  banks through 106 clock gates whose test enable is scan_en. Hold scan_en at
+  1 through every shift cycle, so that every gate passes its clock. With
+  scan_en at 0 the gates follow their functional enables, in capture as in
+  operation.
 * The no-loss rule of the interface bounds the bursts of the other lanes
   (at most 7 + τ/10 events in any τ core cycles) as well as their rate.
   Beyond it a lane can lose changes, and every loss is reported in DROP
