@@ -46,6 +46,22 @@ The power by group and bank of both releases, and each gate's enable rate on
 the workload, are in runs/power-01-groups.rst, runs/power-02-clock-gating.rst
 and the release record.
 
+Closed in 1.1:
+
+- Clock gating: the lane's workload power falls by 59% and the block's by 30%,
+  against targets of 40% and 25%. The plan was reviewed before the RTL (findings
+  G1 to G8 in doc/design_review.rst), and equivalence, crossings, scan shift and
+  the four-state reset check on the RTL pass with the gates.
+- The scan shift, four-state reset and random power-up checks read the final
+  netlists, and each still fails on its bad input.
+- `tools/flow.mk` exports FLOW_HOME: the lane builds through its floorplan from
+  a clean clone with nothing but PATH in the environment.
+
+Open in 1.1 (details under Open items): at most 1,200 hold buffers at the top
+(2,606, and the class of other endpoints grew), zero global-route overflow at
+both levels (8 and 2 edges), clock gates at the top (tried and dropped), and
+the four-state reset check on the netlists (listed miss).
+
 ## Results
 
 Every figure below comes from the one run of `make signoff` at commit 3bba5b3
