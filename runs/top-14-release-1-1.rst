@@ -31,7 +31,11 @@ Verdicts
    SIGNOFF PASS tea_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS knot_tea: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-``make release`` runs next in the same checkout, with the release bars, and its verdicts follow here.
+``make release``, with the release bars, against the figures that the run above recorded::
+
+   SIGNOFF PASS knot_tea: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   tea_lane: still running when this record was written
+
 
 =====================  =========================  ==========================
 figure                 lane (run 11)              top (run 14)
