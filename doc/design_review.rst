@@ -292,7 +292,7 @@ The results rest on these runs.
    * - G10
      - make signoff of release 1.1 from a clean checkout, with the project's checks and reports, then make release
      - 3bba5b3
-     - SIGNOFF PASS at both levels (lane 27 checks, top 29), and the project's reports and checks pass but for the four-state netlist check, a listed miss.
+     - SIGNOFF PASS at both levels (lane 27 checks, top 29), and with the release bars (lane 28, top 30). The project's reports and checks pass but for the four-state netlist check, a listed miss.
 
 What each model leaves out is written in model/README.rst.
 

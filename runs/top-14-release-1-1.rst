@@ -33,8 +33,8 @@ Verdicts
 
 ``make release``, with the release bars, against the figures that the run above recorded::
 
+   SIGNOFF PASS tea_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS knot_tea: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-   tea_lane: still running when this record was written
 
 
 =====================  =========================  ==========================

@@ -11,7 +11,7 @@ The block is built in ASAP7 at a 1.0 GHz core clock as a 7:1 strip, 738.72 ×
 
 ![Routed top: eight lanes, the south band and the SRAM centre](doc/layout.png)
 
-**Release 1.1, built from commit 3bba5b3: SIGNOFF PASS at both levels.** `make signoff` ran once from a clean checkout of 3bba5b3 with an empty `build/` and gave SIGNOFF PASS for the lane (27 checks) and for the top (29 checks). `make release` then ran both sign-offs again with the release bars (`signoff run --release`) and gave SIGNOFF PASS for the top (30 checks, the record check included); the lane's release verdict is in runs/top-14-release-1-1.rst. The project's own reports and checks pass on the same databases, except the four-state reset check on the netlists, which stays a listed miss (see Open items). Release 1.1 clocks the lane's holding registers through clock gates, which takes the lane's workload power from 7.59 to 3.11 mW (59% less) and the block's from 119.0 to 83.1 mW (30% less). Later commits change documents and records, and the CI floorplan check's count of the clock gates' test enables.
+**Release 1.1, built from commit 3bba5b3: SIGNOFF PASS at both levels.** `make signoff` ran once from a clean checkout of 3bba5b3 with an empty `build/` and gave SIGNOFF PASS for the lane (27 checks) and for the top (29 checks). `make release` then ran both sign-offs again with the release bars (`signoff run --release`) and gave SIGNOFF PASS for the lane (28 checks) and the top (30 checks), the record check included. The project's own reports and checks pass on the same databases, except the four-state reset check on the netlists, which stays a listed miss (see Open items). Release 1.1 clocks the lane's holding registers through clock gates, which takes the lane's workload power from 7.59 to 3.11 mW (59% less) and the block's from 119.0 to 83.1 mW (30% less). Later commits change documents and records, and the CI floorplan check's count of the clock gates' test enables.
 
 ## Releases
 
