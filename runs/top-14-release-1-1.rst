@@ -83,7 +83,9 @@ views                                  check-views at both levels, 5 bad inputs 
 =====================================  ===================================================  =======
 
 Each check that ``make signoff`` also runs on a bad input (four-state reset, random power-up, scan
-shift at both levels, views) failed on it as it must. ``make signoff`` ends with an
+shift at both levels, views) failed on it as it must. ``make report-faults`` ran afterwards in the
+same checkout, and each of the eight reports, the power by group included, failed on its bad input.
+``make signoff`` ends with an
 error from the two four-state netlist runs, which stay a listed miss (signoff/pending).
 
 Power by group
