@@ -115,14 +115,15 @@ report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} > $::env(REPORTS_DIR)/$::env(STAGE)_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Count cells and area, without fill
+# Count cells and area, without fill, and the spare cells apart
+source [file join [file dirname [info script]] spare_cells.tcl]
 set cells 0
 set area 0.0
 set fixed 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master getType] eq "CORE_SPACER"} continue
+  if {[$master getType] eq "CORE_SPACER" || [is_spare_cell [$inst getName]]} continue
   if {[$master getType] eq "CORE_WELLTAP"} {
     set fixed [expr {$fixed + $size}]
     continue
@@ -134,6 +135,7 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 puts [format "Cells %d, cell area %.1f um2, utilization %.1f%% with taps" $cells $area \
   [expr {100.0 * ($area + $fixed) / $core_area}]]
+if {$stage_number >= 3} { report_spare_cells }
 
 # Read the constraints again with lookups that refuse to match nothing
 set faults 0
@@ -172,6 +174,7 @@ set lines [lmap line [split [string trim [read $report_file]] "\n"] {
 }]
 close $report_file
 if {[llength $unloaded]} { set lines [lsearch -all -inline -not -regexp $lines {^Warning: There (is|are) [0-9]+ unconstrained endpoints?\.$}] }
+set lines [drop_spare_pins $lines]
 if {[llength $lines]} {
   puts "Constraint fault: check_setup reports gaps, see $setup_report"
   incr faults

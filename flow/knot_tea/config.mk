@@ -54,6 +54,13 @@ export MAX_ROUTING_LAYER = M7
 # below the SRAM columns, where global routing was tightest.
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)scan_stitch.tcl
+# Spare groups stand on a grid of 28.8 x 9.18 um (34 rows), which puts two rows of groups in the south
+# band and a column in each gap between SRAM columns, clear of the lanes and their channels.
+export SPARE_PITCH_X = 28.8
+export SPARE_PITCH_Y = 9.18
+export SPARE_MARGIN = 2
+export SPARE_HALO = 1
+export SPARE_CHANNEL = $(TOP_CHANNEL)
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)place_repair.tcl
 export TNS_END_PERCENT = 100
 

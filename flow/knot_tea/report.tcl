@@ -56,6 +56,8 @@ set setup_lines [lmap line [split [string trim $setup_messages] "\n"] {
 if {[llength $unloaded]} {
   set setup_lines [lsearch -all -inline -not -regexp $setup_lines {^Warning: There (is|are) [0-9]+ unconstrained endpoints?\.$}]
 }
+source [file join [file dirname [info script]] .. common spare_cells.tcl]
+set setup_lines [drop_spare_pins $setup_lines]
 foreach line [lrange $setup_lines 0 20] { puts "  $line" }
 if {[llength $setup_lines]} { lappend failures "check_setup reports [lindex $setup_lines 0]" }
 puts "check_setup: [llength $setup_lines] lines"
@@ -365,7 +367,7 @@ if {$mode eq "func" && $corner eq "slow"} {
   }
   puts "Supplies: $open_supplies pins open"
 
-  # Cells and area, fill, taps and macros aside
+  # Cells and area, fill, taps, macros and spare cells aside
   set cells 0
   set area 0.0
   set macro_area 0.0
@@ -375,7 +377,7 @@ if {$mode eq "func" && $corner eq "slow"} {
     set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $size}]
-    } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST} && ![is_spare_cell [$inst getName]]} {
       incr cells
       set area [expr {$area + $size}]
       if {[string match *_SL [$master getName]]} { incr slvt }
@@ -388,6 +390,7 @@ if {$mode eq "func" && $corner eq "slow"} {
   }
   puts [format "Cells %d, cell area %.1f um2 (%.1f%% of %.1f um2 of rows), macros %.1f um2, SLVT %.1f%% of cells" \
     $cells $area [expr {100.0 * $area / $row_area}] $row_area $macro_area [expr {100.0 * $slvt / $cells}]]
+  report_spare_cells
 
   # Barred cells: none may have come in through a repair, the clock gates of the wrappers, the freed hold
   # buffers and fill aside

@@ -96,3 +96,6 @@ for {set index 0} {$index < $count} {incr index} {
 # Connect the latches to the supplies
 global_connect
 puts "Scan chains: [llength $order] flops, $latches lock-up latches"
+
+# Place the spare cells once the chains are stitched, so that none joins a chain
+source [file join [file dirname [info script]] .. common place_spares.tcl]

@@ -23,6 +23,12 @@ export ADDER_MAP_FILE =
 # The platform resets DONT_USE_CELLS, so it is overridden here. Scan flops stay free for sizing.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* SDFL* ICG*
 export LANE_UTILIZATION = 58
+# Spare groups stand on a grid of 13 x 13.77 um (51 rows), so every cell has a spare of each kind
+# within 9.5 um, and 2 um inside the core's edge, clear of the pin rows.
+export SPARE_PITCH_X = 13
+export SPARE_PITCH_Y = 13.77
+export SPARE_MARGIN = 2
+export SPARE_HALO = 1
 include flow/strip.mk
 export PRE_FLOORPLAN_TCL = flow/tea_lane/floorplan.tcl
 export FOOTPRINT_TCL = flow/tea_lane/pins.tcl

@@ -16,7 +16,16 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# Size the core for the target utilization with taps at both row ends and every 25 um
+# Area of one spare group, which the outline counts like logic
+source [file join [file dirname [info script]] .. common spare_cells.tcl]
+set spare_area 0.0
+foreach {member name} $spare_group {
+  set master [$db findMaster $name]
+  set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# Size the core for the target utilization with taps at both row ends and every 25 um, and one
+# spare group on each point of the spare grid
 set row 0.27
 set margin_y [expr {4 * $row}]
 set margin_x 0.54
@@ -36,21 +45,22 @@ for {set rows 280} {$rows <= 420} {incr rows} {
   set core_width [expr {$cell_area / $utilization / $core_height}]
   for {set pass 0} {$pass < 3} {incr pass} {
     set taps [expr {$core_rows * (2 + int($core_width / 25.0))}]
-    set core_width [expr {($cell_area + $taps * $tap_area) / $utilization / $core_height}]
+    set groups [expr {round($core_width / $::env(SPARE_PITCH_X)) * round($core_height / $::env(SPARE_PITCH_Y))}]
+    set core_width [expr {($cell_area + $taps * $tap_area + $groups * $spare_area) / $utilization / $core_height}]
   }
   set width [expr {$grid * ceil(($core_width + 2 * $margin_x) / $grid)}]
   lassign [strip_size $width $height $ram_width] strip_width strip_height
   set error [expr {abs($strip_width / $strip_height - $::env(STRIP_ASPECT))}]
   if {$best_error eq "" || $error < $best_error} {
     set best_error $error
-    set best [list $height $width $taps $strip_width $strip_height]
+    set best [list $height $width $taps $groups $strip_width $strip_height]
   }
 }
-lassign $best height width taps strip_width strip_height
+lassign $best height width taps groups strip_width strip_height
 puts [format "Lane outline: strip %.3f x %.3f um, aspect %.3f" $strip_width $strip_height \
   [expr {$strip_width / $strip_height}]]
 
 set ::env(DIE_AREA) [list 0 0 $width $height]
 set ::env(CORE_AREA) [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]]
-puts [format "Lane outline: %.1f um2 of cells with scan flops, %d taps, die %.3f x %.2f um at %s%%" \
-  $cell_area $taps $width $height $::env(LANE_UTILIZATION)]
+puts [format "Lane outline: %.1f um2 of cells with scan flops, %d taps, %d spare groups of %.2f um2, die %.3f x %.2f um at %s%%" \
+  $cell_area $taps $groups $spare_area $width $height $::env(LANE_UTILIZATION)]
