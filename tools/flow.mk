@@ -72,7 +72,7 @@ lane-synth: $(LANE_STAMPS)/synth.done
 $(LANE_STAMPS)/floorplan.hash: FORCE $(LANE_STAMPS)/synth.done
 	$(call update_hash,$(LANE_RESULTS)/2_floorplan.odb,\
 	cat $(LANE_STAMPS)/synth.hash flow/tea_lane/floorplan.tcl flow/tea_lane/pins.tcl flow/strip.mk flow/common/strip.tcl \
-	flow/tea_lane/scan_swap.tcl flow/tea_lane/pdn.tcl flow/common/scan_swap.tcl; \
+	flow/tea_lane/scan_swap.tcl flow/tea_lane/pdn.tcl flow/common/scan_swap.tcl flow/common/spare_cells.tcl; \
 	$(call lane_settings,Placement))
 
 $(LANE_STAMPS)/floorplan.done: $(LANE_STAMPS)/floorplan.hash
@@ -86,7 +86,8 @@ lane-floorplan: $(LANE_STAMPS)/floorplan.done
 $(LANE_STAMPS)/place.hash: FORCE $(LANE_STAMPS)/floorplan.done
 	$(call update_hash,$(LANE_BUILD)/tea_lane.place.def,\
 	cat $(LANE_STAMPS)/floorplan.hash flow/tea_lane/scan_stitch.tcl flow/tea_lane/place_repair.tcl \
-	flow/common/scan_stitch.tcl flow/common/stage_report.tcl; $(call lane_settings,Clock tree))
+	flow/common/scan_stitch.tcl flow/common/stage_report.tcl flow/common/place_spares.tcl flow/common/spare_cells.tcl; \
+	$(call lane_settings,Clock tree))
 
 $(LANE_STAMPS)/place.done: $(LANE_STAMPS)/place.hash
 	@echo "Placement of tea_lane"

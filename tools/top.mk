@@ -127,7 +127,8 @@ top-floorplan: $(TOP_STAMPS)/floorplan.done
 $(TOP_STAMPS)/place.hash: FORCE $(TOP_STAMPS)/floorplan.done
 	$(call update_hash,$(TOP_BUILD)/knot_tea.place.def,\
 	cat $(TOP_STAMPS)/floorplan.hash flow/knot_tea/scan_stitch.tcl flow/common/scan_stitch.tcl \
-	flow/knot_tea/place_repair.tcl flow/knot_tea/report.tcl; $(call top_settings,Clock tree))
+	flow/knot_tea/place_repair.tcl flow/knot_tea/report.tcl flow/common/place_spares.tcl flow/common/spare_cells.tcl; \
+	$(call top_settings,Clock tree))
 
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.hash
 	@echo "Placement of knot_tea"
