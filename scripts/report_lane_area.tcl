@@ -1,6 +1,7 @@
 # Lane utilization and channels
 
 source [file join [file dirname [info script]] report_layout.tcl]
+source flow/common/spare_cells.tcl
 
 # Limits
 set utilization_target 58.0
@@ -8,17 +9,23 @@ set utilization_band 5.0
 set channel_limit 10.0
 
 # Measure the routed lane's utilization
-# Cells and taps count over the core, fill and decap cells (LEF class CORE SPACER) do not. The
-# floorplan check holds the placed lane to the same band.
+# Cells and taps count over the core, fill and decap cells (LEF class CORE SPACER) do not. Spare
+# cells are left out and their area is given apart. The floorplan check holds the placed lane to
+# the same band.
 set misses 0
 set lane_def [input_file REPORT_LANE_DEF "lane DEF" "no routed lane yet"]
 set block [read_layout $lane_def]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set tap_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[is_spare_cell [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    continue
+  }
   switch [$master getType] {
     CORE_SPACER {}
     CORE_WELLTAP { set tap_area [expr {$tap_area + $area}] }
@@ -32,6 +39,8 @@ set verdict [expr {abs($utilization - $utilization_target) <= $utilization_band 
 if {$verdict ne "pass"} { incr misses }
 puts [format "Lane utilization %.1f%% (cells %.1f um2, taps %.1f um2, core %.1f um2), target %.0f%% within %.0f points: %s" \
   $utilization $cell_area $tap_area $core_area $utilization_target $utilization_band $verdict]
+report_spare_cells
+puts [format "  spare area %.1f um2, %.1f%% of the core, not counted above" $spare_area [expr {100.0 * $spare_area / $core_area}]]
 
 # Find the lanes and the macros of the top
 set lane_lef [input_file REPORT_LANE_LEF "lane abstract" "no lane abstract yet"]
