@@ -14,6 +14,7 @@ set targets {
   }
 }
 
+source flow/common/spare_cells.tcl
 set design $::env(DESIGN_NAME)
 set failures 0
 
@@ -55,14 +56,20 @@ close $limits
 verdict limits [expr {$top_layer ne ""}] "top routing layer $top_layer from signoff/$design.limits.toml"
 set top_level [expr {$top_layer eq "" ? 0 : [[$tech findLayer $top_layer] getRoutingLevel]}]
 
-# Utilization of cells and taps over the core
+# Utilization of cells and taps over the core, spare cells apart
 puts "Checking utilization"
 set area 0.0
+set spare_area 0.0
 set outside {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
-  set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  set cell_area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[is_spare_cell [$inst getName]]} {
+    set spare_area [expr {$spare_area + $cell_area}]
+  } else {
+    set area [expr {$area + $cell_area}]
+  }
   set box [$inst getBBox]
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend outside [$inst getName]
@@ -73,6 +80,8 @@ set goal [dict get $target utilization]
 set band [dict get $target utilization_band]
 verdict utilization [expr {abs($utilization - $goal) <= $band}] \
   [format "%.1f%% of the core, target %d%% within %d points" $utilization $goal $band]
+report_spare_cells
+puts [format "  spare cells %.1f%% of the core, not counted above" [expr {100.0 * $spare_area / ([$core dx] * double([$core dy]))}]]
 verdict utilization_setting [expr {[info exists ::env(LANE_UTILIZATION)] && $::env(LANE_UTILIZATION) == $goal}] \
   "the flow sizes the outline for [expr {[info exists ::env(LANE_UTILIZATION)] ? $::env(LANE_UTILIZATION) : "no"}]%"
 
@@ -194,12 +203,15 @@ proc repeater_output {iterm} {
 }
 
 # Follow a net through buffers and inverters to the scan inputs and ports that it reaches
+# Every net passed is noted, for the spare register check below.
+set chain_nets {}
 proc scan_successors {net} {
   set found {}
   set frontier [list $net]
   while {[llength $frontier]} {
     set net [lindex $frontier 0]
     set frontier [lrange $frontier 1 end]
+    dict set ::chain_nets [$net getName] 1
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "OUTPUT"} { lappend found $bterm }
     }
@@ -258,6 +270,21 @@ foreach chain [dict get $target chains] {
   incr chained $length
 }
 verdict chains [expr {$chained == $scan_flops && $scan_flops > 0}] "$chained of $scan_flops scan flops on the chains"
+
+# Spare registers stay off the chains
+set spare_flops 0
+set chained_spares {}
+foreach inst [$block getInsts] {
+  if {![is_spare_cell [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  incr spare_flops
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $chain_nets [$net getName]]} { lappend chained_spares [$inst getName] }
+  }
+}
+set chained_spares [lsort -unique $chained_spares]
+verdict spare_flops [expr {![llength $chained_spares]}] \
+  "[llength $chained_spares] of $spare_flops spare registers on a chain [lrange $chained_spares 0 4]"
 
 # The scan enable reaches every scan flop and every clock gate's test enable through a buffer tree
 set enable_net [[$block findBTerm scan_en] getNet]
