@@ -1,6 +1,7 @@
 # Cells by unit
 
 source [file join [file dirname [info script]] report_inputs.tcl]
+source flow/common/spare_cells.tcl
 
 # Read the layout
 # A DEF needs the kit's LEFs, and the lane abstract where the top holds lanes.
@@ -35,15 +36,21 @@ set added_kinds {
 }
 
 # Sort every instance by kind, and logic by the unit in its name
+# Spare cells are no logic until an ECO uses them, and are counted apart.
 set counts [dict create]
 set unnamed {}
 set logic 0
 set physical 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$inst getName]
   if {[$master isBlock]} {
     dict incr counts "block [$master getName]"
+    continue
+  }
+  if {[is_spare_cell $name]} {
+    incr spares
     continue
   }
   switch -glob -- [$master getType] {
@@ -185,9 +192,12 @@ foreach label {tap fill decap other} {
   puts [format "  %-26s %8s %8s %8d" "physical only, $label" "" "" [count "physical $label"]]
 }
 
+# Print the spare cells by kind
+if {$spares} { report_spare_cells }
+
 # Sum up
 set unassigned [expr {[count "cone shared"] + [count "cone none"]}]
 puts [format "Logic cells %d: %d by name (%.1f%%), %d by cone, %d added or remapped by the flow, %d of no single unit (%.1f%%)" \
   $logic $named [expr {100.0 * $named / $logic}] $coned $added \
   $unassigned [expr {100.0 * $unassigned / $logic}]]
-puts [format "Physical-only cells %d, all cells %d" $physical [expr {$logic + $physical}]]
+puts [format "Spare cells %d, physical-only cells %d, all cells %d" $spares $physical [expr {$logic + $spares + $physical}]]
