@@ -1,6 +1,7 @@
 # Hold buffer classes
 
 source [file join [file dirname [info script]] report_inputs.tcl]
+source flow/common/spare_cells.tcl
 
 # Take the stage, the stage before it and the lane views
 set mode [input_setting REPORT_MODE {func shift}]
@@ -192,6 +193,9 @@ proc hold_path {pin_name} {
 }
 
 # Classify every hold buffer of the repairs
+# Only the repair's own hold<number> cells count. Spare buffers and delay cells keep their spare_
+# names once an ECO uses them, so they are never taken for hold buffers and are listed apart.
+report_spare_cells
 set groups {condition scan lane sram other}
 set titles {condition "condition bus pins" scan "scan links" lane "lane link and register buses" sram "SRAM pins" other other}
 set buffers {}
