@@ -11,6 +11,7 @@ SEQUENTIAL = ("DFF", "SDF", "DLL", "DHL", "ASYNC")
 CLOCK_CELLS = ("ICG",)
 CLOCK_TREE = ("clkbuf", "clkload", "clkinv")
 MACROS = ("tea_lane", "fakeram_256x128")
+SPARE = re.compile(r"spare_\d+_[a-z0-9]+_\d+$")
 FIELDS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 
 
@@ -110,7 +111,9 @@ def main():
     total = 0.0
     for instance, cell, power in rows:
         total += power
-        if cell.startswith(MACROS):
+        if SPARE.match(instance):
+            key = "spare cells"
+        elif cell.startswith(MACROS):
             key = f"macro {cell}"
         elif cell.startswith(SEQUENTIAL):
             bank = bank_of(instance)
