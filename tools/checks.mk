@@ -210,3 +210,47 @@ check-scan-top-fault:
 		echo "The chain trace passed on a bad input"; exit 1; fi
 	@grep 'stops at' $(CHECK_BUILD)/scan_faults/lockup_high.log
 	@echo "Failed as expected: the chains stop at the latches"
+
+# The testbench of the base on the ECO's netlist, which must fail at the ID reads and nowhere else.
+# Every flop starts at a seeded value, as in the random power-up check, because a four-state start
+# never resolves the registers that have no reset by design.
+ECO_NETLIST ?= build/knot_tea/final_eco/knot_tea.v
+BASE_TOP_NETLIST ?= build/knot_tea/final/knot_tea.v
+ECO_BENCH_FILES := tb/tea_tb_pkg.sv tb/tea_ref_model.sv tb/tea_lane_driver.sv tb/tea_cfg_master.sv tb/knot_tea_tb.sv
+ECO_ID_MISS := register port: [^:]*ID[^:]* at 000[0-3] reads 4b540002, expected 4b540001
+
+# Run the base testbench's register test on a top netlist: $(call eco_bench_run,NETLIST,LOG)
+eco_bench_run = $(GATE_SIM) -initreg random:1 -f $(CHECK_BUILD)/cells.f tb/fakeram_256x128.sv $(LANE_NETLIST) $(1) \
+	$(ECO_BENCH_FILES) --top knot_tea_tb +test=registers > $(2) 2>&1
+
+# Pass when the run failed, some error line is an ID read, and every error line is one
+eco_bench_verdict = if ! grep -q 'BENCH FAIL' $(1); then grep -v ': warning' $(1) | tail -4; \
+	  echo "ECO-BENCH FAIL: the base testbench passed on $(2)"; exit 1; fi; \
+	errors=$$(grep -c -E 'Error|error:|register port:' $(1)); ids=$$(grep -c -E '$(ECO_ID_MISS)' $(1)); \
+	grep -E 'Error|error:|register port:' $(1) | head -6; \
+	if [ $$ids -eq 0 ] || [ $$ids -ne $$errors ]; then \
+	  echo "ECO-BENCH FAIL: $$ids of $$errors error lines are ID reads"; exit 1; fi; \
+	echo "$$ids error lines, all ID reads"; echo "ECO-BENCH PASS"
+
+.PHONY: check-eco-bench check-eco-bench-fault
+
+check-eco-bench: $(CHECK_BUILD)/cells.f
+	@echo "Base testbench on the ECO's netlist $(ECO_NETLIST): only the ID reads may fail"
+	@$(call check_need,$(LANE_NETLIST),lane-final)
+	@$(call check_need,$(ECO_NETLIST),top-eco)
+	@mkdir -p $(CHECK_BUILD)/eco
+	@$(call eco_bench_run,$(ECO_NETLIST),$(CHECK_BUILD)/eco/bench.log); \
+	$(call eco_bench_verdict,$(CHECK_BUILD)/eco/bench.log,$(ECO_NETLIST))
+
+# The same check on the base netlist, whose ID is unchanged, so the base testbench passes there
+check-eco-bench-fault: $(CHECK_BUILD)/cells.f
+	@echo "ECO testbench check on a bad input: the base netlist $(BASE_TOP_NETLIST)"
+	@$(call check_need,$(LANE_NETLIST),lane-final)
+	@$(call check_need,$(BASE_TOP_NETLIST),top-final)
+	@mkdir -p $(CHECK_BUILD)/eco
+	@$(call eco_bench_run,$(BASE_TOP_NETLIST),$(CHECK_BUILD)/eco/bench_base.log); \
+	if ( $(call eco_bench_verdict,$(CHECK_BUILD)/eco/bench_base.log,$(BASE_TOP_NETLIST)) ) \
+	  > $(CHECK_BUILD)/eco/bench_base.verdict; then \
+	  cat $(CHECK_BUILD)/eco/bench_base.verdict; echo "The check passed on a bad input"; exit 1; fi; \
+	cat $(CHECK_BUILD)/eco/bench_base.verdict; \
+	grep -q 'the base testbench passed' $(CHECK_BUILD)/eco/bench_base.verdict && echo "Failed as expected: the base testbench passed"
