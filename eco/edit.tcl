@@ -1,0 +1,113 @@
+# ID revision 1: netlist edit from spare cells
+
+# The ID register reads 0x4B540002. Bit 0 of the constant falls and bit 1 rises, so the two
+# registers that hold the local read data (u_bridge.local_held[1:0]) take a new term on their D
+# inputs. The term is true when a read of word address 0 is held:
+#
+#   id_read  = bus_valid & !bus_we & (bus_addr[15:2] == 0)
+#   held[0] <= old D & !id_read
+#   held[1] <= old D | id_read
+#
+# It is built from the scan flops' QN outputs (every one high for id_read but bus_valid's, which is
+# low), so no inverter sits in front of the decode: five NAND3 and two NOR3, and a NAND2 and an
+# inverter for both polarities of id_read. The old D inputs come late, through the read
+# multiplexer, so each passes one fast gate alone: an AND2 with !id_read for bit 0 and an OR2 with
+# id_read for bit 1.
+
+set block [ord::get_db_block]
+set ::eco_nets {}
+
+# Find a register by its RTL name
+proc register_pin {name pin} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { error "eco: no register $name" }
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] eq "NULL"} { error "eco: $name/$pin is not connected" }
+  return $iterm
+}
+
+# Note a net whose pins change, for the routing round
+proc touch {net} {
+  if {[lsearch -exact $::eco_nets [$net getName]] < 0} { lappend ::eco_nets [$net getName] }
+}
+
+# Take the free spare of a kind nearest a point, and free its inputs from the group's tie net
+# A spare is free while its output is open.
+proc take_spare {kind x y} {
+  set best NULL
+  set best_distance 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match "spare_*_${kind}_*" [$inst getName]]} continue
+    if {[[$inst findITerm Y] getNet] ne "NULL"} continue
+    lassign [$inst getLocation] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} { error "eco: no free spare $kind" }
+  $best setDoNotTouch 0
+  foreach iterm [$best getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set tie [$iterm getNet]
+    $tie setDoNotTouch 0
+    $iterm disconnect
+    $tie setDoNotTouch 1
+    touch $tie
+  }
+  puts [format "eco: %s at (%.2f, %.2f) um" [$best getName] [expr {[lindex [$best getLocation] 0] / 1000.0}] \
+    [expr {[lindex [$best getLocation] 1] / 1000.0}]]
+  return $best
+}
+
+# Connect a taken spare's inputs and drive a new net from its output
+proc build_gate {kind x y name inputs} {
+  set inst [take_spare $kind $x $y]
+  foreach pin {A B C} net $inputs {
+    if {$net eq ""} continue
+    [$inst findITerm $pin] connect $net
+    touch $net
+  }
+  set output [odb::dbNet_create [ord::get_db_block] $name]
+  [$inst findITerm Y] connect $output
+  touch $output
+  $inst setDoNotTouch 1
+  return $output
+}
+
+# Find the held read data registers, where the new gates go
+set held0 [register_pin {u_bridge.local_held[0]$_DFFE_PP_} D]
+set held1 [register_pin {u_bridge.local_held[1]$_DFFE_PP_} D]
+lassign [[$held0 getInst] getLocation] x0 y0
+lassign [[$held1 getInst] getLocation] x1 y1
+set x [expr {($x0 + $x1) / 2}]
+set y [expr {($y0 + $y1) / 2}]
+
+# Decode a read of word address 0 from the request registers' inverted outputs
+set high {}
+for {set bit 2} {$bit <= 15} {incr bit} {
+  lappend high [[register_pin "u_bridge.bus_addr\[$bit\]\$_DFFE_PP_" QN] getNet]
+}
+lappend high [[register_pin {u_bridge.bus_we$_DFFE_PP_} QN] getNet]
+set valid_low [[register_pin {u_bridge.bus_valid$_SDFF_PP0_} QN] getNet]
+set terms {}
+for {set part 0} {$part < 5} {incr part} {
+  lappend terms [build_gate nand3 $x $y eco_id_term$part [lrange $high [expr {3 * $part}] [expr {3 * $part + 2}]]]
+}
+set half0 [build_gate nor3 $x $y eco_id_half0 [lrange $terms 0 2]]
+set half1 [build_gate nor3 $x $y eco_id_half1 [list {*}[lrange $terms 3 4] $valid_low]]
+set not_id_read [build_gate nand2 $x $y eco_id_read_n [list $half0 $half1]]
+set id_read [build_gate inv $x $y eco_id_read [list $not_id_read]]
+
+# Clear bit 0 on an ID read
+set old0 [$held0 getNet]
+$held0 disconnect
+$held0 connect [build_gate and2 $x0 $y0 eco_id_held0 [list $old0 $not_id_read]]
+
+# Set bit 1 on an ID read
+set old1 [$held1 getNet]
+$held1 disconnect
+$held1 connect [build_gate or2 $x1 $y1 eco_id_held1 [list $old1 $id_read]]
+
+puts "eco: [llength $::eco_nets] nets touched: $::eco_nets"
