@@ -7,9 +7,15 @@ JOBS ?= 12
 # Build folder: a real folder in a clean checkout
 $(shell mkdir -p build)
 
+# The top that ships is the ECO's, so the project's reports and checks read its layout and sign-off
+REPORT_TOP_SIGNOFF ?= build/signoff/knot_tea_eco
+REPORT_TOP_DEF ?= build/knot_tea/final_eco/knot_tea.def
+TOP_NETLIST ?= build/knot_tea/final_eco/knot_tea.v
+
 # Tool-specific stages: synthesis, layout, equivalence, simulator
 include tools/flow.mk
 include tools/top.mk
+include tools/eco.mk
 include tools/sim.mk
 include tools/checks.mk
 include tools/reports.mk
@@ -19,7 +25,7 @@ include tests/fifo_powerup/rules.mk
 
 LEVELS := tea_lane knot_tea
 
-.PHONY: help bench early ci model signoff release clean
+.PHONY: help bench early ci model signoff release eco-bench clean
 
 help:
 	@echo "make bench       testbench, coverage and mutants at both levels through sign-off"
@@ -29,8 +35,10 @@ help:
 	@echo "make early       early sign-off of both levels on their placed designs"
 	@echo "make ci          what continuous integration runs"
 	@echo "make model       protocol models (outside CI)"
-	@echo "make signoff     every level from a clean checkout to GDS, then sign-off"
-	@echo "make release     sign-off of both levels with the release bars, after make signoff"
+	@echo "make top-eco     the top's metal-only ECO on its routed database (eco/)"
+	@echo "make eco-bench   testbench of the ECO's patched copy through sign-off"
+	@echo "make signoff     every level from a clean checkout to GDS, the ECO included, then sign-off"
+	@echo "make release     sign-off of every level with the release bars, after make signoff"
 	@echo "make views       hand-off views of both levels into build/handoff, then make check-views"
 
 # Testbench, coverage and mutants through sign-off
@@ -76,9 +84,9 @@ ci:
 model:
 	bash model/run.sh
 
-# Every level to GDS, then sign-off and the project's own reports and checks
-# The lane's sign-off runs while the top is laid out on the lane's views, and the top's sign-off
-# starts once the lane's has ended, because its levels check reads the lane's verdict.
+# Every level to GDS, the top's metal-only ECO, then sign-off and the project's own reports and checks
+# The lane's sign-off runs while the top and its ECO are laid out on the lane's views, and the top's
+# sign-offs start once the lane's has ended, because their levels check reads the lane's verdict.
 SIGNOFF_LANE_JOBS ?= 8
 SIGNOFF_TOP_JOBS ?= 12
 
@@ -87,17 +95,18 @@ signoff: lane-final lane-abstract
 	echo "Sign-off of tea_lane, in the background: build/signoff/tea_lane.log"; \
 	{ signoff run signoff/tea_lane.toml -j $(SIGNOFF_LANE_JOBS) --record > build/signoff/tea_lane.log 2>&1; \
 	  echo $$? > build/signoff/tea_lane.status; } & \
-	$(MAKE) --no-print-directory top-final; top=$$?; \
+	$(MAKE) --no-print-directory top-final eco-synth top-eco; top=$$?; \
 	wait; \
 	grep -E "^(PASS|FAIL|OPEN|SIGNOFF)" build/signoff/tea_lane.log; \
 	[ "$$(cat build/signoff/tea_lane.status)" = 0 ] || status=1; \
-	[ $$top = 0 ] || { echo "The top was not laid out, so it is not signed off"; exit 1; }; \
+	[ $$top = 0 ] || { echo "The top or its ECO was not laid out, so neither is signed off"; exit 1; }; \
 	signoff run signoff/knot_tea.toml -j $(SIGNOFF_TOP_JOBS) --record || status=1; \
-	$(MAKE) -k reports checks || status=1; \
+	signoff run signoff/knot_tea_eco.toml -j $(SIGNOFF_TOP_JOBS) --record || status=1; \
+	$(MAKE) -k reports checks check-eco-bench check-eco-bench-fault || status=1; \
 	$(MAKE) --no-print-directory views check-views check-views-fault || status=1; \
 	exit $$status
 
-# Release: both levels again with the release bars, which compare the figures with the record that
+# Release: every level again with the release bars, which compare the figures with the record that
 # make signoff wrote, so it runs in a sign-off of its own
 RELEASE_LANE_JOBS ?= 5
 RELEASE_TOP_JOBS ?= 10
@@ -108,10 +117,15 @@ release:
 	{ signoff run signoff/tea_lane.toml -j $(RELEASE_LANE_JOBS) --release --out build/signoff/tea_lane.release \
 	  > build/signoff/tea_lane.release.log 2>&1; echo $$? > build/signoff/tea_lane.release.status; } & \
 	signoff run signoff/knot_tea.toml -j $(RELEASE_TOP_JOBS) --release --out build/signoff/knot_tea.release || status=1; \
+	signoff run signoff/knot_tea_eco.toml -j $(RELEASE_TOP_JOBS) --release --out build/signoff/knot_tea_eco.release || status=1; \
 	wait; \
 	grep -E "^(PASS|FAIL|OPEN|SIGNOFF)" build/signoff/tea_lane.release.log; \
 	[ "$$(cat build/signoff/tea_lane.release.status)" = 0 ] || status=1; \
 	exit $$status
+
+# Testbench of the ECO's patched copy, as continuous integration runs it
+eco-bench: eco-source
+	signoff run signoff/knot_tea_eco.toml -j $(JOBS) --only lock,design,bench --out build/signoff/knot_tea_eco.bench
 
 # Project reports on the routed levels
 REPORTS := report-lane-area report-slvt-share report-clock-trees report-port-registers \
