@@ -29,3 +29,4 @@ top-13,knot_tea,5_1_grt,65e7606,0.0230,0,,,,,104 top clock gates on gated lane v
 lane-11-stopped,tea_lane,5_1_grt,74de55b,,,,396,0,,make signoff stopped after the lane's first sign-off checks passed: global route ended with 396 gcell edges over adjusted capacity; lane layers then kept 10% in reserve (0869b2b)
 lane-11,tea_lane,6_final,3bba5b3,0.0488,0,0.0142,8,0,2648.9,release 1.1: make signoff from a clean checkout; SIGNOFF PASS 27 passed; 106 clock gates; power 3.109 mW at TT on the workload (7.595 in 1.0)
 top-14,knot_tea,6_final,3bba5b3,0.1039,0,0.0174,2,0,6545.9,release 1.1: make signoff from a clean checkout; SIGNOFF PASS 29 passed; power 83.13 mW with lanes (118.99 in 1.0); top hold buffers 2606; four-state netlist reset check a listed miss
+top-15,knot_tea,eco 6_final,715df6b,0.1039,0,0.0175,,0,6545.9,metal-only ECO round on the release 1.1 top with six pin swaps: 12 nets rerouted and no cell changed; frozen check (no frozen layers) and slack pass
