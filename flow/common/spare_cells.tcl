@@ -2,7 +2,9 @@
 
 # One group: gates for an inverted or added term, a multiplexer (AOI22 and an inverter), a buffer for
 # slew, a delay cell for hold, a register, and the two tie cells. Gates are RVT, as most of the logic
-# they would join has slack to spare, and the register is LVT like every other register.
+# they would join has slack to spare. The AND2 and OR2 are LVT, because a fix puts them into an
+# existing path right ahead of a register, where one fast stage keeps most of the path's slack, and the
+# register is LVT like every other register.
 set spare_group {
   inv_0 INVx2_ASAP7_75t_R
   inv_1 INVx2_ASAP7_75t_R
@@ -11,6 +13,8 @@ set spare_group {
   nor2_0 NOR2x1_ASAP7_75t_R
   nand3_0 NAND3x1_ASAP7_75t_R
   nor3_0 NOR3x1_ASAP7_75t_R
+  and2_0 AND2x2_ASAP7_75t_L
+  or2_0 OR2x2_ASAP7_75t_L
   aoi22_0 AOI22x1_ASAP7_75t_R
   buf_0 BUFx4f_ASAP7_75t_R
   delay_0 HB2xp67_ASAP7_75t_R

@@ -72,10 +72,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # because one of them carries the delay of several BUFx2, which halved the hold buffers of the tree's repair.
 export HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export POST_CTS_TCL = $(TOP_FLOW_DIR)cts.tcl
-export SETUP_SLACK_MARGIN = 10
-# Hold is repaired 15 ps beyond the limit, because each corner is timed alone at sign-off on extracted
-# wires, while the repair sees both corners on estimated ones.
-export HOLD_SLACK_MARGIN = 15
+# Setup is repaired to 50 ps. With the stock 10 ps, the first build with spare cells left paths at 27 ps
+# at SS (clk_core into the drain's counters on clk_half, the scan input of the west chain), against
+# about 100 ps in the last releases, and a metal-only fix puts a gate in front of a register, which
+# needs the path's slack.
+export SETUP_SLACK_MARGIN = 50
+# Hold is repaired 12 ps beyond the limit, because each corner is timed alone at sign-off on extracted
+# wires, while the repair sees both corners on estimated ones. Release 1.1 repaired to 15 ps and
+# sign-off read a hold slack within 0.1 ps of the flow's own (17.4 against 17.5 ps at FF), so 12 ps
+# keeps the same safety and saves the buffers that the last 3 ps cost.
+export HOLD_SLACK_MARGIN = 12
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)route_layers.tcl

@@ -122,6 +122,12 @@ while {1} {
   incr lengthened
 }
 
+# Keep hold buffers and leaf clock buffers one site apart
+# The lane's global-route overflow sat over clusters of hold buffers and of BUFx12f leaf buffers in the
+# lane's middle, whose M1 pins need more M2 than a global-route cell holds, as at the top's SRAM pins.
+set_placement_padding -masters [get_lib_cells {BUFx2_ASAP7_75t_* BUFx4_ASAP7_75t_* BUFx12f_ASAP7_75t_L}] \
+  -left 1 -right 1
+
 # Repair setup and hold on the propagated clocks
 repair_timing_helper
 

@@ -8,3 +8,7 @@
 foreach layer {M2 M3 M4 M5} {
   set_global_routing_layer_adjustment $layer 0.10
 }
+
+# Keep hold buffers and leaf clock buffers one site apart, as after the tree
+set_placement_padding -masters [get_lib_cells {BUFx2_ASAP7_75t_* BUFx4_ASAP7_75t_* BUFx12f_ASAP7_75t_L}] \
+  -left 1 -right 1
