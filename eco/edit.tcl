@@ -61,9 +61,29 @@ proc take_spare {kind x y} {
   return $best
 }
 
+# Find the mean place of the cells that drive some nets
+proc driver_centre {nets} {
+  set xs {}
+  set ys {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
 # Connect a taken spare's inputs and drive a new net from its output
-proc build_gate {kind x y name inputs} {
-  set inst [take_spare $kind $x $y]
+# A spare is taken nearest the drivers of its inputs unless a place is given, so that the new wires
+# on the existing nets stay short and load their drivers little.
+proc build_gate {kind name inputs {place {}}} {
+  if {![llength $place]} {
+    set place [driver_centre $inputs]
+  }
+  set inst [take_spare $kind {*}$place]
   foreach pin {A B C} net $inputs {
     if {$net eq ""} continue
     [$inst findITerm $pin] connect $net
@@ -76,13 +96,9 @@ proc build_gate {kind x y name inputs} {
   return $output
 }
 
-# Find the held read data registers, where the new gates go
+# Find the held read data registers
 set held0 [register_pin {u_bridge.local_held[0]$_DFFE_PP_} D]
 set held1 [register_pin {u_bridge.local_held[1]$_DFFE_PP_} D]
-lassign [[$held0 getInst] getLocation] x0 y0
-lassign [[$held1 getInst] getLocation] x1 y1
-set x [expr {($x0 + $x1) / 2}]
-set y [expr {($y0 + $y1) / 2}]
 
 # Decode a read of word address 0 from the request registers' inverted outputs
 set high {}
@@ -93,21 +109,21 @@ lappend high [[register_pin {u_bridge.bus_we$_DFFE_PP_} QN] getNet]
 set valid_low [[register_pin {u_bridge.bus_valid$_SDFF_PP0_} QN] getNet]
 set terms {}
 for {set part 0} {$part < 5} {incr part} {
-  lappend terms [build_gate nand3 $x $y eco_id_term$part [lrange $high [expr {3 * $part}] [expr {3 * $part + 2}]]]
+  lappend terms [build_gate nand3 eco_id_term$part [lrange $high [expr {3 * $part}] [expr {3 * $part + 2}]]]
 }
-set half0 [build_gate nor3 $x $y eco_id_half0 [lrange $terms 0 2]]
-set half1 [build_gate nor3 $x $y eco_id_half1 [list {*}[lrange $terms 3 4] $valid_low]]
-set not_id_read [build_gate nand2 $x $y eco_id_read_n [list $half0 $half1]]
-set id_read [build_gate inv $x $y eco_id_read [list $not_id_read]]
+set half0 [build_gate nor3 eco_id_half0 [lrange $terms 0 2]]
+set half1 [build_gate nor3 eco_id_half1 [list {*}[lrange $terms 3 4] $valid_low]]
+set not_id_read [build_gate nand2 eco_id_read_n [list $half0 $half1]]
+set id_read [build_gate inv eco_id_read [list $not_id_read]]
 
-# Clear bit 0 on an ID read
+# Clear bit 0 on an ID read, next to the register, where the old D input arrives late
 set old0 [$held0 getNet]
 $held0 disconnect
-$held0 connect [build_gate and2 $x0 $y0 eco_id_held0 [list $old0 $not_id_read]]
+$held0 connect [build_gate and2 eco_id_held0 [list $old0 $not_id_read] [[$held0 getInst] getLocation]]
 
 # Set bit 1 on an ID read
 set old1 [$held1 getNet]
 $held1 disconnect
-$held1 connect [build_gate or2 $x1 $y1 eco_id_held1 [list $old1 $id_read]]
+$held1 connect [build_gate or2 eco_id_held1 [list $old1 $id_read] [[$held1 getInst] getLocation]]
 
 puts "eco: [llength $::eco_nets] nets touched: $::eco_nets"
