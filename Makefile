@@ -86,9 +86,10 @@ model:
 
 # Every level to GDS, the top's metal-only ECO, then sign-off and the project's own reports and checks
 # The lane's sign-off runs while the top and its ECO are laid out on the lane's views, and the top's
-# sign-offs start once the lane's has ended, because their levels check reads the lane's verdict.
+# two sign-offs start together once the lane's has ended, because their levels check reads the lane's
+# verdict. Each run locks the record file while it writes its rows.
 SIGNOFF_LANE_JOBS ?= 8
-SIGNOFF_TOP_JOBS ?= 12
+SIGNOFF_TOP_JOBS ?= 7
 
 signoff: lane-final lane-abstract
 	@status=0; mkdir -p build/signoff; \
@@ -100,8 +101,13 @@ signoff: lane-final lane-abstract
 	grep -E "^(PASS|FAIL|OPEN|SIGNOFF)" build/signoff/tea_lane.log; \
 	[ "$$(cat build/signoff/tea_lane.status)" = 0 ] || status=1; \
 	[ $$top = 0 ] || { echo "The top or its ECO was not laid out, so neither is signed off"; exit 1; }; \
+	echo "Sign-off of the ECO's top, in the background: build/signoff/knot_tea_eco.log"; \
+	{ signoff run signoff/knot_tea_eco.toml -j $(SIGNOFF_TOP_JOBS) --record > build/signoff/knot_tea_eco.log 2>&1; \
+	  echo $$? > build/signoff/knot_tea_eco.status; } & \
 	signoff run signoff/knot_tea.toml -j $(SIGNOFF_TOP_JOBS) --record || status=1; \
-	signoff run signoff/knot_tea_eco.toml -j $(SIGNOFF_TOP_JOBS) --record || status=1; \
+	wait; \
+	grep -E "^(PASS|FAIL|OPEN|SIGNOFF)" build/signoff/knot_tea_eco.log; \
+	[ "$$(cat build/signoff/knot_tea_eco.status)" = 0 ] || status=1; \
 	$(MAKE) -k reports checks check-eco-bench check-eco-bench-fault || status=1; \
 	$(MAKE) --no-print-directory views check-views check-views-fault || status=1; \
 	exit $$status
@@ -109,18 +115,21 @@ signoff: lane-final lane-abstract
 # Release: every level again with the release bars, which compare the figures with the record that
 # make signoff wrote, so it runs in a sign-off of its own
 RELEASE_LANE_JOBS ?= 5
-RELEASE_TOP_JOBS ?= 10
+RELEASE_TOP_JOBS ?= 5
 
 release:
 	@status=0; \
-	echo "Release sign-off of tea_lane, in the background: build/signoff/tea_lane.release.log"; \
+	echo "Release sign-offs of tea_lane and of the ECO's top, in the background: build/signoff/*.release.log"; \
 	{ signoff run signoff/tea_lane.toml -j $(RELEASE_LANE_JOBS) --release --out build/signoff/tea_lane.release \
 	  > build/signoff/tea_lane.release.log 2>&1; echo $$? > build/signoff/tea_lane.release.status; } & \
+	{ signoff run signoff/knot_tea_eco.toml -j $(RELEASE_TOP_JOBS) --release --out build/signoff/knot_tea_eco.release \
+	  > build/signoff/knot_tea_eco.release.log 2>&1; echo $$? > build/signoff/knot_tea_eco.release.status; } & \
 	signoff run signoff/knot_tea.toml -j $(RELEASE_TOP_JOBS) --release --out build/signoff/knot_tea.release || status=1; \
-	signoff run signoff/knot_tea_eco.toml -j $(RELEASE_TOP_JOBS) --release --out build/signoff/knot_tea_eco.release || status=1; \
 	wait; \
-	grep -E "^(PASS|FAIL|OPEN|SIGNOFF)" build/signoff/tea_lane.release.log; \
-	[ "$$(cat build/signoff/tea_lane.release.status)" = 0 ] || status=1; \
+	for level in tea_lane knot_tea_eco; do \
+	  grep -E "^(PASS|FAIL|OPEN|SIGNOFF)" build/signoff/$$level.release.log; \
+	  [ "$$(cat build/signoff/$$level.release.status)" = 0 ] || status=1; \
+	done; \
 	exit $$status
 
 # Testbench of the ECO's patched copy, as continuous integration runs it
