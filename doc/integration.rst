@@ -430,6 +430,62 @@ has not been run on the handed-off files, and no check compares the models'
 arcs with flat timing across both levels.
 
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry spare cells in their base layers, so that a late fix can be
+made in the metal layers alone. A group of 15 cells stands in one row, one
+site apart, with every input tied to the group's TIELO cell and every output
+open. Groups lie on a grid over every region with rows, clear of the lanes,
+their channels and the SRAM halos.
+
+=====  =======================================================  ============================
+Level  Grid and groups                                          Names
+=====  =======================================================  ============================
+lane   13 × 13.77 µm, 24 groups                                 ``spare_<group>_<kind>_<i>``
+top    28.8 × 9.18 µm over the south band and the SRAM gaps,    as above, with the tie net
+       79 groups                                                ``spare_<group>_low``
+=====  =======================================================  ============================
+
+The kinds are inv (INVx2), nand2, nor2, nand3, nor3, and2 and or2 (LVT), aoi22,
+buf (BUFx4f), delay (HB2xp67), flop (DFFHQNx1, LVT), tielo and tiehi. The
+specification gives their share and spacing (Spare cells). A spare is free
+while its output is open. The group's coordinates are in the final DEF, and
+``report_spare_cells`` in ``flow/common/spare_cells.tcl`` counts them by kind.
+
+A metal-only change of the top is made with the scripts that made revision 1
+of the ID register (``eco/``):
+
+#. Put the RTL change and the testbench change in ``eco/`` as patches for
+   ``patch -p1``, and list them in ``ECO_PATCHES`` of ``tools/eco.mk``.
+   ``make eco-source`` applies them to a copy in ``build/eco/source``, and
+   ``make eco-synth`` synthesizes the copy with the frozen script into
+   ``build/eco/synth``. The changed registers' fan-in cones in that netlist
+   show the logic to build.
+#. Write the netlist edit as a Tcl file like ``eco/edit.tcl``. It finds the
+   changed registers by name, takes the nearest free spare of each kind,
+   disconnects its inputs from the tie net, and connects it. It may use
+   existing nets and register outputs, and must add, remove, resize or move no
+   cell.
+#. Run ``make top-eco``. It rebuilds the base top if needed, keeps a copy of
+   the base's final DEF in ``build/eco/start``, runs the edit on the routed
+   database, reroutes the touched nets and writes the ECO's DEF, netlist, GDS
+   and parasitics to ``build/knot_tea/final_eco``. The round holds every other
+   net as fixed wiring, the clock nets included, and lets the router move a
+   held net only next to a pin that it cannot reach or a violation that it
+   cannot mend. ``scripts/compare_routing.py`` then lists the nets whose wiring
+   changed and fails if any cell or clock net changed.
+#. Run ``signoff run signoff/knot_tea_eco.toml``, or ``make signoff``, which
+   builds and signs off the base and the ECO. The ECO's configuration proves
+   the ECO's netlist equal to the patched RTL, runs the patched testbench, and
+   holds the cells, pins, outline and the grid layers M8 and M9 against the
+   base's DEF.
+
+The base layers stay frozen only if the base is rebuilt from the same commit:
+the flow runs with a fixed thread count, so ``make`` rebuilds the same base
+database from the frozen RTL and scripts.
+
+
 Estimates and open items
 ------------------------
 

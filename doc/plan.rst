@@ -649,6 +649,96 @@ join two flops of one leaf and need no hold buffer. The scan ports and the
 lock-up latches keep their neighbours.
 
 
+Spare cells
+-----------
+
+A block that goes to chip integration carries spare cells, so that a late fix
+can be made in the metal layers alone while the base layers stay frozen. They
+are part of the block's function in that sense: without them every fix after
+tape-out of the base layers costs a full mask set. They are not logic, and no
+size figure of this specification counts them.
+
+The kinds follow the fixes that a metal-only change in this design would most
+likely need: an inverted or added term in a decode or an enable (inverters,
+NAND2, NOR2, NAND3, NOR3), a multiplexer (AOI22 with an inverter), a changed
+constant (the tie cells), a register added or delayed by a cycle, a buffer
+for a slew fix and a delay cell for a hold fix. Most gates are RVT with a
+drive of 1 or 2, because most logic that they would join has slack to spare
+and RVT leaks less than LVT. The AND2 and OR2 are LVT, because a fix often
+puts one of them into an existing path right ahead of a register, where a
+single fast stage keeps most of the path's slack. The register is LVT, like
+every other register, so that its clock-to-output matches its neighbours.
+Every group has the same 15 cells:
+
+==========  ========================  =====  ==========================================
+Kind        Cell                      Count  Fix
+==========  ========================  =====  ==========================================
+inv         INVx2_ASAP7_75t_R         2      inverted term, polarity of a new term
+nand2       NAND2x1_ASAP7_75t_R       2      added term
+nor2        NOR2x1_ASAP7_75t_R        1      added term
+nand3       NAND3x1_ASAP7_75t_R       1      decode of three bits
+nor3        NOR3x1_ASAP7_75t_R        1      decode of three bits
+and2        AND2x2_ASAP7_75t_L        1      a term added in front of a register
+or2         OR2x2_ASAP7_75t_L         1      a term added in front of a register
+aoi22       AOI22x1_ASAP7_75t_R       1      multiplexer, with an inverter
+buf         BUFx4f_ASAP7_75t_R        1      slew on a longer wire
+delay       HB2xp67_ASAP7_75t_R       1      hold
+flop        DFFHQNx1_ASAP7_75t_L      1      register added or delayed by a cycle
+tielo       TIELOx1_ASAP7_75t_R       1      the group's inputs, a constant 0
+tiehi       TIEHIx1_ASAP7_75t_R       1      a constant 1
+==========  ========================  =====  ==========================================
+
+A group stands in one row, its cells one site apart (the spacing that hold
+buffers keep, since the delay cell is one). Every input of the group is tied
+to its TIELO cell, and every output is open. Groups are created after global
+placement and after scan stitching, so no spare joins a chain, and are fixed
+in place. The gates and tie cells are dont_touch, the register is not,
+because a dont_touch register stops the tree builder. Instances are named
+spare_\ *group*\ _\ *kind*\ _\ *index* (spare_12_nand2_1), and the group's
+tie net spare_\ *group*\ _low.
+
+Share and spacing
+~~~~~~~~~~~~~~~~~
+
+A metal-only change reaches its spares over new wires, which should cost no
+more than about a gate of delay. With the platform's wire values (32 Ω and
+0.17 fF per µm), 15 µm of M2 or M3 adds about 2.6 fF and 0.5 kΩ, the load of
+some five gate inputs, which a x1 spare drives within a gate delay. Every
+logic cell should therefore have a spare of each kind within about 15 µm. On a
+grid of pitch *X* by *Y*, the farthest point from a group is half the diagonal
+away, √((*X*/2)² + (*Y*/2)²).
+
+A group carries 12 gates and a register, and about 2 to 3% of the logic cells of a level is
+the usual share in production blocks, enough for several independent fixes
+of a dozen gates each. The grids are:
+
+=======  =====================  ======  ========================  ===============  ========
+Level    Pitch (µm)             Groups  Gates and registers       Share of logic   Distance
+=======  =====================  ======  ========================  ===============  ========
+lane     13 × 13.77 (51 rows)   24      288 + 24 = 312            2.2% of 13,927   9.5 µm
+top      28.8 × 9.18 (34 rows)  79      948 + 79 = 1,027          2.4% of 43,246   15.1 µm
+=======  =====================  ======  ========================  ===============  ========
+
+The top's grid puts two rows of groups in the south band and a column in
+each gap between SRAM columns, with 28.8 µm between groups along the band,
+where the top's logic lies. Groups keep 2 µm from the core's edge, clear of
+the pin rows, 1 µm from every macro, and out of the channels beside the lanes
+(10 µm). A grid point that lands on a tap or a keep-out is nudged along its
+row and to the rows next to it. The lane's outline counts the spare area at
+the 58% utilization: its 4 × 6 groups add 38 µm² of cells, and the die grows
+from 53.568 × 85.05 to 54.0 × 85.59 µm. The logic cell counts are those of
+the routed levels of release 1.2, and each group adds its two tie cells to the
+counts above (48 in the lane, 158 at the top).
+
+The stage reports count the spares by kind after every stage, so that a step
+that sizes, moves or removes one is seen. The spares count in no size figure:
+the stage reports, the cells by unit, the lane utilization in the area report
+and the floorplan check, and the SLVT share leave them out and list them by
+kind at each level. The power report by group gives them a group of their
+own, the hold buffer report never counts a spare buffer or delay cell, and the
+floorplan check fails when a spare register is on a scan chain.
+
+
 Merge throughput
 ----------------
 
