@@ -223,13 +223,15 @@ ECO_ID_MISS := register port: [^:]*ID[^:]* at 000[0-3] reads 4b540002, expected 
 eco_bench_run = $(GATE_SIM) -initreg random:1 -f $(CHECK_BUILD)/cells.f tb/fakeram_256x128.sv $(LANE_NETLIST) $(1) \
 	$(ECO_BENCH_FILES) --top knot_tea_tb +test=registers > $(2) 2>&1
 
-# Pass when the run failed, some error line is an ID read, and every error line is one
+# Pass when the run failed, some error line is an ID read, every error line is one, and the
+# testbench's own count of errors agrees
 eco_bench_verdict = if ! grep -q 'BENCH FAIL' $(1); then grep -v ': warning' $(1) | tail -4; \
 	  echo "ECO-BENCH FAIL: the base testbench passed on $(2)"; exit 1; fi; \
-	errors=$$(grep -c -E 'Error|error:|register port:' $(1)); ids=$$(grep -c -E '$(ECO_ID_MISS)' $(1)); \
-	grep -E 'Error|error:|register port:' $(1) | head -6; \
-	if [ $$ids -eq 0 ] || [ $$ids -ne $$errors ]; then \
-	  echo "ECO-BENCH FAIL: $$ids of $$errors error lines are ID reads"; exit 1; fi; \
+	errors=$$(grep -c -i -E '^(%|[*][*] )?error' $(1)); ids=$$(grep -c -E '$(ECO_ID_MISS)' $(1)); \
+	counted=$$(grep -o -E '[0-9]+ errors' $(1) | tail -1 | cut -d' ' -f1); \
+	grep -i -E '^(%|[*][*] )?error' $(1) | head -6; \
+	if [ $$ids -eq 0 ] || [ $$ids -ne $$errors ] || [ "$$counted" != "$$ids" ]; then \
+	  echo "ECO-BENCH FAIL: $$ids of $$errors error lines are ID reads, the testbench counted $${counted:-no} errors"; exit 1; fi; \
 	echo "$$ids error lines, all ID reads"; echo "ECO-BENCH PASS"
 
 .PHONY: check-eco-bench check-eco-bench-fault
