@@ -108,3 +108,33 @@ scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "raw core reset, synchronized in two stages on clk_core by u_core_reset, whose test bypass is off in the functional mode"
+
+# The ECO's own targets: a metal-only change, with the nets that its trial on the base of release 1.2
+# rerouted (23, and 11 new nets), and setup and hold slack kept positive with room for the next fix.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 34
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.05
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.01
