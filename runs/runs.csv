@@ -30,3 +30,6 @@ lane-11-stopped,tea_lane,5_1_grt,74de55b,,,,396,0,,make signoff stopped after th
 lane-11,tea_lane,6_final,3bba5b3,0.0488,0,0.0142,8,0,2648.9,release 1.1: make signoff from a clean checkout; SIGNOFF PASS 27 passed; 106 clock gates; power 3.109 mW at TT on the workload (7.595 in 1.0)
 top-14,knot_tea,6_final,3bba5b3,0.1039,0,0.0174,2,0,6545.9,release 1.1: make signoff from a clean checkout; SIGNOFF PASS 29 passed; power 83.13 mW with lanes (118.99 in 1.0); top hold buffers 2606; four-state netlist reset check a listed miss
 top-15,knot_tea,eco 6_final,715df6b,0.1039,0,0.0175,,0,6545.9,metal-only ECO round on the release 1.1 top with six pin swaps: 12 nets rerouted and no cell changed; frozen check (no frozen layers) and slack pass
+lane-12,tea_lane,6_final,5dbba49,0.0687,0,,12,0,2666.3,24 spare groups of 15 cells on a 13 x 13.77 um grid; OA332 and hold and leaf buffers one site apart; overflow 9 to 20 over six spare builds against 8 in 1.1 (top run 16); flow figures
+top-16,knot_tea,6_final,5dbba49,0.1067,0,0.0173,1,0,6548.9,79 spare groups; first spare build 2805 hold buffers and 27 ps setup (clk_qtr drain branch 43 ps spread); setup margin 50 and hold margin 12 give 2605 hold buffers; flow figures
+top-17,knot_tea,eco 6_final,66dae9d,0.0733,0,0.0172,,0,6548.9,ID revision ECO on the top-16 base: 12 spares reconnected; 34 nets rerouted (11 new); no cell changed; sign-off frozen equiv structure slack routing pass; base testbench fails at the 5 ID reads alone
