@@ -41,13 +41,22 @@ help:
 	@echo "make release     sign-off of every level with the release bars, after make signoff"
 	@echo "make views       hand-off views of both levels into build/handoff, then make check-views"
 
-# Testbench, coverage and mutants through sign-off
+# Testbench, coverage and mutants through sign-off, both levels side by side
+BENCH_LANE_JOBS ?= 6
+BENCH_TOP_JOBS ?= 8
+
 bench:
-	@status=0; \
-	for level in $(LEVELS); do \
-	  echo "Testbench, coverage and mutants of $$level"; \
-	  signoff run signoff/$$level.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$$level.bench || status=1; \
-	done; \
+	@mkdir -p build/signoff; \
+	echo "Testbench, coverage and mutants of tea_lane, in the background: build/signoff/tea_lane.bench.log"; \
+	{ signoff run signoff/tea_lane.toml -j $(BENCH_LANE_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/tea_lane.bench > build/signoff/tea_lane.bench.log 2>&1; \
+	  echo $$? > build/signoff/tea_lane.bench.status; } & \
+	echo "Testbench, coverage and mutants of knot_tea"; \
+	signoff run signoff/knot_tea.toml -j $(BENCH_TOP_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/knot_tea.bench; status=$$?; \
+	wait; \
+	echo "tea_lane:"; grep -E "^(PASS|FAIL|OPEN|SIGNOFF)" build/signoff/tea_lane.bench.log; \
+	[ "$$(cat build/signoff/tea_lane.bench.status)" = 0 ] || status=1; \
 	exit $$status
 
 # Early sign-off: the lane on its placed design, the top on its synthesized netlist
