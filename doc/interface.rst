@@ -169,7 +169,7 @@ Global registers
 =======  ============  ======  ==========  ===================================================
 Address  Name          Access  Reset       Fields
 =======  ============  ======  ==========  ===================================================
-0x0000   ID            RO      0x4B540001  identification
+0x0000   ID            RO      0x4B540002  [31:16] block 0x4B54, [15:0] metal revision
 0x0004   TIME_LO       RO      0           now[31:0] at the read, which also latches now[47:32]
 0x0008   TIME_HI       RO      0           [15:0] upper time latched by the last TIME_LO read
 0x0010   SYNC_ID       RW      0           [31:0] identifier of the last accepted marker
@@ -181,6 +181,10 @@ Address  Name          Access  Reset       Fields
                                            [31:16] SYNC_LOST, saturating at 0xFFFF
 0x0024   MERGE_COUNT   RO      0           events of every type that left the merge root
 =======  ============  ======  ==========  ===================================================
+
+The low half of ID counts metal revisions. The RTL and the base layers give
+0x4B540001, and the first metal-only change, which every metal revision
+carries, gives 0x4B540002, the value of the top that release 1.2 ships.
 
 Trigger registers
 ~~~~~~~~~~~~~~~~~
