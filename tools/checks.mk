@@ -63,6 +63,16 @@ $(CHECK_BUILD)/rtl.f: designs/knot_tea.json tb/kit_cell_models.sv tb/fakeram_256
 $(CHECK_BUILD)/cells.f: $(CHECK_BUILD)/cells/threshold_variants.v
 	@printf '%s\n' $(KIT_CELLS) $< > $@
 
+# RTL of the reference reads in the random power-up check: the RTL that the top netlist implements,
+# which for the ECO's netlist is the patched copy
+RESET_REFERENCE_DESIGN ?= designs/knot_tea.json
+
+$(CHECK_BUILD)/reference_rtl.f: $(RESET_REFERENCE_DESIGN) tb/kit_cell_models.sv tb/fakeram_256x128.sv
+	@mkdir -p $(@D)
+	@python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print("\n".join(sys.argv[2:] + d["files"]))' \
+		$(RESET_REFERENCE_DESIGN) tb/kit_cell_models.sv tb/fakeram_256x128.sv > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+
 $(CHECK_BUILD)/top_rtl.f: $(CHECK_BUILD)/rtl.f
 	@grep -v -e '^tb/kit_cell_models.sv$$' -e '^rtl/tea_lane.sv$$' -e '^rtl/lane_' $< > $@
 
@@ -121,13 +131,13 @@ reset_random_runs = for seed in $(RESET_RANDOM_SEEDS); do \
 
 # Record the reads of the four-state RTL run as the reference
 reset_random_reference = mkdir -p $(RESET_RANDOM_BUILD); rm -f $(RESET_RANDOM_BUILD)/rtl_reads.txt; \
-	echo "Reference reads from the four-state RTL run"; \
-	$(CHECK_SIM) -f $(CHECK_BUILD)/rtl.f tests/reset_x/reset_x_tb.sv --top reset_x_tb \
+	echo "Reference reads from the four-state RTL run of $(RESET_REFERENCE_DESIGN)"; \
+	$(CHECK_SIM) -f $(CHECK_BUILD)/reference_rtl.f tests/reset_x/reset_x_tb.sv --top reset_x_tb \
 	  +reads=$(RESET_RANDOM_BUILD)/rtl_reads.txt > $(RESET_RANDOM_BUILD)/rtl.log 2>&1 && \
 	grep -q '^RESET-X PASS' $(RESET_RANDOM_BUILD)/rtl.log && test -s $(RESET_RANDOM_BUILD)/rtl_reads.txt || \
 	{ grep -v ': warning' $(RESET_RANDOM_BUILD)/rtl.log | tail -6; echo "The RTL run gave no reference"; exit 1; }
 
-check-reset-random-netlist: $(CHECK_BUILD)/cells.f $(CHECK_BUILD)/rtl.f
+check-reset-random-netlist: $(CHECK_BUILD)/cells.f $(CHECK_BUILD)/reference_rtl.f
 	@echo "Reset from random power-up values on the netlists $(LANE_NETLIST) and $(TOP_NETLIST)"
 	@$(call check_need,$(LANE_NETLIST),lane-final)
 	@$(call check_need,$(TOP_NETLIST),top-final)
@@ -137,7 +147,7 @@ check-reset-random-netlist: $(CHECK_BUILD)/cells.f $(CHECK_BUILD)/rtl.f
 	echo "$(words $(RESET_RANDOM_SEEDS)) seeds read as the RTL does"; echo "RESET-RANDOM PASS"
 
 # The same runs on a lane netlist whose event counter bit 0 keeps its power-up value
-check-reset-random-netlist-fault: $(CHECK_BUILD)/cells.f $(CHECK_BUILD)/rtl.f
+check-reset-random-netlist-fault: $(CHECK_BUILD)/cells.f $(CHECK_BUILD)/reference_rtl.f
 	@$(call check_need,$(LANE_NETLIST),lane-final)
 	@$(call check_need,$(TOP_NETLIST),top-final)
 	@$(reset_random_reference)
