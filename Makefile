@@ -11,6 +11,8 @@ $(shell mkdir -p build)
 REPORT_TOP_SIGNOFF ?= build/signoff/knot_tea_eco
 REPORT_TOP_DEF ?= build/knot_tea/final_eco/knot_tea.def
 TOP_NETLIST ?= build/knot_tea/final_eco/knot_tea.v
+# and the random power-up check takes its reference reads from the patched RTL that it implements
+RESET_REFERENCE_DESIGN ?= build/eco/knot_tea.json
 
 # Tool-specific stages: synthesis, layout, equivalence, simulator
 include tools/flow.mk
