@@ -164,11 +164,12 @@ report-faults:
 # Static IR drop summed over the levels
 report-ir-drop:
 	@echo "Static IR drop over the levels"
-	@set -o pipefail; mkdir -p $(REPORT_DIR); tclsh scripts/report_ir_share.tcl | tee $(REPORT_DIR)/ir_share.log
+	@set -o pipefail; mkdir -p $(REPORT_DIR); REPORT_IR_TOP=$(notdir $(REPORT_TOP_SIGNOFF)) tclsh scripts/report_ir_share.tcl \
+		| tee $(REPORT_DIR)/ir_share.log
 
 report-ir-drop-fault:
 	@echo "Static IR drop on a bad input: tests/cases/ir_over"
-	@$(call report_miss,ir_share,FAIL IR drop,REPORT_SIGNOFF_DIR=tests/cases/ir_over tclsh scripts/report_ir_share.tcl)
+	@$(call report_miss,ir_share,FAIL IR drop,REPORT_SIGNOFF_DIR=tests/cases/ir_over REPORT_IR_TOP=knot_tea tclsh scripts/report_ir_share.tcl)
 
 clean:
 	rm -rf build/*

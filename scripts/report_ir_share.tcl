@@ -5,13 +5,18 @@ package require json
 set limit 2.0
 set shares {tea_lane 0.5 knot_tea 1.5}
 set signoff_dir [expr {[info exists ::env(REPORT_SIGNOFF_DIR)] ? $::env(REPORT_SIGNOFF_DIR) : "build/signoff"}]
+
+# Read the top from the sign-off of the top that ships, which may be a metal-only change of the base
+set folders [dict create tea_lane tea_lane knot_tea \
+  [expr {[info exists ::env(REPORT_IR_TOP)] && $::env(REPORT_IR_TOP) ne "" ? $::env(REPORT_IR_TOP) : "knot_tea"}]]
 puts "Inputs (commit $commit)"
 
 # Take a level's drop on each supply net from its newest sign-off report that has one
 # The layout must be the one now on disk, or the sum would mix two layouts.
 proc level_drops {level} {
+  set folder [dict get $::folders $level]
   set newest ""
-  foreach file [glob -nocomplain $::signoff_dir/$level/report.json $::signoff_dir/$level.*/report.json] {
+  foreach file [glob -nocomplain $::signoff_dir/$folder/report.json $::signoff_dir/$folder.*/report.json] {
     set channel [open $file]
     set text [read $channel]
     close $channel
@@ -30,7 +35,7 @@ proc level_drops {level} {
       set inputs [expr {[dict exists $report inputs] ? [dict get $report inputs] : {}}]
     }
   }
-  if {$newest eq ""} { stop "no sign-off report of $level in $::signoff_dir holds the static IR drop" }
+  if {$newest eq ""} { stop "no sign-off report of $folder in $::signoff_dir holds the static IR drop" }
   puts [format "  %-10s %s (%s)" $level $newest [clock format [file mtime $newest] -format {%Y-%m-%d %H:%M}]]
   dict for {path hash} $inputs {
     if {[file extension $path] ne ".def"} continue
