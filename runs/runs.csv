@@ -34,3 +34,4 @@ lane-12,tea_lane,6_final,5dbba49,0.0687,0,,12,0,2666.3,24 spare groups of 15 cel
 top-16,knot_tea,6_final,5dbba49,0.1067,0,0.0173,1,0,6548.9,79 spare groups; first spare build 2805 hold buffers and 27 ps setup (clk_qtr drain branch 43 ps spread); setup margin 50 and hold margin 12 give 2605 hold buffers; flow figures
 top-17,knot_tea,eco 6_final,66dae9d,0.0733,0,0.0172,,0,6548.9,ID revision ECO on the top-16 base: 12 spares reconnected; 34 nets rerouted (11 new); no cell changed; sign-off frozen equiv structure slack routing pass; base testbench fails at the 5 ID reads alone
 lane-13,tea_lane,6_final,3605d13,0.0250,0,0.0168,0,0,2712,trial: placement density limit of 45% over the lane's middle column in global placement: no overflow but clk_core setup +25.0 ps (+68.7 without); 55% and 50% gave 14 and 15 edges; not taken
+top-18,knot_tea,6_final,5435414,0.1031,0,0.0175,2,0,,trial: spare grid points nudged up to half a pitch: 115 groups, a column in every SRAM gap, centre within 15.9 um of each spare kind (59.8 in the release) but 2759 hold buffers (771 at SRAM pins); not taken; flow figures
