@@ -55,7 +55,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)scan_stitch.tcl
 # Spare groups stand on a grid of 28.8 x 9.18 um (34 rows), which puts two rows of groups in the south
-# band and a column in each gap between SRAM columns, clear of the lanes and their channels.
+# band and a column in three of the five gaps between SRAM columns, clear of the lanes and their channels.
 export SPARE_PITCH_X = 28.8
 export SPARE_PITCH_Y = 9.18
 export SPARE_MARGIN = 2
