@@ -35,3 +35,6 @@ top-16,knot_tea,6_final,5dbba49,0.1067,0,0.0173,1,0,6548.9,79 spare groups; firs
 top-17,knot_tea,eco 6_final,66dae9d,0.0733,0,0.0172,,0,6548.9,ID revision ECO on the top-16 base: 12 spares reconnected; 34 nets rerouted (11 new); no cell changed; sign-off frozen equiv structure slack routing pass; base testbench fails at the 5 ID reads alone
 lane-13,tea_lane,6_final,3605d13,0.0250,0,0.0168,0,0,2712,trial: placement density limit of 45% over the lane's middle column in global placement: no overflow but clk_core setup +25.0 ps (+68.7 without); 55% and 50% gave 14 and 15 edges; not taken
 top-18,knot_tea,6_final,5435414,0.1031,0,0.0175,2,0,,trial: spare grid points nudged up to half a pitch: 115 groups, a column in every SRAM gap, centre within 15.9 um of each spare kind (59.8 in the release) but 2759 hold buffers (771 at SRAM pins); not taken; flow figures
+lane-14,tea_lane,6_final,5435414,0.0721,0,0.0167,12,0,2666.3,release 1.2: make signoff from a clean checkout; SIGNOFF PASS 27 passed; 24 spare groups of 15 cells apart from the area; power 3.145 mW (3.109 in 1.1); overflow 12 edges against 8 in 1.1
+top-19,knot_tea,6_final,5435414,0.1136,0,0.0172,1,0,6548.9,release 1.2 base: SIGNOFF PASS 29 passed; 79 spare groups of 15 cells apart from the area; 2605 hold buffers; power 83.43 mW with lanes
+top-20,knot_tea,eco 6_final,5435414,0.0733,0,0.0172,,0,6548.9,release 1.2 ECO (ID 0x4B540002): SIGNOFF PASS 30 passed; 12 spares reconnected; 34 nets rerouted (11 new); frozen check 0 changes; base testbench fails at the 5 ID reads alone
