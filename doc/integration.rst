@@ -11,26 +11,30 @@ and divided-clock logic in a centre region and the merge in a band along the
 south edge. The interface specification gives every port, register and rule
 in full.
 
-Both levels give SIGNOFF PASS in release 1.1. The figures below come from one
-``make signoff`` from a clean checkout of commit 3bba5b3, which built both
-levels, ran the
-sign-off of each, the project's reports and checks, and wrote the views, and
-each table names its source.
+Both levels give SIGNOFF PASS in release 1.2. The top ships with its first
+metal-only change, which leaves the base layers as they are and makes the ID
+register read 0x4B540002 (interface specification, Global registers). The
+figures below come from one ``make signoff`` from a clean checkout of commit
+5435414, which built the lane, the top's base and the top's ECO, signed off
+all three, ran the project's reports and checks, and wrote the views. Each
+table names its source. Where a figure belongs to the top, it is that of the
+ECO's top in ``build/knot_tea/final_eco``, which ships with the base lane.
 
 ==================  ==========================================================  ==========
 Run                 Content                                                     Commit
 ==================  ==========================================================  ==========
-make signoff        the routed lane and top, sign-off of both levels in         3bba5b3
-                    ``build/signoff``, reports in ``build/reports`` and the
-                    views in ``build/handoff`` (lane run 11, top run 14)
-make release        both sign-offs again with the release bars                  3bba5b3
+make signoff        the routed lane, the top's base and the top's ECO,          5435414
+                    sign-off of all three in ``build/signoff``, reports in
+                    ``build/reports`` and the views in ``build/handoff`` (lane
+                    run 14, top runs 19 and 20)
+make release        the three sign-offs again with the release bars             5435414
 ==================  ==========================================================  ==========
 
 
 Outline and placement
 ---------------------
 
-The block is a rectangle of 738.72 × 105.3 µm, 7.02:1.
+The block is a rectangle of 742.176 × 105.84 µm, 7.01:1.
 Place it unrotated (R0), with its north edge towards the cluster array. Its
 pins, rows and straps are laid out for this orientation alone, and no other
 has been checked.
@@ -43,17 +47,17 @@ band of 18.36 µm along the whole south edge carries the merge.
 =================  =======================================  =================
 Feature            Size or position                         Source
 =================  =======================================  =================
-outline            738.72 × 105.3 µm                        make signoff
-lane               53.568 × 85.05 µm, lane *L* at x =       make signoff
-                   63.552 *L* µm (lanes 0 to 3) and
-                   494.496 + 63.552 (*L* − 4) µm (lanes 4
+outline            742.176 × 105.84 µm                      make signoff
+lane               54.0 × 85.59 µm, lane *L* at x =         make signoff
+                   63.984 *L* µm (lanes 0 to 3) and
+                   496.224 + 63.984 (*L* − 4) µm (lanes 4
                    to 7), y = 18.36 µm
-centre             x = 254.208 to 484.512 µm, full height   make signoff
+centre             x = 255.936 to 486.24 µm, full height    make signoff
 routing layers     M1 to M7 (lanes M1 to M5)                make signoff
 =================  =======================================  =================
 
 The block's abstract has obstructions on M1 to M7 over the whole outline, so
-route your own signals over it on M8 and M9 only. Note that 153 of its supply
+route your own signals over it on M8 and M9 only. Note that 146 of its supply
 shapes reach up to 9 nm past the outline at the north and south edges (views),
 so keep that clearance to a neighbour's supply wires.
 
@@ -72,13 +76,13 @@ Pins                   Edge    Order from west to east
 =====================  ======  =================================================
 condL, lclkL, lrstL_n  north   over lane *L*: condL[0] to condL[31], lclkL,
                                lrstL_n, condL[32] to condL[63], at a pitch of
-                               about 0.78 µm
+                               about 0.79 µm
 scan chains 2L, 2L+1   south   below lane *L*: scan_in[2L], scan_in[2L+1],
                                scan_out[2L], scan_out[2L+1]
 centre, west half      south   trace_tdata[0] to [127], cfg_req, cfg_we,
                                cfg_addr[0] to [15], cfg_wdata[0] to [31],
                                core_rst_n, trig[0] to [3]
-centre, middle         south   clk_core at x = 369.372 µm
+centre, middle         south   clk_core at x = 371.196 µm
 centre, east half      south   trig[4] to [7], qtr_phase, cfg_ack,
                                cfg_rdata[0] to [31], test_mode, scan_en,
                                scan_in[16] to [18], scan_out[16] to [18],
@@ -87,8 +91,10 @@ centre, east half      south   trig[4] to [7], qtr_phase, cfg_ack,
 =====================  ======  =================================================
 
 The south edge holds 393 pins, and those of the centre lie between x =
-255.18 and 479.82 µm (make signoff). The floorplan script places every pin
-from the lanes' positions, so the pins move only when the outline does.
+256.908 and 481.548 µm (make signoff). Below lane 3 the scan pins stand in the
+order scan_in[6], scan_out[6], scan_in[7], scan_out[7]. The floorplan script
+places every pin from the lanes' positions, so the pins move only when the
+outline does.
 
 
 Power
@@ -112,8 +118,8 @@ the M7 pins comes out of the chip's own budget.
 Rail     Lane      Top       Sum         Source
 =======  ========  ========  ==========  ======================================
 limit    0.5%      1.5%      2%          specification
-VDD      0.062%    0.267%    0.329%      make signoff (estimate)
-VSS      0.060%    0.257%    0.317%      make signoff (estimate)
+VDD      0.081%    0.165%    0.246%      make signoff (estimate)
+VSS      0.082%    0.165%    0.247%      make signoff (estimate)
 =======  ========  ========  ==========  ======================================
 
 Each SRAM is taken at 3.5 mW, as the specification assumes, so these drops
@@ -150,11 +156,11 @@ registers of the clock, each taken midway between early and late.
 ==========  ========  ======================  =============  ==============  =============================
 Clock       Limit     Insertion, SS and FF    Skew, SS, FF   Sinks           Source
 ==========  ========  ======================  =============  ==============  =============================
-clk_core    600 ps    383.0 and 243.9 ps      48.1, 43.5 ps  26,602          make report-clock-trees in
+clk_core    600 ps    379.7 and 238.0 ps      43.8, 35.9 ps  26,602          make report-clock-trees in
                                                                              make signoff
-clk_half    700 ps    364.5 and 223.7 ps      29.3, 22.7 ps  575             as above
-clk_qtr     700 ps    349.3 and 209.2 ps      6.4, 8.1 ps    343             as above
-lclk0 to 7  400 ps    205.8 and 121.1 ps      33.9, 34.4 ps  2,340 per lane  as above
+clk_half    700 ps    356.4 and 220.1 ps      18.9, 13.5 ps  575             as above
+clk_qtr     700 ps    356.3 and 218.8 ps      5.6, 7.1 ps    343             as above
+lclk0 to 7  400 ps    176.7 and 105.7 ps      27.8, 30.0 ps  2,340 per lane  as above
 ==========  ========  ======================  =============  ==============  =============================
 
 The port budgets of clk_core and clk_qtr count from the mean arrival of the
@@ -168,17 +174,17 @@ own tree in front of them.
 ================  =============================  =============================
 Clock             Mean arrival, SS and FF        Source
 ================  =============================  =============================
-clk_core          333.1 and 207.4 ps             make report-port-registers-
+clk_core          331.4 and 204.3 ps             make report-port-registers-
                                                  flat in make signoff
-clk_qtr           322.0 and 191.3 ps             as above
-lclkL, in lane L  179.6 and 104.3 ps             make report-port-registers-
+clk_qtr           329.1 and 201.5 ps             as above
+lclkL, in lane L  155.2 and 91.9 ps              make report-port-registers-
                                                  lane in make signoff
 ================  =============================  =============================
 
 Within the block, the arrival spread between clk_core and each divided clock
 at every crossing register pair must stay within 100 ps at SS and FF. The
 report Arrival spread at the synchronous crossings gives it pair by pair. In
-make signoff it was at most 33.9 ps at SS and 23.9 ps at FF over 9,485
+make signoff it was at most 28.5 ps at SS and 17.8 ps at FF over 9,485
 pairs.
 
 
@@ -231,25 +237,26 @@ Condition-bus budget
 ~~~~~~~~~~~~~~~~~~~~
 
 The 560 ps of condL count from the arrival of lclkL at the lane's lclk pin,
-which the top's tree reaches about 4 ps after the port. The 64 registers that
-capture the bus hang on a short branch of lclkL of their own, which the flow
-lengthens until it lies at most 45 ps ahead of the mean arrival at the lane's
-other registers at SS. In the release build they are 26.7 ps ahead at SS.
-They cannot be clocked much earlier, because sign-off allows a register on a
-port path at most 62.5 ps from the mean at this period. The lane's timing view
-therefore still asks 55 to 68 ps of hold at the cond pins at FF and 102 to
-129 ps at SS (the lane's Liberty views, at the smallest slews), and the top's
-hold repair pads each bit with about two delay cells along the bus in the rows
-above the lanes.
+which a plain wire joins to the port. The pin sees the edge less than 1 ps
+after the port (the flat against the lane-level port register report). The 64
+registers that capture the bus hang on a short branch of lclkL of their own,
+which the flow lengthens until it lies at most 45 ps ahead of the mean arrival
+at the lane's other registers at SS. In the release build they are 19.7 to
+22.0 ps ahead at SS. They cannot be clocked much earlier, because sign-off
+allows a register on a port path at most 62.5 ps from the mean at this
+period. The lane's timing view therefore still asks 47 to 52 ps of hold at the
+cond pins at FF and 80 to 95 ps at SS (the lane's Liberty views, at the
+smallest slews), and the top's hold repair pads each bit with two or three
+delay cells along the bus in the rows above the lanes.
 
 With that padding, the top meets hold on every cond bit that changes at the
-arrival of lclkL at the lane's pin, with 21.2 ps to spare at FF (a timing run of
-the routed top at FF on the release build's extraction, the lanes from their
-fast views). If your launching registers are clocked at the edge of the
-block's lclkL port, that is your hold margin at the cond pins, and your own
+arrival of lclkL at the lane's pin, with 21.2 ps to spare at FF (the final
+timing report of the ECO's routed top at FF, the lanes from their fast
+views). If your launching registers are clocked at the edge of the block's
+lclkL port, that is your hold margin at the cond pins, and your own
 clock-to-output and wire add to it. If you balance them against the block's
 mean lclk insertion instead (table Clocks), as is usual, the margin grows by
-that insertion, about 105 ps at FF.
+that insertion, about 92 ps at FF.
 
 
 Resets and the first cycles
@@ -332,10 +339,12 @@ Hand-off views
 --------------
 
 You build every hand-off view of both levels with ``make views`` once the
-lane and the top are routed (``make lane-final top-final``, which ``make
-signoff`` runs first). Each view is written from the level's final routed
-database into ``build/handoff/tea_lane`` or ``build/handoff/knot_tea``, and
-none is committed. ``make views-lane`` and ``make views-top`` build one
+lane is routed and the top's ECO is made (``make lane-final top-eco``, which
+``make signoff`` runs first). The lane's views are written from its routed
+base database into ``build/handoff/tea_lane``. The top's are written from the
+ECO's routed top (``build/knot_tea/final_eco``) into
+``build/handoff/knot_tea``, so they describe the top that ships, not the base
+top. None is committed. ``make views-lane`` and ``make views-top`` build one
 level each.
 
 ================  ===========================  ===================================
@@ -353,9 +362,9 @@ SDC               ``LEVEL.MODE.CORNER.sdc``    func and shift, at slow, typ, fas
 ================  ===========================  ===================================
 
 LEVEL is ``tea_lane`` or ``knot_tea``. The arrival spread report is committed
-with the documents. ``make report-crossing-spread`` rewrites it from the sign-off exports of both
-levels, and only when every pair passes. ``make signoff`` runs it after the
-sign-off of both levels.
+with the documents. ``make report-crossing-spread`` rewrites it from the
+sign-off exports of the lane and the ECO's top, and only when every pair
+passes. ``make signoff`` runs it after the three sign-offs.
 
 ``make check-views`` then reads the views of each level together and fails
 when they disagree. It compares the port list, the direction of every port
@@ -415,12 +424,12 @@ than the spread of its reference register's early and late clock arrival.
 ==========  =======  ===========  ===================  ==================  ======
 Level       Corner   Worst loss   Worst port setup     Worst port hold     Source
 ==========  =======  ===========  ===================  ==================  ======
-tea_lane    slow     13.82 ps     58.48 ps             24.58 ps            views
-tea_lane    typ      6.00 ps      189.86 ps            22.37 ps            views
-tea_lane    fast     4.50 ps      240.96 ps            14.51 ps            views
-knot_tea    slow     46.81 ps     98.84 ps             50.30 ps            views
-knot_tea    typ      34.31 ps     197.94 ps            29.74 ps            views
-knot_tea    fast     26.32 ps     250.19 ps            21.42 ps            views
+tea_lane    slow     10.39 ps     94.32 ps             28.32 ps            views
+tea_lane    typ      7.17 ps      221.37 ps            22.06 ps            views
+tea_lane    fast     6.29 ps      265.91 ps            16.80 ps            views
+knot_tea    slow     49.02 ps     149.72 ps            56.86 ps            views
+knot_tea    typ      34.74 ps     238.19 ps            35.10 ps            views
+knot_tea    fast     27.93 ps     282.43 ps            21.19 ps            views
 ==========  =======  ===========  ===================  ==================  ======
 
 The slacks are of the func mode under the written file alone, and the losses
@@ -436,16 +445,19 @@ Spare cells and metal-only changes
 Both levels carry spare cells in their base layers, so that a late fix can be
 made in the metal layers alone. A group of 15 cells stands in one row, one
 site apart, with every input tied to the group's TIELO cell and every output
-open. Groups lie on a grid over every region with rows, clear of the lanes,
-their channels and the SRAM halos.
+open. Groups lie on a grid, and a group stands wherever a grid point falls in
+rows clear of the core's edge, the lanes, their channels and the SRAM halos.
 
-=====  =======================================================  ============================
+=====  =======================================================  ================================
 Level  Grid and groups                                          Names
-=====  =======================================================  ============================
-lane   13 × 13.77 µm, 24 groups                                 ``spare_<group>_<kind>_<i>``
-top    28.8 × 9.18 µm over the south band and the SRAM gaps,    as above, with the tie net
-       79 groups                                                ``spare_<group>_low``
-=====  =======================================================  ============================
+=====  =======================================================  ================================
+lane   13 × 13.77 µm, 24 groups in 6 rows of 4                  ``spare_<group>_<kind>_<i>``,
+                                                                tie net ``spare_<group>_low``
+top    28.8 × 9.18 µm, 79 groups: two rows of 26 in the south   as above
+       band, and a column of 9 west of ``u_bank0_lo``,
+       between ``u_bank2_hi`` and ``u_bank3_lo`` and east of
+       ``u_bank3_hi``
+=====  =======================================================  ================================
 
 The kinds are inv (INVx2), nand2, nor2, nand3, nor3, and2 and or2 (LVT), aoi22,
 buf (BUFx4f), delay (HB2xp67), flop (DFFHQNx1, LVT), tielo and tiehi. The
@@ -494,16 +506,17 @@ Estimates and open items
   lane's clear handshake, FIFO pointers and follow hold have no reset by
   design, and a four-state gate simulation never resolves them. If your
   netlist simulation starts in X, give the block's flops a random 0 or 1 at
-  time 0, as ``make check-reset-random-netlist`` does. In its eight seeds every
-  register read after reset gave the RTL's value.
+  time 0, as ``make check-reset-random-netlist`` does. In the release build's
+  eight seeds every register read after reset gave the value of the patched
+  RTL that the ECO's top implements, ID included.
 * The SRAM has typical views only. Timing through the SRAMs and the IR drop,
   which assumes 3.5 mW per SRAM, are estimates.
 * The SRAM cells in the top's GDS are empty, and you place the memory's own
   layout in them.
 * One SPEF of each level serves every corner, because ASAP7 has one set of
   extraction rules.
-* The condition buses carry hold padding at the top, about two delay cells a
-  bit, that the chip does not need if it balances its launching registers
+* The condition buses carry hold padding at the top, two or three delay cells
+  a bit, that the chip does not need if it balances its launching registers
   against the block's lclk insertion (Condition-bus budget).
 * Each lane clocks its FIFO entries, settings words, counts and four reader
   banks through 106 clock gates whose test enable is scan_en. Hold scan_en at

@@ -694,8 +694,8 @@ to its TIELO cell, and every output is open. Groups are created after global
 placement and after scan stitching, so no spare joins a chain, and are fixed
 in place. The gates and tie cells are dont_touch, the register is not,
 because a dont_touch register stops the tree builder. Instances are named
-spare_\ *group*\ _\ *kind*\ _\ *index* (spare_12_nand2_1), and the group's
-tie net spare_\ *group*\ _low.
+``spare_<group>_<kind>_<index>`` (``spare_12_nand2_1``), and the group's
+tie net ``spare_<group>_low``.
 
 Share and spacing
 ~~~~~~~~~~~~~~~~~
@@ -712,16 +712,19 @@ A group carries 12 gates and a register, and about 2 to 3% of the logic cells of
 the usual share in production blocks, enough for several independent fixes
 of a dozen gates each. The grids are:
 
-=======  =====================  ======  ========================  ===============  ========
-Level    Pitch (µm)             Groups  Gates and registers       Share of logic   Distance
-=======  =====================  ======  ========================  ===============  ========
+=======  =====================  ======  ========================  ===============  =============
+Level    Pitch (µm)             Groups  Gates and registers       Share of logic   Half diagonal
+=======  =====================  ======  ========================  ===============  =============
 lane     13 × 13.77 (51 rows)   24      288 + 24 = 312            2.2% of 13,927   9.5 µm
 top      28.8 × 9.18 (34 rows)  79      948 + 79 = 1,027          2.4% of 43,246   15.1 µm
-=======  =====================  ======  ========================  ===============  ========
+=======  =====================  ======  ========================  ===============  =============
 
-The top's grid puts two rows of groups in the south band and a column in
-each gap between SRAM columns, with 28.8 µm between groups along the band,
-where the top's logic lies. Groups keep 2 µm from the core's edge, clear of
+The top's grid puts two rows of 26 groups in the south band, where most of
+the top's logic lies, with 28.8 µm between groups. In the centre it puts a
+column of 9 groups in three of the five gaps between SRAM columns (west of
+u_bank0_lo, between u_bank2_hi and u_bank3_lo, and east of u_bank3_hi). The
+gaps are 19.3 µm wide, and a grid point moves at most a quarter pitch along
+its row, so the points over the first two SRAM pairs find no room. Groups keep 2 µm from the core's edge, clear of
 the pin rows, 1 µm from every macro, and out of the channels beside the lanes
 (10 µm). A grid point that lands on a tap or a keep-out is nudged along its
 row and to the rows next to it. The lane's outline counts the spare area at
@@ -729,6 +732,26 @@ the 58% utilization: its 4 × 6 groups add 38 µm² of cells, and the die grows
 from 53.568 × 85.05 to 54.0 × 85.59 µm. The logic cell counts are those of
 the routed levels of release 1.2, and each group adds its two tie cells to the
 counts above (48 in the lane, 158 at the top).
+
+A kind stands up to 3.3 µm from its group's centre, so the distances from a
+logic cell to the nearest spare of each kind on the routed levels of release
+1.2 exceed the half diagonal:
+
+======================================  ============  =====================
+Region                                  Logic cells   Every kind within
+======================================  ============  =====================
+lane                                    13,927        11.7 µm
+top, south band                         29,840        16.6 µm
+top, centre                             11,224        59.8 µm
+top, rows above the lanes (pin rows)    2,182         92.6 µm
+======================================  ============  =====================
+
+The centre's figure comes from its two gaps without a column. The rows above
+the lanes hold the port buffers and the condition buses' hold buffers, in the
+band of pin rows that spares keep clear of, so a fix there reaches a spare in
+the band or the centre. Top run 18 moved the grid points up to half a pitch,
+which put groups in every gap and brought the centre within 15.9 µm, but the
+top then took 2,759 hold buffers, and the change was not taken.
 
 The stage reports count the spares by kind after every stage, so that a step
 that sizes, moves or removes one is seen. The spares count in no size figure:
@@ -1001,6 +1024,18 @@ lane             21,000    15,665            18,053       12,040            13,9
 top              17,000    31,983            43,829       32,011            43,054
 8 lanes and top  185,000   157,303           188,253      128,331           154,886
 ===============  ========  ================  ===========  ================  ===========
+
+Release 1.2 (5435414) keeps the RTL of 1.1 and adds spare cells, which
+count apart. The top's synthesis reads the lane's timing views, so its count
+moves with the lane's layout.
+
+===============  ==================  =============  =====================================
+Level            Synthesized, 1.2    Placed, 1.2    Spare cells, 1.2 (tie cells of them)
+===============  ==================  =============  =====================================
+lane             12,040              13,927         360 (48)
+top              31,925              43,246         1,185 (158)
+8 lanes and top  128,245             154,662        4,065 (542)
+===============  ==================  =============  =====================================
 
 With FIFO_DEPTH at 14, release 1.0 had 188,253 logic cells as placed, 1.8%
 above the requirements' 185,000. Release 1.1 has 154,886, 16% below it,
