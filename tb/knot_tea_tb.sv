@@ -13,6 +13,7 @@ module knot_tea_tb;
   localparam bit [7:0] MARK_OTHER = 8'h6B;
 
   real period_ns;
+  real fastest_lane;
   string test_name;
   int seed;
   int errors;
@@ -168,6 +169,9 @@ module knot_tea_tb;
     period_ns = 1.0;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
     end
+    fastest_lane = 1.25;
+    if ($value$plusargs("lclk_period_ns=%f", fastest_lane)) begin
+    end
     seed = 1;
     if ($value$plusargs("seed=%d", seed)) begin
     end
@@ -197,7 +201,7 @@ module knot_tea_tb;
     scan_en = 1'b0;
     scan_in = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_period[lane] = 1.25;
+      lane_period[lane] = fastest_lane;
       lane_running[lane] = 1'b1;
       lane_mode[lane] = HOLD;
       lane_percent[lane] = 0;
@@ -566,7 +570,7 @@ module knot_tea_tb;
   endtask
 
   function automatic real random_period();
-    real choices [8] = '{1.25, 1.6, 2.0, 2.5, 3.3, 4.0, 5.0, 8.0};
+    real choices [8] = '{fastest_lane, 1.6, 2.0, 2.5, 3.3, 4.0, 5.0, 8.0};
     return choices[$urandom_range(7, 0)];
   endfunction
 
@@ -750,10 +754,10 @@ module knot_tea_tb;
 
   task automatic run_merge_order();
     step("changes right after an enable are not late");
-    lane_period[3] = 1.25;
+    lane_period[3] = fastest_lane;
     set_history(1'b1, 1'b0, 0, 0);
-    reg_write(lane_address(3, COMPENSATION), lane_compensation(1.25));
-    reg_write(lane_address(3, HB_DELAY), lane_hb_delay(1.25));
+    reg_write(lane_address(3, COMPENSATION), lane_compensation(fastest_lane));
+    reg_write(lane_address(3, HB_DELAY), lane_hb_delay(fastest_lane));
     reg_write(lane_address(3, LANE_CTRL), 1);
     set_traffic(3, SATURATE, 0);
     lane_wait_edges(3, 12);
@@ -865,7 +869,7 @@ module knot_tea_tb;
 
     step("every lane at 800 MHz, trigger 0 on every change, stream history");
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_period[lane] = 1.25;
+      lane_period[lane] = fastest_lane;
       model.loss_allowed[lane] = 1'b1;
     end
     lanes_up(8'hFF);
@@ -962,7 +966,7 @@ module knot_tea_tb;
   task automatic run_overload();
     step("four lanes saturated into a frozen capture, with exact DROP accounting");
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_period[lane] = lane < 5 ? 1.25 : 20.0;
+      lane_period[lane] = lane < 5 ? fastest_lane : 20.0;
     end
     lanes_up(8'h1F);
     mark_qualifier(4, 7);
@@ -1020,7 +1024,7 @@ module knot_tea_tb;
     expect_read(trig_address(2, TRIG_COUNT), 0, "TRIG_COUNT of late events");
 
     step("settings restored, no more late events");
-    set_lane_clock(2, 1.25);
+    set_lane_clock(2, fastest_lane);
     wait_cycles(100);
     model.late_allowed[2] = 1'b0;
     for (int number = 10; number < 15; number++) begin
@@ -1052,7 +1056,7 @@ module knot_tea_tb;
       error($sformatf("only %0d late events on lane 2, too few to carry LATE_COUNT past 2,048", model.late_seen[2]));
     end
     expect_read(lane_address(2, LATE_COUNT), 32'(model.late_seen[2]), "LATE_COUNT past 2,048");
-    set_lane_clock(2, 1.25);
+    set_lane_clock(2, fastest_lane);
     wait_cycles(100);
     model.late_allowed[2] = 1'b0;
 
@@ -1101,7 +1105,7 @@ module knot_tea_tb;
       lane_period[lane] = random_period();
     end
     lane_period[2] = 10.0;
-    lane_period[3] = 1.25;
+    lane_period[3] = fastest_lane;
     lane_period[4] = 20.0;
     set_history(1'b1, 1'b0, 0, 0);
     lanes_up(8'hFF);
@@ -1412,7 +1416,7 @@ module knot_tea_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       set_traffic(lane, HOLD, 0);
       disable_lane(lane);
-      lane_period[lane] = 1.25;
+      lane_period[lane] = fastest_lane;
     end
     lanes_up(8'hFF);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1466,7 +1470,7 @@ module knot_tea_tb;
     longint latest;
     step("lane 0 saturated beside a stopped lane 1");
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_period[lane] = lane == 0 ? 1.25 : 2.0;
+      lane_period[lane] = lane == 0 ? fastest_lane : 2.0;
     end
     set_history(1'b1, 1'b0, 0, 0);
     lanes_up(8'h03);
@@ -1709,7 +1713,7 @@ module knot_tea_tb;
     step("a marker against full FIFOs on seven saturated lanes");
     for (int lane = 0; lane < LANES; lane++) begin
       disable_lane(lane);
-      lane_period[lane] = 1.25;
+      lane_period[lane] = fastest_lane;
     end
     lanes_up(8'hFF);
     mark_qualifier(7, 7);
@@ -1755,7 +1759,7 @@ module knot_tea_tb;
   task automatic idle_neighbours(int firing);
     for (int lane = 0; lane < LANES; lane++) begin
       disable_lane(lane);
-      lane_period[lane] = lane == firing ? 1.25 : 2.0;
+      lane_period[lane] = lane == firing ? fastest_lane : 2.0;
     end
     for (int trigger = 0; trigger < TRIGGERS; trigger++) begin
       set_trigger(trigger, 8'h00, 8'h00, 0, 0);
@@ -1769,7 +1773,7 @@ module knot_tea_tb;
       end
     end
     port_idle();
-    model.trig_latency_bound = lane_hb_delay(1.25) + 24 + 1;
+    model.trig_latency_bound = lane_hb_delay(fastest_lane) + 24 + 1;
 
     // Fire beside disabled lanes
     fire_lane(firing);
@@ -1812,7 +1816,7 @@ module knot_tea_tb;
     bit [63:0] base;
     for (int lane = 0; lane < LANES; lane++) begin
       disable_lane(lane);
-      lane_period[lane] = 1.25;
+      lane_period[lane] = fastest_lane;
     end
     for (int trigger = 0; trigger < TRIGGERS; trigger++) begin
       set_trigger(trigger, 8'h00, 8'h00, 0, 0);
@@ -1826,7 +1830,7 @@ module knot_tea_tb;
           reg_write(qual_address(lane, qualifier, QUAL_MATCH_LO), base[31:0]);
           reg_write(qual_address(lane, qualifier, QUAL_MATCH_HI), base[63:32]);
         end
-        set_lane_clock(lane, 1.25);
+        set_lane_clock(lane, fastest_lane);
         enable_lane(lane);
         present(lane, base);
         for (int position = 0; position < 64; position++) begin
@@ -1889,8 +1893,8 @@ module knot_tea_tb;
       mark_qualifier(lane, 1, MARK_OTHER);
       enable_lane(lane);
     end
-    lane_period[2] = 1.25;
-    set_lane_clock(2, 1.25);
+    lane_period[2] = fastest_lane;
+    set_lane_clock(2, fastest_lane);
     enable_lane(2);
     for (int trigger = 0; trigger < TRIGGERS; trigger++) begin
       set_trigger(trigger, 8'h00, 8'h00, 0, trigger == 0 || trigger == 4 ? 255 : 0);
@@ -1964,8 +1968,8 @@ module knot_tea_tb;
       set_trigger(trigger, 8'h00, 8'h00, 0, 0);
     end
     set_trigger(3, 8'h03, 8'h01, 2, 255);
-    lane_period[2] = 1.25;
-    set_lane_clock(2, 1.25);
+    lane_period[2] = fastest_lane;
+    set_lane_clock(2, fastest_lane);
     enable_lane(2);
     model.restart_coincidence();
     reg_read(trig_address(3, TRIG_COUNT), count_before);
@@ -2014,14 +2018,14 @@ module knot_tea_tb;
 
     step("a one-cycle pulse on lane 0 and a hit on lane 1 inside the window");
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_period[lane] = lane < 2 ? 1.25 : 20.0;
+      lane_period[lane] = lane < 2 ? fastest_lane : 20.0;
     end
     mark_qualifier(0, 0);
     mark_qualifier(1, 0);
     set_history(1'b1, 1'b0, 0, 0);
     lanes_up(8'h03);
     set_trigger(0, 8'h03, 8'h01, 2, 60);
-    model.trig_latency_bound = lane_hb_delay(1.25) + 24 + 1;
+    model.trig_latency_bound = lane_hb_delay(fastest_lane) + 24 + 1;
     wait_cycles(100);
     present(0, marked(0, 1));
     present(0, marked(0, 1) ^ 64'hFF00_0000_0000_0000);
@@ -2047,7 +2051,7 @@ module knot_tea_tb;
       error("no late event to test the triggers with");
     end
     expect_read(trig_address(0, TRIG_COUNT), 1, "TRIG_COUNT after a late hit");
-    set_lane_clock(0, 1.25);
+    set_lane_clock(0, fastest_lane);
     wait_cycles(50);
     model.late_allowed[0] = 1'b0;
 
@@ -2121,7 +2125,7 @@ module knot_tea_tb;
 
     step("an odd number of events and then silence, in stream mode");
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_period[lane] = lane == 0 ? 1.25 : 20.0;
+      lane_period[lane] = lane == 0 ? fastest_lane : 20.0;
     end
     mark_qualifier(0, 7);
     set_trigger(1, 8'h01, 8'h80, 1, 0);
@@ -2356,7 +2360,7 @@ module knot_tea_tb;
 
   task automatic run_depth_rule();
     step("lane 0 at 800 MHz beside seven 500 MHz lanes, each with the recommended settings");
-    lane_period[0] = 1.25;
+    lane_period[0] = fastest_lane;
     for (int lane = 1; lane < LANES; lane++) begin
       lane_period[lane] = 2.0;
     end
@@ -2373,13 +2377,13 @@ module knot_tea_tb;
     disable_lane(0);
     disable_lane(5);
     lane_period[0] = 2.0;
-    lane_period[5] = 1.25;
+    lane_period[5] = fastest_lane;
     lanes_up(8'h21);
     neighbour_phase(5, 7, 3, 40, 1'b1, 1'b0);
   endtask
 
   task automatic run_fifo_wrap();
-    real periods [8] = '{1.25, 1.37, 1.93, 2.71, 3.3, 4.1, 6.7, 9.9};
+    real periods [8] = '{fastest_lane, 1.37, 1.93, 2.71, 3.3, 4.1, 6.7, 9.9};
     step("every lane at an unrelated clock, bursts and random traffic");
     for (int lane = 0; lane < LANES; lane++) begin
       lane_period[lane] = periods[lane];
