@@ -1,24 +1,28 @@
 # Knot-TEA top, functional mode
 
+# Speed grade
+source constraints/speed_grade.tcl
+
 # Core clock
-create_clock -name clk_core -period 1000 [get_ports clk_core]
-set_clock_uncertainty -setup 30 [get_clocks clk_core]
+create_clock -name clk_core -period [dict get $grade clk_core] [get_ports clk_core]
+set_clock_uncertainty -setup [dict get $grade clk_core_setup] [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # Divided clocks
 # Generated clocks on the clock gate outputs inside the dividers. A gate passes the high phase of every
-# second or fourth clk_core cycle, so each divided clock rises with clk_core and stays high for 500 ps.
+# second or fourth clk_core cycle, so each divided clock rises with clk_core and stays high for half a
+# clk_core period.
 create_generated_clock -name clk_half -source [get_ports clk_core] -edges {1 2 5} [get_pins u_div_half.u_icg/GCLK]
 create_generated_clock -name clk_qtr -source [get_ports clk_core] -edges {1 2 9} [get_pins u_div_qtr.u_icg/GCLK]
-set_clock_uncertainty -setup 60 [get_clocks clk_half]
-set_clock_uncertainty -setup 120 [get_clocks clk_qtr]
+set_clock_uncertainty -setup [dict get $grade clk_half_setup] [get_clocks clk_half]
+set_clock_uncertainty -setup [dict get $grade clk_qtr_setup] [get_clocks clk_qtr]
 set_clock_uncertainty -hold 8 [get_clocks {clk_half clk_qtr}]
 
 # Lane clocks
 foreach lane {0 1 2 3 4 5 6 7} {
-  create_clock -name lclk$lane -period 1250 [get_ports lclk$lane]
+  create_clock -name lclk$lane -period [dict get $grade lclk] [get_ports lclk$lane]
 }
-set_clock_uncertainty -setup 37.5 [get_clocks lclk*]
+set_clock_uncertainty -setup [dict get $grade lclk_setup] [get_clocks lclk*]
 set_clock_uncertainty -hold 8 [get_clocks lclk*]
 
 # On-chip variation
@@ -52,7 +56,7 @@ foreach lane {0 1 2 3 4 5 6 7} {
   if {"-reference_pin" ni $outside && [get_property [get_cells u_lane$lane] is_macro]} {
     set outside [list -clock lclk$lane -reference_pin [get_pins u_lane$lane/lclk]]
   }
-  set_input_delay {*}$outside -max 560 [get_ports cond$lane*]
+  set_input_delay {*}$outside -max [dict get $grade condition_in] [get_ports cond$lane*]
   set_input_delay {*}$outside -min 0 [get_ports cond$lane*]
 }
 
@@ -60,35 +64,35 @@ foreach lane {0 1 2 3 4 5 6 7} {
 set outside [at_mean_arrival clk_qtr]
 set cfg_inputs [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
 set cfg_outputs [get_ports {cfg_ack cfg_rdata*}]
-set_input_delay {*}$outside -max 2000 $cfg_inputs
+set_input_delay {*}$outside -max [dict get $grade register_port] $cfg_inputs
 set_input_delay {*}$outside -min 0 $cfg_inputs
-set_output_delay {*}$outside -max 2000 $cfg_outputs
+set_output_delay {*}$outside -max [dict get $grade register_port] $cfg_outputs
 set_output_delay {*}$outside -min 0 $cfg_outputs
 
 # Trace stream
 set trace_outputs [get_ports {trace_tdata* trace_tvalid trace_tlast}]
-set_input_delay {*}$outside -max 1800 [get_ports trace_tready]
+set_input_delay {*}$outside -max [dict get $grade trace_ready_in] [get_ports trace_tready]
 set_input_delay {*}$outside -min 0 [get_ports trace_tready]
-set_output_delay {*}$outside -max 2000 $trace_outputs
+set_output_delay {*}$outside -max [dict get $grade trace_data_out] $trace_outputs
 set_output_delay {*}$outside -min 0 $trace_outputs
 
 # Triggers
 set outside [at_mean_arrival clk_core]
-set_output_delay {*}$outside -max 550 [get_ports trig*]
+set_output_delay {*}$outside -max [dict get $grade trigger_out] [get_ports trig*]
 set_output_delay {*}$outside -min 0 [get_ports trig*]
 
 # Quarter-rate phase
-# The debug fabric samples qtr_phase on clk_core beside the triggers, so it takes their 550 ps.
-set_output_delay {*}$outside -max 550 [get_ports qtr_phase]
+# The debug fabric samples qtr_phase on clk_core beside the triggers, so it takes their budget.
+set_output_delay {*}$outside -max [dict get $grade trigger_out] [get_ports qtr_phase]
 set_output_delay {*}$outside -min 0 [get_ports qtr_phase]
 
 # Gray timebase and sync toggle to the lanes
 # Each lane samples tb_gray and sync_toggle through its own lclk synchronizer, and one bit changes at a
-# time, so these paths are bounded instead of timed. The 1 ns bound is split as 600 ps from the centre
-# register to the lane pin and 400 ps inside the lane. sync_toggle is also read on clk_core in the lane,
-# and that path stays timed.
+# time, so these paths are bounded instead of timed. The bound is less than one core period, split
+# between the centre register to the lane pin and the lane's own share. sync_toggle is also read on
+# clk_core in the lane, and that path stays timed.
 set lane_crossings [get_pins {u_lane*/tb_gray* u_lane*/sync_toggle}]
-set_max_delay 600 -ignore_clock_latency -from [get_clocks clk_core] -through $lane_crossings -to [get_clocks lclk*]
+set_max_delay [grade_share timebase_top] -ignore_clock_latency -from [get_clocks clk_core] -through $lane_crossings -to [get_clocks lclk*]
 set_false_path -hold -from [get_clocks clk_core] -through $lane_crossings -to [get_clocks lclk*]
 
 # Resets
@@ -99,14 +103,13 @@ foreach lane {0 1 2 3 4 5 6 7} {
   set_input_delay 0 -clock lclk$lane [get_ports lrst${lane}_n]
 }
 set reset_inputs [get_ports {core_rst_n lrst*_n}]
-set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
+set_max_delay [grade_share reset] -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # Scan ports
 # Scan data is ignored while scan_en is low, but the ports keep a budget here: half a core period each
-# way on the chain's clock, within the 600 ps that the lanes allow outside their scan pins. Lane L has
-# its lclk chain on bit 2L and its clk_core chain on 2L+1.
-set scan_budget 500
+# way on the chain's clock. Lane L has its lclk chain on bit 2L and its clk_core chain on 2L+1.
+set scan_budget [grade_share scan_port]
 foreach lane {0 1 2 3 4 5 6 7} {
   set outside [at_mean_arrival lclk$lane]
   set bit [expr {2 * $lane}]

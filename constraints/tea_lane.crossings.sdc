@@ -1,10 +1,11 @@
 # Lane partition, clock-domain crossings
 
 # Each crossing keeps a bound from the launching register or port, without clock latency, and
-# has no hold check. The mode's constraints set crossing_bound, top_share and the timebase shares.
+# has no hold check. The mode's constraints set crossing_bound, configuration_bound, top_share and
+# the timebase shares.
 
 # Gray timebase, clk_core to lclk
-# The spread of the Gray bus must stay within one core period, so that at most one bit is in
+# The spread of the Gray bus must stay below one core period, so that at most one bit is in
 # flight when lclk samples it. The top's share runs from its Gray register to the lane pin and
 # is the input delay, and the lane keeps timebase_lane_share from the pin to the first stage.
 set timebase_first [get_pins {u_event_former.u_timebase_sync.stage?0?*/D}]
@@ -47,7 +48,6 @@ set_false_path -hold -from $marker_record -to [get_clocks clk_core]
 # samples it once the enable has passed its synchronizer, one lclk period later at the least.
 # The exception is a core reset and the writes soon after it, which can reach an lclk side that
 # is still enabled. The entries formed then are discarded by the reset handshake.
-set configuration_bound 1250
 set lane_configuration [get_cells {u_registers.capture_mask_* u_registers.filter_mask* u_registers.qualifier_bank*mask_* u_registers.qualifier_bank*match_*}]
 set_max_delay -ignore_clock_latency $configuration_bound -from $lane_configuration -to [get_clocks lclk]
 # The lclk side ignores the configuration while its synchronized enable is low.

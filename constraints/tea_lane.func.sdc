@@ -1,10 +1,13 @@
 # Lane partition, functional mode
 
+# Speed grade
+source constraints/speed_grade.tcl
+
 # Clocks
-create_clock -name lclk -period 1250 [get_ports lclk]
-create_clock -name clk_core -period 1000 [get_ports clk_core]
-set_clock_uncertainty -setup 37.5 [get_clocks lclk]
-set_clock_uncertainty -setup 30 [get_clocks clk_core]
+create_clock -name lclk -period [dict get $grade lclk] [get_ports lclk]
+create_clock -name clk_core -period [dict get $grade clk_core] [get_ports clk_core]
+set_clock_uncertainty -setup [dict get $grade lclk_setup] [get_clocks lclk]
+set_clock_uncertainty -setup [dict get $grade clk_core_setup] [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # On-chip variation
@@ -25,17 +28,17 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Condition bus
-# The bus arrives 560 ps after lclk at the top's port, and the top's port buffer and wire to the
-# lane pin take another 60 ps.
+# The bus arrives at the top's port within the grade's budget after lclk, and the top's port
+# buffer and wire to the lane pin take another 60 ps.
 set condition [get_ports cond*]
-set_input_delay {*}[at_mean_arrival lclk] -max 620 $condition
+set_input_delay {*}[at_mean_arrival lclk] -max [expr {[dict get $grade condition_in] + 60}] $condition
 set_input_delay {*}[at_mean_arrival lclk] -min 0 $condition
 
 # Core-side ports
 # A path between a lane register and a top register takes one clk_core period. The top's share
 # covers the long wires along the band to the merge nodes and the register bus, and the lane
 # keeps the rest for its pin-to-register logic.
-set top_share 450
+set top_share [grade_share lane_core_port]
 set core_inputs [get_ports {core_rst_n lane_id* reg_sel reg_we reg_addr* reg_wdata* sync_toggle sync_id* link_ready}]
 set core_outputs [get_ports {reg_ack reg_rdata* sync_pending link_valid link_event* link_bound*}]
 set_input_delay {*}[at_mean_arrival clk_core] -max $top_share $core_inputs
@@ -45,8 +48,8 @@ set_output_delay {*}[at_mean_arrival clk_core] -min 0 $core_outputs
 
 # Gray timebase
 # The core side reads the bus as a clk_core input, and the lclk side through its synchronizer.
-set timebase_top_share 600
-set timebase_lane_share 400
+set timebase_top_share [grade_share timebase_top]
+set timebase_lane_share [grade_share timebase_lane]
 set_input_delay {*}[at_mean_arrival clk_core] -max $timebase_top_share [get_ports tb_gray*]
 set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports tb_gray*]
 
@@ -66,5 +69,7 @@ set_output_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports {scan_out[1]}]
 
 # Crossings
 # A crossing settles within one clk_core period, the shorter of the two.
-set crossing_bound 1000
+set crossing_bound [grade_share crossing]
+# The lane configuration settles within one lclk period.
+set configuration_bound [grade_share lane_configuration]
 source constraints/tea_lane.crossings.sdc

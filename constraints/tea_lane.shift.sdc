@@ -56,4 +56,6 @@ set_input_delay {*}[at_mean_arrival lclk] 0 [get_ports lrst_n]
 # Crossings
 # Both clocks run at 100 MHz, and a crossing settles within one period.
 set crossing_bound 10000
+# The lane configuration keeps the bound of the functional mode at the requirements' grade.
+set configuration_bound 1250
 source constraints/tea_lane.crossings.sdc
