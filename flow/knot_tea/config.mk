@@ -14,6 +14,9 @@ export VERILOG_FILES = $(PROJECT_DIR)/rtl/tea_pkg.sv \
   $(PROJECT_DIR)/rtl/knot_tea.sv
 export SDC_FILE = $(PROJECT_DIR)/constraints/knot_tea.func.sdc
 export TOP_SDC = $(SDC_FILE)
+# The layout is built at the 1.2 GHz grade, whose constraints are tighter than the
+# requirements' 1.0 GHz in every functional clock, so one layout serves both grades.
+export SPEED_GRADE ?= 1g2
 
 # Hardened lane and SRAM views
 LANE_VIEWS ?= $(PROJECT_DIR)/build/tea_lane/results/asap7/tea_lane/base

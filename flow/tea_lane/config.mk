@@ -5,6 +5,9 @@ export DESIGN_NAME = tea_lane
 export VERILOG_FILES ?= rtl/tea_pkg.sv rtl/tea_sync.sv rtl/tea_reset_sync.sv rtl/tea_bank_gate.sv rtl/tea_gated_bank.sv $(sort $(wildcard rtl/lane_*.sv)) rtl/tea_lane.sv
 export SDC_FILE = constraints/tea_lane.func.sdc
 export LANE_SDC = $(SDC_FILE)
+# The layout is built at the 1.2 GHz grade, whose constraints are tighter than the
+# requirements' 1.0 GHz in every functional clock, so one layout serves both grades.
+export SPEED_GRADE ?= 1g2
 
 # Libraries
 # LVT comes first, so flops and clock buffers are LVT, and synthesis mixes in RVT and SLVT by slack.

@@ -16,10 +16,9 @@
 # report prints every port register's offset.
 #
 # The cond capture registers are the exception. They hang on a branch of their own, two buffers
-# from the lclk port, and take the bus about 50 ps (SS) ahead of the mean, inside the 62.5 ps
-# that the rule allows at 1.25 ns. The lane's hold check on cond, which counts from the mean,
-# then needs no delay cells on the bus. The hold that the lane's view asks at the cond pins
-# (about 40 ps at FF) stays much as it was, because the rule keeps the branch at about 45 ps at FF.
+# from the lclk port, and take the bus ahead of the mean, inside the 5% of the lclk period that
+# the rule allows (52.1 ps at the 1.2 GHz grade's 1.0417 ns). The lane's hold check on cond,
+# which counts from the mean, then needs no delay cells on the bus.
 
 # Find the cond capture registers, the first registers behind the cond ports
 set block [ord::get_db_block]
@@ -100,9 +99,12 @@ foreach clock [all_clocks] { unset_output_delay -clock $clock [all_outputs] }
 set ::clock_tree_built 1
 read_sdc $::env(LANE_SDC)
 
-# Hold the capture registers at most 45 ps ahead of the tree's mean arrival at SS
+# Hold the capture registers within 72% of the port register window ahead of the tree's mean at SS
 # The gated branches make the lclk tree's depth depend on the RTL, so the branch is lengthened in
 # front of its root, one buffer at a time, until it lies within the port register rule with margin.
+# Routing moved the branch by up to 8 ps against the mean, which the margin covers.
+set ahead_limit [expr {0.72 * 0.05 * [get_property [get_clocks lclk] period]}]
+puts [format "Condition capture: target %.1f ps ahead of the lclk mean at SS at most" $ahead_limit]
 estimate_parasitics -placement
 set capture_pins [lmap inst $capture { get_pins "[$inst getName]/CLK" }]
 proc late_mean {pins} {
@@ -113,7 +115,10 @@ set lengthened 0
 while {1} {
   set ahead [expr {[late_mean [all_registers -clock lclk -rise_clock lclk -clock_pins]] - [late_mean $capture_pins]}]
   puts [format "Condition capture: %.1f ps ahead of the lclk mean at SS" $ahead]
-  if {$ahead <= 45.0 || $lengthened == 4} break
+  if {$ahead <= $ahead_limit} break
+  if {$lengthened == 4} {
+    error [format "Condition capture: %.1f ps ahead of the lclk mean after four buffers, target %.1f ps" $ahead $ahead_limit]
+  }
   set root [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins "[$root getName]/A"] \
     -location $beside -buffer_name cond_clock_delay -net_name cond_clock_delay]
   set root [$block findInst [get_full_name $root]]
