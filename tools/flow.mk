@@ -51,7 +51,7 @@ $(LANE_VARS): FORCE
 # Synthesis
 $(LANE_STAMPS)/synth.hash: FORCE $(LANE_VARS)
 	$(call update_hash,$(LANE_RESULTS)/1_synth.odb,\
-	. ./$(LANE_VARS) && cat $$VERILOG_FILES constraints/tea_lane.*.sdc tools/synth.tcl; \
+	. ./$(LANE_VARS) && cat $$VERILOG_FILES constraints/tea_lane.*.sdc constraints/speed_grade.tcl tools/synth.tcl; \
 	$(call lane_settings,Floorplan); echo '$(LANE_FLOW_ARGS)')
 
 $(LANE_STAMPS)/synth.done: $(LANE_STAMPS)/synth.hash

@@ -91,7 +91,7 @@ $(TOP_STAMPS)/synth.hash: FORCE $(TOP_NEEDS_VIEWS)
 	@echo "Lane views for knot_tea: $(LANE_VIEWS)"
 	@$(TOP_FLOW) vars > /dev/null
 	$(call update_hash,$(TOP_RESULTS)/1_synth.odb,\
-	. ./$(TOP_VARS) && cat $$VERILOG_FILES $$ADDITIONAL_LIBS constraints/knot_tea.*.sdc tools/synth.tcl; \
+	. ./$(TOP_VARS) && cat $$VERILOG_FILES $$ADDITIONAL_LIBS constraints/knot_tea.*.sdc constraints/speed_grade.tcl tools/synth.tcl; \
 	$(call top_settings,Floorplan); echo '$(TOP_FLOW_ARGS)')
 
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.hash
