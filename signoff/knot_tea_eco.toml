@@ -94,7 +94,7 @@ reason = "the register port takes word addresses, so the byte offset within a wo
 scheme = "other"
 from = ["u_timebase.tb_gray", "u_globals.sync_toggle"]
 to = ["u_lane*.tb_gray", "u_lane*.sync_toggle"]
-reason = "Gray timebase and marker toggle, one bit changing at a time, each sampled by the lane's three-stage lclk synchronizer and bounded to 600 ps here"
+reason = "Gray timebase and marker toggle, one bit changing at a time, each sampled by the lane's three-stage lclk synchronizer and bounded here to 55% of a core period"
 
 [[crossing]]
 scheme = "other"

@@ -9,10 +9,12 @@ gds = "build/tea_lane/final/tea_lane.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/tea_lane.func.sdc"]
+vars = { SPEED_GRADE = "1g0" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/tea_lane.shift.sdc"]
+vars = { SPEED_GRADE = "1g0" }
 
 # Budgets of the lane ports, shared with the top
 [[timing.port]]
