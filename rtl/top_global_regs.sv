@@ -29,6 +29,7 @@ module top_global_regs
   logic [LANES-1:0]      wait_fall;
   logic [LANES-1:0]      pending;
   logic                  time_read;
+  logic                  time_sample;
   logic                  sync_write;
   logic                  sync_accept;
 
@@ -37,11 +38,20 @@ module top_global_regs
   assign sync_write = bus_write && bus_addr == 14'(16'h0010 >> 2);
   assign sync_accept = sync_write && pending == '0;
 
-  // latch the upper time
+  // Latch the upper time at the edge where the bridge samples the lower half
+  // The bridge samples local registers one cycle after the access.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      time_sample <= 1'b0;
+    end else begin
+      time_sample <= time_read;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       time_high <= '0;
-    end else if (time_read) begin
+    end else if (time_sample) begin
       time_high <= now[47:32];
     end
   end

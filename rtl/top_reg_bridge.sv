@@ -91,10 +91,11 @@ module top_reg_bridge (
 
   assign bus_write = bus_valid && bus_we;
 
-  // Local registers are read in the same cycle as a write would take effect,
-  // and the lanes answer four cycles later.
+  // Local registers are read one cycle after a write would take effect, and the
+  // lanes answer three cycles later. The address and bus_we stay put from the
+  // start edge, so the read decode has two cycles (a multicycle path).
   always_ff @(posedge clk_core) begin
-    if (bus_valid) begin
+    if (step[0]) begin
       local_held <= bus_we ? '0 : local_rdata;
     end
   end
@@ -118,5 +119,7 @@ module top_reg_bridge (
   // synchronized reset high for two cycles before any reset has acted.
   assert property (@(posedge clk_core) disable iff (port_reset_n !== 1'b1 || reset_n !== 1'b1) !start |=> $stable(bus_addr) && $stable(bus_wdata) && $stable(bus_we));
   assert property (@(posedge clk_core) disable iff (port_reset_n !== 1'b1 || reset_n !== 1'b1) response_valid && !start |=> $stable(response_data));
+  // The local read samples an address that was loaded two edges before.
+  assert property (@(posedge clk_core) disable iff (port_reset_n !== 1'b1 || reset_n !== 1'b1) step[0] |-> $stable(bus_addr) && $stable(bus_we));
 
 endmodule
