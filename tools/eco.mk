@@ -75,7 +75,7 @@ ECO_PATCHES ?= eco/id_revision_rtl.patch eco/id_revision_tb.patch
 # The copy is made afresh when the RTL, the testbench or a patch changes.
 $(ECO_BUILD)/source.hash: FORCE
 	@mkdir -p $(@D)
-	@{ cat rtl/*.sv tb/*.sv $(ECO_PATCHES) designs/knot_tea.json; echo '$(ECO_PATCHES)'; } | sha256sum > $@.new
+	@{ cat rtl/*.sv tb/*.sv $(ECO_PATCHES) designs/knot_tea_1g2.json; echo '$(ECO_PATCHES)'; } | sha256sum > $@.new
 	@[ -f $(ECO_BUILD)/knot_tea.json ] || rm -f $@
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
@@ -90,7 +90,7 @@ $(ECO_BUILD)/knot_tea.json: $(ECO_BUILD)/source.hash
 	  move = lambda path: sys.argv[2] + "/" + path if path.startswith(("rtl/", "tb/")) else path; \
 	  d["files"] = [move(f) for f in d["files"]]; d["bench"]["files"] = [move(f) for f in d["bench"]["files"]]; \
 	  d["model"] = move(d["model"]); json.dump(d, open(sys.argv[3], "w"), indent=1)' \
-	  designs/knot_tea.json $(ECO_SOURCE) $@
+	  designs/knot_tea_1g2.json $(ECO_SOURCE) $@
 
 eco-source: $(ECO_BUILD)/knot_tea.json
 

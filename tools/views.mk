@@ -25,10 +25,10 @@ views-lane check-views-fault: VIEW_TYPICAL_ONLY :=
 
 # The SRAM has a typical view alone, so the top's slow and fast models take it too.
 views-top: VIEW_LEVEL := knot_tea
-views-top: VIEW_RESULTS := $(ECO_RESULTS)
-views-top: VIEW_FINAL := $(ECO_FINAL)
+views-top: VIEW_RESULTS := $(TOP_RESULTS)
+views-top: VIEW_FINAL := $(TOP_FINAL)
 views-top: VIEW_VARS := $(TOP_VARS)
-views-top: VIEW_NEEDS := top-eco
+views-top: VIEW_NEEDS := top-final
 views-top: VIEW_LIBS_slow = $$SLOW_LIB_FILES
 views-top: VIEW_LIBS_fast = $$FAST_LIB_FILES
 views-top: VIEW_LIBS_typ = $$TC_NLDM_LIB_FILES $(abspath $(LANE_VIEWS))/tea_lane_typ.lib $$PLATFORM_DIR/lib/NLDM/fakeram_256x128.lib
