@@ -1,18 +1,20 @@
-# ID revision 1: netlist edit from spare cells
+# ID revision 4: netlist edit from spare cells
 
-# The ID register reads 0x4B540002. Bit 0 of the constant falls and bit 1 rises, so the two
-# registers that hold the local read data (u_bridge.local_held[1:0]) take a new term on their D
-# inputs. The term is true when a read of word address 0 is held:
+# The ID register reads 0x4B540004. Bits 0 and 1 of the constant fall and bit 2 rises, so the three
+# registers that hold the local read data (u_bridge.local_held[2:0]) take a new term on their D
+# inputs. The term is true when a read of word address 0 is sampled, at step[0]:
 #
-#   id_read  = bus_valid & !bus_we & (bus_addr[15:2] == 0)
+#   id_read  = step[0] & !bus_we & (bus_addr[15:2] == 0)
 #   held[0] <= old D & !id_read
-#   held[1] <= old D | id_read
+#   held[1] <= old D & !id_read
+#   held[2] <= old D | id_read
 #
-# It is built from the scan flops' QN outputs (every one high for id_read but bus_valid's, which is
+# It is built from the scan flops' QN outputs (every one high for id_read but step[0]'s, which is
 # low), so no inverter sits in front of the decode: five NAND3 and two NOR3, and a NAND2 and an
 # inverter for both polarities of id_read. The old D inputs come late, through the read
-# multiplexer, so each passes one fast gate alone: an AND2 with !id_read for bit 0 and an OR2 with
-# id_read for bit 1.
+# multiplexer, so each passes one fast gate alone: an AND2 with !id_read for bits 0 and 1 and an
+# OR2 with id_read for bit 2. The address has two core periods to the held data (a multicycle path),
+# and step[0] one.
 
 set block [ord::get_db_block]
 set ::eco_nets {}
@@ -99,6 +101,7 @@ proc build_gate {kind name inputs {place {}}} {
 # Find the held read data registers
 set held0 [register_pin {u_bridge.local_held[0]$_DFFE_PP_} D]
 set held1 [register_pin {u_bridge.local_held[1]$_DFFE_PP_} D]
+set held2 [register_pin {u_bridge.local_held[2]$_DFFE_PP_} D]
 
 # Decode a read of word address 0 from the request registers' inverted outputs
 set high {}
@@ -106,24 +109,26 @@ for {set bit 2} {$bit <= 15} {incr bit} {
   lappend high [[register_pin "u_bridge.bus_addr\[$bit\]\$_DFFE_PP_" QN] getNet]
 }
 lappend high [[register_pin {u_bridge.bus_we$_DFFE_PP_} QN] getNet]
-set valid_low [[register_pin {u_bridge.bus_valid$_SDFF_PP0_} QN] getNet]
+set sample_low [[register_pin {u_bridge.step[0]$_SDFF_PP0_} QN] getNet]
 set terms {}
 for {set part 0} {$part < 5} {incr part} {
   lappend terms [build_gate nand3 eco_id_term$part [lrange $high [expr {3 * $part}] [expr {3 * $part + 2}]]]
 }
 set half0 [build_gate nor3 eco_id_half0 [lrange $terms 0 2]]
-set half1 [build_gate nor3 eco_id_half1 [list {*}[lrange $terms 3 4] $valid_low]]
+set half1 [build_gate nor3 eco_id_half1 [list {*}[lrange $terms 3 4] $sample_low]]
 set not_id_read [build_gate nand2 eco_id_read_n [list $half0 $half1]]
 set id_read [build_gate inv eco_id_read [list $not_id_read]]
 
-# Clear bit 0 on an ID read, next to the register, where the old D input arrives late
-set old0 [$held0 getNet]
-$held0 disconnect
-$held0 connect [build_gate and2 eco_id_held0 [list $old0 $not_id_read] [[$held0 getInst] getLocation]]
+# Clear bits 0 and 1 on an ID read, next to each register, where the old D input arrives late
+foreach bit {0 1} held [list $held0 $held1] {
+  set old [$held getNet]
+  $held disconnect
+  $held connect [build_gate and2 eco_id_held$bit [list $old $not_id_read] [[$held getInst] getLocation]]
+}
 
-# Set bit 1 on an ID read
-set old1 [$held1 getNet]
-$held1 disconnect
-$held1 connect [build_gate or2 eco_id_held1 [list $old1 $id_read] [[$held1 getInst] getLocation]]
+# Set bit 2 on an ID read
+set old2 [$held2 getNet]
+$held2 disconnect
+$held2 connect [build_gate or2 eco_id_held2 [list $old2 $id_read] [[$held2 getInst] getLocation]]
 
 puts "eco: [llength $::eco_nets] nets touched: $::eco_nets"

@@ -27,22 +27,26 @@ name = "fakeram_256x128"
 [[mode]]
 name = "func"
 sdc = ["constraints/knot_tea.func.sdc"]
+vars = { SPEED_GRADE = "1g2" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/knot_tea.shift.sdc"]
+vars = { SPEED_GRADE = "1g2" }
 
 [[macro]]
 name = "tea_lane"
 lef = "$lane_views/tea_lane.lef"
 gds = "build/tea_lane/final/tea_lane.gds"
 lib = { slow = "$lane_views/tea_lane_slow.lib", typical = "$lane_views/tea_lane_typ.lib", fast = "$lane_views/tea_lane_fast.lib" }
+# The lane's power at this grade comes from its own sign-off at the grade
+report = "build/signoff/tea_lane_1g2/report.json"
 
 # Quarter-rate phase, the project's own budget on clk_core (as the trigger lines)
 [[timing.port]]
 name = "qtr_phase"
 modes = ["func"]
-output_ns = [0.0, 0.55]
+output_ns = [0.0, 0.4583]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -50,8 +54,8 @@ load_ff = 10
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.4167]
+output_ns = [0.0, 0.4167]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
