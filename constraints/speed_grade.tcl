@@ -52,7 +52,9 @@ set grade_shares {
 }
 
 # Return a share of a period in ps, to 0.1 ps
+# The table is read from the caller's frame, because a tool may source the constraints inside a procedure.
 proc grade_share {name} {
-  lassign [dict get $::grade_shares $name] clock share
-  return [expr {round(10.0 * $share * [dict get $::grade $clock]) / 10.0}]
+  upvar 1 grade grade grade_shares shares
+  lassign [dict get $shares $name] clock share
+  return [expr {round(10.0 * $share * [dict get $grade $clock]) / 10.0}]
 }

@@ -2,10 +2,11 @@
 
 source [file join [file dirname [info script]] report_design.tcl]
 
-# Limits in ps
-set skew_within_lane 80
-set skew_across 100
-set insertion_limits {clk_core 600 clk_half 700 clk_qtr 700 lclk* 400}
+# Limits in ps, as shares of the speed grade's periods
+set skew_within_lane [grade_share skew_within_lane]
+set skew_across [grade_share skew_across]
+set insertion_limits [list clk_core [grade_share insertion_clk_core] clk_half [grade_share insertion_divided] \
+  clk_qtr [grade_share insertion_divided] lclk* [grade_share insertion_lclk]]
 
 # Measure every sink of every clock at both corners
 # Skew is the spread of the arrivals midway between early and late, so the on-chip variation
@@ -49,13 +50,13 @@ proc judge {clock corner scope pins skew_limit insertion_limit} {
   set skew [expr {$latest - $earliest}]
   set verdict [expr {$skew <= $skew_limit && $insertion <= $insertion_limit ? "pass" : "FAIL"}]
   if {$verdict ne "pass"} { incr ::misses }
-  say [format "  %-8s %-3s %-10s %6d %8.1f %8.1f %7.1f / %-4d %9.1f / %-4d %s" $clock $corner $scope [llength $pins] \
+  say [format "  %-8s %-3s %-10s %6d %8.1f %8.1f %7.1f / %-5.1f %9.1f / %-5.1f %s" $clock $corner $scope [llength $pins] \
     $earliest $latest $skew $skew_limit $insertion $insertion_limit $verdict]
   if {$verdict ne "pass"} { say "           earliest $early_pin, latest $late_pin" }
 }
 
 say "Clock trees at the $level level, $mode mode (arrivals in ps, skew and insertion against their limits)"
-say [format "  %-8s %-3s %-10s %6s %8s %8s %14s %16s %s" clock cor scope sinks earliest latest skew insertion verdict]
+say [format "  %-8s %-3s %-10s %6s %8s %8s %15s %17s %s" clock cor scope sinks earliest latest skew insertion verdict]
 foreach clock [dict keys $arrivals] {
   set insertion_limit ""
   foreach {pattern limit} $insertion_limits {

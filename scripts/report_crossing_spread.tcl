@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] report_design.tcl]
 if {$level ne "flat"} { stop "the crossing spread needs REPORT_LEVEL=flat" }
-set limit 100.0
+set limit [grade_share arrival_spread]
 
 # Find every register pair between clk_core and a divided clock
 # The timer names the endpoints of each crossing, and each endpoint's fan-in names every register
@@ -103,7 +103,7 @@ puts $out ""
 puts $out "These tables hold every register pair between clk_core and clk_half or clk_qtr, measured on"
 puts $out "the routed database with propagated clocks. The spread is the capture clock pin's arrival"
 puts $out "less the launch clock pin's, each taken midway between its early and late arrival. It must"
-puts $out "stay within [format %.0f $limit] ps either way at SS and at FF."
+puts $out "stay within [format %g $limit] ps either way at SS and at FF."
 puts $out ""
 puts $out "The top was read from $top_netlist and $top_spef, each of the [llength $lane_instances] lanes"
 puts $out "from $lane_netlist and $lane_spef, with constraints/knot_tea.$mode.sdc at commit $commit."
@@ -200,8 +200,8 @@ puts $out "This report covers every register pair between clk_core and a divided
 puts $out "clk_qtr), in both directions, on the routed database with propagated clocks. The spread of a"
 puts $out "pair is the arrival of the capture clock at its register's clock pin less the arrival of the"
 puts $out "launch clock at its register's clock pin, each taken midway between the early and the late"
-puts $out "arrival. The specification allows at most [format %.0f $limit] ps either way at SS and at FF,"
-puts $out "and every pair below is within it."
+puts $out "arrival. The specification allows a tenth of the core period either way at SS and at FF,"
+puts $out "[format %g $limit] ps at speed grade $speed_grade, and every pair below is within it."
 puts $out ""
 
 puts $out "Spread by corner and clock pair"

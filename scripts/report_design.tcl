@@ -79,8 +79,9 @@ puts "  parasitics     every driven net annotated"
 # Read the mode's constraints with the clocks propagated
 # The tree is flagged as built, so that the port budgets count from each clock's mean arrival.
 set ::clock_tree_built 1
+source constraints/speed_grade.tcl
 set sdc constraints/$design.$mode.sdc
-puts [format "  %-14s %s" constraints $sdc]
+puts [format "  %-14s %s at speed grade %s" constraints $sdc $speed_grade]
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 

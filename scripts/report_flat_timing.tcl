@@ -55,6 +55,35 @@ foreach {check delay corner} {setup max SS hold min SS hold min FF} {
     if {![dict exists $groups [get_name $clock]]} { lappend empty "$check $corner [get_name $clock]" }
   }
 }
+# Bound the Gray timebase's spread at each lane's first synchronizer stage
+# Every bit leaves its register after the launching clk_core edge, so the latest bit's delay from that
+# edge bounds the spread of the bus, which must stay below one core period of the speed grade.
+if {$mode eq "func"} {
+  set period [dict get $grade clk_core]
+  say ""
+  say [format "Gray timebase at each lane's first stage, SS (limit: spread below %.1f ps)" $period]
+  say [format "  %-8s %5s %12s  %s" lane bits "latest ps" "latest bit"]
+  foreach instance $lane_instances {
+    set first [get_pins $instance/u_event_former.u_timebase_sync.stage*0*/D]
+    set latest -1.0
+    set latest_pin ""
+    set bits 0
+    foreach end [find_timing_paths -from [get_cells u_timebase.tb_gray*] -to $first -path_delay max -scenes SS \
+                   -group_path_count 1000 -endpoint_path_count 1] {
+      set points [get_property $end points]
+      set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+      incr bits
+      if {$delay > $latest} {
+        set latest $delay
+        set latest_pin [get_full_name [get_property $end endpoint]]
+      }
+    }
+    if {$bits != 48} { stop "$instance: $bits of 48 Gray bits reach the first stage" }
+    set verdict [expr {$latest < $period ? "pass" : "FAIL"}]
+    if {$verdict ne "pass"} { incr misses }
+    say [format "  %-8s %5d %12.1f  %s %s" $instance $bits $latest $latest_pin $verdict]
+  }
+}
 close $summary
 
 # Write the worst paths of each group
