@@ -7,12 +7,9 @@ JOBS ?= 12
 # Build folder: a real folder in a clean checkout
 $(shell mkdir -p build)
 
-# The top that ships is the ECO's, so the project's reports and checks read its layout and sign-off
-REPORT_TOP_SIGNOFF ?= build/signoff/knot_tea_eco
-REPORT_TOP_DEF ?= build/knot_tea/final_eco/knot_tea.def
-TOP_NETLIST ?= build/knot_tea/final_eco/knot_tea.v
-# and the random power-up check takes its reference reads from the patched RTL that it implements
-RESET_REFERENCE_DESIGN ?= build/eco/knot_tea.json
+# The top that ships is the base, signed off at both speed grades, and the ECO is the proof of the
+# next metal revision. The project's reports read the 1.0 GHz sign-offs, and again the grade's.
+REPORT_TOP_SIGNOFF ?= build/signoff/knot_tea
 
 # Tool-specific stages: synthesis, layout, equivalence, simulator
 include tools/flow.mk
@@ -27,7 +24,7 @@ include tests/fifo_powerup/rules.mk
 
 LEVELS := tea_lane knot_tea
 
-.PHONY: help bench early ci model signoff release eco-bench clean
+.PHONY: help bench early ci model signoff release reports-1g2 eco-bench clean
 
 help:
 	@echo "make bench       testbench, coverage and mutants at both levels through sign-off"
@@ -96,52 +93,60 @@ model:
 	bash model/run.sh
 
 # Every level to GDS, the top's metal-only ECO, then sign-off and the project's own reports and checks
-# The lane's sign-off runs while the top and its ECO are laid out on the lane's views, and the top's
-# two sign-offs start together once the lane's has ended, because their levels check reads the lane's
-# verdict. Each run locks the record file while it writes its rows.
-SIGNOFF_LANE_JOBS ?= 8
-SIGNOFF_TOP_JOBS ?= 7
+# The lane's two sign-offs, one a speed grade, run while the top and its ECO are laid out on the lane's
+# views. The top's three start together once both lane sign-offs have ended, because their levels
+# check reads the lane's verdict at the same grade. Each run locks the record file while it writes.
+SIGNOFF_LANE_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 5
+
+# Start a sign-off in the background: $(call signoff_start,NAME,JOBS,LOG_SUFFIX,OPTIONS)
+signoff_start = echo "Sign-off of $(1), in the background: build/signoff/$(1)$(3).log"; \
+	{ signoff run signoff/$(1).toml -j $(2) $(4) > build/signoff/$(1)$(3).log 2>&1; \
+	  echo $$? > build/signoff/$(1)$(3).status; } &
+
+# Show a background sign-off's verdicts and fold its status in: $(call signoff_end,NAME,SUFFIX)
+signoff_end = grep -E "^(PASS|FAIL|OPEN|SIGNOFF)" build/signoff/$(1)$(2).log; \
+	[ "$$(cat build/signoff/$(1)$(2).status)" = 0 ] || status=1;
 
 signoff: lane-final lane-abstract
 	@status=0; mkdir -p build/signoff; \
-	echo "Sign-off of tea_lane, in the background: build/signoff/tea_lane.log"; \
-	{ signoff run signoff/tea_lane.toml -j $(SIGNOFF_LANE_JOBS) --record > build/signoff/tea_lane.log 2>&1; \
-	  echo $$? > build/signoff/tea_lane.status; } & \
+	$(call signoff_start,tea_lane,$(SIGNOFF_LANE_JOBS),,--record) \
+	$(call signoff_start,tea_lane_1g2,$(SIGNOFF_LANE_JOBS),,--record) \
 	$(MAKE) --no-print-directory top-final eco-synth top-eco; top=$$?; \
 	wait; \
-	grep -E "^(PASS|FAIL|OPEN|SIGNOFF)" build/signoff/tea_lane.log; \
-	[ "$$(cat build/signoff/tea_lane.status)" = 0 ] || status=1; \
+	$(call signoff_end,tea_lane,) \
+	$(call signoff_end,tea_lane_1g2,) \
 	[ $$top = 0 ] || { echo "The top or its ECO was not laid out, so neither is signed off"; exit 1; }; \
-	echo "Sign-off of the ECO's top, in the background: build/signoff/knot_tea_eco.log"; \
-	{ signoff run signoff/knot_tea_eco.toml -j $(SIGNOFF_TOP_JOBS) --record > build/signoff/knot_tea_eco.log 2>&1; \
-	  echo $$? > build/signoff/knot_tea_eco.status; } & \
-	signoff run signoff/knot_tea.toml -j $(SIGNOFF_TOP_JOBS) --record || status=1; \
+	$(call signoff_start,knot_tea,$(SIGNOFF_TOP_JOBS),,--record) \
+	$(call signoff_start,knot_tea_1g2,$(SIGNOFF_TOP_JOBS),,--record) \
+	$(call signoff_start,knot_tea_eco,$(SIGNOFF_TOP_JOBS),,--record) \
 	wait; \
-	grep -E "^(PASS|FAIL|OPEN|SIGNOFF)" build/signoff/knot_tea_eco.log; \
-	[ "$$(cat build/signoff/knot_tea_eco.status)" = 0 ] || status=1; \
+	$(call signoff_end,knot_tea,) \
+	$(call signoff_end,knot_tea_1g2,) \
+	$(call signoff_end,knot_tea_eco,) \
 	$(MAKE) -k reports checks check-eco-bench check-eco-bench-fault || status=1; \
+	$(MAKE) -k reports-1g2 || status=1; \
 	$(MAKE) --no-print-directory views check-views check-views-fault || status=1; \
 	exit $$status
 
 # Release: every level again with the release bars, which compare the figures with the record that
 # make signoff wrote, so it runs in a sign-off of its own
-RELEASE_LANE_JOBS ?= 5
-RELEASE_TOP_JOBS ?= 5
+RELEASE_LANE_JOBS ?= 2
+RELEASE_TOP_JOBS ?= 4
+RELEASE_LEVELS ?= tea_lane tea_lane_1g2 knot_tea knot_tea_1g2 knot_tea_eco
 
 release:
-	@status=0; \
-	echo "Release sign-offs of tea_lane and of the ECO's top, in the background: build/signoff/*.release.log"; \
-	{ signoff run signoff/tea_lane.toml -j $(RELEASE_LANE_JOBS) --release --out build/signoff/tea_lane.release \
-	  > build/signoff/tea_lane.release.log 2>&1; echo $$? > build/signoff/tea_lane.release.status; } & \
-	{ signoff run signoff/knot_tea_eco.toml -j $(RELEASE_TOP_JOBS) --release --out build/signoff/knot_tea_eco.release \
-	  > build/signoff/knot_tea_eco.release.log 2>&1; echo $$? > build/signoff/knot_tea_eco.release.status; } & \
-	signoff run signoff/knot_tea.toml -j $(RELEASE_TOP_JOBS) --release --out build/signoff/knot_tea.release || status=1; \
+	@status=0; mkdir -p build/signoff; \
+	$(foreach level,$(RELEASE_LEVELS),$(call signoff_start,$(level),$(if $(findstring lane,$(level)),$(RELEASE_LANE_JOBS),$(RELEASE_TOP_JOBS)),.release,--release --out build/signoff/$(level).release)) \
 	wait; \
-	for level in tea_lane knot_tea_eco; do \
-	  grep -E "^(PASS|FAIL|OPEN|SIGNOFF)" build/signoff/$$level.release.log; \
-	  [ "$$(cat build/signoff/$$level.release.status)" = 0 ] || status=1; \
-	done; \
+	$(foreach level,$(RELEASE_LEVELS),$(call signoff_end,$(level),.release)) \
 	exit $$status
+
+# The project's reports at the 1.2 GHz grade, on the grade's sign-offs of the same layout
+reports-1g2:
+	@$(MAKE) --no-print-directory -k reports SPEED_GRADE=1g2 REPORT_DIR=build/reports/1g2 \
+		REPORT_LANE_SIGNOFF=build/signoff/tea_lane_1g2 REPORT_TOP_SIGNOFF=build/signoff/knot_tea_1g2 \
+		REPORT_SPREAD_DOC=
 
 # Testbench of the ECO's patched copy, as continuous integration runs it
 eco-bench: eco-source
