@@ -38,6 +38,13 @@ export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* 
 export ADDER_MAP_FILE =
 
 # Floorplan
+# Setup is repaired to 25 ps, 3% of the 1.2 GHz grade's core period. At 50 ps, which release 1.2 took
+# to leave a metal fix room on the register read path, the repairs at the grade put SLVT on 11.6% of the
+# cells, the clk_core skew at FF rose from 21 to 36 ps after the tree, and the top took 3,104 hold
+# buffers. At 25 ps it took 1,933 by global routing against 2,688, with 9.4% SLVT. The read path now
+# has two core periods (a multicycle path), which is the room that a metal fix needs. The floorplan's
+# own setup repair takes the margin too, so it stands with the floorplan's settings.
+export SETUP_SLACK_MARGIN = 25
 # The platform resets DONT_USE_CELLS, so it is overridden here. Scan flops stay free for sizing.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* SDFL* ICG*
 include $(PROJECT_DIR)/flow/strip.mk
@@ -75,12 +82,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # because one of them carries the delay of several BUFx2, which halved the hold buffers of the tree's repair.
 export HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export POST_CTS_TCL = $(TOP_FLOW_DIR)cts.tcl
-# Setup is repaired to 25 ps, 3% of the 1.2 GHz grade's core period. At 50 ps, which release 1.2 took
-# to leave a metal fix room on the register read path, the repairs at the grade put SLVT on 11.6% of the
-# cells, the clk_core skew at FF rose from 21 to 36 ps after the tree, and the top took 3,104 hold
-# buffers. At 25 ps it took 1,933 by global routing against 2,688, with 9.4% SLVT. The read path now
-# has two core periods (a multicycle path), which is the room that a metal fix needs.
-export SETUP_SLACK_MARGIN = 25
 # Hold is repaired 12 ps beyond the limit, because each corner is timed alone at sign-off on extracted
 # wires, while the repair sees both corners on estimated ones. Release 1.1 repaired to 15 ps and
 # sign-off read a hold slack within 0.1 ps of the flow's own (17.4 against 17.5 ps at FF), so 12 ps

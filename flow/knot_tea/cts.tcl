@@ -41,6 +41,12 @@ unset_dont_use $::env(HOLD_BUFFER_CELLS)
 set_placement_padding -masters [concat {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL} $::env(HOLD_BUFFER_CELLS)] \
   -left 1 -right 1
 
+# Keep the multiplexer cells one site apart
+# At the 1.2 GHz grade about 120 AO32 cells of the read and trace multiplexers gathered in the band's
+# centre below the trace pins, and global routing ended with single tracks over on three gcell edges there
+# and at the band's top edge. One site on each side took it to one edge.
+set_placement_padding -masters [get_lib_cells {AO32x1_ASAP7_75t_* AO32x2_ASAP7_75t_*}] -left 1 -right 1
+
 # Clock the SRAM write data registers later
 # An SRAM input holds 50 ps past its clock, more than a register's clock-to-output at FF, and the SRAMs
 # sit on one balanced tree with the registers that write their data, so the hold repair padded the SRAM

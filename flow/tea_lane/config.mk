@@ -23,6 +23,9 @@ export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* 
 export ADDER_MAP_FILE =
 
 # Floorplan
+# Setup is repaired to 10 ps. The floorplan's own setup repair takes the margin too, so it stands with
+# the floorplan's settings.
+export SETUP_SLACK_MARGIN = 10
 # The platform resets DONT_USE_CELLS, so it is overridden here. Scan flops stay free for sizing.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* SDFL* ICG*
 export LANE_UTILIZATION = 58
@@ -56,7 +59,6 @@ export LAYER_PARASITICS_FILE = flow/tea_lane/wire_rc.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/tea_lane/cts.tcl
-export SETUP_SLACK_MARGIN = 10
 # Hold is repaired 20 ps beyond the limit, because routing took about 5 ps of it and a lane's
 # hold reads 4 to 6 ps worse in flat timing under the top than alone.
 export HOLD_SLACK_MARGIN = 20
