@@ -24,10 +24,11 @@ include tests/fifo_powerup/rules.mk
 
 LEVELS := tea_lane knot_tea
 
-.PHONY: help bench early ci model signoff release reports-1g2 eco-bench clean
+.PHONY: help bench bench-1g2 early ci model signoff release reports-1g2 eco-bench clean
 
 help:
 	@echo "make bench       testbench, coverage and mutants at both levels through sign-off"
+	@echo "make bench-1g2   testbench at the 1.2 GHz grade's clocks through sign-off"
 	@echo "make sim TEST=x  one testbench run in the simulator"
 	@echo "make lane-place  lane through placement; lane-route, lane-final, lane-abstract follow"
 	@echo "make top-place   top through placement"
@@ -147,6 +148,10 @@ reports-1g2:
 	@$(MAKE) --no-print-directory -k reports SPEED_GRADE=1g2 REPORT_DIR=build/reports/1g2 \
 		REPORT_LANE_SIGNOFF=build/signoff/tea_lane_1g2 REPORT_TOP_SIGNOFF=build/signoff/knot_tea_1g2 \
 		REPORT_SPREAD_DOC=
+
+# Testbench at the 1.2 GHz grade's clocks, as continuous integration runs it
+bench-1g2:
+	signoff run signoff/knot_tea_1g2.toml -j $(JOBS) --only lock,design,bench --out build/signoff/knot_tea_1g2.bench
 
 # Testbench of the ECO's patched copy, as continuous integration runs it
 eco-bench: eco-source

@@ -51,6 +51,9 @@ set grade_shares {
   arrival_spread         {clk_core 0.10}
 }
 
+# Resolution time of a synchronizer stage, a share of the period of the clock that captures it
+set synchronizer_resolution_share 0.60
+
 # Return a share of a period in ps, to 0.1 ps
 # The table is read from the caller's frame, because a tool may source the constraints inside a procedure.
 proc grade_share {name} {

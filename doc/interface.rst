@@ -20,7 +20,7 @@ Time and order
 The timebase ``now`` is a 48-bit counter on clk_core. It is 0 in the first
 clk_core cycle after the core reset ends and advances by one on every clk_core
 edge. All timestamps, windows and delays in this document are counted in core
-cycles (1 ns in func mode).
+cycles (1 ns in func mode, 0.8333 ns in the 1.2 GHz grade).
 
 Timestamps are compared modulo 2\ :sup:`48`. A time *a* is before *b* when
 (*b* − *a*) mod 2\ :sup:`48` lies in [1, 2\ :sup:`47`). Every comparison below
@@ -39,32 +39,35 @@ Every port is timed on the rising edge of its clock. A budget is the external
 delay that the constraints set against the mean arrival of the clock at the
 port registers. An input budget of 560 ps therefore leaves the rest of the
 period, less uncertainty, to the block. The edge column gives the die edge.
+The same layout serves both speed bins: the requirements' 1.0 GHz and the
+1.2 GHz grade, in which every functional clock runs 1.2 times faster and
+every budget keeps its share of its clock's period.
 
-==================  =====  ===  ===========  ===================  ==========================
-Port                Width  Dir  Clock        Edge                 Budget (func)
-==================  =====  ===  ===========  ===================  ==========================
-clk_core            1      in                south, centre        period 1.0 ns
-core_rst_n          1      in   async        south, centre        synchronized in the block
-lclk0 to lclk7      1      in                north, over lane L   period 1.25 ns or longer
-lrst0_n to lrst7_n  1      in   async        north, over lane L   synchronized in the block
-cond0 to cond7      64     in   lclkL        north, over lane L   input 560 ps
-cfg_req             1      in   clk_qtr      south                input 2.0 ns
-cfg_we              1      in   clk_qtr      south                input 2.0 ns
-cfg_addr            16     in   clk_qtr      south                input 2.0 ns
-cfg_wdata           32     in   clk_qtr      south                input 2.0 ns
-cfg_ack             1      out  clk_qtr      south                output 2.0 ns
-cfg_rdata           32     out  clk_qtr      south                output 2.0 ns
-trace_tdata         256    out  clk_qtr      south                output 2.0 ns
-trace_tvalid        1      out  clk_qtr      south                output 2.0 ns
-trace_tlast         1      out  clk_qtr      south                output 2.0 ns
-trace_tready        1      in   clk_qtr      south                input 1.8 ns
-qtr_phase           1      out  clk_core     south                output 550 ps
-trig                8      out  clk_core     south, centre        output 550 ps
-test_mode           1      in   static       south                constant in each mode
-scan_en             1      in   static       south                constant in each mode
-scan_in             19     in   chain clock  south                input 500 ps, 4.0 ns in shift
-scan_out            19     out  chain clock  south                output 500 ps, 4.0 ns in shift
-==================  =====  ===  ===========  ===================  ==========================
+==================  =====  ===  ===========  ===================  ================================  ================================
+Port                Width  Dir  Clock        Edge                 Budget (func), 1.0 GHz            Budget (func), 1.2 GHz grade
+==================  =====  ===  ===========  ===================  ================================  ================================
+clk_core            1      in                south, centre        period 1.0 ns                     period 0.8333 ns
+core_rst_n          1      in   async        south, centre        synchronized in the block         synchronized in the block
+lclk0 to lclk7      1      in                north, over lane L   period 1.25 ns or longer          960 MHz or slower
+lrst0_n to lrst7_n  1      in   async        north, over lane L   synchronized in the block         synchronized in the block
+cond0 to cond7      64     in   lclkL        north, over lane L   input 560 ps                      input 466.7 ps
+cfg_req             1      in   clk_qtr      south                input 2.0 ns                      input 1.6667 ns
+cfg_we              1      in   clk_qtr      south                input 2.0 ns                      input 1.6667 ns
+cfg_addr            16     in   clk_qtr      south                input 2.0 ns                      input 1.6667 ns
+cfg_wdata           32     in   clk_qtr      south                input 2.0 ns                      input 1.6667 ns
+cfg_ack             1      out  clk_qtr      south                output 2.0 ns                     output 1.6667 ns
+cfg_rdata           32     out  clk_qtr      south                output 2.0 ns                     output 1.6667 ns
+trace_tdata         256    out  clk_qtr      south                output 2.0 ns                     output 1.6667 ns
+trace_tvalid        1      out  clk_qtr      south                output 2.0 ns                     output 1.6667 ns
+trace_tlast         1      out  clk_qtr      south                output 2.0 ns                     output 1.6667 ns
+trace_tready        1      in   clk_qtr      south                input 1.8 ns                      input 1.5 ns
+qtr_phase           1      out  clk_core     south                output 550 ps                     output 458.3 ps
+trig                8      out  clk_core     south, centre        output 550 ps                     output 458.3 ps
+test_mode           1      in   static       south                constant in each mode             constant in each mode
+scan_en             1      in   static       south                constant in each mode             constant in each mode
+scan_in             19     in   chain clock  south                input 500 ps, 4.0 ns in shift     input 416.7 ps, 4.0 ns in shift
+scan_out            19     out  chain clock  south                output 500 ps, 4.0 ns in shift    output 416.7 ps, 4.0 ns in shift
+==================  =====  ===  ===========  ===================  ================================  ================================
 
 cond\ *L*, lclk\ *L* and lrst\ *L*\ _n enter the north edge in lane order,
 each directly above lane *L*. The register port, the trace stream, qtr_phase
@@ -79,14 +82,15 @@ register's value and you must not use it.
 Clocks and qtr_phase
 --------------------
 
-=============  ===========  ==================================================
-Clock          Period       Source
-=============  ===========  ==================================================
-clk_core       1.0 ns       port
-clk_half       2.0 ns       clock gate on clk_core, open every second cycle
-clk_qtr        4.0 ns       clock gate on clk_core, open every fourth cycle
-lclk0 to 7     ≥ 1.25 ns    ports, asynchronous to each other and to clk_core
-=============  ===========  ==================================================
+=============  ===========  ===========  ==================================================
+Clock          Period       Period,      Source
+               (1.0 GHz)    1.2 GHz
+=============  ===========  ===========  ==================================================
+clk_core       1.0 ns       0.8333 ns    port
+clk_half       2.0 ns       1.6667 ns    clock gate on clk_core, open every second cycle
+clk_qtr        4.0 ns       3.3333 ns    clock gate on clk_core, open every fourth cycle
+lclk0 to 7     ≥ 1.25 ns    ≤ 960 MHz    ports, asynchronous to each other and to clk_core
+=============  ===========  ===========  ==================================================
 
 Every rising edge of clk_half and clk_qtr is also a rising edge of clk_core.
 The register port and the trace stream run on clk_qtr, which is made inside
@@ -116,14 +120,15 @@ test_mode at 1 the divided clocks run at the clk_core rate, and cfg_ack still
 follows each request, but its read data is not defined because the bridge
 assumes the 1:4 phase of clk_qtr.
 
-A lane clock may run at any period of 1.25 ns or longer, change its period
+A lane clock may run at 800 MHz or slower (960 MHz in the 1.2 GHz grade,
+which the constraints time at 1.0417 ns), change its period
 while the lane is disabled, or stop. The core side counts lclk\ *L* as
 stopped when it has seen no lclk\ *L* edge for 256 core cycles. Edges during
 a lane reset are not counted, so a lane held in reset reads as stopped after
-256 cycles even when its clock runs. An enabled lane whose clock is slower
-than about 11.8 MHz (85 ns) is outside the rules of this document, because
-the HB_DELAY it needs no longer fits its 8-bit field and some of its events
-can be late.
+256 cycles even when its clock runs. An enabled lane whose clock period is
+longer than 85 core cycles (about 11.8 MHz, or 14.1 MHz in the 1.2 GHz
+grade) is outside the rules of this document, because the HB_DELAY it needs
+no longer fits its 8-bit field and some of its events can be late.
 
 
 Register port
@@ -169,7 +174,7 @@ Global registers
 =======  ============  ======  ==========  ===================================================
 Address  Name          Access  Reset       Fields
 =======  ============  ======  ==========  ===================================================
-0x0000   ID            RO      0x4B540002  [31:16] block 0x4B54, [15:0] metal revision
+0x0000   ID            RO      0x4B540003  [31:16] block 0x4B54, [15:0] revision of the part
 0x0004   TIME_LO       RO      0           now[31:0] at the read, which also latches now[47:32]
 0x0008   TIME_HI       RO      0           [15:0] upper time latched by the last TIME_LO read
 0x0010   SYNC_ID       RW      0           [31:0] identifier of the last accepted marker
@@ -182,9 +187,18 @@ Address  Name          Access  Reset       Fields
 0x0024   MERGE_COUNT   RO      0           events of every type that left the merge root
 =======  ============  ======  ==========  ===================================================
 
-The low half of ID counts metal revisions. The RTL and the base layers give
-0x4B540001, and the first metal-only change, which every metal revision
-carries, gives 0x4B540002, the value of the top that release 1.2 ships.
+The low half of ID is the revision of the part, so that a tester tells the
+parts apart:
+
+========  ===============================================================
+Revision  Part
+========  ===============================================================
+1         the first base (releases 1.0 to 1.2)
+2         its metal revision, the top that release 1.2 ships
+3         the base of the 1.2 GHz speed grade (release 1.3), which ships
+          in both speed bins
+4         reserved for the first metal revision of that base
+========  ===============================================================
 
 Trigger registers
 ~~~~~~~~~~~~~~~~~
@@ -309,7 +323,8 @@ Stamps
 The stamp of a change is the timebase value that the lane's third
 synchronizer stage holds at the lclk edge that decides the FIFO write, plus
 COMPENSATION. That edge is the second lclk edge after the edge that registers
-the new value. With *T* the lclk period in ns and *n* the value of now at the
+the new value. With *T* the lclk period in core cycles (the lclk period
+divided by the clk_core period) and *n* the value of now at the
 last clk_core edge at or before the registering edge, the uncompensated stamp
 lies in [*n* − *T* − 3, *n* − *T* + 1]. Within one lane, stamps never
 decrease.
@@ -323,23 +338,25 @@ lane link. No event is late when
   COMPENSATION + HB_DELAY ≥ ⌈4\ *T*\ ⌉.
 
 Set COMPENSATION to ⌈\ *T*\ ⌉ + 1 so that a stamp lies within 2 core cycles
-of the registering edge, and HB_DELAY to ⌈3\ *T*\ ⌉. Examples:
+of the registering edge, and HB_DELAY to ⌈3\ *T*\ ⌉. The settings follow *T*,
+so the same lclk needs larger values in the 1.2 GHz grade. Examples:
 
-==========  ======  ============  ========
-lclk        *T*     COMPENSATION  HB_DELAY
-==========  ======  ============  ========
-800 MHz     1.25    3             4
-500 MHz     2.0     3             6
-400 MHz     2.5     4             8
-200 MHz     5       6             15
-100 MHz     10      11            30
-50 MHz      20      21            60
-12.5 MHz    80      81            240
-==========  ======  ============  ========
+==========  ==================  ======  ============  ========
+lclk,       lclk, 1.2 GHz       *T*     COMPENSATION  HB_DELAY
+1.0 GHz     grade
+==========  ==================  ======  ============  ========
+800 MHz     960 MHz             1.25    3             4
+500 MHz     600 MHz             2.0     3             6
+400 MHz     480 MHz             2.5     4             8
+200 MHz     240 MHz             5       6             15
+100 MHz     120 MHz             10      11            30
+50 MHz      60 MHz              20      21            60
+12.5 MHz    15 MHz              80      81            240
+==========  ==================  ======  ============  ========
 
-The reset value of HB_DELAY (64) suits any clock down to about 46 MHz once
-COMPENSATION is set, but it holds every other lane back by 69 cycles. Set it
-for the lane's own clock.
+The reset value of HB_DELAY (64) suits any *T* up to about 21.6 core cycles
+(46 MHz, or 55 MHz in the 1.2 GHz grade) once COMPENSATION is set, but it
+holds every other lane back by 69 cycles. Set it for the lane's own clock.
 
 Overload and DROP events
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -524,7 +541,7 @@ in cycle *n* + *L*\ :sub:`trig`. *L*\ :sub:`trig` is the same for every event
 and trigger and is at most 6 core cycles (exactly 4 in this design). Seen from
 the ports, a pulse comes no later than max(*H*, ⌈3\ *T*\ ⌉) + 24 core cycles
 after the lclk edge that registered the change. *T* is the period of the
-changing lane's clock, whose COMPENSATION has the recommended value, and *H*
+changing lane's clock in core cycles, whose COMPENSATION has the recommended value, and *H*
 is the largest HB_DELAY of the other enabled lanes whose clocks run, or 0 if
 there is none. This holds while no lane holds an event with an earlier
 timestamp and nothing else waits in the merge. Two events in successive

@@ -137,6 +137,132 @@ come straight from their ports. The constraints of both modes keep the same
 clock names.
 
 
+Speed grades
+------------
+
+The chip's faster bin runs every functional clock 1.2 times faster. One
+layout ships in both bins. It is built with the constraints of the 1.2 GHz
+grade and signed off against the requirements' limits at 1.0 GHz and against
+the grade's. Scan shift stays at 100 MHz, and the corners, modes, outline,
+layers and every other target stay as the requirements give them.
+
+=========================================  ===========  =============  ===================
+Clock or port                              1.0 GHz      1.2 GHz grade  Setup uncertainty,
+                                                                       1.0 and 1.2 GHz
+=========================================  ===========  =============  ===================
+clk_core                                   1.0 ns       0.8333 ns      30 and 25 ps
+clk_half                                   2.0 ns       1.6667 ns      60 and 50 ps
+clk_qtr                                    4.0 ns       3.3333 ns      120 and 100 ps
+lclk0 to 7, shortest period                1.25 ns      1.0417 ns      37.5 and 31.25 ps
+condition inputs                           560 ps       466.7 ps
+register port each way, trace data out     2.0 ns       1.6667 ns
+trace ready in                             1.8 ns       1.5 ns
+triggers and qtr_phase out                 550 ps       458.3 ps
+scan shift                                 10 ns        10 ns          300 ps
+SRAM power estimate                        3.5 mW       4.2 mW
+=========================================  ===========  =============  ===================
+
+Hold uncertainty is 8 ps in both. The 1.2 GHz figures are written as the
+limits give them, and the constraints take them from one table of grades
+(constraints/speed_grade.tcl), selected by the variable SPEED_GRADE, which the
+layout flow sets to 1g2 and each sign-off mode sets for its own grade. Most
+of them round periods down and budgets up, but three round to the nearest
+0.1 ps: clk_half (1.6667 ns), lclk (1.0417 ns) and the trigger budget
+(458.3 ps). A 960 MHz lane clock (1.041667 ns) is thus timed 0.03 ps slow,
+which is within the timer's rounding, and the difference is left as it is.
+
+Shares of a period
+~~~~~~~~~~~~~~~~~~
+
+Every budget and bound of the project's own is a share of a named clock's
+period, so that it follows the grade. The reports take their limits from the
+same table.
+
+========================================  ===================  ========  ==============
+Limit                                     Share                1.0 GHz   1.2 GHz grade
+========================================  ===================  ========  ==============
+top's share of a lane-to-top path         45% of clk_core      450 ps    375 ps
+(lane core-side port budget)
+Gray timebase and toggle, top's share     55% of clk_core      550 ps    458.3 ps
+Gray timebase, lane's share               40% of clk_core      400 ps    333.3 ps
+toggle in the lane (top's port share      85% of clk_core      850 ps    708.3 ps
+plus the lane's timebase share)
+FIFO pointers and words, marker record,   100% of clk_core     1.0 ns    833.3 ps
+enable, request and reports, resets
+lane configuration                        100% of lclk         1.25 ns   1.0417 ns
+condition bus at the lane pin             top's budget +       620 ps    526.7 ps
+                                          60 ps of wire
+scan ports in func mode                   50% of clk_core      500 ps    416.7 ps
+skew within a lane                        8% of clk_core       80 ps     66.7 ps
+skew across the hierarchy                 10% of clk_core      100 ps    83.3 ps
+insertion delay, clk_core                 60% of clk_core      600 ps    500 ps
+insertion delay, clk_half and clk_qtr     70% of clk_core      700 ps    583.3 ps
+insertion delay, lclk                     32% of lclk          400 ps    333.3 ps
+arrival spread at crossing pairs          10% of clk_core      100 ps    83.3 ps
+port register window                      5% of its clock      62.5 ps   52.1 ps
+                                          or 30 ps, for lclk
+synchronizer resolution time per stage    60% of its clock,    600 ps    500 ps
+                                          for clk_core
+========================================  ===================  ========  ==============
+
+The Gray timebase's two shares add up to 95% of a core period, so the spread
+of the bus at a lane's first stage stays below one period with 5% to spare,
+and the flat timing report gives that spread against the grade's period. A
+synchronizer's resolution time per stage is the setup slack of the path from
+one stage to the next, which the flat timing report gives for every stage
+pair. The lane's clock tree script holds the cond capture branch within 72%
+of the port register window ahead of the lclk mean (37.5 ps at the grade),
+and the stage fails when four buffers cannot reach it.
+
+The release 1.2 layout at the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timed at the grade with sign-off's extraction (lane run 15 and top run 21),
+the layout of release 1.2 missed by 90 ps in the lane and 43 ps at the top.
+The lane's lclk side, the crossings and the ports met.
+
+========================  ========  ============  ==============================================  ================
+Group                     Worst     Failing       Worst path, with depth and load                 Cause
+                          slack     endpoints
+========================  ========  ============  ==============================================  ================
+lane, core side           -89.6 ps  103 of 4,846  time_gray to low_less_delay: 17 cells, no       logic depth
+                                                  buffers, 4 fF at most
+lane, core side, reset    -84.7 ps  48 (bound)    lane reset synchronizer to u_reader.bound:      load and wire
+fanout                                            27 cells, 8 of them buffers, 31 fF
+lane, lclk side           +36.9 ps  0 of 4,723    capture to passed: 16 cells, 8 buffers
+history to drain          -43.1 ps  23 of 48      write_pair to overflow_count: 24 cells,         logic depth
+                                                  7 fF at most
+coincidence               -39.8 ps  24 of 3,218   pulse_count increment: 25 cells                 logic depth
+merge tree and root       -37.6 ps  140 of 9,919  lane_stage3 compare and select: 18 cells,       wire and load
+                                                  8 of them buffers, 21 fF
+register bridge           -36.1 ps  3 of 1,047    merge_count increment: 30 cells                 logic depth
+register read into the    +7.6 ps   0             bus_addr to local_held: 11 cells, and about     logic depth
+bridge's held data                                90 ps short with the metal fix of release 1.2
+lane pins, core side      -1.5 ps   1 of 1,184    lane reg_rdata to the band                      wire
+Gray timebase to lanes    +7.5 ps   0 of 784      centre to lane 0: 6 buffers, 25 fF              wire
+history, SRAM pins,       +33 ps
+drain, ports              or more
+========================  ========  ============  ==============================================  ================
+
+The fixes are these. The register read into the bridge's held data is the
+path that a metal fix lands on, so it gets the room in the RTL: the bridge
+samples the local read data at step[0], one cycle later, and the address has
+two core periods to it under a multicycle path, which an assertion in the
+bridge checks (see Crossings). Every other group met by the layout at the
+grade: the repairs size the cells and take faster threshold voltages on the
+failing paths, the wire and load groups get buffering and placement, and the
+lane's reset fanout is buffered. The counter increments and the lane's
+decode, whose cause is logic depth, met by the same repairs with the SLVT
+share well inside its limit of 28%, so their RTL was left as it is. A split
+carry in a 32-bit counter would change what a register read sees in the
+cycle of the carry.
+
+The top repairs setup to 25 ps, 3% of the grade's core period. At 50 ps, the
+margin of release 1.2, the repairs at the grade took SLVT to 11.6% of the
+top's cells, the clk_core skew at FF after the tree from 21 to 36 ps, and the
+hold buffers to 3,104 (top runs 22 and 23).
+
+
 Crossings
 ---------
 
@@ -151,7 +277,7 @@ Crossings
    * - Gray timebase
      - clk_core to lclk
      - three stages on every bit, the same in every lane
-     - max delay 600 ps from the Gray register to the lane pin and 400 ps from the pin to the first stage, no hold check
+     - max delay 55% of a core period from the Gray register to the lane pin and 40% from the pin to the first stage (550 and 400 ps at 1.0 GHz, 458.3 and 333.3 ps at the grade), no hold check
    * - marker toggle
      - clk_core to lclk
      - three stages, on the same path as the timebase
@@ -159,35 +285,35 @@ Crossings
    * - lane enable
      - clk_core to lclk
      - two stages
-     - max delay 1.0 ns, no hold check
+     - max delay one core period, no hold check
    * - lane configuration
      - clk_core to lclk
      - qualified by the synchronized enable
-     - max delay 1.25 ns, no hold check
+     - max delay one lclk period, no hold check
    * - reset request
      - clk_core to lclk
      - three stages
-     - max delay 1.0 ns, no hold check
+     - max delay one core period, no hold check
    * - write-side reports
      - lclk to clk_core
      - two stages
-     - max delay 1.0 ns, no hold check
+     - max delay one core period, no hold check
    * - FIFO pointers
      - both ways
      - Gray, two stages
-     - max delay 1.0 ns, no hold check
+     - max delay one core period, no hold check
    * - FIFO words and marker record
      - lclk to clk_core
      - read only after the synchronized pointer or toggle shows them
-     - max delay 1.0 ns, no hold check
+     - max delay one core period, no hold check
    * - lrstL_n
      - port to lclk and clk_core
      - reset synchronizers in the lane
-     - max delay 1.0 ns from the port, no hold check
+     - max delay one core period from the port, no hold check
    * - core_rst_n
      - port to clk_core
      - reset synchronizer in the centre
-     - max delay 1.0 ns, no hold check
+     - max delay one core period, no hold check
    * - clk_core, clk_half and clk_qtr
      - synchronous
      - all in the centre region
@@ -206,6 +332,16 @@ register bridge. Each such pair is timed as it stands. Where a register is
 held across several cycles, its enable is named in the RTL and an assertion
 there checks that the register is stable while the enable is low. Lanes hold
 only lclk and clk_core.
+
+One path inside clk_core is a multicycle path. The bridge loads bus_addr and
+bus_we at the start edge of an access and samples the local registers' read
+data into local_held at step[0], two clk_core edges later, while writes take
+effect at bus_valid, one edge after the start. Both registers stay put until
+the next start, which comes 16 core cycles later at the soonest, so the paths
+from them to local_held have two core periods for setup and keep their hold
+check at the start edge. An assertion in the bridge checks at every sample
+that neither changed at the edge before it. The lower half of the time (TIME_LO)
+and the latch of its upper half into TIME_HI are taken at the same edge.
 
 
 Resets
@@ -468,6 +604,15 @@ Because the gate and its subtree use the same cells and depth as the clk_core
 subtree beside them, the difference scales with the corner and stays within
 the limit at both. This spread is measured on the routed database and goes
 into the hand-off report.
+
+At the 1.2 GHz grade the limits are shares of the shorter periods (section
+Speed grades): 500 ps of insertion for clk_core, 583.3 ps for the divided
+clocks and 333.3 ps for lclk, skew of 66.7 ps within a lane and 83.3 ps
+across, and a spread of 83.3 ps at the crossing pairs. With the lane's
+clk_core tree at about 130 ps, the trunk then has about 370 ps, and the lane
+pins must agree to within 16.7 ps. The plan's figures above are those of
+1.0 GHz. The routed trees are much shorter than either, as the table below
+and the release records give.
 
 On the routed block of release 1.1, with sign-off's extraction (make
 report-clock-trees), the trees came out shorter than planned, with the
@@ -1072,9 +1217,9 @@ Timing risks
    * - 48-bit Gray to binary and compensation add on clk_core
      - two pipeline stages in the lane's core side
    * - Gray bus along the strip
-     - no pipeline stage, max delay split 600 ps top and 400 ps lane, first stages at the lane's south edge
-   * - condition inputs at 560 ps of a 1.25 ns lclk period
-     - a port buffer at the top and 620 ps at the lane pin, capture registers on an lclk branch about 50 ps (SS) ahead of the mean
+     - no pipeline stage, max delay split 55% of a core period at the top and 40% in the lane, first stages at the lane's south edge
+   * - condition inputs at 560 ps of a 1.25 ns lclk period (466.7 ps of 1.0417 ns at the grade)
+     - a port buffer at the top and 60 ps more at the lane pin, capture registers on an lclk branch ahead of the mean, within 72% of the port register window
 
 
 Verification plan

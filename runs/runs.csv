@@ -38,3 +38,9 @@ top-18,knot_tea,6_final,5435414,0.1031,0,0.0175,2,0,,trial: spare grid points nu
 lane-14,tea_lane,6_final,5435414,0.0721,0,0.0167,12,0,2666.3,release 1.2: make signoff from a clean checkout; SIGNOFF PASS 27 passed; 24 spare groups of 15 cells apart from the area; power 3.145 mW (3.109 in 1.1); overflow 12 edges against 8 in 1.1
 top-19,knot_tea,6_final,5435414,0.1136,0,0.0172,1,0,6548.9,release 1.2 base: SIGNOFF PASS 29 passed; 79 spare groups of 15 cells apart from the area; 2605 hold buffers; power 83.43 mW with lanes
 top-20,knot_tea,eco 6_final,5435414,0.0733,0,0.0172,,0,6548.9,release 1.2 ECO (ID 0x4B540002): SIGNOFF PASS 30 passed; 12 spares reconnected; 34 nets rerouted (11 new); frozen check 0 changes; base testbench fails at the 5 ID reads alone
+lane-15,tea_lane,6_final,7f73029,-0.0896,-4.827,0.0167,12,0,2666.3,release 1.2 lane timed at the 1.2 GHz grade (sign-off timing only): core side misses by 90 ps in 103 endpoints; passes at 1.0 GHz
+top-21,knot_tea,6_final,7f73029,-0.0431,-4.581,,1,0,6548.9,release 1.2 top timed at the 1.2 GHz grade (sign-off timing only): counters and merge links miss by up to 43 ps in 191 endpoints
+lane-16,tea_lane,6_final,d49862b,0.0235,0,0.0166,5,0,2677.0,first lane built at the 1.2 GHz grade; flow figures at the grade; lclk +53.4 ps; 14012 cells
+top-22,knot_tea,6_final,d49862b,0.0790,0,0.0174,4,0,6751.0,first top built at the 1.2 GHz grade, setup margin 50 ps; flow figures at the grade; 3104 hold buffers; SLVT 11.6%
+top-23,knot_tea,6_final,2c14737,0.0456,0,0.0175,3,0,6550.5,trial: setup margin 25 ps from synthesis; flow figures at the grade; 2378 hold buffers; SLVT 9.3%
+top-24,knot_tea,6_final,2c14737,0.0207,0,0.0176,1,0,6544.5,trial: margin 25 ps and AO32 cells one site apart; flow figures at the grade; worst the Gray bound to lane 0; 2407 hold buffers; taken

@@ -84,6 +84,32 @@ if {$mode eq "func"} {
     say [format "  %-8s %5d %12.1f  %s %s" $instance $bits $latest $latest_pin $verdict]
   }
 }
+# Give each synchronizer stage's resolution time, the setup slack of the path into the next stage
+if {$mode eq "func"} {
+  set stages [get_pins -quiet {u_lane*/*_sync.stage?1?*/D u_lane*/*_sync.stage?2?*/D u_lane*/*reset_sync.second*/D u_core_reset.second*/D}]
+  if {![llength $stages]} { stop "no synchronizer stage found" }
+  set least {}
+  set count 0
+  foreach end [find_timing_paths -to $stages -path_delay max -scenes SS -group_path_count 100000 -endpoint_path_count 1] {
+    set clock [get_name [get_property $end endpoint_clock]]
+    set period [get_property [get_property $end endpoint_clock] period]
+    set share [expr {[get_property $end slack] / $period}]
+    incr count
+    if {![dict exists $least $clock] || $share < [lindex [dict get $least $clock] 0]} {
+      dict set least $clock [list $share [get_property $end slack] $period [get_full_name [get_property $end endpoint]]]
+    }
+  }
+  if {$count != [llength $stages]} { stop "[llength $stages] synchronizer stages, but $count timed paths into them" }
+  say ""
+  say [format "Synchronizer stages, SS, %d of them (limit: resolution time at least %.0f%% of the capturing period)" \
+    $count [expr {100.0 * $synchronizer_resolution_share}]]
+  foreach clock [lsort -dictionary [dict keys $least]] {
+    lassign [dict get $least $clock] share slack period pin
+    set verdict [expr {$share >= $synchronizer_resolution_share ? "pass" : "FAIL"}]
+    if {$verdict ne "pass"} { incr misses }
+    say [format "  %-8s least %.1f ps of %.1f ps (%.0f%%) at %s %s" $clock $slack $period [expr {100.0 * $share}] $pin $verdict]
+  }
+}
 close $summary
 
 # Write the worst paths of each group
