@@ -71,14 +71,13 @@ set_output_delay {*}$outside -min 0 $cfg_outputs
 
 # Local register reads
 # The bridge loads bus_addr and bus_we at the start edge of an access and samples the local read data two
-# clk_core edges later, at step[0]. Both stay put until the next start, at least eight cycles on, which an
-# assertion in the bridge checks at every sample. The read decode therefore has two core periods, and a
-# metal fix on this path finds room there.
+# clk_core edges later, at step[0]. Both stay put until the next start, at least 16 cycles on, which an
+# assertion in the bridge checks at every sample. The read decode therefore has two core periods.
 set read_request [get_cells {u_bridge.bus_addr* u_bridge.bus_we*}]
-set read_held [get_cells u_bridge.local_held*]
-set_multicycle_path 2 -setup -from $read_request -to $read_held
+set read_sample [get_cells u_bridge.local_sample*]
+set_multicycle_path 2 -setup -from $read_request -to $read_sample
 # The hold check stays at the start edge, as for a single-cycle path.
-set_multicycle_path 1 -hold -from $read_request -to $read_held
+set_multicycle_path 1 -hold -from $read_request -to $read_sample
 
 # Trace stream
 set trace_outputs [get_ports {trace_tdata* trace_tvalid trace_tlast}]

@@ -33,6 +33,7 @@ module top_reg_bridge (
   logic        start;
   logic        bus_we;
   logic [3:0]  step;
+  logic [31:0] local_sample;
   logic [31:0] local_held;
   logic        response_valid;
   logic [31:0] response_data;
@@ -91,12 +92,20 @@ module top_reg_bridge (
 
   assign bus_write = bus_valid && bus_we;
 
-  // Local registers are read one cycle after a write would take effect, and the
-  // lanes answer three cycles later. The address and bus_we stay put from the
-  // start edge, so the read decode has two cycles (a multicycle path).
+  // Local registers are sampled one cycle after a write would take effect, and
+  // the lanes answer three cycles later. The address and bus_we stay put from
+  // the start edge, so the read decode has two cycles (a multicycle path). The
+  // sample is held through a second register, so that a metal fix in front of
+  // the held data finds a register to register path.
   always_ff @(posedge clk_core) begin
     if (step[0]) begin
-      local_held <= bus_we ? '0 : local_rdata;
+      local_sample <= local_rdata;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (step[1]) begin
+      local_held <= bus_we ? '0 : local_sample;
     end
   end
 
