@@ -1,8 +1,10 @@
 Metal-only ECO of the top
 =========================
 
-Revision 1 of the ID register takes ID from 0x4B540001 to 0x4B540002. Every
-metal revision of the block carries it.
+The first metal revision of the 1.2 GHz grade's base takes the ID register
+from 0x4B540003 to 0x4B540004, as the first metal fix of this base would. It
+proves that the spares and the flow serve the base in both speed bins, and it
+does not ship.
 
 ==========================  ==================================================================
 File                        Content
@@ -19,10 +21,12 @@ and the routing round (``flow/knot_tea/eco_route.tcl``) on the base's routed
 database and writes the final views into ``build/knot_tea/final_eco``.
 ``signoff/knot_tea_eco.toml`` signs the result off against the patched copy.
 
-The edit finds the two registers that hold the local read data
-(``u_bridge.local_held[1:0]``) and the request registers by name. It builds
-the ID read term from five NAND3, two NOR3, a NAND2 and an inverter, each
-taken from the free spare nearest the drivers of its inputs, and puts one
-AND2 (bit 0) or OR2 (bit 1) in front of each register. It adds, removes,
+The edit finds the three registers that hold the local read data
+(``u_bridge.local_held[2:0]``), the request registers and the hold step
+``u_bridge.step[1]`` by name. It builds the ID read term from five NAND3, two
+NOR3, a NAND2 and an inverter, each taken from the free spare nearest the
+drivers of its inputs, and puts an AND2 (bits 0 and 1) or an OR2 (bit 2) in
+front of each register. The held data takes the read sample register's
+output, so the new gates stand on a register to register path. It adds, removes,
 resizes and moves no cell. The routing round holds every untouched net,
 clock nets included, as fixed wiring.

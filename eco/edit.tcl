@@ -2,19 +2,18 @@
 
 # The ID register reads 0x4B540004. Bits 0 and 1 of the constant fall and bit 2 rises, so the three
 # registers that hold the local read data (u_bridge.local_held[2:0]) take a new term on their D
-# inputs. The term is true when a read of word address 0 is sampled, at step[0]:
+# inputs. The term is true when a read of word address 0 is held, at step[1]:
 #
-#   id_read  = step[0] & !bus_we & (bus_addr[15:2] == 0)
+#   id_read  = step[1] & !bus_we & (bus_addr[15:2] == 0)
 #   held[0] <= old D & !id_read
 #   held[1] <= old D & !id_read
 #   held[2] <= old D | id_read
 #
-# It is built from the scan flops' QN outputs (every one high for id_read but step[0]'s, which is
+# It is built from the scan flops' QN outputs (every one high for id_read but step[1]'s, which is
 # low), so no inverter sits in front of the decode: five NAND3 and two NOR3, and a NAND2 and an
-# inverter for both polarities of id_read. The old D inputs come late, through the read
-# multiplexer, so each passes one fast gate alone: an AND2 with !id_read for bits 0 and 1 and an
-# OR2 with id_read for bit 2. The address has two core periods to the held data (a multicycle path),
-# and step[0] one.
+# inverter for both polarities of id_read. Each old D input comes from the read sample register
+# through the hold multiplexer and passes one gate more: an AND2 with !id_read for bits 0 and 1 and
+# an OR2 with id_read for bit 2. The address was loaded three edges before the held data takes it.
 
 set block [ord::get_db_block]
 set ::eco_nets {}
@@ -109,7 +108,7 @@ for {set bit 2} {$bit <= 15} {incr bit} {
   lappend high [[register_pin "u_bridge.bus_addr\[$bit\]\$_DFFE_PP_" QN] getNet]
 }
 lappend high [[register_pin {u_bridge.bus_we$_DFFE_PP_} QN] getNet]
-set sample_low [[register_pin {u_bridge.step[0]$_SDFF_PP0_} QN] getNet]
+set sample_low [[register_pin {u_bridge.step[1]$_SDFF_PP0_} QN] getNet]
 set terms {}
 for {set part 0} {$part < 5} {incr part} {
   lappend terms [build_gate nand3 eco_id_term$part [lrange $high [expr {3 * $part}] [expr {3 * $part + 2}]]]
