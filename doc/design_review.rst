@@ -8,7 +8,10 @@ from that review, and cases S1 to S6 from a second reading of the plan.
 Findings C1 to C4 come from a later review of two changes to the
 architecture, and finding B6 concerns the depth rule of the interface. Findings G1 to G8 come
 from a review of the clock gating of release 1.1, against the requirements
-and the design specification alone. Every
+and the design specification alone. Findings Q1 to Q4 come from a review of
+the 1.2 GHz speed grade and of the bridge's later read sample, against the
+requirements and the two specifications alone, which found no fault in the
+read sample. Every
 case held, and each is fixed in the design specification or the interface
 specification. A name with +test= is a run of the testbench knot_tea_tb. The
 result column cites the runs listed below the table, and a cover without a
@@ -210,6 +213,30 @@ run is marked as such.
      - None needed. Stages 1 and 2 load at almost every cycle, events or not, because their load condition is a free slot ahead, while stage0_word and spare load only with an event. spare's enable is push, exactly its load condition. The enable rates of the workload show the difference.
      - the enable rates in the power record of the gated build
      - runs/power-02-clock-gating.rst
+   * - Q1
+     - At the 1.2 GHz grade a lane clock's period in core cycles is 1.2 times its period in ns, so the interface's settings table, given by lclk frequency with *T* in ns, gave a 500 MHz lane COMPENSATION 3 and HB_DELAY 6 where the no-late rule needs 10, and the limits of 11.8 MHz for HB_DELAY's field and 46 MHz for its reset value no longer held.
+     - high
+     - *T* is the lclk period in core cycles. The table gives the lclk of each *T* at both grades, and the limits are given in core cycles with their frequency at each grade. The testbench already computes both settings from the lane period over the core period.
+     - the testbench at the grade's clocks (knot_tea_1g2, lclk at 1.0417 ns by +lclk_period_ns)
+     - Q5
+   * - Q2
+     - The crossings table and the timing risks still gave the Gray timebase 600 ps at the top and 400 ps in the lane. At 0.8333 ns that sum allows a bit 990 ps late while the next change arrives 100 ps after its edge, so a lane can sample Gray(0) after Gray(1) and a stamp steps back.
+     - medium
+     - Every bound is written as a share of a period from one table: 55% and 40% of the core period, 458.3 and 333.3 ps at the grade, and the flat timing report bounds the spread at each lane's first stage against the grade's period.
+     - sign-off of both levels at both grades, and the flat timing report at the grade
+     - Q5
+   * - Q3
+     - The clock-tree plan's 600 ps insertion, 700 ps divided leaves, 100 ps spread and 20 ps of lane pin agreement break the grade's 500, 583.3, 83.3 and 16.7 ps.
+     - medium
+     - The plan gives the grade's figures beside the 1.0 GHz ones, and the clock tree and arrival spread reports take their limits from the grade.
+     - make reports-1g2 (clock trees, crossing spread)
+     - Q5
+   * - Q4
+     - Three of the grade's figures (clk_half 1.6667 ns, lclk 1.0417 ns, trigger budget 458.3 ps) round to the nearest rather than periods down and budgets up, so a 960 MHz lane clock (1.041667 ns) is 0.03 ps shorter than the period that the constraints time.
+     - low
+     - None in the design. The figures are those of the grade's limits. The specification says so, and gives the lane clock as 960 MHz or slower.
+     - none, by reading
+     - no run
 
 The results rest on these runs.
 

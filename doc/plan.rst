@@ -246,9 +246,11 @@ drain, ports              or more
 
 The fixes are these. The register read into the bridge's held data is the
 path that a metal fix lands on, so it gets the room in the RTL: the bridge
-samples the local read data at step[0], one cycle later, and the address has
-two core periods to it under a multicycle path, which an assertion in the
-bridge checks (see Crossings). Every other group met by the layout at the
+samples the local read data into a register of its own at step[0], one cycle
+later, with two core periods from the address under a multicycle path, which
+an assertion in the bridge checks (see Crossings), and holds the sample at
+step[1]. A fix in front of the held data then stands on a register to
+register path. Every other group met by the layout at the
 grade: the repairs size the cells and take faster threshold voltages on the
 failing paths, the wire and load groups get buffering and placement, and the
 lane's reset fanout is buffered. The counter increments and the lane's
@@ -335,13 +337,15 @@ only lclk and clk_core.
 
 One path inside clk_core is a multicycle path. The bridge loads bus_addr and
 bus_we at the start edge of an access and samples the local registers' read
-data into local_held at step[0], two clk_core edges later, while writes take
-effect at bus_valid, one edge after the start. Both registers stay put until
-the next start, which comes 16 core cycles later at the soonest, so the paths
-from them to local_held have two core periods for setup and keep their hold
-check at the start edge. An assertion in the bridge checks at every sample
-that neither changed at the edge before it. The lower half of the time (TIME_LO)
-and the latch of its upper half into TIME_HI are taken at the same edge.
+data into local_sample at step[0], two clk_core edges later, while writes
+take effect at bus_valid, one edge after the start. Both registers stay put
+until the next start, which comes 16 core cycles later at the soonest, so the
+paths from them to local_sample have two core periods for setup and keep
+their hold check at the start edge. An assertion in the bridge checks at
+every sample that neither changed at the edge before it. The lower half of
+the time (TIME_LO) and the latch of its upper half into TIME_HI are taken at
+the same edge. local_held takes the sample at step[1], and the response at
+step[3] is as before, so the port sees no change.
 
 
 Resets
