@@ -128,7 +128,9 @@ module top_reg_bridge (
   // synchronized reset high for two cycles before any reset has acted.
   assert property (@(posedge clk_core) disable iff (port_reset_n !== 1'b1 || reset_n !== 1'b1) !start |=> $stable(bus_addr) && $stable(bus_wdata) && $stable(bus_we));
   assert property (@(posedge clk_core) disable iff (port_reset_n !== 1'b1 || reset_n !== 1'b1) response_valid && !start |=> $stable(response_data));
-  // The local read samples an address that was loaded two edges before.
+  // The local read samples an address that was loaded two edges before, and
+  // holds the sample while the address still stands.
   assert property (@(posedge clk_core) disable iff (port_reset_n !== 1'b1 || reset_n !== 1'b1) step[0] |-> $stable(bus_addr) && $stable(bus_we));
+  assert property (@(posedge clk_core) disable iff (port_reset_n !== 1'b1 || reset_n !== 1'b1) step[1] |-> $stable(bus_addr) && $stable(bus_we));
 
 endmodule
