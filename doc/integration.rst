@@ -229,9 +229,13 @@ block are four-cycle paths of clk_core, which you constrain as multicycle
 paths named with qtr_phase as their enable. The triggers are one-cycle pulses
 on clk_core.
 
-Every timing exception in the block's constraints is a maximum delay without
-a hold check, on a clock-domain crossing or on a reset input. No path between
-clocks is false for setup, and there is no multicycle path.
+Every timing exception in the block's constraints but one is a maximum
+delay without a hold check, on a clock-domain crossing or on a reset input.
+No path between clocks is false for setup. The one multicycle path lies
+inside clk_core, in the register bridge: the request registers bus_addr and
+bus_we reach the local read sample in two core periods and the held read
+data in three, because they stay put from the start of an access until the
+next one (assertions in the bridge check it). It does not reach a port.
 
 Condition-bus budget
 ~~~~~~~~~~~~~~~~~~~~
@@ -465,8 +469,9 @@ specification gives their share and spacing (Spare cells). A spare is free
 while its output is open. The group's coordinates are in the final DEF, and
 ``report_spare_cells`` in ``flow/common/spare_cells.tcl`` counts them by kind.
 
-A metal-only change of the top is made with the scripts that made revision 1
-of the ID register (``eco/``):
+A metal-only change of the top is made with the scripts of ``eco/``, which
+make the first metal revision of this base (ID 0x4B540004) as a proof that
+does not ship:
 
 #. Put the RTL change and the testbench change in ``eco/`` as patches for
    ``patch -p1``, and list them in ``ECO_PATCHES`` of ``tools/eco.mk``.
@@ -496,6 +501,17 @@ of the ID register (``eco/``):
 The base layers stay frozen only if the base is rebuilt from the same commit:
 the flow runs with a fixed thread count, so ``make`` rebuilds the same base
 database from the frozen RTL and scripts.
+
+A fix finds room where a path has slack to spare at the 1.2 GHz grade, which
+is the faster bin that every metal revision also ships in. The register read
+path keeps room by design. The bridge samples the local registers' read data
+into ``u_bridge.local_sample`` and holds it in ``u_bridge.local_held`` one
+edge later, so a gate in front of the held data stands on a register to
+register path, and logic from the request registers bus_addr and bus_we to
+the held data has three core periods under the bridge's multicycle path. The
+ID revisions use exactly that. Elsewhere the room is what the routed base
+leaves, which the final timing reports give by endpoint. The counters, the
+merge nodes and the lanes' core sides run closest to the grade's period.
 
 
 Estimates and open items
