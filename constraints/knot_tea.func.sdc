@@ -73,15 +73,17 @@ set_output_delay {*}$outside -min 0 $cfg_outputs
 # The bridge loads bus_addr and bus_we at the start edge of an access, samples the local read data two
 # clk_core edges later, at step[0], and holds the sample one edge after that, at step[1]. Both request
 # registers stay put until the next start, at least 16 cycles on, which assertions in the bridge check at
-# the sample and at the hold. The read decode therefore has two core periods, and any logic from the
-# request to the held data three.
+# the sample and at the hold.
 set read_request [get_cells {u_bridge.bus_addr* u_bridge.bus_we*}]
 set read_sample [get_cells u_bridge.local_sample*]
 set read_held [get_cells u_bridge.local_held*]
+# The read decode has two core periods to the sample.
 set_multicycle_path 2 -setup -from $read_request -to $read_sample
-set_multicycle_path 3 -setup -from $read_request -to $read_held
-# The hold checks stay at the start edge, as for a single-cycle path.
+# Its hold check stays at the start edge, as for a single-cycle path.
 set_multicycle_path 1 -hold -from $read_request -to $read_sample
+# Logic from the request to the held data has three core periods.
+set_multicycle_path 3 -setup -from $read_request -to $read_held
+# Its hold check stays at the start edge too.
 set_multicycle_path 2 -hold -from $read_request -to $read_held
 
 # Trace stream
