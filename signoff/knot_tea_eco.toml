@@ -113,8 +113,9 @@ from = ["core_rst_n"]
 modes = ["func"]
 reason = "raw core reset, synchronized in two stages on clk_core by u_core_reset, whose test bypass is off in the functional mode"
 
-# The ECO's own targets: a metal-only change, with the nets that its trial on the base of release 1.2
-# rerouted (23, and 11 new nets), and setup and hold slack kept positive with room for the next fix.
+# The ECO's own targets: a metal-only change, with the nets that its trial on the 1.2 GHz grade's base
+# rerouted (26, and 12 new nets), and setup slack at the grade of at least the top's repair margin, 3% of
+# the core period.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -133,11 +134,11 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 34
+max = 38
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.05
+min = 0.025
 
 [[goal]]
 figure = "hold_slack_ns"
