@@ -108,9 +108,12 @@ set_output_delay {*}$outside -min 0 [get_ports qtr_phase]
 # time, so these paths are bounded instead of timed. The bound is less than one core period, split
 # between the centre register to the lane pin and the lane's own share. sync_toggle is also read on
 # clk_core in the lane, and that path stays timed.
+# The bounds start at the two source registers. Written from clk_core, sign-off's exception check found
+# no path under them at the 1.2 GHz grade's periods, although the timer applied them.
+set lane_crossing_sources [get_cells {u_timebase.tb_gray* u_globals.sync_toggle*}]
 set lane_crossings [get_pins {u_lane*/tb_gray* u_lane*/sync_toggle}]
-set_max_delay [grade_share timebase_top] -ignore_clock_latency -from [get_clocks clk_core] -through $lane_crossings -to [get_clocks lclk*]
-set_false_path -hold -from [get_clocks clk_core] -through $lane_crossings -to [get_clocks lclk*]
+set_max_delay [grade_share timebase_top] -ignore_clock_latency -from $lane_crossing_sources -through $lane_crossings -to [get_clocks lclk*]
+set_false_path -hold -from $lane_crossing_sources -through $lane_crossings -to [get_clocks lclk*]
 
 # Resets
 # Both resets enter asynchronously and meet a synchronizer first, so they are bounded to one core period
