@@ -44,3 +44,5 @@ lane-16,tea_lane,6_final,d49862b,0.0235,0,0.0166,5,0,2677.0,first lane built at 
 top-22,knot_tea,6_final,d49862b,0.0790,0,0.0174,4,0,6751.0,first top built at the 1.2 GHz grade, setup margin 50 ps; flow figures at the grade; 3104 hold buffers; SLVT 11.6%
 top-23,knot_tea,6_final,2c14737,0.0456,0,0.0175,3,0,6550.5,trial: setup margin 25 ps from synthesis; flow figures at the grade; 2378 hold buffers; SLVT 9.3%
 top-24,knot_tea,6_final,2c14737,0.0207,0,0.0176,1,0,6544.5,trial: margin 25 ps and AO32 cells one site apart; flow figures at the grade; worst the Gray bound to lane 0; 2407 hold buffers; taken
+top-25,knot_tea,6_final,74d65e5,0.0117,0,0.0150,6,0,6798.3,read sample register without the multicycle path to the held data; flow figures at the grade; 2809 hold buffers; SLVT 16.0%; ECO missed by 274.5 ps
+top-26,knot_tea,6_final,924979e,0.0405,0,0.0174,1,0,6629.5,three core periods from the request to the held data; flow figures at the grade; 2350 hold buffers; ECO +40.2 ps with 26 rerouted and 12 new nets

@@ -4,7 +4,7 @@
 #   QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash scripts/layout_picture.tcl
 # PICTURE_DEF, PICTURE_PNG and PICTURE_WIDTH (pixels) choose another layout, file or size.
 set platform $::env(FLOW_HOME)/platforms/asap7
-set def [expr {[info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : "build/knot_tea/final_eco/knot_tea.def"}]
+set def [expr {[info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : "build/knot_tea/final/knot_tea.def"}]
 set png [expr {[info exists ::env(PICTURE_PNG)] ? $::env(PICTURE_PNG) : "doc/layout.png"}]
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
 set lane_views [expr {[info exists ::env(LANE_VIEWS)] ? $::env(LANE_VIEWS) : "build/tea_lane/results/asap7/tea_lane/base"}]
