@@ -174,7 +174,8 @@ report-faults:
 # Static IR drop summed over the levels
 report-ir-drop:
 	@echo "Static IR drop over the levels"
-	@set -o pipefail; mkdir -p $(REPORT_DIR); REPORT_IR_TOP=$(notdir $(REPORT_TOP_SIGNOFF)) tclsh scripts/report_ir_share.tcl \
+	@set -o pipefail; mkdir -p $(REPORT_DIR); REPORT_IR_LANE=$(notdir $(REPORT_LANE_SIGNOFF)) REPORT_IR_TOP=$(notdir $(REPORT_TOP_SIGNOFF)) \
+		tclsh scripts/report_ir_share.tcl \
 		| tee $(REPORT_DIR)/ir_share.log
 
 report-ir-drop-fault:

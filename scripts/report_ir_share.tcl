@@ -6,9 +6,10 @@ set limit 2.0
 set shares {tea_lane 0.5 knot_tea 1.5}
 set signoff_dir [expr {[info exists ::env(REPORT_SIGNOFF_DIR)] ? $::env(REPORT_SIGNOFF_DIR) : "build/signoff"}]
 
-# Read the top from the sign-off of the top that ships, which may be a metal-only change of the base
-set folders [dict create tea_lane tea_lane knot_tea \
-  [expr {[info exists ::env(REPORT_IR_TOP)] && $::env(REPORT_IR_TOP) ne "" ? $::env(REPORT_IR_TOP) : "knot_tea"}]]
+# Read each level from the sign-off of the layout that ships, at the speed grade asked for
+set folders [dict create \
+  tea_lane [expr {[info exists ::env(REPORT_IR_LANE)] && $::env(REPORT_IR_LANE) ne "" ? $::env(REPORT_IR_LANE) : "tea_lane"}] \
+  knot_tea [expr {[info exists ::env(REPORT_IR_TOP)] && $::env(REPORT_IR_TOP) ne "" ? $::env(REPORT_IR_TOP) : "knot_tea"}]]
 puts "Inputs (commit $commit)"
 
 # Take a level's drop on each supply net from its newest sign-off report that has one
