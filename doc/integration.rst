@@ -133,18 +133,22 @@ You provide clk_core and the eight lane clocks. The block makes clk_half and
 clk_qtr itself, with clock gates on a branch of clk_core, so every rising
 edge of a divided clock is a rising edge of clk_core.
 
-=============  =================  ==========================================
-Clock          Func mode          Shift mode
-=============  =================  ==========================================
-clk_core       1.0 ns, chip PLL   10 ns
-clk_half       2.0 ns, internal   follows clk_core, gate held open
-clk_qtr        4.0 ns, internal   follows clk_core, gate held open
-lclk0 to 7     1.25 ns or longer  10 ns
-=============  =================  ==========================================
+=============  =================  ======================  ==========================================
+Clock          Func mode,         Func mode,              Shift mode
+               1.0 GHz            1.2 GHz grade
+=============  =================  ======================  ==========================================
+clk_core       1.0 ns, chip PLL   0.8333 ns, chip PLL     10 ns
+clk_half       2.0 ns, internal   1.6667 ns, internal     follows clk_core, gate held open
+clk_qtr        4.0 ns, internal   3.3333 ns, internal     follows clk_core, gate held open
+lclk0 to 7     800 MHz or slower  960 MHz or slower       10 ns
+=============  =================  ======================  ==========================================
 
-Each lane clock is asynchronous to the others and to clk_core. It may run
-slower than 800 MHz, change its period while its lane is disabled, or stop.
-An enabled lane slower than about 11.8 MHz is outside the interface's rules.
+One layout serves both speed bins. In the 1.2 GHz grade every functional
+clock runs 1.2 times faster and every budget below keeps its share of its
+clock's period. Each lane clock is asynchronous to the others and to clk_core.
+It may run at or below the table's rate, change its period while its lane is
+disabled, or stop. An enabled lane whose period is longer than 85 core cycles
+(about 11.8 MHz, 14.1 MHz in the grade) is outside the interface's rules.
 A slow enabled lane holds the merge back by its heartbeat delay, so beside a
 lane that changes on every 800 MHz edge, keep the other enabled lanes at
 500 MHz or faster, or disable them. Stopped and disabled lanes cost nothing.
@@ -194,29 +198,31 @@ Port budgets
 A budget is the external delay that the constraints set at the port, against
 the clock that it counts from. The minimum delay of every budget is 0.
 
-====================================  ==========  ==========  ===========================
-Ports                                 Func mode   Shift mode  Counted from
-====================================  ==========  ==========  ===========================
-cond0 to cond7 (in)                   560 ps      4.0 ns      lclkL at the lane's pin,
-                                                              see Condition-bus budget
-cfg_req, cfg_we, cfg_addr, cfg_wdata  2.0 ns      4.0 ns      mean clk_qtr arrival
+====================================  ==========  ==========  ==========  ===========================
+Ports                                 Func mode,  Func mode,  Shift mode  Counted from
+                                      1.0 GHz     1.2 GHz
+====================================  ==========  ==========  ==========  ===========================
+cond0 to cond7 (in)                   560 ps      466.7 ps    4.0 ns      lclkL at the lane's pin,
+                                                                          see Condition-bus budget
+cfg_req, cfg_we, cfg_addr, cfg_wdata  2.0 ns      1.6667 ns   4.0 ns      mean clk_qtr arrival
 (in)
-cfg_ack, cfg_rdata (out)              2.0 ns      4.0 ns      mean clk_qtr arrival
-trace_tdata, trace_tvalid,            2.0 ns      4.0 ns      mean clk_qtr arrival
+cfg_ack, cfg_rdata (out)              2.0 ns      1.6667 ns   4.0 ns      mean clk_qtr arrival
+trace_tdata, trace_tvalid,            2.0 ns      1.6667 ns   4.0 ns      mean clk_qtr arrival
 trace_tlast (out)
-trace_tready (in)                     1.8 ns      4.0 ns      mean clk_qtr arrival
-trig, qtr_phase (out)                 550 ps      4.0 ns      mean clk_core arrival
-scan_in[2L], scan_out[2L]             500 ps      4.0 ns      lclkL at the lane's pin
-other scan_in and scan_out bits       500 ps      4.0 ns      mean clk_core arrival
-core_rst_n (in)                       async       4.0 ns      mean clk_core arrival in
-                                                              shift mode
-lrst0_n to lrst7_n (in)               async       4.0 ns      lclkL at the lane's pin in
-                                                              shift mode
-test_mode, scan_en (in)               constant    constant    none
-====================================  ==========  ==========  ===========================
+trace_tready (in)                     1.8 ns      1.5 ns      4.0 ns      mean clk_qtr arrival
+trig, qtr_phase (out)                 550 ps      458.3 ps    4.0 ns      mean clk_core arrival
+scan_in[2L], scan_out[2L]             500 ps      416.7 ps    4.0 ns      lclkL at the lane's pin
+other scan_in and scan_out bits       500 ps      416.7 ps    4.0 ns      mean clk_core arrival
+core_rst_n (in)                       async       async       4.0 ns      mean clk_core arrival in
+                                                                          shift mode
+lrst0_n to lrst7_n (in)               async       async       4.0 ns      lclkL at the lane's pin in
+                                                                          shift mode
+test_mode, scan_en (in)               constant    constant    constant    none
+====================================  ==========  ==========  ==========  ===========================
 
 In func mode the reset inputs are asynchronous. Inside the block each is
-bounded to 1.0 ns from its pin to its synchronizer, with no hold check.
+bounded to one core period from its pin to its synchronizer, with no hold
+check.
 
 The register port and the trace stream run on clk_qtr, which exists only
 inside the block. qtr_phase is a clk_core register at the pin that is high in
