@@ -21,12 +21,13 @@ and the routing round (``flow/knot_tea/eco_route.tcl``) on the base's routed
 database and writes the final views into ``build/knot_tea/final_eco``.
 ``signoff/knot_tea_eco.toml`` signs the result off against the patched copy.
 
-The edit finds the three registers that hold the local read data
-(``u_bridge.local_held[2:0]``), the request registers and the hold step
-``u_bridge.step[1]`` by name. It builds the ID read term from five NAND3, two
+The edit finds the three registers that sample the local read data
+(``u_bridge.local_sample[2:0]``), the request registers and the sample step
+``u_bridge.step[0]`` by name. It builds the ID read term from five NAND3, two
 NOR3, a NAND2 and an inverter, each taken from the free spare nearest the
 drivers of its inputs, and puts an AND2 (bits 0 and 1) or an OR2 (bit 2) in
-front of each register. The held data takes the read sample register's
-output, so the new gates stand on a register to register path. It adds, removes,
+front of each register. The gates go in front of the sample registers, because
+the patched RTL changes what those registers take, and equivalence compares
+the netlist with it register by register. It adds, removes,
 resizes and moves no cell. The routing round holds every untouched net,
 clock nets included, as fixed wiring.

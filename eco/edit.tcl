@@ -1,19 +1,21 @@
 # ID revision 4: netlist edit from spare cells
 
 # The ID register reads 0x4B540004. Bits 0 and 1 of the constant fall and bit 2 rises, so the three
-# registers that hold the local read data (u_bridge.local_held[2:0]) take a new term on their D
-# inputs. The term is true when a read of word address 0 is held, at step[1]:
+# registers that sample the local read data (u_bridge.local_sample[2:0]) take a new term on their D
+# inputs. They hold their value while step[0] is low, and the patched RTL changes what they take when
+# it is high and word address 0 is read, whatever bus_we is. The term is therefore
 #
-#   id_read  = step[1] & !bus_we & (bus_addr[15:2] == 0)
-#   held[0] <= old D & !id_read
-#   held[1] <= old D & !id_read
-#   held[2] <= old D | id_read
+#   id_read    = step[0] & (bus_addr[15:2] == 0)
+#   sample[0] <= old D & !id_read
+#   sample[1] <= old D & !id_read
+#   sample[2] <= old D | id_read
 #
-# It is built from the scan flops' QN outputs (every one high for id_read but step[1]'s, which is
-# low), so no inverter sits in front of the decode: five NAND3 and two NOR3, and a NAND2 and an
-# inverter for both polarities of id_read. Each old D input comes from the read sample register
-# through the hold multiplexer and passes one gate more: an AND2 with !id_read for bits 0 and 1 and
-# an OR2 with id_read for bit 2. The address was loaded three edges before the held data takes it.
+# It is built from the scan flops' QN outputs (every one high for id_read but step[0]'s, which is
+# low), so no inverter sits in front of the decode: five NAND3 (bus_addr[15] twice, for the fifteenth
+# input) and two NOR3, and a NAND2 and an inverter for both polarities of id_read. Each old D input
+# comes through the read multiplexer and passes one gate more: an AND2 with !id_read for bits 0 and 1
+# and an OR2 with id_read for bit 2. The address has two core periods to the sample (a multicycle
+# path), and the sample took 135 ps or more of setup slack at the grade in the base.
 
 set block [ord::get_db_block]
 set ::eco_nets {}
@@ -97,18 +99,18 @@ proc build_gate {kind name inputs {place {}}} {
   return $output
 }
 
-# Find the held read data registers
-set held0 [register_pin {u_bridge.local_held[0]$_DFFE_PP_} D]
-set held1 [register_pin {u_bridge.local_held[1]$_DFFE_PP_} D]
-set held2 [register_pin {u_bridge.local_held[2]$_DFFE_PP_} D]
+# Find the read sample registers
+set sample0 [register_pin {u_bridge.local_sample[0]$_DFFE_PP_} D]
+set sample1 [register_pin {u_bridge.local_sample[1]$_DFFE_PP_} D]
+set sample2 [register_pin {u_bridge.local_sample[2]$_DFFE_PP_} D]
 
 # Decode a read of word address 0 from the request registers' inverted outputs
 set high {}
 for {set bit 2} {$bit <= 15} {incr bit} {
   lappend high [[register_pin "u_bridge.bus_addr\[$bit\]\$_DFFE_PP_" QN] getNet]
 }
-lappend high [[register_pin {u_bridge.bus_we$_DFFE_PP_} QN] getNet]
-set sample_low [[register_pin {u_bridge.step[1]$_SDFF_PP0_} QN] getNet]
+lappend high [lindex $high end]
+set sample_low [[register_pin {u_bridge.step[0]$_SDFF_PP0_} QN] getNet]
 set terms {}
 for {set part 0} {$part < 5} {incr part} {
   lappend terms [build_gate nand3 eco_id_term$part [lrange $high [expr {3 * $part}] [expr {3 * $part + 2}]]]
@@ -118,16 +120,16 @@ set half1 [build_gate nor3 eco_id_half1 [list {*}[lrange $terms 3 4] $sample_low
 set not_id_read [build_gate nand2 eco_id_read_n [list $half0 $half1]]
 set id_read [build_gate inv eco_id_read [list $not_id_read]]
 
-# Clear bits 0 and 1 on an ID read, next to each register, where the old D input arrives late
-foreach bit {0 1} held [list $held0 $held1] {
-  set old [$held getNet]
-  $held disconnect
-  $held connect [build_gate and2 eco_id_held$bit [list $old $not_id_read] [[$held getInst] getLocation]]
+# Clear bits 0 and 1 on an ID read, next to each register
+foreach bit {0 1} sample [list $sample0 $sample1] {
+  set old [$sample getNet]
+  $sample disconnect
+  $sample connect [build_gate and2 eco_id_sample$bit [list $old $not_id_read] [[$sample getInst] getLocation]]
 }
 
 # Set bit 2 on an ID read
-set old2 [$held2 getNet]
-$held2 disconnect
-$held2 connect [build_gate or2 eco_id_held2 [list $old2 $id_read] [[$held2 getInst] getLocation]]
+set old2 [$sample2 getNet]
+$sample2 disconnect
+$sample2 connect [build_gate or2 eco_id_sample2 [list $old2 $id_read] [[$sample2 getInst] getLocation]]
 
 puts "eco: [llength $::eco_nets] nets touched: $::eco_nets"
