@@ -512,12 +512,16 @@ A fix finds room where a path has slack to spare at the 1.2 GHz grade, which
 is the faster bin that every metal revision also ships in. The register read
 path keeps room by design. The bridge samples the local registers' read data
 into ``u_bridge.local_sample`` and holds it in ``u_bridge.local_held`` one
-edge later, so a gate in front of the held data stands on a register to
-register path, and logic from the request registers bus_addr and bus_we to
-the held data has three core periods under the bridge's multicycle path. The
-ID revisions use exactly that. Elsewhere the room is what the routed base
-leaves, which the final timing reports give by endpoint. The counters, the
-merge nodes and the lanes' core sides run closest to the grade's period.
+edge later. The address has two core periods to the sample and three to the
+held data under the bridge's multicycle paths, and the sample's data inputs
+kept 135 ps or more of setup slack at the grade in the release's base. A
+change of a register's read value, such as an ID revision, lands in front of
+the sample, because the patched RTL changes what the sample takes and
+equivalence compares register by register. A change written in the bridge
+after the sample lands in front of the held data, on a register to register
+path. Elsewhere the room is what the routed base leaves, which the final
+timing reports give by endpoint. The counters, the merge nodes and the lanes'
+core sides run closest to the grade's period.
 
 
 Estimates and open items

@@ -249,8 +249,9 @@ path that a metal fix lands on, so it gets the room in the RTL: the bridge
 samples the local read data into a register of its own at step[0], one cycle
 later, with two core periods from the address under a multicycle path, which
 an assertion in the bridge checks (see Crossings), and holds the sample at
-step[1]. A fix in front of the held data then stands on a register to
-register path. Every other group met by the layout at the
+step[1]. A fix of a read value then lands in front of the sample with the
+read multiplexer's slack and the address's two periods, and a fix in the
+bridge after the sample lands on a register to register path. Every other group met by the layout at the
 grade: the repairs size the cells and take faster threshold voltages on the
 failing paths, the wire and load groups get buffering and placement, and the
 lane's reset fanout is buffered. The counter increments and the lane's
