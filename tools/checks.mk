@@ -227,7 +227,7 @@ check-scan-top-fault:
 ECO_NETLIST ?= build/knot_tea/final_eco/knot_tea.v
 BASE_TOP_NETLIST ?= build/knot_tea/final/knot_tea.v
 ECO_BENCH_FILES := tb/tea_tb_pkg.sv tb/tea_ref_model.sv tb/tea_lane_driver.sv tb/tea_cfg_master.sv tb/knot_tea_tb.sv
-ECO_ID_MISS := register port: [^:]*ID[^:]* at 000[0-3] reads 4b540002, expected 4b540001
+ECO_ID_MISS := register port: [^:]*ID[^:]* at 000[0-3] reads 4b540004, expected 4b540003
 
 # Run the base testbench's register test on a top netlist: $(call eco_bench_run,NETLIST,LOG)
 eco_bench_run = $(GATE_SIM) -initreg random:1 -f $(CHECK_BUILD)/cells.f tb/fakeram_256x128.sv $(LANE_NETLIST) $(1) \
