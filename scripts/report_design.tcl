@@ -124,7 +124,15 @@ proc lane_exception {command args} {
       set objects [lindex $args [incr index]]
       set ports [llength [lmap object $objects { if {![dict exists $::lane_port_pins $object]} continue; set object }]]
       if {$ports == [llength $objects]} {
-        if {$word eq "-from"} { lappend head -through $objects } else { lappend tail -through $objects }
+        # Start a bound from a lane port at the top's startpoints behind it, so that it is as specific
+        # as the top's own bound on the same path, which it must outrank in the flat design
+        if {$word eq "-from"} {
+          set starts [lmap cell [get_fanin -to $objects -startpoints_only -only_cells] { get_full_name $cell }]
+          if {[llength $starts]} { lappend head -from [get_cells $starts] }
+          lappend head -through $objects
+        } else {
+          lappend tail -through $objects
+        }
         continue
       }
       if {$ports} { stop "lane constraints: $command $word mixes lane ports and other objects" }
