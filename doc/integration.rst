@@ -11,23 +11,25 @@ and divided-clock logic in a centre region and the merge in a band along the
 south edge. The interface specification gives every port, register and rule
 in full.
 
-Both levels give SIGNOFF PASS in release 1.2. The top ships with its first
-metal-only change, which leaves the base layers as they are and makes the ID
-register read 0x4B540002 (interface specification, Global registers). The
-figures below come from one ``make signoff`` from a clean checkout of commit
-5435414, which built the lane, the top's base and the top's ECO, signed off
-all three, ran the project's reports and checks, and wrote the views. Each
-table names its source. Where a figure belongs to the top, it is that of the
-ECO's top in ``build/knot_tea/final_eco``, which ships with the base lane.
+Both levels give SIGNOFF PASS in release 1.3, at the requirements' 1.0 GHz
+and at the chip's 1.2 GHz grade, on one layout that ships in both speed bins.
+The top that ships is the base, whose ID register reads 0x4B540003 (interface
+specification, Global registers). The figures below come from one ``make
+signoff`` from a clean checkout of commit 1f5e7e7, which built the lane, the
+top's base and the top's ECO, signed off the five configurations, ran the
+project's reports and checks at both grades, and wrote the views. Each table
+names its source.
 
 ==================  ==========================================================  ==========
 Run                 Content                                                     Commit
 ==================  ==========================================================  ==========
-make signoff        the routed lane, the top's base and the top's ECO,          5435414
-                    sign-off of all three in ``build/signoff``, reports in
-                    ``build/reports`` and the views in ``build/handoff`` (lane
-                    run 14, top runs 19 and 20)
-make release        the three sign-offs again with the release bars             5435414
+make signoff        the routed lane, the top's base and the top's ECO,          1f5e7e7
+                    sign-off of the five in ``build/signoff``, reports in
+                    ``build/reports`` and ``build/reports/1g2`` and the views
+                    in ``build/handoff`` (lane runs 17 and 18, top runs 27
+                    and 28)
+make release        the four sign-offs of the lane and the base again with      1f5e7e7
+                    the release bars
 ==================  ==========================================================  ==========
 
 
@@ -160,11 +162,11 @@ registers of the clock, each taken midway between early and late.
 ==========  ========  ======================  =============  ==============  =============================
 Clock       Limit     Insertion, SS and FF    Skew, SS, FF   Sinks           Source
 ==========  ========  ======================  =============  ==============  =============================
-clk_core    600 ps    379.7 and 238.0 ps      43.8, 35.9 ps  26,602          make report-clock-trees in
+clk_core    600 ps    385.8 and 239.7 ps      41.2, 33.9 ps  26,635          make report-clock-trees in
                                                                              make signoff
-clk_half    700 ps    356.4 and 220.1 ps      18.9, 13.5 ps  575             as above
-clk_qtr     700 ps    356.3 and 218.8 ps      5.6, 7.1 ps    343             as above
-lclk0 to 7  400 ps    176.7 and 105.7 ps      27.8, 30.0 ps  2,340 per lane  as above
+clk_half    700 ps    366.6 and 225.3 ps      16.4, 14.4 ps  575             as above
+clk_qtr     700 ps    364.1 and 219.5 ps      10.0, 8.2 ps   343             as above
+lclk0 to 7  400 ps    191.4 and 111.8 ps      35.5, 33.5 ps  2,340 per lane  as above
 ==========  ========  ======================  =============  ==============  =============================
 
 The port budgets of clk_core and clk_qtr count from the mean arrival of the
@@ -178,18 +180,21 @@ own tree in front of them.
 ================  =============================  =============================
 Clock             Mean arrival, SS and FF        Source
 ================  =============================  =============================
-clk_core          331.4 and 204.3 ps             make report-port-registers-
-                                                 flat in make signoff
-clk_qtr           329.1 and 201.5 ps             as above
-lclkL, in lane L  155.2 and 91.9 ps              make report-port-registers-
-                                                 lane in make signoff
+clk_core          332.0 and 201.3 ps             sign-off's clock arrival of
+                                                 knot_tea in make signoff
+clk_qtr           332.2 and 200.8 ps             as above
+lclkL, in lane L  165.3 and 96.6 ps              sign-off's clock arrival of
+                                                 tea_lane in make signoff
 ================  =============================  =============================
 
-Within the block, the arrival spread between clk_core and each divided clock
-at every crossing register pair must stay within 100 ps at SS and FF. The
-report Arrival spread at the synchronous crossings gives it pair by pair. In
-make signoff it was at most 28.5 ps at SS and 17.8 ps at FF over 9,485
-pairs.
+The limits in the first table are those of 1.0 GHz. At the grade they are
+500, 583.3 and 333.3 ps of insertion and 66.7 ps of skew in a lane and
+83.3 ps across, and the same trees meet them (make reports-1g2). Within the
+block, the arrival spread between clk_core and each divided clock at every
+crossing register pair must stay within 100 ps at SS and FF, 83.3 ps at the
+grade. The report Arrival spread at the synchronous crossings gives it pair
+by pair. In make signoff it was at most 27.2 ps at SS and 19.3 ps at FF over
+9,485 pairs.
 
 
 Port budgets
@@ -246,15 +251,16 @@ next one (assertions in the bridge check it). It does not reach a port.
 Condition-bus budget
 ~~~~~~~~~~~~~~~~~~~~
 
-The 560 ps of condL count from the arrival of lclkL at the lane's lclk pin,
-which a plain wire joins to the port. The pin sees the edge less than 1 ps
-after the port (the flat against the lane-level port register report). The 64
+The 560 ps of condL (466.7 ps at the grade) count from the arrival of lclkL
+at the lane's lclk pin, which a plain wire joins to the port. The 64
 registers that capture the bus hang on a short branch of lclkL of their own,
-which the flow lengthens until it lies at most 45 ps ahead of the mean arrival
-at the lane's other registers at SS. In the release build they are 19.7 to
-22.0 ps ahead at SS. They cannot be clocked much earlier, because sign-off
-allows a register on a port path at most 62.5 ps from the mean at this
-period. The lane's timing view therefore still asks 47 to 52 ps of hold at the
+which the flow lengthens until it lies at most 72% of the port register
+window ahead of the mean arrival at the lane's other registers at SS (37.5 ps
+at the grade's 1.0417 ns). In the release build the clock tree stage placed
+the branch 30.8 ps ahead at SS, and the lane's stage report gives the worst
+capture register 29.2 ps from the mean. They cannot be clocked much earlier,
+because sign-off allows a register on a port path at most 5% of the period
+from the mean, 52.1 ps at the grade. The lane's timing view therefore still asks 47 to 52 ps of hold at the
 cond pins at FF and 80 to 95 ps at SS (the lane's Liberty views, at the
 smallest slews), and the top's hold repair pads each bit with two or three
 delay cells along the bus in the rows above the lanes.
@@ -348,13 +354,14 @@ The longest chain takes 2,966 shift cycles, or 29.7 µs at 100 MHz.
 Hand-off views
 --------------
 
-You build every hand-off view of both levels with ``make views`` once the
-lane is routed and the top's ECO is made (``make lane-final top-eco``, which
-``make signoff`` runs first). The lane's views are written from its routed
-base database into ``build/handoff/tea_lane``. The top's are written from the
-ECO's routed top (``build/knot_tea/final_eco``) into
-``build/handoff/knot_tea``, so they describe the top that ships, not the base
-top. None is committed. ``make views-lane`` and ``make views-top`` build one
+You build every hand-off view of both levels with ``make views`` once both
+levels are routed (``make lane-final top-final``, which ``make signoff`` runs
+first). The lane's views are written from its routed database into
+``build/handoff/tea_lane``, and the top's from the routed base top, the one
+that ships, into ``build/handoff/knot_tea``. The timing models and the
+written constraints are those of the 1.2 GHz grade, at which the layout is
+built. For the 1.0 GHz bin, read the committed constraints with SPEED_GRADE
+set to 1g0; the layout and the models' delays are the same. None is committed. ``make views-lane`` and ``make views-top`` build one
 level each.
 
 ================  ===========================  ===================================
@@ -373,8 +380,8 @@ SDC               ``LEVEL.MODE.CORNER.sdc``    func and shift, at slow, typ, fas
 
 LEVEL is ``tea_lane`` or ``knot_tea``. The arrival spread report is committed
 with the documents. ``make report-crossing-spread`` rewrites it from the
-sign-off exports of the lane and the ECO's top, and only when every pair
-passes. ``make signoff`` runs it after the three sign-offs.
+sign-off exports of the lane and the top at 1.0 GHz, and only when every
+pair passes. ``make signoff`` runs it after the five sign-offs.
 
 ``make check-views`` then reads the views of each level together and fails
 when they disagree. It compares the port list, the direction of every port
@@ -434,16 +441,16 @@ than the spread of its reference register's early and late clock arrival.
 ==========  =======  ===========  ===================  ==================  ======
 Level       Corner   Worst loss   Worst port setup     Worst port hold     Source
 ==========  =======  ===========  ===================  ==================  ======
-tea_lane    slow     10.39 ps     94.32 ps             28.32 ps            views
-tea_lane    typ      7.17 ps      221.37 ps            22.06 ps            views
-tea_lane    fast     6.29 ps      265.91 ps            16.80 ps            views
-knot_tea    slow     49.02 ps     149.72 ps            56.86 ps            views
-knot_tea    typ      34.74 ps     238.19 ps            35.10 ps            views
-knot_tea    fast     27.93 ps     282.43 ps            21.19 ps            views
+tea_lane    slow     25.82 ps     29.70 ps             29.33 ps            views
+tea_lane    typ      20.98 ps     144.13 ps            24.59 ps            views
+tea_lane    fast     10.18 ps     185.68 ps            16.94 ps            views
+knot_tea    slow     50.31 ps     50.40 ps             52.82 ps            views
+knot_tea    typ      36.45 ps     152.38 ps            32.75 ps            views
+knot_tea    fast     28.45 ps     207.22 ps            20.78 ps            views
 ==========  =======  ===========  ===================  ==================  ======
 
-The slacks are of the func mode under the written file alone, and the losses
-are the same in the shift mode. The views run passed ``make check-views`` at
+The slacks are of the func mode at the 1.2 GHz grade under the written file
+alone, and the losses are the same in the shift mode. The views run passed ``make check-views`` at
 both levels and ``make check-views-fault`` on all five bad inputs. Sign-off
 has not been run on the handed-off files, and no check compares the models'
 arcs with flat timing across both levels.
@@ -533,10 +540,10 @@ Estimates and open items
   design, and a four-state gate simulation never resolves them. If your
   netlist simulation starts in X, give the block's flops a random 0 or 1 at
   time 0, as ``make check-reset-random-netlist`` does. In the release build's
-  eight seeds every register read after reset gave the value of the patched
-  RTL that the ECO's top implements, ID included.
+  eight seeds every register read after reset gave the value of the RTL, ID
+  included.
 * The SRAM has typical views only. Timing through the SRAMs and the IR drop,
-  which assumes 3.5 mW per SRAM, are estimates.
+  which assumes 3.5 mW per SRAM (4.2 mW at the grade), are estimates.
 * The SRAM cells in the top's GDS are empty, and you place the memory's own
   layout in them.
 * One SPEF of each level serves every corner, because ASAP7 has one set of

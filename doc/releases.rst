@@ -3,18 +3,156 @@ Knot-TEA releases
 
 Each release is built from one commit with ``make signoff`` from a clean
 checkout, then ``make release`` in the same checkout, and each figure below
-comes from that run. Release 1.2 adds spare cells to the base layers of both
-levels and ships the top with its first metal-only change.
+comes from that run. Release 1.3 closes the block for the 1.2 GHz speed grade
+as a new base that ships in both speed bins. Release 1.2 added spare cells to
+the base layers of both levels and shipped the top with its first metal-only
+change.
 
 ==========  ==========  ===================================================================
 Release     Commit      Record
 ==========  ==========  ===================================================================
+1.3         1f5e7e7     runs/top-27-release-1-3.rst, the 1.2 layout at the grade in lane
+                        run 15, the grade's builds and margin trials in top runs 22 to 24,
+                        the read sample trials in top runs 25 and 26
 1.2         5435414     runs/top-19-release-1-2.rst, spare builds in top run 16, ECO trials
                         in top run 17, lane overflow trials in lane run 13, centre spares
                         in top run 18
 1.1         3bba5b3     runs/top-14-release-1-1.rst
 1.0         de22cdd     runs/top-11-release.rst
 ==========  ==========  ===================================================================
+
+Release 1.3
+-----------
+
+Release 1.3 closes the block for the chip's 1.2 GHz speed grade as a new base.
+One layout ships in both bins: it is built with the grade's constraints and
+signed off against the requirements' limits at 1.0 GHz and against the
+grade's. The top that ships is this base, with ID 0x4B540003, and the ECO of
+``eco/`` makes its first metal revision (0x4B540004) as a proof that does not
+ship.
+
+The changes, each with the path that called for it (the design specification,
+section Speed grades):
+
+- Constraints: every period, uncertainty, port budget and bound comes from one
+  table of speed grades, selected by SPEED_GRADE, and every limit of the
+  project's own is a share of a named clock's period. The Gray timebase's
+  shares went from 600 + 400 ps to 55% + 40% of a core period (550 + 400 ps
+  at 1.0 GHz), below one period.
+- RTL: the bridge samples the local registers' read data into a register of
+  its own at step[0] and holds it at step[1], with two core periods from the
+  request registers to the sample and three to the held data (multicycle
+  paths, checked by two assertions). TIME_HI is latched with the sample of
+  TIME_LO. The path was bus_addr to local_held, +7.6 ps at the grade in the
+  1.2 layout and about 90 ps short with 1.2's metal fix, then the drain's
+  take pointer through the read multiplexer to the ECO's gate, +0.03 ps (top
+  runs 21 and 25). ID is 0x4B540003.
+- Layout: both levels are built at the grade. The top repairs setup to 25 ps
+  (3% of the grade's core period) in place of 50 ps, which had taken the hold
+  buffers to 3,104 at the grade, keeps its AO32 multiplexer cells one site
+  apart, which took global-route overflow from 3 edges to 1 in top run 24,
+  and the setup margin of both levels now counts in the floorplan's stage
+  hash, since the floorplan's own repair takes it (top runs 22 to 24).
+- The lane's clock tree holds the cond capture branch within 72% of the port
+  register window (37.5 ps at the grade) and fails the stage when it can't.
+- The testbench takes the fastest lane period from +lclk_period_ns (default
+  1.25 ns) and expects ID 0x4B540003, in two commits (673ba95, 6ce6790), and
+  changes in nothing else: 2 files, 33 lines in and 29 out against 1.2.
+
+Each figure comes from the one ``make signoff`` run of its release: top runs 19
+and 20 and lane run 14 for 1.2, top runs 27 and 28 and lane runs 17 and 18 for
+1.3. Figures at the grade for 1.2 are those of its layout timed at the grade
+(lane run 15, top run 21).
+
+====================================================================  ====================================  ========================================
+figure                                                                1.2 (5435414)                         1.3 (1f5e7e7)
+====================================================================  ====================================  ========================================
+setup at SS, func mode, 1.0 GHz, lane / top                           +72.1 / +113.6 ps                     +119.0 / +169.4 ps
+setup at SS, func mode, 1.2 GHz grade, lane / top                     -89.6 / -43.1 ps                      +28.4 / +78.6 ps
+setup at SS, shift mode, lane / top                                   +162.4 / +149.2 ps                    +137.8 / +220.3 ps
+hold at FF, lane / top                                                +16.7 / +17.2 ps                      +16.4 / +17.6 ps
+cells as placed, logic                                                8 x 13,927 + 43,246 = 154,662         8 x 14,012 + 42,449 = 154,545
+SLVT share, lane / top / all                                          2.0% / 5.4% / 2.9%                    2.0% / 10.2% / 4.3%
+leakage at TT, lane / top                                             0.0079 / 1.072 mW                     0.0085 / 1.104 mW (+7% / +3%)
+power, workload at TT, 1.0 GHz, lane                                  3.145 mW                              3.159 mW (+0.4%)
+power, workload at TT, 1.0 GHz, top with eight lanes (estimate)       83.43 mW                              83.69 mW (+0.3%)
+power, workload at TT, 1.2 GHz grade, lane / top (estimate)           not signed off                        3.790 / 100.07 mW
+hold buffers at the top: condition bus, scan links, SRAM pins, other  1,231, 183, 553, 638 = 2,605          1,102, 267, 532, 330 = 2,231
+global-route overflow after repair, lane / top                        12 / 1 gcell edges                    5 / 2 gcell edges (top NOT met)
+detailed-route violations, lane / top                                 0 / 0                                 0 / 0
+static IR drop, worst rail, 1.0 GHz, lane + top                       0.082% + 0.165% (sum 0.247%)          0.084% + 0.328% (sum 0.399%)
+static IR drop, worst rail, 1.2 GHz grade, lane + top (estimate)      not signed off                        0.100% + 0.393% (sum 0.493%)
+area, lane / strip                                                    54.0 x 85.59 = 4,622 µm2 /            the same outline
+                                                                      742.176 x 105.84 = 78,552 µm2
+====================================================================  ====================================  ========================================
+
+Slack by group at the grade, before (the 1.2 layout, lane run 15 and top run
+21) and after (the release's sign-offs at the grade, sorted the same way):
+
+==========================  =============  ===========
+group                       1.2 layout     1.3
+==========================  =============  ===========
+lane, core side             -89.6 ps       +28.4 ps
+lane, lclk side             +36.9 ps       +71.1 ps
+lane ports, core side       +92.8 ps       +116.1 ps
+history to drain            -43.1 ps       +95.9 ps
+coincidence                 -39.8 ps       +89.6 ps
+merge tree and root         -37.6 ps       +107.0 ps
+register bridge             -36.1 ps       +101.3 ps
+read sample (local_sample)  +7.6 ps        +134.6 ps
+                            (local_held)
+lane pins, core side        -1.5 ps        +94.7 ps
+Gray timebase to lanes      +7.5 ps        +78.6 ps
+top ports                   +116.5 ps      +102.9 ps
+==========================  =============  ===========
+
+Nothing grew by more than 10% in cells or power. The top's SLVT share rose
+from 5.4% to 10.2% with the repairs at the grade, which cost 3% of its leakage
+(0.032 mW at TT). The top's static IR drop at 1.0 GHz doubled, from 0.165% to
+0.328% of VDD, at the same power within 0.3%, and its cause was not traced.
+The top took 374 fewer hold buffers than in 1.2 (2,231 against 2,605). Its
+global-route overflow is 2 edges against 1.2's 1, each of one track at the
+band's top edge (x = 163 and 362 um), and detailed routing left no violation.
+The same two places overflowed in top run 23, and top run 24 had 1 edge there
+with the AO32 padding that the release keeps, so the count moves between 1
+and 6 with small changes of the top (top runs 22 to 26). It is listed as not
+met.
+
+The ECO
+~~~~~~~
+
+In the release run, ``eco/edit.tcl`` at 1f5e7e7 reconnected twelve spare
+gates in front of ``u_bridge.local_held[2:0]`` (top run 28). The frozen check,
+the goals and timing passed, with 25 nets rerouted and 12 new (37, goal 38),
+no cell added, removed, resized or moved, and +59.8 ps of setup at the grade.
+But the patched RTL changes the ID at the read multiplexer, which now feeds
+``local_sample``, so sign-off's equivalence and RTL checks compare six
+registers whose next states differ::
+
+   fail registers: 6 of 8931 registers' next states differ from the RTL: u_bridge.local_held[0],
+   u_bridge.local_held[1], u_bridge.local_held[2], u_bridge.local_sample[0], u_bridge.local_sample[1] and 1 more
+
+Its gate-level runs also failed two tests on the patched synthesized netlist
+at one random start (seed 2), where the RTL, the routed netlists and the
+base's netlists pass::
+
+   fail synth/test=triggers,lclk_period_ns=1.0417: fails from seed2: bench: no hit of lane 0 pulsed -10 cycles
+   after a write to trigger 0
+   fail synth/test=depth_rule,lclk_period_ns=1.0417: fails from seed2: model: unexpected loss: lane 5 drop
+   stamp 15350
+
+The triggers test steers a hit to each offset from -12 to 3 cycles of a
+TRIG_CTRL write in at most four tries, and at that start it did not reach
+-10. The depth_rule loss was not traced. The ECO's sign-off ended SIGNOFF FAIL
+with 27 checks passed, and the release bars were not run on it. The base
+testbench check on the ECO's netlist failed too, because its pattern still
+named the IDs of 1.2 (0x4B540002 against 0x4B540001).
+
+After the release run the edit was moved in front of the sample registers
+(commit 7ae715c), with the ECO's goals set from that trial on the same base:
+75 nets rerouted and 12 new (goal 87), because ``local_sample[1]`` stands
+25 um above the band's spares, and setup and hold at the grade. ECOFIX
+
 
 Release 1.2
 -----------
