@@ -320,6 +320,10 @@ The results rest on these runs.
      - make signoff of release 1.1 from a clean checkout, with the project's checks and reports, then make release
      - 3bba5b3
      - SIGNOFF PASS at both levels (lane 27 checks, top 29), and with the release bars (lane 28, top 30). The project's reports and checks pass but for the four-state netlist check, a listed miss.
+   * - Q5
+     - make signoff of release 1.3 from a clean checkout: the testbench at the grade's clocks (core 0.8333 ns, lclk 1.0417 ns), sign-off of the lane and the top at both grades, and the project's reports at the grade (make reports-1g2)
+     - 1f5e7e7, ebe0177
+     - SIGNOFF PASS for the lane and the top at both grades, the testbench 23 of 23 at each. The Gray bounds hold at both levels (sign-off's exception check covers 392 endpoints at the top), the clock trees and the arrival spread pass against the grade's limits, and the flat report at the grade passed once its lane bounds were started at the top's registers (ebe0177, on the release's files).
 
 What each model leaves out is written in model/README.rst.
 

@@ -296,6 +296,38 @@ the four-state reset check on the netlists (listed miss).
 Open items
 ----------
 
+Of release 1.3:
+
+* The ECO's sign-off in the release run failed (SIGNOFF FAIL, 27 checks
+  passed): equivalence and the RTL check on six registers, because the edit
+  changed the held registers while the patched RTL changes the sample
+  registers, and two gate-level runs of the patched synthesized netlist at
+  seed 2. The edit was moved in front of the sample registers after the
+  release run. The base ships, so no shipped part rests on the ECO, but the
+  proof that the spares and the flow serve this base in both bins is not
+  signed off in the release run.
+* The gate-level failures at seed 2 (triggers, depth_rule) were not traced.
+  They appear only on the patched synthesized netlist. The RTL, the ECO's
+  routed netlist and the base's netlists pass the same seed, and the base's
+  synthesized netlist passes seeds 2 to 7 of the triggers run.
+* Global-route overflow at the top: 2 gcell edges against 1.2's 1, each one
+  track at the band's top edge with a clean detailed route. The count moved
+  between 1 and 6 over top runs 22 to 26 with small changes of the top.
+* The top's static IR drop at 1.0 GHz rose from 0.165% to 0.328% at the same
+  power. Its cause was not traced, and the sum of both levels is 0.399% of
+  the 2% limit, 0.493% at the grade.
+* The release bars were run on the lane and the base at both grades, and not
+  on the ECO.
+* The counters' increments and the lane's decode and subtract, whose cause at
+  the grade was logic depth, were met by the repairs rather than by an RTL
+  change (the design specification, Speed grades).
+* Every item of release 1.2 below stands, but where this release gives a
+  newer figure: the top's hold buffers are 2,231 (the requirements' 1,200
+  stays open), the lane's overflow is 5 edges, and the cells as placed are
+  8 x 14,012 + 42,449 = 154,545.
+
+Of release 1.2:
+
 * Global-route overflow in the lane: 12 gcell edges one track over their
   adjusted capacity, each with free tracks, against 8 in release 1.1, so the
   base is worse than 1.1 there. Detailed routing clears them (0 violations).
