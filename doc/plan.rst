@@ -263,7 +263,10 @@ cycle of the carry.
 The top repairs setup to 25 ps, 3% of the grade's core period. At 50 ps, the
 margin of release 1.2, the repairs at the grade took SLVT to 11.6% of the
 top's cells, the clk_core skew at FF after the tree from 21 to 36 ps, and the
-hold buffers to 3,104 (top runs 22 and 23).
+hold buffers to 3,104 (top runs 22 and 23). In release 1.3 the repairs at the grade put SLVT on
+10.2% of the top's cells and 2.0% of the lane's, 4.3% of all, against the
+limit of 28%. The top's leakage at TT rose 3%, from 1.072 to 1.104 mW, and
+the lane's from 7.9 to 8.5 µW.
 
 
 Crossings

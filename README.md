@@ -104,12 +104,13 @@ with the steps of a metal-only change, are in
 | `make views`, `make reports`, `make reports-1g2` | the hand-off views in `build/handoff`, and the project's reports at 1.0 GHz and at the grade |
 
 Stages keep their databases under `build/`, and a stage runs again only when
-the content of its inputs changes. For release 1.2, a run of `.ci/run` from a
-clean clone of the release commit, with an empty HOME and the default 12 jobs
-on an otherwise idle 15-core machine, ended with "ci: 10 passed, 0 failed" in
-11.1 minutes, 7.5 of them in the testbench, coverage and mutants of both
-levels and 1.0 in the testbench of the ECO's patched copy. The same script on
-a61f226, on the machine that built the project before, took 19.9 minutes.
+the content of its inputs changes. For release 1.3, a run of `.ci/run` from a
+clean clone of ebe0177, the last commit that changes a script or a test, with
+an empty HOME and the default 12 jobs, ended with "ci: 11 passed, 0 failed" in
+17.7 minutes, 12.4 of them in the testbench, coverage and mutants of both
+levels. The release sign-offs ran beside it (load average about 20 on 15
+cores), so it was not timed on an idle machine. Release 1.2's run took 11.1
+minutes on the idle machine.
 
 ## Contents
 
