@@ -306,10 +306,17 @@ Of release 1.3:
   release run. The base ships, so no shipped part rests on the ECO, but the
   proof that the spares and the flow serve this base in both bins is not
   signed off in the release run.
-* The gate-level failures at seed 2 (triggers, depth_rule) were not traced.
-  They appear only on the patched synthesized netlist. The RTL, the ECO's
-  routed netlist and the base's netlists pass the same seed, and the base's
-  synthesized netlist passes seeds 2 to 7 of the triggers run.
+* The gate-level failures at seed 2 (triggers, depth_rule) were not traced,
+  and they are not the ECO's alone. Run by hand after the release run, the
+  base's synthesized netlist failed the same two tests at the grade from
+  random starts 15 and 16 (of seeds 2 to 20 tried), with the same messages
+  at the same cycles, and passed them from those starts at 1.0 GHz. The RTL
+  passes both starts at the grade. Sign-off draws seeds 1 to 3, which the
+  base passes at both grades, so the base's SIGNOFF PASS stands, but a
+  dependence of these two tests at the grade on the netlist's power-up state
+  is open: the triggers test steers a hit to each offset of a TRIG_CTRL write
+  in at most four tries, and the depth_rule test found a loss inside the
+  depth rule.
 * Global-route overflow at the top: 2 gcell edges against 1.2's 1, each one
   track at the band's top edge with a clean detailed route. The count moved
   between 1 and 6 over top runs 22 to 26 with small changes of the top.
