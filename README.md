@@ -21,9 +21,11 @@ and its gate-level run of the patched netlist failed two tests at one random
 start. The edit now changes the sample registers (commit 7ae715c), and a
 sign-off of that ECO on the release's base is given in doc/releases.rst; it is
 not part of the release run. Open beside it are the top's global-route
-overflow (2 gcell edges against 1 in release 1.2), the ECO's gate-level runs,
-and the four-state reset check on the netlists, a listed miss (doc/releases.rst,
-Open items).
+overflow (2 gcell edges against 1 in release 1.2), two gate-level tests that
+fail at the grade from some random power-up states (seed 2 of the ECO's
+netlist, seeds 15 and 16 of the base's synthesized netlist, none of the seeds
+that sign-off draws for the base), and the four-state reset check on the
+netlists, a listed miss (doc/releases.rst, Open items).
 
 ## Releases
 
