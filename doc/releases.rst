@@ -151,7 +151,16 @@ named the IDs of 1.2 (0x4B540002 against 0x4B540001).
 After the release run the edit was moved in front of the sample registers
 (commit 7ae715c), with the ECO's goals set from that trial on the same base:
 75 nets rerouted and 12 new (goal 87), because ``local_sample[1]`` stands
-25 um above the band's spares, and setup and hold at the grade. ECOFIX
+25 um above the band's spares, and setup and hold at the grade. Its sign-off
+on the release's base, run by hand from 7ae715c in a build folder of its own
+with copies of the release's lane and top, passed equivalence, the RTL check,
+the frozen check (0 cells added, removed, resized or moved), its goals (87
+nets rerouted, setup +33.2 ps and hold +17.6 ps at the grade), slack, DRC,
+LVS and mutants. It failed the same two gate-level runs at seed 2, on the
+same patched synthesized netlist. Its timing audit (clocks, sdc, constrained,
+exceptions) did not finish within 60 minutes on the loaded machine, and its
+record check compared it with release 1.2's rows. It ends SIGNOFF FAIL, and
+the ECO is not signed off in release 1.3.
 
 
 Release 1.2
