@@ -46,3 +46,7 @@ top-23,knot_tea,6_final,2c14737,0.0456,0,0.0175,3,0,6550.5,trial: setup margin 2
 top-24,knot_tea,6_final,2c14737,0.0207,0,0.0176,1,0,6544.5,trial: margin 25 ps and AO32 cells one site apart; flow figures at the grade; worst the Gray bound to lane 0; 2407 hold buffers; taken
 top-25,knot_tea,6_final,74d65e5,0.0117,0,0.0150,6,0,6798.3,read sample register without the multicycle path to the held data; flow figures at the grade; 2809 hold buffers; SLVT 16.0%; ECO missed by 274.5 ps
 top-26,knot_tea,6_final,924979e,0.0405,0,0.0174,1,0,6629.5,three core periods from the request to the held data; flow figures at the grade; 2350 hold buffers; ECO +40.2 ps with 26 rerouted and 12 new nets
+lane-17,tea_lane,6_final,1f5e7e7,0.1190,0,0.0164,5,0,2715.1,release 1.3 at 1.0 GHz: SIGNOFF PASS 27 passed; release bars PASS 28; power 3.159 mW
+lane-18,tea_lane,6_final,1f5e7e7,0.0284,0,0.0164,5,0,2715.1,release 1.3 at the 1.2 GHz grade: SIGNOFF PASS 27 passed; release bars PASS 28; power 3.790 mW
+top-27,knot_tea,6_final,1f5e7e7,0.0786,0,0.0176,2,0,6646.9,release 1.3 base: SIGNOFF PASS 29 at 1.0 GHz (+169.4 ps) and at the grade (+78.6 ps); release bars PASS 30 each; 2231 hold buffers; overflow 2 against 1.2's 1
+top-28,knot_tea,eco 6_final,1f5e7e7,0.0598,0,0.0176,,0,6646.9,release 1.3 ECO (ID 0x4B540004) at the grade: SIGNOFF FAIL 27 passed; equiv and rtl on six registers (edit on the held registers), gatesim at seed 2; 25 rerouted and 12 new nets

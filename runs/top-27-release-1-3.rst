@@ -29,7 +29,10 @@ Verdicts
 
 ``make release`` on the four::
 
-RELEASEVERDICTS
+   SIGNOFF PASS tea_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tea_lane_1g2: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS knot_tea: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS knot_tea_1g2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 =====================  ==================  ==================  ==================  ==================
 figure                 lane, 1.0 GHz       lane, 1.2 GHz       top, 1.0 GHz        top, 1.2 GHz

@@ -13,8 +13,9 @@ ships in two speed bins, the requirements' 1.0 GHz core clock and the chip's
 ![Routed top of release 1.3: eight lanes, the south band and the SRAM centre](doc/layout.png)
 
 **Release 1.3, built from commit 1f5e7e7: SIGNOFF PASS for the lane and the top
-at 1.0 GHz and at the 1.2 GHz grade. The top's metal-only ECO, a proof of the
-next metal revision that does not ship, ended SIGNOFF FAIL in that run.** Its
+at 1.0 GHz and at the 1.2 GHz grade, and again with the release bars. The
+top's metal-only ECO, a proof of the next metal revision that does not ship,
+ended SIGNOFF FAIL in that run.** Its
 edit changed the held read registers while the patched RTL changes the read
 sample registers, so equivalence and the RTL check failed on six registers,
 and its gate-level run of the patched netlist failed two tests at one random
