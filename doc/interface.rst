@@ -174,7 +174,7 @@ Global registers
 =======  ============  ======  ==========  ===================================================
 Address  Name          Access  Reset       Fields
 =======  ============  ======  ==========  ===================================================
-0x0000   ID            RO      0x4B540003  [31:16] block 0x4B54, [15:0] revision of the part
+0x0000   ID            RO      0x4B540005  [31:16] block 0x4B54, [15:0] revision of the part
 0x0004   TIME_LO       RO      0           now[31:0] at the read, which also latches now[47:32]
 0x0008   TIME_HI       RO      0           [15:0] upper time latched by the last TIME_LO read
 0x0010   SYNC_ID       RW      0           [31:0] identifier of the last accepted marker
@@ -195,9 +195,11 @@ Revision  Part
 ========  ===============================================================
 1         the first base (releases 1.0 to 1.2)
 2         its metal revision, the top that release 1.2 ships
-3         the base of the 1.2 GHz speed grade (release 1.3), which ships
-          in both speed bins
+3         the first base of the 1.2 GHz speed grade (release 1.3), in both
+          speed bins
 4         reserved for the first metal revision of that base
+5         the second base of the 1.2 GHz speed grade (release 1.4), which
+          ships in both speed bins
 ========  ===============================================================
 
 Trigger registers

@@ -18,7 +18,7 @@ module top_global_regs
   output logic [31:0]           sync_id
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h4B54_0003;
+  localparam logic [31:0] BLOCK_ID = 32'h4B54_0005;
 
   logic [15:0]           time_high;
   logic [TIME_WIDTH-1:0] sync_time;
