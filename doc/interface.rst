@@ -116,9 +116,9 @@ In shift mode every clock runs at 100 MHz, test_mode and scan_en are 1, and
 qtr_phase is 1.
 
 The register port and the trace stream are defined in func mode only. With
-test_mode at 1 the divided clocks run at the clk_core rate, and cfg_ack still
-follows each request, but its read data is not defined because the bridge
-assumes the 1:4 phase of clk_qtr.
+test_mode at 1 they are not defined, and a request can leave the port without
+an acknowledge until the next core reset, because the bridge assumes the 1:4
+phase of clk_qtr.
 
 A lane clock may run at 800 MHz or slower (960 MHz in the 1.2 GHz grade,
 which the constraints time at 1.0417 ns), change its period
@@ -224,7 +224,7 @@ Address  Name           Access  Reset  Fields
                                        [15:8] freeze trigger mask
 0x0204   HIST_POST      RW      0      [10:0] events recorded after the triggering event
 0x0208   HIST_STATUS    RO      0      [0] frozen, [1] drain busy, [26:16] pairs held
-0x020C   HIST_OVERFLOW  RO      0      pairs overwritten before the drain read them
+0x020C   HIST_OVERFLOW  RO      0      pairs that the drain skipped in stream mode
 0x0210   HIST_RESTART   WO             any write empties the history and restarts it
 =======  =============  ======  =====  ======================================================
 
@@ -620,8 +620,8 @@ Stream mode
 In stream mode (HIST_CTRL.mode 0) the drain sends every pair after it has
 been written, oldest first, and trace_tlast is 0. The root can deliver one
 event per core cycle, which is twice what the trace can carry, so a long burst
-overtakes the drain. When the writer overwrites a pair that the drain has not
-yet read, the drain skips to the oldest pair still in the ring, and
+overtakes the drain. The ring keeps at most 1,023 pairs that the drain has
+not read. A write that would leave more makes the drain skip the oldest, and
 HIST_OVERFLOW increases by one for every pair skipped. Every recorded event
 is therefore either sent or in a pair that HIST_OVERFLOW counts. A pair
 already read into the drain's buffer is sent.
@@ -648,8 +648,8 @@ again with the current HIST_CTRL.
 
 HIST_STATUS pairs held is the number of pairs written and not yet accepted on
 the trace port, and drain busy is 1 while it is not 0. The count reaches 1,024
-in capture mode and 1,027 in stream mode, where the drain's buffer and the
-beat on the port hold three pairs beside a full ring.
+in capture mode and 1,026 in stream mode, where the drain's buffer and the
+beat on the port hold three pairs beside 1,023 in the ring.
 
 
 Resets
@@ -762,8 +762,10 @@ Requests that meet
      - Outcome
    * - Register write and lane traffic
      - Order free. A read of a counter gives its value in one cycle of the access.
-   * - Trigger or history register write and events leaving the root
+   * - Trigger register write and events leaving the root
      - Order free. Each event sees either the old or the new setting as a whole.
+   * - History register write, HIST_RESTART included, and events leaving the root
+     - The history takes the write at its packer, three cycles after the root output register, so an event that is in the root output register from the cycle ending at the edge that took the request on can see the new setting. Each event sees either the old or the new setting as a whole, and an event on the old side of a HIST_RESTART is emptied with the old contents.
    * - TRIG_CTRL write and hits already recorded
      - The trigger's times are cleared. Only hits of events judged on the new setting count for it.
    * - TRIG_CTRL write and the hit of the last event judged on the old setting
@@ -787,11 +789,9 @@ Requests that meet
    * - Capture freeze and a pair in flight
      - The capture ends exactly at its last event. A write in progress completes, a lone last event is written as a half pair, and nothing after it is recorded.
    * - trace_tready low for a long time
-     - Capture mode waits and loses nothing. Stream mode counts overwritten pairs in HIST_OVERFLOW.
+     - Capture mode waits and loses nothing. Stream mode counts skipped pairs in HIST_OVERFLOW.
    * - HIST_RESTART while the drain is busy
      - A beat already valid on the port stays until it is accepted. After the acknowledge no other beat of the old contents is sent, and a cut capture has no trace_tlast.
-   * - HIST_RESTART and events leaving the root
-     - Order free for events during the access.
    * - Core reset during a register access
      - Not acknowledged. A request still held is served after the reset.
    * - Core reset while a beat is valid
