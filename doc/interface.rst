@@ -181,6 +181,7 @@ Address  Name          Access  Reset       Fields
 0x0014   SYNC_TIME_LO  RO      0           now[31:0] at the last accepted SYNC_ID write
 0x0018   SYNC_TIME_HI  RO      0           [15:0] now[47:32] at the last accepted write
 0x001C   SYNC_ELAPSED  RO      0           core cycles since the last accepted write,
+                                           or since the core reset before the first,
                                            saturating at 0xFFFFFFFF
 0x0020   SYNC_STATUS   RO      0           [7:0] marker pending per lane,
                                            [31:16] SYNC_LOST, saturating at 0xFFFF
@@ -258,7 +259,7 @@ LANE_STATUS bits have these meanings:
 
 * enabled in lclk is 1 while the enable, synchronized into lclk\ *L*, is 1.
   After you clear LANE_CTRL.enable, it reads 0 once the disable has reached
-  lclk\ *L*.
+  lclk\ *L* and no write or DROP event of the lane is pending there.
 * config_ready is 0 from a core reset until the lane's lclk side has
   acknowledged the clear request of that reset and reads as disabled in
   lclk. It is 1 otherwise. While it is 0, the enable does not reach lclk,
@@ -270,6 +271,17 @@ LANE_STATUS bits have these meanings:
 * lane reset active is 1 while clk_core sees lrst\ *L*\ _n low, and after
   that until the lclk side has left its reset and acknowledged the clear
   request that the reset raised.
+
+Bits 0, 2 and 3 reach clk_core through two-stage synchronizers. Enabled in
+lclk reads 1 within four lclk edges and four core cycles after a write that
+sets LANE_CTRL.enable takes effect with config_ready at 1. It reads 0 within
+six lclk edges and four core cycles after the disable, or later while a DROP
+event of the lane waits to be written. Lane reset active reads 0 within 8
+lclk cycles plus 6 core cycles after lrst\ *L*\ _n rises while lclk\ *L*
+runs. lclk active reads 1 within four core cycles of a counted edge and 0
+from 258 to 260 core cycles after the last one. Until config_ready is 1 after
+a core reset, enabled in lclk can read either value, and so can lane reset
+active while lrst\ *L*\ _n is high.
 
 
 Event format
@@ -367,9 +379,9 @@ lost until half of the FIFO entries are free. Then the lane writes one DROP
 event, stamped like a change at that lclk edge, which carries the first loss
 time and the count. A change at the same lclk edge as the DROP write is also
 lost and is included in the count of that DROP event. Writing resumes with the
-next change. Under sustained overload the lane therefore writes about one
-DROP event for every FIFO_DEPTH/2 writes, and change events keep reaching the
-merge.
+next change. Under sustained overload the lane writes at least
+FIFO_DEPTH/2 − 1 changes between two DROP events, and change events keep
+reaching the merge.
 
 Counters and late events
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -460,14 +472,15 @@ MERGE_COUNT counts the events that leave it. These rules hold for it:
   events that leave the root in between.
 * Depth. Beside one lane that changes on every edge of an 800 MHz clock, no
   change is lost while every other enabled lane runs at 500 MHz or faster with
-  the settings above, and the other lanes together send at most 7 + τ/10
-  events of any type in every τ consecutive core cycles. Their average is
-  then at most 0.1 events per cycle, and after a burst of 7, such as one
-  change on each of seven lanes at once or the SYNC events of one marker, the
-  next burst of 7 may follow only 70 cycles later. Beyond this rule the
-  fast lane can lose changes, and every loss is counted in its DROP events
-  and DROP_COUNT. A lane at 50 MHz with HB_DELAY 60 beside it also makes the
-  fast lane lose changes.
+  the settings above, and the other lanes together form at most 7 + τ/10
+  events of any type in every τ consecutive core cycles, counting each change
+  at the lclk edge that registers it and the SYNC events of a marker at the
+  SYNC_ID write. Their average is then at most 0.1 events per cycle, and
+  after a burst of 7, such as one change on each of seven lanes at once or
+  the SYNC events of one marker, the next burst of 7 may follow only 70
+  cycles later. Beyond this rule the fast lane can lose changes, and every
+  loss is counted in its DROP events and DROP_COUNT. A lane at 50 MHz with
+  HB_DELAY 60 beside it also makes the fast lane lose changes.
 
 The rules above are what you verify. The latencies of this design lie within
 them, and are given here for reference. *n* is the cycle in which an event is
@@ -632,14 +645,16 @@ Capture mode
 In capture mode (HIST_CTRL.mode 1) events are recorded into the ring and
 nothing is sent. A selected trigger is one whose bit is set in the freeze
 trigger mask. The triggering event is the event whose departure caused the
-first pulse of a selected trigger. With HIST_POST = *P*, the last event
-recorded is the *P*-th event after the triggering event in merged order,
-counting every type. With *P* = 0 the triggering event is the last one. The
-history then freezes (HIST_STATUS.frozen) and the drain sends every pair in
-the ring, oldest first. trace_tlast is 1 on the last beat of the capture. The
-ring holds the newest 1,024 pairs, which is the newest 2,048 events, or 2,047
-when an odd number of events has wrapped it. A capture mode with a freeze
-trigger mask of 0 records and never sends.
+first pulse of a selected trigger. Only the pulse of a recorded event counts,
+so a selected trigger that pulses while HIST_CTRL.enable is 0 freezes nothing.
+With HIST_POST = *P*, the last event recorded is the *P*-th event after the
+triggering event in merged order, counting every type. With *P* = 0 the
+triggering event is the last one. The history then freezes
+(HIST_STATUS.frozen) and the drain sends every pair in the ring, oldest
+first. trace_tlast is 1 on the last beat of the capture. The ring holds the
+newest 1,024 pairs, which is the newest 2,048 events, or 2,047 when an odd
+number of events has wrapped it. A capture mode with a freeze trigger mask of
+0 records and never sends.
 
 Change HIST_CTRL.mode and the freeze trigger mask only while HIST_CTRL.enable
 is 0, then write HIST_RESTART. HIST_RESTART empties the ring and the pair
@@ -741,6 +756,10 @@ rising edge after the rise:
   event,
 * every qualifying change registered from edge 13 on forms an event,
 * the lane's registers can be accessed in every cycle, before and after.
+
+A lane reset that ends while the core reset is asserted is taken over by the
+core reset. The lane's first events then follow config_ready and the enable,
+and the edge rules after lrst\ *L*\ _n rises do not apply.
 
 Around the falling edge of lrst\ *L*\ _n, changes registered at the first two
 lclk\ *L* edges may or may not form events. None is formed after that until
