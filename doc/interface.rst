@@ -116,9 +116,9 @@ In shift mode every clock runs at 100 MHz, test_mode and scan_en are 1, and
 qtr_phase is 1.
 
 The register port and the trace stream are defined in func mode only. With
-test_mode at 1 the divided clocks run at the clk_core rate, and cfg_ack still
-follows each request, but its read data is not defined because the bridge
-assumes the 1:4 phase of clk_qtr.
+test_mode at 1 they are not defined, and a request can leave the port without
+an acknowledge until the next core reset, because the bridge assumes the 1:4
+phase of clk_qtr.
 
 A lane clock may run at 800 MHz or slower (960 MHz in the 1.2 GHz grade,
 which the constraints time at 1.0417 ns), change its period
@@ -181,6 +181,7 @@ Address  Name          Access  Reset       Fields
 0x0014   SYNC_TIME_LO  RO      0           now[31:0] at the last accepted SYNC_ID write
 0x0018   SYNC_TIME_HI  RO      0           [15:0] now[47:32] at the last accepted write
 0x001C   SYNC_ELAPSED  RO      0           core cycles since the last accepted write,
+                                           or since the core reset before the first,
                                            saturating at 0xFFFFFFFF
 0x0020   SYNC_STATUS   RO      0           [7:0] marker pending per lane,
                                            [31:16] SYNC_LOST, saturating at 0xFFFF
@@ -226,7 +227,7 @@ Address  Name           Access  Reset  Fields
                                        [15:8] freeze trigger mask
 0x0204   HIST_POST      RW      0      [10:0] events recorded after the triggering event
 0x0208   HIST_STATUS    RO      0      [0] frozen, [1] drain busy, [26:16] pairs held
-0x020C   HIST_OVERFLOW  RO      0      pairs overwritten before the drain read them
+0x020C   HIST_OVERFLOW  RO      0      pairs that the drain skipped in stream mode
 0x0210   HIST_RESTART   WO             any write empties the history and restarts it
 =======  =============  ======  =====  ======================================================
 
@@ -260,7 +261,7 @@ LANE_STATUS bits have these meanings:
 
 * enabled in lclk is 1 while the enable, synchronized into lclk\ *L*, is 1.
   After you clear LANE_CTRL.enable, it reads 0 once the disable has reached
-  lclk\ *L*.
+  lclk\ *L* and no write or DROP event of the lane is pending there.
 * config_ready is 0 from a core reset until the lane's lclk side has
   acknowledged the clear request of that reset and reads as disabled in
   lclk. It is 1 otherwise. While it is 0, the enable does not reach lclk,
@@ -272,6 +273,17 @@ LANE_STATUS bits have these meanings:
 * lane reset active is 1 while clk_core sees lrst\ *L*\ _n low, and after
   that until the lclk side has left its reset and acknowledged the clear
   request that the reset raised.
+
+Bits 0, 2 and 3 reach clk_core through two-stage synchronizers. Enabled in
+lclk reads 1 within four lclk edges and four core cycles after a write that
+sets LANE_CTRL.enable takes effect with config_ready at 1. It reads 0 within
+six lclk edges and four core cycles after the disable, or later while a DROP
+event of the lane waits to be written. Lane reset active reads 0 within 8
+lclk cycles plus 6 core cycles after lrst\ *L*\ _n rises while lclk\ *L*
+runs. lclk active reads 1 within four core cycles of a counted edge and 0
+from 258 to 260 core cycles after the last one. Until config_ready is 1 after
+a core reset, enabled in lclk can read either value, and so can lane reset
+active while lrst\ *L*\ _n is high.
 
 
 Event format
@@ -369,9 +381,9 @@ lost until half of the FIFO entries are free. Then the lane writes one DROP
 event, stamped like a change at that lclk edge, which carries the first loss
 time and the count. A change at the same lclk edge as the DROP write is also
 lost and is included in the count of that DROP event. Writing resumes with the
-next change. Under sustained overload the lane therefore writes about one
-DROP event for every FIFO_DEPTH/2 writes, and change events keep reaching the
-merge.
+next change. Under sustained overload the lane writes at least
+FIFO_DEPTH/2 − 1 changes between two DROP events, and change events keep
+reaching the merge.
 
 Counters and late events
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -462,14 +474,15 @@ MERGE_COUNT counts the events that leave it. These rules hold for it:
   events that leave the root in between.
 * Depth. Beside one lane that changes on every edge of an 800 MHz clock, no
   change is lost while every other enabled lane runs at 500 MHz or faster with
-  the settings above, and the other lanes together send at most 7 + τ/10
-  events of any type in every τ consecutive core cycles. Their average is
-  then at most 0.1 events per cycle, and after a burst of 7, such as one
-  change on each of seven lanes at once or the SYNC events of one marker, the
-  next burst of 7 may follow only 70 cycles later. Beyond this rule the
-  fast lane can lose changes, and every loss is counted in its DROP events
-  and DROP_COUNT. A lane at 50 MHz with HB_DELAY 60 beside it also makes the
-  fast lane lose changes.
+  the settings above, and the other lanes together form at most 7 + τ/10
+  events of any type in every τ consecutive core cycles, counting each change
+  at the lclk edge that registers it and the SYNC events of a marker at the
+  SYNC_ID write. Their average is then at most 0.1 events per cycle, and
+  after a burst of 7, such as one change on each of seven lanes at once or
+  the SYNC events of one marker, the next burst of 7 may follow only 70
+  cycles later. Beyond this rule the fast lane can lose changes, and every
+  loss is counted in its DROP events and DROP_COUNT. A lane at 50 MHz with
+  HB_DELAY 60 beside it also makes the fast lane lose changes.
 
 The rules above are what you verify. The latencies of this design lie within
 them, and are given here for reference. *n* is the cycle in which an event is
@@ -622,8 +635,8 @@ Stream mode
 In stream mode (HIST_CTRL.mode 0) the drain sends every pair after it has
 been written, oldest first, and trace_tlast is 0. The root can deliver one
 event per core cycle, which is twice what the trace can carry, so a long burst
-overtakes the drain. When the writer overwrites a pair that the drain has not
-yet read, the drain skips to the oldest pair still in the ring, and
+overtakes the drain. The ring keeps at most 1,023 pairs that the drain has
+not read. A write that would leave more makes the drain skip the oldest, and
 HIST_OVERFLOW increases by one for every pair skipped. Every recorded event
 is therefore either sent or in a pair that HIST_OVERFLOW counts. A pair
 already read into the drain's buffer is sent.
@@ -634,14 +647,16 @@ Capture mode
 In capture mode (HIST_CTRL.mode 1) events are recorded into the ring and
 nothing is sent. A selected trigger is one whose bit is set in the freeze
 trigger mask. The triggering event is the event whose departure caused the
-first pulse of a selected trigger. With HIST_POST = *P*, the last event
-recorded is the *P*-th event after the triggering event in merged order,
-counting every type. With *P* = 0 the triggering event is the last one. The
-history then freezes (HIST_STATUS.frozen) and the drain sends every pair in
-the ring, oldest first. trace_tlast is 1 on the last beat of the capture. The
-ring holds the newest 1,024 pairs, which is the newest 2,048 events, or 2,047
-when an odd number of events has wrapped it. A capture mode with a freeze
-trigger mask of 0 records and never sends.
+first pulse of a selected trigger. Only the pulse of a recorded event counts,
+so a selected trigger that pulses while HIST_CTRL.enable is 0 freezes nothing.
+With HIST_POST = *P*, the last event recorded is the *P*-th event after the
+triggering event in merged order, counting every type. With *P* = 0 the
+triggering event is the last one. The history then freezes
+(HIST_STATUS.frozen) and the drain sends every pair in the ring, oldest
+first. trace_tlast is 1 on the last beat of the capture. The ring holds the
+newest 1,024 pairs, which is the newest 2,048 events, or 2,047 when an odd
+number of events has wrapped it. A capture mode with a freeze trigger mask of
+0 records and never sends.
 
 Change HIST_CTRL.mode and the freeze trigger mask only while HIST_CTRL.enable
 is 0, then write HIST_RESTART. HIST_RESTART empties the ring and the pair
@@ -650,8 +665,8 @@ again with the current HIST_CTRL.
 
 HIST_STATUS pairs held is the number of pairs written and not yet accepted on
 the trace port, and drain busy is 1 while it is not 0. The count reaches 1,024
-in capture mode and 1,027 in stream mode, where the drain's buffer and the
-beat on the port hold three pairs beside a full ring.
+in capture mode and 1,026 in stream mode, where the drain's buffer and the
+beat on the port hold three pairs beside 1,023 in the ring.
 
 
 Resets
@@ -744,6 +759,10 @@ rising edge after the rise:
 * every qualifying change registered from edge 13 on forms an event,
 * the lane's registers can be accessed in every cycle, before and after.
 
+A lane reset that ends while the core reset is asserted is taken over by the
+core reset. The lane's first events then follow config_ready and the enable,
+and the edge rules after lrst\ *L*\ _n rises do not apply.
+
 Around the falling edge of lrst\ *L*\ _n, changes registered at the first two
 lclk\ *L* edges may or may not form events. None is formed after that until
 the release.
@@ -764,8 +783,10 @@ Requests that meet
      - Outcome
    * - Register write and lane traffic
      - Order free. A read of a counter gives its value in one cycle of the access.
-   * - Trigger or history register write and events leaving the root
+   * - Trigger register write and events leaving the root
      - Order free. Each event sees either the old or the new setting as a whole.
+   * - History register write, HIST_RESTART included, and events leaving the root
+     - The history takes the write at its packer, three cycles after the root output register, so an event that is in the root output register from the cycle ending at the edge that took the request on can see the new setting. Each event sees either the old or the new setting as a whole, and an event on the old side of a HIST_RESTART is emptied with the old contents.
    * - TRIG_CTRL write and hits already recorded
      - The trigger's times are cleared. Only hits of events judged on the new setting count for it.
    * - TRIG_CTRL write and the hit of the last event judged on the old setting
@@ -789,11 +810,9 @@ Requests that meet
    * - Capture freeze and a pair in flight
      - The capture ends exactly at its last event. A write in progress completes, a lone last event is written as a half pair, and nothing after it is recorded.
    * - trace_tready low for a long time
-     - Capture mode waits and loses nothing. Stream mode counts overwritten pairs in HIST_OVERFLOW.
+     - Capture mode waits and loses nothing. Stream mode counts skipped pairs in HIST_OVERFLOW.
    * - HIST_RESTART while the drain is busy
      - A beat already valid on the port stays until it is accepted. After the acknowledge no other beat of the old contents is sent, and a cut capture has no trace_tlast.
-   * - HIST_RESTART and events leaving the root
-     - Order free for events during the access.
    * - Core reset during a register access
      - Not acknowledged. A request still held is served after the reset.
    * - Core reset while a beat is valid
