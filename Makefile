@@ -35,9 +35,8 @@ help:
 	@echo "make early       early sign-off of both levels on their placed designs"
 	@echo "make ci          what continuous integration runs"
 	@echo "make model       protocol models (outside CI)"
-	@echo "make top-eco     the top's metal-only ECO on its routed database (eco/)"
-	@echo "make eco-bench   testbench of the ECO's patched copy through sign-off"
-	@echo "make signoff     every level from a clean checkout to GDS, the ECO included, then sign-off"
+	@echo "make top-eco     release 1.3's metal-only ECO, which runs at commit 0849691 (eco/)"
+	@echo "make signoff     every level from a clean checkout to GDS, then sign-off"
 	@echo "make release     sign-off of every level with the release bars, after make signoff"
 	@echo "make views       hand-off views of both levels into build/handoff, then make check-views"
 
@@ -93,12 +92,12 @@ ci:
 model:
 	bash model/run.sh
 
-# Every level to GDS, the top's metal-only ECO, then sign-off and the project's own reports and checks
-# The lane's two sign-offs, one a speed grade, run while the top and its ECO are laid out on the lane's
-# views. The top's three start together once both lane sign-offs have ended, because their levels
-# check reads the lane's verdict at the same grade. Each run locks the record file while it writes.
+# Every level to GDS, then sign-off and the project's own reports and checks
+# The lane's two sign-offs, one a speed grade, run while the top is laid out on the lane's views.
+# The top's two start together once both lane sign-offs have ended, because their levels check
+# reads the lane's verdict at the same grade. Each run locks the record file while it writes.
 SIGNOFF_LANE_JOBS ?= 4
-SIGNOFF_TOP_JOBS ?= 5
+SIGNOFF_TOP_JOBS ?= 7
 
 # Start a sign-off in the background: $(call signoff_start,NAME,JOBS,LOG_SUFFIX,OPTIONS)
 signoff_start = echo "Sign-off of $(1), in the background: build/signoff/$(1)$(3).log"; \
@@ -113,19 +112,17 @@ signoff: lane-final lane-abstract
 	@status=0; mkdir -p build/signoff; \
 	$(call signoff_start,tea_lane,$(SIGNOFF_LANE_JOBS),,--record) \
 	$(call signoff_start,tea_lane_1g2,$(SIGNOFF_LANE_JOBS),,--record) \
-	$(MAKE) --no-print-directory top-final eco-synth top-eco; top=$$?; \
+	$(MAKE) --no-print-directory top-final; top=$$?; \
 	wait; \
 	$(call signoff_end,tea_lane,) \
 	$(call signoff_end,tea_lane_1g2,) \
-	[ $$top = 0 ] || { echo "The top or its ECO was not laid out, so neither is signed off"; exit 1; }; \
+	[ $$top = 0 ] || { echo "The top was not laid out, so it is not signed off"; exit 1; }; \
 	$(call signoff_start,knot_tea,$(SIGNOFF_TOP_JOBS),,--record) \
 	$(call signoff_start,knot_tea_1g2,$(SIGNOFF_TOP_JOBS),,--record) \
-	$(call signoff_start,knot_tea_eco,$(SIGNOFF_TOP_JOBS),,--record) \
 	wait; \
 	$(call signoff_end,knot_tea,) \
 	$(call signoff_end,knot_tea_1g2,) \
-	$(call signoff_end,knot_tea_eco,) \
-	$(MAKE) -k reports checks check-eco-bench check-eco-bench-fault || status=1; \
+	$(MAKE) -k reports checks || status=1; \
 	$(MAKE) -k reports-1g2 || status=1; \
 	$(MAKE) --no-print-directory views check-views check-views-fault || status=1; \
 	exit $$status
@@ -134,7 +131,7 @@ signoff: lane-final lane-abstract
 # make signoff wrote, so it runs in a sign-off of its own
 RELEASE_LANE_JOBS ?= 2
 RELEASE_TOP_JOBS ?= 4
-RELEASE_LEVELS ?= tea_lane tea_lane_1g2 knot_tea knot_tea_1g2 knot_tea_eco
+RELEASE_LEVELS ?= tea_lane tea_lane_1g2 knot_tea knot_tea_1g2
 
 release:
 	@status=0; mkdir -p build/signoff; \
@@ -153,7 +150,7 @@ reports-1g2:
 bench-1g2:
 	signoff run signoff/knot_tea_1g2.toml -j $(JOBS) --only lock,design,bench --out build/signoff/knot_tea_1g2.bench
 
-# Testbench of the ECO's patched copy, as continuous integration runs it
+# Testbench of release 1.3's ECO copy, which applies to the RTL at commit 0849691
 eco-bench: eco-source
 	signoff run signoff/knot_tea_eco.toml -j $(JOBS) --only lock,design,bench --out build/signoff/knot_tea_eco.bench
 

@@ -29,7 +29,6 @@ step() {
 
 step "testbench, coverage and mutants through sign-off" make bench
 step "testbench at the 1.2 GHz grade" make bench-1g2
-step "testbench of the ECO's patched copy" make eco-bench
 # Name the placed lane netlist for the scan checks, which read the final one after a full build
 placed="LANE_NETLIST=build/tea_lane/tea_lane.place.v"
 
