@@ -100,6 +100,7 @@ module knot_tea
   logic                              read_issue;
   logic [10:0]                       read_pair;
   logic [1:0]                        drain_buffered;
+  logic                              overtake;
   logic [31:0]                       overflow_count;
   logic [3:0]                        bank_ce;
   logic [3:0]                        bank_we;
@@ -427,6 +428,7 @@ module knot_tea
     .read_pair(read_pair),
     .read_issue(read_issue),
     .drain_buffered(drain_buffered),
+    .overtake(overtake),
     .overflow_count(overflow_count),
     .hold_valid(hold_valid),
     .hold_pair(hold_pair),
@@ -528,6 +530,7 @@ module knot_tea
     .read_issue(read_issue),
     .read_pair(read_pair),
     .drain_buffered(drain_buffered),
+    .overtake(overtake),
     .overflow_count(overflow_count),
     .bank_rdata(bank_rdata),
     .trace_tdata(trace_tdata),

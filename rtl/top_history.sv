@@ -19,6 +19,7 @@ module top_history
   input  logic [10:0]            read_pair,
   input  logic                   read_issue,
   input  logic [1:0]             drain_buffered,
+  input  logic                   overtake,
   input  logic [31:0]            overflow_count,
 
   output logic                   hold_valid,
@@ -66,6 +67,7 @@ module top_history
   logic                   flush;
   logic                   hold_free;
   logic                   hold_load;
+  logic [10:0]            held_now;
   logic [10:0]            held_pairs;
 
   // decode register writes
@@ -241,9 +243,22 @@ module top_history
 
   assert property (@(posedge clk) disable iff (port_reset_n !== 1'b1 || reset_n !== 1'b1) half_tick && read_issue && hold_valid |-> read_pair[1:0] != hold_pair[1:0]);
 
-  // select read data
-  assign held_pairs = ring_end - read_pair + {9'd0, drain_buffered};
+  // A new pair moves ring_end at its load, but read_pair passes the pair that the
+  // write overwrites only at the clk_half edge of the write. Leave that pair out
+  // while the write waits, and register the count to keep the read path short.
+  assign held_now = ring_end - read_pair + {9'd0, drain_buffered};
 
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      held_pairs <= '0;
+    end else if (overtake) begin
+      held_pairs <= held_now - 11'd1;
+    end else begin
+      held_pairs <= held_now;
+    end
+  end
+
+  // select read data
   always_comb begin
     bus_rdata = '0;
     case (bus_addr)

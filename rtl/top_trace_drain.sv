@@ -17,6 +17,7 @@ module top_trace_drain
   output logic                   read_issue,
   output logic [10:0]            read_pair,
   output logic [1:0]             drain_buffered,
+  output logic                   overtake,
   output logic [31:0]            overflow_count,
 
   input  logic [3:0][2*EVENT_WIDTH-1:0] bank_rdata,
@@ -33,7 +34,6 @@ module top_trace_drain
   logic                  read_enable;
   logic                  available;
   logic                  bank_busy;
-  logic                  overtake;
   logic [10:0]           read_next;
   logic [10:0]           write_lead;
   logic [10:0]           keep_limit;
