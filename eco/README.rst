@@ -1,10 +1,12 @@
 Metal-only ECO of the top
 =========================
 
-The first metal revision of the 1.2 GHz grade's base takes the ID register
-from 0x4B540003 to 0x4B540004, as the first metal fix of this base would. It
+The first metal revision of release 1.3's base takes the ID register from
+0x4B540003 to 0x4B540004, as the first metal fix of that base would. It
 proves that the spares and the flow serve the base in both speed bins, and it
-does not ship.
+does not ship. Its patches apply to the RTL of that base, so the ECO runs at
+commit 0849691, and make signoff, make release and continuous integration
+leave it out.
 
 ==========================  ==================================================================
 File                        Content
