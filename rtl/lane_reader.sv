@@ -101,7 +101,15 @@ module lane_reader
   logic                   pop;
   logic                   head_valid;
   logic [EVENT_WIDTH-1:0] head;
-  logic                   spare_valid;
+  logic                   head_load;
+  logic                   spare_held;
+  logic                   spare_full;
+  logic                   oldest;
+  logic                   vacant;
+  logic                   take_spare;
+  logic                   keep_push;
+  logic [EVENT_WIDTH-1:0] spare0;
+  logic [EVENT_WIDTH-1:0] spare1;
   logic [EVENT_WIDTH-1:0] spare;
 
   logic [TIME_WIDTH-1:0]  bound;
@@ -228,7 +236,7 @@ module lane_reader
   // Move each stage while the stage after it has room.
   // An empty stage loads while the link buffer is full, because a gap left by a briefly empty FIFO
   // would otherwise wait through the stall and empty the link in the middle of a later burst.
-  assign advance = !(head_valid && spare_valid);
+  assign advance = !(head_valid && spare_full);
   assign stage2_load = advance || !stage2_valid;
   assign stage1_load = stage2_load || !stage1_valid;
   assign stage0_load = stage1_load || !stage0_valid;
@@ -309,37 +317,68 @@ module lane_reader
 
   assign entering = {stage2_clamp ? bound : stage2_stamp, stage2_vector, lane_id, stage2_hits, stage2_type, stage2_late, 1'b1, 1'b0};
 
-  // Buffer two events at the link, so that the pipeline moves on registered state alone
+  // Buffer three events at the link, so that the pipeline moves on registered state alone.
+  // The two spare entries form a ring behind the first entry, so that link_ready steers only the first entry.
   assign push = advance && stage2_valid;
   assign pop = head_valid && link_ready;
+  assign head_load = !head_valid || pop;
 
+  assign vacant = spare_held ? !oldest : oldest;
+  assign take_spare = head_load && spare_held;
+  assign keep_push = push && !(head_load && !spare_held);
+
+  // Count the spare entries as held and full
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       head_valid <= 1'b0;
-      spare_valid <= 1'b0;
-    end else if (!head_valid || pop) begin
-      head_valid <= spare_valid || push;
-      spare_valid <= spare_valid && push;
-    end else if (push) begin
-      spare_valid <= 1'b1;
+      spare_held <= 1'b0;
+      spare_full <= 1'b0;
+      oldest <= 1'b0;
+    end else begin
+      if (head_load) begin
+        head_valid <= spare_held || push;
+      end
+      if (take_spare) begin
+        oldest <= !oldest;
+      end
+      if (take_spare && !keep_push) begin
+        spare_held <= spare_full;
+        spare_full <= 1'b0;
+      end else if (keep_push && !take_spare) begin
+        spare_held <= 1'b1;
+        spare_full <= spare_held;
+      end
     end
   end
 
-  // Load the second entry on every push, so that link_ready steers only the first entry
+  // Take the older spare entry, or the entering event when none is held
+  assign spare = oldest ? spare1 : spare0;
+
   always_ff @(posedge clk_core) begin
-    if (!head_valid || pop) begin
-      head <= spare_valid ? spare : entering;
+    if (head_load) begin
+      head <= spare_held ? spare : entering;
     end
   end
+
+  // Load the vacant spare entry on every push, also when the event goes straight to the first entry
+  tea_gated_bank #(
+    .WIDTH(EVENT_WIDTH)
+  ) u_spare0 (
+    .clk(clk_core),
+    .enable(push && !vacant),
+    .test_enable(scan_en),
+    .d(entering),
+    .q(spare0)
+  );
 
   tea_gated_bank #(
     .WIDTH(EVENT_WIDTH)
-  ) u_spare (
+  ) u_spare1 (
     .clk(clk_core),
-    .enable(push),
+    .enable(push && vacant),
     .test_enable(scan_en),
     .d(entering),
-    .q(spare)
+    .q(spare1)
   );
 
   assign link_valid = head_valid;
@@ -348,7 +387,7 @@ module lane_reader
   // Advance the bound, never past an unsent event and never backwards.
   // A lane that is disabled, stopped or in reset can send nothing from lclk, so it advertises the lane time itself.
   // The reset ends here when lclk reports it, before the first change that a released lane can register.
-  assign in_flight = stage0_valid || stage1_valid || stage2_valid || spare_valid || (not_empty && !follow) || sync_in_stream;
+  assign in_flight = stage0_valid || stage1_valid || stage2_valid || spare_held || (not_empty && !follow) || sync_in_stream;
   assign idle_lane = stopped || disabled || lane_in_reset;
   assign behind_time = earlier_than(bound, lane_time);
   assign behind_delay = earlier_than(bound, time_less_delay);
@@ -367,7 +406,7 @@ module lane_reader
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       bound <= '0;
-    end else if (pop && spare_valid) begin
+    end else if (pop && spare_held) begin
       bound <= spare[EVENT_TIME_MSB:EVENT_TIME_LSB];
     end else if ((pop || !head_valid) && stage2_valid) begin
       bound <= entering[EVENT_TIME_MSB:EVENT_TIME_LSB];
