@@ -50,7 +50,7 @@ Lane, on clk_core
    stage holds the word, a second adds COMPENSATION and compares the stamp
    with the last advertised bound, and a third clamps an event that would
    fall behind it and marks it late.
-6. A two-entry link buffer offers the events to the merge, with the bound
+6. A three-entry link buffer offers the events to the merge, with the bound
    register beside it. The bound takes an unsent event's stamp from the
    clamp stage, one cycle before the event reaches the buffer.
 7. The same side holds the lane configuration registers, the counters, the
@@ -680,14 +680,14 @@ u_registers qualifier word *q*, *w*          32      1,024   core reset, or a wr
 u_registers capture mask, low and high word  2       64      core reset, or a write to that word
 u_registers event, drop and late counts      3       96      core reset, or a transfer that advances that count
 u_reader stage0_word                         4       122     read_enable or sync_insert
-u_reader spare                               4       128     push
+u_reader spare entry 0 and 1                 8       256     push, to the vacant entry
 u_reader sync_value and marker_time          3       80      a marker toggle not yet seen
 u_reader held stamp, position, recorded      2       54      an echo toggle not yet seen
 ===========================================  ======  ======  =================================================================
 
-A lane thus gates 3,276 of its 4,667 flip-flops, behind 106 gates: 56 for
+A lane thus gates 3,404 of its 4,797 flip-flops, behind 110 gates: 56 for
 the FIFO entries, 32 for the qualifier words, 2 for the capture mask, 3 for
-the counts and 13 for the reader's banks.
+the counts and 17 for the reader's banks.
 
 The top has no bank gates. Its link stages' second entries (2,016 flip-flops,
 2.4 mW), stored trigger times, pulse counts and trigger settings were gated in
@@ -997,21 +997,22 @@ stamp, about *H* + 7 cycles after *n*, and F must hold it until then. F forms
 0.8 × (*H* + 7) events in that time.
 
 F holds events in its FIFO, in the decided write ahead of it, and in the
-seven places behind it: three core-side stages, the two-entry link buffer and
-the two-entry receiving stage of the merge. About 2 FIFO entries are always
-on their way back to the write side, which sees a freed entry only through
-two synchronizer stages. F therefore has about *D* + 6 places, and it loses
-nothing while
+eight places behind it: three core-side stages, the three-entry link buffer
+and the two-entry receiving stage of the merge. About 2 FIFO entries are
+always on their way back to the write side, which sees a freed entry only
+through two synchronizer stages. F therefore has about *D* + 7 places, and it
+loses nothing while
 
-  0.8 × (*H* + 7) ≤ *D* + 6.
+  0.8 × (*H* + 7) ≤ *D* + 7.
 
 With the recommended HB_DELAY = ⌈3\ *T*\ ⌉ for S's clock period *T*, this
-count allows *H* ≤ 18 at depth 14, which would put the slowest neighbour at
-about 167 MHz. The count is optimistic. The testbench run at commit 0e695c4
-saw F lose changes beside one 500 MHz lane with light traffic and *H* = 13,
-where the count leaves 4 places spare, and the cause of that gap is not yet
-known. The rule is therefore stated only for neighbours at 500 MHz or faster,
-where *H* ≤ 6 and the count leaves 9.6 places spare.
+count allows *H* ≤ 19 at depth 14, which would put the slowest neighbour at
+about 158 MHz. The count is optimistic. The testbench run at commit 0e695c4,
+with a two-entry link buffer, saw F lose changes beside one 500 MHz lane with
+light traffic and *H* = 13, where the count left 4 places spare, and the cause
+of that gap is not yet known. The rule is therefore stated only for
+neighbours at 500 MHz or faster, where *H* ≤ 6 and the count leaves 10.6
+places spare.
 
 The count also leaves out the other lanes' own events, which carry older
 stamps than F's and take root cycles that F would use. The root serves one
@@ -1021,21 +1022,29 @@ events in *τ* cycles, F's backlog grows by *A* − 0.2\ *τ*. An average below
 edge send 7 events in about 2 cycles, and at random intervals averaging 36
 cycles one burst often comes before F has worked off the last, so F loses
 changes (review finding B6). The rule therefore bounds bursts as well as the
-rate: in every *τ* cycles the other lanes send at most *B* + *ρ*\ *τ* events.
-With *ρ* below 0.2, F's backlog beyond its standing 0.8 × (*H* + 7) never
-exceeds *B*, and F works it off at 0.2 − *ρ* events per cycle. *ρ* = 0.1
-leaves half of the root's spare cycles as headroom, so a full burst is worked
-off in 70 cycles, as fast as the allowance refills. *B* is what is left of F's
-places after the standing backlog, less a reserve of two places:
+rate: in every *τ* cycles at most *B* + *ρ*\ *τ* events take root cycles
+ahead of F. F's own SYNC events count among them, because the lane puts its
+SYNC event into its own stream in place of a FIFO read, where it takes a root
+cycle and one of F's places like a change. With *ρ* below 0.2, F's backlog
+beyond its standing 0.8 × (*H* + 7) never exceeds *B*, and F works it off at
+0.2 − *ρ* events per cycle. *B* is what is left of F's places after the
+standing backlog, less a reserve of two places:
 
-  *B* = ⌊\ *D* + 6 − 0.8 × (*H* + 7) − 2\ ⌋ = ⌊20 − 10.4 − 2⌋ = 7 for *D* = 14
+  *B* = ⌊\ *D* + 7 − 0.8 × (*H* + 7) − 2\ ⌋ = ⌊21 − 10.4 − 2⌋ = 8 for *D* = 14
   and *H* = 6.
 
-The reserve covers the count's optimism. In the record of testbench run 02, F
-lost changes after single bursts of 9 events in three of four seeds and never
-after bursts of 8, so the count is about one place too high. The interface
-specification states the rule with *B* = 7 and *ρ* = 0.1, and the depth_rule
-run of the testbench checks it on both sides.
+One marker takes all eight: the SYNC events of the seven other lanes and F's
+own. The interface specification states the rule for the other lanes alone,
+with a burst of 7 and *ρ* = 0.1. A marker uses that whole burst, so *k*
+markers in *τ* cycles need 7\ *k* ≤ 7 + *τ*/10, and F's own SYNC events add
+at most 1 + *τ*/70. The events ahead of F then number at most 8 + 0.114\ *τ*,
+which keeps *ρ* below 0.2. The depth_rule run of the testbench checks the rule
+on both sides.
+
+The reserve covers the count's optimism. In the record of testbench run 02,
+with a two-entry link buffer, F lost changes after single bursts of 9 events
+in three of four seeds and never after bursts of 8, so the count is about one
+place too high.
 
 A 50 MHz lane needs *H* = 60, so F would have to hold about 54 events. It
 keeps about 20 of them and loses more than half of its changes, each one
