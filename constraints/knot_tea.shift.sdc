@@ -71,8 +71,11 @@ set_output_delay {*}$outside -max $tester $qtr_outputs
 set_output_delay {*}$outside -min 0 $qtr_outputs
 
 # Gray timebase and sync toggle to the lanes
-# Each lane samples tb_gray and sync_toggle through its own lclk synchronizer, so these paths keep the
-# functional mode's bound of 600 ps to the lane pin instead of being timed.
+# Each lane samples tb_gray and sync_toggle through its own lclk synchronizer, so these paths are
+# bounded instead of timed. They keep the functional mode's bound, the top's share of the grade's core
+# period from the two source registers to the lane pin.
+source constraints/speed_grade.tcl
+set lane_crossing_sources [get_cells {u_timebase.tb_gray* u_globals.sync_toggle*}]
 set lane_crossings [get_pins {u_lane*/tb_gray* u_lane*/sync_toggle}]
-set_max_delay 600 -ignore_clock_latency -from [get_clocks clk_core] -through $lane_crossings -to [get_clocks lclk*]
-set_false_path -hold -from [get_clocks clk_core] -through $lane_crossings -to [get_clocks lclk*]
+set_max_delay [grade_share timebase_top] -ignore_clock_latency -from $lane_crossing_sources -through $lane_crossings -to [get_clocks lclk*]
+set_false_path -hold -from $lane_crossing_sources -through $lane_crossings -to [get_clocks lclk*]

@@ -45,8 +45,11 @@ set_output_delay {*}[at_mean_arrival clk_core] -max $top_share $core_outputs
 set_output_delay {*}[at_mean_arrival clk_core] -min 0 $core_outputs
 
 # Gray timebase
+# The top's share is the tester's budget, and the lane keeps the functional mode's share of the
+# grade's core period from the pin to the first stage.
+source constraints/speed_grade.tcl
 set timebase_top_share $top_share
-set timebase_lane_share 400
+set timebase_lane_share [grade_share timebase_lane]
 set_input_delay {*}[at_mean_arrival clk_core] -max $timebase_top_share [get_ports tb_gray*]
 set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports tb_gray*]
 
