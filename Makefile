@@ -169,7 +169,7 @@ reports:
 
 # The reports on their bad inputs, each of which must fail
 report-faults:
-	@$(MAKE) --no-print-directory -k $(addsuffix -fault,$(REPORTS))
+	@$(MAKE) --no-print-directory -k $(addsuffix -fault,$(REPORTS)) report-flat-timing-synchronizers-fault
 
 # Static IR drop summed over the levels
 report-ir-drop:

@@ -210,9 +210,11 @@ of the bus at a lane's first stage stays below one period with 5% to spare,
 and the flat timing report gives that spread against the grade's period. A
 synchronizer's resolution time per stage is the setup slack of the path from
 one stage to the next, which the flat timing report gives for every stage
-pair. The lane's clock tree script holds the cond capture branch within 72%
-of the port register window ahead of the lclk mean (37.5 ps at the grade),
-and the stage fails when four buffers cannot reach it.
+pair. The report expects the synchronizers that the RTL instantiates, ten in
+each lane with 118 stage pairs and u_core_reset at the top with one, and fails
+when it finds another number. The lane's clock tree script holds the cond
+capture branch within 72% of the port register window ahead of the lclk mean
+(37.5 ps at the grade), and the stage fails when four buffers cannot reach it.
 
 The release 1.2 layout at the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
