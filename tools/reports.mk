@@ -50,7 +50,8 @@ REPORT_SLOW_TOP_REGISTER := u_drain.read_pair[0]$$_SDFF_PP0_
 	report-port-registers report-port-registers-lane report-port-registers-flat \
 	report-flat-timing report-flat-timing-func report-flat-timing-shift report-crossing-spread \
 	report-lane-area-fault report-slvt-share-fault report-clock-trees-fault report-port-registers-fault \
-	report-flat-timing-fault report-crossing-spread-fault report-hold-buffers report-hold-buffers-fault \
+	report-flat-timing-fault report-flat-timing-synchronizers-fault report-crossing-spread-fault \
+	report-hold-buffers report-hold-buffers-fault \
 	report-power-groups report-power-groups-fault
 
 # Lane utilization and channels
@@ -127,6 +128,21 @@ report-flat-timing-fault:
 	@$(call slow_clock_pin,$(REPORT_LANE_SPEF),$(REPORT_SLOW_LANE_REGISTER),$(REPORT_SLOW_LANE_SPEF))
 	@$(call report_miss,flat_timing_func,FAIL flat timing,REPORT_LANE_SPEF=$(REPORT_SLOW_LANE_SPEF) \
 		REPORT_LEVEL=flat REPORT_MODE=func $(LAYOUT_EXE) -exit -no_init -threads $(REPORT_CORES) scripts/report_flat_timing.tcl)
+
+# The lane's reset synchronizer into lclk with its second stage renamed, in the netlist and the SPEF
+REPORT_RENAMED_LANE_NETLIST := $(REPORT_FAULTS)/lane_reset_stage_renamed.v
+REPORT_RENAMED_LANE_SPEF := $(REPORT_FAULTS)/lane_reset_stage_renamed.spef
+
+report-flat-timing-synchronizers-fault:
+	@echo "Flat timing synchronizer count on a bad input: tests/cases/lane_reset_stage_renamed.sed"
+	@$(call report_need,$(REPORT_LANE_NETLIST),no routed lane yet)
+	@$(call report_need,$(REPORT_LANE_SPEF),no extracted lane yet)
+	@mkdir -p $(REPORT_FAULTS) && sed -f tests/cases/lane_reset_stage_renamed.sed $(REPORT_LANE_NETLIST) > $(REPORT_RENAMED_LANE_NETLIST) \
+		&& sed -f tests/cases/lane_reset_stage_renamed.sed $(REPORT_LANE_SPEF) > $(REPORT_RENAMED_LANE_SPEF)
+	@if cmp -s $(REPORT_RENAMED_LANE_NETLIST) $(REPORT_LANE_NETLIST); then echo "The bad input changed nothing"; exit 1; fi
+	@$(call report_miss,flat_timing_synchronizers,u_lane_reset has 0 of 1 stage pairs,REPORT_LANE_NETLIST=$(REPORT_RENAMED_LANE_NETLIST) \
+		REPORT_LANE_SPEF=$(REPORT_RENAMED_LANE_SPEF) REPORT_LEVEL=flat REPORT_MODE=func \
+		$(LAYOUT_EXE) -exit -no_init -threads $(REPORT_CORES) scripts/report_flat_timing.tcl)
 
 report-crossing-spread-fault:
 	@echo "Crossing spread on a bad input: tests/cases/slow_clock_pin.awk"
