@@ -2226,9 +2226,14 @@ module knot_tea_tb;
       model.loss_allowed[lane] = 1'b1;
       set_traffic(lane, RANDOM, 50);
     end
-    wait_cycles(3000);
+    wait_cycles(2200);
+    for (int lane = 1; lane < 4; lane++) begin
+      set_traffic(lane, HOLD, 0);
+    end
+    set_traffic(0, SATURATE, 0);
+    watch_pairs_held(1026, 60);
     reg_read(REG_HIST_STATUS, data);
-    if (data[26:16] < 1024 || data[26:16] > 1027 || data[1:0] != 2'b10) begin
+    if (data[26:16] < 1024 || data[26:16] > 1026 || data[1:0] != 2'b10) begin
       error($sformatf("HIST_STATUS %h with a full ring in stream mode", data));
     end
     ready_percent = 100;
@@ -2252,6 +2257,18 @@ module knot_tea_tb;
     reg_read(REG_HIST_STATUS, data);
     if (data[0] !== 1'b0 || data[26:16] == 0 || model.trace_beats != slots) begin
       error($sformatf("capture without a freeze trigger: status %h, %0d beats sent", data, model.trace_beats - slots));
+    end
+    model.discard_pending();
+
+    step("the same with lane 0 saturated, so that the ring wraps");
+    set_history(1'b1, 1'b1, 8'h00, 0);
+    set_traffic(0, SATURATE, 0);
+    wait_cycles(2600);
+    watch_pairs_held(1024, 120);
+    hold_all();
+    wait_cycles(100);
+    if (model.trace_beats != slots) begin
+      error($sformatf("capture without a freeze trigger sent %0d beats", model.trace_beats - slots));
     end
     model.discard_pending();
 
@@ -2289,6 +2306,35 @@ module knot_tea_tb;
     settle(2000);
   endtask
 
+  // Read HIST_STATUS again and again while the ring wraps. The reads start on clk_qtr, and the extra wait of 0 to
+  // 7 cycles moves each one against the pair writes, which follow the events and clk_half.
+  task automatic watch_pairs_held(int limit, int reads);
+    bit [31:0] data;
+    int held;
+    int highest;
+    int at_limit;
+    highest = 0;
+    at_limit = 0;
+    for (int index = 0; index < reads; index++) begin
+      reg_read(REG_HIST_STATUS, data);
+      held = int'(data[26:16]);
+      if (held > limit) begin
+        error($sformatf("HIST_STATUS %h: %0d pairs held, more than %0d", data, held, limit));
+      end
+      if (data[1] != (held != 0)) begin
+        error($sformatf("HIST_STATUS %h: drain busy does not follow pairs held", data));
+      end
+      highest = held > highest ? held : highest;
+      at_limit += int'(held == limit);
+      wait_cycles(index % 8);
+    end
+    if (highest < limit) begin
+      error($sformatf("pairs held reached only %0d of %0d while the ring wrapped", highest, limit));
+    end
+    step($sformatf("%0d reads of HIST_STATUS while the ring wrapped: pairs held at most %0d, %0d reads at %0d", reads,
+                   highest, at_limit, limit));
+  endtask
+
   // Change the bus of the next few lanes after the fast one, each at its next lclk edge
   task automatic change_neighbours(int fast, int count, inout int next, inout int unsigned serial);
     for (int index = 0; index < count; index++) begin
@@ -2301,38 +2347,77 @@ module knot_tea_tb;
     end
   endtask
 
-  // Saturate the fast lane while its neighbours send bursts, then check its losses against the model
-  task automatic neighbour_phase(int fast, int burst, int shortest, int longest, bit bucket, bit losing);
+  // Saturate the fast lane while its neighbours send bursts, then check its losses against the model.
+  // With a marker gap, a SYNC_ID write every gap cycles spends the whole allowance of 7. A gap of 304 moves
+  // each marker one step on in the fast lane's five-cycle pattern of edges, because writes start on clk_qtr.
+  task automatic neighbour_phase(int fast, int burst, int shortest, int longest, bit bucket, bit losing,
+                                 int marker_gap = 0);
     int unsigned serial;
     int next;
     int gap;
     int count;
+    int available;
     int elapsed;
+    int markers;
+    longint written;
+    longint next_marker;
     real tokens;
+    bit [31:0] status;
+    bit [31:0] lost_markers;
     bit [31:0] overflow_before;
     bit [31:0] overflow;
     longint lost_before;
     longint formed_before;
+    longint sent_before;
     serial = 0;
     next = (fast + 1) % LANES;
-    elapsed = 0;
     tokens = real'(burst);
+    markers = 0;
     reg_read(REG_HIST_OVERFLOW, overflow_before);
+    if (marker_gap != 0) begin
+      reg_read(REG_SYNC_STATUS, status);
+      lost_markers = status[31:16];
+    end
     snapshot_counters();
     lost_before = model.drop_sum[fast];
     formed_before = model.required_changes[fast];
+    sent_before = model.sent_changes[fast];
     model.loss_allowed[fast] = losing;
+    model.rule_lane = fast;
+    model.rule_stamps.delete();
+    model.rule_watch = marker_gap != 0;
     set_traffic(fast, SATURATE, 0);
+    elapsed = 0;
+    next_marker = cycle + 100;
 
     // Keep each phase short enough for the history ring to hold what the trace cannot yet carry
     while (elapsed < 2800) begin
+      if (marker_gap != 0 && cycle >= next_marker) begin
+        written = cycle;
+        write_marker(32'h5E70_0000 + 32'(fast * 'h100 + markers));
+        markers++;
+        next_marker += longint'(marker_gap);
+        elapsed += int'(cycle - written);
+
+        // Start the allowance again from empty 10 cycles after the acknowledge, the latest stamp of the marker
+        tokens = -1.0;
+      end
       count = burst;
       if (bucket) begin
-        count = $urandom_range(1, 0) ? int'($floor(tokens)) : int'($urandom_range(int'($floor(tokens)), 0));
-        tokens -= real'(count);
+        available = tokens < 0.0 ? 0 : int'($floor(tokens));
+        count = $urandom_range(1, 0) ? available : int'($urandom_range(available, 0));
       end
+
+      // Hold bursts back for 80 cycles before a marker, so that the allowance is full when it is written
+      if (marker_gap != 0 && cycle + 80 > next_marker) begin
+        count = 0;
+      end
+      tokens -= real'(count);
       change_neighbours(fast, count, next, serial);
       gap = int'($urandom_range(longest, shortest));
+      if (marker_gap != 0 && cycle + longint'(gap) > next_marker) begin
+        gap = int'(next_marker - cycle);
+      end
       wait_cycles(gap);
       elapsed += gap;
       tokens += 0.1 * real'(gap);
@@ -2355,7 +2440,70 @@ module knot_tea_tb;
     if (losing && model.drop_sum[fast] == lost_before) begin
       error("the bursts beyond the depth rule lost nothing");
     end
+
+    // Check the markers and the stimulus against the rule, in the stamps that the trace carried
+    if (marker_gap != 0) begin
+      reg_read(REG_SYNC_STATUS, status);
+      if (status[31:16] != lost_markers) begin
+        error($sformatf("SYNC_LOST moved from %0d to %0d", lost_markers, status[31:16]));
+      end
+      if (model.sent_changes[fast] - sent_before != model.required_changes[fast] - formed_before) begin
+        error($sformatf("lane %0d sent %0d of its %0d changes beside %0d markers", fast,
+                        model.sent_changes[fast] - sent_before, model.required_changes[fast] - formed_before,
+                        markers));
+      end
+      step($sformatf("%0d markers, every one accepted; lane %0d sent %0d changes", markers, fast,
+                     model.sent_changes[fast] - sent_before));
+      check_rule_stimulus(burst);
+    end
+    model.rule_watch = 1'b0;
     model.loss_allowed[fast] = 1'b0;
+  endtask
+
+  // Write one marker, which must find no marker pending
+  task automatic write_marker(bit [31:0] id);
+    bit [31:0] status;
+    reg_read(REG_SYNC_STATUS, status);
+    if (status[7:0] != 0) begin
+      error($sformatf("marker %h: SYNC_STATUS %h before the write", id, status));
+      return;
+    end
+    reg_write(REG_SYNC_ID, id);
+    port_idle();
+  endtask
+
+  // The other lanes' events, markers included, must stay within burst + tau/10 in every tau cycles
+  task automatic check_rule_stimulus(int burst);
+    int size;
+    int worst_count;
+    longint worst_first;
+    longint worst_last;
+    real worst;
+    real excess;
+    size = model.rule_stamps.size();
+    worst = -1.0e9;
+    worst_count = 0;
+    worst_first = 0;
+    worst_last = 0;
+    for (int first = 0; first < size; first++) begin
+      for (int last = first; last < size; last++) begin
+        excess = real'(last - first + 1) - real'(burst)
+                 - 0.1 * real'(model.rule_stamps[last] - model.rule_stamps[first] + 1);
+        if (excess > worst) begin
+          worst = excess;
+          worst_count = last - first + 1;
+          worst_first = model.rule_stamps[first];
+          worst_last = model.rule_stamps[last];
+        end
+      end
+    end
+    if (worst > 0.0) begin
+      error($sformatf("the stimulus broke the depth rule: %0d events stamped %0d to %0d", worst_count, worst_first,
+                      worst_last));
+    end else begin
+      step($sformatf("the other lanes sent %0d events, and the fullest window held %0d, stamped %0d to %0d", size,
+                     worst_count, worst_first, worst_last));
+    end
   endtask
 
   task automatic run_depth_rule();
@@ -2380,6 +2528,57 @@ module knot_tea_tb;
     lane_period[5] = fastest_lane;
     lanes_up(8'h21);
     neighbour_phase(5, 7, 3, 40, 1'b1, 1'b0);
+
+    step("inside the rule with markers: lane 2 at 800 MHz, a marker every 304 cycles among random bursts");
+    marker_lanes(2);
+    neighbour_phase(2, 7, 3, 40, 1'b1, 1'b0, 304);
+
+    step("inside the rule with markers: lane 7, which loses every tie, at 800 MHz");
+    marker_lanes(7);
+    neighbour_phase(7, 7, 3, 40, 1'b1, 1'b0, 304);
+  endtask
+
+  // Put one lane at the fast clock and the others at two core periods, the recommended settings on each, and
+  // place every clock against clk_qtr. The neighbours among lanes 0 to 3 or 4 to 7 with the fast lane see a
+  // marker one core cycle after the other four, so that their SYNC events carry two stamps.
+  task automatic marker_lanes(int fast);
+    for (int lane = 0; lane < LANES; lane++) begin
+      disable_lane(lane);
+      lane_period[lane] = lane == fast ? fastest_lane : 2.0 * period_ns;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      place_clock(lane, lane == fast ? 0.3 : lane / 4 == fast / 4 ? 1.25 : 0.25);
+    end
+    lanes_up(8'hFF);
+  endtask
+
+  // Move a disabled lane's rising edges to an offset after each clk_qtr edge, in core periods modulo four, by
+  // stretching one low phase of its clock
+  task automatic place_clock(int lane, real offset);
+    realtime reference;
+    realtime seen;
+    real shift;
+    real period;
+    real span;
+    period = lane_period[lane];
+    span = 4.0 * period_ns;
+    do begin
+      @(negedge clk_core);
+    end while (qtr_phase !== 1'b1);
+    @(posedge clk_core);
+    reference = $realtime;
+    @(posedge lclk[lane]);
+    seen = $realtime;
+    shift = reference + offset * period_ns - seen;
+    while (shift < 0.0) begin
+      shift += span;
+    end
+    while (shift >= span) begin
+      shift -= span;
+    end
+    lane_period[lane] = period + 2.0 * shift;
+    @(negedge lclk[lane]);
+    lane_period[lane] = period;
   endtask
 
   task automatic run_fifo_wrap();

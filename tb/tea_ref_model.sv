@@ -122,6 +122,11 @@ module tea_ref_model (
   bit [1:0] lane_last_kind [LANES];
   bit lane_undefined [LANES];
 
+  // stamps of every lane but one, to hold a stimulus to the depth rule
+  bit rule_watch;
+  int rule_lane;
+  longint rule_stamps [$];
+
   // merged order
   bit trace_complete;
   bit order_seen;
@@ -183,6 +188,8 @@ module tea_ref_model (
     base_low = 0;
     base_high = 0;
     trace_complete = 1'b1;
+    rule_watch = 1'b0;
+    rule_lane = 0;
     trace_events = 0;
     trace_changes = 0;
     trace_beats = 0;
@@ -701,6 +708,9 @@ module tea_ref_model (
     lane_seen[lane] = 1'b1;
     lane_last_stamp[lane] = item.stamp;
     lane_last_kind[lane] = item.kind;
+    if (rule_watch && lane != rule_lane) begin
+      rule_stamps.push_back(longint'(item.stamp));
+    end
 
     // Match the lane's expectation
     late_seen[lane] += longint'(item.late);
