@@ -1264,14 +1264,20 @@ triggers        every trigger, latency, a pulse in one lane and a hit in another
                 the window, late events ignored, TRIG_CTRL writes against a hit in each
                 stage of the coincidence unit, hits whole 256-cycle epochs apart
 history         capture, freeze, an odd event then silence in both modes, sparse events
-                filling 2,048, trace_tready backpressure, HIST_RESTART during a drain
+                filling 2,048, trace_tready backpressure, HIST_RESTART during a drain,
+                HIST_STATUS read at varied offsets while a saturated lane wraps the ring
+                (at most 1,024 pairs held in capture mode, 1,026 in stream mode with
+                trace_tready low)
 registers       register access, unmapped and unaligned addresses, every reset then an
                 access in the first cycle after, a lane write as the first access after
                 a core reset
 fifo_wrap       long FIFO wraps with unrelated clocks, under the one-bit pointer assertion
 depth_rule      a saturated 800 MHz lane beside seven 500 MHz lanes, with bursts beyond
                 the depth rule (every loss checked in DROP events and counters) and at
-                its limit (no loss)
+                its limit (no loss), then with a marker every 304 cycles among bursts
+                inside the rule, the fast lane as lane 2 and as lane 7 and the lane
+                clocks placed against clk_qtr (no loss, every marker accepted, the
+                other lanes' stamps within 7 + τ/10)
 ==============  ==========================================================================
 
 Rules that the ports do not show are assertions in the RTL: the link and
