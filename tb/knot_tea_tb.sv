@@ -2510,7 +2510,7 @@ module knot_tea_tb;
     step("lane 0 at 800 MHz beside seven 500 MHz lanes, each with the recommended settings");
     lane_period[0] = fastest_lane;
     for (int lane = 1; lane < LANES; lane++) begin
-      lane_period[lane] = 2.0;
+      lane_period[lane] = 2.0 * period_ns;
     end
     set_history(1'b1, 1'b0, 0, 0);
     lanes_up(8'hFF);
@@ -2524,7 +2524,7 @@ module knot_tea_tb;
     step("inside the rule: lane 5 at 800 MHz, random bursts of up to 7 at 0.1 events per cycle");
     disable_lane(0);
     disable_lane(5);
-    lane_period[0] = 2.0;
+    lane_period[0] = 2.0 * period_ns;
     lane_period[5] = fastest_lane;
     lanes_up(8'h21);
     neighbour_phase(5, 7, 3, 40, 1'b1, 1'b0);
