@@ -50,3 +50,5 @@ lane-17,tea_lane,6_final,1f5e7e7,0.1190,0,0.0164,5,0,2715.1,release 1.3 at 1.0 G
 lane-18,tea_lane,6_final,1f5e7e7,0.0284,0,0.0164,5,0,2715.1,release 1.3 at the 1.2 GHz grade: SIGNOFF PASS 27 passed; release bars PASS 28; power 3.790 mW
 top-27,knot_tea,6_final,1f5e7e7,0.0786,0,0.0176,2,0,6646.9,release 1.3 base: SIGNOFF PASS 29 at 1.0 GHz (+169.4 ps) and at the grade (+78.6 ps); release bars PASS 30 each; 2231 hold buffers; overflow 2 against 1.2's 1
 top-28,knot_tea,eco 6_final,1f5e7e7,0.0598,0,0.0176,,0,6646.9,release 1.3 ECO (ID 0x4B540004) at the grade: SIGNOFF FAIL 27 passed; equiv and rtl on six registers (edit on the held registers), gatesim at seed 2; 25 rerouted and 12 new nets
+lane-19,tea_lane,6_final,68c7d82,0.0208,0,0.0151,,,,second grade base: three-entry link buffer; quick sign-off slack at the grade (+107.5 ps at 1.0 GHz); lane 4740 um2
+top-29,knot_tea,6_final,68c7d82,0.0725,0,0.0169,,,6565.7,second grade base (ID 0x4B540005): quick sign-off slack at the grade (+169.2 ps at 1.0 GHz); full sign-off started on 054c53a
