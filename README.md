@@ -8,44 +8,45 @@ and a 2,048-event history in eight SRAMs feeds a 256-bit AXI4-Stream trace port.
 The block is built in ASAP7 as a 7:1 strip, 742.176 × 105.84 µm: eight
 placements of the hardened lane `tea_lane` under the top `knot_tea`. One layout
 ships in two speed bins, the requirements' 1.0 GHz core clock and the chip's
-1.2 GHz grade, and its ID register reads 0x4B540003.
+1.2 GHz grade, and its ID register reads 0x4B540005.
 
 ![Routed top of release 1.3: eight lanes, the south band and the SRAM centre](doc/layout.png)
 
-**Release 1.3, built from commit 1f5e7e7: SIGNOFF PASS for the lane and the top
-at 1.0 GHz and at the 1.2 GHz grade, and again with the release bars. The
-top's metal-only ECO, a proof of the next metal revision that does not ship,
-ended SIGNOFF FAIL in that run.** Its
-edit changed the held read registers while the patched RTL changes the read
-sample registers, so equivalence and the RTL check failed on six registers,
-and its gate-level run of the patched netlist failed two tests at one random
-start. The edit now changes the sample registers (commit 7ae715c), and a
-sign-off of that ECO on the release's base is given in doc/releases.rst; it is
-not part of the release run. Open beside it are the top's global-route
-overflow (2 gcell edges against 1 in release 1.2), two gate-level tests that
-fail at the grade from some random power-up states (seed 2 of the ECO's
-netlist, seeds 15 and 16 of the base's synthesized netlist, none of the seeds
-that sign-off draws for the base), and the four-state reset check on the
-netlists, a listed miss (doc/releases.rst, Open items).
+**The second base of the 1.2 GHz grade (ID 0x4B540005) is laid out and not
+yet signed off.** It gives the lane's link buffer a third entry, so that a
+marker's SYNC events leave a saturated 800 MHz lane no change short, leaves a
+waiting overwrite out of HIST_STATUS pairs held, bounds the shift mode's Gray
+timebase at the grade's share, and holds every synchronizer to the resolution
+rule in the flat timing report. Sign-off's slack check on its layout passes at
+both grades (lane +107.5 / +20.8 ps, top +169.2 / +72.5 ps, hold +15.1 and
++16.9 ps), and the full `make signoff` of commit 054c53a was still running when
+this was written (runs/top-29-second-grade-base.rst). The table below is
+release 1.3's. The ECO of release 1.3 (eco/) is outside the build and CI and
+runs at commit 0849691. Open beside it are gate-level runs at the grade that
+fail from some random power-up states because of the testbench (its
+trace_tready draw before the first reset, and the triggers run's HB_DELAY
+search), the top's global-route overflow of release 1.3, and the four-state
+reset check on the netlists, a listed miss (doc/releases.rst, Open items).
 
 ## Releases
 
 | release | commit | content | record |
 |---|---|---|---|
+| 1.4 (not signed off) | 054c53a | three-entry lane link buffer, pairs held without a waiting overwrite, shift-mode Gray bound at the grade's share, ID 0x4B540005 | runs/top-29-second-grade-base.rst |
 | 1.3 | 1f5e7e7 | the 1.2 GHz speed grade: both levels built at the grade and signed off at both, read sample register in the bridge, ID 0x4B540003 | runs/top-27-release-1-3.rst |
 | 1.2 | 5435414 | spare cells in the base layers of both levels, and the first metal-only ECO of the top (ID 0x4B540002) | runs/top-19-release-1-2.rst |
 | 1.1 | 3bba5b3 | clock gates in the lane, the lane's cond capture on an early clock branch, the top's scan chains ordered along the tree | runs/top-14-release-1-1.rst |
 | 1.0 | de22cdd | first release | runs/top-11-release.rst |
 
 Each release builds from its own commit with `make signoff` and `make release`.
-Commits after 1f5e7e7 change documents, run records, the project's reports and
-checks, and the ECO's edit, configuration and patches' notes.
+Release 1.4's commits change the RTL of both levels, so its base builds from
+054c53a and release 1.3's builds only from 1f5e7e7.
 The comparisons between releases, the ECO's figures and the detail of every
 open item are in [doc/releases.rst](doc/releases.rst).
 
 ## Results
 
-Every figure below comes from the one run of `make signoff` at commit 1f5e7e7
+Every figure below is release 1.3's, from the one run of `make signoff` at commit 1f5e7e7
 (runs/top-27-release-1-3.rst): the sign-off command `signoff` on the lane and
 the top at both grades with `--record`, then the project's own reports and
 checks on the base top, the one that ships, once with the 1.0 GHz sign-offs and
@@ -100,10 +101,10 @@ with the steps of a metal-only change, are in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants of both levels, the testbench at the 1.2 GHz grade's clocks and the testbench of the ECO's patched copy through sign-off, the lane through placement, floorplan, scan and equivalence checks, early sign-off, the four-state reset and FIFO power-up checks, and each check on its bad input |
-| `make lane-final`, `make top-final`, `make top-eco` | the lane, the top's base and the top's ECO to GDS, built at the 1.2 GHz grade |
-| `make signoff` | every level from a clean checkout to GDS, the ECO included, the five sign-offs (lane and top at both grades, and the ECO), the project's reports and checks at both grades, and the hand-off views |
-| `make release` | the five sign-offs again with the release bars, after `make signoff` (`RELEASE_LEVELS` chooses fewer) |
+| `make ci` | the test command: testbench, coverage and mutants of both levels, the testbench at the 1.2 GHz grade's clocks through sign-off, the lane through placement, floorplan, scan and equivalence checks, early sign-off, the four-state reset and FIFO power-up checks, and each check on its bad input |
+| `make lane-final`, `make top-final` | the lane and the top to GDS, built at the 1.2 GHz grade, each in a make call of its own so that the top takes the routed lane's views |
+| `make signoff` | every level from a clean checkout to GDS, the four sign-offs (lane and top at both grades), the project's reports and checks at both grades, and the hand-off views |
+| `make release` | the four sign-offs again with the release bars, after `make signoff` (`RELEASE_LEVELS` chooses fewer) |
 | `make views`, `make reports`, `make reports-1g2` | the hand-off views in `build/handoff`, and the project's reports at 1.0 GHz and at the grade |
 
 Stages keep their databases under `build/`, and a stage runs again only when
