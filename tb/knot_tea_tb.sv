@@ -68,6 +68,7 @@ module knot_tea_tb;
 
   // qtr_phase checks
   bit qtr_phase_seen;
+  bit reset_acted;
   int qtr_gap;
   int reset_edges;
   int after_reset;
@@ -228,12 +229,17 @@ module knot_tea_tb;
       reset_edges <= reset_edges + 1;
     end else begin
       reset_edges <= 0;
+      if (reset_edges >= 3) begin
+        reset_acted <= 1'b1;
+      end
     end
   end
 
   // Drive trace_tready after each clk_qtr edge, as the fabric's register would
+  // Draw nothing before the first core reset has acted, because qtr_phase comes from the block's power-up state
+  // until then and the draws would shift every later stimulus.
   always @(posedge clk_core) begin
-    if (qtr_phase_seen) begin
+    if (reset_acted && qtr_phase_seen) begin
       #(period_ns / 4.0);
       trace_tready = int'($urandom_range(99, 0)) < ready_percent;
     end
@@ -242,6 +248,7 @@ module knot_tea_tb;
   // qtr_phase: every fourth cycle in operation, and every cycle through a core reset
   initial begin
     qtr_phase_seen = 1'b0;
+    reset_acted = 1'b0;
     qtr_gap = 0;
     reset_edges = 0;
     after_reset = 2;
@@ -1879,6 +1886,12 @@ module knot_tea_tb;
     int offset;
     int delay;
     int base;
+    int launch;
+    int total;
+    bit picked;
+    bit tried [int];
+    int spread_order [5] = '{0, 1, -1, 2, -2};
+    int launch_order [7] = '{0, -1, 1, -2, 2, -3, 3};
     int written;
     longint pulse_before;
     bit [31:0] count_before [2];
@@ -1909,13 +1922,40 @@ module knot_tea_tb;
     // lane 2's HB_DELAY moves them by one core cycle against the write. The write acts at one edge of its
     // access, 3 to 11 cycles before its acknowledge is sampled, so pulses from 12 cycles before to 3 after
     // the acknowledge find the hit in each stage, and before and after them, for every such edge.
+    // The hit's distance to the acknowledge follows HB_DELAY plus lane 0's launch only roughly: lane 0's hit is
+    // taken at its own clock's edges, and the simulator rounds the half periods at the 1.2 GHz grade, so one
+    // pair of settings can miss a distance that its neighbours step over. Each attempt takes the untried pair
+    // of HB_DELAY and launch (lane 0 held 0 to 3 core cycles later, the write kept at its edge of the
+    // clk_qtr period) whose sum the last miss asks for, and then the sums next to it.
     base = -24;
     for (int index = 0; index < 2; index++) begin
       written = watched[index];
       for (int wanted = -12; wanted <= 3; wanted++) begin
-        for (int attempt = 0; attempt < 4 && !reached[index].exists(wanted); attempt++) begin
-          delay = wanted - base;
-          delay = delay < 6 ? 6 : delay;
+        tried.delete();
+        launch = 1;
+        delay = wanted - base - launch;
+        for (int attempt = 0; attempt < 8 && !reached[index].exists(wanted); attempt++) begin
+          if (attempt > 0) begin
+            total = delay + launch + wanted - offset;
+            picked = 1'b0;
+            foreach (spread_order[spread]) begin
+              foreach (launch_order[step]) begin
+                if (!picked && launch + launch_order[step] inside {[0:3]}
+                    && total + spread_order[spread] - launch - launch_order[step] >= 6
+                    && !tried.exists(4 * (total + spread_order[spread] - launch - launch_order[step])
+                                     + launch + launch_order[step])) begin
+                  picked = 1'b1;
+                  launch = launch + launch_order[step];
+                  delay = total + spread_order[spread] - launch;
+                end
+              end
+            end
+            if (!picked) break;
+          end else if (delay < 6) begin
+            launch = launch + delay - 6 < 0 ? 0 : launch + delay - 6;
+            delay = 6;
+          end
+          tried[4 * delay + launch] = 1'b1;
           reg_write(lane_address(2, HB_DELAY), delay);
           reg_write(trig_address(written, TRIG_CTRL), old_setting[index]);
           port_idle();
@@ -1925,10 +1965,11 @@ module knot_tea_tb;
             @(negedge clk_core);
           end while (!qtr_phase);
           @(posedge clk_core);
+          wait_cycles(launch);
           lane_hold[0] = marked(0, 400 + wanted);
           wait_cycles(2);
           lane_hold[1] = marked(1, 500 + wanted, MARK_OTHER);
-          wait_cycles(26);
+          wait_cycles(26 - launch);
           reg_write(trig_address(written, TRIG_CTRL), new_setting[index]);
           port_idle();
           present(1, marked(1, 400 + wanted, MARK_OTHER));
@@ -1939,7 +1980,7 @@ module knot_tea_tb;
           end
           offset = int'(last_pulse[2] - control_ack[written]);
           reached[index][offset] = 1'b1;
-          base = offset - delay;
+          base = offset - delay - launch;
         end
         if (!reached[index].exists(wanted)) begin
           error($sformatf("no hit of lane 0 pulsed %0d cycles after a write to trigger %0d", wanted, written));
