@@ -10,9 +10,27 @@ sync toggle at the top's share of the grade's core period from their source
 registers, and the flat timing report counts every synchronizer, the lane's
 lclk reset synchronizer included. ID reads 0x4B540005.
 
-Both levels were laid out at the grade from commit 68c7d82 (the RTL of this
-base) in a clean clone, and `make signoff` was started on commit 054c53a. The
-sign-off verdicts of that run were not yet in when this record was written.
+Both levels were laid out at the grade in a clean clone of commit 054c53a,
+whose RTL and layout inputs are those of 3d1cffa, and `make signoff` ran to its
+end on 3d1cffa in the same build, which took the layout over and gave all four
+sign-offs:
+
+==============  ======================================  =======================
+Configuration   Verdict                                 Slack, setup / hold
+==============  ======================================  =======================
+tea_lane        SIGNOFF PASS, 27 checks passed           +107.5 / +15.1 ps
+tea_lane_1g2    SIGNOFF PASS, 27 checks passed           +20.8 / +15.1 ps
+knot_tea        SIGNOFF PASS, 29 checks passed           +169.2 / +16.9 ps
+knot_tea_1g2    SIGNOFF PASS, 29 checks passed           +72.5 / +16.9 ps
+==============  ======================================  =======================
+
+Gate-level runs pass from seeds 1 to 3 and all ones on the synthesized and
+final netlists of each. Mutants: lane 28 of 30 and 20 of 20 (control), top 27
+of 30 and 18 of 20, the survivors at the lines listed under release 1.3.
+The project's reports pass but for the flat timing report in shift mode, which
+fails on hold at each lane's lrst_n synchronizers (below). The four-state
+reset check fails on the netlists as before (32 and 33 of 431 reads), the
+random power-up check passes eight seeds, and both scan shift checks pass.
 
 Tests before and after the mends
 --------------------------------
@@ -54,14 +72,22 @@ its sign-off slack failed (-62.4 ps setup, -36.0 ps hold at the lane pins).
 Built again in a make call of its own on the routed lane's views, it passed as
 above. make signoff builds the top in a make call of its own.
 
+Before the run, the testbench stopped drawing trace_tready before the first
+core reset acts, and the triggers run searches over HB_DELAY and lane 0's
+launch (91d9d75). The triggers run then passed from random starts 1 to 10 at
+the grade and 11 to 18 at 1.0 GHz on the RTL, and 1 to 4 at the grade on the
+synthesized lane netlist.
+
 Open
 ----
 
-* The full sign-off of both levels at both grades and the project's reports.
-* The testbench's trace_tready draw follows the block's power-up qtr_phase
-  before the first core reset, and the triggers run's HB_DELAY search can
-  alternate between two offsets at the grade's clocks, so gate-level runs at
-  the grade can fail from some random starts. A mend of both is written but
-  not yet run over enough starts to commit.
-* The flat shift-mode hold report drops the lane's lrst_n exceptions (an empty
-  cell list) and reports hold misses at u_lane_reset's first stage.
+* The flat timing report in shift mode fails on hold, at 1.0 GHz and at the
+  grade: clk_core 754 endpoints, worst -308.6 ps
+  (lrst0_n to u_lane0/u_core_control.u_lane_reset_sync.first), and 3 a lane
+  at lclk, worst -103.5 ps (u_lane_reset.first). The report carries the
+  lane's -from [get_ports lrst_n] exceptions into the flat design as a -from
+  on the cells behind the pin, and a top input port is no cell, so these
+  paths lose their exception. Each level's sign-off, with its own
+  constraints, passes hold. Not mended.
+* `make release` was not run on release 1.4.
+* The testbench runs take 56 to 58 s in all, over sign-off's 40 s note.

@@ -5,34 +5,33 @@ Eight lanes stamp every change on a 64-bit trigger-condition bus, each on its ow
 cluster clock, against one 48-bit core timebase. A seven-node merge tree orders
 the events at one per core cycle, a coincidence unit drives eight trigger lines,
 and a 2,048-event history in eight SRAMs feeds a 256-bit AXI4-Stream trace port.
-The block is built in ASAP7 as a 7:1 strip, 742.176 × 105.84 µm: eight
+The block is built in ASAP7 as a 7:1 strip, 749.088 × 106.65 µm: eight
 placements of the hardened lane `tea_lane` under the top `knot_tea`. One layout
 ships in two speed bins, the requirements' 1.0 GHz core clock and the chip's
 1.2 GHz grade, and its ID register reads 0x4B540005.
 
-![Routed top of release 1.3: eight lanes, the south band and the SRAM centre](doc/layout.png)
+![Routed top of release 1.4: eight lanes, the south band and the SRAM centre](doc/layout.png)
 
-**The second base of the 1.2 GHz grade (ID 0x4B540005) is laid out and not
-yet signed off.** It gives the lane's link buffer a third entry, so that a
-marker's SYNC events leave a saturated 800 MHz lane no change short, leaves a
-waiting overwrite out of HIST_STATUS pairs held, bounds the shift mode's Gray
-timebase at the grade's share, and holds every synchronizer to the resolution
-rule in the flat timing report. Sign-off's slack check on its layout passes at
-both grades (lane +107.5 / +20.8 ps, top +169.2 / +72.5 ps, hold +15.1 and
-+16.9 ps), and the full `make signoff` of commit 054c53a was still running when
-this was written (runs/top-29-second-grade-base.rst). The table below is
-release 1.3's. The ECO of release 1.3 (eco/) is outside the build and CI and
-runs at commit 0849691. Open beside it are gate-level runs at the grade that
-fail from some random power-up states because of the testbench (its
-trace_tready draw before the first reset, and the triggers run's HB_DELAY
-search), the top's global-route overflow of release 1.3, and the four-state
-reset check on the netlists, a listed miss (doc/releases.rst, Open items).
+**Release 1.4, the second base of the 1.2 GHz grade (ID 0x4B540005), gives
+SIGNOFF PASS at both levels and both grades** in one `make signoff` from a
+clean checkout of commit 3d1cffa (runs/top-29-second-grade-base.rst). It gives
+the lane's link buffer a third entry, so that a marker's SYNC events leave a
+saturated 800 MHz lane no change short, leaves a waiting overwrite out of
+HIST_STATUS pairs held, bounds the shift mode's Gray timebase at the grade's
+share, and holds every synchronizer to the resolution rule in the flat timing
+report. The ECO of release 1.3 (eco/) is outside the build and CI and runs at
+commit 0849691. Open beside it are the project's flat timing report in shift
+mode, which fails on hold at each lane's lrst_n synchronizers because it does
+not carry the lane's lrst_n hold exception into the flat design (every level's
+sign-off, with its own constraints, passes hold), the top's global-route
+overflow, and the four-state reset check on the netlists, a listed miss
+(doc/releases.rst, Open items).
 
 ## Releases
 
 | release | commit | content | record |
 |---|---|---|---|
-| 1.4 (not signed off) | 054c53a | three-entry lane link buffer, pairs held without a waiting overwrite, shift-mode Gray bound at the grade's share, ID 0x4B540005 | runs/top-29-second-grade-base.rst |
+| 1.4 | 3d1cffa | three-entry lane link buffer, pairs held without a waiting overwrite, shift-mode Gray bound at the grade's share, ID 0x4B540005 | runs/top-29-second-grade-base.rst |
 | 1.3 | 1f5e7e7 | the 1.2 GHz speed grade: both levels built at the grade and signed off at both, read sample register in the bridge, ID 0x4B540003 | runs/top-27-release-1-3.rst |
 | 1.2 | 5435414 | spare cells in the base layers of both levels, and the first metal-only ECO of the top (ID 0x4B540002) | runs/top-19-release-1-2.rst |
 | 1.1 | 3bba5b3 | clock gates in the lane, the lane's cond capture on an early clock branch, the top's scan chains ordered along the tree | runs/top-14-release-1-1.rst |
@@ -40,49 +39,49 @@ reset check on the netlists, a listed miss (doc/releases.rst, Open items).
 
 Each release builds from its own commit with `make signoff` and `make release`.
 Release 1.4's commits change the RTL of both levels, so its base builds from
-054c53a and release 1.3's builds only from 1f5e7e7.
+3d1cffa and release 1.3's builds only from 1f5e7e7. `make release` has not been
+run on release 1.4.
 The comparisons between releases, the ECO's figures and the detail of every
 open item are in [doc/releases.rst](doc/releases.rst).
 
 ## Results
 
-Every figure below is release 1.3's, from the one run of `make signoff` at commit 1f5e7e7
-(runs/top-27-release-1-3.rst): the sign-off command `signoff` on the lane and
+Every figure below is release 1.4's, from the one run of `make signoff` at commit 3d1cffa
+(runs/top-29-second-grade-base.rst): the sign-off command `signoff` on the lane and
 the top at both grades with `--record`, then the project's own reports and
-checks on the base top, the one that ships, once with the 1.0 GHz sign-offs and
-once with the grade's.
+checks on the base top, once with the 1.0 GHz sign-offs and once with the
+grade's.
 
 | target | limit, 1.0 GHz | measured, 1.0 GHz | limit, 1.2 GHz grade | measured, 1.2 GHz grade |
 |---|---|---|---|---|
-| setup at SS, func mode | slack >= 0 | lane +119.0 ps, top +169.4 ps | slack >= 0 | lane +28.4 ps, top +78.6 ps |
-| setup at SS, shift mode | slack >= 0 | lane +137.8 ps, top +220.3 ps | the same, 100 MHz | the same |
-| hold at SS and FF, both modes | slack >= 0 | lane +16.4 ps, top +17.6 ps, both at FF | slack >= 0 | the same |
-| flat setup and hold across the hierarchy (own report) | slack >= 0 | worst setup +25.8 ps (the Gray bound into lane 0), worst hold +16.4 ps, no failing endpoint in func and shift mode | slack >= 0 | failed in the release run, -65.9 ps on the Gray bound, because the report held the whole path to the top's share; the mended report (ebe0177) on the same run's files: worst setup +28.1 ps, hold +16.4 ps, pass |
+| setup at SS, func mode | slack >= 0 | lane +107.5 ps, top +169.2 ps | slack >= 0 | lane +20.8 ps, top +72.5 ps |
+| setup at SS, shift mode | slack >= 0 | lane +133.7 ps, top +180.1 ps | slack >= 0 | lane +67.0 ps, top +88.4 ps (the Gray bound at the grade's share) |
+| hold at SS and FF, both modes | slack >= 0 | lane +15.1 ps, top +16.9 ps, both at FF | slack >= 0 | the same |
+| flat setup and hold across the hierarchy (own report) | slack >= 0 | func mode: worst setup +151.3 ps, hold +16.9 ps, pass; shift mode: setup pass, hold FAIL at each lane's lrst_n synchronizers (clk_core 754 endpoints, worst -308.6 ps; lclk 3 a lane, worst -103.5 ps), a fault of the report (listed miss) | slack >= 0 | func mode pass (hold +16.9 ps); shift mode fails as at 1.0 GHz |
 | uncertainty | setup 3% of the period, hold 8 ps | in the constraints of both levels; sign-off's sdc check passes | setup 3%, hold 8 ps | as at 1.0 GHz |
 | condition inputs / register port / trace / triggers | 560 ps; 2.0 ns; 2.0 ns out, 1.8 ns in; 550 ps | sign-off's sdc check passes at both levels | 466.7 ps; 1.6667 ns; 1.6667 ns out, 1.5 ns in; 458.3 ps | as at 1.0 GHz |
 | merge events per core cycle | about 1.0 (goal 0.999) | 1.0000 (testbench workload) | the same | 1.0000 |
 | trace events per clk_qtr cycle | about 2.0 (goal 1.998) | 2.0000 (testbench workload) | the same | 2.0000 |
 | merge root register to trigger pin | <= 6 core cycles | 4 (testbench assertion) | the same | 4 |
-| lane utilization | 58% | 58% at the floorplan with the spare cells, 61.2% routed without them | the same | the same layout |
+| lane utilization | 58% | 58% at the floorplan with the spare cells, 60.9% routed without them | the same | the same layout |
 | channels between lanes | <= 10 um | 9.984 um | the same | the same layout |
-| aspect ratio of the strip | 7:1 | 742.176 x 105.84 um, 7.01:1 | the same | the same layout |
-| die area (outline goals) | lane <= 5,450 um2, top <= 88,000 um2 | lane 4,622 um2, top 78,552 um2 | the same | the same layout |
-| SLVT share | <= 28% | lane 2.0%, top 10.2%, all 4.3% | the same | the same layout |
-| skew within a lane / across the hierarchy | 80 / 100 ps | clk_core 15.1 / 41.2 ps at SS, lclk 35.5 ps | 66.7 / 83.3 ps | the same trees, within the grade's limits (pass) |
-| insertion clk_core / divided / lclk | 600 / 700 / 700 / 400 ps | 385.8 / 366.6 (clk_half) / 364.1 (clk_qtr) / 191.4 ps at SS | 500 / 583.3 / 583.3 / 333.3 ps | the same trees |
-| arrival spread, clk_core to each divided clock | <= 100 ps at SS and FF | 27.2 ps worst of 9,485 pairs (doc/arrival_spread.rst) | <= 83.3 ps | 27.2 ps, pass |
-| Gray timebase spread at each lane's first stage (own) | below 1.0 ns | latest bit 442.0 ps after its edge (lane 0) | below 833.3 ps | 442.0 ps, pass |
-| synchronizer resolution per stage (own) | >= 60% of the capturing period | 77% least (clk_core), 81% (lclk) | the same share | 73% least (clk_core), 77% (lclk), pass |
-| static IR drop per rail, lane + top | 0.5% + 1.5% = 2% | VDD 0.069% + 0.328% = 0.397%; VSS 0.084% + 0.315% = 0.399% (estimate: 3.5 mW per SRAM) | the same | worst rail 0.100% + 0.393% = 0.493% from the grade's sign-offs (estimate: 4.2 mW per SRAM) |
-| power, testbench workload at TT | none | lane 3.159 mW; top 83.69 mW with the eight lanes (estimate) | none | lane 3.790 mW; top 100.07 mW (estimate) |
-| cells as placed | about 185,000 | 8 x 14,012 + 42,449 = 154,545 logic cells, 16% below (doc/releases.rst); spare cells 8 x 360 + 1,185 apart | the same | the same layout |
+| aspect ratio of the strip | 7:1 | 749.088 x 106.65 um, 7.02:1 | the same | the same layout |
+| die area (outline goals) | lane <= 5,450 um2, top <= 88,000 um2 | lane 4,740 um2, top 79,890 um2 | the same | the same layout |
+| SLVT share | <= 28% | lane 1.4%, top 8.8%, all 3.4% | the same | the same layout |
+| skew within a lane / across the hierarchy | 80 / 100 ps | clk_core 18.5 / 52.4 ps at SS, lclk 21.0 ps | 66.7 / 83.3 ps | the same trees |
+| insertion clk_core / divided / lclk | 600 / 700 / 700 / 400 ps | 383.2 / 358.6 (clk_half) / 344.1 (clk_qtr) / 175.9 ps at SS | 500 / 583.3 / 583.3 / 333.3 ps | the same trees |
+| arrival spread, clk_core to each divided clock | <= 100 ps at SS and FF | 37.8 ps worst (doc/arrival_spread.rst) | <= 83.3 ps | the same trees |
+| Gray timebase spread at each lane's first stage (own) | below 1.0 ns | latest bit 404.3 ps after its edge (lane 7) | below 833.3 ps | the same layout |
+| synchronizer resolution per stage (own) | >= 60% of the capturing period | 10 synchronizers with 118 stage pairs a lane and the core reset, 945 in all: 79% least (clk_core), 81% (lclk) | the same share | 76% least (clk_core), 77% (lclk), pass |
+| static IR drop per rail, lane + top | 0.5% + 1.5% = 2% | VDD 0.070% + 0.363% = 0.433%; VSS 0.073% + 0.309% = 0.383% (estimate) | the same | from the grade's sign-offs VDD 0.084% + 0.435% = 0.520% (estimate) |
+| power, testbench workload at TT | none | lane 3.166 mW; top 83.78 mW with the eight lanes (estimate) | none | lane 3.777 mW; top 100.11 mW (estimate) |
+| cells as placed | about 185,000 | 8 x 14,136 + 42,589 = 155,677 logic cells, 16% below; spare cells 8 x 360 + 1,320 apart | the same | the same layout |
 | DRC and LVS | clean | pass at both levels | clean | pass |
 | electrical (slew, capacitance, fanout) | Liberty and SDC limits | pass at both levels | the same | pass |
-| mutants caught, all / control | 85% / 70% | lane 93% / 100%; top 90% / 95% | the same | the same |
+| gate-level runs | every run from three random starts and all ones | synthesized and final netlists pass at both levels | the same | pass |
+| mutants caught, all / control | 85% / 70% | lane 93% / 100%; top 90% / 90% | the same | the same |
 | coverage of lines and branches | 90% | lane 100% / 100%; top 99.9% / 99.5% | the same | the same |
-| four-state reset check (own) | no unknown output after reset | passes on the RTL; fails on the final lane and top netlists, 32 and 33 of 431 reads unknown (listed miss) | | |
-| reset from random power-up values (own) | reads as the RTL | 8 seeds, every flop of both final netlists at a seeded 0 or 1: all 431 reads as the RTL's | | |
-| scan shift through every chain (own) | every chain | 2 lane chains and 19 top chains pass on the final netlists | | |
+| four-state reset check (own) | no unknown output after reset | passes on the RTL; fails on the final netlists (listed miss) | | |
 
 Figures that rest on the SRAM's typical-only views (timing through the SRAMs,
 power and IR drop) are estimates. The arrival spread at every crossing register
@@ -108,7 +107,10 @@ with the steps of a metal-only change, are in
 | `make views`, `make reports`, `make reports-1g2` | the hand-off views in `build/handoff`, and the project's reports at 1.0 GHz and at the grade |
 
 Stages keep their databases under `build/`, and a stage runs again only when
-the content of its inputs changes. For release 1.3, a run of `.ci/run` from a
+the content of its inputs changes. For release 1.4, a run of `.ci/run` from a
+clean clone of 3d1cffa with an empty HOME ended with "ci: 10 passed, 0 failed"
+in 22.6 minutes, beside the release's sign-offs on the same machine, so it was
+not timed on an idle machine. For release 1.3, a run of `.ci/run` from a
 clean clone of ebe0177, the last commit that changes a script or a test, with
 an empty HOME and the default 12 jobs, ended with "ci: 11 passed, 0 failed" in
 17.7 minutes, 12.4 of them in the testbench, coverage and mutants of both
