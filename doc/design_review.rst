@@ -341,5 +341,6 @@ about 21,000 cells rather than 17,000. The first synthesis gave 28,973 to
 31,747, as the design specification records under Cell counts and FIFO
 depth. The
 bound on the Gray timebase must be split between the levels, because neither
-level's sign-off sees the sum, and it is split as 600 ps at the top and
-400 ps in the lane.
+level's sign-off sees the sum. It is split by shares of the core period, 55%
+at the top and 40% in the lane, as the design specification gives under
+Shares of a period.

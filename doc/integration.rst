@@ -342,13 +342,12 @@ Chains         Pins                    Clock       Flops      Source
 =============  ======================  ==========  =========  ============================
 2L, lane L     scan_in[2L],            lclkL       2,340      make signoff, chains
                scan_out[2L]                                   from scan_in to scan_out
-2L+1, lane L   scan_in[2L+1],          clk_core    2,327      as above
+2L+1, lane L   scan_in[2L+1],          clk_core    2,457      as above
                scan_out[2L+1]
-16, 17         scan_in[16], [17]       clk_core    2,965      as above
-18             scan_in[18]             clk_core    2,966      as above
+16 to 18       scan_in[16] to [18]     clk_core    2,980      as above
 =============  ======================  ==========  =========  ============================
 
-The longest chain takes 2,966 shift cycles, or 29.7 µs at 100 MHz.
+The longest chain takes 2,980 shift cycles, or 29.8 µs at 100 MHz.
 
 
 Hand-off views
@@ -552,7 +551,7 @@ Estimates and open items
   a bit, that the chip does not need if it balances its launching registers
   against the block's lclk insertion (Condition-bus budget).
 * Each lane clocks its FIFO entries, settings words, counts and four reader
-  banks through 106 clock gates whose test enable is scan_en. Hold scan_en at
+  banks through 110 clock gates whose test enable is scan_en. Hold scan_en at
   1 through every shift cycle, so that every gate passes its clock. With
   scan_en at 0 the gates follow their functional enables, in capture as in
   operation.

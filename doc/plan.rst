@@ -505,9 +505,10 @@ Lanes
 
 The plan sized a lane at 56 × 87 µm for an estimated 21,000 cells of 0.135
 µm² at 58% utilization. Synthesis gives fewer and larger cells. At depth 14
-and with its banks behind clock gates, the lane has 12,040 cells, of which
-4,667 are flip-flops, and 2,473 µm² of cells with the scan flops that replace
-its flip-flops. The FIFO alone holds 14 × 122 = 1,708 of the flip-flops. With
+and with its banks behind clock gates, the lane of release 1.1 had 12,040
+cells and 2,473 µm² of cells with the scan flops that replace its
+flip-flops. With the link buffer's third entry, synthesis gives 12,233 cells,
+of which 4,797 are flip-flops (make signoff at 3d1cffa). The FIFO alone holds 14 × 122 = 1,708 of the flip-flops. With
 its tap cells, the lane needs 53.568 µm at 58% utilization and 85.05 µm (315
 rows) of height, which is 4,556 µm², under the 5,450 µm² of the outline at
 RTL freeze. Release 1.0, without the gates, had 15,665 cells and took 58.32
@@ -780,7 +781,7 @@ Scan
 ----
 
 Each lane has two chains, chain 0 on lclk (2,340 flops) and chain 1 on
-clk_core (2,327 flops), which hold every one of its 4,667 flip-flops. The top has three chains of 2,965, 2,965 and 2,966
+clk_core (2,457 flops), which hold every one of its 4,797 flip-flops. The top has three chains of 2,980
 flops over clk_core and the divided clocks, which all run as clk_core in
 shift mode. This makes 19 chains
 at scan_in[18:0] and scan_out[18:0], with lane *L* on bits 2\ *L* and 2\
@@ -1143,7 +1144,7 @@ total           estimate 21,000                                   15,665        
 
 The routed lane of release 1.1 also holds 923 tap, 7,542 fill and 8,555
 decap cells. The FIFO's read multiplexer counts in u_reader, because it feeds
-the reader's first stage. The FIFO holds 14 × 122 = 1,708 of the lane's 4,667
+the reader's first stage. The FIFO holds 14 × 122 = 1,708 of the lane's 4,797
 flip-flops, and the configuration registers hold 1,024 qualifier mask and
 match bits. Behind clock gates, neither needs a hold multiplexer, which takes
 1,550 cells from u_fifo and 2,240 from u_registers. The qualifiers' compares
