@@ -36,7 +36,7 @@ make release        the four sign-offs of the lane and the base again with      
 Outline and placement
 ---------------------
 
-The block is a rectangle of 742.176 × 105.84 µm, 7.01:1.
+The block is a rectangle of 749.088 × 106.65 µm, 7.02:1.
 Place it unrotated (R0), with its north edge towards the cluster array. Its
 pins, rows and straps are laid out for this orientation alone, and no other
 has been checked.
@@ -49,19 +49,19 @@ band of 18.36 µm along the whole south edge carries the merge.
 =================  =======================================  =================
 Feature            Size or position                         Source
 =================  =======================================  =================
-outline            742.176 × 105.84 µm                      make signoff
-lane               54.0 × 85.59 µm, lane *L* at x =         make signoff
-                   63.984 *L* µm (lanes 0 to 3) and
-                   496.224 + 63.984 (*L* − 4) µm (lanes 4
+outline            749.088 × 106.65 µm                      make signoff
+lane               54.864 × 86.40 µm, lane *L* at x =       make signoff
+                   64.848 *L* µm (lanes 0 to 3) and
+                   499.68 + 64.848 (*L* − 4) µm (lanes 4
                    to 7), y = 18.36 µm
-centre             x = 255.936 to 486.24 µm, full height    make signoff
+centre             x = 259.392 to 489.696 µm, full height   make signoff
 routing layers     M1 to M7 (lanes M1 to M5)                make signoff
 =================  =======================================  =================
 
 The block's abstract has obstructions on M1 to M7 over the whole outline, so
-route your own signals over it on M8 and M9 only. Note that 146 of its supply
-shapes reach up to 9 nm past the outline at the north and south edges (views),
-so keep that clearance to a neighbour's supply wires.
+route your own signals over it on M8 and M9 only. Note that 148 of its supply
+shapes reach up to 9 nm past the outline at the north and south edges (the
+top's final DEF), so keep that clearance to a neighbour's supply wires.
 
 
 Pins
@@ -78,13 +78,13 @@ Pins                   Edge    Order from west to east
 =====================  ======  =================================================
 condL, lclkL, lrstL_n  north   over lane *L*: condL[0] to condL[31], lclkL,
                                lrstL_n, condL[32] to condL[63], at a pitch of
-                               about 0.79 µm
+                               about 0.80 µm
 scan chains 2L, 2L+1   south   below lane *L*: scan_in[2L], scan_in[2L+1],
                                scan_out[2L], scan_out[2L+1]
 centre, west half      south   trace_tdata[0] to [127], cfg_req, cfg_we,
                                cfg_addr[0] to [15], cfg_wdata[0] to [31],
                                core_rst_n, trig[0] to [3]
-centre, middle         south   clk_core at x = 371.196 µm
+centre, middle         south   clk_core at x = 374.508 µm
 centre, east half      south   trig[4] to [7], qtr_phase, cfg_ack,
                                cfg_rdata[0] to [31], test_mode, scan_en,
                                scan_in[16] to [18], scan_out[16] to [18],
@@ -93,10 +93,8 @@ centre, east half      south   trig[4] to [7], qtr_phase, cfg_ack,
 =====================  ======  =================================================
 
 The south edge holds 393 pins, and those of the centre lie between x =
-256.908 and 481.548 µm (make signoff). Below lane 3 the scan pins stand in the
-order scan_in[6], scan_out[6], scan_in[7], scan_out[7]. The floorplan script
-places every pin from the lanes' positions, so the pins move only when the
-outline does.
+260.316 and 484.956 µm (make signoff). The floorplan script places every pin
+from the lanes' positions, so the pins move only when the outline does.
 
 
 Power
@@ -104,7 +102,7 @@ Power
 
 The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner. Its
 supply pins are vertical M7 straps of 0.544 µm over the full height, in VDD
-and VSS pairs every 10.8 µm (69 VDD and 69 VSS straps), joined to an M6 mesh
+and VSS pairs every 10.8 µm (70 VDD and 70 VSS straps), joined to an M6 mesh
 below them. Connect your grid to every M7 strap from M8. The abstract also
 shows the ends of the M1 and M2 row rails, which are joined to the mesh inside
 the block.
@@ -469,9 +467,10 @@ Level  Grid and groups                                          Names
 =====  =======================================================  ================================
 lane   13 × 13.77 µm, 24 groups in 6 rows of 4                  ``spare_<group>_<kind>_<i>``,
                                                                 tie net ``spare_<group>_low``
-top    28.8 × 9.18 µm, 79 groups: two rows of 26 in the south   as above
+top    28.8 × 9.18 µm, 88 groups: two rows of 26 in the south   as above
        band, and a column of 9 west of ``u_bank0_lo``,
-       between ``u_bank2_hi`` and ``u_bank3_lo`` and east of
+       between ``u_bank0_hi`` and ``u_bank1_lo``, between
+       ``u_bank2_hi`` and ``u_bank3_lo`` and east of
        ``u_bank3_hi``
 =====  =======================================================  ================================
 

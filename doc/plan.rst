@@ -884,8 +884,9 @@ its row, so the points over the first two SRAM pairs find no room. Groups keep 2
 the pin rows, 1 µm from every macro, and out of the channels beside the lanes
 (10 µm). A grid point that lands on a tap or a keep-out is nudged along its
 row and to the rows next to it. The lane's outline counts the spare area at
-the 58% utilization: its 4 × 6 groups add 38 µm² of cells, and the die grows
-from 53.568 × 85.05 to 54.0 × 85.59 µm. The logic cell counts are those of
+the 58% utilization: its 4 × 6 groups add 38 µm² of cells, and the die grew
+from 53.568 × 85.05 to 54.0 × 85.59 µm in release 1.2. With the link buffer's
+third entry the lane is 54.864 × 86.40 µm. The logic cell counts are those of
 the routed levels of release 1.2, and each group adds its two tie cells to the
 counts above (48 in the lane, 158 at the top).
 
