@@ -11,25 +11,24 @@ and divided-clock logic in a centre region and the merge in a band along the
 south edge. The interface specification gives every port, register and rule
 in full.
 
-Both levels give SIGNOFF PASS in release 1.3, at the requirements' 1.0 GHz
-and at the chip's 1.2 GHz grade, on one layout that ships in both speed bins.
-The top that ships is the base, whose ID register reads 0x4B540003 (interface
-specification, Global registers). The figures below come from one ``make
-signoff`` from a clean checkout of commit 1f5e7e7, which built the lane, the
-top's base and the top's ECO, signed off the five configurations, ran the
-project's reports and checks at both grades, and wrote the views. Each table
-names its source.
+Release 1.4 is one layout that ships in both speed bins, at the
+requirements' 1.0 GHz and at the chip's 1.2 GHz grade. The top that ships is
+the base, whose ID register reads 0x4B540005 (interface specification, Global
+registers). The figures below come from one ``make signoff`` from a clean
+checkout of commit 3d1cffa, which built the lane and the top's base, signed
+off the four configurations (tea_lane, tea_lane_1g2, knot_tea and
+knot_tea_1g2), ran the project's reports and checks at both grades, and wrote
+the views. Each table names its source. Release 1.3's metal-only ECO is not
+part of this run, and the figures that belong to it are marked as release
+1.3's.
 
 ==================  ==========================================================  ==========
 Run                 Content                                                     Commit
 ==================  ==========================================================  ==========
-make signoff        the routed lane, the top's base and the top's ECO,          1f5e7e7
-                    sign-off of the five in ``build/signoff``, reports in
+make signoff        the routed lane and the top's base, the sign-off of the     3d1cffa
+                    four configurations in ``build/signoff``, reports in
                     ``build/reports`` and ``build/reports/1g2`` and the views
-                    in ``build/handoff`` (lane runs 17 and 18, top runs 27
-                    and 28)
-make release        the four sign-offs of the lane and the base again with      1f5e7e7
-                    the release bars
+                    in ``build/handoff``
 ==================  ==========================================================  ==========
 
 
@@ -255,17 +254,18 @@ registers that capture the bus hang on a short branch of lclkL of their own,
 which the flow lengthens until it lies at most 72% of the port register
 window ahead of the mean arrival at the lane's other registers at SS (37.5 ps
 at the grade's 1.0417 ns). In the release build the clock tree stage placed
-the branch 30.8 ps ahead at SS, and the lane's stage report gives the worst
-capture register 29.2 ps from the mean. They cannot be clocked much earlier,
+the branch 16.6 ps ahead at SS, and the lane's stage report gives the worst
+capture register 19.1 ps from the mean. They cannot be clocked much earlier,
 because sign-off allows a register on a port path at most 5% of the period
-from the mean, 52.1 ps at the grade. The lane's timing view therefore still asks 47 to 52 ps of hold at the
-cond pins at FF and 80 to 95 ps at SS (the lane's Liberty views, at the
-smallest slews), and the top's hold repair pads each bit with two or three
-delay cells along the bus in the rows above the lanes.
+from the mean, 52.1 ps at the grade. The lane's timing view therefore still
+asks 43 to 51 ps of hold at the cond pins at FF and 77 to 94 ps at SS (the
+lane's Liberty views, at the smallest slews), and the top's hold repair pads
+each bit with two or three delay cells along the bus in the rows above the
+lanes.
 
 With that padding, the top meets hold on every cond bit that changes at the
-arrival of lclkL at the lane's pin, with 21.2 ps to spare at FF (the final
-timing report of the ECO's routed top at FF, the lanes from their fast
+arrival of lclkL at the lane's pin, with 21.1 ps to spare at FF (the final
+timing report of the routed base top at FF, the lanes from their fast
 views). If your launching registers are clocked at the edge of the block's
 lclkL port, that is your hold margin at the cond pins, and your own
 clock-to-output and wire add to it. If you balance them against the block's
@@ -480,9 +480,11 @@ specification gives their share and spacing (Spare cells). A spare is free
 while its output is open. The group's coordinates are in the final DEF, and
 ``report_spare_cells`` in ``flow/common/spare_cells.tcl`` counts them by kind.
 
-A metal-only change of the top is made with the scripts of ``eco/``, which
-make the first metal revision of this base (ID 0x4B540004) as a proof that
-does not ship:
+A metal-only change of the top is made with the scripts of ``eco/``. They
+hold release 1.3's first metal revision of its own base (ID 0x4B540003 to
+0x4B540004), a proof that does not ship. Its patches apply to the RTL of that
+base, so it runs only at commit 0849691, and ``make signoff`` leaves it out.
+A change of this base takes the same steps:
 
 #. Put the RTL change and the testbench change in ``eco/`` as patches for
    ``patch -p1``, and list them in ``ECO_PATCHES`` of ``tools/eco.mk``.
@@ -503,11 +505,10 @@ does not ship:
    held net only next to a pin that it cannot reach or a violation that it
    cannot mend. ``scripts/compare_routing.py`` then lists the nets whose wiring
    changed and fails if any cell or clock net changed.
-#. Run ``signoff run signoff/knot_tea_eco.toml``, or ``make signoff``, which
-   builds and signs off the base and the ECO. The ECO's configuration proves
-   the ECO's netlist equal to the patched RTL, runs the patched testbench, and
-   holds the cells, pins, outline and the grid layers M8 and M9 against the
-   base's DEF.
+#. Run ``signoff run signoff/knot_tea_eco.toml``. The ECO's configuration
+   proves the ECO's netlist equal to the patched RTL, runs the patched
+   testbench, and holds the cells, pins, outline and the grid layers M8 and M9
+   against the base's DEF.
 
 The base layers stay frozen only if the base is rebuilt from the same commit:
 the flow runs with a fixed thread count, so ``make`` rebuilds the same base
