@@ -378,7 +378,7 @@ SDC               ``LEVEL.MODE.CORNER.sdc``    func and shift, at slow, typ, fas
 LEVEL is ``tea_lane`` or ``knot_tea``. The arrival spread report is committed
 with the documents. ``make report-crossing-spread`` rewrites it from the
 sign-off exports of the lane and the top at 1.0 GHz, and only when every
-pair passes. ``make signoff`` runs it after the five sign-offs.
+pair passes. ``make signoff`` runs it after the four sign-offs.
 
 ``make check-views`` then reads the views of each level together and fails
 when they disagree. It compares the port list, the direction of every port
