@@ -180,7 +180,7 @@ Clock             Mean arrival, SS and FF        Source
 clk_core          332.0 and 201.3 ps             sign-off's clock arrival of
                                                  knot_tea in make signoff
 clk_qtr           332.2 and 200.8 ps             as above
-lclkL, in lane L  165.3 and 96.6 ps              sign-off's clock arrival of
+lclkL, in lane L  155.1 and 91.4 ps              sign-off's clock arrival of
                                                  tea_lane in make signoff
 ================  =============================  =============================
 
@@ -270,7 +270,7 @@ views). If your launching registers are clocked at the edge of the block's
 lclkL port, that is your hold margin at the cond pins, and your own
 clock-to-output and wire add to it. If you balance them against the block's
 mean lclk insertion instead (table Clocks), as is usual, the margin grows by
-that insertion, about 92 ps at FF.
+that insertion, about 91 ps at FF.
 
 
 Resets and the first cycles
