@@ -520,10 +520,10 @@ path keeps room by design. The bridge samples the local registers' read data
 into ``u_bridge.local_sample`` and holds it in ``u_bridge.local_held`` one
 edge later. The address has two core periods to the sample and three to the
 held data under the bridge's multicycle paths, and the sample's data inputs
-kept 135 ps or more of setup slack at the grade in the release's base. A
-change of a register's read value, such as an ID revision, lands in front of
-the sample, because the patched RTL changes what the sample takes and
-equivalence compares register by register. A change written in the bridge
+keep 160 ps or more of setup slack at the grade in this base (sign-off of
+knot_tea_1g2 at SS). A change of a register's read value, such as an ID
+revision, lands in front of the sample, because the patched RTL changes what
+the sample takes and equivalence compares register by register. A change written in the bridge
 after the sample lands in front of the held data, on a register to register
 path. Elsewhere the room is what the routed base leaves, which the final
 timing reports give by endpoint. The counters, the merge nodes and the lanes'
