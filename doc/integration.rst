@@ -11,32 +11,31 @@ and divided-clock logic in a centre region and the merge in a band along the
 south edge. The interface specification gives every port, register and rule
 in full.
 
-Both levels give SIGNOFF PASS in release 1.3, at the requirements' 1.0 GHz
-and at the chip's 1.2 GHz grade, on one layout that ships in both speed bins.
-The top that ships is the base, whose ID register reads 0x4B540003 (interface
-specification, Global registers). The figures below come from one ``make
-signoff`` from a clean checkout of commit 1f5e7e7, which built the lane, the
-top's base and the top's ECO, signed off the five configurations, ran the
-project's reports and checks at both grades, and wrote the views. Each table
-names its source.
+Release 1.4 is one layout that ships in both speed bins, at the
+requirements' 1.0 GHz and at the chip's 1.2 GHz grade. The top that ships is
+the base, whose ID register reads 0x4B540005 (interface specification, Global
+registers). The figures below come from one ``make signoff`` from a clean
+checkout of commit 3d1cffa, which built the lane and the top's base, signed
+off the four configurations (tea_lane, tea_lane_1g2, knot_tea and
+knot_tea_1g2), ran the project's reports and checks at both grades, and wrote
+the views. Each table names its source. Release 1.3's metal-only ECO is not
+part of this run, and the figures that belong to it are marked as release
+1.3's.
 
 ==================  ==========================================================  ==========
 Run                 Content                                                     Commit
 ==================  ==========================================================  ==========
-make signoff        the routed lane, the top's base and the top's ECO,          1f5e7e7
-                    sign-off of the five in ``build/signoff``, reports in
+make signoff        the routed lane and the top's base, the sign-off of the     3d1cffa
+                    four configurations in ``build/signoff``, reports in
                     ``build/reports`` and ``build/reports/1g2`` and the views
-                    in ``build/handoff`` (lane runs 17 and 18, top runs 27
-                    and 28)
-make release        the four sign-offs of the lane and the base again with      1f5e7e7
-                    the release bars
+                    in ``build/handoff``
 ==================  ==========================================================  ==========
 
 
 Outline and placement
 ---------------------
 
-The block is a rectangle of 742.176 × 105.84 µm, 7.01:1.
+The block is a rectangle of 749.088 × 106.65 µm, 7.02:1.
 Place it unrotated (R0), with its north edge towards the cluster array. Its
 pins, rows and straps are laid out for this orientation alone, and no other
 has been checked.
@@ -49,19 +48,19 @@ band of 18.36 µm along the whole south edge carries the merge.
 =================  =======================================  =================
 Feature            Size or position                         Source
 =================  =======================================  =================
-outline            742.176 × 105.84 µm                      make signoff
-lane               54.0 × 85.59 µm, lane *L* at x =         make signoff
-                   63.984 *L* µm (lanes 0 to 3) and
-                   496.224 + 63.984 (*L* − 4) µm (lanes 4
+outline            749.088 × 106.65 µm                      make signoff
+lane               54.864 × 86.40 µm, lane *L* at x =       make signoff
+                   64.848 *L* µm (lanes 0 to 3) and
+                   499.68 + 64.848 (*L* − 4) µm (lanes 4
                    to 7), y = 18.36 µm
-centre             x = 255.936 to 486.24 µm, full height    make signoff
+centre             x = 259.392 to 489.696 µm, full height   make signoff
 routing layers     M1 to M7 (lanes M1 to M5)                make signoff
 =================  =======================================  =================
 
 The block's abstract has obstructions on M1 to M7 over the whole outline, so
-route your own signals over it on M8 and M9 only. Note that 146 of its supply
-shapes reach up to 9 nm past the outline at the north and south edges (views),
-so keep that clearance to a neighbour's supply wires.
+route your own signals over it on M8 and M9 only. Note that 148 of its supply
+shapes reach up to 9 nm past the outline at the north and south edges (the
+top's final DEF), so keep that clearance to a neighbour's supply wires.
 
 
 Pins
@@ -78,13 +77,13 @@ Pins                   Edge    Order from west to east
 =====================  ======  =================================================
 condL, lclkL, lrstL_n  north   over lane *L*: condL[0] to condL[31], lclkL,
                                lrstL_n, condL[32] to condL[63], at a pitch of
-                               about 0.79 µm
+                               about 0.80 µm
 scan chains 2L, 2L+1   south   below lane *L*: scan_in[2L], scan_in[2L+1],
                                scan_out[2L], scan_out[2L+1]
 centre, west half      south   trace_tdata[0] to [127], cfg_req, cfg_we,
                                cfg_addr[0] to [15], cfg_wdata[0] to [31],
                                core_rst_n, trig[0] to [3]
-centre, middle         south   clk_core at x = 371.196 µm
+centre, middle         south   clk_core at x = 374.508 µm
 centre, east half      south   trig[4] to [7], qtr_phase, cfg_ack,
                                cfg_rdata[0] to [31], test_mode, scan_en,
                                scan_in[16] to [18], scan_out[16] to [18],
@@ -93,10 +92,8 @@ centre, east half      south   trig[4] to [7], qtr_phase, cfg_ack,
 =====================  ======  =================================================
 
 The south edge holds 393 pins, and those of the centre lie between x =
-256.908 and 481.548 µm (make signoff). Below lane 3 the scan pins stand in the
-order scan_in[6], scan_out[6], scan_in[7], scan_out[7]. The floorplan script
-places every pin from the lanes' positions, so the pins move only when the
-outline does.
+260.316 and 484.956 µm (make signoff). The floorplan script places every pin
+from the lanes' positions, so the pins move only when the outline does.
 
 
 Power
@@ -104,7 +101,7 @@ Power
 
 The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner. Its
 supply pins are vertical M7 straps of 0.544 µm over the full height, in VDD
-and VSS pairs every 10.8 µm (69 VDD and 69 VSS straps), joined to an M6 mesh
+and VSS pairs every 10.8 µm (70 VDD and 70 VSS straps), joined to an M6 mesh
 below them. Connect your grid to every M7 strap from M8. The abstract also
 shows the ends of the M1 and M2 row rails, which are joined to the mesh inside
 the block.
@@ -183,7 +180,7 @@ Clock             Mean arrival, SS and FF        Source
 clk_core          332.0 and 201.3 ps             sign-off's clock arrival of
                                                  knot_tea in make signoff
 clk_qtr           332.2 and 200.8 ps             as above
-lclkL, in lane L  165.3 and 96.6 ps              sign-off's clock arrival of
+lclkL, in lane L  155.1 and 91.4 ps              sign-off's clock arrival of
                                                  tea_lane in make signoff
 ================  =============================  =============================
 
@@ -257,22 +254,23 @@ registers that capture the bus hang on a short branch of lclkL of their own,
 which the flow lengthens until it lies at most 72% of the port register
 window ahead of the mean arrival at the lane's other registers at SS (37.5 ps
 at the grade's 1.0417 ns). In the release build the clock tree stage placed
-the branch 30.8 ps ahead at SS, and the lane's stage report gives the worst
-capture register 29.2 ps from the mean. They cannot be clocked much earlier,
+the branch 16.6 ps ahead at SS, and the lane's stage report gives the worst
+capture register 19.1 ps from the mean. They cannot be clocked much earlier,
 because sign-off allows a register on a port path at most 5% of the period
-from the mean, 52.1 ps at the grade. The lane's timing view therefore still asks 47 to 52 ps of hold at the
-cond pins at FF and 80 to 95 ps at SS (the lane's Liberty views, at the
-smallest slews), and the top's hold repair pads each bit with two or three
-delay cells along the bus in the rows above the lanes.
+from the mean, 52.1 ps at the grade. The lane's timing view therefore still
+asks 43 to 51 ps of hold at the cond pins at FF and 77 to 94 ps at SS (the
+lane's Liberty views, at the smallest slews), and the top's hold repair pads
+each bit with two or three delay cells along the bus in the rows above the
+lanes.
 
 With that padding, the top meets hold on every cond bit that changes at the
-arrival of lclkL at the lane's pin, with 21.2 ps to spare at FF (the final
-timing report of the ECO's routed top at FF, the lanes from their fast
+arrival of lclkL at the lane's pin, with 21.1 ps to spare at FF (the final
+timing report of the routed base top at FF, the lanes from their fast
 views). If your launching registers are clocked at the edge of the block's
 lclkL port, that is your hold margin at the cond pins, and your own
 clock-to-output and wire add to it. If you balance them against the block's
 mean lclk insertion instead (table Clocks), as is usual, the margin grows by
-that insertion, about 92 ps at FF.
+that insertion, about 91 ps at FF.
 
 
 Resets and the first cycles
@@ -342,13 +340,12 @@ Chains         Pins                    Clock       Flops      Source
 =============  ======================  ==========  =========  ============================
 2L, lane L     scan_in[2L],            lclkL       2,340      make signoff, chains
                scan_out[2L]                                   from scan_in to scan_out
-2L+1, lane L   scan_in[2L+1],          clk_core    2,327      as above
+2L+1, lane L   scan_in[2L+1],          clk_core    2,457      as above
                scan_out[2L+1]
-16, 17         scan_in[16], [17]       clk_core    2,965      as above
-18             scan_in[18]             clk_core    2,966      as above
+16 to 18       scan_in[16] to [18]     clk_core    2,980      as above
 =============  ======================  ==========  =========  ============================
 
-The longest chain takes 2,966 shift cycles, or 29.7 µs at 100 MHz.
+The longest chain takes 2,980 shift cycles, or 29.8 µs at 100 MHz.
 
 
 Hand-off views
@@ -381,7 +378,7 @@ SDC               ``LEVEL.MODE.CORNER.sdc``    func and shift, at slow, typ, fas
 LEVEL is ``tea_lane`` or ``knot_tea``. The arrival spread report is committed
 with the documents. ``make report-crossing-spread`` rewrites it from the
 sign-off exports of the lane and the top at 1.0 GHz, and only when every
-pair passes. ``make signoff`` runs it after the five sign-offs.
+pair passes. ``make signoff`` runs it after the four sign-offs.
 
 ``make check-views`` then reads the views of each level together and fails
 when they disagree. It compares the port list, the direction of every port
@@ -470,9 +467,10 @@ Level  Grid and groups                                          Names
 =====  =======================================================  ================================
 lane   13 × 13.77 µm, 24 groups in 6 rows of 4                  ``spare_<group>_<kind>_<i>``,
                                                                 tie net ``spare_<group>_low``
-top    28.8 × 9.18 µm, 79 groups: two rows of 26 in the south   as above
+top    28.8 × 9.18 µm, 88 groups: two rows of 26 in the south   as above
        band, and a column of 9 west of ``u_bank0_lo``,
-       between ``u_bank2_hi`` and ``u_bank3_lo`` and east of
+       between ``u_bank0_hi`` and ``u_bank1_lo``, between
+       ``u_bank2_hi`` and ``u_bank3_lo`` and east of
        ``u_bank3_hi``
 =====  =======================================================  ================================
 
@@ -482,9 +480,11 @@ specification gives their share and spacing (Spare cells). A spare is free
 while its output is open. The group's coordinates are in the final DEF, and
 ``report_spare_cells`` in ``flow/common/spare_cells.tcl`` counts them by kind.
 
-A metal-only change of the top is made with the scripts of ``eco/``, which
-make the first metal revision of this base (ID 0x4B540004) as a proof that
-does not ship:
+A metal-only change of the top is made with the scripts of ``eco/``. They
+hold release 1.3's first metal revision of its own base (ID 0x4B540003 to
+0x4B540004), a proof that does not ship. Its patches apply to the RTL of that
+base, so it runs only at commit 0849691, and ``make signoff`` leaves it out.
+A change of this base takes the same steps:
 
 #. Put the RTL change and the testbench change in ``eco/`` as patches for
    ``patch -p1``, and list them in ``ECO_PATCHES`` of ``tools/eco.mk``.
@@ -505,11 +505,10 @@ does not ship:
    held net only next to a pin that it cannot reach or a violation that it
    cannot mend. ``scripts/compare_routing.py`` then lists the nets whose wiring
    changed and fails if any cell or clock net changed.
-#. Run ``signoff run signoff/knot_tea_eco.toml``, or ``make signoff``, which
-   builds and signs off the base and the ECO. The ECO's configuration proves
-   the ECO's netlist equal to the patched RTL, runs the patched testbench, and
-   holds the cells, pins, outline and the grid layers M8 and M9 against the
-   base's DEF.
+#. Run ``signoff run signoff/knot_tea_eco.toml``. The ECO's configuration
+   proves the ECO's netlist equal to the patched RTL, runs the patched
+   testbench, and holds the cells, pins, outline and the grid layers M8 and M9
+   against the base's DEF.
 
 The base layers stay frozen only if the base is rebuilt from the same commit:
 the flow runs with a fixed thread count, so ``make`` rebuilds the same base
@@ -521,10 +520,10 @@ path keeps room by design. The bridge samples the local registers' read data
 into ``u_bridge.local_sample`` and holds it in ``u_bridge.local_held`` one
 edge later. The address has two core periods to the sample and three to the
 held data under the bridge's multicycle paths, and the sample's data inputs
-kept 135 ps or more of setup slack at the grade in the release's base. A
-change of a register's read value, such as an ID revision, lands in front of
-the sample, because the patched RTL changes what the sample takes and
-equivalence compares register by register. A change written in the bridge
+keep 160 ps or more of setup slack at the grade in this base (sign-off of
+knot_tea_1g2 at SS). A change of a register's read value, such as an ID
+revision, lands in front of the sample, because the patched RTL changes what
+the sample takes and equivalence compares register by register. A change written in the bridge
 after the sample lands in front of the held data, on a register to register
 path. Elsewhere the room is what the routed base leaves, which the final
 timing reports give by endpoint. The counters, the merge nodes and the lanes'
@@ -552,7 +551,7 @@ Estimates and open items
   a bit, that the chip does not need if it balances its launching registers
   against the block's lclk insertion (Condition-bus budget).
 * Each lane clocks its FIFO entries, settings words, counts and four reader
-  banks through 106 clock gates whose test enable is scan_en. Hold scan_en at
+  banks through 110 clock gates whose test enable is scan_en. Hold scan_en at
   1 through every shift cycle, so that every gate passes its clock. With
   scan_en at 0 the gates follow their functional enables, in capture as in
   operation.
