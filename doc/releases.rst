@@ -311,6 +311,17 @@ the four-state reset check on the netlists (listed miss).
 Open items
 ----------
 
+Of release 1.4 (make signoff at 3d1cffa, SIGNOFF PASS at both levels and grades):
+
+* The flat timing report in shift mode fails on hold at 1.0 GHz and at the
+  grade, at each lane's lrst_n synchronizers: clk_core 754 endpoints, worst
+  -308.6 ps, and 3 a lane at lclk, worst -103.5 ps. The report turns the
+  lane's -from [get_ports lrst_n] exceptions into a -from on the cells behind
+  the lane pin, and a top input port is no cell, so these paths keep no
+  exception. Each level's sign-off passes hold with its own constraints.
+* `make release` was not run on release 1.4.
+* The testbench runs take 56 to 58 s in all, over sign-off's 40 s note.
+
 Of release 1.3:
 
 * The ECO's sign-off in the release run failed (SIGNOFF FAIL, 27 checks

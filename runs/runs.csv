@@ -52,5 +52,5 @@ top-27,knot_tea,6_final,1f5e7e7,0.0786,0,0.0176,2,0,6646.9,release 1.3 base: SIG
 top-28,knot_tea,eco 6_final,1f5e7e7,0.0598,0,0.0176,,0,6646.9,release 1.3 ECO (ID 0x4B540004) at the grade: SIGNOFF FAIL 27 passed; equiv and rtl on six registers (edit on the held registers), gatesim at seed 2; 25 rerouted and 12 new nets
 lane-19,tea_lane,6_final,68c7d82,0.0208,0,0.0151,,,,second grade base: three-entry link buffer; quick sign-off slack at the grade (+107.5 ps at 1.0 GHz); lane 4740 um2
 top-29,knot_tea,6_final,68c7d82,0.0725,0,0.0169,,,6565.7,second grade base (ID 0x4B540005): quick sign-off slack at the grade (+169.2 ps at 1.0 GHz); full sign-off started on 054c53a
-lane-20,tea_lane,6_final,3d1cffa,0.0208,0,0.0151,,0,4740.2,release 1.4 base: make signoff SIGNOFF PASS at 1.0 GHz (+107.5 ps) and at the grade; lane 54.864 x 86.40 um
+lane-20,tea_lane,6_final,3d1cffa,0.0208,0,0.0151,,0,2769.9,release 1.4 base: make signoff SIGNOFF PASS at 1.0 GHz (+107.5 ps) and at the grade; lane 54.864 x 86.40 um
 top-30,knot_tea,6_final,3d1cffa,0.0725,0,0.0169,,0,6705.5,release 1.4 base (ID 0x4B540005): make signoff SIGNOFF PASS at 1.0 GHz (+169.2 ps) and at the grade; flat shift-mode hold report fails at the lrst_n synchronizers
