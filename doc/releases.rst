@@ -6,13 +6,10 @@ checkout, then ``make release`` in the same checkout, and each figure below
 comes from that run. Release 1.3 closes the block for the 1.2 GHz speed grade
 as a new base that ships in both speed bins. Release 1.2 added spare cells to
 the base layers of both levels and shipped the top with its first metal-only
-change. Release 1.4, the second base of the grade, is laid out from commit
-054c53a and not yet signed off (runs/top-29-second-grade-base.rst). Its
-open items are the full sign-off of both levels at both grades, gate-level
-runs at the grade that fail from some random power-up states because of the
-testbench (the trace_tready draw before the first core reset, and the
-triggers run's HB_DELAY search at the grade's clocks), and the flat shift-mode
-hold report, which drops the lane's lrst_n exceptions.
+change. Release 1.4, the second base of the grade, gives SIGNOFF PASS at both levels
+and both grades in one ``make signoff`` from a clean checkout of 3d1cffa
+(runs/top-29-second-grade-base.rst), with ``make release`` not yet run. Its
+open items are listed under Open items.
 
 ==========  ==========  ===================================================================
 Release     Commit      Record
