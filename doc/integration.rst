@@ -159,11 +159,11 @@ registers of the clock, each taken midway between early and late.
 ==========  ========  ======================  =============  ==============  =============================
 Clock       Limit     Insertion, SS and FF    Skew, SS, FF   Sinks           Source
 ==========  ========  ======================  =============  ==============  =============================
-clk_core    600 ps    385.8 and 239.7 ps      41.2, 33.9 ps  26,635          make report-clock-trees in
+clk_core    600 ps    383.2 and 245.7 ps      52.4, 41.1 ps  27,686          make report-clock-trees in
                                                                              make signoff
-clk_half    700 ps    366.6 and 225.3 ps      16.4, 14.4 ps  575             as above
-clk_qtr     700 ps    364.1 and 219.5 ps      10.0, 8.2 ps   343             as above
-lclk0 to 7  400 ps    191.4 and 111.8 ps      35.5, 33.5 ps  2,340 per lane  as above
+clk_half    700 ps    358.6 and 222.2 ps      20.2, 16.7 ps  575             as above
+clk_qtr     700 ps    344.1 and 209.2 ps      5.5, 6.8 ps    343             as above
+lclk0 to 7  400 ps    176.2 and 104.7 ps      21.0, 25.9 ps  2,340 per lane  as above
 ==========  ========  ======================  =============  ==============  =============================
 
 The port budgets of clk_core and clk_qtr count from the mean arrival of the
@@ -190,8 +190,8 @@ The limits in the first table are those of 1.0 GHz. At the grade they are
 block, the arrival spread between clk_core and each divided clock at every
 crossing register pair must stay within 100 ps at SS and FF, 83.3 ps at the
 grade. The report Arrival spread at the synchronous crossings gives it pair
-by pair. In make signoff it was at most 27.2 ps at SS and 19.3 ps at FF over
-9,485 pairs.
+by pair. In make signoff it was at most 37.8 ps at SS and 24.1 ps at FF over
+9,525 pairs.
 
 
 Port budgets
