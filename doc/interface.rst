@@ -283,7 +283,9 @@ lclk cycles plus 6 core cycles after lrst\ *L*\ _n rises while lclk\ *L*
 runs. lclk active reads 1 within four core cycles of a counted edge and 0
 from 258 to 260 core cycles after the last one. Until config_ready is 1 after
 a core reset, enabled in lclk can read either value, and so can lane reset
-active while lrst\ *L*\ _n is high.
+active while lrst\ *L*\ _n is high. After power-up, both bits can still show
+their start-up values for up to two lclk edges and three core cycles after
+config_ready first reads 1.
 
 
 Event format

@@ -30,7 +30,8 @@ of 30 and 18 of 20, the survivors at the lines listed under release 1.3.
 The project's reports pass but for the flat timing report in shift mode, which
 fails on hold at each lane's lrst_n synchronizers (below). The four-state
 reset check fails on the netlists as before (32 and 33 of 431 reads), the
-random power-up check passes eight seeds, and both scan shift checks pass.
+random power-up check passes eight seeds (each with all 431 reads as the
+RTL's), and both scan shift checks pass (the lane's 2 chains and the top's 19).
 
 Tests before and after the mends
 --------------------------------

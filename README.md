@@ -82,6 +82,8 @@ grade's.
 | mutants caught, all / control | 85% / 70% | lane 93% / 100%; top 90% / 90% | the same | the same |
 | coverage of lines and branches | 90% | lane 100% / 100%; top 99.9% / 99.5% | the same | the same |
 | four-state reset check (own) | no unknown output after reset | passes on the RTL; fails on the final netlists (listed miss) | | |
+| reset from random power-up values (own) | reads as the RTL | 8 seeds, every flop of both final netlists at a seeded 0 or 1: all 431 reads as the RTL's | | |
+| scan shift through every chain (own) | every chain | 2 lane chains and 19 top chains pass on the final netlists | | |
 
 Figures that rest on the SRAM's typical-only views (timing through the SRAMs,
 power and IR drop) are estimates. The arrival spread at every crossing register
